@@ -1,0 +1,568 @@
+==========================
+orpiment-cmc specification
+==========================
+
+orpiment-cmc is the cache reference model checker of the emulation chip. It
+shadows the L1 data cache of one emulated core. The emulation fabric streams the
+core's accesses on the trace channel and the cache's fills and evictions on the
+line channel. The checker replays every event on its own copy of the cache
+state, predicts the outcome that the emulated cache should report, and raises a
+trigger when the reported outcome or data differ. It is closed in ASAP7 at
+870 MHz (SS, 0.63 V, 100 C) and then taken to 900 MHz by timing ECOs.
+
+The ports and registers are given in the interface document (doc/interface.rst).
+This document gives the rules behind them.
+
+Shadowed cache
+==============
+
+The emulated cache is 64 KB, 4-way set associative, with 64-byte lines and
+48-bit physical addresses, so it has 256 sets. Sets are interleaved over four
+banks, so consecutive lines go to consecutive banks.
+
+=================  ==============
+field              address bits
+=================  ==============
+byte in line       addr[5:0]
+beat (16 bytes)    addr[5:4]
+byte in beat       addr[3:0]
+bank               addr[7:6]
+set in the bank    addr[13:8]
+tag                addr[47:14]
+=================  ==============
+
+Line state
+----------
+
+Each line (a set and a way) has a valid bit, a dirty bit and a 2-bit state.
+
+=====  =========  ===============================================
+state  name       meaning
+=====  =========  ===============================================
+0      INVALID    no line
+1      SHARED     valid, other caches may hold it
+2      EXCLUSIVE  valid, held only here
+3      PENDING    way reserved by a miss, fill not yet applied
+=====  =========  ===============================================
+
+Valid is 1 exactly for SHARED and EXCLUSIVE. Dirty can be 1 only while valid,
+so EXCLUSIVE with dirty is the usual modified state and SHARED with dirty is
+owned. Where a state is reported as four bits it is {valid, dirty, state[1:0]}.
+After a core reset every line is INVALID, clean, and every PLRU field is 0.
+
+Tree PLRU
+---------
+
+Each set has a 3-bit tree PLRU field. Bit 0 chooses a half, bit 1 chooses
+within ways 0 and 1, bit 2 chooses within ways 2 and 3.
+
+- Victim: if bit 0 is 0 the victim is way 1 when bit 1 is 1, else way 0. If bit
+  0 is 1 the victim is way 3 when bit 2 is 1, else way 2.
+- Touch of way w: bit 0 becomes 1 for w in {0, 1} and 0 for w in {2, 3}. For
+  w = 0 bit 1 becomes 1, for w = 1 bit 1 becomes 0, for w = 2 bit 2 becomes 1,
+  for w = 3 bit 2 becomes 0. The other bit is unchanged.
+
+So a touch points the tree away from the way that was touched.
+
+Access kinds and transitions
+----------------------------
+
+An access looks up its set. It hits when a way is valid and holds its tag.
+
+==========  ===========================================================  =====================
+kind        on a hit of way w                                            predicted writeback
+==========  ===========================================================  =====================
+LOAD (0)    touch w, state unchanged, load data checked                   0
+STORE (1)   touch w, valid 1, dirty 1, EXCLUSIVE, store data merged      0
+DOWNGRADE   no touch, dirty 0, SHARED                                     old dirty
+(2)
+INVALIDATE  no touch, valid 0, dirty 0, INVALID                          old dirty
+(3)
+==========  ===========================================================  =====================
+
+A DOWNGRADE or INVALIDATE that misses changes nothing and predicts victim 0
+and writeback 0.
+
+A LOAD or STORE that misses is either a primary or a secondary miss. It is
+secondary when an earlier missed access to the same line is still waiting for
+its fill (see In-flight table). A secondary miss changes nothing, predicts the
+way that the primary miss reserved as its victim, and predicts writeback 0.
+
+A primary miss chooses its victim way v: the lowest-numbered way in state
+INVALID, else the PLRU victim. It predicts writeback = valid[v] and dirty[v].
+It then touches v and sets v to PENDING (valid 0, dirty 0). The tag row in the
+macro still holds the old tag of way v until the fill. A PLRU victim in state
+PENDING is outside the contract of the emulated cache, which holds such an
+access until the fill. The checker predicts it as stated and lets the compare
+report the difference.
+
+The predicted resulting state is the line's state once the access is complete,
+including its fill.
+
+================================  ====================
+case                              resulting state
+================================  ====================
+LOAD hit                          the line's state
+STORE hit                         {1, 1, EXCLUSIVE}
+DOWNGRADE hit                     {1, 0, SHARED}
+INVALIDATE hit                    {0, 0, INVALID}
+LOAD miss                         {1, 0, EXCLUSIVE}
+STORE miss                        {1, 1, EXCLUSIVE}
+DOWNGRADE or INVALIDATE miss      {0, 0, INVALID}
+================================  ====================
+
+Fills and evictions
+-------------------
+
+A miss whose victim was valid is followed on the line channel by an eviction of
+the old line from that way, carrying its data, clean or dirty, and then by the
+fill of the new line into that way. A miss into an INVALID way has only the
+fill. The fill carries the line as it was fetched from memory, before any of
+the missed accesses that wait for it.
+
+- Eviction of way w: way w must be PENDING and its tag in the tag row must equal
+  the eviction's tag, else class EVICT. The four beats of the shadow's line must
+  equal the eviction's data, else class EVICT. The line state is unchanged.
+- Fill of way w: way w must be PENDING, else class FILL. The fill writes the tag
+  row with the fill's tag in way w, and the four data beats. The line becomes
+  {1, 0, EXCLUSIVE}, or {1, 1, EXCLUSIVE} when its first waiting access is a
+  STORE. PLRU is not touched.
+
+Missed access data
+------------------
+
+Every LOAD or STORE that the emulated cache reports as a miss is kept in the
+in-flight table until its fill. The data of these accesses is applied after the
+fill in stamp order. The oldest waiting access rides with the fill itself: a
+STORE's bytes are merged into the filled beat as it is written, and a LOAD's
+bytes are compared with the filled beat. Every further waiting access of the
+line is issued to its bank as a data operation in the slots right after the
+fill, before any later event. A data operation merges or compares its bytes in
+the way of the fill, exactly like the data part of a hit. A STORE data operation
+sets the line {1, 1, EXCLUSIVE}.
+
+Tag row and SEC-DED
+-------------------
+
+Each bank keeps the tags of its 64 sets in one 64x256 macro, row = set. Way w
+holds a 41-bit code word in bits 64w+40 to 64w, and bits 64w+63 to 64w+41 are
+written 0 and ignored on read. The code word is the tag in bits 33:0 and the
+check bits in 40:34.
+
+The code is an extended Hamming code. Number the positions 1 to 40. Positions
+1, 2, 4, 8, 16 and 32 hold check bits c0 to c5, and the tag bits t0 to t33 fill
+the other positions in rising order (t0 at 3, t1 at 5, t2 at 6, t3 at 7, t4 at
+9, and so on). Check bit ci is the XOR of the tag bits whose position has bit i
+set. c6 is the XOR of all 34 tag bits and c0 to c5. Word bit 34+i holds ci.
+
+On every read each way is decoded. A syndrome of 0 with correct overall parity
+is clean. A wrong overall parity is a single error, which is corrected (a
+syndrome of 0 points at c6). A nonzero syndrome with correct overall parity is
+a double error. A corrected row counts one ECC_CORRECTED event. A row with a
+double error in any way gives class ECC, and the access's other classes are
+suppressed. The row in the macro is not rewritten by the read.
+
+Records
+=======
+
+Trace record
+------------
+
+Each lane carries one 192-bit record. Lane 0 is trace_record[191:0] and lane 1
+is trace_record[383:192].
+
+=========  ============  ==================================================
+bits       field         use
+=========  ============  ==================================================
+2:0        kind          0 LOAD, 1 STORE, 2 DOWNGRADE, 3 INVALIDATE
+4:3        size          log2 of the access size in bytes (1 to 8 bytes)
+52:5       addr          48-bit byte address
+116:53     data          load data returned, or store data, in data[8n-1:0]
+117        hit           reported hit
+119:118    hit_way       way hit
+121:120    victim        victim way of a miss
+122        writeback     victim was dirty, or the line was dirty (DOWNGRADE,
+                         INVALIDATE)
+126:123    state         resulting state {valid, dirty, state[1:0]}
+142:127    stamp         event stamp
+191:143    reserved      0
+=========  ============  ==================================================
+
+A record is malformed, and logged as class MALFORMED without being applied,
+when any of these holds:
+
+- kind is 4 to 7, or a reserved bit is 1;
+- for LOAD and STORE: addr is not a multiple of the size, or data has a 1 above
+  its size;
+- for DOWNGRADE and INVALIDATE: size, data or addr[5:0] is not 0, or victim is
+  not 0;
+- hit is 1 and victim is not 0, or hit is 0 and hit_way is not 0;
+- state has code PENDING, valid 1 with INVALID, or valid 0 with a state other
+  than INVALID or with dirty 1.
+
+Line record
+-----------
+
+A line record is taken from the line ports in one transfer: line_kind (0 fill,
+1 eviction), line_addr[47:6], line_way[1:0], line_stamp[15:0] and
+line_data[511:0], whose bytes are the line's bytes 0 to 63 in rising order (beat
+b in bits 128b+127 to 128b). Every bit is used, so a line record is never
+malformed.
+
+Ordering
+========
+
+The emulated cache numbers its events with one 16-bit counter that steps by one
+for each record that it sends on either channel. Lane 0 carries the older of two
+records sent together. Each channel delivers its records in stamp order.
+
+The checker applies events in exactly stamp order. It keeps the next stamp
+expected, and issues the record whose stamp equals it, from the head of either
+channel. Only equality is compared, so wrap of the stamp needs no handling. Two
+events with consecutive stamps can issue in one cycle when they go to different
+banks and at most one of them is a line event. This order is what makes an
+access and a line event on one line, and any two events on one set, apply as
+the emulated cache applied them, whichever channel delivered first. An idle
+channel never blocks the other, because the next stamp is always at the head of
+one channel.
+
+Stamp faults:
+
+- When both channels show a record at their heads and neither carries the
+  expected stamp, that stamp can't come any more. The checker logs class STAMP
+  and takes the older head (by 16-bit signed difference) as the next stamp.
+- When one channel shows a record that is not expected for 256 cycles while the
+  other is empty, the checker logs class STAMP and takes that record's stamp.
+
+While checking is off (CTRL.check_en = 0) every record is accepted and
+discarded, and the in-flight table is empty. When checking is turned on the
+checker waits for the first record at either head and takes its stamp. If both
+heads show a record in that cycle, the older one is taken.
+
+In-flight table
+---------------
+
+The in-flight table has IN_FLIGHT_DEPTH entries (32). A LOAD or STORE that is
+reported as a miss takes an entry when it issues: its line address, the way it
+reports as victim, kind, beat, byte in beat, size, data and stamp. The table is
+searched by line address at every issue.
+
+- An access reported as a miss that finds an entry of its line is a secondary
+  miss, and its entry takes the way of the earlier entry.
+- A fill frees every entry of its line. The oldest rides with the fill, and the
+  others issue as data operations in allocation order.
+- An access whose result shows class HIT is an outcome that the table can't
+  follow, and its entry, if it took one, is freed when the result returns.
+
+A reported miss that finds the table full waits at the head of the trace
+channel, so the trace channel back-pressures. The fill that frees an entry is
+newer, so if the emulated cache has more missed accesses outstanding than the
+table holds, the wait can't end: after 256 cycles the access issues without an
+entry and logs class OVERFLOW, and its data is not applied.
+
+Outcome compare and mismatch classes
+====================================
+
+Each event is compared field by field with the outcome that the record reports.
+
+===  ==========  ===========================================================
+bit  class       raised when
+===  ==========  ===========================================================
+1    HIT         hit differs
+2    WAY         both hit and hit_way differs
+3    VICTIM      both miss, LOAD or STORE, and victim differs
+4    WRITEBACK   writeback differs
+5    STATE       resulting state differs
+6    LOAD_DATA   a LOAD's bytes differ from the shadow's (hit or data operation)
+7    EVICT       an eviction's way is not PENDING, its tag differs, or its data
+                 differs
+8    FILL        a fill's way is not PENDING
+9    MALFORMED   a trace record is malformed
+10   ECC         the tag row read by the event has a double error
+11   STAMP       a stamp was skipped
+12   OVERFLOW    a missed access found the in-flight table full for 256 cycles
+===  ==========  ===========================================================
+
+A LOAD's data is checked only when the shadow hits, or in its data operation.
+After the first mismatch the shadow may no longer follow the emulated cache, so
+later mismatches can be consequences of the first.
+
+Triggers and log
+================
+
+An event with any class set is a mismatch. In the cycle at edge E8 of that event
+(see Pipeline), trig_mismatch is 1 for one cycle and trig_summary shows the
+classes of all mismatches of that cycle.
+
+===  ==========================
+bit  trig_summary
+===  ==========================
+0    HIT or WAY
+1    VICTIM or WRITEBACK
+2    STATE
+3    LOAD_DATA
+4    EVICT or FILL
+5    MALFORMED
+6    ECC
+7    STAMP or OVERFLOW
+===  ==========================
+
+trig_stop rises with the first mismatch while CTRL.stop_en is 1 and stays high
+until STATUS.stop is written with 1.
+
+Each mismatch writes one 64-bit log entry into the 256-entry log, oldest first.
+Mismatches of one cycle are written in the order bank 0 to bank 3, then the
+tracker's own (MALFORMED, STAMP, OVERFLOW). A mismatch that finds the log or
+its write queue full is counted as LOG_DROPPED and not written.
+
+=======  ================================================================
+bits     log entry
+=======  ================================================================
+15:0     stamp
+27:16    class mask, bit 16+k-1 for class k
+29:28    source: 0 lane 0, 1 lane 1, 2 line record, 3 data operation
+31:30    bank (addr[7:6])
+63:32    addr[37:6] of the line
+=======  ================================================================
+
+Pipeline
+========
+
+All stages run on the core clock. Edges count from the edge at which the
+record is accepted (E0).
+
+====  ===========  ==============================================================
+edge  level        register and the work before it
+====  ===========  ==============================================================
+E0    tracker      trace input register (a line record: its line buffer entry)
+E1    tracker      decode, stamp order, in-flight search, bank schedule, issue
+E2    top          crossbar register under each bank
+E3    bank         tag macro address; request fields registered
+E4    bank         corrected row; line data register for a fill or eviction
+E5    bank         compare: hit, way, victim, writeback, state, PLRU, line state
+E6    bank         data macro address of the beat (all four for fill, eviction)
+E7    bank         result: data compare and outcome classes
+E8    tracker      merge into trigger register and log queue
+====  ===========  ==============================================================
+
+A record that meets no contention is accepted at E0 and raises its trigger at
+E8, 8 cycles later, against the bound of 9.
+
+A line or PLRU update is seen by the next slot's access to the same set: a fill
+writes the tag row at its own E3, so the access in the next slot reads the new
+row, and line state and PLRU written at E5 are bypassed to the next slot's
+compare.
+
+Bank schedule
+=============
+
+Banks never stall. Each cycle the tracker chooses one operation for each bank
+and keeps a mirror of each bank's write buffers and fill-row buffer, so that its
+choices never collide inside a bank.
+
+=======  =============  ===================================================
+op code  operation      macros
+=======  =============  ===================================================
+0        ACCESS         tag row read at E3, beat macro read at E6 (LOAD and
+                        STORE)
+1        DATA           tag row read at E3, beat macro read at E6
+2        FILL           tag row write at E3 (parked row), all beats written
+                        at E6
+3        FILL_READ      tag row read at E3 into the bank's fill scratch row
+4        EVICT          tag row read at E3, all beats read at E6
+=======  =============  ===================================================
+
+Write buffers
+-------------
+
+A store is a read-modify-write of one beat. Each data macro has a one-entry
+write buffer that holds a merged beat with its set and way. The rules, which
+the bank and the tracker's mirror both follow exactly, are stated on the
+request fields so that both sides compute them alike.
+
+- A slot uses macro b when its operation is an ACCESS or DATA of kind LOAD or
+  STORE to beat b, a FILL or an EVICT. A STORE to beat b does not use macro b
+  when the previous slot of that bank was a LOAD or STORE ACCESS or DATA to the
+  same set, tag and beat: it takes that slot's beat (or the buffer, which holds
+  it) and skips its own read.
+- In a slot that does not use macro b, a full buffer b is written to the macro
+  at E6 and becomes empty.
+- A STORE that hits or a STORE data operation loads its merged beat into buffer
+  b at E7. The tracker issues a STORE to beat b only when its buffer will be
+  empty at that point, or holds the same set and tag, or the store skips its
+  read. Otherwise the store waits a slot.
+- A read of the buffered set, way and beat takes the buffer.
+- A FILL or EVICT of a set and way discards a buffered beat of that set and way,
+  in the bank and in the mirror, after its own read.
+
+The mirror treats every STORE as filling its buffer, even one that will miss, so
+it can only be more careful than the bank. Stores to one beat of different lines
+in consecutive slots run at one per two cycles, which is the limit of a
+single-port macro.
+
+Fill-row buffer
+---------------
+
+A primary miss parks the row that its fill will write (the other ways' code
+words and the new tag's, with the set and way) in the bank's fill-row buffer of
+four entries, when the request asks it to (req_park). The tracker asks for it
+when its mirror has a free entry. Every row write to a set updates the parked
+rows of that set. A FILL writes its parked row at its own E3 and frees it. A
+fill whose miss found the buffer full issues as FILL_READ, a free slot, then
+FILL, and costs its bank three slots. So a fill costs its bank one cycle while
+at most four misses are outstanding in a bank, and three beyond that.
+
+Throughput
+==========
+
+- Two records to different banks issue in one cycle. Two records to one bank
+  issue lane 0 first and lane 1 in the next cycle. Two accesses per cycle to
+  different banks, one per cycle to a single bank.
+- A fill costs its bank one slot while at most four misses are outstanding in
+  that bank.
+- Stores to one beat of different lines: one per two cycles.
+- The line buffer has four entries, each held from acceptance until its bank has
+  taken the line data at E4, so the line channel carries one record every two
+  cycles when fills and evictions go to one bank, and up to one per cycle when
+  they are spread.
+
+Resets
+======
+
+rst_n resets the core domain and hresetn the AHB domain. Each is asserted
+asynchronously and released through two-flop synchronizers in both clock
+domains. Each reset must be held low for at least 16 cycles of core_clk and 4
+cycles of hclk (20 ns at 870 MHz and 200 MHz).
+
+- rst_n alone: the shadow is emptied, checking is off, the log is emptied, the
+  counters are cleared, trace_ready and line_ready fall at once with rst_n and
+  stay low until the internal reset has ended. An AHB access to any register
+  while the core domain is in reset gets an ERROR response. The AHB half of the
+  bridge is cleared, so no transfer in progress is performed after the reset.
+- hresetn alone: the AHB slave and both halves of the bridge are cleared.
+  Checking goes on.
+- Both: as each alone.
+
+After a core reset, checking is off until software sets CTRL.check_en, and the
+emulated cache must be empty at that point (see the integration notes).
+
+Partitions
+==========
+
+Every partition output comes from a flop. Every partition input meets a flop or
+a macro pin first, except the tracker's rsp0_ to rsp3_ and lev_ inputs, which go
+through the result merge and the stamp-order logic into flops in the same
+cycle. No path runs through a partition combinationally. All partition ports
+are on core_clk.
+
+cmc_bank
+--------
+
+==================  =====  ====================================================
+port                dir    use
+==================  =====  ====================================================
+clk                 in     core clock
+rst_n               in     synchronous reset, active low
+req_valid           in     an operation in this slot
+req_op[2:0]         in     ACCESS, DATA, FILL, FILL_READ, EVICT (op codes above)
+req_kind[1:0]       in     LOAD, STORE, DOWNGRADE, INVALIDATE; for a FILL the
+                           kind of the access that rides with it
+req_src[1:0]        in     log source: lane 0, lane 1, line record, data op
+req_stamp[15:0]     in     stamp, returned with the result
+req_set[5:0]        in     set (addr[13:8])
+req_tag[33:0]       in     tag (addr[47:14])
+req_beat[1:0]       in     beat of the access
+req_offset[3:0]     in     byte in beat
+req_size[1:0]       in     log2 of the size
+req_data[63:0]      in     load or store data
+req_way[1:0]        in     way of a fill, eviction or data operation, or the
+                           reserved way of a secondary miss
+req_secondary       in     the access is a secondary miss
+req_park            in     park the fill row of a primary miss
+req_ride            in     a FILL carries its oldest waiting access
+req_rep_hit         in     reported outcome: hit
+req_rep_way[1:0]    in     reported hit way
+req_rep_victim[1:0] in     reported victim
+req_rep_wb          in     reported writeback
+req_rep_state[3:0]  in     reported resulting state
+req_inj_way[1:0]    in     ECC injection: way of the next row write
+req_inj_a[6:0]      in     bit 6 enables, bits 5:0 give the code word bit
+                           (0 to 40) to flip on this FILL's row write
+req_inj_b[6:0]      in     a second bit
+line_data[511:0]    in     line buffer bus, taken at E4 of a FILL or EVICT
+rsp_valid           out    a result (E7)
+rsp_class[11:0]     out    class mask, bit k-1 for class k
+rsp_stamp[15:0]     out    stamp
+rsp_src[1:0]        out    source
+rsp_addr[29:0]      out    {tag[23:0], set}, so addr[37:8]
+evt_hit             out    shadow hit of a LOAD or STORE ACCESS
+evt_miss            out    shadow miss of a LOAD or STORE ACCESS
+evt_fill            out    a FILL
+evt_evict           out    an EVICT
+evt_ecc             out    a corrected tag row
+scan_en             in     scan shift enable
+scan_in[3:0]        in     scan chain inputs
+scan_out[3:0]       out    scan chain outputs
+==================  =====  ====================================================
+
+All evt_ outputs are one-cycle pulses at E7 with the result. rsp_valid is 1 for
+every operation that was issued, with rsp_class 0 when it matched. A
+FILL_READ gives no result.
+
+cmc_tracker
+-----------
+
+The tracker sends two decoded access lanes and one operation lane, and a
+command for each bank that picks one of them. The crossbar registers in the top
+take the picked lane for each bank.
+
+=========================  =====  =============================================
+port                       dir    use
+=========================  =====  =============================================
+clk, rst_n                 in     core clock, synchronous reset
+trace_valid[1:0]           in     record valid per lane
+trace_record[383:0]        in     records
+trace_ready                out    ready flop (the top gates it with rst_n)
+trig_mismatch              out    trigger register
+trig_stop                  out    trigger register
+trig_summary[7:0]          out    trigger register
+iss_cmd0[1:0] to           out    for each bank: 0 none, 1 lane 0, 2 lane 1,
+iss_cmd3[1:0]                     3 operation lane
+iss_l0_*, iss_l1_*         out    access lanes: the bank request fields from
+                                  req_op to req_rep_state (without req_inj)
+iss_op_*                   out    operation lane: the same fields
+iss_lev_take               out    the line buffer's head was issued
+iss_lev_bank[1:0]          out    bank of that line operation
+lev_valid                  in     line buffer head present
+lev_kind                   in     0 fill, 1 eviction
+lev_addr[47:6]             in     line address
+lev_way[1:0]               in     way
+lev_stamp[15:0]            in     stamp
+rsp0_* to rsp3_*           in     bank results (rsp_valid to rsp_addr)
+csr_valid                  in     register request (pulse)
+csr_write                  in     write
+csr_addr[5:0]              in     word address (haddr[7:2])
+csr_wdata[31:0]            in     write data
+csr_ack                    out    request done (pulse)
+csr_error                  out    address not in the tracker
+csr_rdata[31:0]            out    read data
+evt_access[1:0]            out    records applied this cycle (0 to 2)
+evt_mismatch[2:0]          out    mismatches this cycle (0 to 5)
+evt_log_dropped            out    a mismatch was not logged
+scan_en, scan_in[3:0]      in
+scan_out[3:0]              out
+=========================  =====  =============================================
+
+iss_lev_take is a flop set in the issue cycle (E1), and the top advances the
+line buffer's head on it. A line operation's data is taken from the entry that
+was the head when it issued.
+
+cmc_top
+-------
+
+The top holds the line buffer (four entries), the crossbar and its registers
+under each bank, the line data bus, the AHB-Lite slave and bridge, the ID and
+ECC_INJECT registers, the event counters, the reset synchronizers and
+distribution flops, the ready gates, and the scan ports. The ECC injection
+fields go into the next FILL that passes the crossbar, and that FILL disarms
+the register.
