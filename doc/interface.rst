@@ -3,7 +3,7 @@ Interface
 =========
 
 This is what is seen at the ports and registers of cmc_top. The rules behind
-it are in the specification (doc/spec.rst).
+it are in the orpiment-cmc specification.
 
 Ports
 =====
@@ -72,23 +72,23 @@ with ahb_hreadyout low. Writes to read-only registers are ignored.
 Registers
 =========
 
-===========  ========  =====  ===================================================
-address      name      acc    content
-===========  ========  =====  ===================================================
-0x000        ID        r      0x434D4301
-0x004        CTRL      rw     [0] check_en, [1] stop_en, [2] log_en; reset 0
-0x008        STATUS    rw1c   [0] stop (trig_stop), [1] log_full (r),
-                              [2] log_empty (r)
-0x00C        ECC_INJ   rw     [5:0] bit A, [6] A enable, [13:8] bit B,
-                              [14] B enable, [17:16] way, [31] armed
-0x010        LOG_COUNT r      [8:0] entries held (0 to 256)
-0x014        LOG_LO    r      oldest entry, bits 31:0 (0 when empty)
-0x018        LOG_HI    r      oldest entry, bits 63:32 (0 when empty)
-0x01C        LOG_POP   w      any write removes the oldest entry
-0x020        STAMP     r      [15:0] next stamp expected, [16] synchronized
-0x100+8i     CNTi_LO   r      counter i, bits 31:0; the read captures bits 47:32
-0x104+8i     CNTi_HI   r      bits 47:32 as captured by the last CNTi_LO read
-===========  ========  =====  ===================================================
+===========  =========  =====  ===================================================
+address      name       acc    content
+===========  =========  =====  ===================================================
+0x000        ID         r      0x434D4301
+0x004        CTRL       rw     [0] check_en, [1] stop_en, [2] log_en; reset 0
+0x008        STATUS     rw1c   [0] stop (trig_stop), [1] log_full (r),
+                               [2] log_empty (r)
+0x00C        ECC_INJ    rw     [5:0] bit A, [6] A enable, [13:8] bit B,
+                               [14] B enable, [17:16] way, [31] armed
+0x010        LOG_COUNT  r      [8:0] entries held (0 to 256)
+0x014        LOG_LO     r      oldest entry, bits 31:0 (0 when empty)
+0x018        LOG_HI     r      oldest entry, bits 63:32 (0 when empty)
+0x01C        LOG_POP    w      any write removes the oldest entry
+0x020        STAMP      r      [15:0] next stamp expected, [16] synchronized
+0x100+8i     CNTi_LO    r      counter i, bits 31:0; the read captures bits 47:32
+0x104+8i     CNTi_HI    r      bits 47:32 as captured by the last CNTi_LO read
+===========  =========  =====  ===================================================
 
 ECC_INJ: writing it with bit 31 set arms it. The next FILL in any bank flips
 bit A and bit B (where enabled, each 0 to 40) of the chosen way's code word in

@@ -10,8 +10,8 @@ state, predicts the outcome that the emulated cache should report, and raises a
 trigger when the reported outcome or data differ. It is closed in ASAP7 at
 870 MHz (SS, 0.63 V, 100 C) and then taken to 900 MHz by timing ECOs.
 
-The ports and registers are given in the interface document (doc/interface.rst).
-This document gives the rules behind them.
+The ports and registers are given in the Interface document. This document
+gives the rules behind them.
 
 Shadowed cache
 ==============
@@ -75,9 +75,9 @@ kind        on a hit of way w                                            predict
 LOAD (0)    touch w, state unchanged, load data checked                   0
 STORE (1)   touch w, valid 1, dirty 1, EXCLUSIVE, store data merged      0
 DOWNGRADE   no touch, dirty 0, SHARED                                     old dirty
-(2)
+\(2)
 INVALIDATE  no touch, valid 0, dirty 0, INVALID                          old dirty
-(3)
+\(3)
 ==========  ===========================================================  =====================
 
 A DOWNGRADE or INVALIDATE that misses changes nothing and predicts victim 0
@@ -310,7 +310,9 @@ bit  trig_summary
 trig_stop rises with the first mismatch while CTRL.stop_en is 1 and stays high
 until STATUS.stop is written with 1.
 
-Each mismatch writes one 64-bit log entry into the 256-entry log, oldest first.
+Each mismatch writes one 64-bit log entry into the 256-entry log, oldest first,
+while CTRL.log_en is 1. With log_en at 0 no entry is written and none is
+counted as dropped, while triggers and the MISMATCH counter work as usual.
 Mismatches of one cycle are written in the order bank 0 to bank 3, then the
 tracker's own (MALFORMED, STAMP, OVERFLOW). A mismatch that finds the log or
 its write queue full is counted as LOG_DROPPED and not written.
@@ -421,10 +423,11 @@ Throughput
 - A fill costs its bank one slot while at most four misses are outstanding in
   that bank.
 - Stores to one beat of different lines: one per two cycles.
-- The line buffer has four entries, each held from acceptance until its bank has
-  taken the line data at E4, so the line channel carries one record every two
-  cycles when fills and evictions go to one bank, and up to one per cycle when
-  they are spread.
+- Line records issue at most one every two cycles. The line buffer shows the
+  tracker only its oldest entry (lev_), and the head moves on the cycle after
+  iss_lev_take, so the tracker ignores lev_ in the cycle after a take. Each of
+  the four entries is held from acceptance until its bank has taken the line
+  data at E4, about six cycles, so four entries keep up with that rate.
 
 Resets
 ======
@@ -450,7 +453,7 @@ Partitions
 ==========
 
 Every partition output comes from a flop. Every partition input meets a flop or
-a macro pin first, except the tracker's rsp0_ to rsp3_ and lev_ inputs, which go
+a macro pin first, except the tracker's rsp0\_ to rsp3\_ and lev\_ inputs, which go
 through the result merge and the stamp-order logic into flops in the same
 cycle. No path runs through a partition combinationally. All partition ports
 are on core_clk.
@@ -458,54 +461,54 @@ are on core_clk.
 cmc_bank
 --------
 
-==================  =====  ====================================================
-port                dir    use
-==================  =====  ====================================================
-clk                 in     core clock
-rst_n               in     synchronous reset, active low
-req_valid           in     an operation in this slot
-req_op[2:0]         in     ACCESS, DATA, FILL, FILL_READ, EVICT (op codes above)
-req_kind[1:0]       in     LOAD, STORE, DOWNGRADE, INVALIDATE; for a FILL the
-                           kind of the access that rides with it
-req_src[1:0]        in     log source: lane 0, lane 1, line record, data op
-req_stamp[15:0]     in     stamp, returned with the result
-req_set[5:0]        in     set (addr[13:8])
-req_tag[33:0]       in     tag (addr[47:14])
-req_beat[1:0]       in     beat of the access
-req_offset[3:0]     in     byte in beat
-req_size[1:0]       in     log2 of the size
-req_data[63:0]      in     load or store data
-req_way[1:0]        in     way of a fill, eviction or data operation, or the
-                           reserved way of a secondary miss
-req_secondary       in     the access is a secondary miss
-req_park            in     park the fill row of a primary miss
-req_ride            in     a FILL carries its oldest waiting access
-req_rep_hit         in     reported outcome: hit
-req_rep_way[1:0]    in     reported hit way
-req_rep_victim[1:0] in     reported victim
-req_rep_wb          in     reported writeback
-req_rep_state[3:0]  in     reported resulting state
-req_inj_way[1:0]    in     ECC injection: way of the next row write
-req_inj_a[6:0]      in     bit 6 enables, bits 5:0 give the code word bit
-                           (0 to 40) to flip on this FILL's row write
-req_inj_b[6:0]      in     a second bit
-line_data[511:0]    in     line buffer bus, taken at E4 of a FILL or EVICT
-rsp_valid           out    a result (E7)
-rsp_class[11:0]     out    class mask, bit k-1 for class k
-rsp_stamp[15:0]     out    stamp
-rsp_src[1:0]        out    source
-rsp_addr[29:0]      out    {tag[23:0], set}, so addr[37:8]
-evt_hit             out    shadow hit of a LOAD or STORE ACCESS
-evt_miss            out    shadow miss of a LOAD or STORE ACCESS
-evt_fill            out    a FILL
-evt_evict           out    an EVICT
-evt_ecc             out    a corrected tag row
-scan_en             in     scan shift enable
-scan_in[3:0]        in     scan chain inputs
-scan_out[3:0]       out    scan chain outputs
-==================  =====  ====================================================
+===================  =====  ====================================================
+port                 dir    use
+===================  =====  ====================================================
+clk                  in     core clock
+rst_n                in     synchronous reset, active low
+req_valid            in     an operation in this slot
+req_op[2:0]          in     ACCESS, DATA, FILL, FILL_READ, EVICT (op codes above)
+req_kind[1:0]        in     LOAD, STORE, DOWNGRADE, INVALIDATE; for a FILL the
+                            kind of the access that rides with it
+req_src[1:0]         in     log source: lane 0, lane 1, line record, data op
+req_stamp[15:0]      in     stamp, returned with the result
+req_set[5:0]         in     set (addr[13:8])
+req_tag[33:0]        in     tag (addr[47:14])
+req_beat[1:0]        in     beat of the access
+req_offset[3:0]      in     byte in beat
+req_size[1:0]        in     log2 of the size
+req_data[63:0]       in     load or store data
+req_way[1:0]         in     way of a fill, eviction or data operation, or the
+                            reserved way of a secondary miss
+req_secondary        in     the access is a secondary miss
+req_park             in     park the fill row of a primary miss
+req_ride             in     a FILL carries its oldest waiting access
+req_rep_hit          in     reported outcome: hit
+req_rep_way[1:0]     in     reported hit way
+req_rep_victim[1:0]  in     reported victim
+req_rep_wb           in     reported writeback
+req_rep_state[3:0]   in     reported resulting state
+req_inj_way[1:0]     in     ECC injection: way of the next row write
+req_inj_a[6:0]       in     bit 6 enables, bits 5:0 give the code word bit
+                            (0 to 40) to flip on this FILL's row write
+req_inj_b[6:0]       in     a second bit
+line_data[511:0]     in     line buffer bus, taken at E4 of a FILL or EVICT
+rsp_valid            out    a result (E7)
+rsp_class[11:0]      out    class mask, bit k-1 for class k
+rsp_stamp[15:0]      out    stamp
+rsp_src[1:0]         out    source
+rsp_addr[29:0]       out    {tag[23:0], set}, so addr[37:8]
+evt_hit              out    shadow hit of a LOAD or STORE ACCESS
+evt_miss             out    shadow miss of a LOAD or STORE ACCESS
+evt_fill             out    a FILL
+evt_evict            out    an EVICT
+evt_ecc              out    a corrected tag row
+scan_en              in     scan shift enable
+scan_in[3:0]         in     scan chain inputs
+scan_out[3:0]        out    scan chain outputs
+===================  =====  ====================================================
 
-All evt_ outputs are one-cycle pulses at E7 with the result. rsp_valid is 1 for
+All evt\_ outputs are one-cycle pulses at E7 with the result. rsp_valid is 1 for
 every operation that was issued, with rsp_class 0 when it matched. A
 FILL_READ gives no result.
 
@@ -566,3 +569,444 @@ ECC_INJECT registers, the event counters, the reset synchronizers and
 distribution flops, the ready gates, and the scan ports. The ECC injection
 fields go into the next FILL that passes the crossbar, and that FILL disarms
 the register.
+
+Clocks and modes
+================
+
+The figures from here on are planned. The runs table will hold the measured
+ones as the runs supply them.
+
+========  =====  ========  ============================================  =====
+clock     port   SDC name  func                                          shift
+========  =====  ========  ============================================  =====
+core      clk    core_clk  1.149 ns (870 MHz), and 1.111 ns (900 MHz)    10 ns
+                           after the ECO
+AHB-Lite  hclk   ahb_clk   5.0 ns (200 MHz), asynchronous to core_clk    10 ns
+========  =====  ========  ============================================  =====
+
+Setup uncertainty is 3% of the period and hold uncertainty is 8 ps. On core_clk
+3% is 34.5 ps at 870 MHz and 33.3 ps at 900 MHz. The SDC writes 35 ps at both,
+so the base and the ECO are constrained alike. ahb_clk gets 150 ps, and both
+clocks get 300 ps in shift.
+
+=====  =======  =========  ==============================================
+mode   scan_en  scan_mode  use
+=====  =======  =========  ==============================================
+func   0        0          normal operation, timed at the func periods
+shift  1        1          scan shift on both clocks at 10 ns
+=====  =======  =========  ==============================================
+
+In shift the reset synchronizers are bypassed by the pins and the clock gates
+are open (see Scan). The two clocks stay asynchronous in both modes, and no scan
+chain runs from one to the other.
+
+Clock crossing
+--------------
+
+The AHB-Lite slave runs on hclk and every register is in the core domain, so
+each register transfer crosses the bridge and comes back. The hclk half loads
+the address, direction and write data into holding registers and then flips its
+request toggle. The core half takes the toggle through a two-flop synchronizer,
+performs the access when it sees the change, loads the read data into its own
+holding register and flips the acknowledge toggle. The hclk half takes that
+through its own two-flop synchronizer and ends the transfer. Each side holds its
+bus from before its toggle flips until the other side answers, so a holding
+register never changes while the other clock may sample it. The number of wait
+states can vary by an edge of each clock, because a synchronizer may resolve a
+cycle late, and the testbench must not count on an exact number.
+
+The receiver takes a holding register into its own flops no earlier than the
+edge after its second synchronizer stage has caught the new toggle. That edge
+comes at least two periods of the receiving clock after the first stage could
+first have caught it. These are the only paths between the clocks, and the
+constraints treat them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - paths
+     - exception
+     - reason
+   * - holding registers and toggles, in both directions
+     - datapath-only maximum delay of one core_clk period
+     - A bus that settles within one core_clk period of its launch is stable for
+       at least one full period of the receiving clock before it is sampled.
+       The bound is kept instead of a false path, so a long route can't eat
+       that margin.
+   * - rst_n and hresetn to the asynchronous pins of the reset synchronizers
+     - false path
+     - Assertion is asynchronous by design. Release reaches the logic only
+       through the synchronizer, whose second stage gives a metastable first
+       stage a full period to resolve.
+   * - rst_n through the ready gates to trace_ready and line_ready
+     - false path
+     - The gate acts only on assertion, which is asynchronous. A record taken
+       at the edge where rst_n falls is discarded by the reset anyway. The rise
+       of ready is timed from the ready flop.
+
+The testbench must assert that no holding register changes between its toggle
+and the answer, because the crossing check of the sign-off does not judge data
+stability.
+
+Clock tree
+----------
+
+clk enters at the middle of the south edge. The top's tree runs a trunk along
+the south strip to the partitions' clk pins on their south edges and to the
+top's own flops, and it reaches the north strip through the channels between
+partitions. The trunk is balanced against the insertion delay that each
+partition's Liberty view gives at its clk pin, so every flop and SRAM clock pin
+sees about the same delay from the clk port. Inside a partition the SRAM clock
+pins hang on the register tree rather than on a tree of their own, so they are
+balanced with the flops that drive their address and data. Clocking the SRAMs
+about 50 ps ahead of their registers would help both the read path and the SRAM
+input hold, and we plan to try it in the partitions before the freeze.
+
+hclk enters at the south-west, beside the AHB-Lite slave. It clocks only the
+slave, the hclk half of the bridge and two reset synchronizers, so its tree is
+small and local.
+
+Reset implementation
+====================
+
+Each reset pin is synchronized into both clock domains, so four two-flop
+synchronizers sit in the top.
+
+=======  ========  ==============================================================
+reset    domain    what the synchronized copy clears
+=======  ========  ==============================================================
+rst_n    core_clk  tracker and banks (through distribution flops), line buffer,
+                   crossbar registers, core half of the bridge, registers,
+                   counters
+rst_n    ahb_clk   hclk half of the bridge. It also gives the ERROR response.
+hresetn  ahb_clk   AHB-Lite slave and the hclk half of the bridge
+hresetn  core_clk  core half of the bridge
+=======  ========  ==============================================================
+
+A synchronizer's flops take the pin on their asynchronous reset, so its output
+is asserted at once and released two edges after the pin rises. These eight
+flops (DFFASRHQNx1) are the only ones with an asynchronous reset. ASAP7 has no
+scan flop with one, so they are not on a scan chain. The core copy of rst_n
+goes to a distribution flop near each partition, and a partition sees rst_n as
+an ordinary synchronous input one edge later. The hclk copy of rst_n passes one
+more flop after its synchronizer. In scan_mode a multiplexer after each
+synchronizer passes the pin instead, so a tester controls reset directly.
+
+trace_ready and line_ready are ANDed with the rst_n pin beside their ports.
+They fall as soon as rst_n falls, with or without a clock, and stay low until
+the internal reset has ended. After rst_n rises the synchronizer takes two edges
+(three when its first stage resolves late) and the distribution flop one more,
+so ready rises no sooner than the fourth core_clk edge. The testbench must wait
+for ready rather than count edges.
+
+While its hclk copy of rst_n is asserted, the slave answers every register
+transfer with ERROR and passes nothing to the bridge. A transfer that is
+already waiting on the bridge when the copy asserts ends with ERROR too. The
+copy is released at least one hclk period (5 ns) after rst_n rises, and a
+request then needs two more core_clk edges to cross the bridge, so it always
+finds the core domain out of reset.
+
+Minimum reset length
+--------------------
+
+Each reset must stay low for 16 core_clk and 4 hclk cycles (see Resets). We
+count the edges in series from assertion, with no credit for the asynchronous
+assertion of the synchronizers, and assume that a pipeline stage may be emptied
+by flushing rather than by its own reset.
+
+======================================================================  =====
+core_clk step                                                           edges
+======================================================================  =====
+reset synchronizer, two stages                                          2
+distribution flop                                                       1
+pipeline E0 to E8 emptied, with no record accepted                      9
+bridge request synchronizer and edge detection, clearing the request    3
+spare                                                                   1
+total                                                                   16
+======================================================================  =====
+
+======================================================================  =====
+hclk step                                                               edges
+======================================================================  =====
+reset synchronizer, or the flop behind the hclk copy of rst_n           2
+bridge acknowledge synchronizer, clearing the acknowledge               2
+total                                                                   4
+======================================================================  =====
+
+Because the two halves of the bridge clear on different clocks, the length
+must also cover the wait for the other half. The request toggle is cleared at
+most two hclk edges (10 ns) after assertion, and the core half has taken it in
+three core_clk edges later, by about 13.5 ns. The acknowledge toggle is cleared
+within three core_clk edges (3.5 ns), and the hclk half has taken it in three
+hclk edges after that, by about 18.5 ns. Both fall inside the 20 ns that 4 hclk
+cycles give. At 900 MHz 16 core_clk cycles are 17.8 ns, so hclk sets the length
+at both frequencies.
+
+Floorplan
+=========
+
+The die is about 475 by 192 um, with the long edges north and south (2.5 to 1).
+The partitions form one row between two strips of top logic.
+
+::
+
+      north strip, 30 um: line pins over bank1 and bank2, line buffer,
+                          512-bit line bus, lev_ west to the tracker
+    W +---------+---------+---------+---------+---------+ E
+    e | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 136 um,
+    s |         |         |         |         |         |  channels of at
+    t +---------+---------+---------+---------+---------+  most 12 um
+      south strip, 25 um: lanes east, crossbar registers under each bank,
+                          results west, AHB-Lite slave, bridge, registers
+                          and counters at the west end, clk at the middle
+
+The row is 136 um tall because a bank stacks its 84 um data macros over its
+46.8 um tag macro (130.8 um) with about 5 um of halo and rows. The north strip,
+the row and the south strip make 191 um, and the die is 192 um with its edge
+margin. A bank's width is set mostly by its macros (see Banks) and the
+tracker's by its utilization. Four banks of about 97 um leave about 85 um for
+the tracker and the four channels between partitions, which are at most 12 um.
+
+The north strip carries the 512-bit line bus and the 62-bit lev\_ bus east to
+west, 574 wires beside the line buffer's cells. M4 (48 nm pitch) and M6 (64 nm)
+give 36.5 tracks per um, or about 22 at 60% use, so the buses need 26.2 um. We
+plan 30 um to leave room for the line buffer's own wiring. The south strip is
+planned at 25 um. By the same count it carries about 740 wires beside the
+tracker and needs about 34 um, so its width is open (Design review, row S6).
+
+Banks
+-----
+
+In a bank the four data macros stand along the north edge in two facing pairs:
+D0 mirrored (MY), a channel, D1, then D2 mirrored, a channel, D3. The macro pins
+are on the west edge at R0, so every data pin faces a channel of 12 to 16 um,
+which holds the beat merge and compare logic for its pair. D1 and D2 stand back
+to back. That sets a bank's width at about 91 to 99 um plus halos, close to the
+least its macros allow. The tag macro (33.25 by 46.8 um) sits at the south
+centre with its pins towards the compare logic. Macros are placed R0 or MY,
+never R90, on the manufacturing grid.
+
+A bank of about 97 by 136 um leaves about 5,000 um² outside its macros and
+halos of about 1 um, so at 54% it holds about 2,700 um² of standard cells on
+its final database. This is an estimate, and the first placement will show how
+near the bank's cells come.
+
+The line_data pins lie on the bank's north edge over the two channels. 512 pins
+at the M5 pitch of 48 nm take 24.6 um, so the channels must be at least about
+12.5 um wide each, or the pins use M3 as well.
+
+Pins
+----
+
+=========  =====  ==============================================================
+level      edge   pins
+=========  =====  ==============================================================
+cmc_top    west   trace_valid, trace_record, trace_ready, trig\_ (the tracker's
+                  own pins at the die edge, trace_ready and its gate in the
+                  south strip's west end)
+cmc_top    north  line\_ (over bank1 and bank2)
+cmc_top    south  clk at the middle, hclk and the AHB-Lite ports at the west end,
+                  rst_n, hresetn, scan ports
+tracker    west   trace_valid, trace_record, trace_ready, trig\_
+tracker    north  lev\_, iss_lev_take, iss_lev_bank
+tracker    south  clk, rst_n, iss\_, rsp0\_ to rsp3\_, csr\_, evt\_, scan ports
+bank       north  line_data
+bank       south  clk, rst_n, req\_, rsp\_, evt\_, scan ports
+=========  =====  ==============================================================
+
+Layers and congestion
+---------------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so no top
+signal can run east to west over a partition, and every east-west bus uses a
+strip. Partitions have M1 and M2 rails and M5 and M6 straps, with their supply
+pins on the M6 straps. The top has M7 straps over the whole die, joined to the
+partitions' M6, and these are the block's supply pins.
+
+The SRAM pins all lie on one edge on M4, at 48 nm pitch on fakeram7_64x256 (523
+pins in 25 um) and 288 nm on the others. We judge congestion there by each
+net's excess length over its minimum Steiner tree and by a fine-grid map at the
+pins, not by global edge overflow alone (Swartz, "Global routing", slides
+"Calculating Detour Length" and "Minimizing Vertical Constraints").
+
+Budgets
+=======
+
+Top ports
+---------
+
+Each delay outside the block is a share of its clock's period. The rest is left
+inside, in ps, and the setup uncertainty, the clock insertion delay at the port
+flop and the flop's own setup or clock-to-output come out of it.
+
+=============  ========  ======================  ======================
+ports          outside   870 MHz outside/inside  900 MHz outside/inside
+=============  ========  ======================  ======================
+trace inputs   65%       747 / 402               722 / 389
+trace_ready    65%       747 / 402               722 / 389
+trig\_         50%       575 / 575               556 / 556
+line inputs    45%       517 / 632               500 / 611
+line_ready     40%       460 / 689               444 / 667
+AHB-Lite       50%       2,500 / 2,500           2,500 / 2,500
+scan (func)    50%       575 / 575               556 / 556
+scan (shift)   50%       5,000 / 5,000           5,000 / 5,000
+=============  ========  ======================  ======================
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 5 fF. The
+trace inputs leave 389 ps at 900 MHz to their first flop, so those flops sit at
+the west edge. trace_ready is the tightest. After 35 ps of uncertainty, 354 ps
+must hold the insertion delay to the ready flop, its clock-to-output, the reset
+gate and the port buffer. The balanced tree's insertion delay is a large part
+of that, so the ready flop may need an early clock tap, which the first clock
+tree run will show. The minimum input delay is 0, so an input path must be at
+least as long as the insertion delay at its first flop at the fast corner, and
+the trace and line inputs will take hold buffers.
+
+Partition ports
+---------------
+
+A partition port path runs from a flop in one level to a flop or macro pin in
+another within one core_clk cycle (1,114 ps at 870 MHz and 1,076 ps at 900 MHz
+after uncertainty). We split the cycle into the driving side, the top's wire and
+the receiving side, and the partitions' SDC writes the outer parts as input and
+output delays. A port that meets a flop or a macro pin at once keeps only its
+buffer and the flop's setup or clock-to-output inside the partition, and the
+wire gets the rest. rsp0\_ to rsp3\_ and lev\_ keep logic in front of their flops
+inside the tracker, so the wire gets only what that logic leaves, and it is
+repeated. The split is revised once from the wire delays of the first placed
+top. Distances are planned or estimated.
+
+==========================  ======================  ======================  ========
+ports                       from                    to                      distance
+==========================  ======================  ======================  ========
+iss\_                       tracker issue           crossbar register       up to
+                            register (E1)           under each bank (E2)    400 um
+req\_                       crossbar register (E2)  tag macro address and   under
+                                                    request flops (E3)      30 um
+line_data                   line buffer entry       bank line data          up to
+                                                    register (E4)           200 um
+rsp\_, rsp0\_ to rsp3\_     bank result register    merge into the trigger  400 um
+                            (E7)                    register (E8), no flop
+lev\_                       line buffer head (E0)   stamp order and         300 um
+                                                    in-flight search into
+                                                    the issue register
+                                                    (E1), no flop
+iss_lev_take, iss_lev_bank  tracker flop            line buffer head        300 um
+evt\_                       bank and tracker flops  counters at the west    up to
+                                                    end                     400 um
+csr\_                       bridge, west end        tracker flops           short
+==========================  ======================  ======================  ========
+
+Utilization
+-----------
+
+Utilization is the standard-cell area (logic, flops, buffers, clock tree and
+taps, without fill or decap) over the core area outside the macros and their
+halos. It is measured on the final database of each level by the project's own
+script. The targets are 54% for a bank and 52% for the tracker. The first
+outline takes the first placed cell area times about 1.2, because the clock
+tree, repair and SRAM hold buffers add 8 to 24%. Each of a bank's 816 SRAM
+inputs needs about 50 ps of hold buffering at the fast corner. The outline is
+re-sized once from the first routed run, before the freeze.
+
+Static IR drop
+--------------
+
+The specification's 3% per rail is 18.9 mV at 0.63 V. Because the drops of the
+levels add, it is shared as 1.5% (9.45 mV) from the top's M7 pins to the
+partitions' M6 pins and 1.5% inside each partition. The macros count at fixed
+power, and the standard cells take their activity from the sustained workload.
+
+=========  =================================  ==============
+level      macros                             macro power
+=========  =================================  ==============
+bank       four 256x128 at 3.0 mW, one        14.0 mW
+           64x256 at 2.0 mW
+tracker    one 256x64 at 1.5 mW               1.5 mW
+block      21 macros                          57.5 mW (91 mA)
+=========  =================================  ==============
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT, and SLVT comes only from repair. The
+specification's limit is 35% SLVT, and the 870 MHz base keeps under 30% to
+leave room for the ECO. The ECO may touch only 3% of a partition's cells (about
+600 in a bank and 660 in the tracker). At about six cells a path, that repairs
+perhaps a hundred paths. So the base is placed and repaired with a setup
+margin of 40 ps (the two periods differ by 38 ps), while its SDC and sign-off
+stay at 870 MHz. Before the freeze we count the endpoints with less than 38 ps
+of slack at 870 MHz to show that the ECO can cover them.
+
+Latency
+-------
+
+A record that meets no contention is accepted at E0 and raises its trigger at
+E8 (see Pipeline), 8 cycles against the bound of 9. The spare cycle can't pay
+for input flops on both rsp0\_ to rsp3\_ and lev\_, because together they would
+put a line record at 10 cycles (Design review, row R3).
+
+Derived limits
+--------------
+
+The limits stated under Throughput follow from the bank schedule.
+
+- Stores to one beat of different lines, one per two cycles. Each such store
+  reads its beat at E6 and later writes the merged beat, and a single-port macro
+  does one or the other in a cycle. The second store can't skip its read
+  because it is on another line, so it waits a slot while the buffer drains.
+- A fill costs three slots once a bank has more than four misses outstanding. A
+  miss that finds the fill-row buffer full parks nothing, so its fill first
+  reads the row (FILL_READ) into the fill scratch row at E4. The FILL that
+  writes it at its own E3 can come two slots later at the earliest, and the
+  slot between stays free.
+- The line rate is set by the four line buffer entries, held from arrival until
+  their bank's E4, and by the head handshake on iss_lev_take.
+
+Scan
+====
+
+Scan is inserted by the project's own script on the database, because
+scan_replace fails on ASAP7. The script swaps every DFFHQN for SDFH and stitches
+the chains by location. The eight reset synchronizer flops have no scan
+equivalent and stay off the chains.
+
+=========  ======  ==========================================================
+level      chains  content
+=========  ======  ==========================================================
+bank       4       scan_in[3:0] to scan_out[3:0]
+tracker    4       scan_in[3:0] to scan_out[3:0]
+cmc_top    8       seven of balanced length joining the 20 partition chains
+                   and the top's core_clk flops, and one of the hclk flops
+                   alone
+=========  ======  ==========================================================
+
+A lockup latch (DLLx1) is placed at each hop between partitions, so a chain
+does not depend on the skew between two partitions' trees. The hclk flops have
+a chain of their own, so shift never crosses between the clocks. No chain may
+end on the first stage of a synchronizer. In scan_mode the reset pins bypass the
+synchronizers and the clock gates are open. A shift simulation through every
+chain is part of the project's own checks.
+
+ECO to 900 MHz
+==============
+
+Once the 870 MHz base signs off at every level, its netlist, macros, pins,
+floorplan and clock tree are frozen. The base's RTL and scripts stay as they are,
+so that make still rebuilds its databases. The ECO is a script on the routed
+databases, and any RTL or test change would be a patch that make applies to a
+copy (none is planned).
+
+A round may resize cells, swap their threshold voltage and add buffers, then
+legalize the new and resized cells and reroute the nets it touched. All rounds
+together touch at most 3% of any partition's cells, counted against the base.
+The top's own logic is held to the same share. SLVT stays within the
+specification's 35%.
+
+Each level has a second sign-off configuration for the ECO. It keeps the
+specification's limits with the period at 1.111 ns (35 ps of setup uncertainty
+as before) and adds a [frozen] table whose start is the base's routed database. The table keeps the
+ports, logic, clock tree, pins, pin order and outline, so that only sizes and
+buffers may differ. The runs table records each round's slack and the cells it
+touched.

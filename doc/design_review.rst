@@ -1,0 +1,189 @@
+=============
+Design review
+=============
+
+The plan of orpiment-cmc was reviewed before any design work, from the
+requirements and the plan alone, by working concrete cases through it (R1 to
+R12). A second review of the revised plan found S1 to S3, and S4 to S6 came up
+while the specification was written. Each row gives the failing case, its
+severity, the fix or the reason for none, and the testbench run or flow run
+that covers it. Sections named in the fix column are those of the
+specification, and a testbench run is named by its +test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Set 5 way 2 holds dirty line Y. A store to Y beat 0, the eviction of Y
+       and the fill of X into way 2 issue in consecutive slots. The store's
+       merged beat is still buffered, so a later load of X beat 0 gets Y's
+       bytes, or the buffer overwrites X.
+     - serious
+     - A FILL or EVICT of a set and way discards a buffered beat of that set
+       and way, in the bank and in the tracker's mirror (Write buffers).
+     - +test=review, case R1 (that sequence, then loads of X)
+   * - R2
+     - A fill wrote its tag row at E6 with its beats, so the write met the E3
+       read of the access three slots later. Each fill cost two slots, or 0.8
+       accesses per cycle at one fill per eight accesses.
+     - serious
+     - A fill writes its parked row at its own E3 and its beats at its own E6.
+       The next slot reads the new row from the macro, with no tag bypass
+       (Fill-row buffer).
+     - +test=workload, fill phase (bench_fill_bank_cycles)
+   * - R3
+     - With a flop on every partition input, a trace record took 9 cycles to
+       its trigger and a line record 10, against the bound of 9.
+     - serious
+     - rsp0\_ to rsp3\_ go through the merge straight into the trigger
+       register, and lev\_ straight into the E1 search. Both records take 8
+       cycles (Latency).
+     - +test=workload, latency phase (bench_trigger_latency_cycles, trace and
+       line records), and placed timing of the rsp\_ and lev\_ wires
+   * - R4
+     - An entry of a two-entry line buffer lived about eight cycles, so the
+       line channel carried one event in four cycles. A copy loop at two
+       accesses per cycle needs about 0.375.
+     - moderate
+     - Four entries and one broadcast bus that the tracker schedules, with the
+       line rate stated (Throughput).
+     - +test=workload, line phase
+   * - R5
+     - Load X, store X, load Y, store Y in beat 0 of one bank took three macro
+       cycles for two accesses.
+     - moderate
+     - A STORE to the set, tag and beat that the previous slot read takes that
+       read and skips its own. Stores to one beat of different lines stay at
+       one per two cycles, as stated (Write buffers).
+     - +test=review, case R5 (that sequence at one record per cycle)
+   * - R6
+     - After one AHB write, rst_n alone cleared the core half of the bridge
+       while the hclk half kept its request toggle, so the write was performed
+       again after release.
+     - serious
+     - Each reset is synchronized into both domains and clears both halves.
+       The ERROR response is decided from the hclk copy of rst_n (Reset
+       implementation).
+     - +test=resets (each reset alone and both, at the minimum length, swept
+       over a register transfer)
+   * - R7
+     - The synchronizer and distribution flops delayed the clear of the ready
+       flops by two edges, so up to four records were taken with rst_n low.
+     - serious
+     - trace_ready and line_ready are gated by the rst_n pin beside their
+       ports.
+     - +test=resets (rst_n between edges in mid-traffic). Every run checks
+       ready at each edge while rst_n is low.
+   * - R8
+     - After rst_n alone, the first load of a line that the emulated cache
+       still held was predicted a miss and raised a false stop.
+     - serious
+     - After a core reset checking stays off until software enables it, and
+       the integration notes require an empty emulated cache at that point.
+     - +test=enable (rst_n alone against a warm emulated cache, then the
+       enable sequence)
+   * - R9
+     - The 3% cap allows about 600 cells in a bank, so ten points of SLVT room
+       can't be used. A base repaired only to 1,149 ps has its near-critical
+       endpoints within the 38 ps that 900 MHz takes away.
+     - serious
+     - The base is placed and repaired with a 40 ps setup margin while signed
+       off at 870 MHz, keeps SLVT under 30%, and counts its endpoints under
+       38 ps before the freeze (Threshold voltages).
+     - freeze run record with that count
+   * - R10
+     - The outline was set for 54% at first placement, but the clock tree,
+       repair and SRAM hold buffers (about 50 ps on each of a bank's 816 SRAM
+       inputs) add 8 to 24%.
+     - serious
+     - The first outline takes the placed cell area times about 1.2 and is
+       re-sized once from the first routed run (Utilization).
+     - utilization of each level's final database, by the project's script
+   * - R11
+     - The 512-bit line bus and the 62-bit lev\_ need about 26 um of a 25 um
+       north strip.
+     - moderate
+     - A 30 um north strip and a 136 um partition row (Floorplan).
+     - global route overflow and congestion map of the north strip
+   * - R12
+     - Five misses to sets 0 to 4 of one bank before the first fill left the
+       fifth fill without a parked row.
+     - moderate
+     - A fill whose miss found the fill-row buffer full reads its row first
+       and costs its bank three slots. The limit is stated (Fill-row buffer).
+     - +test=workload, fill phase at four outstanding misses, and
+       +test=review, case R12 at five
+   * - S1
+     - X is missed and waits for its fill. The fill of X (stamp 40) is late on
+       the line channel, and a load of X (41) arrives first on the trace
+       channel. The checker still finds X outstanding, calls the load a
+       secondary miss and raises a false HIT mismatch.
+     - serious
+     - Events are applied in exactly stamp order over both channels. An idle
+       channel never blocks, because the next stamp is always at the head of
+       one channel (Ordering).
+     - +test=review, evictions early and late against accesses to their line, and
+       +test=traffic, skewed channels
+   * - S2
+     - A miss of line A in set 7 (stamp 80) reserves way 3, whose old line Y is
+       then evicted (81). The plan ordered only events on one line, so the
+       eviction of Y could be applied first, find way 3 not PENDING and raise a
+       false EVICT.
+     - serious
+     - Strict stamp order, as for S1 (Ordering).
+     - +test=review, lane 1 hit then fill in the same set
+   * - S3
+     - A STORE that misses waits for its fill. The fill carries the line from
+       memory, and the plan neither merged the store's bytes into it nor
+       checked missed loads, so a later load or the eviction of that line
+       raised a false mismatch.
+     - serious
+     - Fill data is the line before its missed accesses. Missed accesses stay
+       in the in-flight table. The oldest rides with the fill and the rest
+       issue as data operations (Missed access data).
+     - +test=review, store and load misses
+   * - S4
+     - The emulated cache has 33 missed accesses waiting for fills, one more
+       than the in-flight table holds. The 33rd waits at the head of the trace
+       channel, but every fill that would free an entry is newer in stamp
+       order, so back-pressure alone stalls the trace channel for good.
+     - serious
+     - After 256 cycles the access issues without an entry and logs OVERFLOW,
+       and its data is not applied (In-flight table). The integration notes
+       make the table depth part of the emulated cache's contract.
+     - +test=records, in-flight table overflow
+   * - S5
+     - Miss B in set 5 reserves way 2, then miss A in set 5 parks its fill row
+       with way 2's old code word. The fill of way 2 writes the row, and the
+       fill of A then writes its parked row and puts back way 2's old tag.
+     - serious
+     - Every row write to a set updates the parked rows of that set (Fill-row
+       buffer).
+     - +test=review, case R12 (two misses to one set, fills in the opposite
+       order, then loads of both lines)
+   * - S6
+     - Counted like the north strip, the south strip carries about 740 wires
+       beside the tracker (three 150-bit lanes, command and ECC injection bits
+       eastward, four 61-bit result buses and event pulses westward). At 22
+       tracks per um that needs about 34 um against the 25 um planned, and the
+       tracker's south edge takes about 790 pins.
+     - moderate
+     - None yet. The strip must be widened, with the die about 201 um tall, or
+       the lanes narrowed, before the top's first floorplan.
+     - global route overflow and congestion map of the south strip
+
+The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
+48 nm pin pitch, and the other macros have 288 nm.
+
+Open
+====
+
+The testbench runs are being written together with this table, and their
+results go in the runs table, not here. The flow runs for R9, R10, R11 and S6
+have not been made yet. S6 has no fix yet.
