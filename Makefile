@@ -1,0 +1,143 @@
+# orpiment-cmc build: partitions first, then the top
+
+THREADS ?= 4
+CORE_PERIOD ?= 1149
+BUILD_DIR ?= build
+
+export THREADS CORE_PERIOD
+
+LEVELS := cmc_bank cmc_tracker cmc_top
+PARTITIONS := cmc_bank cmc_tracker
+STAGE := flow/stage.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: all synth floorplan pdn place abstract model sim ci clean help
+
+all: place
+
+help:
+	@echo "make synth | floorplan | pdn | place         every level"
+	@echo "make STAGE-LEVEL                              one level, LEVEL in $(LEVELS)"
+	@echo "make abstract-PARTITION                       LEF and Liberty views for the top"
+	@echo "make model | sim | ci"
+	@echo "variables: THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) (ps) BUILD_DIR=$(BUILD_DIR)"
+
+# RTL of each level
+# The top reads every file, since slang resolves the partitions' submodules
+# before it turns the partitions into black boxes.
+RTL_PACKAGE := rtl/cmc_pkg.sv
+RTL_ALL := $(sort $(wildcard rtl/*.sv))
+RTL_cmc_bank := $(RTL_PACKAGE) $(filter rtl/cmc_bank%.sv,$(RTL_ALL)) rtl/cmc_sram_tag.sv rtl/cmc_sram_data.sv rtl/cmc_clock_gate.sv
+RTL_cmc_tracker := $(RTL_PACKAGE) $(filter rtl/cmc_tracker%.sv,$(RTL_ALL)) rtl/cmc_sram_log.sv rtl/cmc_clock_gate.sv
+RTL_cmc_top := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_ALL))
+
+SYNTH_SCRIPTS := flow/synth.tcl flow/synth_abc.script
+
+# Constraints read by the stages of each level
+SDC_SHARED := constraints/cmc_common.sdc
+SDC_cmc_bank := $(SDC_SHARED) constraints/cmc_bank.sdc $(wildcard constraints/cmc_bank.*.sdc)
+SDC_cmc_tracker := $(SDC_SHARED) constraints/cmc_tracker.sdc $(wildcard constraints/cmc_tracker.*.sdc)
+SDC_cmc_top := $(SDC_SHARED) constraints/cmc_top.sdc $(wildcard constraints/cmc_top.*.sdc)
+
+# Partition views that the top's physical stages read
+views = $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_WC.lib $(BUILD_DIR)/$(1)/$(1)_BC.lib
+VIEWS_cmc_bank :=
+VIEWS_cmc_tracker :=
+VIEWS_cmc_top := $(foreach partition,$(PARTITIONS),$(call views,$(partition)))
+ABSTRACTS_cmc_top := $(addprefix abstract-,$(PARTITIONS))
+
+# Physical stages: name, database, script inputs beyond flow/NAME.tcl
+# cts, route and finish follow place in the same way once their scripts exist.
+PHYSICAL_STAGES := floorplan pdn place
+DATABASE_floorplan := 2_floorplan.odb
+DATABASE_pdn := 3_pdn.odb
+DATABASE_place := 4_place.odb
+DATABASE_cts := 5_cts.odb
+DATABASE_route := 6_route.odb
+DATABASE_finish := 6_final.odb
+FROM_floorplan := synth
+FROM_pdn := floorplan
+FROM_place := pdn
+FROM_cts := place
+FROM_route := cts
+FROM_finish := route
+SCRIPTS_place := $(wildcard flow/scan*.tcl)
+
+# The stage after which partition views are written
+ABSTRACT_FROM ?= place
+
+output_of = $(BUILD_DIR)/$(2)/$(if $(filter synth,$(1)),1_synth.v,$(DATABASE_$(1)))
+stage_env = env LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD)
+
+# Synthesis of one level
+define synth_rule
+synth-$(1):
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/1_synth.log $(BUILD_DIR)/$(1)/1_synth.v -- \
+	  $(RTL_$(1)) $(SYNTH_SCRIPTS) -- \
+	  $(call stage_env,$(1)) RTL="$(RTL_$(1))" yosys -c flow/synth.tcl
+endef
+
+# One physical stage of one level
+define physical_rule
+$(2)-$(1): $(FROM_$(2))-$(1) $(ABSTRACTS_$(1))
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/$(DATABASE_$(2):.odb=.log) $(BUILD_DIR)/$(1)/$(DATABASE_$(2)) -- \
+	  $(call output_of,$(FROM_$(2)),$(1)) flow/common.tcl flow/$(2).tcl $(wildcard flow/$(2)_*.tcl) \
+	  $(SCRIPTS_$(2)) $(SDC_$(1)) $(VIEWS_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
+	  $(call stage_env,$(1)) $(OPENROAD) flow/$(2).tcl
+endef
+
+# LEF and Liberty views of a partition
+define abstract_rule
+abstract-$(1): $(ABSTRACT_FROM)-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/abstract.log $(call views,$(1)) -- \
+	  $(call output_of,$(ABSTRACT_FROM),$(1)) flow/common.tcl flow/abstract.tcl \
+	  $(SDC_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
+	  $(call stage_env,$(1)) $(OPENROAD) flow/abstract.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) cts route finish,$(eval $(call physical_rule,$(level),$(stage)))))
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
+
+.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) cts route finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+pdn: $(addprefix pdn-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+abstract: $(addprefix abstract-,$(PARTITIONS))
+
+# Placed floorplan and scan targets
+define check_rule
+check-$(1): place-$(1)
+	$(call stage_env,$(1)) $(OPENROAD) flow/check_floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
+.PHONY: $(addprefix check-,$(LEVELS))
+
+# Protocol models
+model:
+	$(MAKE) -C model/murphi
+
+# Testbench runs
+ifneq ($(wildcard tb/sim.mk),)
+include tb/sim.mk
+else
+sim:
+	@echo "tb/sim.mk is missing, so there is no simulation to run" >&2
+	@exit 1
+endif
+
+# Checks on every landing
+CI_OUT := $(BUILD_DIR)/signoff/ci
+ci: place-cmc_bank check-cmc_bank synth-cmc_tracker synth-cmc_top
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level || exit 1; \
+	done
+	signoff run signoff/cmc_bank.toml --early $(BUILD_DIR)/cmc_bank/4_place.odb --out $(CI_OUT)/cmc_bank.early
+	signoff run signoff/cmc_tracker.toml --early $(BUILD_DIR)/cmc_tracker/1_synth.v --out $(CI_OUT)/cmc_tracker.early
+	signoff run signoff/cmc_top.toml --early $(BUILD_DIR)/cmc_top/1_synth.v --out $(CI_OUT)/cmc_top.early
+
+clean:
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))

@@ -1,0 +1,27 @@
+# Partition views for the top: abstract LEF and a Liberty model for each corner
+source [file join [pwd] flow common.tcl]
+
+if {$level eq "cmc_top"} { error "the top has no abstract" }
+set database $build/4_place.odb
+
+# Each corner is written in a session of its own. With both corners loaded,
+# the fast model takes the slow clock-to-output and hides hold at the top.
+if {![info exists ::env(ABSTRACT_CORNER)]} {
+  read_db $database
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  foreach corner {WC BC} {
+    exec env ABSTRACT_CORNER=$corner openroad -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+    if {![file exists $build/${level}_$corner.lib]} { error "no $corner model was written" }
+  }
+  exit
+}
+
+# Model of one corner
+# The view constraints leave out the input drivers, which write_timing_model
+# would otherwise count into every arc.
+set corner $::env(ABSTRACT_CORNER)
+load_stage $database $corner $root/constraints/$level.views.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+file delete $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

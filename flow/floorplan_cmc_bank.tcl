@@ -1,0 +1,95 @@
+# cmc_bank: beat macros in facing pairs along the north edge, tag macro at the south centre
+
+set block [ord::get_db_block]
+set site 0.054
+set row 0.27
+set margin 1.08
+
+set data_master [[ord::get_db] findMaster fakeram_256x128]
+set tag_master [[ord::get_db] findMaster fakeram7_64x256]
+set data_width [expr {[$data_master getWidth] / 1000.0}]
+set data_height [expr {[$data_master getHeight] / 1000.0}]
+set tag_width [expr {[$tag_master getWidth] / 1000.0}]
+set tag_height [expr {[$tag_master getHeight] / 1000.0}]
+
+# Beat macros sorted by beat, and the tag macro
+set data_macros {}
+set tag_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend data_macros [list [$inst getName] $inst] }
+    fakeram7_64x256 { lappend tag_macros $inst }
+  }
+}
+if {[llength $data_macros] != 4 || [llength $tag_macros] != 1} {
+  error "expected four fakeram_256x128 and one fakeram7_64x256, found [llength $data_macros] and [llength $tag_macros]"
+}
+set data_macros [lmap entry [lsort -dictionary -index 0 $data_macros] {lindex $entry 1}]
+set tag_macro [lindex $tag_macros 0]
+
+# Outline
+# 500 rows (135 um) hold the beat macros on the north core edge and the tag
+# macro on the south one, with both halos in the 4.2 um between them. The
+# width gives the planned utilization to the first placed cell area grown by
+# 1.2 for the clock tree, repair and hold buffers.
+set core_height [expr {500 * $row}]
+set first_placed_area [expr {$netlist_area * 1.15}]
+set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
+set channel 14.0
+set macro_footprint [expr {
+  4 * ($data_width + $macro_halo) * ($data_height + $macro_halo) +
+  ($tag_width + 2 * $macro_halo) * ($tag_height + $macro_halo)}]
+set core_width [expr {($free_area + $macro_footprint) / $core_height}]
+
+# The backs of beats 1 and 2 face each other. The gap between them either
+# holds a full row with its taps or is closed.
+set middle [expr {$core_width - 4 * $data_width - 2 * $channel}]
+set middle_min [expr {14.0 + 2 * $macro_halo}]
+if {$middle < $middle_min} { set middle $middle_min }
+set middle [expr {ceil($middle / $site) * $site}]
+set core_width [expr {4 * $data_width + 2 * $channel + $middle}]
+set core_width [expr {ceil($core_width / $site) * $site}]
+
+initialize_floorplan \
+  -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+make_level_tracks
+
+# Beat macros
+# Beats 0 and 2 are mirrored, so each pair's pins face the channel between them.
+set core_left $margin
+set core_top [expr {$margin + $core_height}]
+set data_y [expr {$core_top - $data_height}]
+set data_x [list \
+  $core_left \
+  [expr {$core_left + $data_width + $channel}] \
+  [expr {$core_left + 2 * $data_width + $channel + $middle}] \
+  [expr {$core_left + 3 * $data_width + 2 * $channel + $middle}]]
+foreach inst $data_macros x $data_x orient {MY R0 MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $data_y] -orientation $orient
+}
+
+# Tag macro
+# Its pins face west, towards the row decode and compare logic under beats 0 and 1.
+set tag_x [expr {round(($core_left + ($core_width - $tag_width) / 2.0) / $site) * $site}]
+place_macro -macro_name [$tag_macro getName] -location [list $tag_x $margin] -orientation R0
+
+# Pins
+# line_data beats 0 and 1 enter over the first channel, beats 2 and 3 over the second.
+set channel_centres [list \
+  [expr {$core_left + $data_width + $channel / 2.0}] \
+  [expr {$core_left + 3 * $data_width + 1.5 * $channel + $middle}]]
+foreach centre $channel_centres half {0 1} {
+  set names {}
+  for {set bit [expr {256 * $half}]} {$bit < 256 * ($half + 1)} {incr bit} {
+    lappend names "line_data\[$bit\]"
+  }
+  place_pin_row $names north [expr {$centre - $channel / 2.0 - 1.0}] [expr {$centre + $channel / 2.0 + 1.0}] {M5 M3}
+}
+
+# Requests west of the tag macro, results east of it, clock and scan under it
+set tag_right [expr {$tag_x + $tag_width}]
+place_pin_row [ports_matching {req_*}] south [expr {$core_left + 1.0}] [expr {$tag_x - 1.0}] {M5 M3}
+place_pin_row [ports_matching {scan_in* rst_n clk scan_en scan_out*}] south [expr {$tag_x + 4.0}] [expr {$tag_right - 4.0}] {M5}
+place_pin_row [ports_matching {rsp_* evt_*}] south [expr {$tag_right + 1.0}] [expr {$core_left + $core_width - 1.0}] {M5 M3}

@@ -1,0 +1,72 @@
+# cmc_top: tracker and four banks in one row between the north and south strips
+
+set block [ord::get_db_block]
+set site 0.054
+set row 0.27
+
+set tracker [$block findInst u_tracker]
+if {$tracker eq "NULL"} { error "no u_tracker" }
+set banks {}
+foreach index {0 1 2 3} {
+  set bank [$block findInst u_bank$index]
+  if {$bank eq "NULL"} { error "no u_bank$index" }
+  lappend banks $bank
+}
+set tracker_width [expr {[[$tracker getMaster] getWidth] / 1000.0}]
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1000.0}]
+set partition_height [expr {max([[$tracker getMaster] getHeight], [[[lindex $banks 0] getMaster] getHeight]) / 1000.0}]
+
+# Outline
+# The south strip (93 rows, 25.1 um) holds the crossbar registers under each
+# bank and the AHB logic at its west end. The north strip (111 rows, 30 um)
+# holds the line buffer and carries the 512-bit bus and lev_. The core spans
+# the die's width, so that the tracker's trace and trigger pins lie on the
+# die's west edge, and leaves 1.08 um at the top and bottom for the rails.
+set margin 1.08
+set south_strip [expr {93 * $row}]
+set north_strip [expr {111 * $row}]
+set channel [expr {100 * $site}]
+set partition_y [expr {$margin + $south_strip}]
+set die_width [expr {$tracker_width + 4 * ($channel + $bank_width)}]
+set die_height [expr {2 * $margin + $south_strip + ceil($partition_height / $row) * $row + $north_strip}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $margin $die_width [expr {$die_height - $margin}]]
+make_level_tracks
+
+# Partitions
+# The 5.4 um channels carry only wires, since the partitions reach each
+# other through the strips. A halo of half a channel leaves no rows in them.
+set macro_halo [expr {$channel / 2.0}]
+place_macro -macro_name u_tracker -location [list 0 $partition_y] -orientation R0
+set x [expr {$tracker_width + $channel}]
+foreach bank $banks {
+  place_macro -macro_name [$bank getName] -location [list $x $partition_y] -orientation R0
+  set x [expr {$x + $bank_width + $channel}]
+}
+
+# Trace and trigger pins
+# Each sits on the die edge level with the tracker pin of the same name, on
+# the same layer, so the two meet in a stub. trace_ready and the triggers
+# pass through gates in the top, but they still line up with their source.
+foreach port [ports_matching {trace_* trig_*}] {
+  set mterm [[$tracker getMaster] findMTerm $port]
+  if {$mterm eq "NULL"} { set mterm [[$tracker getMaster] findMTerm [string map {[ \\[ ] \\]} $port]] }
+  if {$mterm eq "NULL"} { error "u_tracker has no pin $port" }
+  set box [[$tracker getITerm $mterm] getBBox]
+  set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  place_pin -pin_name $port -layer [$layer getName] -location [list 0 $y] \
+    -pin_size [list 0.4 [expr {[$layer getWidth] / 1000.0}]] -force_to_die_boundary -placed_status
+}
+
+# Line pins over banks 1 and 2
+set line_left [expr {$tracker_width + 2 * $channel + $bank_width}]
+set line_right [expr {$line_left + 2 * $bank_width + $channel}]
+place_pin_row [ports_matching {line_valid line_kind line_addr* line_way* line_stamp* line_data* line_ready}] north \
+  [expr {$line_left + 2.0}] [expr {$line_right - 2.0}] {M5 M3}
+
+# South edge: AHB at the west end beside hclk, clock, resets and scan in the middle
+set middle [expr {$die_width / 2.0}]
+place_pin_row [ports_matching {hclk hresetn ahb_*}] south 2.0 [expr {$tracker_width - 2.0}] {M5 M3}
+place_pin_row [ports_matching {scan_mode scan_en scan_in* rst_n clk scan_out*}] south [expr {$middle - 10.0}] [expr {$middle + 10.0}] {M5}

@@ -1,0 +1,65 @@
+# cmc_tracker: trace and trigger pins on the west edge, log macro in the south-east corner
+
+set block [ord::get_db_block]
+set site 0.054
+set row 0.27
+set margin 1.08
+
+set log_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend log_macros $inst }
+}
+if {[llength $log_macros] != 1} { error "expected one fakeram_256x64, found [llength $log_macros]" }
+set log_macro [lindex $log_macros 0]
+set log_width [expr {[[$log_macro getMaster] getWidth] / 1000.0}]
+set log_height [expr {[[$log_macro getMaster] getHeight] / 1000.0}]
+
+# Outline
+# The tracker stands as tall as a bank (500 rows) in the partition row. Its
+# width gives the planned utilization to the first placed cell area grown by
+# 1.2, as for the bank.
+set core_height [expr {500 * $row}]
+set first_placed_area [expr {$netlist_area * 1.15}]
+set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
+set macro_footprint [expr {($log_width + $macro_halo) * ($log_height + $macro_halo)}]
+set core_width [expr {ceil(($free_area + $macro_footprint) / $core_height / $site) * $site}]
+
+initialize_floorplan \
+  -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+make_level_tracks
+
+# Log macro
+# Flush with the south and east core edges, so no short rows remain beside
+# it. Its pins face west, towards the merge and the log write queue that the
+# result pins on the south edge feed.
+set core_right [expr {$margin + $core_width}]
+place_macro -macro_name [$log_macro getName] -location [list [expr {$core_right - $log_width}] $margin] -orientation R0
+
+# Pins
+# Trace inputs over most of the west edge, triggers at its north end
+set core_top [expr {$margin + $core_height}]
+place_pin_row [ports_matching {trace_valid* trace_record* trace_ready}] west [expr {$margin + 1.0}] [expr {$core_top - 8.0}] {M4 M6}
+place_pin_row [ports_matching {trig_*}] west [expr {$core_top - 7.0}] [expr {$core_top - 1.0}] {M4}
+
+# Line events from the line buffer in the north strip, at the east end
+place_pin_row [ports_matching {lev_* iss_lev_*}] north [expr {$core_right - 40.0}] [expr {$core_right - 1.0}] {M5 M3}
+
+# South edge from the west: register bus and events towards the AHB end of
+# the south strip, clock and scan, bank results, then the issue lanes that
+# run east to the crossbar registers
+set south_groups [list \
+  [ports_matching {csr_* evt_*}] \
+  [ports_matching {clk rst_n scan_en scan_in* scan_out*}] \
+  [ports_matching {rsp0_* rsp1_* rsp2_* rsp3_*}] \
+  [lsearch -all -inline -not -glob [ports_matching {iss_*}] iss_lev_*]]
+set weights [lmap group $south_groups {llength $group}]
+set total [tcl::mathop::+ {*}$weights]
+set position [expr {$margin + 1.0}]
+set span [expr {$core_width - 2.0}]
+foreach group $south_groups weight $weights {
+  set next [expr {$position + $span * $weight / double($total)}]
+  place_pin_row $group south $position $next {M5 M3}
+  set position $next
+}

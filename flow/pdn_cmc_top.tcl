@@ -1,0 +1,20 @@
+# Top grid: rails and straps in the strips, M7 straps over the whole die as the supply pins
+# The partitions' abstracts block M1 to M6, so only M7 crosses them.
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Partitions
+# Their M6 pins join the M7 straps. The default cut pitch of the M6 to M7
+# vias breaks the deck's V6 spacing, hence the explicit pitch.
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells $partitions -orient {R0 MY} -halo {0.0 0.0 0.0 0.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

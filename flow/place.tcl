@@ -1,0 +1,99 @@
+# Placement with scan: global, scan insertion, repair, detailed
+source [file join [pwd] flow common.tcl]
+
+load_stage $build/3_pdn.odb
+set_dont_use $dont_use_cells
+set start [clock seconds]
+
+# Tie cells, one per load, of whichever threshold synthesis used
+foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
+  repair_tie_fanout -separation 5 $tie_pin
+}
+
+# Global placement
+# A target density some 15 points over the utilization keeps related logic
+# together and leaves room for the swap to scan flops and for repair.
+set place_density [expr {min(0.8, [dict get [area_figures] utilization] / 100.0 + 0.15)}]
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Scan
+source $flow_dir/scan_insert.tcl
+
+# Slew, capacitance and fanout
+# The functional constraints hold the scan controls at 0, and repair skips a
+# constant net. They are released while repair_design buffers their trees,
+# then held again for timing repair.
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $scan_controls
+
+# Legal placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Setup repair
+# The margin is the difference between the 870 and 900 MHz periods, so that
+# the later ECO rounds start from slack that repair has already paid for.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+# Supplies of the cells that repair added
+global_connect
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+
+# Reports
+set figures [area_figures]
+set report [open $build/reports/place.txt w]
+puts $report "level $level"
+puts $report "run time [expr {[clock seconds] - $start}] s"
+puts $report "cells [dict get $figures cells] (without taps)"
+puts $report "cell area [format %.1f [dict get $figures cell_area]] um2 (taps [format %.1f [dict get $figures tap_area]])"
+puts $report "free core area [format %.1f [dict get $figures free_area]] um2"
+puts $report "utilization [format %.1f [dict get $figures utilization]] %"
+puts $report "SLVT cells [dict get $figures slvt_cells] ([format %.1f [dict get $figures slvt_pct]] %)"
+puts $report "worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts $report "total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+set near [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]
+puts $report "endpoints under 38 ps of slack [llength $near]"
+close $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $build/reports/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
+
+# Static drop estimate
+# Cells take their power at the slow corner with default activity, SRAMs
+# the specification's figures, and the supply enters on the top straps.
+# Sign-off measures this on the routed database with the workload.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+set report [open $build/reports/place.txt a]
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.7 : 0.0}]
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $build/reports/ir_$net.csv
+  set worst 0.0
+  set file [open $build/reports/ir_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? 0.7 - $volts : $volts}]
+    if {$drop > $worst} { set worst $drop }
+  }
+  close $file
+  puts $report "static drop $net [format {%.2f mV (%.2f %%)} [expr {$worst * 1000}] [expr {$worst / 0.007}]]"
+}
+close $report
+puts [exec cat $build/reports/place.txt]

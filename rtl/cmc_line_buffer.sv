@@ -1,0 +1,159 @@
+// Line buffer between the line channel and the banks.
+// Four entries hold line records from acceptance until the bank that takes the line operation
+// has sampled the data at its E4. The oldest record not yet issued is copied into the lev_
+// register, so the tracker sees flop outputs only. An issued entry's select moves through E2
+// and E3 registers, and the E3 select drives the line data bus shared by all four banks.
+module cmc_line_buffer (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+
+  input  logic          accept,
+  input  logic          line_kind,
+  input  logic [47:6]   line_addr,
+  input  logic [1:0]    line_way,
+  input  logic [15:0]   line_stamp,
+  input  logic [511:0]  line_data,
+  output logic          space,
+
+  output logic          lev_valid,
+  output logic          lev_kind,
+  output logic [47:6]   lev_addr,
+  output logic [1:0]    lev_way,
+  output logic [15:0]   lev_stamp,
+  input  logic          iss_lev_take,
+  input  logic          iss_lev_drop,
+
+  output logic [511:0]  bus_data
+);
+
+  logic [1:0]   head;
+  logic [1:0]   tail;
+  logic [2:0]   pending;
+  logic [3:0]   occupied;
+  logic [3:0]   e2_select;
+  logic [3:0]   e3_select;
+
+  logic         entry_kind [4];
+  logic [47:6]  entry_addr [4];
+  logic [1:0]   entry_way [4];
+  logic [15:0]  entry_stamp [4];
+  logic [511:0] entry_data [4];
+
+  logic [3:0]   head_select;
+  logic [3:0]   tail_select;
+  logic [3:0]   write_select;
+  logic [3:0]   drop_select;
+  logic [3:0]   occupied_next;
+  logic [1:0]   head_next;
+  logic [1:0]   tail_next;
+  logic [2:0]   pending_left;
+  logic         lev_from_port;
+
+  assign head_select = 4'b0001 << head;
+  assign tail_select = 4'b0001 << tail;
+  assign write_select = accept ? tail_select : 4'b0000;
+  assign drop_select = (iss_lev_take && iss_lev_drop) ? head_select : 4'b0000;
+
+  // Entries
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic         entry_clk;
+    logic         kind;
+    logic [47:6]  addr;
+    logic [1:0]   way;
+    logic [15:0]  stamp;
+    logic [511:0] data;
+
+    cmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_select[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind <= line_kind;
+      addr <= line_addr;
+      way <= line_way;
+      stamp <= line_stamp;
+      data <= line_data;
+    end
+
+    assign entry_kind[i] = kind;
+    assign entry_addr[i] = addr;
+    assign entry_way[i] = way;
+    assign entry_stamp[i] = stamp;
+    assign entry_data[i] = data;
+  end
+
+  // Pointers and occupancy. An entry is released as it enters E3, so the first edge at which
+  // it can be written again is the E4 edge at which the bank samples its old data.
+  assign head_next = head + {1'b0, iss_lev_take};
+  assign tail_next = tail + {1'b0, accept};
+  assign pending_left = pending - {2'b00, iss_lev_take};
+  assign occupied_next = (occupied & ~e2_select & ~drop_select) | write_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      pending <= 3'd0;
+      occupied <= 4'b0000;
+      space <= 1'b0;
+      e2_select <= 4'b0000;
+      e3_select <= 4'b0000;
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+      pending <= pending_left + {2'b00, accept};
+      occupied <= occupied_next;
+      space <= !occupied_next[tail_next];
+      e2_select <= (iss_lev_take && !iss_lev_drop) ? head_select : 4'b0000;
+      e3_select <= e2_select;
+    end
+  end
+
+  // Head register for the tracker. The tracker must not take again in the cycle after a take,
+  // because lev_ still shows the entry that it took.
+  assign lev_from_port = (pending_left == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lev_valid <= 1'b0;
+    end else begin
+      lev_valid <= !lev_from_port || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lev_from_port) begin
+      lev_kind <= line_kind;
+      lev_addr <= line_addr;
+      lev_way <= line_way;
+      lev_stamp <= line_stamp;
+    end else begin
+      lev_kind <= entry_kind[head_next];
+      lev_addr <= entry_addr[head_next];
+      lev_way <= entry_way[head_next];
+      lev_stamp <= entry_stamp[head_next];
+    end
+  end
+
+  // Line data bus
+  always_comb begin
+    bus_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      bus_data = bus_data | (entry_data[i] & {512{e3_select[i]}});
+    end
+  end
+
+  // Handshake checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!iss_lev_take || pending != 3'd0);
+      assert (!iss_lev_drop || iss_lev_take);
+      assert (!accept || space);
+    end
+  end
+
+endmodule

@@ -1,0 +1,761 @@
+// Issue stage (E1): stamp order, in-flight search, bank schedule and the issue registers.
+// Each cycle we issue the event holding the next stamp and, when it goes to
+// another bank, the event after it. Trace records use lanes 0 and 1 in queue
+// order; line operations and data operations share the operation lane.
+module cmc_tracker_issue
+  import cmc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             check_en,
+
+  // Trace queue heads
+  input  logic [1:0]       head_valid,
+  input  logic [REC_W-1:0] head0_record,
+  input  logic             head0_lane,
+  input  logic [REC_W-1:0] head1_record,
+  input  logic             head1_lane,
+  output logic [1:0]       consume,
+
+  // Line buffer head
+  input  logic             lev_valid,
+  input  logic             lev_kind,
+  input  logic [47:6]      lev_addr,
+  input  logic [1:0]       lev_way,
+  input  logic [15:0]      lev_stamp,
+
+  // Access results with class HIT (E8)
+  input  logic [3:0]       kill_valid,
+
+  // Bank commands
+  output logic [1:0]       iss_cmd0,
+  output logic [1:0]       iss_cmd1,
+  output logic [1:0]       iss_cmd2,
+  output logic [1:0]       iss_cmd3,
+
+  // Access lane 0
+  output logic [2:0]       iss_l0_op,
+  output logic [1:0]       iss_l0_kind,
+  output logic [1:0]       iss_l0_src,
+  output logic [15:0]      iss_l0_stamp,
+  output logic [5:0]       iss_l0_set,
+  output logic [33:0]      iss_l0_tag,
+  output logic [1:0]       iss_l0_beat,
+  output logic [3:0]       iss_l0_offset,
+  output logic [1:0]       iss_l0_size,
+  output logic [63:0]      iss_l0_data,
+  output logic [1:0]       iss_l0_way,
+  output logic             iss_l0_secondary,
+  output logic             iss_l0_park,
+  output logic             iss_l0_ride,
+  output logic             iss_l0_rep_hit,
+  output logic [1:0]       iss_l0_rep_way,
+  output logic [1:0]       iss_l0_rep_victim,
+  output logic             iss_l0_rep_wb,
+  output logic [3:0]       iss_l0_rep_state,
+
+  // Access lane 1
+  output logic [2:0]       iss_l1_op,
+  output logic [1:0]       iss_l1_kind,
+  output logic [1:0]       iss_l1_src,
+  output logic [15:0]      iss_l1_stamp,
+  output logic [5:0]       iss_l1_set,
+  output logic [33:0]      iss_l1_tag,
+  output logic [1:0]       iss_l1_beat,
+  output logic [3:0]       iss_l1_offset,
+  output logic [1:0]       iss_l1_size,
+  output logic [63:0]      iss_l1_data,
+  output logic [1:0]       iss_l1_way,
+  output logic             iss_l1_secondary,
+  output logic             iss_l1_park,
+  output logic             iss_l1_ride,
+  output logic             iss_l1_rep_hit,
+  output logic [1:0]       iss_l1_rep_way,
+  output logic [1:0]       iss_l1_rep_victim,
+  output logic             iss_l1_rep_wb,
+  output logic [3:0]       iss_l1_rep_state,
+
+  // Operation lane
+  output logic [2:0]       iss_op_op,
+  output logic [1:0]       iss_op_kind,
+  output logic [1:0]       iss_op_src,
+  output logic [15:0]      iss_op_stamp,
+  output logic [5:0]       iss_op_set,
+  output logic [33:0]      iss_op_tag,
+  output logic [1:0]       iss_op_beat,
+  output logic [3:0]       iss_op_offset,
+  output logic [1:0]       iss_op_size,
+  output logic [63:0]      iss_op_data,
+  output logic [1:0]       iss_op_way,
+  output logic             iss_op_secondary,
+  output logic             iss_op_park,
+  output logic             iss_op_ride,
+  output logic             iss_op_rep_hit,
+  output logic [1:0]       iss_op_rep_way,
+  output logic [1:0]       iss_op_rep_victim,
+  output logic             iss_op_rep_wb,
+  output logic [3:0]       iss_op_rep_state,
+
+  // Line buffer advance
+  output logic             iss_lev_take,
+  output logic [1:0]       iss_lev_bank,
+  output logic             iss_lev_drop,
+
+  // Own mismatch of the issued event (E1)
+  output logic             own_valid,
+  output logic [2:0]       own_class,
+  output logic [15:0]      own_stamp,
+  output logic [1:0]       own_src,
+  output logic [31:0]      own_addr,
+
+  output logic [1:0]       evt_access,
+  output logic [15:0]      next_stamp,
+  output logic             synchronized
+);
+
+  // Decoded trace heads
+  logic [1:0]  kind0;
+  logic [1:0]  size0;
+  logic [47:0] addr0;
+  logic [63:0] data0;
+  logic        hit0;
+  logic [1:0]  hit_way0;
+  logic [1:0]  victim0;
+  logic        writeback0;
+  logic [3:0]  state0;
+  logic [15:0] stamp0;
+  logic        malformed0;
+  logic [1:0]  kind1;
+  logic [1:0]  size1;
+  logic [47:0] addr1;
+  logic [63:0] data1;
+  logic        hit1;
+  logic [1:0]  hit_way1;
+  logic [1:0]  victim1;
+  logic        writeback1;
+  logic [3:0]  state1;
+  logic [15:0] stamp1;
+  logic        malformed1;
+
+  logic        store0;
+  logic        store1;
+  logic        needs0;
+  logic        needs1;
+  logic [1:0]  bank0;
+  logic [1:0]  bank1;
+
+  // Line head
+  logic        line_fresh;
+  logic [15:0] lev_taken_stamp;
+  logic        line_fill;
+  logic [1:0]  line_bank;
+  logic [5:0]  line_set;
+
+  // Order
+  logic        enabled;
+  logic        skip_flag;
+  logic        trace0_next;
+  logic        trace0_next1;
+  logic        trace1_next1;
+  logic        line_next;
+  logic        line_next1;
+
+  // In-flight table
+  logic        a_found;
+  logic [1:0]  a_way;
+  logic        b_found;
+  logic [1:0]  b_way;
+  logic        free_one;
+  logic        free_two;
+  logic        ride_valid;
+  logic        ride_more;
+  logic        drain_active;
+  logic [41:0] drain_line;
+  logic [1:0]  drain_way;
+  logic        read_store;
+  logic [1:0]  read_beat;
+  logic [3:0]  read_offset;
+  logic [1:0]  read_size;
+  logic [63:0] read_data;
+  logic [15:0] read_stamp;
+  logic        drain_store;
+  logic [1:0]  drain_bank;
+  logic        reaper_active;
+
+  // Mirrors
+  logic [1:0]  bank_cmd [4];
+  logic        prev_valid [4];
+  logic [2:0]  prev_op [4];
+  logic [1:0]  prev_kind [4];
+  logic [5:0]  prev_set [4];
+  logic [33:0] prev_tag [4];
+  logic [1:0]  prev_beat [4];
+  logic [2:0]  cand_store;
+  logic [5:0]  cand_set [3];
+  logic [33:0] cand_tag [3];
+  logic [1:0]  cand_beat [3];
+  logic [2:0]  cand_issue [4];
+  logic [2:0]  cand_ok [4];
+  logic [3:0]  fill_parked;
+  logic [3:0]  fill_young;
+  logic [5:0]  query_set [2];
+  logic [1:0]  query_way [2];
+  logic [1:0]  park_ok [4];
+  logic [3:0]  park_go;
+  logic [5:0]  park_set [4];
+  logic [1:0]  park_way [4];
+  logic [3:0]  unpark_go;
+
+  logic        store_ok0;
+  logic        store_ok1;
+  logic        store_ok_drain;
+  logic        park0;
+  logic        park1;
+  logic        line_parked;
+  logic        line_young;
+
+  // Decisions
+  logic [1:0]  fill_state;
+  logic [7:0]  overflow_count;
+  logic        overflow_due;
+  logic        overflow0;
+  logic        stream;
+  logic        room_first0;
+  logic        ready_first0;
+  logic        ready_second0;
+  logic        room1;
+  logic        line_one_slot;
+  logic        line_read_first;
+  logic        go_t0_first;
+  logic        go_line_first;
+  logic        go_fill_read;
+  logic        go_fill_forced;
+  logic        go_t1_second;
+  logic        go_line_second;
+  logic        go_t0_second;
+  logic        own_first0;
+  logic        issue_t0;
+  logic        issue_t1;
+  logic        issue_line;
+  logic        issue_drain;
+  logic        issue_first;
+  logic        issue_second;
+  logic        blocked_full;
+  logic        discard;
+  logic        discard_line;
+  logic [2:0]  line_op;
+  logic        line_ride;
+  logic [1:0]  cmd_next [4];
+  logic        own_from_t1;
+  logic        own_from_line;
+  logic [2:0]  own_class_next;
+  logic        lane0_clock;
+  logic        lane1_clock;
+  logic        op_clock;
+
+  // Trace record decode
+  cmc_tracker_decode u_decode0 (
+    .record    (head0_record),
+    .kind      (kind0),
+    .size      (size0),
+    .addr      (addr0),
+    .data      (data0),
+    .hit       (hit0),
+    .hit_way   (hit_way0),
+    .victim    (victim0),
+    .writeback (writeback0),
+    .state     (state0),
+    .stamp     (stamp0),
+    .malformed (malformed0)
+  );
+
+  cmc_tracker_decode u_decode1 (
+    .record    (head1_record),
+    .kind      (kind1),
+    .size      (size1),
+    .addr      (addr1),
+    .data      (data1),
+    .hit       (hit1),
+    .hit_way   (hit_way1),
+    .victim    (victim1),
+    .writeback (writeback1),
+    .state     (state1),
+    .stamp     (stamp1),
+    .malformed (malformed1)
+  );
+
+  assign store0 = ~malformed0 & (kind0 == KIND_STORE[1:0]);
+  assign store1 = ~malformed1 & (kind1 == KIND_STORE[1:0]);
+  assign needs0 = ~malformed0 & ~kind0[1] & ~hit0;
+  assign needs1 = ~malformed1 & ~kind1[1] & ~hit1;
+  assign bank0 = addr0[7:6];
+  assign bank1 = addr1[7:6];
+
+  // Line head
+  // The top may still show the head that we took in the previous cycle, so a
+  // head with the stamp just taken is not seen.
+  assign line_fresh = lev_valid & ~(iss_lev_take & (lev_stamp == lev_taken_stamp));
+  assign line_fill = ~lev_kind;
+  assign line_bank = lev_addr[7:6];
+  assign line_set = lev_addr[13:8];
+
+  // Stamp order
+  cmc_tracker_order u_order (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .check_en     (check_en),
+    .trace0_valid (head_valid[0]),
+    .trace0_stamp (stamp0),
+    .trace1_valid (head_valid[1]),
+    .trace1_stamp (stamp1),
+    .line_valid   (line_fresh),
+    .line_stamp   (lev_stamp),
+    .issue_first  (issue_first),
+    .issue_second (issue_second),
+    .enabled      (enabled),
+    .synchronized (synchronized),
+    .skip_flag    (skip_flag),
+    .next_stamp   (next_stamp),
+    .trace0_next  (trace0_next),
+    .trace0_next1 (trace0_next1),
+    .trace1_next1 (trace1_next1),
+    .line_next    (line_next),
+    .line_next1   (line_next1)
+  );
+
+  // In-flight table
+  cmc_tracker_inflight u_inflight (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .clear         (~check_en),
+    .a_want        (head_valid[0] & needs0),
+    .a_alloc       (issue_t0 & needs0 & free_one),
+    .a_line        (addr0[47:6]),
+    .a_victim      (victim0),
+    .a_store       (store0),
+    .a_beat        (addr0[5:4]),
+    .a_offset      (addr0[3:0]),
+    .a_size        (size0),
+    .a_data        (data0),
+    .a_stamp       (stamp0),
+    .a_found       (a_found),
+    .a_way         (a_way),
+    .b_want        (head_valid[1] & needs1),
+    .b_alloc       (issue_t1 & needs1),
+    .b_line        (addr1[47:6]),
+    .b_victim      (victim1),
+    .b_store       (store1),
+    .b_beat        (addr1[5:4]),
+    .b_offset      (addr1[3:0]),
+    .b_size        (size1),
+    .b_data        (data1),
+    .b_stamp       (stamp1),
+    .b_found       (b_found),
+    .b_way         (b_way),
+    .free_one      (free_one),
+    .free_two      (free_two),
+    .fill_line     (lev_addr),
+    .fill_way      (lev_way),
+    .fill_go       (issue_line & line_fill),
+    .ride_valid    (ride_valid),
+    .ride_more     (ride_more),
+    .drain_go      (issue_drain),
+    .drain_active  (drain_active),
+    .drain_line    (drain_line),
+    .drain_way     (drain_way),
+    .read_store    (read_store),
+    .read_beat     (read_beat),
+    .read_offset   (read_offset),
+    .read_size     (read_size),
+    .read_data     (read_data),
+    .read_stamp    (read_stamp),
+    .kill_valid    (kill_valid),
+    .reaper_hold   (fill_state == 2'd2),
+    .reaper_active (reaper_active)
+  );
+
+  assign drain_bank = drain_line[1:0];
+  assign drain_store = drain_active & read_store;
+
+  // Bank mirrors
+  assign bank_cmd[0] = iss_cmd0;
+  assign bank_cmd[1] = iss_cmd1;
+  assign bank_cmd[2] = iss_cmd2;
+  assign bank_cmd[3] = iss_cmd3;
+
+  assign cand_store = {drain_store, store1, store0};
+  assign cand_set[0] = addr0[13:8];
+  assign cand_set[1] = addr1[13:8];
+  assign cand_set[2] = drain_line[7:2];
+  assign cand_tag[0] = addr0[47:14];
+  assign cand_tag[1] = addr1[47:14];
+  assign cand_tag[2] = drain_line[41:8];
+  assign cand_beat[0] = addr0[5:4];
+  assign cand_beat[1] = addr1[5:4];
+  assign cand_beat[2] = read_beat;
+  assign query_set[0] = addr0[13:8];
+  assign query_set[1] = addr1[13:8];
+  assign query_way[0] = victim0;
+  assign query_way[1] = victim1;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_mirror
+    always_comb begin
+      prev_valid[bank] = (bank_cmd[bank] != CMD_NONE);
+      case (bank_cmd[bank])
+        CMD_LANE0: begin
+          prev_op[bank] = iss_l0_op;
+          prev_kind[bank] = iss_l0_kind;
+          prev_set[bank] = iss_l0_set;
+          prev_tag[bank] = iss_l0_tag;
+          prev_beat[bank] = iss_l0_beat;
+        end
+        CMD_LANE1: begin
+          prev_op[bank] = iss_l1_op;
+          prev_kind[bank] = iss_l1_kind;
+          prev_set[bank] = iss_l1_set;
+          prev_tag[bank] = iss_l1_tag;
+          prev_beat[bank] = iss_l1_beat;
+        end
+        default: begin
+          prev_op[bank] = iss_op_op;
+          prev_kind[bank] = iss_op_kind;
+          prev_set[bank] = iss_op_set;
+          prev_tag[bank] = iss_op_tag;
+          prev_beat[bank] = iss_op_beat;
+        end
+      endcase
+    end
+
+    assign cand_issue[bank][0] = issue_t0 & ~malformed0 & (bank0 == 2'(bank));
+    assign cand_issue[bank][1] = issue_t1 & ~malformed1 & (bank1 == 2'(bank));
+    assign cand_issue[bank][2] = issue_drain & (drain_bank == 2'(bank));
+    assign park_go[bank] = (cand_issue[bank][0] & park0) | (cand_issue[bank][1] & park1);
+    assign park_set[bank] = cand_issue[bank][0] ? addr0[13:8] : addr1[13:8];
+    assign park_way[bank] = cand_issue[bank][0] ? victim0 : victim1;
+    assign unpark_go[bank] = issue_line & line_fill & line_parked & (line_bank == 2'(bank));
+
+    cmc_tracker_mirror u_mirror (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .prev_valid  (prev_valid[bank]),
+      .prev_op     (prev_op[bank]),
+      .prev_kind   (prev_kind[bank]),
+      .prev_set    (prev_set[bank]),
+      .prev_tag    (prev_tag[bank]),
+      .prev_beat   (prev_beat[bank]),
+      .cand_store  (cand_store),
+      .cand_set    (cand_set),
+      .cand_tag    (cand_tag),
+      .cand_beat   (cand_beat),
+      .cand_issue  (cand_issue[bank]),
+      .cand_ok     (cand_ok[bank]),
+      .fill_set    (line_set),
+      .fill_way    (lev_way),
+      .fill_parked (fill_parked[bank]),
+      .fill_young  (fill_young[bank]),
+      .query_set   (query_set),
+      .query_way   (query_way),
+      .park_ok     (park_ok[bank]),
+      .park_go     (park_go[bank]),
+      .park_set    (park_set[bank]),
+      .park_way    (park_way[bank]),
+      .unpark_go   (unpark_go[bank])
+    );
+  end
+
+  assign store_ok0 = cand_ok[bank0][0];
+  assign store_ok1 = cand_ok[bank1][1];
+  assign store_ok_drain = cand_ok[drain_bank][2];
+  assign park0 = needs0 & ~a_found & park_ok[bank0][0];
+  assign park1 = needs1 & ~b_found & park_ok[bank1][1];
+  assign line_parked = fill_parked[line_bank];
+  assign line_young = fill_young[line_bank];
+
+  // Stream stalls
+  // Data operations, a fill that reads its row first, and the reaper hold
+  // the stamp stream.
+  assign stream = enabled & ~drain_active & (fill_state == 2'd0) & ~reaper_active;
+
+  // Oldest trace record
+  assign overflow_due = (overflow_count == 8'd255);
+  assign overflow0 = needs0 & ~free_one;
+  assign room_first0 = ~needs0 | free_one | overflow_due;
+  assign ready_first0 = malformed0 | (room_first0 & store_ok0);
+  assign ready_second0 = malformed0 | ((~needs0 | free_one) & store_ok0);
+  assign room1 = ~needs1 | ((needs0 & free_one) ? free_two : free_one);
+
+  // Line head
+  // A fill whose row is parked takes one slot. Without a parked row it reads
+  // the row first, and a fill waits while a miss of its set parked a row in
+  // the last two slots, because that row is still being built in the bank.
+  assign line_one_slot = ~line_fill | (line_parked & ~line_young);
+  assign line_read_first = line_fill & ~line_parked & ~line_young;
+
+  // First event
+  assign go_t0_first = stream & trace0_next & ready_first0;
+  assign go_line_first = stream & ~trace0_next & line_next & line_one_slot;
+  assign go_fill_read = stream & ~trace0_next & line_next & line_read_first;
+  assign go_fill_forced = enabled & (fill_state == 2'd2) & line_next;
+  assign own_first0 = malformed0 | skip_flag | overflow0;
+
+  // Second event
+  assign go_t1_second = go_t0_first & trace1_next1 & (malformed1 | (room1 & store_ok1)) & (malformed0 | malformed1 | (bank1 != bank0)) & ~(own_first0 & malformed1);
+  assign go_line_second = go_t0_first & ~trace1_next1 & line_next1 & line_one_slot & (malformed0 | (line_bank != bank0));
+  assign go_t0_second = go_line_first & ~(line_fill & ride_more) & trace0_next1 & ready_second0 & (malformed0 | (bank0 != line_bank)) & ~(skip_flag & malformed0);
+
+  assign issue_t0 = go_t0_first | go_t0_second;
+  assign issue_t1 = go_t1_second;
+  assign issue_line = go_line_first | go_line_second | go_fill_forced;
+  assign issue_drain = enabled & drain_active & store_ok_drain;
+  assign issue_first = go_t0_first | go_line_first | go_fill_forced;
+  assign issue_second = go_t1_second | go_line_second | go_t0_second;
+
+  // Checking off
+  assign discard = ~check_en;
+  assign discard_line = discard & line_fresh;
+
+  always_comb begin
+    if (discard) begin
+      consume = {1'b0, head_valid[0]} + {1'b0, head_valid[1]};
+    end else begin
+      consume = {1'b0, issue_t0} + {1'b0, issue_t1};
+    end
+  end
+
+  // Fill row read sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state <= 2'd0;
+    end else if (!enabled) begin
+      fill_state <= 2'd0;
+    end else begin
+      case (fill_state)
+        2'd0: fill_state <= go_fill_read ? 2'd1 : 2'd0;
+        2'd1: fill_state <= 2'd2;
+        default: fill_state <= 2'd0;
+      endcase
+    end
+  end
+
+  // Table full wait
+  assign blocked_full = enabled & trace0_next & overflow0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_count <= 8'd0;
+    end else if (blocked_full & ~go_t0_first) begin
+      if (!overflow_due) begin
+        overflow_count <= overflow_count + 8'd1;
+      end
+    end else begin
+      overflow_count <= 8'd0;
+    end
+  end
+
+  // Bank commands
+  for (genvar bank = 0; bank < 4; bank++) begin : g_cmd
+    always_comb begin
+      if (cand_issue[bank][0]) begin
+        cmd_next[bank] = CMD_LANE0;
+      end else if (cand_issue[bank][1]) begin
+        cmd_next[bank] = CMD_LANE1;
+      end else if (((issue_line | go_fill_read) & (line_bank == 2'(bank))) | cand_issue[bank][2]) begin
+        cmd_next[bank] = CMD_OP;
+      end else begin
+        cmd_next[bank] = CMD_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_cmd0 <= CMD_NONE;
+      iss_cmd1 <= CMD_NONE;
+      iss_cmd2 <= CMD_NONE;
+      iss_cmd3 <= CMD_NONE;
+    end else begin
+      iss_cmd0 <= cmd_next[0];
+      iss_cmd1 <= cmd_next[1];
+      iss_cmd2 <= cmd_next[2];
+      iss_cmd3 <= cmd_next[3];
+    end
+  end
+
+  // Access lane 0
+  cmc_clock_gate u_lane0_gate (
+    .clk         (clk),
+    .enable      (head_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (lane0_clock)
+  );
+
+  always_ff @(posedge lane0_clock) begin
+    iss_l0_op <= OP_ACCESS;
+    iss_l0_kind <= kind0;
+    iss_l0_src <= head0_lane ? SRC_LANE1 : SRC_LANE0;
+    iss_l0_stamp <= stamp0;
+    iss_l0_set <= addr0[13:8];
+    iss_l0_tag <= addr0[47:14];
+    iss_l0_beat <= addr0[5:4];
+    iss_l0_offset <= addr0[3:0];
+    iss_l0_size <= size0;
+    iss_l0_data <= data0;
+    iss_l0_way <= (needs0 & a_found) ? a_way : victim0;
+    iss_l0_secondary <= needs0 & a_found;
+    iss_l0_park <= park0;
+    iss_l0_ride <= 1'b0;
+    iss_l0_rep_hit <= hit0;
+    iss_l0_rep_way <= hit_way0;
+    iss_l0_rep_victim <= victim0;
+    iss_l0_rep_wb <= writeback0;
+    iss_l0_rep_state <= state0;
+  end
+
+  // Access lane 1
+  cmc_clock_gate u_lane1_gate (
+    .clk         (clk),
+    .enable      (head_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (lane1_clock)
+  );
+
+  always_ff @(posedge lane1_clock) begin
+    iss_l1_op <= OP_ACCESS;
+    iss_l1_kind <= kind1;
+    iss_l1_src <= head1_lane ? SRC_LANE1 : SRC_LANE0;
+    iss_l1_stamp <= stamp1;
+    iss_l1_set <= addr1[13:8];
+    iss_l1_tag <= addr1[47:14];
+    iss_l1_beat <= addr1[5:4];
+    iss_l1_offset <= addr1[3:0];
+    iss_l1_size <= size1;
+    iss_l1_data <= data1;
+    iss_l1_way <= (needs1 & b_found) ? b_way : victim1;
+    iss_l1_secondary <= needs1 & b_found;
+    iss_l1_park <= park1;
+    iss_l1_ride <= 1'b0;
+    iss_l1_rep_hit <= hit1;
+    iss_l1_rep_way <= hit_way1;
+    iss_l1_rep_victim <= victim1;
+    iss_l1_rep_wb <= writeback1;
+    iss_l1_rep_state <= state1;
+  end
+
+  // Operation lane
+  always_comb begin
+    if (fill_state == 2'd2) begin
+      line_op = OP_FILL;
+    end else if (!line_fill) begin
+      line_op = OP_EVICT;
+    end else if (line_one_slot) begin
+      line_op = OP_FILL;
+    end else begin
+      line_op = OP_FILL_READ;
+    end
+  end
+
+  assign line_ride = ride_valid & (line_op == OP_FILL);
+
+  cmc_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (drain_active | lev_valid),
+    .test_enable (scan_en),
+    .gated_clk   (op_clock)
+  );
+
+  always_ff @(posedge op_clock) begin
+    iss_op_secondary <= 1'b0;
+    iss_op_park <= 1'b0;
+    iss_op_rep_hit <= 1'b0;
+    iss_op_rep_way <= 2'd0;
+    iss_op_rep_victim <= 2'd0;
+    iss_op_rep_wb <= 1'b0;
+    iss_op_rep_state <= 4'd0;
+    if (drain_active) begin
+      iss_op_op <= OP_DATA;
+      iss_op_kind <= read_store ? KIND_STORE[1:0] : KIND_LOAD[1:0];
+      iss_op_src <= SRC_DATA;
+      iss_op_stamp <= read_stamp;
+      iss_op_set <= drain_line[7:2];
+      iss_op_tag <= drain_line[41:8];
+      iss_op_beat <= read_beat;
+      iss_op_offset <= read_offset;
+      iss_op_size <= read_size;
+      iss_op_data <= read_data;
+      iss_op_way <= drain_way;
+      iss_op_ride <= 1'b0;
+    end else begin
+      iss_op_op <= line_op;
+      iss_op_kind <= (line_ride & read_store) ? KIND_STORE[1:0] : KIND_LOAD[1:0];
+      iss_op_src <= SRC_LINE;
+      iss_op_stamp <= lev_stamp;
+      iss_op_set <= line_set;
+      iss_op_tag <= lev_addr[47:14];
+      iss_op_beat <= read_beat;
+      iss_op_offset <= read_offset;
+      iss_op_size <= read_size;
+      iss_op_data <= read_data;
+      iss_op_way <= lev_way;
+      iss_op_ride <= line_ride;
+    end
+  end
+
+  // Line buffer advance
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_lev_take <= 1'b0;
+      iss_lev_drop <= 1'b0;
+      iss_lev_bank <= 2'd0;
+    end else begin
+      iss_lev_take <= issue_line | discard_line;
+      iss_lev_drop <= discard_line;
+      iss_lev_bank <= line_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_line | discard_line) begin
+      lev_taken_stamp <= lev_stamp;
+    end
+  end
+
+  // Own classes
+  // Only the first event of a cycle can carry STAMP or OVERFLOW, and a second
+  // malformed record waits when the first has an own class, so at most one
+  // own mismatch leaves the issue stage per cycle.
+  assign own_from_t1 = issue_t1 & malformed1;
+  assign own_from_line = (go_line_first | go_fill_forced) & skip_flag;
+  assign own_class_next[0] = (issue_t0 & malformed0) | own_from_t1;
+  assign own_class_next[1] = skip_flag & issue_first;
+  assign own_class_next[2] = go_t0_first & overflow0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+      evt_access <= 2'd0;
+    end else begin
+      own_valid <= |own_class_next;
+      evt_access <= {1'b0, issue_t0 & ~malformed0} + {1'b0, issue_t1 & ~malformed1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_class <= own_class_next;
+    if (own_from_t1) begin
+      own_stamp <= stamp1;
+      own_src <= head1_lane ? SRC_LANE1 : SRC_LANE0;
+      own_addr <= addr1[37:6];
+    end else if (own_from_line) begin
+      own_stamp <= lev_stamp;
+      own_src <= SRC_LINE;
+      own_addr <= lev_addr[37:6];
+    end else begin
+      own_stamp <= stamp0;
+      own_src <= head0_lane ? SRC_LANE1 : SRC_LANE0;
+      own_addr <= addr0[37:6];
+    end
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+// Stamp order over the trace and line channels.
+// We keep the next stamp expected and compare it with the heads of both
+// channels. A skipped stamp is detected when both heads are past it, or when
+// one head waits 256 cycles with the other channel empty.
+module cmc_tracker_order (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        check_en,
+
+  // Channel heads
+  input  logic        trace0_valid,
+  input  logic [15:0] trace0_stamp,
+  input  logic        trace1_valid,
+  input  logic [15:0] trace1_stamp,
+  input  logic        line_valid,
+  input  logic [15:0] line_stamp,
+
+  // Events issued this cycle
+  input  logic        issue_first,
+  input  logic        issue_second,
+
+  output logic        enabled,
+  output logic        synchronized,
+  output logic        skip_flag,
+  output logic [15:0] next_stamp,
+  output logic        trace0_next,
+  output logic        trace0_next1,
+  output logic        trace1_next1,
+  output logic        line_next,
+  output logic        line_next1
+);
+
+  logic [15:0] next1_stamp;
+  logic [15:0] next2_stamp;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign of the difference is used
+  logic [15:0] stamp_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        trace_older;
+  logic [15:0] older_stamp;
+  logic [7:0]  wait_count;
+  logic        both_past;
+  logic        lone_waiting;
+  logic        lone_timeout;
+  logic        take_stamp;
+  logic        lone_sync;
+
+  assign next2_stamp = next1_stamp + 16'd1;
+
+  // Synchronization
+  // A lone head after check_en rises is issued in the same cycle. When both
+  // heads show a record we take the older stamp first and issue a cycle later.
+  assign lone_sync = check_en & ~synchronized & (trace0_valid ^ line_valid);
+  assign enabled = check_en & (synchronized | lone_sync);
+
+  // Head comparisons
+  assign trace0_next = synchronized ? (trace0_valid & (trace0_stamp == next_stamp)) : (lone_sync & trace0_valid);
+  assign trace0_next1 = synchronized & trace0_valid & (trace0_stamp == next1_stamp);
+  assign trace1_next1 = trace1_valid & (trace1_stamp == (synchronized ? next1_stamp : trace0_stamp + 16'd1));
+  assign line_next = synchronized ? (line_valid & (line_stamp == next_stamp)) : (lone_sync & line_valid);
+  assign line_next1 = synchronized & line_valid & (line_stamp == next1_stamp);
+
+  // Older head by signed difference
+  assign stamp_difference = trace0_stamp - line_stamp;
+  assign trace_older = trace0_valid & (~line_valid | stamp_difference[15]);
+  assign older_stamp = trace_older ? trace0_stamp : line_stamp;
+
+  // Skipped stamps
+  assign both_past = check_en & synchronized & trace0_valid & line_valid & ~trace0_next & ~line_next;
+  assign lone_waiting = check_en & synchronized & (trace0_valid ^ line_valid) & ~trace0_next & ~line_next;
+  assign lone_timeout = lone_waiting & (wait_count == 8'd255);
+  assign take_stamp = (check_en & ~synchronized & trace0_valid & line_valid) | both_past | lone_timeout;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synchronized <= 1'b0;
+      skip_flag <= 1'b0;
+      wait_count <= 8'd0;
+      next_stamp <= 16'd0;
+      next1_stamp <= 16'd1;
+    end else if (!check_en) begin
+      synchronized <= 1'b0;
+      skip_flag <= 1'b0;
+      wait_count <= 8'd0;
+    end else if (take_stamp) begin
+      synchronized <= 1'b1;
+      skip_flag <= synchronized;
+      wait_count <= 8'd0;
+      next_stamp <= older_stamp;
+      next1_stamp <= older_stamp + 16'd1;
+    end else if (lone_sync) begin
+      synchronized <= 1'b1;
+      if (issue_second) begin
+        next_stamp <= older_stamp + 16'd2;
+        next1_stamp <= older_stamp + 16'd3;
+      end else if (issue_first) begin
+        next_stamp <= older_stamp + 16'd1;
+        next1_stamp <= older_stamp + 16'd2;
+      end else begin
+        next_stamp <= older_stamp;
+        next1_stamp <= older_stamp + 16'd1;
+      end
+    end else begin
+      if (issue_first) begin
+        skip_flag <= 1'b0;
+      end
+      if (lone_waiting) begin
+        wait_count <= wait_count + 8'd1;
+      end else begin
+        wait_count <= 8'd0;
+      end
+      if (issue_second) begin
+        next_stamp <= next2_stamp;
+        next1_stamp <= next2_stamp + 16'd1;
+      end else if (issue_first) begin
+        next_stamp <= next1_stamp;
+        next1_stamp <= next2_stamp;
+      end
+    end
+  end
+
+endmodule

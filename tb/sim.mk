@@ -1,0 +1,48 @@
+# Top-level testbench: make sim, or make sim-NAME for one run
+
+TB_BUILD ?= /var/cache/orpiment-cmc/build/tb
+TB_THREADS ?= 2
+TB_PERIOD_NS ?= 1.149
+VERILATOR ?= verilator
+
+TB_RTL ?= rtl/cmc_pkg.sv $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v tb/models/*.sv)
+TB_SOURCES := model/cmc_model_pkg.sv model/cmc_cache_pkg.sv tests/cases/cmc_cases_pkg.sv \
+              tb/cmc_scoreboard_pkg.sv tb/cmc_tb.sv
+TB_BIN := $(TB_BUILD)/obj/Vcmc_tb
+
+# Runs and their seeds
+TB_RUNS := workload traffic classes records ecc log enable resets ahb review
+TB_SEED_workload := 1
+TB_SEED_traffic := 2
+TB_SEED_classes := 3
+TB_SEED_records := 4
+TB_SEED_ecc := 5
+TB_SEED_log := 6
+TB_SEED_enable := 7
+TB_SEED_resets := 8
+TB_SEED_ahb := 9
+TB_SEED_review := 10
+
+.PHONY: sim $(addprefix sim-,$(TB_RUNS))
+
+$(TB_BIN): $(TB_RTL) $(TB_SOURCES)
+	mkdir -p $(TB_BUILD)/obj
+	$(VERILATOR) --binary --timing -j $(TB_THREADS) --top-module cmc_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(TB_BUILD)/obj -o Vcmc_tb $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
+
+# A run passes only when its last line is BENCH PASS
+$(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
+	@start=$$(date +%s.%N); \
+	$(TB_BIN) +test=$* +seed=$(TB_SEED_$*) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $(TB_BUILD)/$*.log | tail -n 1); \
+	printf '%-10s %6.2f s  %s\n' $* $$(awk "BEGIN{print $$end - $$start}") "$$last"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/$*.log; then \
+	  grep -m 10 'BENCH FAIL' $(TB_BUILD)/$*.log; exit 1; fi
+
+sim: $(TB_BIN)
+	@failed=0; \
+	for run in $(TB_RUNS); do $(MAKE) --no-print-directory -f tb/sim.mk sim-$$run || failed=1; done; \
+	exit $$failed
