@@ -67,8 +67,12 @@ output_budget $ahb $ahb_period 50 [port_list scan_out\[7\]]
 # synchronizers' clear pins, and from rst_n through the gates beside
 # trace_ready and line_ready, are bounded to one core clock period with the
 # ports' output delays, so every synchronizer clears and both ready ports
-# fall within one cycle of an assertion.
+# fall within one cycle of an assertion. A bound rather than a false path
+# keeps a long route from growing unseen.
 set synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+if {[llength $synchronizers] != 8} {
+  error "expected the 8 reset synchronizer flops, found [llength $synchronizers]"
+}
 set_max_delay $core_period -ignore_clock_latency -from [port_list rst_n hresetn] -to [get_pins -of_objects $synchronizers -filter "direction == input && name == RESETN"]
 set_max_delay $core_period -ignore_clock_latency -from [port_list rst_n] -to [port_list trace_ready line_ready]
 

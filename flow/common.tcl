@@ -25,6 +25,7 @@ set plan [dict create \
   cmc_bank    {top_layer M6 chains 4 utilization 54 macros {fakeram_256x128 fakeram7_64x256} macro_count 5} \
   cmc_tracker {top_layer M6 chains 4 utilization 52 macros {fakeram_256x64} macro_count 1} \
   cmc_top     {top_layer M7 chains 8 utilization 0 macros {} macro_count 5}]
+
 # Power of each SRAM, in W, as the specification counts it for static drop
 set macro_power {fakeram_256x128 3.0e-3 fakeram7_64x256 2.0e-3 fakeram_256x64 1.5e-3}
 set top_layer [dict get $plan $level top_layer]
@@ -178,9 +179,13 @@ proc make_level_tracks {} {
   source $::platform/openRoad/make_tracks.tcl
 }
 
-# Microns to database units
+# Microns to database units and back
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
 # Pins spread evenly along one edge between two offsets, layers taken in turn

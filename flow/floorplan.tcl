@@ -13,7 +13,7 @@ set netlist_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set netlist_area [expr {$netlist_area + [$master getWidth] * double([$master getHeight]) / 1e6}]
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
 puts "netlist cell area [format %.1f $netlist_area] um2"
@@ -48,15 +48,15 @@ set figures [area_figures]
 set report [open $build/reports/floorplan.txt w]
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
-puts $report "die [format {%.3f x %.3f} [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]] um"
-puts $report "core [format {%.3f %.3f %.3f %.3f} [expr {[$core xMin] / 1000.0}] [expr {[$core yMin] / 1000.0}] [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]] um"
+puts $report "die [format {%.3f x %.3f} [microns [$die dx]] [microns [$die dy]]] um"
+puts $report "core [format {%.3f %.3f %.3f %.3f} [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] um"
 puts $report "netlist cell area [format %.1f $netlist_area] um2"
 puts $report "free core area [format %.1f [dict get $figures free_area]] um2"
 puts $report "utilization with taps [format %.1f [dict get $figures utilization]] %"
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    puts $report "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [format {%.3f %.3f} [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]"
+    puts $report "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [format {%.3f %.3f} [microns [$box xMin]] [microns [$box yMin]]]"
   }
 }
 close $report

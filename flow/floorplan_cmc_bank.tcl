@@ -7,10 +7,10 @@ set margin 1.08
 
 set data_master [[ord::get_db] findMaster fakeram_256x128]
 set tag_master [[ord::get_db] findMaster fakeram7_64x256]
-set data_width [expr {[$data_master getWidth] / 1000.0}]
-set data_height [expr {[$data_master getHeight] / 1000.0}]
-set tag_width [expr {[$tag_master getWidth] / 1000.0}]
-set tag_height [expr {[$tag_master getHeight] / 1000.0}]
+set data_width [microns [$data_master getWidth]]
+set data_height [microns [$data_master getHeight]]
+set tag_width [microns [$tag_master getWidth]]
+set tag_height [microns [$tag_master getHeight]]
 
 # Beat macros sorted by beat, and the tag macro
 set data_macros {}

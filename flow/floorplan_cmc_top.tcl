@@ -12,18 +12,19 @@ foreach index {0 1 2 3} {
   if {$bank eq "NULL"} { error "no u_bank$index" }
   lappend banks $bank
 }
-set tracker_width [expr {[[$tracker getMaster] getWidth] / 1000.0}]
-set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1000.0}]
-set partition_height [expr {max([[$tracker getMaster] getHeight], [[[lindex $banks 0] getMaster] getHeight]) / 1000.0}]
+set tracker_width [microns [[$tracker getMaster] getWidth]]
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set partition_height [microns [expr {max([[$tracker getMaster] getHeight], [[[lindex $banks 0] getMaster] getHeight])}]]
 
 # Outline
-# The south strip (93 rows, 25.1 um) holds the crossbar registers under each
-# bank and the AHB logic at its west end. The north strip (111 rows, 30 um)
-# holds the line buffer and carries the 512-bit bus and lev_. The core spans
+# The south strip (126 rows, 34 um) holds the crossbar registers under each
+# bank and the AHB logic at its west end, and carries about 740 wires east
+# and west beside them. The north strip (111 rows, 30 um) holds the line
+# buffer and carries the 512-bit bus and lev_. The core spans
 # the die's width, so that the tracker's trace and trigger pins lie on the
 # die's west edge, and leaves 1.08 um at the top and bottom for the rails.
 set margin 1.08
-set south_strip [expr {93 * $row}]
+set south_strip [expr {126 * $row}]
 set north_strip [expr {111 * $row}]
 set channel [expr {100 * $site}]
 set partition_y [expr {$margin + $south_strip}]
@@ -55,9 +56,9 @@ foreach port [ports_matching {trace_* trig_*}] {
   if {$mterm eq "NULL"} { error "u_tracker has no pin $port" }
   set box [[$tracker getITerm $mterm] getBBox]
   set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   place_pin -pin_name $port -layer [$layer getName] -location [list 0 $y] \
-    -pin_size [list 0.4 [expr {[$layer getWidth] / 1000.0}]] -force_to_die_boundary -placed_status
+    -pin_size [list 0.4 [microns [$layer getWidth]]] -force_to_die_boundary -placed_status
 }
 
 # Line pins over banks 1 and 2
@@ -66,7 +67,10 @@ set line_right [expr {$line_left + 2 * $bank_width + $channel}]
 place_pin_row [ports_matching {line_valid line_kind line_addr* line_way* line_stamp* line_data* line_ready}] north \
   [expr {$line_left + 2.0}] [expr {$line_right - 2.0}] {M5 M3}
 
-# South edge: AHB at the west end beside hclk, clock, resets and scan in the middle
+# South edge: AHB at the west end beside hclk, clock and scan in the middle
+# rst_n gates trace_ready on the west edge and line_ready on the north edge
+# within a budget of 402 ps, so it enters about halfway between the two.
 set middle [expr {$die_width / 2.0}]
 place_pin_row [ports_matching {hclk hresetn ahb_*}] south 2.0 [expr {$tracker_width - 2.0}] {M5 M3}
-place_pin_row [ports_matching {scan_mode scan_en scan_in* rst_n clk scan_out*}] south [expr {$middle - 10.0}] [expr {$middle + 10.0}] {M5}
+place_pin_row [ports_matching {rst_n}] south [expr {$tracker_width + 30.0}] [expr {$tracker_width + 32.0}] {M5}
+place_pin_row [ports_matching {scan_mode scan_en scan_in* clk scan_out*}] south [expr {$middle - 10.0}] [expr {$middle + 10.0}] {M5}

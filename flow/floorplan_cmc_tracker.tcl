@@ -1,4 +1,4 @@
-# cmc_tracker: trace and trigger pins on the west edge, log macro in the south-east corner
+# cmc_tracker: trace and trigger pins on the west edge, log macro over the result pins
 
 set block [ord::get_db_block]
 set site 0.054
@@ -11,8 +11,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $log_macros] != 1} { error "expected one fakeram_256x64, found [llength $log_macros]" }
 set log_macro [lindex $log_macros 0]
-set log_width [expr {[[$log_macro getMaster] getWidth] / 1000.0}]
-set log_height [expr {[[$log_macro getMaster] getHeight] / 1000.0}]
+set log_width [microns [[$log_macro getMaster] getWidth]]
+set log_height [microns [[$log_macro getMaster] getHeight]]
 
 # Outline
 # The tracker stands as tall as a bank (500 rows) in the partition row. Its
@@ -29,13 +29,7 @@ initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 make_level_tracks
-
-# Log macro
-# Flush with the south and east core edges, so no short rows remain beside
-# it. Its pins face west, towards the merge and the log write queue that the
-# result pins on the south edge feed.
 set core_right [expr {$margin + $core_width}]
-place_macro -macro_name [$log_macro getName] -location [list [expr {$core_right - $log_width}] $margin] -orientation R0
 
 # Pins
 # Trace inputs over most of the west edge, triggers at its north end
@@ -43,8 +37,10 @@ set core_top [expr {$margin + $core_height}]
 place_pin_row [ports_matching {trace_valid* trace_record* trace_ready}] west [expr {$margin + 1.0}] [expr {$core_top - 8.0}] {M4 M6}
 place_pin_row [ports_matching {trig_*}] west [expr {$core_top - 7.0}] [expr {$core_top - 1.0}] {M4}
 
-# Line events from the line buffer in the north strip, at the east end
-place_pin_row [ports_matching {lev_* iss_lev_*}] north [expr {$core_right - 40.0}] [expr {$core_right - 1.0}] {M5 M3}
+# Line events from the line buffer in the north strip
+# They feed the in-flight search straight from the pins, so they enter over
+# the middle of the east half rather than at the corner nearest the buffer.
+place_pin_row [ports_matching {lev_* iss_lev_*}] north [expr {$margin + 0.5 * $core_width}] [expr {$margin + 0.75 * $core_width}] {M5 M3}
 
 # South edge from the west: register bus and events towards the AHB end of
 # the south strip, clock and scan, bank results, then the issue lanes that
@@ -58,8 +54,18 @@ set weights [lmap group $south_groups {llength $group}]
 set total [tcl::mathop::+ {*}$weights]
 set position [expr {$margin + 1.0}]
 set span [expr {$core_width - 2.0}]
+set spans {}
 foreach group $south_groups weight $weights {
   set next [expr {$position + $span * $weight / double($total)}]
   place_pin_row $group south $position $next {M5 M3}
+  lappend spans [list $position $next]
   set position $next
 }
+
+# Log macro
+# It stands on the south edge, mirrored so that its pins face east over the
+# middle of the result pins, where the merge and the log write queue sit.
+lassign [lindex $spans 2] result_left result_right
+set log_x [expr {round((($result_left + $result_right) / 2.0 - $log_width) / $site) * $site}]
+if {$log_x - $margin < 14.0 + $macro_halo} { error "the log macro leaves a short row at the west edge" }
+place_macro -macro_name [$log_macro getName] -location [list $log_x $margin] -orientation MY

@@ -68,6 +68,20 @@ set near [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_
 puts $report "endpoints under 38 ps of slack [llength $near]"
 close $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $build/reports/place_paths.txt
+
+# Worst 20 endpoints in one line each: slack, arrival, cells on the path
+set report [open $build/reports/place_worst20.txt w]
+puts $report "slack_ps arrival_ps cells startpoint endpoint"
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+  set cells 0
+  foreach point [get_property $path points] {
+    if {[get_property [get_property $point pin] direction] eq "output"} { incr cells }
+  }
+  puts $report [format "%.1f %.1f %d %s %s" [get_property $path slack] \
+    [sta::time_sta_ui [[$path path] arrival]] $cells \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
 
 # Static drop estimate
@@ -97,3 +111,8 @@ foreach net {VDD VSS} {
 }
 close $report
 puts [exec cat $build/reports/place.txt]
+
+# Picture
+set lefs [list $tech_lef {*}$cell_lefs {*}[lmap lef $macro_lefs {file normalize $lef}]]
+exec klayout -zz -r $flow_dir/picture.py -rd def=[file normalize $build/4_place.def] \
+  -rd lefs=[join $lefs ,] -rd out=[file normalize $build/reports/place.png] 2>@ stderr

@@ -79,8 +79,8 @@ if {$level eq "cmc_top"} {
 }
 
 # Generic synthesis
-# No adder map: the kit's FAx1 and HAxp5 are slow, and Kogge-Stone carry
-# chains map better for delay.
+# The kit's adder cells (FAx1, HAxp5) are slow at this corner, so adders are
+# left to ABC, with Kogge-Stone carry trees.
 synth -top $level -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
@@ -94,6 +94,8 @@ opt
 setundef -zero
 
 # Logic mapping for delay
+# The map script costs about a fifth more cells than ABC's default script,
+# and gained about 150 ps on the tracker's worst paths at synthesis.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"

@@ -27,3 +27,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl"
+[[timing.port]]
+name = ["req_*", "rst_n"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = ["line_data*"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["rsp_*", "evt_*"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -23,3 +23,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl"
+[[timing.port]]
+name = ["trace_valid*", "trace_record*"]
+input_pct = [0, 67]
+
+[[timing.port]]
+name = ["trace_ready"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["trig_*"]
+output_pct = [0, 52]
+
+[[timing.port]]
+name = ["iss_*"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["lev_*"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = ["rsp*"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["csr_valid", "csr_write", "csr_addr*", "csr_wdata*", "rst_n"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["csr_ack", "csr_error", "csr_rdata*", "evt_*"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,98 @@
+{
+ "top": "cmc_tracker",
+ "files": [
+  "rtl/cmc_pkg.sv",
+  "rtl/cmc_tracker.sv",
+  "rtl/cmc_tracker_csr.sv",
+  "rtl/cmc_tracker_decode.sv",
+  "rtl/cmc_tracker_inflight.sv",
+  "rtl/cmc_tracker_issue.sv",
+  "rtl/cmc_tracker_log.sv",
+  "rtl/cmc_tracker_merge.sv",
+  "rtl/cmc_tracker_mirror.sv",
+  "rtl/cmc_tracker_order.sv",
+  "rtl/cmc_tracker_queue.sv",
+  "rtl/cmc_sram_log.sv",
+  "rtl/cmc_clock_gate.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.149,
+   "target_ns": 1.149
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "cmc_tb",
+  "files": [
+   "rtl/cmc_ahb_slave.sv",
+   "rtl/cmc_bank.sv",
+   "rtl/cmc_bank_byte_lanes.sv",
+   "rtl/cmc_bank_data.sv",
+   "rtl/cmc_bank_ecc_decode.sv",
+   "rtl/cmc_bank_ecc_encode.sv",
+   "rtl/cmc_bank_fill_rows.sv",
+   "rtl/cmc_bank_line_state.sv",
+   "rtl/cmc_bank_lookup.sv",
+   "rtl/cmc_bridge_ahb.sv",
+   "rtl/cmc_bridge_core.sv",
+   "rtl/cmc_counters.sv",
+   "rtl/cmc_crossbar.sv",
+   "rtl/cmc_line_buffer.sv",
+   "rtl/cmc_registers.sv",
+   "rtl/cmc_reset.sv",
+   "rtl/cmc_sram_data.sv",
+   "rtl/cmc_sram_tag.sv",
+   "rtl/cmc_sync.sv",
+   "rtl/cmc_sync_reset.sv",
+   "rtl/cmc_top.sv",
+   "model/cmc_model_pkg.sv",
+   "model/cmc_cache_pkg.sv",
+   "tests/cases/cmc_cases_pkg.sv",
+   "tb/cmc_scoreboard_pkg.sv",
+   "tb/cmc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 20,
+  "instance": "dut.u_tracker",
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=traffic +seed=2",
+   "+test=classes +seed=3",
+   "+test=records +seed=4",
+   "+test=ecc +seed=5",
+   "+test=log +seed=6",
+   "+test=enable +seed=7",
+   "+test=resets +seed=8",
+   "+test=ahb +seed=9",
+   "+test=review +seed=10"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/cmc_model_pkg.sv",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/cmc_tracker.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
