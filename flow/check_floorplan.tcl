@@ -111,13 +111,20 @@ verdict routing_layers [expr {$max_layer != $planned_layer}] \
 
 # Scan chains
 # Each chain runs from scan_in[i] through SI pins, repair buffers and
-# inverters included, to scan_out[i].
+# inverters included, to scan_out[i]. In the top it also passes partition
+# chains, each followed by a lockup latch.
 proc find_port {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} { set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]] }
   return $bterm
 }
+proc find_pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} { set iterm [$inst findITerm [string map {[ \\[ ] \\]} $name]] }
+  return $iterm
+}
 set on_chain {}
+set hops 0
 for {set index 0} {$index < $chain_count} {incr index} {
   set start [find_port "scan_in\[$index\]"]
   set end [find_port "scan_out\[$index\]"]
@@ -127,6 +134,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set net [$start getNet]
   set length 0
+  set segments 0
   set reached 0
   set steps 0
   while {$steps < 100000} {
@@ -136,11 +144,21 @@ for {set index 0} {$index < $chain_count} {incr index} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
+      set pin [string map {\\ {}} [[$iterm getMTerm] getName]]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         set next [[$inst findITerm QN] getNet]
         incr length
         dict set on_chain [$inst getName] $index
+        break
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> hop_index]} {
+        set out [find_pin $inst "scan_out\[$hop_index\]"]
+        if {$out ne "NULL"} { set next [$out getNet] }
+        incr segments
+        break
+      }
+      if {[string match DLL* $master] && $pin eq "D"} {
+        set next [[$inst findITerm Q] getNet]
         break
       }
       if {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
@@ -152,7 +170,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$next eq "" || $next eq "NULL"} break
     set net $next
   }
-  verdict "scan chain $index" [expr {!$reached || $length == 0}] "$length flops"
+  incr hops $segments
+  verdict "scan chain $index" [expr {!$reached || $length + $segments == 0}] "$length flops, $segments partition chains"
+}
+if {$level eq "cmc_top"} {
+  set expected_hops [expr {[llength $macros] * 4}]
+  verdict partition_chains [expr {$hops != $expected_hops}] "$hops of $expected_hops partition chains on the top's chains"
 }
 set plain 0
 set unchained 0

@@ -1,11 +1,13 @@
 # Top grid: rails and straps in the strips, M7 straps over the whole die as the supply pins
-# The partitions' abstracts block M1 to M6, so only M7 crosses them.
+# The partitions' abstracts block M1 to M6, so only M7 crosses them. The M6
+# straps are twice as dense as in a partition: at 10.8 um the rows next to a
+# partition's halo were 10 um from a VSS strap and dropped 2.7%.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -112,6 +112,16 @@ foreach net {VDD VSS} {
 close $report
 puts [exec cat $build/reports/place.txt]
 
+# Congestion estimate
+# Global routing of the placed cells, for the overflow and the map only. The
+# database is written already, so these routes are not kept.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
+set report [open $build/reports/place.txt a]
+set congested [llength [regexp -all -inline {violation type} [exec cat $build/reports/place_congestion.rpt]]]
+puts $report "congested global-route edges $congested"
+close $report
+
 # Picture
 set lefs [list $tech_lef {*}$cell_lefs {*}[lmap lef $macro_lefs {file normalize $lef}]]
 exec klayout -zz -r $flow_dir/picture.py -rd def=[file normalize $build/4_place.def] \

@@ -676,7 +676,7 @@ package cmc_cache_pkg;
 
       case (fault)
         FAULT_HIT_AS_MISS: begin
-          if (w < 0 || !(kind == KIND_LOAD || kind == KIND_STORE))
+          if (w < 0 || !(kind == KIND_LOAD || kind == KIND_STORE) || waiting_total() >= max_waiting - 1)
             return 0;
           item = access(kind, addr, size, value);
           item.rec.hit = 0;

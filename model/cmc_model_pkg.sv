@@ -542,7 +542,7 @@ package cmc_model_pkg;
       // In-flight entry of a reported miss
       if (take_entry) begin
         if (overflow) begin
-          mask[CLS_OVERFLOW] = 1;
+          // nothing to keep
         end else if (!mask[CLS_HIT] && ecc != 2) begin
           entry.line = line;
           entry.way = (entry_index >= 0) ? flight[entry_index].way : rec.victim;
@@ -555,8 +555,11 @@ package cmc_model_pkg;
         end
       end
 
+      // The bank's classes first, then the tracker's own OVERFLOW entry
       if (mask != 0)
         report(item, mask, rec.stamp, source, line);
+      if (overflow)
+        report(item, 12'(1) << CLS_OVERFLOW, rec.stamp, source, line);
     endfunction
 
     function void apply_fill(cmc_item item);

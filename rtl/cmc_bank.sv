@@ -54,7 +54,7 @@ module cmc_bank
 
   assign scan_out = '0;
 
-  // ---------------------------------------------------------------- E2 to E3
+  // E2 to E3
 
   // Tag row macro
   logic         tag_write;
@@ -136,7 +136,7 @@ module cmc_bank
     e3_rep_state <= req_rep_state;
   end
 
-  // ---------------------------------------------------------------- E3 to E4
+  // E3 to E4
 
   logic e3_access;
   logic e3_data_op;
@@ -222,7 +222,9 @@ module cmc_bank
   logic [1:0]  e4_beat;
   logic        e3_skip;
 
-  assign e3_skip = (e3_access || e3_data_op) && e3_store && (e4_access || e4_data_op) && (e4_kind == KIND_LOAD[1:0] || e4_kind == KIND_STORE[1:0]) && e4_set == e3_set && e4_tag == e3_tag && e4_beat == e3_beat;
+  assign e3_skip = (e3_access || e3_data_op) && e3_store
+                   && (e4_access || e4_data_op) && (e4_kind == KIND_LOAD[1:0] || e4_kind == KIND_STORE[1:0])
+                   && e4_set == e3_set && e4_tag == e3_tag && e4_beat == e3_beat;
 
   // E4 registers
   logic         e4_fill;
@@ -268,7 +270,9 @@ module cmc_bank
       e4_evict <= e3_evict;
       e4_ecc_corrected <= (e3_access || e3_data_op || e3_fill_read || e3_evict) && row_written && |way_corrected && !(|way_double);
       e4_ecc_double <= (e3_access || e3_data_op || e3_evict) && row_written && |way_double;
-      e4_same_set <= e3_valid && e4_valid && e4_set == e3_set;
+      // An idle slot leaves the state unchanged, so its bypass would be harmless, but its
+      // set field can be unknown in a four-state simulation
+      e4_same_set <= e4_valid && e4_set == e3_set;
       e4_skip <= e3_skip;
     end
   end
@@ -309,7 +313,7 @@ module cmc_bank
     e4_line <= line_data;
   end
 
-  // ---------------------------------------------------------------- E4 to E5
+  // E4 to E5
 
   // Tag compare of the corrected row
   logic [3:0] e4_match;
@@ -459,7 +463,7 @@ module cmc_bank
     e5_line <= e4_line;
   end
 
-  // ---------------------------------------------------------------- E5 to E7
+  // E5 to E7
 
   logic load_mismatch;
   logic evict_mismatch;

@@ -49,9 +49,9 @@ module cmc_bank_ecc_decode (
     assign corrected[index] = code[index] ^ (parity_error && syndrome == POSITION);
   end
 
-  // A wrong parity with a syndrome beyond position 40 has no bit to flip, so it is
-  // reported as uncorrectable like a double error
-  assign single_error = parity_error && syndrome <= 6'd40;
+  // A wrong parity with a syndrome beyond position 40 has no bit to flip. Both flags are
+  // then set, and the double error wins.
+  assign single_error = parity_error;
   assign double_error = (!parity_error && syndrome != 6'd0) || (parity_error && syndrome > 6'd40);
 
 endmodule

@@ -6,10 +6,6 @@
 // way, applies the ECC injection flips, and that row goes to the tag macro at E3. The
 // same row replaces the row of every other entry of that set, so that a parked row
 // always matches the macro apart from its own way.
-//
-// The macro powers up with arbitrary contents and a reset does not clear it, so a set
-// counts as unwritten until its first FILL. An unwritten row reads as all zero code
-// words here, and the bank ignores its ECC result.
 module cmc_bank_fill_rows (
   input  logic         clk,
   input  logic         rst_n,
@@ -82,7 +78,9 @@ module cmc_bank_fill_rows (
     assign write_row[41*way +: 41] = inject_way == 2'(way) ? code ^ inject_flips : code;
   end
 
-  // Sets written since reset
+  // The macro powers up with arbitrary contents and a reset does not clear it, so a set
+  // counts as unwritten until its first FILL. An unwritten row is parked as zero code
+  // words, and the bank ignores its ECC result.
   logic [63:0] set_written;
 
   always_ff @(posedge clk) begin

@@ -188,7 +188,8 @@ module cmc_bank_lookup
       writeback_predicted = (downgrade || invalidate) && dirty[hit_way];
     end
     else begin
-      writeback_predicted = primary_miss && valid[victim] && dirty[victim];
+      // Dirty is 1 only while the line is valid
+      writeback_predicted = primary_miss && dirty[victim];
     end
   end
 

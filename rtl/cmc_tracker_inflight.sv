@@ -46,13 +46,14 @@ module cmc_tracker_inflight
   input  logic [1:0]         fill_way,
   input  logic               fill_go,
   output logic               ride_valid,
-  output logic               ride_more,
 
   // Data operations after a fill
   input  logic               drain_go,
   output logic               drain_active,
   output logic [41:0]        drain_line,
   output logic [1:0]         drain_way,
+  output logic               drain_store,
+  output logic [1:0]         drain_beat,
 
   // Read port: the rider during a fill, else the data operation
   output logic               read_store,
@@ -60,7 +61,7 @@ module cmc_tracker_inflight
   output logic [3:0]         read_offset,
   output logic [1:0]         read_size,
   output logic [63:0]        read_data,
-  output logic [15:0]        read_stamp,
+  output logic [15:0]        drain_stamp,
 
   // Access results with class HIT (E8), one per bank
   input  logic [3:0]         kill_valid,
@@ -97,6 +98,7 @@ module cmc_tracker_inflight
   logic [DEPTH-1:0]   b_match;
   logic [DEPTH-1:0]   fill_match;
   logic [DEPTH-1:0]   ride_select;
+  logic               ride_more;
 
   // Free entries, one write bus for each half of the table
   logic [DEPTH-1:0]   free_vector;
@@ -266,13 +268,19 @@ module cmc_tracker_inflight
 
   assign read_select = drain_active ? drain_select : ride_select;
 
+  // A data operation reads its store, beat and stamp by the drain pointer
+  // as well, so that the line-head search never reaches the store check or
+  // the stamp of the operation lane.
+  assign drain_store = entry_store[drain_pointer];
+  assign drain_beat = entry_beat[drain_pointer];
+  assign drain_stamp = entry_stamp[drain_pointer];
+
   always_comb begin
     read_store = 1'b0;
     read_beat = '0;
     read_offset = '0;
     read_size = '0;
     read_data = '0;
-    read_stamp = '0;
     read_next = '0;
     read_tail = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -281,7 +289,6 @@ module cmc_tracker_inflight
       read_offset = read_offset | ({4{read_select[entry]}} & entry_offset[entry]);
       read_size = read_size | ({2{read_select[entry]}} & entry_size[entry]);
       read_data = read_data | ({64{read_select[entry]}} & entry_data[entry]);
-      read_stamp = read_stamp | ({16{read_select[entry]}} & entry_stamp[entry]);
       read_next = read_next | ({INDEX_W{read_select[entry]}} & entry_next[entry]);
       read_tail = read_tail | (read_select[entry] & entry_tail[entry]);
     end

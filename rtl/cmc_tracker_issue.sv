@@ -169,7 +169,6 @@ module cmc_tracker_issue
   logic        free_one;
   logic        free_two;
   logic        ride_valid;
-  logic        ride_more;
   logic        drain_active;
   logic [41:0] drain_line;
   logic [1:0]  drain_way;
@@ -178,8 +177,10 @@ module cmc_tracker_issue
   logic [3:0]  read_offset;
   logic [1:0]  read_size;
   logic [63:0] read_data;
-  logic [15:0] read_stamp;
+  logic [15:0] drain_stamp;
   logic        drain_store;
+  logic        drain_entry_store;
+  logic [1:0]  drain_beat;
   logic [1:0]  drain_bank;
   logic        reaper_active;
 
@@ -191,14 +192,15 @@ module cmc_tracker_issue
   logic [5:0]  prev_set [4];
   logic [33:0] prev_tag [4];
   logic [1:0]  prev_beat [4];
-  logic [2:0]  cand_store;
-  logic [5:0]  cand_set [3];
-  logic [33:0] cand_tag [3];
-  logic [1:0]  cand_beat [3];
-  logic [2:0]  cand_issue [4];
-  logic [2:0]  cand_ok [4];
+  logic [1:0]  cand_store;
+  logic [5:0]  cand_set [2];
+  logic [33:0] cand_tag [2];
+  logic [1:0]  cand_beat [2];
+  logic [1:0]  cand_issue [4];
+  logic [1:0]  cand_ok [4];
+  logic [3:0]  issue_t0_bank;
   logic [3:0]  fill_parked;
-  logic [3:0]  fill_young;
+  logic [3:0]  fill_ready;
   logic [5:0]  query_set [2];
   logic [1:0]  query_way [2];
   logic [1:0]  park_ok [4];
@@ -213,7 +215,7 @@ module cmc_tracker_issue
   logic        park0;
   logic        park1;
   logic        line_parked;
-  logic        line_young;
+  logic        line_ready;
 
   // Decisions
   logic [1:0]  fill_state;
@@ -234,6 +236,7 @@ module cmc_tracker_issue
   logic        go_t1_second;
   logic        go_line_second;
   logic        go_t0_second;
+  logic        t0_second_ready;
   logic        own_first0;
   logic        issue_t0;
   logic        issue_t1;
@@ -331,7 +334,7 @@ module cmc_tracker_issue
     .scan_en       (scan_en),
     .clear         (~check_en),
     .a_want        (head_valid[0] & needs0),
-    .a_alloc       (issue_t0 & needs0 & free_one),
+    .a_alloc       (go_t0_first & needs0 & free_one),
     .a_line        (addr0[47:6]),
     .a_victim      (victim0),
     .a_store       (store0),
@@ -360,24 +363,25 @@ module cmc_tracker_issue
     .fill_way      (lev_way),
     .fill_go       (issue_line & line_fill),
     .ride_valid    (ride_valid),
-    .ride_more     (ride_more),
     .drain_go      (issue_drain),
     .drain_active  (drain_active),
     .drain_line    (drain_line),
     .drain_way     (drain_way),
+    .drain_store   (drain_entry_store),
+    .drain_beat    (drain_beat),
     .read_store    (read_store),
     .read_beat     (read_beat),
     .read_offset   (read_offset),
     .read_size     (read_size),
     .read_data     (read_data),
-    .read_stamp    (read_stamp),
+    .drain_stamp   (drain_stamp),
     .kill_valid    (kill_valid),
     .reaper_hold   (fill_state == 2'd2),
     .reaper_active (reaper_active)
   );
 
   assign drain_bank = drain_line[1:0];
-  assign drain_store = drain_active & read_store;
+  assign drain_store = drain_active & drain_entry_store;
 
   // Bank mirrors
   assign bank_cmd[0] = iss_cmd0;
@@ -385,16 +389,15 @@ module cmc_tracker_issue
   assign bank_cmd[2] = iss_cmd2;
   assign bank_cmd[3] = iss_cmd3;
 
-  assign cand_store = {drain_store, store1, store0};
-  assign cand_set[0] = addr0[13:8];
+  // A data operation takes the oldest record's place in the store check,
+  // because the stream is held while data operations drain.
+  assign cand_store = {store1, drain_active ? drain_store : store0};
+  assign cand_set[0] = drain_active ? drain_line[7:2] : addr0[13:8];
   assign cand_set[1] = addr1[13:8];
-  assign cand_set[2] = drain_line[7:2];
-  assign cand_tag[0] = addr0[47:14];
+  assign cand_tag[0] = drain_active ? drain_line[41:8] : addr0[47:14];
   assign cand_tag[1] = addr1[47:14];
-  assign cand_tag[2] = drain_line[41:8];
-  assign cand_beat[0] = addr0[5:4];
+  assign cand_beat[0] = drain_active ? drain_beat : addr0[5:4];
   assign cand_beat[1] = addr1[5:4];
-  assign cand_beat[2] = read_beat;
   assign query_set[0] = addr0[13:8];
   assign query_set[1] = addr1[13:8];
   assign query_way[0] = victim0;
@@ -428,12 +431,12 @@ module cmc_tracker_issue
       endcase
     end
 
-    assign cand_issue[bank][0] = issue_t0 & ~malformed0 & (bank0 == 2'(bank));
+    assign issue_t0_bank[bank] = issue_t0 & ~malformed0 & (bank0 == 2'(bank));
+    assign cand_issue[bank][0] = issue_t0_bank[bank] | (issue_drain & (drain_bank == 2'(bank)));
     assign cand_issue[bank][1] = issue_t1 & ~malformed1 & (bank1 == 2'(bank));
-    assign cand_issue[bank][2] = issue_drain & (drain_bank == 2'(bank));
-    assign park_go[bank] = (cand_issue[bank][0] & park0) | (cand_issue[bank][1] & park1);
-    assign park_set[bank] = cand_issue[bank][0] ? addr0[13:8] : addr1[13:8];
-    assign park_way[bank] = cand_issue[bank][0] ? victim0 : victim1;
+    assign park_go[bank] = (go_t0_first & (bank0 == 2'(bank)) & park0) | (cand_issue[bank][1] & park1);
+    assign park_set[bank] = issue_t0_bank[bank] ? addr0[13:8] : addr1[13:8];
+    assign park_way[bank] = issue_t0_bank[bank] ? victim0 : victim1;
     assign unpark_go[bank] = issue_line & line_fill & line_parked & (line_bank == 2'(bank));
 
     cmc_tracker_mirror u_mirror (
@@ -454,7 +457,7 @@ module cmc_tracker_issue
       .fill_set    (line_set),
       .fill_way    (lev_way),
       .fill_parked (fill_parked[bank]),
-      .fill_young  (fill_young[bank]),
+      .fill_ready  (fill_ready[bank]),
       .query_set   (query_set),
       .query_way   (query_way),
       .park_ok     (park_ok[bank]),
@@ -467,11 +470,11 @@ module cmc_tracker_issue
 
   assign store_ok0 = cand_ok[bank0][0];
   assign store_ok1 = cand_ok[bank1][1];
-  assign store_ok_drain = cand_ok[drain_bank][2];
+  assign store_ok_drain = cand_ok[drain_bank][0];
   assign park0 = needs0 & ~a_found & park_ok[bank0][0];
   assign park1 = needs1 & ~b_found & park_ok[bank1][1];
   assign line_parked = fill_parked[line_bank];
-  assign line_young = fill_young[line_bank];
+  assign line_ready = fill_ready[line_bank];
 
   // Stream stalls
   // Data operations, a fill that reads its row first, and the reaper hold
@@ -483,15 +486,15 @@ module cmc_tracker_issue
   assign overflow0 = needs0 & ~free_one;
   assign room_first0 = ~needs0 | free_one | overflow_due;
   assign ready_first0 = malformed0 | (room_first0 & store_ok0);
-  assign ready_second0 = malformed0 | ((~needs0 | free_one) & store_ok0);
+  assign ready_second0 = malformed0 | store_ok0;
   assign room1 = ~needs1 | ((needs0 & free_one) ? free_two : free_one);
 
   // Line head
   // A fill whose row is parked takes one slot. Without a parked row it reads
-  // the row first, and a fill waits while a miss of its set parked a row in
-  // the last two slots, because that row is still being built in the bank.
-  assign line_one_slot = ~line_fill | (line_parked & ~line_young);
-  assign line_read_first = line_fill & ~line_parked & ~line_young;
+  // the row first. A fill waits until its row was parked at least three slots
+  // ago, so that the bank has built the row before the fill writes it.
+  assign line_one_slot = ~line_fill | line_ready;
+  assign line_read_first = line_fill & ~line_parked;
 
   // First event
   assign go_t0_first = stream & trace0_next & ready_first0;
@@ -501,9 +504,14 @@ module cmc_tracker_issue
   assign own_first0 = malformed0 | skip_flag | overflow0;
 
   // Second event
+  // The oldest record follows a line event only when that is an eviction and
+  // the record takes no table entry. A fill would need the in-flight search to
+  // know whether data operations come next, and an allocation would make the
+  // table wait for lev_, which arrives too late for either in one cycle.
+  assign t0_second_ready = stream & ~trace0_next & trace0_next1 & ~needs0 & ready_second0 & ~(skip_flag & malformed0);
   assign go_t1_second = go_t0_first & trace1_next1 & (malformed1 | (room1 & store_ok1)) & (malformed0 | malformed1 | (bank1 != bank0)) & ~(own_first0 & malformed1);
   assign go_line_second = go_t0_first & ~trace1_next1 & line_next1 & line_one_slot & (malformed0 | (line_bank != bank0));
-  assign go_t0_second = go_line_first & ~(line_fill & ride_more) & trace0_next1 & ready_second0 & (malformed0 | (bank0 != line_bank)) & ~(skip_flag & malformed0);
+  assign go_t0_second = t0_second_ready & line_next & ~line_fill & (malformed0 | (bank0 != line_bank));
 
   assign issue_t0 = go_t0_first | go_t0_second;
   assign issue_t1 = go_t1_second;
@@ -528,7 +536,7 @@ module cmc_tracker_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_state <= 2'd0;
-    end else if (!enabled) begin
+    end else if (!check_en) begin
       fill_state <= 2'd0;
     end else begin
       case (fill_state)
@@ -557,11 +565,11 @@ module cmc_tracker_issue
   // Bank commands
   for (genvar bank = 0; bank < 4; bank++) begin : g_cmd
     always_comb begin
-      if (cand_issue[bank][0]) begin
+      if (issue_t0_bank[bank]) begin
         cmd_next[bank] = CMD_LANE0;
       end else if (cand_issue[bank][1]) begin
         cmd_next[bank] = CMD_LANE1;
-      end else if (((issue_line | go_fill_read) & (line_bank == 2'(bank))) | cand_issue[bank][2]) begin
+      end else if (((issue_line | go_fill_read) & (line_bank == 2'(bank))) | (issue_drain & (drain_bank == 2'(bank)))) begin
         cmd_next[bank] = CMD_OP;
       end else begin
         cmd_next[bank] = CMD_NONE;
@@ -677,7 +685,7 @@ module cmc_tracker_issue
       iss_op_op <= OP_DATA;
       iss_op_kind <= read_store ? KIND_STORE[1:0] : KIND_LOAD[1:0];
       iss_op_src <= SRC_DATA;
-      iss_op_stamp <= read_stamp;
+      iss_op_stamp <= drain_stamp;
       iss_op_set <= drain_line[7:2];
       iss_op_tag <= drain_line[41:8];
       iss_op_beat <= read_beat;

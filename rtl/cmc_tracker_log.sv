@@ -22,7 +22,8 @@ module cmc_tracker_log (
   output logic        evt_log_dropped
 );
 
-  localparam int ORDER_DEPTH = 10;
+  // At most ten entries wait, so sixteen source numbers never wrap over.
+  localparam int ORDER_DEPTH = 16;
 
   // Source queues
   logic [63:0] source_entry [5][2];
@@ -41,7 +42,8 @@ module cmc_tracker_log (
   logic        read_pending;
   logic [15:0] dropped_pending;
 
-  logic [8:0]  log_room;
+  logic [4:0]  log_room;
+  logic [2:0]  dropped_cycle;
   logic [2:0]  prefix [5];
   logic [4:0]  accept;
   logic [2:0]  accepted;
@@ -55,14 +57,24 @@ module cmc_tracker_log (
   logic        do_pop;
   logic [63:0] memory_data;
   logic [16:0] dropped_total;
+  logic [8:0]  count_next;
 
   // Accepted in order, bank 0 to 3 then our own
-  assign log_room = 9'd256 - count;
+  // log_room[k] means that the log can take k + 1 more entries.
+  always_ff @(posedge clk) begin
+    for (int room = 0; room < 5; room++) begin
+      if (!rst_n) begin
+        log_room[room] <= 1'b1;
+      end else begin
+        log_room[room] <= (count_next < 9'(256 - room));
+      end
+    end
+  end
 
   always_comb begin
     prefix[0] = 3'd0;
     for (int source = 0; source < 5; source++) begin
-      accept[source] = stage_valid[source] & log_en & (source_count[source] != 2'd2) & ({6'd0, prefix[source]} < log_room);
+      accept[source] = stage_valid[source] & log_en & (source_count[source] != 2'd2) & log_room[prefix[source]];
       if (source < 4) begin
         prefix[source + 1] = prefix[source] + 3'(accept[source]);
       end
@@ -117,7 +129,7 @@ module cmc_tracker_log (
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
       for (int source = 0; source < 5; source++) begin
-        if (accept[source] & (4'((32'(order_write) + 32'(prefix[source])) % ORDER_DEPTH) == 4'(slot))) begin
+        if (accept[source] & ((order_write + {1'b0, prefix[source]}) == 4'(slot))) begin
           order_source[slot] <= 3'(source);
         end
       end
@@ -156,6 +168,8 @@ module cmc_tracker_log (
   assign pop_done = do_pop | (pop_request & (count == 9'd0));
 
   // Pointers and counts
+  assign count_next = count + {6'd0, accepted} - {8'd0, do_pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_read <= 4'd0;
@@ -166,12 +180,12 @@ module cmc_tracker_log (
       count <= 9'd0;
       read_pending <= 1'b0;
     end else begin
-      order_write <= 4'((32'(order_write) + 32'(accepted)) % ORDER_DEPTH);
+      order_write <= order_write + {1'b0, accepted};
       order_count <= order_count + {1'b0, accepted} - {3'd0, do_write};
-      count <= count + {6'd0, accepted} - {8'd0, do_pop};
+      count <= count_next;
       read_pending <= do_read;
       if (do_write) begin
-        order_read <= (order_read == 4'(ORDER_DEPTH - 1)) ? 4'd0 : order_read + 4'd1;
+        order_read <= order_read + 4'd1;
         memory_write <= memory_write + 8'd1;
       end
       if (do_pop) begin
@@ -183,13 +197,15 @@ module cmc_tracker_log (
   // Dropped mismatches
   // Several mismatches can be dropped in one cycle but the counter port takes
   // one a cycle, so the excess is held here and paid out in later cycles.
-  assign dropped_total = {1'b0, dropped_pending} + {14'd0, dropped};
+  assign dropped_total = {1'b0, dropped_pending} + {14'd0, dropped_cycle};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dropped_cycle <= 3'd0;
       dropped_pending <= 16'd0;
       evt_log_dropped <= 1'b0;
     end else begin
+      dropped_cycle <= dropped;
       evt_log_dropped <= (dropped_total != 17'd0);
       if (dropped_total == 17'd0) begin
         dropped_pending <= 16'd0;

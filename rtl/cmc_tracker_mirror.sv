@@ -18,19 +18,20 @@ module cmc_tracker_mirror
   input  logic [33:0] prev_tag,
   input  logic [1:0]  prev_beat,
 
-  // Candidates for this slot: oldest record, second record, data operation
-  input  logic [2:0]  cand_store,
-  input  logic [5:0]  cand_set [3],
-  input  logic [33:0] cand_tag [3],
-  input  logic [1:0]  cand_beat [3],
-  input  logic [2:0]  cand_issue,
-  output logic [2:0]  cand_ok,
+  // Candidates for this slot: the oldest record or a data operation, and
+  // the second record
+  input  logic [1:0]  cand_store,
+  input  logic [5:0]  cand_set [2],
+  input  logic [33:0] cand_tag [2],
+  input  logic [1:0]  cand_beat [2],
+  input  logic [1:0]  cand_issue,
+  output logic [1:0]  cand_ok,
 
   // Fill-row buffer
   input  logic [5:0]  fill_set,
   input  logic [1:0]  fill_way,
   output logic        fill_parked,
-  output logic        fill_young,
+  output logic        fill_ready,
   input  logic [5:0]  query_set [2],
   input  logic [1:0]  query_way [2],
   output logic [1:0]  park_ok,
@@ -44,7 +45,7 @@ module cmc_tracker_mirror
   logic [5:0]  buffer_set [4];
   logic [33:0] buffer_tag [4];
   logic        prev_skip;
-  logic [2:0]  cand_skip;
+  logic [1:0]  cand_skip;
 
   logic        prev_data_read;
   logic        prev_store;
@@ -90,12 +91,20 @@ module cmc_tracker_mirror
   end
 
   // Store checks
-  for (genvar cand = 0; cand < 3; cand++) begin : g_check
-    logic same_line;
+  // A buffer that the previous slot loads holds the previous slot's line, so
+  // one compare with that line serves both the read skip and the buffer check.
+  for (genvar cand = 0; cand < 2; cand++) begin : g_check
+    logic prev_line;
+    logic buffer_line;
+    logic beat_loaded;
+    logic beat_held;
 
-    assign cand_skip[cand] = cand_store[cand] & prev_data_read & (prev_set == cand_set[cand]) & (prev_tag == cand_tag[cand]) & (prev_beat == cand_beat[cand]);
-    assign same_line = (slot_set[cand_beat[cand]] == cand_set[cand]) & (slot_tag[cand_beat[cand]] == cand_tag[cand]);
-    assign cand_ok[cand] = ~cand_store[cand] | cand_skip[cand] | ~slot_full[cand_beat[cand]] | same_line;
+    assign prev_line = (prev_set == cand_set[cand]) & (prev_tag == cand_tag[cand]);
+    assign buffer_line = (buffer_set[cand_beat[cand]] == cand_set[cand]) & (buffer_tag[cand_beat[cand]] == cand_tag[cand]);
+    assign beat_loaded = prev_loads[cand_beat[cand]];
+    assign beat_held = prev_uses[cand_beat[cand]] & buffer_full[cand_beat[cand]];
+    assign cand_skip[cand] = cand_store[cand] & prev_data_read & prev_line & (prev_beat == cand_beat[cand]);
+    assign cand_ok[cand] = ~cand_store[cand] | cand_skip[cand] | (~beat_loaded & (~beat_held | buffer_line));
   end
 
   always_ff @(posedge clk) begin
@@ -109,12 +118,12 @@ module cmc_tracker_mirror
   // Fill-row entries
   always_comb begin
     fill_parked = 1'b0;
-    fill_young = 1'b0;
+    fill_ready = 1'b0;
     park_ok = {2{~&park_valid}};
     for (int row = 0; row < 4; row++) begin
-      if (park_valid[row] & (park_row_set[row] == fill_set)) begin
-        fill_parked = fill_parked | (park_row_way[row] == fill_way);
-        fill_young = fill_young | (park_age[row] != 2'd2);
+      if (park_valid[row] & (park_row_set[row] == fill_set) & (park_row_way[row] == fill_way)) begin
+        fill_parked = 1'b1;
+        fill_ready = fill_ready | (park_age[row] == 2'd2);
       end
       for (int query = 0; query < 2; query++) begin
         if (park_valid[row] & (park_row_set[row] == query_set[query]) & (park_row_way[row] == query_way[query])) begin

@@ -39,25 +39,31 @@ module cmc_tracker_order (
   logic        trace_older;
   logic [15:0] older_stamp;
   logic [7:0]  wait_count;
+  logic        trace_sync;
+  logic        line_sync;
   logic        both_past;
   logic        lone_waiting;
   logic        lone_timeout;
-  logic        take_stamp;
-  logic        lone_sync;
+  logic        take;
+  logic        take_pending;
+  logic        take_skip;
+  logic [15:0] taken_stamp;
 
   assign next2_stamp = next1_stamp + 16'd1;
 
   // Synchronization
-  // A lone head after check_en rises is issued in the same cycle. When both
-  // heads show a record we take the older stamp first and issue a cycle later.
-  assign lone_sync = check_en & ~synchronized & (trace0_valid ^ line_valid);
-  assign enabled = check_en & (synchronized | lone_sync);
+  // A lone trace head after check_en rises is issued in the same cycle. A
+  // line head, or both heads, give their stamp through the taken register,
+  // like a skip, because lev_ arrives too late to feed the stamp adders.
+  assign trace_sync = check_en & ~synchronized & ~take_pending & trace0_valid & ~line_valid;
+  assign line_sync = check_en & ~synchronized & ~take_pending & line_valid;
+  assign enabled = check_en & ~take_pending & (synchronized | trace_sync);
 
   // Head comparisons
-  assign trace0_next = synchronized ? (trace0_valid & (trace0_stamp == next_stamp)) : (lone_sync & trace0_valid);
+  assign trace0_next = synchronized ? (trace0_valid & (trace0_stamp == next_stamp)) : trace_sync;
   assign trace0_next1 = synchronized & trace0_valid & (trace0_stamp == next1_stamp);
   assign trace1_next1 = trace1_valid & (trace1_stamp == (synchronized ? next1_stamp : trace0_stamp + 16'd1));
-  assign line_next = synchronized ? (line_valid & (line_stamp == next_stamp)) : (lone_sync & line_valid);
+  assign line_next = synchronized & line_valid & (line_stamp == next_stamp);
   assign line_next1 = synchronized & line_valid & (line_stamp == next1_stamp);
 
   // Older head by signed difference
@@ -66,39 +72,44 @@ module cmc_tracker_order (
   assign older_stamp = trace_older ? trace0_stamp : line_stamp;
 
   // Skipped stamps
-  assign both_past = check_en & synchronized & trace0_valid & line_valid & ~trace0_next & ~line_next;
-  assign lone_waiting = check_en & synchronized & (trace0_valid ^ line_valid) & ~trace0_next & ~line_next;
+  assign both_past = check_en & synchronized & ~take_pending & trace0_valid & line_valid & ~trace0_next & ~line_next;
+  assign lone_waiting = check_en & synchronized & ~take_pending & (trace0_valid ^ line_valid) & ~trace0_next & ~line_next;
   assign lone_timeout = lone_waiting & (wait_count == 8'd255);
-  assign take_stamp = (check_en & ~synchronized & trace0_valid & line_valid) | both_past | lone_timeout;
+  assign take = line_sync | both_past | lone_timeout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synchronized <= 1'b0;
       skip_flag <= 1'b0;
       wait_count <= 8'd0;
+      take_pending <= 1'b0;
       next_stamp <= 16'd0;
       next1_stamp <= 16'd1;
     end else if (!check_en) begin
       synchronized <= 1'b0;
       skip_flag <= 1'b0;
       wait_count <= 8'd0;
-    end else if (take_stamp) begin
+      take_pending <= 1'b0;
+    end else if (take_pending) begin
       synchronized <= 1'b1;
-      skip_flag <= synchronized;
+      skip_flag <= take_skip;
+      take_pending <= 1'b0;
+      next_stamp <= taken_stamp;
+      next1_stamp <= taken_stamp + 16'd1;
+    end else if (take) begin
+      take_pending <= 1'b1;
       wait_count <= 8'd0;
-      next_stamp <= older_stamp;
-      next1_stamp <= older_stamp + 16'd1;
-    end else if (lone_sync) begin
+    end else if (trace_sync) begin
       synchronized <= 1'b1;
       if (issue_second) begin
-        next_stamp <= older_stamp + 16'd2;
-        next1_stamp <= older_stamp + 16'd3;
+        next_stamp <= trace0_stamp + 16'd2;
+        next1_stamp <= trace0_stamp + 16'd3;
       end else if (issue_first) begin
-        next_stamp <= older_stamp + 16'd1;
-        next1_stamp <= older_stamp + 16'd2;
+        next_stamp <= trace0_stamp + 16'd1;
+        next1_stamp <= trace0_stamp + 16'd2;
       end else begin
-        next_stamp <= older_stamp;
-        next1_stamp <= older_stamp + 16'd1;
+        next_stamp <= trace0_stamp;
+        next1_stamp <= trace0_stamp + 16'd1;
       end
     end else begin
       if (issue_first) begin
@@ -116,6 +127,13 @@ module cmc_tracker_order (
         next_stamp <= next1_stamp;
         next1_stamp <= next2_stamp;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      taken_stamp <= older_stamp;
+      take_skip <= synchronized;
     end
   end
 

@@ -25,6 +25,8 @@ module cmc_tracker_queue
   logic             take1;
   logic [1:0]       arrivals;
   logic [2:0]       count_next;
+  logic [2:0]       count_left;
+  logic             ready_next;
   logic [1:0]       second_pointer;
   logic [3:0]       slot_load;
   logic [3:0]       slot_first;
@@ -66,7 +68,11 @@ module cmc_tracker_queue
   end
 
   // Pointers and ready
-  assign count_next = count + {1'b0, arrivals} - {1'b0, consume};
+  // The issue stage decides consume late and trace_valid arrives late, so the
+  // three arrival cases are prepared from consume and trace_valid picks one.
+  assign count_left = count - {1'b0, consume};
+  assign count_next = (take0 & take1) ? count_left + 3'd2 : ((take0 | take1) ? count_left + 3'd1 : count_left);
+  assign ready_next = (take0 & take1) ? (count_left == 3'd0) : ((take0 | take1) ? (count_left <= 3'd1) : (count_left <= 3'd2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +84,7 @@ module cmc_tracker_queue
       read_pointer <= read_pointer + consume;
       write_pointer <= write_pointer + arrivals;
       count <= count_next;
-      trace_ready <= (count_next <= 3'd2);
+      trace_ready <= ready_next;
     end
   end
 

@@ -107,7 +107,7 @@ module cmc_tb;
   string test_name = "traffic";
   int unsigned seed = 1;
   real period_ns = 1.149;
-  real watchdog_us = 4000.0;
+  real watchdog_us = 600.0;
   bit clocks_on = 0;
 
   cmc_checker_model model;
@@ -129,12 +129,13 @@ module cmc_tb;
   longint accepted_trace = 0;
   longint accepted_line = 0;
   bit prev_stop = 0;
+  bit judging = 0;
   bit stop_may_fall = 0;
   longint pulses_after_reset_from = -1;
   longint line_edges[$];
   bit keep_line_edges = 0;
   bit skip_log_counters = 0;
-  longint reset_seen = 0;
+  int first_cycle_misses = 0;
 
   // Figures
   real fig_dual = -1.0;
@@ -188,7 +189,10 @@ module cmc_tb;
       line_busy = 0;
     end
 
-    if (trig_mismatch) begin
+    // Outputs are judged only once the power-on reset has acted
+    if (!judging) begin
+      prev_stop = trig_stop;
+    end else if (trig_mismatch) begin
       pulse_t pulse;
       pulse.edge_no = edge_no - 1;
       pulse.summary = trig_summary;
@@ -198,11 +202,13 @@ module cmc_tb;
     end else if (trig_summary != 0) begin
       fail($sformatf("edge %0d: trig_summary %08b without trig_mismatch", edge_no, trig_summary));
     end
-    if (trig_stop && !prev_stop && !trig_mismatch)
-      fail($sformatf("edge %0d: trig_stop rose without a mismatch", edge_no));
-    if (!trig_stop && prev_stop && !stop_may_fall)
-      fail($sformatf("edge %0d: trig_stop fell", edge_no));
-    prev_stop = trig_stop;
+    if (judging) begin
+      if (trig_stop && !prev_stop && !trig_mismatch)
+        fail($sformatf("edge %0d: trig_stop rose without a mismatch", edge_no));
+      if (!trig_stop && prev_stop && !stop_may_fall)
+        fail($sformatf("edge %0d: trig_stop fell", edge_no));
+      prev_stop = trig_stop;
+    end
 
     drive_trace();
     drive_line();
@@ -553,7 +559,7 @@ module cmc_tb;
     check_registers(what, full);
     if (sb.errors > sb.max_errors)
       finish_bench();
-    sb.note($sformatf("%s checked at %0t, %0d records so far", what, $time, accepted));
+    sb.note($sformatf("%s checked at %0.1f ns, %0d records so far", what, $realtime, accepted));
   endtask
 
   // Resets
@@ -566,6 +572,10 @@ module cmc_tb;
     #(rng.below(3000) / 1000.0);
     hresetn = 1;
     wait_ready("power-on reset");
+    repeat (4) @(posedge clk);
+    if (trig_mismatch || trig_stop || trig_summary != 0)
+      fail("trigger outputs not clear after the power-on reset");
+    judging = 1;
   endtask
 
   task automatic wait_ready(string what);
@@ -662,7 +672,7 @@ module cmc_tb;
     cache.trace_gap_pct = 10;
     cache.line_gap_pct = 10;
     cache.stall_pct = 0;
-    generate_steps(2500);
+    generate_steps(4000);
     quiesce(20);
     $display("FIGURE mixed_start_ns %0.1f", start_ns);
     $display("FIGURE mixed_end_ns %0.1f", $realtime);
@@ -847,13 +857,13 @@ module cmc_tb;
     cache.stamp = 16'hFF00 + 16'(rng.below(128));
     power_on();
     enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG);
-    generate_steps(1500);
+    generate_steps(3000);
     checkpoint("spread traffic");
 
     cache.bank_weight = '{8, 1, 1, 1};
     cache.sets_used = 2;
     cache.max_bank_misses = 6;
-    generate_steps(1500);
+    generate_steps(3000);
     checkpoint("one busy bank, six misses outstanding");
 
     cache.bank_weight = '{1, 1, 1, 1};
@@ -863,7 +873,7 @@ module cmc_tb;
     cache.trace_gap_pct = 5;
     cache.line_gap_pct = 5;
     cache.max_bank_misses = 4;
-    generate_steps(1200);
+    generate_steps(2400);
     checkpoint("one set in each bank");
 
     cache.sets_used = 4;
@@ -872,7 +882,7 @@ module cmc_tb;
     cache.stall_max = 60;
     cache.pair_pct = 40;
     cache.lane1_pct = 30;
-    generate_steps(1200);
+    generate_steps(2400);
     checkpoint("skewed channels", 1);
   endtask
 
@@ -886,14 +896,14 @@ module cmc_tb;
     set_faults(1, 10);
     cache.fault_enable[FAULT_MALFORMED] = 0;
     cache.fault_enable[FAULT_STAMP] = 0;
-    for (int chunk = 0; chunk < 30; chunk++) begin
+    for (int chunk = 0; chunk < 50; chunk++) begin
       if (cache.fault_count[FAULT_FILL] >= 4)
         cache.fault_enable[FAULT_FILL] = 0;
       repeat (100)
         cache.step();
       feed();
       if (chunk % 10 == 9)
-        checkpoint($sformatf("classes part %0d", chunk / 10), chunk == 29);
+        checkpoint($sformatf("classes part %0d", chunk / 10), chunk == 49);
     end
     for (int f = 1; f < FAULT_COUNT; f++) begin
       fault_t fault;
@@ -913,7 +923,7 @@ module cmc_tb;
     power_on();
     enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG);
     cache.sets_used = 8;
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 4; round++)
       for (int bad = 0; bad < BAD_COUNT; bad++) begin
         repeat (rng.range(2, 8))
           cache.step();
@@ -928,15 +938,17 @@ module cmc_tb;
     set_faults(0, 20);
     cache.fault_enable[FAULT_MALFORMED] = 1;
     cache.fault_enable[FAULT_STAMP] = 1;
-    generate_steps(1200);
+    generate_steps(2500);
     checkpoint("malformed and skipped stamps at random", 0, 400);
 
     // Skipped stamp while both channels show a record
     cache.fault_pct = 0;
+    cache.complete_all(0);
+    feed();
     quiesce(20);
     line = {34'h400, 6'd30, 2'd1};
     cache.close_pair();
-    void'(cache.put_access(KIND_LOAD, {line, 6'd0}, 3, 0, 0, 0, 0));
+    must(cache.put_access(KIND_LOAD, {line, 6'd0}, 3, 0, 0, 0, 0), "miss before the skipped stamp");
     cache.intend(cache.stamp, CLS_STAMP);
     cache.stamp = cache.stamp + 16'd1;
     void'(warm_access(2, 0, 0));
@@ -1136,7 +1148,6 @@ module cmc_tb;
     sb.check_triggers(1, "records before the core reset");
     pulses_after_reset_from = edge_no + 1;
     core_reset_model();
-    reset_seen++;
     wait_ready("core reset");
     stop_may_fall = 0;
   endtask
@@ -1205,15 +1216,23 @@ module cmc_tb;
   task automatic reset_in_transfer(int kind, real offset_ns, int index);
     bit [31:0] rdata, value;
     int resp, waits;
-    string what;
-    what = $sformatf("%s reset %0.2f ns into a transfer",
-                     (kind == RESET_CORE) ? "core" : ((kind == RESET_AHB) ? "AHB" : "core and AHB"), offset_ns);
+    string what, name;
+    bit [31:0] oldest;
+    if (kind == RESET_CORE)
+      name = "core";
+    else if (kind == RESET_AHB)
+      name = "AHB";
+    else
+      name = "core and AHB";
+    what = $sformatf("%s reset %0.2f ns into a transfer", name, offset_ns);
 
     // Random start state, traffic still flowing when the reset comes
     cache.fault_pct = (kind == RESET_AHB) ? 0 : 4;
     generate_steps(rng.range(30, 90));
     repeat (rng.range(5, 40)) @(posedge clk);
 
+    if (kind == RESET_AHB)
+      reg_read(REG_LOG_LO, oldest);
     fork
       begin
         if (kind == RESET_AHB)
@@ -1239,8 +1258,11 @@ module cmc_tb;
     // An access in the first cycle after the reset ends
     if (kind != RESET_CORE) begin
       ahb_transfer_now(REG_ID, 0, 0, rdata, resp);
-      if (resp == RESP_OKAY && rdata != ID_VALUE)
-        fail($sformatf("%s: ID read in the first cycle after hresetn gives 0x%08h with OKAY", what, rdata));
+      if (resp == RESP_OKAY && rdata != ID_VALUE) begin
+        if (first_cycle_misses == 0)
+          $display("bench: %s: ID read in the first cycle after hresetn gives 0x%08h with OKAY", what, rdata);
+        first_cycle_misses++;
+      end
     end else begin
       ahb_transfer_now(REG_CTRL, 0, 0, rdata, resp);
       if (resp == RESP_OKAY && rdata != 0)
@@ -1251,11 +1273,13 @@ module cmc_tb;
       // Checking went on; the pop happened at most once
       quiesce(20);
       reg_read(REG_LOG_COUNT, value);
-      if (int'(value) == model.log_count - 1) begin
+      reg_read(REG_LOG_LO, rdata);
+      if (int'(value) == model.log_count - 1 && (rdata != oldest || value == 0)) begin
         model.pop_log();
         sb.log_skip();
-      end else if (int'(value) != model.log_count) begin
-        fail($sformatf("%s: LOG_COUNT %0d, expected %0d or %0d", what, value, model.log_count, model.log_count - 1));
+      end else if (int'(value) != model.log_count || rdata != oldest) begin
+        fail($sformatf("%s: LOG_COUNT %0d and oldest entry %08h, before the pop %0d and %08h", what, value, rdata,
+                       model.log_count, oldest));
       end
       repeat (60) @(posedge clk);
       expect_reg(REG_LOG_COUNT, 32'(model.log_count), {what, ", later"});
@@ -1274,6 +1298,14 @@ module cmc_tb;
       feed();
     end
   endtask
+
+  // An access in the first hclk cycle after hresetn must be served or refused
+  function automatic void first_cycle_check(string what, int resets);
+    if (first_cycle_misses > 0)
+      fail($sformatf("%s: %0d of %0d reads of ID in the first hclk cycle after hresetn got OKAY without the data",
+                     what, first_cycle_misses, resets));
+    first_cycle_misses = 0;
+  endfunction
 
   // Address phase driven at once, so that the first clock edge samples it
   task automatic ahb_transfer_now(bit [11:0] addr, bit write, bit [31:0] wdata, output bit [31:0] rdata,
@@ -1337,13 +1369,18 @@ module cmc_tb;
 
     // hresetn alone pops the log at most once; entries are made first
     cache.fault_pct = 0;
-    repeat (steps + 8)
+    repeat (steps + 8) begin
+      repeat (3)
+        cache.step();
       void'(faulty_hit(int'(rng.below(4)), 2));
+    end
     feed();
     quiesce(20);
+    expect_reg(REG_LOG_COUNT, 32'(model.log_count), "entries for the hresetn sweep");
     for (int step = 0; step < steps; step++)
       reset_in_transfer(RESET_AHB, step * period_ns + rng.below(1000) / 1000.0 * period_ns, step);
     checkpoint("hresetn sweep");
+    first_cycle_check("hresetn alone", steps);
 
     for (int step = 0; step < steps; step++) begin
       reset_in_transfer(RESET_CORE, step * period_ns + rng.below(1000) / 1000.0 * period_ns, step);
@@ -1357,6 +1394,7 @@ module cmc_tb;
       if (step % 8 == 7)
         checkpoint($sformatf("sweep of both resets to step %0d", step));
     end
+    first_cycle_check("both resets", steps);
     cache.fault_pct = 0;
     generate_steps(300);
     checkpoint("after the resets", 1);
@@ -1557,9 +1595,11 @@ module cmc_tb;
     checkpoint("R12 five misses before the first fill");
 
     case_early_evict(cache, 0, 30);
+    case_early_evict(cache, 3, 40);
     feed();
     checkpoint("eviction before the older hit");
     case_late_evict(cache, 1, 31);
+    case_late_evict(cache, 2, 41);
     feed();
     checkpoint("eviction after the newer access");
 
@@ -1571,9 +1611,11 @@ module cmc_tb;
     checkpoint("lane 1 hit then fill into its way");
 
     case_miss_data(cache, 0, 34);
+    case_miss_data(cache, 3, 44);
     feed();
     checkpoint("store and load misses");
     case_same_bank(cache, 1, 35, 2);
+    case_same_bank(cache, 0, 45, 3);
     feed();
     checkpoint("same bank and same set");
     case_store_buffer(cache, 2, 36);

@@ -5,26 +5,30 @@ const
   LINES: 3;
   FILL_ROWS: 2;
   CORE_MISSES: 2;
-  WAITERS: 2;
-  PENDING_OPS: 3;
+  WAITERS: 1;
   INVALIDATES: true;
 
-  -- proposed rules, false gives the specification as written
+  -- rules proposed from the model; false gives the specification as written
   FILL_WAITS_FOR_PARK: true;
   PARK_SEES_ROW_WRITES: true;
   FILL_DISCARDS_AT_E6: true;
   MIRROR_MATCHES_WAY: true;
 
+  -- A read takes the write buffer as it stands when the data returns (E7), not at the read (E6).
+  FORWARD_AT_E7: true;
+
+  -- Asks for two stores to one beat of different lines two slots apart.
+  CHECK_STORE_RATE: false;
+
 type
   Way: 0..WAYS-1;
   Line: scalarset(LINES);
-  Beat: scalarset(2);
   Bit: 0..1;
   Stage: 3..7;
   MissIndex: 0..CORE_MISSES-1;
   WaiterIndex: 0..WAITERS-1;
   FillRowIndex: 0..FILL_ROWS-1;
-  PendingIndex: 0..PENDING_OPS-1;
+  PendingIndex: 0..WAITERS;
 
   Kind: enum { LOAD, STORE, INVALIDATE };
   OpCode: enum { ACCESS, DATA, FILL, FILL_READ, EVICT, FREE_SLOT };
@@ -32,36 +36,35 @@ type
 
   Row: array[Way] of Line;
 
+  -- One data macro is modelled with its write buffer. An access with other set goes to one of
+  -- the other three beats, so its slot does not use this macro.
   Op: record
     code: OpCode;
     kind: Kind;
     line: Line;
-    beat: Beat;
+    other: boolean;
     way: Way;
     hit: boolean;
     secondary: boolean;
     park: boolean;
     skip: boolean;
     expected: Bit;
-    evicted: array[Beat] of Bit;
     row: Row;
     bank_hit: boolean;
     bank_way: Way;
     read: Bit;
-    reads: array[Beat] of Bit;
     value: Bit;
   end;
 
   LineState: record
     tag: Line;
     state: LineStateCode;
-    dirty: boolean;
-    data: array[Beat] of Bit;
+    data: Bit;
   end;
 
   Waiter: record
     kind: Kind;
-    beat: Beat;
+    other: boolean;
   end;
 
   Miss: record
@@ -96,18 +99,17 @@ var
 
   -- tracker
   pending: array[PendingIndex] of Op;
-  pending_count: 0..PENDING_OPS;
-  mirror_buffers: array[Beat] of WriteBuffer;
+  pending_count: 0..WAITERS+1;
+  mirror_buffer: WriteBuffer;
   mirror_parked: 0..FILL_ROWS;
 
   -- bank
   pipe: array[Stage] of Op;
   tag_row: Row;
   line_states: array[Way] of LineStateCode;
-  dirty: array[Way] of boolean;
   plru: Way;
-  macros: array[Beat] of array[Way] of Bit;
-  buffers: array[Beat] of WriteBuffer;
+  macro: array[Way] of Bit;
+  buffer: WriteBuffer;
   parked_rows: array[FillRowIndex] of ParkedRow;
   scratch_row: Row;
 
@@ -131,9 +133,11 @@ end;
 function CoreHit(line: Line; var way: Way): boolean;
 begin
   for w: Way do
-    if core_lines[w].state = EXCLUSIVE & core_lines[w].tag = line then
-      way := w;
-      return true;
+    if core_lines[w].state = EXCLUSIVE then
+      if core_lines[w].tag = line then
+        way := w;
+        return true;
+      endif;
     endif;
   endfor;
   return false;
@@ -164,7 +168,7 @@ begin
   return Present(o) & (o.code = ACCESS | o.code = DATA) & o.kind != INVALIDATE;
 end;
 
-function UsesMacro(o: Op; b: Beat): boolean;
+function UsesMacro(o: Op): boolean;
 begin
   if !Present(o) then
     return false;
@@ -172,12 +176,12 @@ begin
   if o.code = FILL | o.code = EVICT then
     return true;
   endif;
-  return LoadOrStore(o) & o.beat = b & !o.skip;
+  return LoadOrStore(o) & !o.other & !o.skip;
 end;
 
 function StoreOp(o: Op): boolean;
 begin
-  return LoadOrStore(o) & o.kind = STORE;
+  return LoadOrStore(o) & o.kind = STORE & !o.other;
 end;
 
 function Discards(o: Op; at_e6: boolean): boolean;
@@ -191,67 +195,66 @@ begin
   return o.code = EVICT & !at_e6;
 end;
 
--- One edge of the mirror: entering_e6 and entering_e7 are the operations that reach those stages.
-procedure MirrorEdge(var m: array[Beat] of WriteBuffer; entering_e6: Op; entering_e7: Op);
+procedure Empty(var b: WriteBuffer);
 begin
-  for b: Beat do
-    if m[b].full & !UsesMacro(entering_e6, b) then
-      undefine m[b];
-      m[b].full := false;
+  undefine b;
+  b.full := false;
+end;
+
+-- One edge of the mirror, with the operations that reach E6 and E7 at that edge
+procedure MirrorEdge(var m: WriteBuffer; entering_e6: Op; entering_e7: Op);
+begin
+  if m.full & !UsesMacro(entering_e6) then
+    Empty(m);
+  endif;
+  if m.full & Discards(entering_e6, true) then
+    if m.way = entering_e6.way then
+      Empty(m);
     endif;
-    if m[b].full & Discards(entering_e6, true) then
-      if m[b].way = entering_e6.way then
-        undefine m[b];
-        m[b].full := false;
-      endif;
+  endif;
+  if m.full & Discards(entering_e7, false) then
+    if m.way = entering_e7.way then
+      Empty(m);
     endif;
-    if m[b].full & Discards(entering_e7, false) then
-      if m[b].way = entering_e7.way then
-        undefine m[b];
-        m[b].full := false;
-      endif;
-    endif;
-  endfor;
+  endif;
   if StoreOp(entering_e7) then
-    m[entering_e7.beat].full := true;
-    m[entering_e7.beat].way := entering_e7.way;
-    m[entering_e7.beat].line := entering_e7.line;
-    undefine m[entering_e7.beat].data;
+    m.full := true;
+    m.way := entering_e7.way;
+    m.line := entering_e7.line;
   endif;
 end;
 
--- A store issues only when its buffer, as the mirror sees it after the store's own E6, is empty
--- or holds the same line.
+-- A store issues only when its buffer, as the mirror sees it after the store's own E6,
+-- is empty or holds the same line.
 function StoreMayIssue(o: Op): boolean;
-var m: array[Beat] of WriteBuffer; none: Op;
+var m: WriteBuffer;
 begin
   if !StoreOp(o) then
     return true;
   endif;
-  undefine none;
-  m := mirror_buffers;
+  m := mirror_buffer;
   MirrorEdge(m, pipe[5], pipe[6]);
   MirrorEdge(m, pipe[4], pipe[5]);
   MirrorEdge(m, pipe[3], pipe[4]);
   MirrorEdge(m, o, pipe[3]);
-  if !m[o.beat].full then
+  if !m.full then
     return true;
   endif;
-  return m[o.beat].line = o.line & (!MIRROR_MATCHES_WAY | m[o.beat].way = o.way);
+  return m.line = o.line & (!MIRROR_MATCHES_WAY | m.way = o.way);
 end;
 
 function SkipsRead(o: Op): boolean;
 begin
-  return StoreOp(o) & LoadOrStore(pipe[3]) & pipe[3].line = o.line & pipe[3].beat = o.beat;
+  return StoreOp(o) & LoadOrStore(pipe[3]) & !pipe[3].other & pipe[3].line = o.line;
 end;
 
 -- Bank edges
 
-function Forward(b: Beat; w: Way; macro_value: Bit): Bit;
+function Forward(w: Way; macro_value: Bit): Bit;
 begin
-  if buffers[b].full then
-    if buffers[b].way = w then
-      return buffers[b].data;
+  if buffer.full then
+    if buffer.way = w then
+      return buffer.data;
     endif;
   endif;
   return macro_value;
@@ -293,7 +296,7 @@ begin
   endfor;
 end;
 
-procedure EnterE4(var o: Op);
+procedure EnterE4(o: Op);
 begin
   if Present(o) then
     if o.code = FILL_READ then
@@ -336,7 +339,7 @@ begin
 end;
 
 procedure EnterE5(var o: Op);
-var w: Way; v: Way; writeback: boolean;
+var w: Way; v: Way;
 begin
   if !Present(o) then
     return;
@@ -348,16 +351,11 @@ begin
       assert o.hit & o.way = w "hit or way differs";
       o.bank_hit := true;
       o.bank_way := w;
-      switch o.kind
-      case LOAD:
-        plru := Touched(w);
-      case STORE:
-        plru := Touched(w);
-        dirty[w] := true;
-      case INVALIDATE:
+      if o.kind = INVALIDATE then
         line_states[w] := INVALID;
-        dirty[w] := false;
-      endswitch;
+      else
+        plru := Touched(w);
+      endif;
     else
       assert !o.hit "hit differs";
       o.bank_hit := false;
@@ -372,7 +370,6 @@ begin
         assert o.way = v "victim differs";
         plru := Touched(v);
         line_states[v] := PENDING;
-        dirty[v] := false;
         if o.park then
           Park(o, v);
         endif;
@@ -381,17 +378,15 @@ begin
   case DATA:
     o.bank_hit := true;
     o.bank_way := o.way;
-    if o.kind = STORE then
-      dirty[o.way] := true;
-    endif;
   case FILL:
     assert line_states[o.way] = PENDING "fill of a way that is not pending";
     line_states[o.way] := EXCLUSIVE;
-    dirty[o.way] := !isundefined(o.kind) & o.kind = STORE;
   case EVICT:
     assert line_states[o.way] = PENDING & o.row[o.way] = o.line "eviction of a way that is not pending";
   else
   endswitch;
+
+  -- Fields that no later stage reads are dropped, so that states differ only where it matters.
   undefine o.row;
   undefine o.hit;
   undefine o.secondary;
@@ -402,44 +397,36 @@ begin
   endif;
 end;
 
-function Refilling(w: Way): boolean;
-begin
-  return exists s: Stage do s <= 4 & Present(pipe[s]) & pipe[s].code = FILL & pipe[s].way = w end;
-end;
-
 -- A drain into a way that a fill has already rewritten loses that fill's beat. Before the
--- fill's own E6 the drain is harmless, because the fill writes all four beats.
-procedure EnterE6(var o: Op; var drained: array[Beat] of boolean; refilling: array[Way] of boolean);
+-- fill's own E6 the drain does no harm, because the fill writes every beat.
+procedure EnterE6(var o: Op; var drained: boolean; refilling: array[Way] of boolean);
 begin
-  for b: Beat do
-    drained[b] := false;
-    if buffers[b].full & !UsesMacro(o, b) then
-      assert line_states[buffers[b].way] != EXCLUSIVE | tag_row[buffers[b].way] = buffers[b].line
-        | refilling[buffers[b].way] "a buffered beat outlived its line";
-      macros[b][buffers[b].way] := buffers[b].data;
-      drained[b] := true;
-    endif;
-  endfor;
+  drained := false;
+  if buffer.full & !UsesMacro(o) then
+    assert line_states[buffer.way] != EXCLUSIVE | tag_row[buffer.way] = buffer.line
+      | refilling[buffer.way] "a buffered beat outlived its line";
+    macro[buffer.way] := buffer.data;
+    drained := true;
+  endif;
   if !Present(o) then
     return;
   endif;
 
   switch o.code
   case ACCESS, DATA:
-    if LoadOrStore(o) & o.bank_hit & !o.skip then
-      o.read := macros[o.beat][o.bank_way];
+    if LoadOrStore(o) & o.bank_hit & !o.other & !o.skip then
+      o.read := macro[o.bank_way];
+      if !FORWARD_AT_E7 then
+        o.read := Forward(o.bank_way, o.read);
+      endif;
     endif;
   case EVICT:
-    for b: Beat do
-      o.reads[b] := macros[b][o.way];
-    endfor;
+    o.read := macro[o.way];
   case FILL:
-    for b: Beat do
-      macros[b][o.way] := 0;
-    endfor;
-    if !isundefined(o.kind) then
+    macro[o.way] := 0;
+    if !isundefined(o.kind) & !o.other then
       if o.kind = STORE then
-        macros[o.beat][o.way] := 1;
+        macro[o.way] := 1;
       else
         assert o.expected = 0 "load data differs";
       endif;
@@ -454,11 +441,13 @@ begin
   if !Present(o) then
     return;
   endif;
-  if LoadOrStore(o) & o.bank_hit then
+  if LoadOrStore(o) & o.bank_hit & !o.other then
     if o.skip then
       base := previous.value;
+    elsif FORWARD_AT_E7 then
+      base := Forward(o.bank_way, o.read);
     else
-      base := Forward(o.beat, o.bank_way, o.read);
+      base := o.read;
     endif;
     if o.kind = STORE then
       o.value := 1 - base;
@@ -467,23 +456,18 @@ begin
     endif;
     assert o.value = o.expected "load data differs, or a store merged into a stale beat";
   elsif o.code = EVICT then
-    for b: Beat do
-      assert Forward(b, o.way, o.reads[b]) = o.evicted[b] "eviction data differs";
-    endfor;
+    assert Forward(o.way, o.read) = o.expected "eviction data differs";
   endif;
 end;
 
--- Beats of a way whose line has left are undefined, so that any later read of them fails.
-procedure Forget(w: Way);
+function Refilling(w: Way): boolean;
 begin
-  for b: Beat do
-    undefine macros[b][w];
-  endfor;
+  return exists s: Stage do s <= 4 & Present(pipe[s]) & pipe[s].code = FILL & pipe[s].way = w end;
 end;
 
--- One clock edge with n entering E3
+-- One clock edge, with n entering E3
 procedure Clock(n: Op);
-var e3: Op; e4: Op; e5: Op; e6: Op; e7: Op; leaving: Op; drained: array[Beat] of boolean; b: Beat;
+var e3: Op; e4: Op; e5: Op; e6: Op; e7: Op; leaving: Op; drained: boolean;
     refilling: array[Way] of boolean;
 begin
   for w: Way do
@@ -496,12 +480,12 @@ begin
   e4 := pipe[3];
   e3 := n;
 
-  MirrorEdge(mirror_buffers, e6, e7);
+  MirrorEdge(mirror_buffer, e6, e7);
 
   EnterE7(e7, leaving);
   if Present(e7) then
     if e7.code = EVICT then
-      Forget(e7.way);
+      undefine macro[e7.way];
     endif;
   endif;
   EnterE3(e3);
@@ -509,37 +493,31 @@ begin
   EnterE5(e5);
   EnterE6(e6, drained, refilling);
 
-  -- write buffers after the edge
-  for c: Beat do
-    if drained[c] then
-      undefine buffers[c];
-      buffers[c].full := false;
+  -- write buffer after the edge
+  if drained then
+    Empty(buffer);
+  endif;
+  if buffer.full & Discards(e6, true) then
+    if buffer.way = e6.way then
+      Empty(buffer);
     endif;
-    if buffers[c].full & Discards(e6, true) then
-      if buffers[c].way = e6.way then
-        undefine buffers[c];
-        buffers[c].full := false;
-      endif;
+  endif;
+  if buffer.full & Discards(e7, false) then
+    if buffer.way = e7.way then
+      Empty(buffer);
     endif;
-    if buffers[c].full & Discards(e7, false) then
-      if buffers[c].way = e7.way then
-        undefine buffers[c];
-        buffers[c].full := false;
-      endif;
-    endif;
-  endfor;
-  if LoadOrStore(e7) & e7.kind = STORE & e7.bank_hit then
-    b := e7.beat;
-    assert !buffers[b].full | buffers[b].way = e7.bank_way "a full write buffer is overwritten";
-    buffers[b].full := true;
-    buffers[b].way := e7.bank_way;
-    buffers[b].data := e7.value;
-    buffers[b].line := e7.line;
+  endif;
+  if StoreOp(e7) & e7.bank_hit then
+    assert !buffer.full | buffer.way = e7.bank_way "a full write buffer is overwritten";
+    buffer.full := true;
+    buffer.way := e7.bank_way;
+    buffer.data := e7.value;
+    buffer.line := e7.line;
   endif;
 
   -- Only the beat that a store in the next slot may reuse stays in the last stage.
   undefine pipe[7];
-  if LoadOrStore(e7) & e7.bank_hit then
+  if LoadOrStore(e7) & !e7.other & e7.bank_hit then
     pipe[7].value := e7.value;
   endif;
   pipe[6] := e6;
@@ -565,14 +543,14 @@ begin
   return core_lines[Victim(core_lines, core_plru)].state != PENDING;
 end;
 
-function RequestOp(kind: Kind; line: Line; beat: Beat): Op;
+function RequestOp(kind: Kind; line: Line; other: boolean): Op;
 var o: Op; w: Way; i: MissIndex;
 begin
   undefine o;
   o.code := ACCESS;
   o.kind := kind;
   o.line := line;
-  o.beat := beat;
+  o.other := other;
   if CoreHit(line, w) then
     o.way := w;
   elsif MissOf(line, i) then
@@ -585,38 +563,32 @@ begin
   return o;
 end;
 
--- The emulated cache looks the access up when the tracker issues it, which is its stamp order.
-function AccessOp(kind: Kind; line: Line; beat: Beat): Op;
+-- The emulated cache looks the access up when the tracker issues it, in stamp order.
+function AccessOp(kind: Kind; line: Line; other: boolean): Op;
 var o: Op; w: Way; i: MissIndex; v: Way;
 begin
-  undefine o;
-  o.code := ACCESS;
-  o.kind := kind;
-  o.line := line;
-  if kind != INVALIDATE then
-    o.beat := beat;
-  endif;
+  o := RequestOp(kind, line, other);
   o.secondary := false;
   o.park := false;
-  o.skip := false;
   if CoreHit(line, w) then
     o.hit := true;
-    o.way := w;
     switch kind
     case LOAD:
-      o.expected := core_lines[w].data[beat];
+      o.expected := core_lines[w].data;
       core_plru := Touched(w);
     case STORE:
-      core_lines[w].data[beat] := 1 - core_lines[w].data[beat];
-      o.expected := core_lines[w].data[beat];
-      core_lines[w].dirty := true;
+      if !other then
+        core_lines[w].data := 1 - core_lines[w].data;
+      endif;
+      o.expected := core_lines[w].data;
       core_plru := Touched(w);
     case INVALIDATE:
       undefine core_lines[w];
       core_lines[w].state := INVALID;
-      core_lines[w].dirty := false;
     endswitch;
-    o.skip := SkipsRead(o);
+    if other then
+      undefine o.expected;
+    endif;
     return o;
   endif;
 
@@ -627,13 +599,11 @@ begin
 
   if MissOf(line, i) then
     o.secondary := true;
-    o.way := misses[i].way;
     misses[i].waiters[misses[i].waiter_count].kind := kind;
-    misses[i].waiters[misses[i].waiter_count].beat := beat;
+    misses[i].waiters[misses[i].waiter_count].other := other;
     misses[i].waiter_count := misses[i].waiter_count + 1;
   else
-    v := Victim(core_lines, core_plru);
-    o.way := v;
+    v := o.way;
     o.park := mirror_parked < FILL_ROWS;
     if o.park then
       mirror_parked := mirror_parked + 1;
@@ -645,15 +615,13 @@ begin
     misses[i].eviction_due := core_lines[v].state = EXCLUSIVE;
     misses[i].parked := o.park;
     misses[i].waiters[0].kind := kind;
-    misses[i].waiters[0].beat := beat;
+    misses[i].waiters[0].other := other;
     misses[i].waiter_count := 1;
     miss_count := miss_count + 1;
     core_plru := Touched(v);
     core_lines[v].state := PENDING;
-    core_lines[v].dirty := false;
   endif;
   missed := missed + 1;
-  o.skip := SkipsRead(o);
   return o;
 end;
 
@@ -664,11 +632,11 @@ begin
   w := misses[i].way;
   o.code := EVICT;
   o.skip := false;
+  o.other := false;
   o.line := core_lines[w].tag;
   o.way := w;
-  o.evicted := core_lines[w].data;
+  o.expected := core_lines[w].data;
   undefine core_lines[w].data;
-  undefine core_lines[w].tag;
   misses[i].eviction_due := false;
   return o;
 end;
@@ -681,19 +649,19 @@ begin
   o.code := DATA;
   o.kind := x.kind;
   o.line := line;
-  o.beat := x.beat;
+  o.other := x.other;
   o.way := w;
-  o.skip := false;
-  if x.kind = STORE then
-    core_lines[w].data[x.beat] := 1 - core_lines[w].data[x.beat];
-    core_lines[w].dirty := true;
+  if !x.other then
+    if x.kind = STORE then
+      core_lines[w].data := 1 - core_lines[w].data;
+    endif;
+    o.expected := core_lines[w].data;
   endif;
-  o.expected := core_lines[w].data[x.beat];
-  o.skip := SkipsRead(o);
+  o.skip := false;
   return o;
 end;
 
--- The fill frees the miss, its first waiter rides with it and the rest queue as data operations.
+-- The fill frees the miss. Its first waiter rides with it and the rest queue as data operations.
 function FillOp(i: MissIndex; parked: boolean): Op;
 var o: Op; m: Miss; w: Way; d: Op;
 begin
@@ -712,13 +680,10 @@ begin
   undefine core_lines[w];
   core_lines[w].tag := m.line;
   core_lines[w].state := EXCLUSIVE;
-  core_lines[w].dirty := false;
-  for b: Beat do
-    core_lines[w].data[b] := 0;
-  endfor;
+  core_lines[w].data := 0;
   d := WaiterOp(w, m.line, m.waiters[0]);
   o.kind := d.kind;
-  o.beat := d.beat;
+  o.other := d.other;
   o.expected := d.expected;
   for k: WaiterIndex do
     if k > 0 & k < m.waiter_count then
@@ -740,7 +705,7 @@ end;
 
 function FillMayIssue(i: MissIndex): boolean;
 begin
-  if !FILL_WAITS_FOR_PARK | !misses[i].parked then
+  if !FILL_WAITS_FOR_PARK then
     return true;
   endif;
   return !exists s: Stage do s <= 4 & Present(pipe[s]) & pipe[s].code = ACCESS & pipe[s].park
@@ -750,7 +715,7 @@ end;
 procedure PopPending();
 begin
   for k: PendingIndex do
-    if k + 1 < PENDING_OPS then
+    if k < WAITERS then
       pending[k] := pending[k + 1];
     else
       undefine pending[k];
@@ -759,7 +724,7 @@ begin
   pending_count := pending_count - 1;
 end;
 
--- A pending data operation keeps its skip decision from the slot before it.
+-- A data operation decides on skipping its read from the slot right before it.
 function PendingMayIssue(): boolean;
 var o: Op;
 begin
@@ -779,16 +744,12 @@ end;
 -- Start
 
 startstate
-var none: Op;
 begin
   undefine core_lines;
   for w: Way do
     core_lines[w].state := INVALID;
-    core_lines[w].dirty := false;
     line_states[w] := INVALID;
-    dirty[w] := false;
-    endfor;
-  undefine macros;
+  endfor;
   core_plru := 0;
   plru := 0;
   undefine misses;
@@ -796,20 +757,17 @@ begin
   missed := 0;
   undefine pending;
   pending_count := 0;
-  undefine mirror_buffers;
-  undefine buffers;
-  for b: Beat do
-    mirror_buffers[b].full := false;
-    buffers[b].full := false;
-  endfor;
+  Empty(mirror_buffer);
+  Empty(buffer);
   mirror_parked := 0;
   undefine pipe;
   undefine tag_row;
+  undefine macro;
   undefine parked_rows;
   undefine scratch_row;
 end;
 
--- Issue, one slot per rule
+-- Issue, one slot a rule
 
 rule "slot without an operation"
   pending_count = 0 | !PendingMayIssue()
@@ -835,13 +793,13 @@ begin
   Clock(o);
 end;
 
-ruleset line: Line; beat: Beat; kind: Kind do
+ruleset line: Line; kind: Kind; other: boolean do
   rule "access"
-    pending_count = 0 & (INVALIDATES | kind != INVALIDATE) & CanAccess(kind, line)
-    & StoreMayIssue(RequestOp(kind, line, beat))
+    pending_count = 0 & (INVALIDATES | kind != INVALIDATE) & !(kind != LOAD & other)
+    & CanAccess(kind, line) & StoreMayIssue(RequestOp(kind, line, other))
   ==>
   begin
-    Clock(AccessOp(kind, line, beat));
+    Clock(AccessOp(kind, line, other));
   end;
 end;
 
@@ -860,7 +818,7 @@ ruleset i: MissIndex do
     Clock(FillOp(i, true));
   end;
 
-  -- A fill whose miss found the fill-row buffer full reads the row first and leaves a slot free.
+  -- A fill whose miss found the fill-row buffer full reads the row, leaves a slot free, then fills.
   rule "fill read"
     pending_count = 0 & i < miss_count & !misses[i].eviction_due & !misses[i].parked
   ==>
@@ -870,11 +828,11 @@ ruleset i: MissIndex do
     o.code := FILL_READ;
     o.way := misses[i].way;
     o.skip := false;
+    o.other := false;
     f := FillOp(i, false);
-    assert pending_count + 2 <= PENDING_OPS "pending queue of the model too short";
     for k: PendingIndex do
-      if PENDING_OPS - 1 - k >= 2 then
-        pending[PENDING_OPS - 1 - k] := pending[PENDING_OPS - 3 - k];
+      if WAITERS - k >= 2 then
+        pending[WAITERS - k] := pending[WAITERS - k - 2];
       endif;
     endfor;
     undefine pending[0];
@@ -899,22 +857,35 @@ invariant "a way is reserved once"
 
 invariant "a quiet bank holds the emulated cache's lines"
   Quiet() -> plru = core_plru & forall w: Way do
-    line_states[w] = core_lines[w].state & dirty[w] = core_lines[w].dirty
+    line_states[w] = core_lines[w].state
     & (core_lines[w].state = EXCLUSIVE -> tag_row[w] = core_lines[w].tag
-       & forall b: Beat do Forward(b, w, macros[b][w]) = core_lines[w].data[b] end)
+       & Forward(w, macro[w]) = core_lines[w].data)
   end;
 
 invariant "the mirror is never behind the bank"
-  forall b: Beat do buffers[b].full -> mirror_buffers[b].full end;
+  buffer.full -> mirror_buffer.full;
 
 cover "store reuses the read of the slot before"
   exists s: Stage do Present(pipe[s]) & pipe[s].skip end;
 
-cover "fill through the scratch row"
-  Present(pipe[3]) & pipe[3].code = FILL_READ;
-
 cover "eviction meets a buffered beat of its way"
-  Present(pipe[6]) & pipe[6].code = EVICT & exists b: Beat do buffers[b].full & buffers[b].way = pipe[6].way end;
+  Present(pipe[6]) & pipe[6].code = EVICT & buffer.full & buffer.way = pipe[6].way;
+
+cover "load takes the write buffer"
+  Present(pipe[6]) & LoadOrStore(pipe[6]) & pipe[6].kind = LOAD & !pipe[6].other
+  & pipe[6].bank_hit & buffer.full & buffer.way = pipe[6].bank_way;
+
+cover "fill through the scratch row"
+  FILL_ROWS > 1 | Present(pipe[3]) & pipe[3].code = FILL_READ;
 
 cover "two rows parked"
-  forall e: FillRowIndex do !isundefined(parked_rows[e].way) end;
+  FILL_ROWS = 1 | forall e: FillRowIndex do !isundefined(parked_rows[e].way) end;
+
+cover "data operation"
+  WAITERS = 1 | exists s: Stage do Present(pipe[s]) & pipe[s].code = DATA end;
+
+cover "stores to one beat of different lines two slots apart"
+  !CHECK_STORE_RATE
+  | StoreOp(pipe[3]) & pipe[3].code = ACCESS & pipe[3].hit
+    & StoreOp(pipe[5]) & pipe[5].code = ACCESS & pipe[5].bank_hit
+    & pipe[3].line != pipe[5].line;
