@@ -635,12 +635,13 @@ constraints treat them as follows.
        The bound is kept instead of a false path, so a long route can't eat
        that margin.
    * - rst_n and hresetn to the asynchronous pins of the reset synchronizers
-     - false path
+     - maximum delay of one core_clk period, no hold check
      - Assertion is asynchronous by design. Release reaches the logic only
        through the synchronizer, whose second stage gives a metastable first
        stage a full period to resolve.
-   * - rst_n through the ready gates to trace_ready and line_ready
-     - false path
+   * - rst_n through the ready gates to trace_ready and line_ready, and
+       hresetn through the wait-state gate to ahb_hreadyout
+     - maximum delay of one core_clk period, no hold check
      - The gate acts only on assertion, which is asynchronous. A record taken
        at the edge where rst_n falls is discarded by the reset anyway. The rise
        of ready is timed from the ready flop.
@@ -699,6 +700,12 @@ the internal reset has ended. After rst_n rises the synchronizer takes two edges
 (three when its first stage resolves late) and the distribution flop one more,
 so ready rises no sooner than the fourth core_clk edge. The testbench must wait
 for ready rather than count edges.
+
+ahb_hreadyout is ANDed in the same way with a term that is 0 while the hresetn
+pin is high but the slave's own synchronized copy is still in reset. A master
+whose reset was released with hresetn may start a transfer in the first cycle
+after it rises. Its address phase then waits, for two or three hclk cycles,
+until the slave can take it, instead of being lost.
 
 While its hclk copy of rst_n is asserted, the slave answers every register
 transfer with ERROR and passes nothing to the bridge. A transfer that is

@@ -597,6 +597,7 @@ module cmc_top
 
   // AHB-Lite slave and bridge
   logic          slave_capture;
+  logic          slave_hreadyout;
   logic [11:2]   slave_address;
   logic          slave_write;
   logic          slave_start;
@@ -627,7 +628,7 @@ module cmc_top
     .ahb_hsize      (ahb_hsize),
     .ahb_hwdata     (ahb_hwdata),
     .ahb_hready     (ahb_hready),
-    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hreadyout  (slave_hreadyout),
     .ahb_hrdata     (ahb_hrdata),
     .ahb_hresp      (ahb_hresp),
     .capture        (slave_capture),
@@ -639,6 +640,11 @@ module cmc_top
     .response_error (response_error),
     .response_rdata (response_rdata)
   );
+
+  // Wait states while the slave's reset synchronizer is still releasing. A master that starts
+  // a transfer in the first cycle after hresetn rises keeps its address phase until the slave
+  // can take it, instead of getting an OKAY that was never performed.
+  assign ahb_hreadyout = slave_hreadyout && (!hresetn || hclk_ahb_rst_n);
 
   cmc_bridge_ahb u_bridge_ahb (
     .hclk               (hclk),
