@@ -35,16 +35,23 @@ Event order model
   applies its waiting accesses at once, oldest first, as the riding access and the data
   operations do.
 
-The model checks that the checker never reports a mismatch against this cache, that a
-valid line is in one way only, that a reserved way belongs to one line of the in-flight
-table, and that every state can move on (rumur's deadlock search). Because the emulated
-cache stops issuing once three records are stamped and not yet applied, a state in which
-the checker cannot go on ends with no rule enabled, so the deadlock search covers the
-idle core: an empty trace channel with the line buffer full of fills and evictions is
-reached and drains. The covers show that the line buffer fills while the trace channel
-is idle, that the in-flight table fills, that an eviction waits at the line head for an
-older trace record (for example the eviction of a line that arrives ahead of an older
-load hit of that line), and that secondary misses occur.
+The model checks these properties.
+
+- The checker never logs a class against this cache. A fill or eviction that the shadow
+  does not expect logs FILL or EVICT, so it stops the search like a wrong outcome or
+  wrong load data. Since the cache applies its events in stamp order, this also shows
+  that the checker applies the events of the set in that order.
+- A valid line is in one way only, and a reserved way belongs to one line of the
+  in-flight table.
+- Every state can move on (rumur's deadlock search). The emulated cache stops issuing
+  once three records are stamped and not yet applied, so a state in which the checker
+  cannot go on ends with no rule enabled. The search therefore covers the idle core,
+  where the trace channel is empty and the line buffer is full of fills and evictions.
+
+Covers show that the line buffer fills while the trace channel is idle, that the
+in-flight table fills, that an eviction waits at the line head for an older trace
+record (for example the eviction of a line that arrives ahead of an older load hit of
+that line), and that secondary misses occur.
 
 Stamps are held relative to the next stamp expected, so wrap is not exercised. The
 specification compares only equality, and the model checks that fewer records are in
@@ -85,10 +92,14 @@ operation against the emulated cache, the outcome of every access, that a buffer
 is never drained into a way after a fill of another line has written it (design review
 finding R1), that a valid line has its tag in the tag row and sits in one way only, that
 a way is reserved once, that the mirror's write buffer is full whenever the bank's is,
-and that a quiet bank holds exactly the emulated cache's lines. Covers show that a store
-reuses the read of the slot before it (design review finding R5), that a load takes the
-write buffer, that an eviction meets a buffered beat of its way, that two rows are
-parked, that a fill goes through the scratch row (R12), and that data operations run.
+and that a quiet bank holds exactly the emulated cache's lines. Because the emulated
+cache applies every event at issue, in stamp order, these checks also show that the
+events of the set take effect in stamp order. Covers show that a store reuses the read
+of the slot before it (design review finding R5), that a load takes the write buffer,
+and that an eviction meets a buffered beat of its way. Where the configuration allows
+it, they also show that two rows are parked, that a fill goes through the scratch row
+(finding R12), and that data operations run. A fill writes its parked row at its own
+E3 and its beats at E6, as finding R2 put it.
 
 Configurations and results
 ==========================
@@ -99,12 +110,17 @@ jobs were using at the time, so the times vary with its load.
 ================  ========================================================  ===========  ======
 run               size                                                      states       time
 ================  ========================================================  ===========  ======
-order             2 ways, 3 lines, table 2, line buffer 2, fabric 3         5,430,073    47 s
-order_overflow    as order, table 1, fabric 2                               4,368,496    26 s
-bank              2 fill rows, 2 misses, 2 accesses per miss                3,048,692    107 s
-bank_fill_read    as bank, 1 fill row                                       3,182,776    106 s
-bank_invalidate   INVALIDATE on, 1 fill row, 1 miss, 1 access per miss      2,584,876    114 s
+order             2 ways, 3 lines, table 2, line buffer 2, fabric 3         5,430,073    44 s
+order_overflow    as order, table 1, fabric 2                               4,368,496    27 s
+bank              2 fill rows, 2 misses, 2 accesses per miss                3,048,692    113 s
+bank_fill_read    as bank, 1 fill row                                       3,182,776    115 s
+bank_invalidate   INVALIDATE on, 1 fill row, 1 miss, 1 access per miss      2,584,876    113 s
 ================  ========================================================  ===========  ======
+
+The whole ``make``, with the counterexample runs below, took 12 minutes. The script
+``run_model.sh`` fails a run when the model lacks a constant that the run sets, when
+the verifier runs past five minutes or prints no state count, and when it reports
+another result than the one expected. Each of these cases was seen to fail once.
 
 In ``order_overflow`` the emulated cache keeps two missed accesses against a table of
 one. The access that finds the table full is issued without an entry and logs
@@ -121,27 +137,33 @@ Each finding has a counterexample in ``model/murphi/counterexamples``, and the t
 become a testbench case. The models above run with the proposed rules, which are not
 yet in the specification.
 
-==========================  ==================================================================
-counterexample              proposed rule
-==========================  ==================================================================
-stamp_wait                  The one-channel stamp wait must be longer than the longest
-                            time from a LOAD miss to its fill, so it should be a register
-                            field, and the integration notes should require this.
-memory_stops                The emulated memory must keep returning fills while the
-                            channels back-pressure (integration notes).
-fill_before_park            A FILL whose row is parked issues at least three slots after
-                            its miss.
-stale_parked_row            A miss parks the tag row as it stands at its E5, including a
-                            row write at its E4 or E5 edge.
-late_fill_discard           A FILL discards a buffered beat of its set and way at its E6.
-                            An EVICT still discards at its E7.
-mirror_way                  A store may follow a buffered beat of the same set and tag only
-                            in the same way.
-forward_at_e6               A read takes the write buffer as it stands while its data
-                            returns (E6 to E7).
-store_rate                  Stores to one beat of different lines run at one per three
-                            cycles, or a merged beat is written through at E7.
-==========================  ==================================================================
+==================  =======  =========  ==========================================================
+counterexample      steps    states     proposed rule
+==================  =======  =========  ==========================================================
+stamp_wait          4        93         The one-channel stamp wait must be longer than the
+                                        longest time from a LOAD miss to its fill, so it should
+                                        be a register field, and the integration notes should
+                                        require this.
+memory_stops        3        91         The emulated memory must keep returning fills while the
+                                        channels back-pressure (integration notes).
+fill_before_park    2        11         A FILL whose row is parked issues at least three slots
+                                        after its miss.
+stale_parked_row    6        1,057      A miss parks the tag row as it stands at its E5,
+                                        including a row write at its E4 or E5 edge.
+late_fill_discard   16       2,241,590  A FILL discards a buffered beat of its set and way at
+                                        its E6. An EVICT still discards at its E7.
+mirror_way          17       1,113,216  A store may follow a buffered beat of the same set and
+                                        tag only in the same way.
+forward_at_e6       11       26,882     A read takes the write buffer as it stands while its
+                                        data returns (E6 to E7).
+store_rate          none     3,048,692  Stores to one beat of different lines run at one per
+                                        three cycles, or a merged beat is written through at E7.
+==================  =======  =========  ==========================================================
+
+A step is one slot in the bank model and one event (a record sent, a fill returned, an
+issue) in the event order model. The states column gives the states searched before the
+error in one run. With two threads this number changes from run to run, while the trace
+stays as short.
 
 The first two come from the record of a missed LOAD. Its data field holds the bytes
 returned to the core, which exist only after the fill, while its stamp must come before
@@ -154,9 +176,9 @@ If the emulation also stops its memory when the fabric is full, the checker dead
 
 The next three are holes in the bank's row and buffer timing. A miss parks its row at
 E5 and a fill reads it at its own E3, so a fill needs three slots after its miss, and
-the specification does not state this wait. A fill of another way in the two slots after a miss writes the row between the miss's
-read and its parking, so the rule that updates parked rows must also reach a row about
-to be parked. A write buffer keeps the beat of a line that INVALIDATE removed without
+the specification does not state this wait. A fill of another way in the two slots
+after a miss writes the row between the miss's read and its parking, so the rule that
+updates parked rows must also reach a row about to be parked. A write buffer keeps the beat of a line that INVALIDATE removed without
 an eviction, and a FILL that discards it at E7 lets it drain over the filled beat at
 that same edge, which is R1 again.
 

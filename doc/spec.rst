@@ -399,8 +399,8 @@ request fields so that both sides compute them alike.
 
 The mirror treats every STORE as filling its buffer, even one that will miss, so
 it can only be more careful than the bank. Stores to one beat of different lines
-in consecutive slots run at one per two cycles, which is the limit of a
-single-port macro.
+in consecutive slots run at one per three cycles (see Rules from the protocol
+models).
 
 Fill-row buffer
 ---------------
@@ -414,6 +414,35 @@ fill whose miss found the buffer full issues as FILL_READ, a free slot, then
 FILL, and costs its bank three slots. So a fill costs its bank one cycle while
 at most four misses are outstanding in a bank, and three beyond that.
 
+Rules from the protocol models
+------------------------------
+
+The two protocol models (see Protocol models) found cases that the rules above
+leave open. These rules settle them and are part of the specification. Each
+finding has a counterexample that the testbench is to replay.
+
+- A missed LOAD's record carries the returned data, so the emulated cache sends
+  it after the fill, although its stamp comes before the fill's. The line
+  channel therefore waits at the stamp of the load for as long as the memory
+  takes, and the 256-cycle one-channel wait of Ordering must be longer than the
+  emulation's longest time from a miss to its fill (see the integration notes).
+- The emulated memory must keep returning fills while either channel
+  back-pressures, or the checker and the cache wait on each other.
+- A FILL whose row is parked issues at least three slots after its miss, so
+  that the miss has parked the row at its E5 before the fill writes it at E3.
+- A miss parks the row as it stands at its own E5, including a row write by an
+  operation at the miss's E4 or E5.
+- A FILL discards a buffered beat of its set and way at its E6, before the
+  buffer could drain over the filled beat. An EVICT discards at E7.
+- The mirror's exception for a buffer that holds the same line compares set,
+  tag and the way that the record reports, so that a missed STORE never stands
+  for a beat of another way.
+- A read that takes the buffer sees the buffer as it stands between its own E6
+  and E7, so a LOAD in the slot after a STORE to its beat sees the STORE.
+- Under these rules stores to one beat of different lines in consecutive slots
+  run at one per three cycles, not one per two: the second store waits for the
+  first buffer to drain, and a drain needs a slot that does not read the macro.
+
 Throughput
 ==========
 
@@ -422,7 +451,8 @@ Throughput
   different banks, one per cycle to a single bank.
 - A fill costs its bank one slot while at most four misses are outstanding in
   that bank.
-- Stores to one beat of different lines: one per two cycles.
+- Stores to one beat of different lines: one per three cycles (see Rules from
+  the protocol models).
 - Line records issue at most one every two cycles. The line buffer shows the
   tracker only its oldest entry (lev_), and the head moves on the cycle after
   iss_lev_take, so the tracker ignores lev_ in the cycle after a take. Each of
@@ -959,10 +989,14 @@ Derived limits
 
 The limits stated under Throughput follow from the bank schedule.
 
-- Stores to one beat of different lines, one per two cycles. Each such store
+- Stores to one beat of different lines, one per three cycles. Each such store
   reads its beat at E6 and later writes the merged beat, and a single-port macro
   does one or the other in a cycle. The second store can't skip its read
-  because it is on another line, so it waits a slot while the buffer drains.
+  because it is on another line, so it waits until the buffer has drained in a
+  slot that does not read the macro. One per two cycles, the limit of a
+  single-port macro, would need the merged beat written straight to the macro
+  at E7, which puts the macro read, the merge and the macro write in one
+  cycle.
 - A fill costs three slots once a bank has more than four misses outstanding. A
   miss that finds the fill-row buffer full parks nothing, so its fill first
   reads the row (FILL_READ) into the fill scratch row at E4. The FILL that

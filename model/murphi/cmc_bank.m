@@ -1,14 +1,14 @@
--- orpiment-cmc bank pipeline, cycle by cycle, with the tracker's issue rules and mirrors
+-- orpiment-cmc bank pipeline with the tracker's issue rules
 
 const
   WAYS: 2;
   LINES: 3;
   FILL_ROWS: 2;
   CORE_MISSES: 2;
-  WAITERS: 1;
-  INVALIDATES: true;
+  WAITERS: 2;
+  INVALIDATES: false;
 
-  -- rules proposed from the model; false gives the specification as written
+  -- Rules proposed from the model. Setting one false gives the specification as written.
   FILL_WAITS_FOR_PARK: true;
   PARK_SEES_ROW_WRITES: true;
   FILL_DISCARDS_AT_E6: true;
@@ -225,7 +225,7 @@ begin
 end;
 
 -- A store issues only when its buffer, as the mirror sees it after the store's own E6,
--- is empty or holds the same line.
+-- is empty or holds the same line in the same way.
 function StoreMayIssue(o: Op): boolean;
 var m: WriteBuffer;
 begin
@@ -684,7 +684,9 @@ begin
   d := WaiterOp(w, m.line, m.waiters[0]);
   o.kind := d.kind;
   o.other := d.other;
-  o.expected := d.expected;
+  if !d.other then
+    o.expected := d.expected;
+  endif;
   for k: WaiterIndex do
     if k > 0 & k < m.waiter_count then
       pending[pending_count] := WaiterOp(w, m.line, m.waiters[k]);
@@ -796,7 +798,7 @@ end;
 ruleset line: Line; kind: Kind; other: boolean do
   rule "access"
     pending_count = 0 & (INVALIDATES | kind != INVALIDATE) & !(kind != LOAD & other)
-    & CanAccess(kind, line) & StoreMayIssue(RequestOp(kind, line, other))
+    & CanAccess(kind, line) & (kind != STORE | StoreMayIssue(RequestOp(kind, line, other)))
   ==>
   begin
     Clock(AccessOp(kind, line, other));
@@ -846,9 +848,12 @@ end;
 -- Properties
 
 invariant "one line per way"
-  forall v: Way do forall w: Way do
-    v != w & line_states[v] = EXCLUSIVE & line_states[w] = EXCLUSIVE -> tag_row[v] != tag_row[w]
-  end end;
+  forall v: Way do
+    line_states[v] = EXCLUSIVE -> !isundefined(tag_row[v])
+      & forall w: Way do
+          v != w & line_states[w] = EXCLUSIVE -> isundefined(tag_row[w]) | tag_row[v] != tag_row[w]
+        end
+  end;
 
 invariant "a way is reserved once"
   forall i: MissIndex do forall k: MissIndex do
@@ -876,7 +881,7 @@ cover "load takes the write buffer"
   & pipe[6].bank_hit & buffer.full & buffer.way = pipe[6].bank_way;
 
 cover "fill through the scratch row"
-  FILL_ROWS > 1 | Present(pipe[3]) & pipe[3].code = FILL_READ;
+  FILL_ROWS >= CORE_MISSES | Present(pipe[3]) & pipe[3].code = FILL_READ;
 
 cover "two rows parked"
   FILL_ROWS = 1 | forall e: FillRowIndex do !isundefined(parked_rows[e].way) end;
@@ -886,6 +891,6 @@ cover "data operation"
 
 cover "stores to one beat of different lines two slots apart"
   !CHECK_STORE_RATE
-  | StoreOp(pipe[3]) & pipe[3].code = ACCESS & pipe[3].hit
-    & StoreOp(pipe[5]) & pipe[5].code = ACCESS & pipe[5].bank_hit
+  | StoreOp(pipe[3]) & pipe[3].code = ACCESS & pipe[3].hit & !pipe[3].skip
+    & StoreOp(pipe[5]) & pipe[5].code = ACCESS & pipe[5].bank_hit & !pipe[5].skip
     & pipe[3].line != pipe[5].line;

@@ -1,4 +1,4 @@
--- orpiment-cmc event order: trace and line channels, stamp order, in-flight table
+-- orpiment-cmc event order across the trace and line channels
 
 const
   WAYS: 2;
@@ -7,9 +7,9 @@ const
   TABLE_DEPTH: 2;
   LINE_BUFFER: 2;
   CORE_MISSES: 2;
-  AHEAD: 4;
+  AHEAD: 3;
   LINE_QUEUE: 6;
-  INVALIDATES: true;
+  INVALIDATES: false;
 
   -- The emulation stops its memory, too, while the fabric is full.
   MEMORY_STOPS: false;
@@ -565,16 +565,6 @@ begin
   return !HasLineHead() & line_queue_count = 0;
 end;
 
-function HeldForFill(): boolean;
-begin
-  return exists t: TraceIndex do t < trace_count & trace_queue[t].held end;
-end;
-
-function Drained(): boolean;
-begin
-  return TraceEmpty() & line_count = 0 & line_queue_count = 0 & core_miss_count = 0;
-end;
-
 -- The fabric presents a record as soon as it has one, so delivery is folded into every step.
 procedure Deliver();
 var count: 0..2;
@@ -744,12 +734,13 @@ begin
   Mismatch(CLASS_STAMP);
 end;
 
--- An untimed model cannot count 256 cycles. The wait is taken to run out only when nothing
--- that the emulation still owes could end it, unless STAMP_WAIT_SHORT lets a fill take longer.
+-- An untimed model cannot count 256 cycles. The wait is taken to outlast the fabric and the
+-- release of issued line buffer entries. With STAMP_WAIT_SHORT it may also run out while a
+-- missed LOAD's record waits in the fabric for its fill, as it does when memory takes longer.
 rule "stamp lost, one head"
   HasTraceHead() & LineEmpty() & lanes[TraceHead()].stamp != 0
-  | HasLineHead() & TraceEmpty() & line_buffer[LineHead()].event.stamp != 0
-    & (STAMP_WAIT_SHORT | !HeldForFill())
+  | HasLineHead() & line_buffer[LineHead()].event.stamp != 0
+    & (STAMP_WAIT_SHORT & !HasTraceHead() | TraceEmpty())
 ==>
 begin
   Mismatch(CLASS_STAMP);
@@ -784,5 +775,5 @@ cover "eviction waits for an older record"
   & line_buffer[LineHead()].event.stamp != 0;
 
 cover "secondary miss"
-  exists s: TableIndex do exists t: TableIndex do
+  TABLE_DEPTH = 1 | exists s: TableIndex do exists t: TableIndex do
     s < t & t < table_count & table[s].line = table[t].line end end;

@@ -42,7 +42,8 @@ start=$(date +%s)
 status=0
 timeout "$limit" "$build/$name" > "$log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
-states=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$log" | sed 's/^[[:space:]]*//' || true)
+states=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$log" \
+  | sed -E 's/^[[:space:]]*([0-9]+ states), ([0-9]+) rules fired.*/\1, \2 rules/' || true)
 
 if [ "$status" -eq 124 ]; then
   echo "FAIL $name: ran past $limit s (log $log)" >&2
