@@ -454,8 +454,8 @@ Throughput
 - Stores to one beat of different lines: one per three cycles (see Rules from
   the protocol models).
 - Line records issue at most one every two cycles. The line buffer shows the
-  tracker only its oldest entry (lev_), and the head moves on the cycle after
-  iss_lev_take, so the tracker ignores lev_ in the cycle after a take. Each of
+  tracker only its oldest entry (lev\_), and the head moves on the cycle after
+  iss_lev_take, so the tracker ignores lev\_ in the cycle after a take. Each of
   the four entries is held from acceptance until its bank has taken the line
   data at E4, about six cycles, so four entries keep up with that rate.
 

@@ -38,7 +38,10 @@ make_level_tracks
 # Partitions
 # The 5.4 um channels carry only wires, since the partitions reach each
 # other through the strips. A halo of half a channel leaves no rows in them.
-set macro_halo [expr {$channel / 2.0}]
+# Half a row more keeps the halo's edge off a row edge: where they met, the
+# M5 straps stopped on the strip's first rail, which lost its vias and
+# dropped 4.9% on VSS.
+set macro_halo [expr {$channel / 2.0 + $row / 2.0}]
 place_macro -macro_name u_tracker -location [list 0 $partition_y] -orientation R0
 set x [expr {$tracker_width + $channel}]
 foreach bank $banks {

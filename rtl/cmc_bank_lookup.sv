@@ -1,11 +1,10 @@
-// Tag compare, victim choice and next line state of one bank operation
+// Hit, victim choice and next line state of one bank operation
 //
-// This is the logic between the corrected-row register (E4) and the compare register
-// (E5). It finds the hit way among the valid ways, picks the victim of a primary miss
-// (lowest INVALID way, else the PLRU victim), works out the line state and PLRU that
-// the operation leaves, and compares the predicted outcome with the reported one.
-// The state input comes through the bypass of the previous slot, so this is the
-// bank's one-cycle loop.
+// This is the logic between the E4 registers and the compare register (E5). It finds
+// the hit way among the valid ways, picks the victim of a primary miss (lowest INVALID
+// way, else the PLRU victim), works out the line state and PLRU that the operation
+// leaves, and compares the predicted outcome with the reported one. The state input
+// comes through the bypass of the previous slot, so this is the bank's one-cycle loop.
 module cmc_bank_lookup
   import cmc_pkg::*;
 (

@@ -1,5 +1,7 @@
-// Tracker partition: record decode, stamp order, in-flight table, bank
-// schedule, result merge, mismatch log and registers.
+// Tracker partition of the cache reference model checker.
+// Trace records enter a four-slot queue and issue to the banks in stamp order
+// together with the line records at the line buffer head. Bank results come
+// back at E8, where they set the triggers and are written to the mismatch log.
 module cmc_tracker
   import cmc_pkg::*;
 (

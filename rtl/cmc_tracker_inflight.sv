@@ -140,6 +140,10 @@ module cmc_tracker_inflight
   logic               pending_valid_next [4][RESULT_DELAY];
   logic [INDEX_W-1:0] pending_index_next [4][RESULT_DELAY];
   logic [DEPTH-1:0]   kill_match;
+  logic               released_ride;
+  logic               released_drain;
+  logic [INDEX_W-1:0] released_ride_index;
+  logic [INDEX_W-1:0] released_drain_index;
 
   // Reaper
   logic [DEPTH-1:0]   reap_candidate;
@@ -320,7 +324,25 @@ module cmc_tracker_inflight
   // Entries waiting for their access result
   // The bank result of an access issued at E1 is in the staging register from
   // E8 on, so a delay line of eight stages for each bank names the entry that
-  // the result belongs to. A slot is cancelled when its entry is released first.
+  // the result belongs to. A slot is cancelled when its entry is released
+  // first. The cancel uses the release of the previous edge, which is early
+  // enough: a released entry is allocated again at the next edge at the
+  // earliest, and that allocation clears a kill that meets it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_ride <= 1'b0;
+      released_drain <= 1'b0;
+    end else begin
+      released_ride <= fill_go & ride_valid;
+      released_drain <= drain_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    released_ride_index <= ride_index;
+    released_drain_index <= drain_pointer;
+  end
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       pending_valid_next[bank][0] = (a_alloc & (a_line[1:0] == 2'(bank))) | (b_alloc & (b_line[1:0] == 2'(bank)));
@@ -328,7 +350,7 @@ module cmc_tracker_inflight
       for (int stage = 1; stage < RESULT_DELAY; stage++) begin
         pending_index_next[bank][stage] = pending_index[bank][stage - 1];
         pending_valid_next[bank][stage] = pending_valid[bank][stage - 1];
-        if ((fill_go & ride_valid & (pending_index[bank][stage - 1] == ride_index)) | (drain_go & (pending_index[bank][stage - 1] == drain_pointer))) begin
+        if ((released_ride & (pending_index[bank][stage - 1] == released_ride_index)) | (released_drain & (pending_index[bank][stage - 1] == released_drain_index))) begin
           pending_valid_next[bank][stage] = 1'b0;
         end
       end

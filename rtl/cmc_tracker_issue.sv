@@ -1,7 +1,7 @@
-// Issue stage (E1): stamp order, in-flight search, bank schedule and the issue registers.
+// Issue stage (E1): stamp order, in-flight search, bank schedule and issue registers.
 // Each cycle we issue the event holding the next stamp and, when it goes to
 // another bank, the event after it. Trace records use lanes 0 and 1 in queue
-// order; line operations and data operations share the operation lane.
+// order, and line operations and data operations share the operation lane.
 module cmc_tracker_issue
   import cmc_pkg::*;
 (
@@ -147,7 +147,6 @@ module cmc_tracker_issue
 
   // Line head
   logic        line_fresh;
-  logic [15:0] lev_taken_stamp;
   logic        line_fill;
   logic [1:0]  line_bank;
   logic [5:0]  line_set;
@@ -296,9 +295,9 @@ module cmc_tracker_issue
   assign bank1 = addr1[7:6];
 
   // Line head
-  // The top may still show the head that we took in the previous cycle, so a
-  // head with the stamp just taken is not seen.
-  assign line_fresh = lev_valid & ~(iss_lev_take & (lev_stamp == lev_taken_stamp));
+  // The top moves its head on the cycle after a take, so lev_ still shows the
+  // record just taken and is ignored for that cycle.
+  assign line_fresh = lev_valid & ~iss_lev_take;
   assign line_fill = ~lev_kind;
   assign line_bank = lev_addr[7:6];
   assign line_set = lev_addr[13:8];
@@ -312,6 +311,7 @@ module cmc_tracker_issue
     .trace0_stamp (stamp0),
     .trace1_valid (head_valid[1]),
     .trace1_stamp (stamp1),
+    .line_present (lev_valid),
     .line_valid   (line_fresh),
     .line_stamp   (lev_stamp),
     .issue_first  (issue_first),
@@ -720,12 +720,6 @@ module cmc_tracker_issue
       iss_lev_take <= issue_line | discard_line;
       iss_lev_drop <= discard_line;
       iss_lev_bank <= line_bank;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_line | discard_line) begin
-      lev_taken_stamp <= lev_stamp;
     end
   end
 

@@ -82,8 +82,9 @@ module cmc_tracker_log (
   end
 
   assign accepted = prefix[4] + 3'(accept[4]);
+  // With log_en at 0 nothing is written and nothing counts as dropped.
   assign offered = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3]) + 3'(stage_valid[4]);
-  assign dropped = offered - accepted;
+  assign dropped = log_en ? offered - accepted : 3'd0;
 
   // Source queues
   for (genvar source = 0; source < 5; source++) begin : g_source

@@ -3,7 +3,10 @@
 // which the issue registers still hold, so a store that is waiting sees exactly
 // what the bank will hold at its E7. A beat loaded at E7 of one slot counts as
 // full at E6 of the next slot, the same edge, and drains there if that slot
-// leaves the macro free.
+// leaves the macro free. A FILL or EVICT discards a buffered beat of its way in
+// the bank, but we keep it here until a free slot drains it: the way of a
+// buffered beat is the shadow's, which we don't know, and keeping it can only
+// delay a store.
 module cmc_tracker_mirror
   import cmc_pkg::*;
 (

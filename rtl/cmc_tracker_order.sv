@@ -12,6 +12,7 @@ module cmc_tracker_order (
   input  logic [15:0] trace0_stamp,
   input  logic        trace1_valid,
   input  logic [15:0] trace1_stamp,
+  input  logic        line_present,
   input  logic        line_valid,
   input  logic [15:0] line_stamp,
 
@@ -30,14 +31,10 @@ module cmc_tracker_order (
   output logic        line_next1
 );
 
+  logic [15:0] base_stamp;
+  logic [1:0]  issued;
+  logic [1:0]  issued_next;
   logic [15:0] next1_stamp;
-  logic [15:0] next2_stamp;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Only the sign of the difference is used
-  logic [15:0] stamp_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        trace_older;
-  logic [15:0] older_stamp;
   logic [7:0]  wait_count;
   logic        trace_sync;
   logic        line_sync;
@@ -47,15 +44,31 @@ module cmc_tracker_order (
   logic        take;
   logic        take_pending;
   logic        take_skip;
+  logic        taken_trace;
+  logic        taken_line;
+  logic [15:0] taken_trace_stamp;
+  logic [15:0] taken_line_stamp;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign of the difference is used
+  logic [15:0] taken_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] taken_stamp;
 
-  assign next2_stamp = next1_stamp + 16'd1;
+  // Next stamp
+  // The stamp register holds the stamp of the previous cycle and the number
+  // of events issued since, so the late issue decision loads only two flops
+  // and the adders run at the start of the next cycle.
+  assign next_stamp = base_stamp + {14'd0, issued};
+  assign next1_stamp = base_stamp + {13'd0, {1'b0, issued} + 3'd1};
+  assign issued_next = issue_second ? 2'd2 : {1'b0, issue_first};
 
   // Synchronization
   // A lone trace head after check_en rises is issued in the same cycle. A
   // line head, or both heads, give their stamp through the taken register,
-  // like a skip, because lev_ arrives too late to feed the stamp adders.
-  assign trace_sync = check_en & ~synchronized & ~take_pending & trace0_valid & ~line_valid;
+  // like a skip, because lev_ arrives too late to feed the stamp adders. The
+  // lone-head test looks only at lev_valid, which keeps the stamp compare of
+  // a stale line head out of every trace decision.
+  assign trace_sync = check_en & ~synchronized & ~take_pending & trace0_valid & ~line_present;
   assign line_sync = check_en & ~synchronized & ~take_pending & line_valid;
   assign enabled = check_en & ~take_pending & (synchronized | trace_sync);
 
@@ -66,10 +79,9 @@ module cmc_tracker_order (
   assign line_next = synchronized & line_valid & (line_stamp == next_stamp);
   assign line_next1 = synchronized & line_valid & (line_stamp == next1_stamp);
 
-  // Older head by signed difference
-  assign stamp_difference = trace0_stamp - line_stamp;
-  assign trace_older = trace0_valid & (~line_valid | stamp_difference[15]);
-  assign older_stamp = trace_older ? trace0_stamp : line_stamp;
+  // Older head by signed difference, from the heads kept at the take
+  assign taken_difference = taken_trace_stamp - taken_line_stamp;
+  assign taken_stamp = (taken_trace & (~taken_line | taken_difference[15])) ? taken_trace_stamp : taken_line_stamp;
 
   // Skipped stamps
   assign both_past = check_en & synchronized & ~take_pending & trace0_valid & line_valid & ~trace0_next & ~line_next;
@@ -83,34 +95,29 @@ module cmc_tracker_order (
       skip_flag <= 1'b0;
       wait_count <= 8'd0;
       take_pending <= 1'b0;
-      next_stamp <= 16'd0;
-      next1_stamp <= 16'd1;
+      base_stamp <= 16'd0;
+      issued <= 2'd0;
     end else if (!check_en) begin
       synchronized <= 1'b0;
       skip_flag <= 1'b0;
       wait_count <= 8'd0;
       take_pending <= 1'b0;
+      issued <= 2'd0;
     end else if (take_pending) begin
       synchronized <= 1'b1;
       skip_flag <= take_skip;
       take_pending <= 1'b0;
-      next_stamp <= taken_stamp;
-      next1_stamp <= taken_stamp + 16'd1;
+      base_stamp <= taken_stamp;
+      issued <= 2'd0;
     end else if (take) begin
       take_pending <= 1'b1;
       wait_count <= 8'd0;
+      base_stamp <= next_stamp;
+      issued <= 2'd0;
     end else if (trace_sync) begin
       synchronized <= 1'b1;
-      if (issue_second) begin
-        next_stamp <= trace0_stamp + 16'd2;
-        next1_stamp <= trace0_stamp + 16'd3;
-      end else if (issue_first) begin
-        next_stamp <= trace0_stamp + 16'd1;
-        next1_stamp <= trace0_stamp + 16'd2;
-      end else begin
-        next_stamp <= trace0_stamp;
-        next1_stamp <= trace0_stamp + 16'd1;
-      end
+      base_stamp <= trace0_stamp;
+      issued <= issued_next;
     end else begin
       if (issue_first) begin
         skip_flag <= 1'b0;
@@ -120,19 +127,17 @@ module cmc_tracker_order (
       end else begin
         wait_count <= 8'd0;
       end
-      if (issue_second) begin
-        next_stamp <= next2_stamp;
-        next1_stamp <= next2_stamp + 16'd1;
-      end else if (issue_first) begin
-        next_stamp <= next1_stamp;
-        next1_stamp <= next2_stamp;
-      end
+      base_stamp <= next_stamp;
+      issued <= issued_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      taken_stamp <= older_stamp;
+      taken_trace <= trace0_valid;
+      taken_line <= line_valid;
+      taken_trace_stamp <= trace0_stamp;
+      taken_line_stamp <= line_stamp;
       take_skip <= synchronized;
     end
   end

@@ -23,6 +23,7 @@ module cmc_tracker_queue
   logic [2:0]       count;
   logic             take0;
   logic             take1;
+  logic             transfer;
   logic [1:0]       arrivals;
   logic [2:0]       count_next;
   logic [2:0]       count_left;
@@ -38,10 +39,15 @@ module cmc_tracker_queue
   assign second_pointer = write_pointer + 2'd1;
 
   // Slot writes
-  // A lone lane 1 record goes to the first free slot, so the queue never has holes.
+  // A lone lane 1 record goes to the first free slot, so the queue never has
+  // holes. Both free slots at the write pointer load on any transfer, which
+  // keeps trace_valid one gate from the clock gates, and a slot loaded
+  // without a record is not counted.
+  assign transfer = trace_ready & (trace_valid[0] | trace_valid[1]);
+
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     assign slot_first[slot] = (write_pointer == 2'(slot));
-    assign slot_load[slot] = (slot_first[slot] & (take0 | take1)) | ((second_pointer == 2'(slot)) & take0 & take1);
+    assign slot_load[slot] = transfer & (slot_first[slot] | (second_pointer == 2'(slot)));
 
     cmc_clock_gate u_gate (
       .clk         (clk),

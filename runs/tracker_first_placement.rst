@@ -2,66 +2,67 @@
 cmc_tracker: first placements
 ================================
 
-The tracker was placed from two netlists of its RTL. The first had 68,060 cells
-(8,073 um²), the second, from the current RTL, has 47,171 cells (6,155 um²)
-and 8,379 flops. The plan assumed 22,000 cells. The floorplan script sized the
-outline from each netlist's area as for the bank, so the tracker is 129.3 by
-137.2 um in the second run and holds 46.9% at placement, inside its band of
-41.9 to 48.1%.
+The tracker was placed from four netlists of its RTL while the RTL was being
+reworked, from 68,060 cells down to 45,132 cells (6,026 um², 8,420 flops). The
+plan assumed 22,000 cells. The floorplan script sizes the outline from each
+netlist's area as for the bank, so the tracker is now 126.7 by 137.2 um and
+holds 46.4% at placement, inside its band of 41.9 to 48.1%.
 
-Neither run comes near the placement target of -57 ps. Timing at the slow
-corner, ideal clocks, after repair with a 40 ps setup margin::
+Timing at the slow corner, ideal clocks, 5% derates, 35 ps of uncertainty,
+after repair with a 40 ps setup margin, on the current netlist::
 
-    worst slack -651.8 ps
-    total negative slack -603805.2 ps
-    endpoints under 38 ps of slack 5863
+    worst slack -4.2 ps
+    total negative slack -8.0 ps
+    endpoints under 38 ps of slack 1272
 
-The paths are too deep for one cycle, and placement can't recover that. These
-were the worst of each kind in the second run:
+The worst paths start at lev_addr, which has an input budget of 402 ps, and
+run 20 cells through the in-flight search into pending_valid and iss_op_data.
+The 1,272 endpoints under 38 ps are more than the 3% ECO budget can repair at
+900 MHz, so the tracker's RTL or its lev_ budget still has to give that much.
 
-===============================  ========  =======  =====  ===================================================
-from                             slack     arrival  cells  worst endpoint
-                                 (ps)      (ps)
-===============================  ========  =======  =====  ===================================================
-lev_addr (input delay 402 ps)    -651.8    1,737    51     u_issue.g_mirror[2].u_mirror.park_age[1][0]
-lev_addr                         -650.5    1,740    52     u_queue.count[2], trace_ready
-u_issue.u_inflight.entry_        -349.2    1,434    49     u_issue.g_mirror[2].u_mirror.park_age[1][0]
-draining[3]
-trace_valid[0] (input delay      -41.0     1,126    7      u_queue.g_slot[1].record[159]
-747 ps)
-rsp0_valid (input delay 919 ps)  +146.0    926      7      trig_mismatch
-===============================  ========  =======  =====  ===================================================
+Deep paths in the RTL
+---------------------
 
-In the first netlist the worst paths were the same kind but shallower: lev_addr
-into u_issue.u_inflight.entry_tail (24 cells, -180.7 ps) and
-u_queue.read_pointer into next_stamp (36 to 40 cells, -166 ps). The line event
-on lev_ now reaches the fill-row mirrors, the queue count and trace_ready
-within the cycle, through the in-flight search. Those paths need a register or
-a shallower decision in the RTL.
+The second netlist showed what placement can't recover: lev_addr reached the
+fill-row mirrors, the queue count and trace_ready within the cycle, through
+the in-flight search, in 51 cells (-651.8 ps), and
+u_issue.u_inflight.entry_draining into the mirrors took 49 cells (-349.2 ps).
+The RTL was changed after that run, and the third netlist came to -73.5 ps.
 
-Between the two runs the floorplan changed in two places. The log macro moved
-from the south-east corner to the south edge over the result pins, mirrored so
-that its pins face east, because the placer had put the log write queue next to
-the merge, 100 um west of the macro. The lev_ pins moved from the north-east
-corner to the middle of the east half of the north edge, over the in-flight
-table (its flops' centre was at x = 91 um of 166).
+Second repair round
+-------------------
 
-=========================================  ===============  ===============
-figure                                     first netlist    current RTL
-=========================================  ===============  ===============
-cells (without taps)                       75,788           53,903
-cell area, taps included (um²)             9,769            7,692
-utilization at placement (%)               45.3             46.9
-worst slack (ps)                           -180.7           -651.8
-total negative slack (ns)                  -129.7           -603.8
-SLVT share (%)                             4.1              5.4
-static drop, VDD / VSS (%)                 not run          0.37 / 0.40
-scan chains (flops)                        4 x 2,000        4 x 2,095
-placement run time (s)                     667              608
-=========================================  ===============  ===============
+On the third netlist the first round of repair_timing stopped at -73.5 ps with
+2,259 endpoints under 38 ps. A second round on the legal placement, with
+cloning and load splitting added to the moves, took the same database to
+-6.8 ps and -0.36 ns of total negative slack in 189 s. The placement script
+now runs both rounds.
 
-Still open: the tracker misses its placement target by about 600 ps, and the
-views written from this database carry those paths into the top. Not run yet:
-clock tree, hold and routing.
+Floorplan changes
+-----------------
+
+The log macro moved from the south-east corner to the south edge over the
+result pins, mirrored so that its pins face east, because the placer had put
+the log write queue next to the merge, 100 um west of the macro. The lev_ pins
+moved from the north-east corner to the middle of the east half of the north
+edge, over the in-flight table (its flops' centre was at x = 91 um of 166).
+
+=====================================  ==========  ==========  ==========  ==========
+figure                                 netlist 1   netlist 2   netlist 3   netlist 4
+=====================================  ==========  ==========  ==========  ==========
+netlist cells                          68,060      47,171      45,788      45,132
+repair rounds                          1           1           1           2
+cells at placement (without taps)      75,788      53,903      50,544      49,767
+cell area, taps included (um²)         9,769       7,692       7,429       7,437
+utilization at placement (%)           45.3        46.9        46.2        46.4
+worst slack (ps)                       -180.7      -651.8      -73.5       -4.2
+total negative slack (ns)              -129.7      -603.8      -55.5       -0.008
+SLVT share (%)                         4.1         5.4         4.9         9.1
+static drop, VDD / VSS (%)             not run     0.37/0.40   0.49/0.50   0.52/0.42
+global-route overflow                  not run     not run     not run     0
+placement run time (s)                 667         608         355         470
+=====================================  ==========  ==========  ==========  ==========
+
+Not run yet: clock tree, hold and routing.
 
 .. image:: cmc_tracker_place.png
