@@ -399,8 +399,8 @@ request fields so that both sides compute them alike.
 
 The mirror treats every STORE as filling its buffer, even one that will miss, so
 it can only be more careful than the bank. Stores to one beat of different lines
-in consecutive slots run at one per three cycles (see Rules from the protocol
-models).
+in consecutive slots run at one per two cycles, which is the limit of a
+single-port macro.
 
 Fill-row buffer
 ---------------
@@ -432,16 +432,41 @@ finding has a counterexample that the testbench is to replay.
   that the miss has parked the row at its E5 before the fill writes it at E3.
 - A miss parks the row as it stands at its own E5, including a row write by an
   operation at the miss's E4 or E5.
-- A FILL discards a buffered beat of its set and way at its E6, before the
-  buffer could drain over the filled beat. An EVICT discards at E7.
+- A buffered beat of a FILL's set and way must never drain over the filled
+  beat. The FILL discards it at its E7, and a drain of that beat at the same
+  edge is suppressed. An EVICT discards at E7 too.
 - The mirror's exception for a buffer that holds the same line compares set,
   tag and the way that the record reports, so that a missed STORE never stands
   for a beat of another way.
 - A read that takes the buffer sees the buffer as it stands between its own E6
   and E7, so a LOAD in the slot after a STORE to its beat sees the STORE.
-- Under these rules stores to one beat of different lines in consecutive slots
-  run at one per three cycles, not one per two: the second store waits for the
-  first buffer to drain, and a drain needs a slot that does not read the macro.
+- A STORE's merged beat counts as buffered from its own E7. When the next slot
+  does not use that macro, the beat is written to the macro at that same edge,
+  straight from the merge, so stores to one beat of different lines run at one
+  per two cycles. Without that write-through the rules above would give one
+  per three.
+
+Bank details
+------------
+
+- The tag macro is not cleared by a reset, so its rows hold random bits until
+  written. The bank keeps a flag for each set that is set by the set's first
+  FILL after a reset. Until then the set's ECC result is ignored and a parked
+  row of it reads as zero code words.
+- A park is keyed by the set and the reported victim way, and happens whenever
+  req_park is 1, whatever the shadow sees, because the mirror counts on it. A
+  FILL that finds no parked row writes zero code words into the other ways.
+- A parked row is the corrected row, and every later FILL's written row of the
+  set (injected flips included) replaces it. An injected error therefore stays
+  in the macro until its way is filled again.
+- With a double error only the classes change. Line state, PLRU and store
+  merges still follow the tag bits as read. A wrong parity with a syndrome
+  above 40 counts as a double error.
+- evt_ecc pulses for every row read with a corrected error and no double error,
+  including the read of a FILL_READ.
+- ECC_INJ bits A and B naming the same bit flip it once. Bit numbers 41 to 63
+  flip nothing.
+- The data macro address is {set, way}, with the set in bits 7:2.
 
 Throughput
 ==========
@@ -451,8 +476,7 @@ Throughput
   different banks, one per cycle to a single bank.
 - A fill costs its bank one slot while at most four misses are outstanding in
   that bank.
-- Stores to one beat of different lines: one per three cycles (see Rules from
-  the protocol models).
+- Stores to one beat of different lines: one per two cycles.
 - Line records issue at most one every two cycles. The line buffer shows the
   tracker only its oldest entry (lev\_), and the head moves on the cycle after
   iss_lev_take, so the tracker ignores lev\_ in the cycle after a take. Each of
@@ -989,14 +1013,12 @@ Derived limits
 
 The limits stated under Throughput follow from the bank schedule.
 
-- Stores to one beat of different lines, one per three cycles. Each such store
+- Stores to one beat of different lines, one per two cycles. Each such store
   reads its beat at E6 and later writes the merged beat, and a single-port macro
   does one or the other in a cycle. The second store can't skip its read
-  because it is on another line, so it waits until the buffer has drained in a
-  slot that does not read the macro. One per two cycles, the limit of a
-  single-port macro, would need the merged beat written straight to the macro
-  at E7, which puts the macro read, the merge and the macro write in one
-  cycle.
+  because it is on another line, so it waits a slot, and the first store's beat
+  is written straight from its merge in that slot. This puts the macro read,
+  the merge and the macro write in one cycle.
 - A fill costs three slots once a bank has more than four misses outstanding. A
   miss that finds the fill-row buffer full parks nothing, so its fill first
   reads the row (FILL_READ) into the fill scratch row at E4. The FILL that
