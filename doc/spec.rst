@@ -468,6 +468,45 @@ Bank details
   flip nothing.
 - The data macro address is {set, way}, with the set in bits 7:2.
 
+Tracker details
+---------------
+
+- The trace queue has four slots, which are the input flops. trace_ready is
+  high while at most two records are held. A lane-1 record sent alone takes the
+  first free slot, and req_src names the lane on which the record arrived.
+- The oldest record issues on lane 0, the next on lane 1, and line and data
+  operations on the operation lane. A trace record pairs with a following line
+  event, and two trace records pair when they go to different banks. A line
+  event pairs with a following trace record only when it is an eviction and
+  the record takes no table entry.
+- MALFORMED, STAMP and OVERFLOW give log entries of their own, at most one per
+  cycle. A STAMP entry names the first event issued after the skip. OVERFLOW
+  issues on the 256th cycle in which the next record needs an entry and the
+  table is full.
+- After check_en rises, a lone trace head synchronizes and issues in the same
+  cycle, and a line head takes one more cycle.
+- The table is split in two halves, and two allocations in one cycle need a
+  free entry in each. Entries of one line are linked, so fills and data
+  operations keep allocation order. Every access result returns exactly six
+  edges after its issue, and the tracker relies on it to free the entry of a
+  HIT-class result.
+- A primary miss sends the reported victim in req_way, a secondary miss the
+  table's way. A data operation sends the fill's way with every rep_ field 0. A
+  fill without a rider has kind LOAD.
+- The write-buffer mirror does not discard on FILL or EVICT, because the bank's
+  buffer holds the shadow's way, which the tracker can't know. This can only
+  delay a store. The fill-row mirror parks only when an entry is free and the
+  set and way are not parked already, and a fill waits until its parked row is
+  three slots old.
+- Each log source (bank 0 to 3, then the tracker) has a two-entry queue in
+  front of the macro, and a queue of source numbers keeps their order. A
+  mismatch is dropped when its source's queue or the log is full. evt_log_dropped
+  is one bit, so drops beyond one per cycle are counted out one per cycle later.
+  Register reads and pops of the log wait until the queues are empty.
+- evt_mismatch comes at E9 and counts the tracker's own mismatches too.
+- Turning check_en off clears the table, ends a drain or a row-read sequence,
+  and drops line heads. The mirrors keep following the banks.
+
 Throughput
 ==========
 
