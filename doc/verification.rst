@@ -101,16 +101,17 @@ classes      Random traffic with faults that raise HIT (both ways round), WAY,
              VICTIM, WRITEBACK, STATE, LOAD_DATA (on a hit, riding with a fill
              and as a data operation), EVICT (data, tag and way) and FILL. The
              run fails if any fault was injected fewer than two times.
-records      Every MALFORMED condition three times among normal traffic, then
+records      Every MALFORMED condition four times among normal traffic, then
              malformed records and skipped stamps at random, then a skipped
              stamp while both channels show a record and a skipped stamp while
              the line channel stays empty (the 256-cycle rule).
 ecc          ECC_INJ: single errors in a tag bit, a check bit, the overall
              parity bit and from bit B alone, in the filled way and in another
              way, each corrected and counted on every read with no trigger;
-             double errors in check bits and in tag bits of another way, each
-             raising ECC. Then 33 missed loads outstanding against the 32-entry
-             table, which must raise OVERFLOW after the wait.
+             bits A and B the same (one flip) and bit numbers above 40 (no
+             flip); double errors in check bits and in tag bits of another way,
+             each raising ECC. Then 33 missed loads outstanding against the
+             32-entry table, which must raise OVERFLOW after the wait.
 log          LOG_POP during mismatch writes, the log filled with 300 mismatches
              (256 logged, the rest LOG_DROPPED), STATUS.log_full, stop held
              until STATUS.stop is written with 1, stop_en off, log_en off.
@@ -128,9 +129,10 @@ ahb          ID, register fields, writes to read-only registers, ERROR for
              for IDLE and BUSY, SEQ, a transfer with ahb_hsel low, another
              slave holding ahb_hready low, two pipelined reads, counter reads
              against updates, and ERROR for every register during a core reset.
-review       Directed cases for R1, R5, R12 and the ordering cases (a), (b) and
+review       Directed cases for R1, R5, R12, the ordering cases (a), (b) and
              (c), two records of one bank in one transfer and records of one
-             set in consecutive cycles, and the write buffer rules.
+             set in consecutive cycles, the write buffer rules, and the
+             counterexamples of the protocol models.
 ===========  ===================================================================
 
 Resets
@@ -154,7 +156,8 @@ must stay still.
   may come afterwards.
 - hresetn alone: the transfer in progress is a LOG_POP. Checking goes on,
   and its triggers and log entries are compared as usual. LOG_COUNT must
-  drop by one or not at all, and must not change again later.
+  drop by one, with the oldest entry changed, or not at all, with the oldest
+  entry unchanged, and must not change again later.
 - An AHB access is made in the first hclk cycle after hresetn rises. It
   must get ERROR, or OKAY with the right data. Records stay presented on both
   channels through every reset, so the first core cycle after rst_n rises
@@ -168,7 +171,9 @@ finding     test
 ==========  ========================================================================
 R1          review: store to Y beat 0, then loads of beat 0 in the same bank, the
             miss of X into Y's way, Y's eviction and X's fill in consecutive slots,
-            then loads of every beat of X. In banks 0 and 3.
+            then loads of every beat of X. In banks 0 and 3. The miss must come
+            between the store and the eviction, and the two loads turn the PLRU
+            back to Y's way, so this is the shortest legal form of the finding.
 R2          workload fill phase, FIGURE fill_bank_cycles.
 R3          workload latency phase, FIGURE trigger_latency_cycles, for lanes 0
             and 1 and for line records.
@@ -199,6 +204,37 @@ Ordering cases
     then loads after the fill that must see the merged bytes. A load miss
     and a secondary load miss with wrong data must each raise LOAD_DATA,
     the first in the fill's entry and the second as a data operation.
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the protocol models is replayed at the ports in the
+review run. The bench cannot place operations in exact bank slots, because
+the tracker schedules them, so each case sends its records back to back
+(pairs, no gaps, line records already buffered) and checks the data that
+follows.
+
+==================  ===================================================================
+counterexample      case
+==================  ===================================================================
+stamp_wait          Two load misses whose records are held for 150 cycles while both
+memory_stops        fills arrive on the line channel. No STAMP may be raised, and the
+                    loads after the fills must hit with the right data.
+fill_before_park    A fill sent right after its miss into an empty way, then a store
+                    miss and its fill the same way, then loads of both lines.
+stale_parked_row    Miss A, a record of another bank, miss B in the same set, fill A,
+                    another record, fill B, then loads of A and B.
+late_fill_discard   Store to A's beat, INVALIDATE A, fill B, store miss of A into the
+                    freed way, two loads of B's beat, fill A with the store riding,
+                    then loads of A.
+mirror_way          Stores of line B buffered in way 1, B evicted by C, a store to B
+                    that misses into way 0 and evicts A, a store to the same beat of
+                    another line, then B's eviction, which must carry B's data.
+forward_at_e6       Load miss and secondary load, fill, then a store and a load of
+                    the same beat in one transfer.
+store_rate          40 stores to one beat of two lines in turn, in one bank, which
+                    must take at most 79 cycles from the first issue to the last.
+==================  ===================================================================
 
 Workload
 ========
@@ -231,7 +267,7 @@ trigger_latency_cycles      Single records after an idle pipeline: lane 0 alone,
                             or store on lane 0, and three evictions with wrong
                             data. The largest acceptance-to-trigger count.
 cycles                      Core cycles of the whole run.
-mixed_start_ns,             Start and end of 2,500 records of mixed traffic with
+mixed_start_ns,             Start and end of 4,000 records of mixed traffic with
 mixed_end_ns                no faults, the window for power activity.
 ==========================  ===================================================
 
@@ -258,16 +294,15 @@ following.
   compared.
 - A fill into a way that is not PENDING still writes the line. The bench
   never uses that set again, so this choice is not tested.
-- With CTRL.log_en 0 nothing is written to the log. The MISMATCH and
-  LOG_DROPPED counters are not compared in that state.
 - A record whose result shows HIT frees its in-flight entry before any later
   access to its line; the emulated cache avoids the line for 48 records.
-- A double error leaves the set in an unknown state, so the bench never uses
-  that set again. Double errors are placed so that the hit way's tag stays
-  readable, and the HIT counter is expected to count the access.
+- After an injected error the bench never uses the set again, so the rules
+  for parked rows and later fills of such a set are not exercised. Double
+  errors are placed so that the hit way's tag stays readable.
 - The specification gives no depth for the log write queue, so the bench
   never sends long bursts of mismatches at two a cycle. Injected faults are
-  random at 10% or less, or placed at most one in four records.
+  random at 20% or less, or spaced by three records, apart from a few short
+  runs.
 - At the enable, the first record must reach the DUT alone. The bench holds
   every later record until it is taken, because a line record with a newer
   stamp arriving first would be taken as the start.
@@ -275,9 +310,9 @@ following.
 Not covered
 ===========
 
-- ECC errors in ways that are INVALID, and a second fill into a set with an
-  injected error (whether the parked row carries the raw or the corrected
-  code word is not specified). ECC_INJ with bit A equal to bit B.
+- ECC errors in ways that are INVALID, rows never written since the reset,
+  and any fill into a set after an injected error.
+- The FILL_READ path with an injected error (evt_ecc on the FILL_READ).
 - A primary miss whose PLRU victim is PENDING (outside the contract of the
   emulated cache).
 - A reported hit for an access that finds an in-flight entry of its line,
@@ -289,4 +324,8 @@ Not covered
 - The write queue of the log full while the log itself is not, since the
   number of entries dropped then is not specified.
 - Scan: the bench holds scan_en, scan_mode and scan_in at 0.
+- The stability of the bridge's holding registers between toggle and answer.
+  It is internal to the DUT, so a port-level bench can't see it, and it needs
+  an assertion in the RTL.
+- The one-channel stamp wait against fill latencies beyond 150 cycles.
 - Clock periods other than the one given by +period_ns (hclk is always 5 ns).

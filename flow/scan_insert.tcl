@@ -4,8 +4,10 @@
 
 set block [ord::get_db_block]
 
-# Edits go through the timing graph's own commands, because odb edits behind
-# its back left stale pins that crashed repair_design.
+# Instances and connections change through the timing graph's own commands,
+# because odb edits behind its back left stale pins that crashed
+# repair_design. New nets come from odb, since make_net made nets that
+# neither odb nor a later connect_pin could find.
 proc net_name {pin} {
   set sta_pin [sta::find_pin $pin]
   if {$sta_pin eq "NULL" || $sta_pin eq ""} { error "missing pin $pin" }
@@ -18,7 +20,7 @@ proc port_net {port} {
   set net [net_name $port]
   if {$net eq ""} {
     set net $port
-    make_net $net
+    odb::dbNet_create $::block $net
     connect_pin $net $port
   }
   return $net
@@ -189,7 +191,7 @@ proc hop {previous segment} {
   set out_net [net_name $output]
   if {$out_net eq ""} {
     set out_net "scan_hop_${instance}_$index"
-    make_net $out_net
+    odb::dbNet_create $::block $out_net
     connect_pin $out_net $output
   }
   set latch "scan_lockup_${instance}_$index"
@@ -197,7 +199,7 @@ proc hop {previous segment} {
   connect_pin $out_net $latch/D
   connect_pin [net_name $instance/clk] $latch/CLK
   set latch_net "${latch}_q"
-  make_net $latch_net
+  odb::dbNet_create $::block $latch_net
   connect_pin $latch_net $latch/Q
 
   # Beside the partition's scan output, in the strip below it
@@ -232,7 +234,7 @@ foreach order $chains {
     set previous [net_name $name/QN]
     if {$previous eq ""} {
       set previous "scan_net_[$element getId]"
-      make_net $previous
+      odb::dbNet_create $block $previous
       connect_pin $previous $name/QN
     }
     incr length

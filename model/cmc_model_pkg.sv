@@ -580,10 +580,12 @@ package cmc_model_pkg;
       // Row write
       tag[b][s][w] = tag_of(line);
       flips[b][s][w] = 0;
+      // Bits above 40 flip nothing, and A equal to B flips one bit
       if (inject_armed) begin
-        flips[b][s][inject_way] += int'(inject_a_en) + int'(inject_b_en);
-        if (inject_a_en && inject_b_en && inject_a == inject_b)
-          flips[b][s][inject_way] -= 2;
+        bit a_flips, b_flips;
+        a_flips = inject_a_en && inject_a <= 40;
+        b_flips = inject_b_en && inject_b <= 40 && !(a_flips && inject_a == inject_b);
+        flips[b][s][inject_way] += int'(a_flips) + int'(b_flips);
         inject_armed = 0;
       end
       data[b][s][w] = item.line_data;

@@ -134,7 +134,6 @@ module cmc_tb;
   longint pulses_after_reset_from = -1;
   longint line_edges[$];
   bit keep_line_edges = 0;
-  bit skip_log_counters = 0;
   int first_cycle_misses = 0;
 
   // Figures
@@ -519,8 +518,6 @@ module cmc_tb;
   task automatic check_counters(string what, bit high = 0);
     bit [31:0] value;
     for (int i = 0; i < NUM_COUNTERS; i++) begin
-      if (skip_log_counters && (i == CNT_MISMATCH || i == CNT_LOG_DROPPED))
-        continue;
       reg_read(REG_CNT + 12'(8 * i), value);
       if (value != model.count[i][31:0])
         fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, i, value, model.count[i]));
@@ -596,7 +593,6 @@ module cmc_tb;
     model.reset();
     sb.intents.delete();
     sb.log_wait.delete();
-    skip_log_counters = 0;
   endfunction
 
   task automatic enable(bit [31:0] ctrl, bit empty_cache = 1);
@@ -966,7 +962,7 @@ module cmc_tb;
   endtask
 
   // One ECC_INJ case: flip code word bits in the row written by a fill, then read the set
-  task automatic ecc_case(int bank, int set, int bit_a, int bit_b, bit own_way, string what);
+  task automatic ecc_case(int bank, int set, int bit_a, int bit_b, bit own_way, bit double_error, string what);
     bit [41:0] line;
     bit [31:0] value;
     cmc_item item;
@@ -986,7 +982,7 @@ module cmc_tb;
     feed();
     quiesce(20);
     expect_reg(REG_ECC_INJ, value & 32'h7FFF_FFFF, {what, ": ECC_INJ after the fill"});
-    if (bit_a >= 0 && bit_b >= 0) begin
+    if (double_error) begin
       item = cache.put_access(KIND_LOAD, {line, 6'd16}, 3, 0, 0, 0, 0);
       cache.intend(item.rec.stamp, CLS_ECC);
       reads = 1;
@@ -1009,13 +1005,16 @@ module cmc_tb;
     cmc_item item;
     power_on();
     enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG);
-    ecc_case(0, 10, 5, -1, 1, "single error in a tag bit of the filled way");
-    ecc_case(1, 11, 37, -1, 0, "single error in a check bit of another way");
-    ecc_case(2, 12, 40, -1, 1, "single error in the overall parity bit");
-    ecc_case(3, 13, -1, 20, 1, "single error from bit B alone");
-    ecc_case(0, 14, 34, 36, 1, "double error in the filled way");
-    ecc_case(1, 15, 35, 40, 0, "double error in another way");
-    ecc_case(2, 16, 0, 33, 0, "double error in tag bits of another way");
+    ecc_case(0, 10, 5, -1, 1, 0, "single error in a tag bit of the filled way");
+    ecc_case(1, 11, 37, -1, 0, 0, "single error in a check bit of another way");
+    ecc_case(2, 12, 40, -1, 1, 0, "single error in the overall parity bit");
+    ecc_case(3, 13, -1, 20, 1, 0, "single error from bit B alone");
+    ecc_case(0, 17, 12, 12, 1, 0, "bits A and B the same, one flip");
+    ecc_case(1, 18, 45, 63, 1, 0, "bit numbers above 40, no flip");
+    ecc_case(3, 19, 50, 8, 0, 0, "bit A above 40 and bit B, one flip");
+    ecc_case(0, 14, 34, 36, 1, 1, "double error in the filled way");
+    ecc_case(1, 15, 35, 40, 0, 1, "double error in another way");
+    ecc_case(2, 16, 0, 33, 0, 1, "double error in tag bits of another way");
 
     // 33 missed accesses outstanding against a 32-entry table
     cache.max_waiting = IN_FLIGHT_DEPTH + 1;
@@ -1118,9 +1117,8 @@ module cmc_tb;
     checkpoint("stop enabled again");
     reg_write(REG_STATUS, 32'h1);
 
-    // Log disabled: triggers only
+    // Log disabled: triggers and the MISMATCH counter only
     reg_write(REG_CTRL, CTRL_CHECK | CTRL_STOP);
-    skip_log_counters = 1;
     repeat (5) begin
       repeat (4)
         cache.step();
@@ -1620,7 +1618,34 @@ module cmc_tb;
     checkpoint("same bank and same set");
     case_store_buffer(cache, 2, 36);
     feed();
-    checkpoint("write buffer", 1);
+    checkpoint("write buffer");
+
+    // Counterexamples of the protocol models
+    case_stamp_wait(cache, 3, 50, 150);
+    feed();
+    checkpoint("load records held for memory while fills arrive", 0, 300);
+    case_fill_after_miss(cache, 0, 51);
+    case_park_during_fill(cache, 1, 52, 2);
+    feed();
+    checkpoint("fill right after its miss, park during a fill");
+    case_fill_over_buffer(cache, 2, 53);
+    case_store_other_way(cache, 3, 54);
+    case_load_after_store(cache, 0, 55);
+    feed();
+    checkpoint("buffered beats against fills and ways");
+
+    start = cache.out.size();
+    case_store_rate(cache, 1, 1, 40);
+    first = cache.out[start];
+    last = cache.out[cache.out.size() - 1];
+    cache.corrupt_state(first);
+    cache.corrupt_state(last);
+    feed();
+    bracket_span("store rate", span);
+    sb.note($sformatf("40 stores to one beat of two lines in %0d cycles", span));
+    if (span > 79)
+      fail($sformatf("stores to one beat of different lines ran at one per %0.2f cycles", span / 39.0));
+    checkpoint("stores to one beat of two lines", 1);
   endtask
 
   task automatic finish_bench();

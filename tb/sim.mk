@@ -5,6 +5,10 @@ TB_THREADS ?= 2
 TB_PERIOD_NS ?= 1.149
 VERILATOR ?= verilator
 
+# Extra Verilator options, for example -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" for a build in
+# about two minutes that runs about ten times slower
+TB_VFLAGS ?=
+
 TB_RTL ?= rtl/cmc_pkg.sv $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v tb/models/*.sv)
 TB_SOURCES := model/cmc_model_pkg.sv model/cmc_cache_pkg.sv tests/cases/cmc_cases_pkg.sv \
               tb/cmc_scoreboard_pkg.sv tb/cmc_tb.sv
@@ -27,22 +31,24 @@ TB_SEED_review := 10
 
 $(TB_BIN): $(TB_RTL) $(TB_SOURCES)
 	mkdir -p $(TB_BUILD)/obj
-	$(VERILATOR) --binary --timing -j $(TB_THREADS) --top-module cmc_tb -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j $(TB_THREADS) --top-module cmc_tb -Wno-fatal -Wno-lint -Wno-style $(TB_VFLAGS) \
 	  --Mdir $(TB_BUILD)/obj -o Vcmc_tb $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
 
-# A run passes only when its last line is BENCH PASS
+# A run passes only when its last line (past Verilator's own closing lines) is BENCH PASS
+define tb_run
+start=$$(date +%s.%N); \
+$(TB_BIN) +test=$(1) +seed=$(TB_SEED_$(1)) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$(1).log 2>&1; \
+status=$$?; \
+end=$$(date +%s.%N); \
+last=$$(grep -v '^- ' $(TB_BUILD)/$(1).log | tail -n 1); \
+printf '%-10s %6.2f s  %s\n' $(1) $$(awk "BEGIN{print $$end - $$start}") "$$last"; \
+if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/$(1).log; then \
+  grep -m 10 'BENCH FAIL' $(TB_BUILD)/$(1).log; failed=1; fi
+endef
+
 $(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
-	@start=$$(date +%s.%N); \
-	$(TB_BIN) +test=$* +seed=$(TB_SEED_$*) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$*.log 2>&1; \
-	status=$$?; \
-	end=$$(date +%s.%N); \
-	last=$$(grep -v '^- ' $(TB_BUILD)/$*.log | tail -n 1); \
-	printf '%-10s %6.2f s  %s\n' $* $$(awk "BEGIN{print $$end - $$start}") "$$last"; \
-	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/$*.log; then \
-	  grep -m 10 'BENCH FAIL' $(TB_BUILD)/$*.log; exit 1; fi
+	@failed=0; $(call tb_run,$*); exit $$failed
 
 sim: $(TB_BIN)
-	@failed=0; \
-	for run in $(TB_RUNS); do $(MAKE) --no-print-directory -f tb/sim.mk sim-$$run || failed=1; done; \
-	exit $$failed
+	@failed=0; $(foreach run,$(TB_RUNS),$(call tb_run,$(run));) exit $$failed

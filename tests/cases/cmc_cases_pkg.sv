@@ -276,4 +276,133 @@ package cmc_cases_pkg;
     g.close_pair();
   endfunction
 
+  // Counterexamples of the protocol models, replayed at the ports
+
+  // stamp_wait and memory_stops: the records of two load misses wait for memory
+  // while both fills arrive, so the line channel shows newer stamps for a while
+  function automatic void case_stamp_wait(cmc_cache g, int bank, int set, int hold);
+    bit [41:0] a, b;
+    g.close_pair();
+    a = {34'hA1, 6'(set), 2'(bank)};
+    b = {34'hA2, 6'(set), 2'(bank)};
+    must(g.put_access(KIND_LOAD, byte_addr(a, 8), 3, 0, 0, 0, hold), "load miss A held for memory");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 16), 3, 0, 0, 0, 0), "load miss B");
+    finish_line(g, b);
+    finish_line(g, a);
+    must(g.put_access(KIND_LOAD, byte_addr(a, 8), 3), "load A");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 16), 3), "load B");
+    g.close_pair();
+  endfunction
+
+  // fill_before_park: a fill right after its miss into an empty way
+  function automatic void case_fill_after_miss(cmc_cache g, int bank, int set);
+    bit [41:0] a, c;
+    g.close_pair();
+    a = {34'hB1, 6'(set), 2'(bank)};
+    c = {34'hB2, 6'(set), 2'(bank)};
+    must(g.put_access(KIND_LOAD, byte_addr(a), 3, 0, 0, 0, 0), "miss A");
+    finish_line(g, a);
+    must(g.put_access(KIND_LOAD, byte_addr(a, 32), 3, 0, 0, 1, 0), "load A");
+    must(g.put_access(KIND_STORE, byte_addr(c, 40), 3, 0, 1, 0, 0), "store miss C");
+    finish_line(g, c);
+    must(g.put_access(KIND_LOAD, byte_addr(c, 40), 3, 0, 0, 1, 0), "load C");
+    must(g.put_access(KIND_LOAD, byte_addr(a), 3, 0, 1, 0, 0), "load A again");
+    g.close_pair();
+  endfunction
+
+  // stale_parked_row: a fill of one way lands while the next miss of the set parks
+  function automatic void case_park_during_fill(cmc_cache g, int bank, int set, int other_bank);
+    bit [41:0] a, b;
+    g.close_pair();
+    a = {34'hC1, 6'(set), 2'(bank)};
+    b = {34'hC2, 6'(set), 2'(bank)};
+    must(g.put_access(KIND_LOAD, byte_addr(a), 3, 0, 0, 1, 0), "miss A");
+    must(g.put_access(KIND_LOAD, byte_addr(line_in(g, other_bank, 0, 1)), 3, 0, 1, 0, 0), "other bank");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 8), 3, 0, 0, 0, 0), "miss B");
+    finish_line(g, a);
+    must(g.put_access(KIND_LOAD, byte_addr(line_in(g, other_bank, 0, 2)), 3, 0, 0, 0, 0), "other bank");
+    finish_line(g, b);
+    must(g.put_access(KIND_LOAD, byte_addr(a), 3, 0, 0, 1, 0), "load A");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 8), 3, 0, 1, 0, 0), "load B");
+    g.close_pair();
+  endfunction
+
+  // late_fill_discard: an old buffered beat of a way must not drain over its fill
+  function automatic void case_fill_over_buffer(cmc_cache g, int bank, int set);
+    bit [41:0] a, b, l1;
+    g.warm_set(bank, set, 34'hD1, 34'hD2, 34'hD3, 34'hD4);
+    g.close_pair();
+    a = line_in(g, bank, set, 0);
+    l1 = line_in(g, bank, set, 1);
+    b = {34'hD5, 6'(set), 2'(bank)};
+    must(g.put_access(KIND_INVALIDATE, byte_addr(l1), 0, 0, 0, 0, 0), "invalidate way 1");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 8), 3, 0, 0, 0, 0), "miss B into way 1");
+    must(g.put_access(KIND_STORE, byte_addr(a, 8), 3, 0, 0, 1, 0), "store A beat 0");
+    must(g.put_access(KIND_INVALIDATE, byte_addr(a), 0, 0, 1, 0, 0), "invalidate A");
+    finish_line(g, b);
+    must(g.put_access(KIND_STORE, byte_addr(a, 0), 3, 0, 0, 0, 0), "store miss A into way 0");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 8), 3, 0, 0, 1, 0), "load B beat 0");
+    must(g.put_access(KIND_LOAD, byte_addr(b, 0), 3, 0, 1, 0, 0), "load B beat 0");
+    finish_line(g, a);
+    must(g.put_access(KIND_LOAD, byte_addr(a, 8), 3, 0, 0, 0, 2), "load A beat 0");
+    must(g.put_access(KIND_LOAD, byte_addr(a, 0), 3, 0, 0, 0, 0), "load A stored bytes");
+    g.close_pair();
+  endfunction
+
+  // mirror_way: a store to a buffered line that has moved to another way
+  function automatic void case_store_other_way(cmc_cache g, int bank, int set);
+    bit [41:0] a, b, c, w2, w3;
+    g.warm_set(bank, set, 34'hE1, 34'hE2, 34'hE3, 34'hE4);
+    g.close_pair();
+    w2 = line_in(g, bank, set, 2);
+    w3 = line_in(g, bank, set, 3);
+    must(g.put_access(KIND_INVALIDATE, byte_addr(line_in(g, bank, set, 0)), 0, 0, 0, 0, 0), "empty way 0");
+    must(g.put_access(KIND_INVALIDATE, byte_addr(line_in(g, bank, set, 1)), 0, 0, 0, 0, 0), "empty way 1");
+    a = {34'hE5, 6'(set), 2'(bank)};
+    b = {34'hE6, 6'(set), 2'(bank)};
+    c = {34'hE7, 6'(set), 2'(bank)};
+    must(g.put_access(KIND_LOAD, byte_addr(a, 16), 3, 0, 0, 1, 0), "miss A into way 0");
+    must(g.put_access(KIND_LOAD, byte_addr(a, 24), 3, 0, 1, 0, 0), "secondary A");
+    finish_line(g, a);
+    must(g.put_access(KIND_LOAD, byte_addr(b, 16), 3, 0, 0, 1, 0), "miss B into way 1");
+    must(g.put_access(KIND_LOAD, byte_addr(a, 16), 3, 0, 1, 0, 0), "hit A");
+    must(g.put_access(KIND_STORE, byte_addr(b, 24), 3, 0, 0, 0, 0), "secondary store B");
+    finish_line(g, b);
+    must(g.put_access(KIND_LOAD, byte_addr(w2, 16), 3, 0, 0, 1, 0), "aim the victim at way 1");
+    must(g.put_access(KIND_LOAD, byte_addr(c, 16), 3, 0, 1, 0, 0), "miss C evicting B");
+    must(g.put_access(KIND_LOAD, byte_addr(w3, 16), 3, 0, 0, 1, 0), "aim the victim at way 0");
+    must(g.put_access(KIND_STORE, byte_addr(b, 16), 3, 0, 1, 0, 0), "store B, a new miss evicting A");
+    must(g.put_line(b, 0), "evict A");
+    must(g.put_access(KIND_STORE, byte_addr(w2, 16), 3, 0, 0, 0, 0), "store to the beat of another line");
+    must(g.put_line(c, 0), "evict B");
+    finish_line(g, c);
+    finish_line(g, b);
+    must(g.put_access(KIND_LOAD, byte_addr(b, 16), 3, 0, 0, 1, 0), "load B");
+    must(g.put_access(KIND_LOAD, byte_addr(c, 16), 3, 0, 1, 0, 0), "load C");
+    g.close_pair();
+  endfunction
+
+  // forward_at_e6: a load in the slot after a store to its beat, after a fill
+  function automatic void case_load_after_store(cmc_cache g, int bank, int set);
+    bit [41:0] a;
+    g.close_pair();
+    a = {34'hF1, 6'(set), 2'(bank)};
+    must(g.put_access(KIND_LOAD, byte_addr(a, 48), 3, 0, 0, 1, 0), "miss A");
+    must(g.put_access(KIND_LOAD, byte_addr(a, 56), 3, 0, 1, 0, 0), "secondary A");
+    finish_line(g, a);
+    must(g.put_access(KIND_STORE, byte_addr(a, 52), 2, 0, 0, 1, 0), "store A");
+    must(g.put_access(KIND_LOAD, byte_addr(a, 48), 3, 0, 1, 0, 0), "load A, same beat");
+    g.close_pair();
+  endfunction
+
+  // store_rate: stores to one beat of two lines in turn; the caller times them
+  function automatic void case_store_rate(cmc_cache g, int bank, int set, int count);
+    bit [41:0] x, y;
+    x = line_in(g, bank, set, 0);
+    y = line_in(g, bank, set, 3);
+    for (int i = 0; i < count; i++)
+      must(g.put_access(KIND_STORE, byte_addr((i % 2) ? y : x, 32), 3, 0, i % 2, i % 2 == 0, 0), "store");
+    g.close_pair();
+  endfunction
+
 endpackage
