@@ -491,7 +491,7 @@ Tracker details
   edges after its issue, and the tracker relies on it to free the entry of a
   HIT-class result.
 - A primary miss sends the reported victim in req_way, a secondary miss the
-  table's way. A data operation sends the fill's way with every rep_ field 0. A
+  table's way. A data operation sends the fill's way with every rep\_ field 0. A
   fill without a rider has kind LOAD.
 - The write-buffer mirror does not discard on FILL or EVICT, because the bank's
   buffer holds the shadow's way, which the tracker can't know. This can only
