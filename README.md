@@ -1,0 +1,73 @@
+# orpiment-cmc
+
+orpiment-cmc is the cache reference model checker of the emulation chip. It shadows
+the L1 data cache of one emulated core (64 KB, 4-way, 64-byte lines, 48-bit
+addresses): it takes the core's access records from the trace channel and the cache's
+fills and evictions from the line channel, replays them in stamp order on its own copy
+of tags, data, line state and PLRU, and raises a trigger when the emulated cache
+reported another outcome or other data. It is built in ASAP7 as three levels: four
+copies of the bank partition (cmc_bank, five SRAMs each), the tracker partition
+(cmc_tracker, one SRAM) and the top (cmc_top), closed at 870 MHz and later to be taken
+to 900 MHz by timing ECOs.
+
+![cmc_top after placement: tracker at the west end, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_place.png)
+
+**Status: not signed off.** The design is placed at every level. Clock tree, routing,
+GDS and the full sign-off have not been run yet, and the open items are listed in
+signoff/pending.
+
+## Targets and results
+
+Figures come from the runs named; runs/runs.csv has every run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps at placement | bank +40.9 ps, tracker +37.0 ps, top see runs.csv | place-3 (bank, tracker), place-2 (top) |
+| two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
+| one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
+| bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
+| acceptance to trigger | at most 9 cycles | 8 | signoff bench, workload run |
+| line records | one every two cycles | 0.5 per cycle | signoff bench, workload run |
+| testbench runs on RTL | all pass | 9 of 10 pass (resets run open before the wait-state fix, see runs) | signoff bench of cmc_top |
+| SLVT share | at most 35% (30% in the base) | bank 0.2%, tracker 8.4% at placement | place-3 |
+| static IR drop per level | 1.5% | bank 0.34%, tracker 0.82%, top 0.35% (placement estimate, default activity) | place-3, place-2 |
+| utilization | banks 54%, tracker 52% on the final database | bank 46.2%, tracker 46.7% at placement | place-3 |
+| cells | about 112,000 | 169,099 at synthesis (bank 27,559 x 4, tracker 44,902, top 13,961) | synthesis of the committed RTL |
+
+## Building
+
+The flow is plain Yosys and OpenROAD Tcl, one script per stage, driven by make. Each
+stage writes its database under build/LEVEL/ and reruns only when the content of its
+inputs changes.
+
+    make synth                 # all levels
+    make place-cmc_bank        # synthesis, floorplan, power grid, placement with scan
+    make place                 # partitions, their abstracts, then the top
+    make sim                   # the top-level testbench, every run
+    make model                 # the two protocol models (Murphi, rumur), outside CI
+
+The test command, which CI runs, is `bash .ci/run`. It runs `make ci`: the lock,
+design and bench checks of `signoff` at every level, the flow of cmc_bank through
+placement, synthesis of the other levels, `signoff run --early` at every level, and
+the floorplan check of flow/check_floorplan.tcl.
+
+## Tools
+
+- `signoff` (the installed sign-off command, 1.6d) is the project's sign-off. Only its
+  SIGNOFF PASS signs the design off.
+- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and rumur
+  (Debian package) for the protocol models.
+- The ASAP7 platform of OpenROAD-flow-scripts, read where it lies.
+
+## Contents
+
+| folder | what |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/, model/, tests/cases/ | the self-checking top-level testbench, the reference model and the directed cases |
+| model/murphi/ | the protocol models of event order and of the bank pipeline |
+| constraints/ | SDC per level and mode (func, shift) |
+| flow/ | synthesis, floorplan, power grid, scan insertion, placement and abstract scripts |
+| designs/, design.json, signoff/ | sign-off configurations and the locked limits |
+| doc/ | specification, interface, integration notes, design review, protocol models, verification plan |
+| runs/ | the runs table and a record of each run that decided something |
