@@ -166,10 +166,15 @@ module cmc_bank_lookup
 
   assign update_way = access ? touch_way : way;
 
+  // Write each way through a constant select. Yosys turns a variable part-select write
+  // into a shift by a negative amount, and its Verilog writer prints that as a select
+  // starting below bit 0, where Verilator then reads zero for the new line state.
   always_comb begin
     state_next = {plru_next, state[11:0]};
-    if (update) begin
-      state_next[3*update_way +: 3] = update_line;
+    for (int index = 0; index < 4; index++) begin
+      if (update && update_way == 2'(index)) begin
+        state_next[3*index +: 3] = update_line;
+      end
     end
   end
 
