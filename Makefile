@@ -116,6 +116,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 .PHONY: $(addprefix check-,$(LEVELS))
 
+# The floorplan check must reject a placed database with a macro turned R90
+define check_fault_rule
+check-fault-$(1): place-$(1)
+	$(call stage_env,$(1)) $(OPENROAD) tests/cases/floorplan_rotated_macro.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_fault_rule,$(level))))
+.PHONY: $(addprefix check-fault-,$(LEVELS))
+
 # Protocol models
 model:
 	$(MAKE) -C model/murphi
@@ -131,9 +140,9 @@ endif
 
 # Checks on every landing
 CI_OUT := $(BUILD_DIR)/signoff/ci
-ci: place-cmc_bank check-cmc_bank synth-cmc_tracker synth-cmc_top
+ci: place-cmc_bank check-cmc_bank check-fault-cmc_bank synth-cmc_tracker synth-cmc_top
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$$level || exit 1; \
 	done
 	signoff run signoff/cmc_bank.toml --early $(BUILD_DIR)/cmc_bank/4_place.odb --out $(CI_OUT)/cmc_bank.early
 	signoff run signoff/cmc_tracker.toml --early $(BUILD_DIR)/cmc_tracker/1_synth.v --out $(CI_OUT)/cmc_tracker.early
