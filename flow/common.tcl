@@ -33,6 +33,14 @@ set chain_count [dict get $plan $level chains]
 set utilization_target [dict get $plan $level utilization]
 set partitions {cmc_bank cmc_tracker}
 
+# Partition row height in rows of 0.27 um
+# 560 rows (151.2 um) rather than the 500 that the data and tag macros need.
+# At 500 rows the 4.2 um between a bank's tag macro and its data macros
+# overflowed in global routing, and the die came out 3.3 to 1. At 560 the
+# banks keep their utilization band, their widths stay above the macros'
+# least, and the die is about 2.7 to 1.
+set partition_rows 560
+
 # Pin sides, first match wins
 set pin_sides [dict create \
   cmc_bank {

@@ -28,11 +28,11 @@ set data_macros [lmap entry [lsort -dictionary -index 0 $data_macros] {lindex $e
 set tag_macro [lindex $tag_macros 0]
 
 # Outline
-# 500 rows (135 um) hold the beat macros on the north core edge and the tag
-# macro on the south one, with both halos in the 4.2 um between them. The
-# width gives the planned utilization to the first placed cell area grown by
-# 1.2 for the clock tree, repair and hold buffers.
-set core_height [expr {500 * $row}]
+# The partition row holds the beat macros on the north core edge and the tag
+# macro on the south one, with rows between them. The width gives the planned
+# utilization to the first placed cell area grown by 1.2 for the clock tree,
+# repair and hold buffers.
+set core_height [expr {$partition_rows * $row}]
 set first_placed_area [expr {$netlist_area * 1.15}]
 set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
 set channel 14.0

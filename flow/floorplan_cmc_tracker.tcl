@@ -15,10 +15,10 @@ set log_width [microns [[$log_macro getMaster] getWidth]]
 set log_height [microns [[$log_macro getMaster] getHeight]]
 
 # Outline
-# The tracker stands as tall as a bank (500 rows) in the partition row. Its
-# width gives the planned utilization to the first placed cell area grown by
-# 1.2, as for the bank.
-set core_height [expr {500 * $row}]
+# The tracker stands as tall as a bank in the partition row. Its width gives
+# the planned utilization to the first placed cell area grown by 1.2, as for
+# the bank.
+set core_height [expr {$partition_rows * $row}]
 set first_placed_area [expr {$netlist_area * 1.15}]
 set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
 set macro_footprint [expr {($log_width + $macro_halo) * ($log_height + $macro_halo)}]
@@ -64,8 +64,10 @@ foreach group $south_groups weight $weights {
 
 # Log macro
 # It stands on the south edge, mirrored so that its pins face east over the
-# middle of the result pins, where the merge and the log write queue sit.
+# middle of the result pins, where the merge and the log write queue sit. It
+# keeps at least 14 um of row, with its taps, between itself and the west
+# edge, where the trace input flops sit.
 lassign [lindex $spans 2] result_left result_right
 set log_x [expr {round((($result_left + $result_right) / 2.0 - $log_width) / $site) * $site}]
-if {$log_x - $margin < 14.0 + $macro_halo} { error "the log macro leaves a short row at the west edge" }
+set log_x [expr {max($log_x, ceil(($margin + 14.0 + $macro_halo) / $site) * $site)}]
 place_macro -macro_name [$log_macro getName] -location [list $log_x $margin] -orientation MY

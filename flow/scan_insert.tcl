@@ -128,35 +128,41 @@ if {$level ne "cmc_top"} {
   }
 
   # Balance the core chains: partition chains fill them in turn from the
-  # west, then the top's own flops, cut by x, top up the shorter ones.
+  # west, then the top's own flops, cut by x, top up the shorter ones. Each
+  # chain ends on some of the top's flops, because a chain that ended on a
+  # lockup latch launched scan_out at the falling edge and missed its
+  # functional output budget by up to 444 ps.
   set core_chains [expr {$chain_count - 1}]
+  set tail 8
   set total [expr {[llength $core_flops] + [tcl::mathop::+ {*}[lmap segment $segments {lindex $segment 2}]]}]
   set target [expr {double($total) / $core_chains}]
   set parts [lrepeat $core_chains {}]
-  set lengths [lrepeat $core_chains 0]
+  set lengths [lrepeat $core_chains $tail]
   set bin 0
   foreach segment $segments {
     set length [lindex $segment 2]
-    if {$bin < $core_chains - 1 && [lindex $lengths $bin] > 0 && [lindex $lengths $bin] + $length > $target} { incr bin }
+    if {$bin < $core_chains - 1 && [lindex $lengths $bin] > $tail && [lindex $lengths $bin] + $length > $target} { incr bin }
     lset parts $bin [concat [lindex $parts $bin] [list $segment]]
     lset lengths $bin [expr {[lindex $lengths $bin] + $length}]
   }
+  set free_flops [expr {[llength $core_flops] - $tail * $core_chains}]
+  if {$free_flops < 0} { error "too few core flops to end every chain on the top's own flops" }
   set level_to [lindex [lsort -integer $lengths] end]
   while {1} {
     set shares [lmap length $lengths {expr {max(0, $level_to - $length)}}]
-    if {[tcl::mathop::+ {*}$shares] <= [llength $core_flops]} break
+    if {[tcl::mathop::+ {*}$shares] <= $free_flops} break
     incr level_to -1
   }
-  set spare [expr {[llength $core_flops] - [tcl::mathop::+ {*}$shares]}]
+  set spare [expr {$free_flops - [tcl::mathop::+ {*}$shares]}]
   for {set bin 0} {$bin < $core_chains} {incr bin} {
-    lset shares $bin [expr {[lindex $shares $bin] + $spare / $core_chains + ($bin < $spare % $core_chains)}]
+    lset shares $bin [expr {$tail + [lindex $shares $bin] + $spare / $core_chains + ($bin < $spare % $core_chains)}]
   }
   set by_x [lmap entry [lsort -integer -index 1 [lmap inst $core_flops {list $inst [lindex [centre $inst] 0]}]] {lindex $entry 0}]
   set chains {}
   set first 0
   for {set bin 0} {$bin < $core_chains} {incr bin} {
     set last [expr {$first + [lindex $shares $bin] - 1}]
-    lappend chains [concat [serpentine [lrange $by_x $first $last]] [lindex $parts $bin]]
+    lappend chains [concat [lindex $parts $bin] [serpentine [lrange $by_x $first $last]]]
     set first [expr {$last + 1}]
   }
   lappend chains [serpentine $own_flops]

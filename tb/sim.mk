@@ -5,9 +5,10 @@ TB_THREADS ?= 2
 TB_PERIOD_NS ?= 1.149
 VERILATOR ?= verilator
 
-# Extra Verilator options, for example -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" for a build in
-# about two minutes that runs about ten times slower
-TB_VFLAGS ?=
+# C++ at -O0: Verilator's default -Os spends 15 to 50 minutes on the one large
+# evaluation file of cmc_top, and -O0 builds in about two minutes and runs all
+# runs in about 30 s. TB_VFLAGS= (empty) gives the default build.
+TB_VFLAGS ?= -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 TB_RTL ?= rtl/cmc_pkg.sv $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v tb/models/*.sv)
 TB_SOURCES := model/cmc_model_pkg.sv model/cmc_cache_pkg.sv tests/cases/cmc_cases_pkg.sv \

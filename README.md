@@ -12,9 +12,15 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after placement: tracker at the west end, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_place.png)
 
-**Status: not signed off.** The design is placed at every level. Clock tree, routing,
-GDS and the full sign-off have not been run yet, and the open items are listed in
-signoff/pending.
+**Status: not signed off.** The design is placed at every level with scan flops and
+clock gates in, and placed timing meets the 1.149 ns period with a 40 ps margin at
+every level. Clock tree, routing, GDS and the full sign-off have not been run yet,
+and the open items are listed in signoff/pending. The design is 169,099 cells at
+synthesis, well above the specification's estimate of about 112,000: the four banks
+alone come to 110,000, because ASAP7 maps the 4,900 flops and the 512-bit line
+paths of each bank into more cells than the estimate assumed. IN_FLIGHT_DEPTH
+stays at 32, since 16 would save only about 8,000 cells and the testbench's
+emulated cache has not yet been run against a 16-entry table.
 
 ## Targets and results
 
@@ -22,15 +28,16 @@ Figures come from the runs named; runs/runs.csv has every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps at placement | bank +40.9 ps, tracker +37.0 ps, top see runs.csv | place-3 (bank, tracker), place-2 (top) |
+| core clock, placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps at placement | bank +40.9 ps, tracker +37.0 ps, top +43.4 ps | place-3 (bank, tracker), place-2 (top) |
 | two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
 | acceptance to trigger | at most 9 cycles | 8 | signoff bench, workload run |
 | line records | one every two cycles | 0.5 per cycle | signoff bench, workload run |
-| testbench runs on RTL | all pass | 9 of 10 pass (resets run open before the wait-state fix, see runs) | signoff bench of cmc_top |
+| testbench runs on RTL | all pass | 10 of 10 pass | `signoff run signoff/cmc_top.toml --only bench` |
+| mutants caught (cmc_bank) | 26 of 30, 14 of 20 in control | 25 of 30 | `signoff run signoff/cmc_bank.toml --only bench,mutants` |
 | SLVT share | at most 35% (30% in the base) | bank 0.2%, tracker 8.4% at placement | place-3 |
-| static IR drop per level | 1.5% | bank 0.34%, tracker 0.82%, top 0.35% (placement estimate, default activity) | place-3, place-2 |
+| static IR drop per level | 1.5% | bank 0.34%, tracker 0.82%, top 0.27% (placement estimate, default activity) | place-3, place-2 |
 | utilization | banks 54%, tracker 52% on the final database | bank 46.2%, tracker 46.7% at placement | place-3 |
 | cells | about 112,000 | 169,099 at synthesis (bank 27,559 x 4, tracker 44,902, top 13,961) | synthesis of the committed RTL |
 
