@@ -177,6 +177,25 @@ specification, and a testbench run is named by its +test argument.
      - None yet. The strip must be widened, with the die about 201 um tall, or
        the lanes narrowed, before the top's first floorplan.
      - global route overflow and congestion map of the south strip
+   * - S7
+     - The protocol models found eight cases that the bank schedule and the
+       ordering rules left open: a missed LOAD's record arriving after its
+       fill, the memory stopping under back-pressure, a fill before its miss
+       has parked the row, a stale parked row, a buffered beat draining over a
+       filled beat, the mirror's same-line exception in another way, forwarding
+       at E6, and the store rate.
+     - serious
+     - Rules from the protocol models, Bank details and Tracker details in the
+       specification, and the integration notes for the two contract cases.
+     - the eight counterexample cases in tests/cases, run by +test=review
+   * - S8
+     - A master whose reset is released with hresetn reads ID in the first hclk
+       cycle after it rises. The slave's synchronizer has not released, so the
+       address phase is lost and the read completes OKAY with no data.
+     - serious
+     - ahb_hreadyout is held low while the slave's synchronizer releases, so
+       the address phase waits (Reset implementation).
+     - +test=resets, hresetn alone, a read in the first cycle after it
 
 The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
 48 nm pin pitch, and the other macros have 288 nm.
@@ -184,6 +203,8 @@ The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
 Open
 ====
 
-The testbench runs are being written together with this table, and their
-results go in the runs table, not here. The flow runs for R9, R10, R11 and S6
-have not been made yet. S6 has no fix yet.
+Every testbench run named above passes on the RTL (the signoff bench check of
+cmc_top, ten runs). The flow runs for R9, R10 and R11 need the routed database
+and have not been made yet. S6 has no fix yet: the first top placement reports
+global-route overflow on 1,005 edges, and the south strip is the first place to
+look.
