@@ -84,6 +84,15 @@ these rules. A break of any of them shows up as a mismatch, not as a hang.
 - The emulated cache never chooses a victim way that is still waiting for its
   fill (PENDING). It holds such an access until the fill.
 - Reserved bits and unused codes of the trace record are 0.
+- A missed LOAD's record is sent after its fill, so the line channel waits at
+  its stamp for as long as the memory takes. That time, from a miss to its
+  fill, must stay under 256 core_clk cycles, the checker's wait before it
+  declares a stamp lost.
+- The emulated memory keeps returning fills while either channel is held by
+  back-pressure. If it stops too, the checker and the cache wait on each other.
+- When checking is turned on, the first record after it must reach the checker
+  alone. A newer line record at the head of the line channel in the same cycle
+  as an older trace record would otherwise set the wrong first stamp.
 
 Software bring-up
 =================
