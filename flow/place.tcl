@@ -5,11 +5,6 @@ load_stage $build/3_pdn.odb
 set_dont_use $dont_use_cells
 set start [clock seconds]
 
-# Tie cells, one per load, of whichever threshold synthesis used
-foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
-  repair_tie_fanout -separation 5 $tie_pin
-}
-
 # Global placement
 # A target density some 15 points over the utilization keeps related logic
 # together and leaves room for the swap to scan flops and for repair.
@@ -19,6 +14,14 @@ estimate_parasitics -placement
 
 # Scan
 source $flow_dir/scan_insert.tcl
+
+# Tie cells, one per load, of whichever threshold synthesis used
+# This follows scan insertion, which deletes the tie cells that it leaves
+# without loads. Deleting tie cells that repair_tie_fanout had made left a
+# stale pin that stopped repair_design (ORD-2018).
+foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
+  repair_tie_fanout -separation 5 $tie_pin
+}
 
 # Slew, capacitance and fanout
 # The functional constraints hold the scan controls at 0, and repair skips a

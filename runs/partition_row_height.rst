@@ -41,4 +41,4 @@ global-route overflow               368             0               0
 
 The 500 and 600 row runs used one netlist (3,563 um²), the 560 row run the next
 one (3,572 um²). The top's outline at 560 rows is in the top's placement record.
-The specification's floorplan section still gives 136 um and has to follow.
+The specification's floorplan section still gives 136 um.

@@ -1,50 +1,76 @@
-=============================
+=========================
 cmc_top: first placements
-=============================
+=========================
 
-The top was placed with the partitions as blocks, from the abstracts written
-after their placement (LEF and a Liberty view per corner). Its own netlist has
-13,961 cells and 3,817 flops: the line buffer, the four crossbar registers, the
-AHB-Lite slave and bridge, registers, counters and the reset logic.
+The top places the tracker against the die's west edge and the four banks east
+of it in one row, 5.4 um apart, between a 34 um south strip and a 30 um north
+strip. Its own netlist has 13,961 cells (2,025 um², 3,817 flops). The
+partitions are read as the abstracts and slow-corner models written from their
+placed databases, so the top's timing leaves out paths inside them and its
+clocks are ideal.
 
-The first run missed by 1.45 ns on one path only::
+Timing at the slow corner with the partitions' models, after repair with a
+40 ps setup margin::
 
-    Startpoint: hresetn (input port)
-    Endpoint: ahb_hreadyout (output port clocked by ahb_clk)
-                                -1454.7   slack (VIOLATED)
-
-That path is the wait-state gate added to the AHB-Lite slave, which holds a
-transfer that starts in the first hclk cycle after hresetn rises until the
-slave's own synchronizer has released (the testbench's resets run had found
-such a read answered OKAY without data). The SDC bounded it by one core_clk
-period, but the port's output delay is half of the 5 ns hclk period, which left
-a negative budget. The bound is now one hclk period, with the reason written
-beside it.
-
-The second run, with that bound, at the slow corner with ideal clocks, 5%
-derates, 35 ps of uncertainty and repair with a 40 ps setup margin::
-
-    worst slack 43.4 ps
+    worst slack 46.3 ps
     total negative slack 0.0 ps
     endpoints under 38 ps of slack 0
 
-The worst path is rst_n through the ready gate to trace_ready (48.2 ps), then
-scan_out[0] from the register read data (51.3 ps). The placement-time global
-route estimate still reports overflow on 1,005 edges, in the north strip over
-the line buffer and at the mouths of the channels between partitions. That is
-the first thing to look at before routing, with the congestion map and the
-excess length of the line bus nets over their Steiner minimum.
+The worst path is rst_n to trace_ready (8 cells, 356 ps against a bound of
+402 ps), then rst_n to line_ready.
 
-================================  ===========  ===========
-figure                            place-1      place-2
-================================  ===========  ===========
-worst slack (ps)                  -1,454.7     43.4
-total negative slack (ps)         -1,454.7     0.0
-cells (without taps)              16,597       16,578
-static drop VDD / VSS (%)         0.35 / 0.35  0.26 / 0.27
-global-route overflow (edges)     1,242        1,005
-================================  ===========  ===========
+What changed between runs
+-------------------------
 
-Not run yet: clock tree, hold, routing, flat timing across the partitions.
+- rst_n first entered at the middle of the south edge, 400 um from
+  trace_ready on the west edge, and that path had 13.6 ps. The pin now enters
+  30 um east of the tracker, between trace_ready and line_ready (46.3 ps).
+- The first stitching joined only the top's own flops. The chains now run
+  through all 20 partition chains, each followed by a DLLx1 lockup latch on the
+  partition's clock net, and balance seven core chains at 4,496 to 4,930 flops.
+  The AHB-clock flops (8) form chain 7. A chain that ended on a lockup latch
+  launched scan_out at the falling edge and missed the functional output
+  budget::
+
+      -444.3 scan_lockup_u_tracker_3/Q -> scan_out[1]
+
+  so every chain now starts with its partition chains and ends on at least 8
+  of the top's own flops.
+- With a partition halo of exactly half the channel (2.7 um, ten rows), the M5
+  straps stopped on the first rail of the north strip, which lost its vias.
+  The drop estimate on VSS read 2.71%, and 4.89% once the M6 straps were made
+  twice as dense, all on that first row. A halo of 2.835 um keeps the halo's
+  edge off the rows, and the drop fell to 0.34%.
+- One run read -1,468.6 ps from hresetn to ahb_hreadyout, where a
+  set_max_delay of one core period met the port's output delay of 2,500 ps.
+  The constraints changed before the next run and the path has not shown since.
+
+=========================================  ==============  ==============
+figure                                     first run       this run
+=========================================  ==============  ==============
+partition row (rows)                       500             560
+die (um)                                   713.2 x 194.4   603.2 x 219.5
+aspect ratio                               3.7 : 1         2.75 : 1
+worst slack (ps)                           13.6            46.3
+cells at placement (without taps)          16,900          16,292
+utilization of the strips (%)              7.7             7.6
+static drop, VDD / VSS (%)                 0.92 / 0.45     0.36 / 0.34
+partition chains on the top's chains       0               20
+global-route overflow                      not run         575
+=========================================  ==============  ==============
+
+The global-route overflow is one track on each of 568 gcell edges over the
+partitions. Above a partition only M7 is free, and the M7 supply straps fill
+most of a gcell column, so two or three nets that cross a partition north to
+south overflow each column that they share with a strap. Detailed routing has
+not been run on it.
+
+The drop estimate counts only the top's own cells (6 mW). The partitions' own
+current also passes the M7 straps and their vias, and the views carry no power,
+so that share is not in this figure. The strips are 7.6% full. They are sized
+for the wires that run east and west in them, so the top has no utilization
+target, only a ceiling of 70% in the floorplan check.
+
+Not run yet: clock tree, hold, routing, flat timing across the levels.
 
 .. image:: cmc_top_place.png

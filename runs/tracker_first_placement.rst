@@ -63,6 +63,11 @@ global-route overflow                  not run     not run     not run     0
 placement run time (s)                 667         608         355         470
 =====================================  ==========  ==========  ==========  ==========
 
+Two later netlists placed at +16.6 ps and +37.0 ps with the same flow. At the
+560-row partition height (see the partition row record) the current netlist
+of 44,903 cells places at +30.2 ps, with 184 endpoints under 38 ps, 9.1% SLVT
+and 46.6% utilization.
+
 Not run yet: clock tree, hold and routing.
 
 .. image:: cmc_tracker_place.png
