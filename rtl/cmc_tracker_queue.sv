@@ -23,7 +23,6 @@ module cmc_tracker_queue
   logic [2:0]       count;
   logic             take0;
   logic             take1;
-  logic             transfer;
   logic [1:0]       arrivals;
   logic [2:0]       count_next;
   logic [2:0]       count_left;
@@ -40,14 +39,17 @@ module cmc_tracker_queue
 
   // Slot writes
   // A lone lane 1 record goes to the first free slot, so the queue never has
-  // holes. Both free slots at the write pointer load on any transfer, which
-  // keeps trace_valid one gate from the clock gates, and a slot loaded
-  // without a record is not counted.
-  assign transfer = trace_ready & (trace_valid[0] | trace_valid[1]);
+  // holes. Both free slots at the write pointer load in every cycle in which
+  // trace_ready is high, and a slot loaded without a record is not counted.
+  // Each slot keeps both lanes' records and a lane flag, so trace_valid only
+  // steers the flag. Steering the record itself fanned trace_valid out to 768
+  // mux selects and missed its input budget by 47 ps after the clock tree,
+  // and a clock-gate enable that waits for trace_valid missed the gate's
+  // early clock.
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     assign slot_first[slot] = (write_pointer == 2'(slot));
-    assign slot_load[slot] = transfer & (slot_first[slot] | (second_pointer == 2'(slot)));
+    assign slot_load[slot] = trace_ready & (slot_first[slot] | (second_pointer == 2'(slot)));
 
     cmc_clock_gate u_gate (
       .clk         (clk),
@@ -56,20 +58,17 @@ module cmc_tracker_queue
       .gated_clk   (slot_clock[slot])
     );
 
-    logic [REC_W-1:0] record;
+    logic [REC_W-1:0] record_lane0;
+    logic [REC_W-1:0] record_lane1;
     logic             lane;
 
     always_ff @(posedge slot_clock[slot]) begin
-      if (slot_first[slot] & take0) begin
-        record <= trace_record[191:0];
-        lane <= 1'b0;
-      end else begin
-        record <= trace_record[383:192];
-        lane <= 1'b1;
-      end
+      record_lane0 <= trace_record[191:0];
+      record_lane1 <= trace_record[383:192];
+      lane <= ~(slot_first[slot] & take0);
     end
 
-    assign slot_record[slot] = record;
+    assign slot_record[slot] = lane ? record_lane1 : record_lane0;
     assign slot_lane[slot] = lane;
   end
 
