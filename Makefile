@@ -11,7 +11,7 @@ PARTITIONS := cmc_bank cmc_tracker
 STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place abstract model sim ci clean help
+.PHONY: all synth floorplan pdn place cts grt route finish abstract model sim ci clean help
 
 all: place
 
@@ -47,25 +47,40 @@ VIEWS_cmc_top := $(foreach partition,$(PARTITIONS),$(call views,$(partition)))
 ABSTRACTS_cmc_top := $(addprefix abstract-,$(PARTITIONS))
 
 # Physical stages: name, database, script inputs beyond flow/NAME.tcl
-# cts, route and finish follow place in the same way once their scripts exist.
-PHYSICAL_STAGES := floorplan pdn place
+PHYSICAL_STAGES := floorplan pdn place cts grt route
 DATABASE_floorplan := 2_floorplan.odb
 DATABASE_pdn := 3_pdn.odb
 DATABASE_place := 4_place.odb
 DATABASE_cts := 5_cts.odb
+DATABASE_grt := 5_grt.odb
 DATABASE_route := 6_route.odb
 DATABASE_finish := 6_final.odb
 FROM_floorplan := synth
 FROM_pdn := floorplan
 FROM_place := pdn
 FROM_cts := place
-FROM_route := cts
+FROM_grt := cts
+FROM_route := grt
 FROM_finish := route
 SCRIPTS_place := $(wildcard flow/scan*.tcl)
+SCRIPTS_cts := flow/corners.tcl
+SCRIPTS_grt := flow/corners.tcl
+SCRIPTS_route := flow/corners.tcl
 
-# The stage after which partition views are written
+# Finish: the hand-off files beside the database, and the partitions' GDS
+# that the top merges into its own
+OUTPUTS_finish := 6_final.def 6_final.v 6_final_WC.spef 6_final_BC.spef 6_final.gds
+SCRIPTS_finish := flow/gds.py flow/picture.py
+DEPENDS_finish_cmc_top := $(addprefix finish-,$(PARTITIONS))
+INPUTS_finish_cmc_top := $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/6_final.gds)
+
+# The stage after which partition views are written: place, or finish with
+# the extracted parasitics
 ABSTRACT_FROM ?= place
+abstract_parasitics = $(if $(filter finish,$(ABSTRACT_FROM)),$(BUILD_DIR)/$(1)/6_final_WC.spef $(BUILD_DIR)/$(1)/6_final_BC.spef)
 
+# Helper scripts of a stage; a floorplan reads only its own level's
+stage_scripts = $(if $(filter floorplan,$(1)),flow/floorplan_$(2).tcl,$(wildcard flow/$(1)_*.tcl))
 output_of = $(BUILD_DIR)/$(2)/$(if $(filter synth,$(1)),1_synth.v,$(DATABASE_$(1)))
 stage_env = env LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD)
 
@@ -79,10 +94,11 @@ endef
 
 # One physical stage of one level
 define physical_rule
-$(2)-$(1): $(FROM_$(2))-$(1) $(ABSTRACTS_$(1))
-	@$(STAGE) $(BUILD_DIR)/$(1)/logs/$(DATABASE_$(2):.odb=.log) $(BUILD_DIR)/$(1)/$(DATABASE_$(2)) -- \
-	  $(call output_of,$(FROM_$(2)),$(1)) flow/common.tcl flow/$(2).tcl $(wildcard flow/$(2)_*.tcl) \
-	  $(SCRIPTS_$(2)) $(SDC_$(1)) $(VIEWS_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
+$(2)-$(1): $(FROM_$(2))-$(1) $(ABSTRACTS_$(1)) $(DEPENDS_$(2)_$(1))
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/$(DATABASE_$(2):.odb=.log) $(BUILD_DIR)/$(1)/$(DATABASE_$(2)) \
+	  $(addprefix $(BUILD_DIR)/$(1)/,$(OUTPUTS_$(2))) -- \
+	  $(call output_of,$(FROM_$(2)),$(1)) flow/common.tcl flow/$(2).tcl $(call stage_scripts,$(2),$(1)) \
+	  $(SCRIPTS_$(2)) $(SDC_$(1)) $(VIEWS_$(1)) $(INPUTS_$(2)_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
 	  $(call stage_env,$(1)) $(OPENROAD) flow/$(2).tcl
 endef
 
@@ -90,21 +106,25 @@ endef
 define abstract_rule
 abstract-$(1): $(ABSTRACT_FROM)-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/logs/abstract.log $(call views,$(1)) -- \
-	  $(call output_of,$(ABSTRACT_FROM),$(1)) flow/common.tcl flow/abstract.tcl \
+	  $(call output_of,$(ABSTRACT_FROM),$(1)) $(call abstract_parasitics,$(1)) flow/common.tcl flow/abstract.tcl \
 	  $(SDC_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
-	  $(call stage_env,$(1)) $(OPENROAD) flow/abstract.tcl
+	  $(call stage_env,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) cts route finish,$(eval $(call physical_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) finish,$(eval $(call physical_rule,$(level),$(stage)))))
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
-.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) cts route finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 pdn: $(addprefix pdn-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+grt: $(addprefix grt-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+finish: $(addprefix finish-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
 # Placed floorplan and scan targets
@@ -137,6 +157,9 @@ sim:
 	@echo "tb/sim.mk is missing, so there is no simulation to run" >&2
 	@exit 1
 endif
+
+# The project's own checks of the final databases
+include checks/checks.mk
 
 # Checks on every landing
 CI_OUT := $(BUILD_DIR)/signoff/ci

@@ -174,8 +174,11 @@ specification, and a testbench run is named by its +test argument.
        tracks per um that needs about 34 um against the 25 um planned, and the
        tracker's south edge takes about 790 pins.
      - moderate
-     - None yet. The strip must be widened, with the die about 201 um tall, or
-       the lanes narrowed, before the top's first floorplan.
+     - The south strip is 34 um (126 rows). The top's placement estimate
+       still overflows 844 gcell edges, one track each, in columns over the
+       partitions where only M7 is free and at the die's west edge beside
+       the tracker. Wider channels between partitions (10.8 um) made it 1,113,
+       so the channels are not the cause. Open.
      - global route overflow and congestion map of the south strip
    * - S7
      - The protocol models found eight cases that the bank schedule and the

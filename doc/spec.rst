@@ -629,6 +629,8 @@ iss_l0_*, iss_l1_*         out    access lanes: the bank request fields from
 iss_op_*                   out    operation lane: the same fields
 iss_lev_take               out    the line buffer's head was issued
 iss_lev_bank[1:0]          out    bank of that line operation
+iss_lev_drop               out    with iss_lev_take: the head is dropped, not
+                                  issued (check_en low)
 lev_valid                  in     line buffer head present
 lev_kind                   in     0 fill, 1 eviction
 lev_addr[47:6]             in     line address
@@ -846,51 +848,52 @@ at both frequencies.
 Floorplan
 =========
 
-The die is about 475 by 192 um, with the long edges north and south (2.5 to 1).
-The partitions form one row between two strips of top logic.
+The die is 604.3 by 219.5 um, with the long edges north and south (2.75 to
+1). The partitions form one row between two strips of top logic.
 
 ::
 
       north strip, 30 um: line pins over bank1 and bank2, line buffer,
                           512-bit line bus, lev_ west to the tracker
     W +---------+---------+---------+---------+---------+ E
-    e | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 136 um,
-    s |         |         |         |         |         |  channels of at
-    t +---------+---------+---------+---------+---------+  most 12 um
-      south strip, 25 um: lanes east, crossbar registers under each bank,
+    e | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 153.4 um,
+    s |         |         |         |         |         |  channels of
+    t +---------+---------+---------+---------+---------+  5.4 um
+      south strip, 34 um: lanes east, crossbar registers under each bank,
                           results west, AHB-Lite slave, bridge, registers
                           and counters at the west end, clk at the middle
 
-The row is 136 um tall because a bank stacks its 84 um data macros over its
-46.8 um tag macro (130.8 um) with about 5 um of halo and rows. The north strip,
-the row and the south strip make 191 um, and the die is 192 um with its edge
-margin. A bank's width is set mostly by its macros (see Banks) and the
-tracker's by its utilization. Four banks of about 97 um leave about 85 um for
-the tracker and the four channels between partitions, which are at most 12 um.
+A partition's core is 560 rows (151.2 um) tall, and 153.4 um with its edge
+margins. A bank stacks its 84 um data macros over its 46.8 um tag macro
+(130.8 um), so 500 rows would do for the macros alone, but at 500 rows the
+4.2 um between the tag macro and the data macros overflowed in global routing
+(see the partition row record in runs/). A bank is 127.1 um wide and the
+tracker about 113 um. The channels between partitions are 5.4 um and carry only
+wires, since the partitions reach each other through the strips.
 
 The north strip carries the 512-bit line bus and the 62-bit lev\_ bus east to
 west, 574 wires beside the line buffer's cells. M4 (48 nm pitch) and M6 (64 nm)
-give 36.5 tracks per um, or about 22 at 60% use, so the buses need 26.2 um. We
-plan 30 um to leave room for the line buffer's own wiring. The south strip is
-planned at 25 um. By the same count it carries about 740 wires beside the
-tracker and needs about 34 um, so its width is open (Design review, row S6).
+give 36.5 tracks per um, or about 22 at 60% use, so the buses need 26.2 um, and
+the strip is 30 um to leave room for the line buffer's own wiring. By the same
+count the south strip carries about 740 wires beside the tracker and needs
+about 34 um, which is its width (Design review, row S6).
 
 Banks
 -----
 
 In a bank the four data macros stand along the north edge in two facing pairs:
 D0 mirrored (MY), a channel, D1, then D2 mirrored, a channel, D3. The macro pins
-are on the west edge at R0, so every data pin faces a channel of 12 to 16 um,
-which holds the beat merge and compare logic for its pair. D1 and D2 stand back
-to back. That sets a bank's width at about 91 to 99 um plus halos, close to the
-least its macros allow. The tag macro (33.25 by 46.8 um) sits at the south
+are on the west edge at R0, so every data pin faces a channel of 20 um, which
+holds the beat merge and compare logic for its pair. D1 and D2 stand back to
+back. The channels were 14 um at first, and global routing after the clock tree
+overflowed at their mouths, where each channel's 256 line_data pins and their
+hold buffers meet the macro pins (see the clock tree record in runs/). The tag macro (33.25 by 46.8 um) sits at the south
 centre with its pins towards the compare logic. Macros are placed R0 or MY,
 never R90, on the manufacturing grid.
 
-A bank of about 97 by 136 um leaves about 5,000 um² outside its macros and
-halos of about 1 um, so at 54% it holds about 2,700 um² of standard cells on
-its final database. This is an estimate, and the first placement will show how
-near the bank's cells come.
+A bank is 127.1 by 153.4 um. Its utilization target of 54% applies to the
+final database, and the outline is to be re-sized once from the first routed
+run.
 
 The line_data pins lie on the bank's north edge over the two channels. 512 pins
 at the M5 pitch of 48 nm take 24.6 um, so the channels must be at least about

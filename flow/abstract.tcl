@@ -2,7 +2,17 @@
 source [file join [pwd] flow common.tcl]
 
 if {$level eq "cmc_top"} { error "the top has no abstract" }
-set database $build/4_place.odb
+
+# Placed database with estimated wires, or the final one with its SPEF
+set source place
+if {[info exists ::env(ABSTRACT_FROM)] && $::env(ABSTRACT_FROM) ne ""} {
+  set source $::env(ABSTRACT_FROM)
+}
+switch $source {
+  place { set database $build/4_place.odb }
+  finish { set database $build/6_final.odb }
+  default { error "views are written from place or finish, not $source" }
+}
 
 # Each corner is written in a session of its own. With both corners loaded,
 # the fast model takes the slow clock-to-output and hides hold at the top.
@@ -20,8 +30,16 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
 # The view constraints leave out the input drivers, which write_timing_model
 # would otherwise count into every arc.
 set corner $::env(ABSTRACT_CORNER)
+if {$source eq "finish"} {
+  set ::clock_tree_built 1
+}
 load_stage $database $corner $root/constraints/$level.views.sdc
-estimate_parasitics -placement
+if {$source eq "finish"} {
+  read_spef $build/6_final_$corner.spef
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 file delete $build/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

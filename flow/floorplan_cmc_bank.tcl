@@ -35,7 +35,10 @@ set tag_macro [lindex $tag_macros 0]
 set core_height [expr {$partition_rows * $row}]
 set first_placed_area [expr {$netlist_area * 1.15}]
 set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
-set channel 14.0
+# The beat macro channels are 20 um. At 14 um, global routing after the clock
+# tree still overflowed 235 gcell edges at the channel mouths, where the 256
+# line_data pins of each channel and their hold buffers meet the macro pins.
+set channel 20.0
 set macro_footprint [expr {
   4 * ($data_width + $macro_halo) * ($data_height + $macro_halo) +
   ($tag_width + 2 * $macro_halo) * ($tag_height + $macro_halo)}]

@@ -1,4 +1,4 @@
-# Small layout picture of a placed DEF
+# Small layout picture of a placed or finished DEF
 # klayout -zz -r flow/picture.py -rd def=DEF -rd lefs=LEF,LEF,... -rd out=PNG
 import sys
 
@@ -8,7 +8,9 @@ def_file = globals().get("def")
 lef_files = [name for name in globals().get("lefs", "").split(",") if name]
 out_file = globals().get("out")
 if not def_file or not lef_files or not out_file:
-    sys.exit("picture.py needs def, lefs and out")
+    # KLayout exits with 0 after sys.exit with a message.
+    print("picture.py needs def, lefs and out", file=sys.stderr)
+    sys.exit(1)
 
 # Placement and pins only
 options = pya.LoadLayoutOptions()
@@ -27,7 +29,8 @@ source = pya.Layout()
 source.read(def_file, options)
 design = source.top_cell()
 
-# A flat copy with instances as filled boxes: logic grey, taps light, macros blue
+# A flat copy with instances as filled boxes: logic grey, taps and fill light,
+# macros blue
 layout = pya.Layout()
 layout.dbu = source.dbu
 top = layout.create_cell(design.name)
@@ -38,7 +41,7 @@ for instance in design.each_inst():
     box = instance.bbox_per_layer(outline)
     if box.width() * box.height() > 100.0 / (source.dbu * source.dbu):
         top.shapes(layers["macros"]).insert(box)
-    elif instance.cell.name.startswith("TAPCELL"):
+    elif instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
         top.shapes(layers["taps"]).insert(box)
     else:
         top.shapes(layers["logic"]).insert(box)

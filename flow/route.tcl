@@ -1,53 +1,22 @@
-# Global routing, repair on its parasitics, detailed routing
+# Detailed routing of the globally routed database
 source [file join [pwd] flow common.tcl]
 source $flow_dir/corners.tcl
 
 set ::clock_tree_built 1
-load_stage_corners $build/5_cts.odb
-set_dont_use $dont_use_cells
+load_stage_corners $build/5_grt.odb
 set start [clock seconds]
 set block [ord::get_db_block]
-source $flow_dir/route_scan_ports.tcl
 
-# Layers
-# M1 carries the cells' own pins and rails only. The placement stage's
-# estimate holds back a quarter of every layer, so that it errs on the safe
-# side. Here 15% is held back: with a quarter the first bank run, with its
-# hold buffers in the macro channels, ended with 12,225 overflowed edges.
+# The routing layers come from set_routing_layers, which this OpenROAD
+# requires in place of detailed_route's own layer flags (DRT-0509).
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.15
-set_macro_extension 2
-
-# Global route
-pin_access
-global_route -guide_file $build/route.guide -congestion_iterations 50 \
-  -congestion_report_file $build/reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-set after_global [list [worst_slack_ps max] [worst_slack_ps min]]
-
-# Repair on global-route parasitics
-# Slew and capacitance first, then setup with the placement stage's margin,
-# then hold, as in the clock tree stage.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
-repair_hold 6
-legalize $build/5_route_failed.odb
-check_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-set after_repair [list [worst_slack_ps max] [worst_slack_ps min]]
-write_db $build/5_route_global.odb
 
 # Antennas
 # The kit's technology LEF has no antenna rules and the library no diode, so
 # there is nothing to repair. check_antennas runs after detailed routing.
 
 # Detailed route
-detailed_route -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build/reports/route_antenna.txt
 
@@ -58,12 +27,7 @@ estimate_parasitics -global_routing
 set report [open $build/reports/route.txt w]
 puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
-puts $report "after global route: worst setup [lindex $after_global 0] ps, worst hold [lindex $after_global 1] ps"
-puts $report "after repair: worst setup [lindex $after_repair 0] ps, worst hold [lindex $after_repair 1] ps"
 puts $report "detailed route violations $violations"
-set figures [area_figures]
-puts $report "cells [dict get $figures cells] (without taps)"
-puts $report "utilization [format %.1f [dict get $figures utilization]] %"
-puts $report "SLVT cells [dict get $figures slvt_cells] ([format %.1f [dict get $figures slvt_pct]] %)"
+puts $report "worst setup [worst_slack_ps max] ps, worst hold [worst_slack_ps min] ps (global-route parasitics)"
 close $report
 puts [exec cat $build/reports/route.txt]
