@@ -4,8 +4,8 @@ Design review
 
 The plan of orpiment-cmc was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it (R1 to
-R12). A second review of the revised plan found S1 to S3, and S4 to S6 came up
-while the specification was written. Each row gives the failing case, its
+R12). A second review of the revised plan found S1 to S3 and S9 to S10, and S4 to S6
+came up while the specification was written. Each row gives the failing case, its
 severity, the fix or the reason for none, and the testbench run or flow run
 that covers it. Sections named in the fix column are those of the
 specification, and a testbench run is named by its +test argument.
@@ -199,6 +199,37 @@ specification, and a testbench run is named by its +test argument.
      - ahb_hreadyout is held low while the slave's synchronizer releases, so
        the address phase waits (Reset implementation).
      - +test=resets, hresetn alone, a read in the first cycle after it
+   * - S9
+     - A miss of Y reads the row of set S at its E3 while the fill of an
+       earlier miss X to the same set writes it one or two slots later, before
+       Y parks. A row parked as Y read it would put back the old tag of X's
+       way when Y's fill writes it, so X would miss and the evicted line hit.
+     - serious
+     - Already settled by the protocol models: a miss parks the row as it
+       stands at its own E5, including a row write at its E4 or E5, every row
+       write to a set updates the parked rows of that set, and a FILL whose
+       row is parked issues at least three slots after its miss (Rules from
+       the protocol models). The tracker issues nothing in the slot between
+       a FILL_READ and its FILL, so no fill can fall between them.
+     - +test=review, case (d), fills one, two and three slots after the
+       miss and the FILL_READ form
+   * - S10
+     - A faulty cache reports a miss on a line that the shadow holds, or a hit
+       on one that it misses. If the bank parked rows and filled its write
+       buffers from its own prediction, the tracker's mirror, which follows
+       the reported outcome, would diverge: a fill would write a row that was
+       never parked, and rows parked for fills that never come would fill the
+       buffer for good.
+     - serious
+     - Already handled: a park is keyed by the set and the reported victim and
+       happens whenever the request asks for it, whatever the shadow sees,
+       and the mirror counts every STORE as filling its buffer (Write
+       buffers, Bank details). A park whose fill never comes stays until a
+       fill of that set and way, so a bank with such parks takes the
+       three-slot FILL_READ form for later misses (19 cycles for four misses
+       and fills in the bench, against 13).
+     - +test=review, case (e), outcomes reported both ways in one bank and
+       stores reported with another way
 
 The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
 48 nm pin pitch, and the other macros have 288 nm.
@@ -206,8 +237,26 @@ The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
 Open
 ====
 
-Every testbench run named above passes on the RTL (the signoff bench check of
-cmc_top, ten runs). The flow runs for R9, R10 and R11 need the routed database
-and have not been made yet. S6 has no fix yet: the first top placement reports
-global-route overflow on 1,005 edges, and the south strip is the first place to
-look.
+Every testbench run named above passes on the RTL (ten runs of the top-level
+bench). The flow runs for R9, R10 and R11 need routed databases at every level
+and have not been made yet. S6 is open.
+
+Writing the directed cases for coverage and mutants found these, which are not
+settled yet:
+
+- The specification says that register reads and pops of the log wait until
+  the log queues are empty, but the RTL pops as soon as the macro holds an
+  entry.
+- The pending drop count saturates at 65,535, so LOG_DROPPED can undercount,
+  and the specification does not say so.
+- The specification says an injected tag error stays in the macro until its
+  way is filled again. A later miss of the set parks the corrected row, and
+  its fill writes the corrected row back, so the error goes sooner.
+- For a reported miss whose row has a double error, the RTL keeps the table
+  entry and the reference model drops it. No test reaches the difference.
+- With an empty cache, the first record after check_en rises can be a fill
+  whose missed LOAD comes after it, as the specification requires. The checker
+  then takes the fill's newer stamp, and a false FILL and STAMP follow. The
+  integration notes do not cover this case yet.
+- A park for a hit reported as a miss stays until a fill of that set and way
+  comes, so it holds mirror capacity (see S10).

@@ -38,9 +38,10 @@ ahb_hready                  in     south   previous transfer done
 ahb_hreadyout               out    south   this slave's ready
 ahb_hrdata[31:0]            out    south   read data
 ahb_hresp                   out    south   0 OKAY, 1 ERROR
-scan_en                     in     south   scan shift enable
+scan_en                     in     south   scan shift enable, clock gates
+                                           open
 scan_mode                   in     south   scan mode: reset synchronizers
-                                           bypassed, clock gates open
+                                           bypassed
 scan_in[7:0]                in     south   scan chain inputs
 scan_out[7:0]               out    south   scan chain outputs
 ==========================  =====  ======  ======================================

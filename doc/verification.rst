@@ -129,9 +129,9 @@ ahb          ID, register fields, writes to read-only registers, ERROR for
              for IDLE and BUSY, SEQ, a transfer with ahb_hsel low, another
              slave holding ahb_hready low, two pipelined reads, counter reads
              against updates, and ERROR for every register during a core reset.
-review       Directed cases for R1, R5, R12, the ordering cases (a), (b) and
-             (c), two records of one bank in one transfer and records of one
-             set in consecutive cycles, the write buffer rules, and the
+review       Directed cases for R1, R5, R12, the ordering cases (a) to (e),
+             two records of one bank in one transfer and records of one set in
+             consecutive cycles, the write buffer rules, and the
              counterexamples of the protocol models.
 ===========  ===================================================================
 
@@ -204,6 +204,35 @@ Ordering cases
     then loads after the fill that must see the merged bytes. A load miss
     and a secondary load miss with wrong data must each raise LOAD_DATA,
     the first in the fill's entry and the second as a data operation.
+
+(d) A fill of X in set S issues one, two and three slots after a miss of Y
+    in S has read the row and before it parks it, and in the FILL_READ form
+    with another fill of the set two slots before the FILL_READ and two after
+    its FILL. Loads of X, Y and the other ways then hit, and a miss of the
+    line that X replaced misses. The tracker leaves the slot between a
+    FILL_READ and its FILL free, so no fill falls between them.
+(e) Outcomes reported against the prediction: a hit reported as a miss into
+    its own way and then filled (three and ten slots later), five hits
+    reported as misses in one bank with no fills and then misses of that
+    bank, five misses reported as hits with later misses and fills, and
+    stores reported with another way or outcome followed by traffic on the
+    same beat. Each fault raises its class, and no later access is
+    predicted wrongly.
+
+Coverage and mutant cases
+-------------------------
+
+The ecc, log, records, enable, resets and review runs end with directed
+cases written for line and branch coverage and for mutants that survived:
+single errors at each of the 41 code-word bits in every way of every bank,
+every set of every bank filled with one-bit tags and read back, LOG_LO reads
+behind a burst of 120 mismatches, two mismatches in one cycle at each slot of
+the log's order queue, in-flight entries killed by HIT results at every
+table index, stores as the second record of a pair in each bank, a buffered
+beat against two loads of its macro in every beat of every bank, five misses
+in full sets filled newest first, skipped stamps before a fill and before an
+eviction, resets in scan_mode, and checking turned on with a fill as the
+first record.
 
 Protocol model counterexamples
 ------------------------------

@@ -268,6 +268,7 @@ package cmc_model_pkg;
     int bytes;
     bit [63:0] data;
     bit [15:0] stamp;
+    bit killed;
   } flight_t;
 
   class cmc_checker_model;
@@ -281,6 +282,12 @@ package cmc_model_pkg;
     bit unknown[4][64];
 
     flight_t flight[$];
+
+    // The entry of a reported miss whose result shows HIT stays in the table until
+    // that result returns, six edges after its issue. Records carry no cycles, so a
+    // directed case that sends later accesses of the line inside that window sets
+    // keep_killed and calls free_killed once the results have returned.
+    bit keep_killed;
 
     // Registers
     bit check_en;
@@ -350,6 +357,14 @@ package cmc_model_pkg;
       inject_b_en = value[14];
       inject_way = value[17:16];
       inject_armed = value[31];
+    endfunction
+
+    function void free_killed();
+      flight_t keep[$];
+      foreach (flight[i])
+        if (!flight[i].killed)
+          keep.push_back(flight[i]);
+      flight = keep;
     endfunction
 
     function void pop_log();
@@ -543,7 +558,8 @@ package cmc_model_pkg;
       if (take_entry) begin
         if (overflow) begin
           // nothing to keep
-        end else if (!mask[CLS_HIT] && ecc != 2) begin
+        end else if ((!mask[CLS_HIT] || keep_killed) && ecc != 2) begin
+          entry.killed = mask[CLS_HIT];
           entry.line = line;
           entry.way = (entry_index >= 0) ? flight[entry_index].way : rec.victim;
           entry.kind = rec.kind;

@@ -11,3 +11,17 @@ place-4,cmc_tracker,45132,500,place,-4.2,-8.0,,0,,7437,46.4,9.1,49767,tracker_fi
 place-5,cmc_tracker,44903,560,place,30.2,0.0,,0,,7427,46.6,9.1,49866,tracker_first_placement.rst
 place-1,cmc_top,13991,500,place,13.6,0.0,,,,2812,7.7,0.1,16900,top_first_placement.rst
 place-2,cmc_top,13961,560,place,46.3,0.0,,575,,2760,7.6,0.0,16292,top_first_placement.rst
+place-6,cmc_bank,27738,560,place,41.4,0.0,,0,,4058,46.3,0.0,27130,partition_clock_tree.rst
+cts-1,cmc_bank,27738,560,cts,,,,,,,,,,partition_clock_tree.rst
+cts-2,cmc_bank,27738,560,cts,30.9,0.0,-49.6,,,4518,51.6,1.2,30921,partition_clock_tree.rst
+cts-3,cmc_bank,27738,560,cts,9.5,0.0,3.1,12225,,4628,52.8,1.5,33534,partition_clock_tree.rst
+cts-4,cmc_bank,27738,560,cts,2.0,0.0,5.5,,,4514,51.5,1.3,31974,partition_clock_tree.rst
+cts-5,cmc_bank,27738,560,cts,40.4,0.0,1.6,235,,4481,51.1,1.2,31523,partition_clock_tree.rst
+place-7,cmc_bank,27738,560,place,45.5,0.0,,0,,4115,40.1,0.0,27497,partition_clock_tree.rst
+cts-6,cmc_bank,27738,560,cts,40.1,0.0,4.2,0,,4570,44.6,0.8,32301,partition_clock_tree.rst
+place-6,cmc_tracker,46102,560,place,-12.6,-89.8,,0,,7741,46.9,9.3,51973,partition_clock_tree.rst
+cts-1,cmc_tracker,44903,560,cts,-46.7,-5634.9,-0.4,,,8206,52.0,9.1,58217,partition_clock_tree.rst
+cts-2,cmc_tracker,46102,560,cts,-60.0,-11422.0,5.8,,,8391,50.9,13.0,57254,partition_clock_tree.rst
+grt-1,cmc_tracker,46102,560,grt,-115.9,,4.5,0,,,51.1,14.0,57587,partition_clock_tree.rst
+place-3,cmc_top,13961,560,place,14.1,0.0,,844,,2680,7.6,0.1,16306,top_first_placement.rst
+place-4,cmc_top,13961,560,place,43.2,0.0,,1113,,2692,7.2,0.0,16360,top_first_placement.rst

@@ -959,6 +959,7 @@ module cmc_tb;
       void'(warm_access(3, 0, 0));
     feed();
     checkpoint("skipped stamp, line channel empty", 1, 400);
+    skip_before_line();
   endtask
 
   // One ECC_INJ case: flip code word bits in the row written by a fill, then read the set
@@ -1015,6 +1016,7 @@ module cmc_tb;
     ecc_case(0, 14, 34, 36, 1, 1, "double error in the filled way");
     ecc_case(1, 15, 35, 40, 0, 1, "double error in another way");
     ecc_case(2, 16, 0, 33, 0, 1, "double error in tag bits of another way");
+    ecc_every_way();
 
     // 33 missed accesses outstanding against a 32-entry table
     cache.max_waiting = IN_FLIGHT_DEPTH + 1;
@@ -1036,6 +1038,9 @@ module cmc_tb;
     cache.max_bank_misses = 4;
     feed();
     checkpoint("in-flight table overflow", 1, 500);
+    overflow_wait();
+    every_set_walking_tags();
+    single_error_sweep();
   endtask
 
   // Log full, pops during writes, stop and log enables
@@ -1089,6 +1094,7 @@ module cmc_tb;
     feed();
     quiesce(40);
     expect_reg(REG_STATUS, 32'h3, "log full");
+    log_drop_burst();
     checkpoint("log full", 1);
     if (model.count[CNT_LOG_DROPPED] < target - LOG_DEPTH)
       fail("log full: the model dropped too few entries");
@@ -1126,6 +1132,8 @@ module cmc_tb;
     end
     feed();
     checkpoint("log disabled");
+    log_reads_in_burst();
+    mismatches_of_one_cycle();
   endtask
 
   // Core reset: model and scoreboard follow the ports
@@ -1204,6 +1212,7 @@ module cmc_tb;
     reg_write(REG_CTRL, CTRL_STOP | CTRL_LOG);
     generate_steps(500);
     checkpoint("checking turned off", 1);
+    enable_at_fill();
   endtask
 
   // One reset of the sweep, placed offset_ns after the start of a register transfer
@@ -1396,6 +1405,7 @@ module cmc_tb;
     cache.fault_pct = 0;
     generate_steps(300);
     checkpoint("after the resets", 1);
+    scan_mode_resets();
   endtask
 
   // AHB-Lite slave behaviour
@@ -1646,7 +1656,17 @@ module cmc_tb;
     if (span > 79)
       fail($sformatf("stores to one beat of different lines ran at one per %0.2f cycles", span / 39.0));
     checkpoint("stores to one beat of two lines", 1);
+    review_directed();
+    reap_linked_entries();
+    for (int b = 0; b < 4; b++)
+      paired_store_rate(b);
+    held_store_beats();
+    for (int b = 0; b < 4; b++)
+      fills_against_parked_rows(b, 46);
   endtask
+
+  `include "tb/cmc_tb_directed.svh"
+  `include "tb/cmc_tb_coverage.svh"
 
   task automatic finish_bench();
     $display("bench: %0d records taken (%0d trace, %0d line), %0d mismatches and %0d log entries checked",

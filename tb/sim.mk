@@ -30,7 +30,7 @@ TB_SEED_review := 10
 
 .PHONY: sim $(addprefix sim-,$(TB_RUNS))
 
-$(TB_BIN): $(TB_RTL) $(TB_SOURCES)
+$(TB_BIN): $(TB_RTL) $(TB_SOURCES) $(wildcard tb/*.svh)
 	mkdir -p $(TB_BUILD)/obj
 	$(VERILATOR) --binary --timing -j $(TB_THREADS) --top-module cmc_tb -Wno-fatal -Wno-lint -Wno-style $(TB_VFLAGS) \
 	  --Mdir $(TB_BUILD)/obj -o Vcmc_tb $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \

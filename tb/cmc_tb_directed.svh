@@ -1,0 +1,218 @@
+// Directed cases of the review, ECC and log runs, included in cmc_tb
+
+  // Review cases (d) and (e)
+  task automatic review_directed();
+    longint clean_span, span;
+
+    // Four misses and fills of bank 1 before any fault, for (e)
+    fill_span(1, 24, clean_span);
+
+    // (d) A fill of the set meets the park of a newer miss of that set
+    case_fill_at_park(cache, 0, 10, 11, 1);
+    feed();
+    checkpoint("(d) fill one slot after a miss of its set");
+    case_fill_at_park(cache, 0, 12, 11, 2);
+    feed();
+    checkpoint("(d) fill two slots after a miss of its set");
+    case_fill_at_park(cache, 0, 13, 11, 3);
+    feed();
+    checkpoint("(d) fill three slots after a miss of its set");
+    case_fill_read_neighbour(cache, 0, 14, 15, 1);
+    feed();
+    checkpoint("(d) fill of the set right before a FILL_READ");
+    case_fill_read_neighbour(cache, 0, 18, 21, 0);
+    feed();
+    checkpoint("(d) fill of the set right after a FILL_READ and its FILL");
+
+    // (e) Reported outcomes that differ from the shadow's
+    case_hit_miss_then_fill(cache, 1, 8, 9, 0);
+    feed();
+    checkpoint("(e) hit reported as a miss, its fill before the HIT result returns");
+    case_hit_miss_then_fill(cache, 1, 10, 9, 8);
+    feed();
+    checkpoint("(e) hit reported as a miss, its fill after the HIT result");
+    case_hit_miss_no_fill(cache, 2, 8, 13);
+    feed();
+    checkpoint("(e) five hits reported as misses, no fills");
+    case_miss_hit_no_fill(cache, 1, 12, 17);
+    feed();
+    checkpoint("(e) five misses reported as hits, no fills");
+    fill_span(1, 36, span);
+    sb.note($sformatf("(e) four misses and fills of bank 1: %0d cycles before the faults, %0d after", clean_span, span));
+    if (span != clean_span)
+      fail($sformatf("(e) four misses and fills of bank 1 took %0d cycles after the misses reported as hits, %0d before",
+                     span, clean_span));
+    case_store_outcomes(cache, 3, 8);
+    feed();
+    checkpoint("(e) stores with other reported outcomes");
+
+    // Rows parked for hits reported as misses stay until a fill of their set and way
+    fill_span(2, 24, span);
+    sb.note($sformatf("(e) four misses and fills: %0d cycles in bank 2, where rows parked for misses without fills are still held",
+                      span));
+
+    // In-flight lists whose first entries are freed by HIT results
+    killed_ahead_case();
+    table_end_case();
+
+    // Store check of the second record against a buffer of another set
+    case_store_same_tag(cache, 0, 1, 61);
+    feed();
+    checkpoint("(e) store behind a buffered beat of another set with the same tag");
+
+    // Line state and PLRU of each set kept apart
+    case_every_set(cache, 0, 34'h180);
+    feed();
+    checkpoint("state of every set of bank 0", 1);
+  endtask
+
+  // Issue span of four misses to cold sets of one bank and their fills
+  task automatic fill_span(int bank, int first_set, output longint span);
+    cmc_item first, last;
+    bit [41:0] lines[4];
+    cache.close_pair();
+    first = cache.put_access(KIND_LOAD, {line_in(cache, bank, 0, 0), 6'd0}, 3, 0, 0, 0, 0);
+    foreach (lines[i]) begin
+      lines[i] = {34'h190, 6'(first_set + i), 2'(bank)};
+      if (cache.put_access(KIND_LOAD, {lines[i], 6'd0}, 3, 0, 0, 0, 0) == null)
+        fail($sformatf("fills of bank %0d: miss of set %0d refused, %0d misses outstanding in the bank, victim way %0d in state %0d",
+                       bank, first_set + i, cache.bank_misses(bank), cache.victim_of((first_set + i) * 4 + bank),
+                       cache.state[(first_set + i) * 4 + bank][cache.victim_of((first_set + i) * 4 + bank)]));
+    end
+    foreach (lines[i])
+      finish_line(cache, lines[i], 0);
+    last = cache.put_access(KIND_LOAD, {line_in(cache, bank, 0, 1), 6'd0}, 3, 0, 0, 0, 0);
+    if (first == null || last == null || !first.rec.hit || !last.rec.hit) begin
+      fail($sformatf("fills of bank %0d: the bracketing loads of set 0 are not hits", bank));
+      span = -1;
+      return;
+    end
+    cache.corrupt_state(first);
+    cache.corrupt_state(last);
+    feed();
+    bracket_span($sformatf("fills of bank %0d", bank), span);
+    checkpoint($sformatf("(e) four misses and fills in bank %0d", bank));
+  endtask
+
+  // Single and double errors in each way of bank 0
+  task automatic ecc_every_way();
+    for (int way = 1; way < 4; way++) begin
+      cache.warm_set(0, 20 + way, 34'h501, 34'h502, 34'h503, 34'h504);
+      aim_victim(cache, 0, 20 + way, way);
+      feed();
+      ecc_case(0, 20 + way, 3 + 9 * way, -1, 1, 0, $sformatf("single error in a tag bit of way %0d", way));
+      cache.warm_set(0, 24 + way, 34'h501, 34'h502, 34'h503, 34'h504);
+      aim_victim(cache, 0, 24 + way, way);
+      feed();
+      ecc_case(0, 24 + way, 34 + way, 39, 1, 1, $sformatf("double error in check bits of way %0d", way));
+    end
+  endtask
+
+  // A store miss waits in the list of its line behind two entries that HIT results
+  // free. Twelve outstanding misses fill the low entries first, so that the second
+  // entry of the line, freed before the first, lies at entry 12 or above.
+  task automatic killed_ahead_case();
+    bit [41:0] held[$];
+    bit [41:0] l;
+    int saved;
+    cache.warm_set(0, 40, 34'h1B1, 34'h1B2, 34'h1B3, 34'h1B4);
+    cache.warm_set(1, 40, 34'h1B1, 34'h1B2, 34'h1B3, 34'h1B4);
+    feed();
+    checkpoint("(e) sets for the list with freed entries");
+    saved = cache.max_bank_misses;
+    cache.max_bank_misses = 16;
+    cache.close_pair();
+    hold_misses(cache, 2, 56, 12, 34'h1A0, held);
+    l = line_in(cache, 0, 40, 1);
+    killed_ahead(cache, 0, 40, 1, l);
+    model.keep_killed = 1;
+    feed();
+    model.keep_killed = 0;
+    model.free_killed();
+
+    // The fill comes once the HIT results have freed their entries
+    must(cache.put_line(l, 40), "fill L");
+    cache.intend(cache.out[cache.out.size() - 1].stamp, CLS_FILL);
+    must(cache.put_access(KIND_LOAD, {l, 6'd40}, 3, 0, 0, 0, 0), "load of the stored beat");
+    load_ways(cache, 0, 40, 8);
+    foreach (held[i])
+      finish_line(cache, held[i]);
+    cache.max_bank_misses = saved;
+    feed();
+    checkpoint("(e) store miss behind two entries freed by HIT results");
+  endtask
+
+  // The last entry of a full table heads a list whose second entry takes an entry
+  // freed by another fill
+  task automatic table_end_case();
+    bit [41:0] held[$];
+    bit [41:0] p;
+    int saved;
+    saved = cache.max_bank_misses;
+    cache.max_bank_misses = IN_FLIGHT_DEPTH + 8;
+    cache.close_pair();
+    hold_misses(cache, 3, 56, IN_FLIGHT_DEPTH - 1, 34'h1C0, held);
+    p = {34'h1C8, 6'd63, 2'd3};
+    must(cache.put_access(KIND_LOAD, {p, 6'd8}, 3, 0, 0, 0, 0), "miss P in the last entry");
+    must(cache.put_line(held[5], 0), "fill of another line");
+    must(cache.put_access(KIND_STORE, {p, 6'd16}, 3, 0, 0, 0, 0), "secondary store of P");
+    finish_line(cache, p);
+    must(cache.put_access(KIND_LOAD, {p, 6'd16}, 3, 0, 0, 0, 0), "load of P's stored beat");
+    foreach (held[i])
+      finish_line(cache, held[i]);
+    cache.max_bank_misses = saved;
+    feed();
+    checkpoint("(e) list headed by the last entry of a full table");
+  endtask
+
+  // OVERFLOW comes on the 256th cycle that a miss waits with the table full
+  task automatic overflow_wait();
+    bit [41:0] lines[33];
+    cmc_item item;
+    longint wait_cycles;
+    cache.max_waiting = IN_FLIGHT_DEPTH + 1;
+    cache.max_bank_misses = 16;
+    cache.close_pair();
+    for (int i = 0; i <= IN_FLIGHT_DEPTH; i++) begin
+      lines[i] = {34'h610, 6'(50 + i / 4), 2'(i % 4)};
+      item = cache.put_access(KIND_LOAD, {lines[i], 6'(8 * (i % 8))}, 3, 0, 0, 0, 0);
+      must(item, "miss against a full table");
+    end
+    cache.intend(item.rec.stamp, CLS_OVERFLOW);
+    cache.complete_all(0);
+    cache.max_waiting = 32;
+    cache.max_bank_misses = 4;
+    feed();
+    quiesce(500);
+    if (sb.pulses.size() != 1) begin
+      fail($sformatf("OVERFLOW wait: %0d trigger pulses, expected one", sb.pulses.size()));
+    end else begin
+      wait_cycles = sb.pulses[0].edge_no - item.accept_edge;
+      sb.note($sformatf("OVERFLOW raised %0d cycles after the waiting record was taken", wait_cycles));
+      // 256 cycles of wait, the last of them the issue (E1), then seven edges to E8
+      if (wait_cycles < 256 + 7 || wait_cycles > 256 + 24)
+        fail($sformatf("OVERFLOW raised %0d cycles after the waiting record was taken, expected at least 263", wait_cycles));
+    end
+    checkpoint("OVERFLOW after 256 cycles of waiting", 0, 500);
+  endtask
+
+  // Mismatches at two a cycle while the log is full: every one counts as dropped
+  task automatic log_drop_burst();
+    cache.complete_all(0);
+    for (int k = 0; k < 24; k++) begin
+      cmc_item first, second;
+      first = warm_access(k % 4, 0, 1, 1, 4);
+      second = warm_access((k + 1) % 4, 1, 0, 1, 4);
+      if (first == null || second == null) begin
+        fail("log burst: a load of a warm line was refused");
+        return;
+      end
+      first.rec.writeback = !first.rec.writeback;
+      second.rec.writeback = !second.rec.writeback;
+      cache.intend(first.rec.stamp, CLS_WRITEBACK);
+      cache.intend(second.rec.stamp, CLS_WRITEBACK);
+    end
+    cache.complete_all(0);
+    feed();
+    quiesce(40);
+  endtask
