@@ -1,4 +1,4 @@
-# Global routing and repair on its parasitics
+# Global routing
 source [file join [pwd] flow common.tcl]
 source $flow_dir/corners.tcl
 
@@ -25,19 +25,13 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 set after_global [list [worst_slack_ps max] [worst_slack_ps min]]
 
-# Repair on global-route parasitics
-# Slew and capacitance first, then setup with the placement stage's margin,
-# then hold, as in the clock tree stage.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
-repair_hold 6
-legalize $build/5_grt_failed.odb
-check_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+# No repair here
+# Setup and hold were repaired after the clock tree with margins of 40 and
+# 6 ps. Repair on these parasitics needs incremental routing of the changed
+# nets, which on the bank disabled the clock nets' spacing rules for
+# congestion and had not ended after 30 minutes, so the margins stand in
+# for it.
 global_connect
-estimate_parasitics -global_routing
-set after_repair [list [worst_slack_ps max] [worst_slack_ps min]]
 write_db $build/5_grt.odb
 
 # Reports
@@ -45,7 +39,6 @@ set report [open $build/reports/grt.txt w]
 puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "after global route: worst setup [lindex $after_global 0] ps, worst hold [lindex $after_global 1] ps"
-puts $report "after repair: worst setup [lindex $after_repair 0] ps, worst hold [lindex $after_repair 1] ps"
 set figures [area_figures]
 puts $report "cells [dict get $figures cells] (without taps)"
 puts $report "utilization [format %.1f [dict get $figures utilization]] %"

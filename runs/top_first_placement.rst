@@ -71,6 +71,35 @@ so that share is not in this figure. The strips are 7.6% full. They are sized
 for the wires that run east and west in them, so the top has no utilization
 target, only a ceiling of 70% in the floorplan check.
 
-Not run yet: clock tree, hold, routing, flat timing across the levels.
+Later placements
+----------------
+
+Two more placements were made with the views of the placed partitions
+(place-3 and place-4 in the runs table). place-3 read the 117.2 um banks and
+gave +14.1 ps and 844 overflowed gcell edges. Every one of them is a vertical
+edge with no capacity and one net on it (``capacity:0 usage:1 overflow:1``),
+in columns over the partitions and along the die's west edge beside the
+tracker, where trace_ready runs from the tracker's west-edge pin down to its
+gate in the south strip. A trial with 10.8 um channels between the partitions
+gave 1,113, so the channels are not the cause. place-4 read the 127.1 um banks
+with 20 um macro channels (die 648.5 by 219.5 um) and gave +43.2 ps and 1,113
+overflowed edges of the same kind.
+
+Flat timing of the placed netlists (checks/flat.tcl, placement parasitics)
+found a path that the top's own run cannot see::
+
+    -393.2 ps  u_bank3 rsp_valid -> u_tracker -> trig_stop
+
+About 850 ps of it is the 90 fF top net from bank 3 to the tracker and the
+tracker's input buffer. The tracker's view gives rsp3_valid a scalar setup of
+454 ps, which ignores the slow slew at the pin, so the top's repair left the
+net unbuffered.
+
+A clock tree was tried on place-4 and stopped: with views written from
+placed partitions, which have no clock tree, the top read -3.3 ns of setup at
+the partitions' scan inputs and -2.8 ns of hold at their result inputs. The
+top's tree needs the views of the finished partitions.
+
+Not run yet: clock tree, hold and routing of the top.
 
 .. image:: cmc_top_place.png
