@@ -165,7 +165,7 @@ include checks/checks.mk
 CI_OUT := $(BUILD_DIR)/signoff/ci
 ci: place-cmc_bank check-cmc_bank check-fault-cmc_bank synth-cmc_tracker synth-cmc_top
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/$$level || exit 1; \
 	done
 	signoff run signoff/cmc_bank.toml --early $(BUILD_DIR)/cmc_bank/4_place.odb --out $(CI_OUT)/cmc_bank.early
 	signoff run signoff/cmc_tracker.toml --early $(BUILD_DIR)/cmc_tracker/1_synth.v --out $(CI_OUT)/cmc_tracker.early

@@ -12,15 +12,18 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after placement: tracker at the west end, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_place.png)
 
-**Status: not signed off.** The design is placed at every level with scan flops and
-clock gates in, and placed timing meets the 1.149 ns period with a 40 ps margin at
-every level. Clock tree, routing, GDS and the full sign-off have not been run yet,
-and the open items are listed in signoff/pending. The design is 169,099 cells at
-synthesis, well above the specification's estimate of about 112,000: the four banks
-alone come to 110,000, because ASAP7 maps the 4,900 flops and the 512-bit line
-paths of each bank into more cells than the estimate assumed. IN_FLIGHT_DEPTH
-stays at 32, since 16 would save only about 8,000 cells and the testbench's
-emulated cache has not yet been run against a 16-entry table.
+**Status: not signed off.** The partitions have clock trees and are being routed;
+the top is placed with the partitions as blocks but has no clock tree or routing
+yet, and the full sign-off has not run at any level. Each open item is listed in
+signoff/pending. The bench passes all ten runs, coverage is above 99% of lines at
+every level, and the mutant bars are met at every level. The tracker misses its
+period after the clock tree (-60.0 ps, from the lev\_ inputs into the in-flight
+table) and after global routing (-115.9 ps). The design is 171,015 cells at
+synthesis, well above the specification's estimate of about 112,000: the four
+banks alone come to 111,000, because ASAP7 maps the 4,900 flops and the 512-bit
+line paths of each bank into more cells than the estimate assumed.
+IN_FLIGHT_DEPTH stays at 32, since 16 would save only about 8,000 cells and the
+testbench's emulated cache has not yet been run against a 16-entry table.
 
 ## Targets and results
 
@@ -28,18 +31,22 @@ Figures come from the runs named; runs/runs.csv has every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps at placement | bank +40.9 ps, tracker +37.0 ps, top +43.4 ps | place-3 (bank, tracker), place-2 (top) |
+| core clock at placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps | bank +45.5 ps, tracker -12.6 ps, top +43.2 ps | place-7 (bank), place-6 (tracker), place-4 (top) |
+| core clock after the clock tree, both corners | setup and hold met | bank +40.1 / +4.2 ps; tracker -60.0 / +5.8 ps | cts-6 (bank), cts-2 (tracker) |
+| core clock after global routing (global-route parasitics) | setup and hold met | bank -146.2 / -31.2 ps; tracker -115.9 / +4.5 ps | grt (bank), grt-1 (tracker) |
+| global-route overflow | none | bank 0, tracker 0; top 1,113 edges at placement | grt, place-4 |
 | two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
 | acceptance to trigger | at most 9 cycles | 8 | signoff bench, workload run |
 | line records | one every two cycles | 0.5 per cycle | signoff bench, workload run |
-| testbench runs on RTL | all pass | 10 of 10 pass | `signoff run signoff/cmc_top.toml --only bench` |
-| mutants caught (cmc_bank) | 26 of 30, 14 of 20 in control | 25 of 30 | `signoff run signoff/cmc_bank.toml --only bench,mutants` |
-| SLVT share | at most 35% (30% in the base) | bank 0.2%, tracker 8.4% at placement | place-3 |
-| static IR drop per level | 1.5% | bank 0.34%, tracker 0.82%, top 0.27% (placement estimate, default activity) | place-3, place-2 |
-| utilization | banks 54%, tracker 52% on the final database | bank 46.2%, tracker 46.7% at placement | place-3 |
-| cells | about 112,000 | 169,099 at synthesis (bank 27,559 x 4, tracker 44,902, top 13,961) | synthesis of the committed RTL |
+| testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 01e9e2d |
+| mutants caught | 26 of 30, 14 of 20 in control | bank 28 (18), tracker 27 (19), top 27 (17) | `signoff run --only design,bench,mutants` at each level |
+| line and branch coverage | 90% | bank 100 / 100%, tracker 99.7 / 99.2%, top 99.8 / 99.6% | `signoff run --only design,coverage` at each level |
+| SLVT share | at most 35% (30% in the base) | bank 0.8%, tracker 14.0% | cts-6, grt-1 |
+| static IR drop per level | 1.5% | bank 0.32%, tracker 0.43%, top 0.27% (placement estimate, default activity) | place-7, place-6, place-4 |
+| utilization | banks 54%, tracker 52% on the final database | bank 44.6%, tracker 51.1% after the tree | cts-6, grt-1 |
+| cells | about 112,000 | 171,015 at synthesis (bank 27,738 x 4, tracker 46,102, top 13,961) | synthesis of the committed RTL |
 
 ## Building
 
@@ -50,6 +57,9 @@ inputs changes.
     make synth                 # all levels
     make place-cmc_bank        # synthesis, floorplan, power grid, placement with scan
     make place                 # partitions, their abstracts, then the top
+    make finish-cmc_bank       # ... clock tree, global and detailed routing, fill, GDS, SPEF
+    make abstract-cmc_bank ABSTRACT_FROM=finish   # LEF and Liberty for the top from the final database
+    make check-own             # the project's own checks of the final databases (checks/)
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
@@ -74,7 +84,8 @@ the floorplan check of flow/check_floorplan.tcl.
 | tb/, model/, tests/cases/ | the self-checking top-level testbench, the reference model and the directed cases |
 | model/murphi/ | the protocol models of event order and of the bank pipeline |
 | constraints/ | SDC per level and mode (func, shift) |
-| flow/ | synthesis, floorplan, power grid, scan insertion, placement and abstract scripts |
+| flow/ | synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed routing, finish and abstract scripts |
+| checks/ | the project's own checks: flat timing, four-state reset simulation, scan shift simulation, plan figures |
 | designs/, design.json, signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interface, integration notes, design review, protocol models, verification plan |
 | runs/ | the runs table and a record of each run that decided something |
