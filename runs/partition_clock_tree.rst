@@ -58,6 +58,13 @@ What each run showed:
       mean register clock arrival 344.8 ps at the slow corner
       u_e4_line_clock_gate.u_icg   registers  512 offset  +25.6 ps, 1 moves, now   -2.7 ps
 
+cts-6 repeated cts-5 on the bank with 20 um beat macro channels (place-7,
++45.5 ps, 40.1% utilization at placement): setup +40.1 ps, hold +4.2 ps,
+3,727 hold buffers, 44.6% utilization after the tree. The wider channels were
+made because global routing of cts-5 overflowed 235 gcell edges at the mouths
+of the 14 um channels, where each channel's 256 line_data pins and their hold
+buffers meet the macro pins. A trial global route of cts-6 overflowed none.
+
 cmc_tracker
 ===========
 
@@ -73,3 +80,40 @@ lanes' records in every slot with a lane flag (commit "Trace queue: each slot
 keeps both lanes' records"), and trace_valid steers four flops. The tracker
 placed at -12.6 ps with that netlist, the worst paths from lev_way[0] into the
 in-flight table (26 cells).
+
+After the tree (cts-2, 2,928 hold buffers, 14.0% SLVT) the tracker read
+-60.0 ps, with 678 endpoints under 38 ps. The failing paths start at the lev\_
+inputs (line buffer head) and run 27 cells into the in-flight table and the
+fill-row mirrors, and their capture flops sit 55 ps ahead of the mean clock
+arrival::
+
+    86 lev_stamp[] -> u_issue.g_mirror[].u_mirror.park_row_set[][]$_DFFE_PP_/D
+    64 lev_addr[] -> iss_op_data[]$_DFF_P_/D
+    40 lev_way[] -> u_issue.drain_line[]$_DFFE_PP_/D
+
+Global routing (grt-1) left no overflow, but with its parasitics the tracker
+read -119.5 ps and repair took it only to -115.9 ps. The fix belongs in the
+RTL (the lev\_ head must reach the table through fewer levels, or be
+registered) and has not been made.
+
+Routing
+=======
+
+================================  ==================  ==================
+figure                            cmc_bank            cmc_tracker
+================================  ==================  ==================
+global route overflow             0                   0
+worst setup, global-route RC      -146.2 ps           -115.9 ps
+worst hold, global-route RC       -31.2 ps            +4.5 ps
+detailed route, iteration 0       10,931 violations   26,930 violations
+================================  ==================  ==================
+
+The bank's first global route with repair on its parasitics had to be
+stopped: incremental routing of the repaired nets disabled the spacing rules
+of the clock nets for congestion and had not ended after 30 minutes. The
+global routing stage now routes once and repairs nothing, so the bank's
+-146.2 ps is the slack of the clock tree stage's repair (+40.1 ps with
+placement parasitics) read with global-route parasitics. The tracker's
+global route ran with the earlier form of the stage, incremental repair
+included (commit f6eb154). Detailed routing at four threads was still in its
+first iterations on both partitions when this record was written.
