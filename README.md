@@ -66,7 +66,10 @@ inputs changes.
 The test command, which CI runs, is `bash .ci/run`. It runs `make ci`: the lock,
 design and bench checks of `signoff` at every level, the flow of cmc_bank through
 placement, synthesis of the other levels, `signoff run --early` at every level, and
-the floorplan check of flow/check_floorplan.tcl.
+the floorplan check of flow/check_floorplan.tcl. With the coverage check and the
+longer bench it takes more than the 20 minutes aimed at: the lock, design, bench,
+coverage and mutant checks of cmc_bank alone took 21 minutes at three jobs on
+commit d82b402, and CI has not been run in a fresh clone since then.
 
 ## Tools
 
