@@ -105,7 +105,8 @@ figure                            cmc_bank            cmc_tracker
 global route overflow             0                   0
 worst setup, global-route RC      -146.2 ps           -115.9 ps
 worst hold, global-route RC       -31.2 ps            +4.5 ps
-detailed route, iteration 0       10,931 violations   26,930 violations
+detailed route, first iteration   10,931 violations   26,930 violations
+detailed route, latest iteration  86 (eleventh)       26,930 (first)
 ================================  ==================  ==================
 
 The bank's first global route with repair on its parasitics had to be
@@ -115,5 +116,15 @@ global routing stage now routes once and repairs nothing, so the bank's
 -146.2 ps is the slack of the clock tree stage's repair (+40.1 ps with
 placement parasitics) read with global-route parasitics. The tracker's
 global route ran with the earlier form of the stage, incremental repair
-included (commit f6eb154). Detailed routing at four threads was still in its
-first iterations on both partitions when this record was written.
+included (commit f6eb154).
+
+Detailed routing ran at four threads on both partitions and had not finished
+when this record was written. The bank's violations after each iteration
+fell from 10,931 to 86 in eleven iterations (about 75 minutes)::
+
+    10931 2901 2503 1147 736 551 442 413 323 264 157 96 86 86
+
+The tracker's first iteration alone took about 55 minutes and left 26,930.
+Neither partition has a routed database, a GDS, extracted timing or a
+sign-off run yet, so the finish stage, the views for the top and the
+project's own checks have not run on this design.

@@ -33,8 +33,9 @@ Figures come from the runs named; runs/runs.csv has every run.
 |---|---|---|---|
 | core clock at placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps | bank +45.5 ps, tracker -12.6 ps, top +43.2 ps | place-7 (bank), place-6 (tracker), place-4 (top) |
 | core clock after the clock tree, both corners | setup and hold met | bank +40.1 / +4.2 ps; tracker -60.0 / +5.8 ps | cts-6 (bank), cts-2 (tracker) |
-| core clock after global routing (global-route parasitics) | setup and hold met | bank -146.2 / -31.2 ps; tracker -115.9 / +4.5 ps | grt (bank), grt-1 (tracker) |
-| global-route overflow | none | bank 0, tracker 0; top 1,113 edges at placement | grt, place-4 |
+| core clock after global routing (global-route parasitics) | setup and hold met | bank -146.2 / -31.2 ps; tracker -115.9 / +4.5 ps | grt-2 (bank), grt-1 (tracker) |
+| detailed routing | no violations | unfinished: bank 86 after eleven iterations, tracker 26,930 after one | route-1 |
+| global-route overflow | none | bank 0, tracker 0; top 1,113 edges at placement | grt-2, grt-1, place-4 |
 | two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
