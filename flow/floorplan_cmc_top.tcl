@@ -28,7 +28,7 @@ set south_strip [expr {126 * $row}]
 set north_strip [expr {111 * $row}]
 set channel [expr {100 * $site}]
 set partition_y [expr {$margin + $south_strip}]
-set die_width [expr {$tracker_width + 4 * ($channel + $bank_width)}]
+set die_width [expr {$tracker_width + 4 * ($channel + $bank_width) + $margin}]
 set die_height [expr {2 * $margin + $south_strip + ceil($partition_height / $row) * $row + $north_strip}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

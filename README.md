@@ -12,7 +12,7 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after placement: tracker at the west end, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_place.png)
 
-**Status: not signed off.** The partitions have clock trees and are being routed;
+**Status: not signed off.** The partitions have clock trees and global routes, and their detailed routing had not finished at this landing;
 the top is placed with the partitions as blocks but has no clock tree or routing
 yet, and the full sign-off has not run at any level. Each open item is listed in
 signoff/pending. The bench passes all ten runs, coverage is above 99% of lines at
