@@ -35,20 +35,25 @@ set tag_macro [lindex $tag_macros 0]
 set core_height [expr {$partition_rows * $row}]
 set first_placed_area [expr {$netlist_area * 1.15}]
 set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
-# The beat macro channels are 20 um. At 14 um, global routing after the clock
+# The beat macro channels are 22 um. At 14 um, global routing after the clock
 # tree still overflowed 235 gcell edges at the channel mouths, where the 256
 # line_data pins of each channel and their hold buffers meet the macro pins.
-set channel 20.0
+# At 20 um, with an 18 um gap between beats 1 and 2, global routing was clean
+# but placement reached 40.1% utilization against a band of 43.5 to 50%, so
+# the gap is closed and the channels take 2 um of it each.
+set channel 22.0
 set macro_footprint [expr {
   4 * ($data_width + $macro_halo) * ($data_height + $macro_halo) +
   ($tag_width + 2 * $macro_halo) * ($tag_height + $macro_halo)}]
 set core_width [expr {($free_area + $macro_footprint) / $core_height}]
 
 # The backs of beats 1 and 2 face each other. The gap between them either
-# holds a full row with its taps or is closed.
+# holds a full row with its taps or is closed, with the two halos touching.
+# The backs carry no pins, so a narrow gap would hold only logic far from
+# every pin.
 set middle [expr {$core_width - 4 * $data_width - 2 * $channel}]
 set middle_min [expr {14.0 + 2 * $macro_halo}]
-if {$middle < $middle_min} { set middle $middle_min }
+if {$middle < $middle_min} { set middle [expr {2 * $macro_halo}] }
 set middle [expr {ceil($middle / $site) * $site}]
 set core_width [expr {4 * $data_width + 2 * $channel + $middle}]
 set core_width [expr {ceil($core_width / $site) * $site}]
@@ -63,7 +68,10 @@ make_level_tracks
 # Beats 0 and 2 are mirrored, so each pair's pins face the channel between them.
 set core_left $margin
 set core_top [expr {$margin + $core_height}]
-set data_y [expr {$core_top - $data_height}]
+# place_macro moves a macro up onto the 48 nm pin grid, so the beat macros
+# start on that grid below the top core edge and stay inside the core.
+set pin_grid 0.048
+set data_y [expr {floor(($core_top - $data_height) / $pin_grid + 1e-6) * $pin_grid}]
 set data_x [list \
   $core_left \
   [expr {$core_left + $data_width + $channel}] \
