@@ -21,6 +21,7 @@ help:
 	@echo "make abstract-PARTITION                       LEF and Liberty views for the top"
 	@echo "make model | sim | ci"
 	@echo "variables: THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) (ps) BUILD_DIR=$(BUILD_DIR)"
+	@echo "           ABSTRACT_FROM=place|finish PARTITION_VIEWS=build|given"
 
 # RTL of each level
 # The top reads every file, since slang resolves the partitions' submodules
@@ -73,6 +74,16 @@ OUTPUTS_finish := 6_final.def 6_final.v 6_final_WC.spef 6_final_BC.spef 6_final.
 SCRIPTS_finish := flow/gds.py flow/picture.py
 DEPENDS_finish_cmc_top := $(addprefix finish-,$(PARTITIONS))
 INPUTS_finish_cmc_top := $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/6_final.gds)
+
+# PARTITION_VIEWS=given builds the top from the partitions' views and GDS as
+# they stand in the build folder, without making the partitions first. The
+# views and GDS are still inputs of the top's stages by content, so a top
+# stage reruns when they change.
+PARTITION_VIEWS ?= build
+ifeq ($(PARTITION_VIEWS),given)
+ABSTRACTS_cmc_top :=
+DEPENDS_finish_cmc_top :=
+endif
 
 # The stage after which partition views are written: place, or finish with
 # the extracted parasitics

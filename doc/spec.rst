@@ -867,8 +867,8 @@ A partition's core is 560 rows (151.2 um) tall, and 153.4 um with its edge
 margins. A bank stacks its 84 um data macros over its 46.8 um tag macro
 (130.8 um), so 500 rows would do for the macros alone, but at 500 rows the
 4.2 um between the tag macro and the data macros overflowed in global routing
-(see the partition row record in runs/). A bank is 127.1 um wide and the
-tracker about 113 um. The channels between partitions are 5.4 um and carry only
+(see the partition row record in runs/). A bank is 117.1 um wide and the
+tracker 117.3 um. The channels between partitions are 5.4 um and carry only
 wires, since the partitions reach each other through the strips.
 
 The north strip carries the 512-bit line bus and the 62-bit lev\_ bus east to
@@ -883,15 +883,20 @@ Banks
 
 In a bank the four data macros stand along the north edge in two facing pairs:
 D0 mirrored (MY), a channel, D1, then D2 mirrored, a channel, D3. The macro pins
-are on the west edge at R0, so every data pin faces a channel of 20 um, which
+are on the west edge at R0, so every data pin faces a channel of 22 um, which
 holds the beat merge and compare logic for its pair. D1 and D2 stand back to
-back. The channels were 14 um at first, and global routing after the clock tree
+back with their halos touching, 4 um apart, since their backs carry no pins.
+The channels were 14 um at first, and global routing after the clock tree
 overflowed at their mouths, where each channel's 256 line_data pins and their
-hold buffers meet the macro pins (see the clock tree record in runs/). The tag macro (33.25 by 46.8 um) sits at the south
-centre with its pins towards the compare logic. Macros are placed R0 or MY,
-never R90, on the manufacturing grid.
+hold buffers meet the macro pins (see the clock tree record in runs/). At
+20 um, with 18 um of rows between D1 and D2, routing was clean but placement
+reached only 40.1% utilization, so the gap was closed and its width given to
+the channels. The tag macro (33.25 by 46.8 um) sits at the south centre with
+its pins towards the compare logic. Macros are placed R0 or MY, never R90, on
+the manufacturing grid, and the data macros on the 48 nm grid to which the
+placer moves them, just inside the core's north edge.
 
-A bank is 127.1 by 153.4 um. Its utilization target of 54% applies to the
+A bank is 117.1 by 153.4 um. Its utilization target of 54% applies to the
 final database, and the outline is to be re-sized once from the first routed
 run.
 
