@@ -848,17 +848,19 @@ at both frequencies.
 Floorplan
 =========
 
-The die is 604.3 by 219.5 um, with the long edges north and south (2.75 to
-1). The partitions form one row between two strips of top logic.
+The die is 616.6 by 219.5 um, with the long edges north and south (2.81 to
+1). The partitions form one row between two strips of top logic, with an
+8.1 um west strip between the die's west edge and the tracker.
 
 ::
 
       north strip, 30 um: line pins over bank1 and bank2, line buffer,
                           512-bit line bus, lev_ west to the tracker
-    W +---------+---------+---------+---------+---------+ E
-    e | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 153.4 um,
-    s |         |         |         |         |         |  channels of
-    t +---------+---------+---------+---------+---------+  5.4 um
+    W  +---------+---------+---------+---------+---------+ E
+    e  | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 153.4 um,
+    s  |         |         |         |         |         |  channels of
+    t  +---------+---------+---------+---------+---------+  5.4 um
+    west strip, 8.1 um: trace and trigger stubs, the trace_ready gate
       south strip, 34 um: lanes east, crossbar registers under each bank,
                           results west, AHB-Lite slave, bridge, registers
                           and counters at the west end, clk at the middle
@@ -870,6 +872,16 @@ margins. A bank stacks its 84 um data macros over its 46.8 um tag macro
 (see the partition row record in runs/). A bank is 117.1 um wide and the
 tracker 117.3 um. The channels between partitions are 5.4 um and carry only
 wires, since the partitions reach each other through the strips.
+
+The west strip holds the gate of trace_ready beside its port, fixed there by
+the floorplan, and the trace and trigger pins cross it in straight stubs to
+the tracker's pins of the same name and layer. With the tracker on the die
+edge, its trace_ready pin could be reached only from outside the die. The
+gate of line_ready is fixed in the north strip's top row beside its port in
+the same way. Global routing of the top's placement runs the few nets between
+the north and south strips (scan hops and scan_en) through the channels: over
+a partition only M7 is free, and the global router gives it no capacity there
+when M7 is the top routing layer (see the top placement record in runs/).
 
 The north strip carries the 512-bit line bus and the 62-bit lev\_ bus east to
 west, 574 wires beside the line buffer's cells. M4 (48 nm pitch) and M6 (64 nm)

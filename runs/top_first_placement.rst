@@ -100,6 +100,48 @@ placed partitions, which have no clock tree, the top read -3.3 ns of setup at
 the partitions' scan inputs and -2.8 ns of hold at their result inputs. The
 top's tree needs the views of the finished partitions.
 
-Not run yet: clock tree, hold and routing of the top.
+West strip and ready gates (place-5, place-6)
+---------------------------------------------
+
+These two placements read the bank view written from the re-floorplanned
+bank's placement (117.1 um wide) and the tracker's placed view, so their
+timing is an estimate in the same way as above.
+
+The overflow of place-4 came from six nets. Four were long-wire buffers of
+scan hops and scan_en, placed at the south and north strips straight across
+a bank, with 269 overflowed edges each; the other two were tracker_trace_ready
+and trace_ready (37 edges). The tracker stood on the die's west edge, so its
+trace_ready pin could be reached only from outside the die, while the reset
+gate of trace_ready sat in the south strip. An 8.1 um west strip now lies
+between the die edge and the tracker (flow/floorplan_cmc_top.tcl), and the
+ready gates of trace_ready and line_ready are fixed beside their ports.
+
+Global routing outside the flow, at one thread::
+
+    place-4  M2-M7, 10 rounds   M7 resource   778,802, demand    209, overflow 3,976
+    place-5  M2-M7, 50 rounds   M7 resource   809,461, demand     77, overflow 0
+    place-5  M2-M8, 10 rounds   M7 resource 1,554,860, demand 16,102, overflow 0
+
+With M7 as the top routing layer the global router gives M7 no capacity over
+the partitions, although their abstracts block M1 to M6 only; with M8 allowed
+it does. The plan's top routes M1 to M7, so M8 stays out, and the crossing
+nets have to use the channels.
+
+=========================================  ==============  ==============
+figure                                     place-5         place-6
+=========================================  ==============  ==============
+west strip and fixed ready gates           strip only      both
+worst slack (ps)                           8.9             55.2
+worst path                                 rst_n to        rst_n to
+                                           trace_ready     line_ready
+overflowed edges, 10 rounds (place stage)  807             269
+overflowed edges, 50 rounds (outside)      0 (place-5)     not run
+=========================================  ==============  ==============
+
+In place-5 the trace_ready gate was still in the south strip, 96 ps of wire
+from its port. The 269 edges of place-6 are one scan_en branch across bank 1; the
+global routing stage runs 50 rounds, which cleared all 807 of place-5.
+
+Not run yet at the top: clock tree, hold and routing.
 
 .. image:: cmc_top_place.png
