@@ -21,7 +21,7 @@ help:
 	@echo "make abstract-PARTITION                       LEF and Liberty views for the top"
 	@echo "make model | sim | ci"
 	@echo "variables: THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) (ps) BUILD_DIR=$(BUILD_DIR)"
-	@echo "           ABSTRACT_FROM=place|finish PARTITION_VIEWS=build|given"
+	@echo "           ABSTRACT_FROM=place|cts|finish PARTITION_VIEWS=build|given"
 
 # RTL of each level
 # The top reads every file, since slang resolves the partitions' submodules
@@ -85,9 +85,10 @@ ABSTRACTS_cmc_top :=
 DEPENDS_finish_cmc_top :=
 endif
 
-# The stage after which partition views are written: place, or finish with
-# the extracted parasitics
-ABSTRACT_FROM ?= place
+# The stage after which partition views are written: finish with the
+# extracted parasitics for the hand-off and the top's sign-off; cts, with
+# estimated wires and the built tree, or place, to try the top's stages early
+ABSTRACT_FROM ?= finish
 abstract_parasitics = $(if $(filter finish,$(ABSTRACT_FROM)),$(BUILD_DIR)/$(1)/6_final_WC.spef $(BUILD_DIR)/$(1)/6_final_BC.spef)
 
 # Helper scripts of a stage; a floorplan reads only its own level's

@@ -3,15 +3,18 @@ source [file join [pwd] flow common.tcl]
 
 if {$level eq "cmc_top"} { error "the top has no abstract" }
 
-# Placed database with estimated wires, or the final one with its SPEF
+# Placed database with estimated wires, the clock tree's database with
+# estimated wires and propagated clocks, so that the top can try its stages
+# before the partitions are routed, or the final one with its SPEF
 set source place
 if {[info exists ::env(ABSTRACT_FROM)] && $::env(ABSTRACT_FROM) ne ""} {
   set source $::env(ABSTRACT_FROM)
 }
 switch $source {
   place { set database $build/4_place.odb }
+  cts { set database $build/5_cts.odb }
   finish { set database $build/6_final.odb }
-  default { error "views are written from place or finish, not $source" }
+  default { error "views are written from place, cts or finish, not $source" }
 }
 
 # Each corner is written in a session of its own. With both corners loaded,
@@ -30,7 +33,7 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
 # The view constraints leave out the input drivers, which write_timing_model
 # would otherwise count into every arc.
 set corner $::env(ABSTRACT_CORNER)
-if {$source eq "finish"} {
+if {$source in {cts finish}} {
   set ::clock_tree_built 1
 }
 load_stage $database $corner $root/constraints/$level.views.sdc
