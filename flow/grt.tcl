@@ -15,15 +15,16 @@ source $flow_dir/grt_scan_ports.tcl
 # side. Here 15% is held back: with a quarter the first bank run, with its
 # hold buffers in the macro channels, ended with 12,225 overflowed edges.
 #
-# The partitions hold back more of M2 and M3. The tracker's first detailed
-# route, with 15% on every layer, ended iteration 0 with 26,930 violations,
-# 87% of them on M2 and M3, where global routing had used 50% and 61%
-# against 27, 22 and 5% on M4 to M6; with 45% and 35% held back it routed
-# clean in eight iterations. The bank at 117 um, with 15%, still had 1,593
-# violations after eighteen iterations.
+# The tracker holds back more of M2 and M3. Its first detailed route, with
+# 15% on every layer, ended iteration 0 with 26,930 violations, 87% of them
+# on M2 and M3, where global routing had used 50% and 61% against 27, 22 and
+# 5% on M4 to M6; with 45% and 35% held back it routed clean in eight
+# iterations. The bank keeps 15%: with 45% and 35% its global route ended
+# with 173 overflowed edges where channel 1's line_data pins come in, and
+# with 45% and 15% or 30% and 25% (trials outside the flow) with 11 and 2.
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.15
-if {$level in {cmc_bank cmc_tracker}} {
+if {$level eq "cmc_tracker"} {
   set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35
 }
