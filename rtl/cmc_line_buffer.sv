@@ -148,8 +148,22 @@ module cmc_line_buffer (
   end
 
   // Handshake checks
+  // They judge only after a reset has been seen, since the state before it is
+  // undefined. The flag feeds the checks alone, so synthesis drops it.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!iss_lev_take || pending != 3'd0);
       assert (!iss_lev_drop || iss_lev_take);
       assert (!accept || space);

@@ -727,9 +727,22 @@ module cmc_top
   );
 
   // A taken line record goes to the bank of iss_lev_bank as a FILL or EVICT on the operation
-  // lane, because its data reaches that bank at the operation's E4
+  // lane, because its data reaches that bank at the operation's E4. The check judges only
+  // after a reset has been seen; its flag feeds the check alone, so synthesis drops it.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (top_rst_n && iss_lev_take && !iss_lev_drop) begin
+    if (!top_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (top_rst_n && checks_on && iss_lev_take && !iss_lev_drop) begin
       assert (bank_command[iss_lev_bank] == CMD_OP);
       assert ((iss_op_op == OP_FILL) || (iss_op_op == OP_EVICT));
     end

@@ -73,3 +73,36 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Fields of the common issue format that a port never varies: the access
+# lanes always carry OP_ACCESS from a lane and never a ride, and the operation
+# channel carries data, fill and evict operations with no reported outcome,
+# park or secondary flag. The banks take one format on all three ports.
+[[allow]]
+what = "constant_output"
+names = [
+  "iss_l0_op[0]", "iss_l0_op[1]", "iss_l0_op[2]", "iss_l0_ride",
+  "iss_l0_src[1]", "iss_l1_op[0]", "iss_l1_op[1]", "iss_l1_op[2]",
+  "iss_l1_ride", "iss_l1_src[1]", "iss_op_kind[1]", "iss_op_park",
+  "iss_op_rep_hit", "iss_op_rep_state[0]", "iss_op_rep_state[1]",
+  "iss_op_rep_state[2]", "iss_op_rep_state[3]", "iss_op_rep_victim[0]",
+  "iss_op_rep_victim[1]", "iss_op_rep_way[0]", "iss_op_rep_way[1]",
+  "iss_op_rep_wb", "iss_op_secondary", "iss_op_src[1]"
+]
+reason = "fields of the common issue format that the access lanes or the operation channel never vary (specification, Partitions, cmc_tracker)"
+
+# CTRL, the tracker's one register with stored write data, is three bits
+# wide, and LOG_POP takes any write; the bridge carries the whole AHB word.
+[[allow]]
+what = "unread_input"
+names = [
+  "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]",
+  "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]",
+  "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]",
+  "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]",
+  "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]",
+  "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]",
+  "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]",
+  "csr_wdata[31]"
+]
+reason = "CTRL stores bits 2 to 0 of the written word and LOG_POP acts on any write, so bits 31 to 3 are not stored (interface, Registers)"
