@@ -16,11 +16,13 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # there is nothing to repair. check_antennas runs after detailed routing.
 
 # Detailed route
-# A run stops after 24 iterations with the violations that are left, which
-# the sign-off lists. The tracker routed clean in eight; the bank at 117 um
-# with the earlier global-route settings still had 1,593 after eighteen and
-# was taking 4 to 5 minutes an iteration at four threads.
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 24 -verbose 1
+# A run stops after 24 iterations, 10 at the top, with the violations that
+# are left, which the sign-off lists. The tracker routed clean in eight; the
+# bank at 117 um with the earlier global-route settings still had 1,593 after
+# eighteen and was taking 4 to 5 minutes an iteration at four threads. The
+# top's first iteration took 17 minutes at four threads and left 10,001.
+set end_iteration [expr {$level eq "cmc_top" ? 10 : 24}]
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build/reports/route_antenna.txt
 
