@@ -40,7 +40,8 @@ SDC_cmc_bank := $(SDC_SHARED) constraints/cmc_bank.sdc $(wildcard constraints/cm
 SDC_cmc_tracker := $(SDC_SHARED) constraints/cmc_tracker.sdc $(wildcard constraints/cmc_tracker.*.sdc)
 SDC_cmc_top := $(SDC_SHARED) constraints/cmc_top.sdc $(wildcard constraints/cmc_top.*.sdc)
 
-# Partition views that the top's physical stages read
+# Partition views that the top's physical stages read; the abstract stage
+# also writes a TT model, which only the top's sign-off reads
 views = $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_WC.lib $(BUILD_DIR)/$(1)/$(1)_BC.lib
 VIEWS_cmc_bank :=
 VIEWS_cmc_tracker :=
@@ -117,7 +118,7 @@ endef
 # LEF and Liberty views of a partition
 define abstract_rule
 abstract-$(1): $(ABSTRACT_FROM)-$(1)
-	@$(STAGE) $(BUILD_DIR)/$(1)/logs/abstract.log $(call views,$(1)) -- \
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/abstract.log $(call views,$(1)) $(BUILD_DIR)/$(1)/$(1)_TT.lib -- \
 	  $(call output_of,$(ABSTRACT_FROM),$(1)) $(call abstract_parasitics,$(1)) flow/common.tcl flow/abstract.tcl \
 	  $(SDC_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
 	  $(call stage_env,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl

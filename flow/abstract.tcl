@@ -19,10 +19,11 @@ switch $source {
 
 # Each corner is written in a session of its own. With both corners loaded,
 # the fast model takes the slow clock-to-output and hides hold at the top.
+# The flow times the top at WC and BC; sign-off also times it at TT.
 if {![info exists ::env(ABSTRACT_CORNER)]} {
   read_db $database
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
-  foreach corner {WC BC} {
+  foreach corner {WC BC TT} {
     exec env ABSTRACT_CORNER=$corner openroad -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
     if {![file exists $build/${level}_$corner.lib]} { error "no $corner model was written" }
   }
@@ -36,9 +37,29 @@ set corner $::env(ABSTRACT_CORNER)
 if {$source in {cts finish}} {
   set ::clock_tree_built 1
 }
-load_stage $database $corner $root/constraints/$level.views.sdc
+if {$corner eq "TT"} {
+  # The kit's typical cell libraries, which the flow's stages do not read
+  set lib_dir $platform/lib/NLDM
+  suppress_message STA 1212
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+      if {[llength $found] == 0} { error "no $group $vt library for corner TT" }
+      read_liberty [lindex [lsort $found] 0]
+    }
+  }
+  foreach macro [dict get $plan $level macros] {
+    read_liberty $lib_dir/$macro.lib
+  }
+  read_db $database
+  read_sdc $root/constraints/$level.views.sdc
+  set_parasitics
+} else {
+  load_stage $database $corner $root/constraints/$level.views.sdc
+}
+# One set of extraction rules serves every corner, so TT reads the WC SPEF.
 if {$source eq "finish"} {
-  read_spef $build/6_final_$corner.spef
+  read_spef $build/6_final_[expr {$corner eq "TT" ? "WC" : $corner}].spef
   report_parasitic_annotation
 } else {
   estimate_parasitics -placement

@@ -20,13 +20,13 @@ sdc = ["constraints/cmc_top.shift.sdc"]
 name = "cmc_bank"
 lef = "build/cmc_bank/cmc_bank.lef"
 gds = "build/cmc_bank/6_final.gds"
-lib = { slow = "build/cmc_bank/cmc_bank_WC.lib", fast = "build/cmc_bank/cmc_bank_BC.lib" }
+lib = { slow = "build/cmc_bank/cmc_bank_WC.lib", typical = "build/cmc_bank/cmc_bank_TT.lib", fast = "build/cmc_bank/cmc_bank_BC.lib" }
 
 [[macro]]
 name = "cmc_tracker"
 lef = "build/cmc_tracker/cmc_tracker.lef"
 gds = "build/cmc_tracker/6_final.gds"
-lib = { slow = "build/cmc_tracker/cmc_tracker_WC.lib", fast = "build/cmc_tracker/cmc_tracker_BC.lib" }
+lib = { slow = "build/cmc_tracker/cmc_tracker_WC.lib", typical = "build/cmc_tracker/cmc_tracker_TT.lib", fast = "build/cmc_tracker/cmc_tracker_BC.lib" }
 
 # Memories inside the partitions
 [[macro]]
