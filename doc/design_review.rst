@@ -174,12 +174,15 @@ specification, and a testbench run is named by its +test argument.
        tracks per um that needs about 34 um against the 25 um planned, and the
        tracker's south edge takes about 790 pins.
      - moderate
-     - The south strip is 34 um (126 rows). The top's placement estimate
-       still overflows 844 gcell edges, one track each, in columns over the
-       partitions where only M7 is free and at the die's west edge beside
-       the tracker. Wider channels between partitions (10.8 um) made it 1,113,
-       so the channels are not the cause. Open.
-     - global route overflow and congestion map of the south strip
+     - The south strip is 34 um (126 rows). The placement estimate's
+       overflow came from six nets: four scan and scan_en wires straight
+       across a bank, where the global router gives M7 no capacity when it is
+       the top layer, and trace_ready, whose tracker pin on the die edge
+       could be reached only from outside the die. An 8.1 um west strip now
+       holds the trace_ready gate beside its port, and the global routing
+       stage's 50 rip-up rounds take the crossing nets through the channels.
+     - top global route of this pass (grt stage, no overflow) and the top
+       placement record
    * - S7
      - The protocol models found eight cases that the bank schedule and the
        ordering rules left open: a missed LOAD's record arriving after its
@@ -238,8 +241,9 @@ Open
 ====
 
 Every testbench run named above passes on the RTL (ten runs of the top-level
-bench). The flow runs for R9, R10 and R11 need routed databases at every level
-and have not been made yet. S6 is open.
+bench). The flow runs for R9, R10 and R11 need routed databases at every level;
+the first routed pass is recorded in runs/, and R10's re-size has not been
+made yet.
 
 Writing the directed cases for coverage and mutants found these, which are not
 settled yet:

@@ -106,7 +106,7 @@ global route overflow             0                   0
 worst setup, global-route RC      -146.2 ps           -115.9 ps
 worst hold, global-route RC       -31.2 ps            +4.5 ps
 detailed route, first iteration   10,931 violations   26,930 violations
-detailed route, latest iteration  86 (eleventh)       26,930 (first)
+detailed route, latest iteration  86 (fourteenth)     26,930 (first)
 ================================  ==================  ==================
 
 The bank's first global route with repair on its parasitics had to be
@@ -120,7 +120,8 @@ included (commit f6eb154).
 
 Detailed routing ran at four threads on both partitions and had not finished
 when this record was written. The bank's violations after each iteration
-fell from 10,931 to 86 in eleven iterations (about 75 minutes)::
+fell from 10,931 to 86 in thirteen iterations and stayed there in the
+fourteenth (about 75 minutes)::
 
     10931 2901 2503 1147 736 551 442 413 323 264 157 96 86 86
 

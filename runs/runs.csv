@@ -26,5 +26,5 @@ grt-1,cmc_tracker,46102,560,grt,-115.9,,4.5,0,,,51.1,14.0,57587,partition_clock_
 place-3,cmc_top,13961,560,place,14.1,0.0,,844,,2680,7.6,0.1,16306,top_first_placement.rst
 place-4,cmc_top,13961,560,place,43.2,0.0,,1113,,2692,7.2,0.0,16360,top_first_placement.rst
 grt-2,cmc_bank,27738,560,grt,-146.2,,-31.2,0,,,44.6,0.8,32301,partition_clock_tree.rst
-route-1,cmc_bank,27738,560,route (unfinished; violations after the eleventh iteration),,,,,86,,,,,partition_clock_tree.rst
+route-1,cmc_bank,27738,560,route (unfinished; violations after the fourteenth iteration),,,,,86,,,,,partition_clock_tree.rst
 route-1,cmc_tracker,46102,560,route (unfinished; violations after the first iteration),,,,,26930,,,,,partition_clock_tree.rst
