@@ -166,6 +166,31 @@ flow, at 2 threads and without pin access, gave 68 with 45% and 25%, 11 with
 45% and 15%, and 2 with 30% and 25%. The bank keeps 15% on every layer
 (grt-5, the same figures as grt-3).
 
+Detailed route (route-3)
+------------------------
+
+The same settings at 8 threads gave the same violations as route-2 to the
+eighteenth iteration, which shows the run repeating across thread counts, and
+the run stopped at its limit of 24 iterations (6,544 s)::
+
+    ... 328  1,593  789  512  409  282  240  240  173
+
+173 violations are left; route_drc.rpt in the build folder gives them.
+
+Fill, GDS and views (finish-1)
+------------------------------
+
+::
+
+    cells 31293 (without taps, fill and decap)
+    utilization 50.9 %
+    fill cells 18276, decap cells 21642
+    signal wire length 316107.4 um
+    signal vias 363721, supply vias 23279
+    GDS 45.3 MB, 1317180 via shapes in the level's own wiring
+
+.. image:: cmc_bank_final.png
+
 Top
 ===
 
@@ -182,7 +207,7 @@ A first trial of the top's stages on the same views (cts-1, grt-1, route-1,
 stopped) found the stages working; its first detailed-route iteration took
 17 minutes at four threads and left 10,001 violations, 5,874 of them on M2.
 
-Placement, clock tree and global route (place-8, cts-2, grt-2)
+Placement, clock tree and global route (place-7, cts-2, grt-2)
 --------------------------------------------------------------
 
 ::
@@ -207,3 +232,33 @@ The hold buffers stand mostly in the north strip (5,531 between x = 200 and
 strip (806, on the trace inputs) and in the south strip (1,167). The spread of the top's own tree and
 the hold budget at the banks' line_data pins, which meet SRAM data pins first,
 are the next things to settle at the top.
+
+Detailed route (route-2)
+------------------------
+
+Ten iterations at 7 threads, 2,026 s::
+
+    9,826  1,433  709  90  74  74  24  24  24  24
+
+The 24 left are M4 shorts between trace_record and trig_summary pins on the
+die's west edge and VSS. The pins are 0.4 um long, and the top's first M5
+strap stands 0.3 um from the die edge, so the M4 landing of its via stack to
+the VSS rail overlaps the pin wherever a pin lies on a VSS rail. The strap's
+offset is to move in the next pass.
+
+Fill and GDS (finish-1)
+-----------------------
+
+The top's GDS merges the final GDS of both partitions::
+
+    cells 24914 (without taps, fill and decap)
+    fill cells 20473, decap cells 116155
+    signal wire length 732219.4 um
+    signal vias 304972, supply vias 82964
+    GDS 174.6 MB, 4341854 via shapes in the level's own wiring
+
+The bank's views were rewritten from its final database after the top's
+finish stage, so the top's sign-off times the top with the final views of
+both partitions, while its tree was balanced to the bank's clock tree view.
+
+.. image:: cmc_top_final.png

@@ -28,3 +28,25 @@ place-4,cmc_top,13961,560,place,43.2,0.0,,1113,,2692,7.2,0.0,16360,top_first_pla
 grt-2,cmc_bank,27738,560,grt,-146.2,,-31.2,0,,,44.6,0.8,32301,partition_clock_tree.rst
 route-1,cmc_bank,27738,560,route (unfinished; violations after the fourteenth iteration),,,,,86,,,,,partition_clock_tree.rst
 route-1,cmc_tracker,46102,560,route (unfinished; violations after the first iteration),,,,,26930,,,,,partition_clock_tree.rst
+place-8,cmc_bank,27738,560,place,42.8,0.0,,,,4066,46.5,0.0,27344,first_routed_pass.rst
+cts-7,cmc_bank,27738,560,cts,40.1,0.0,3.3,,,4454,50.9,1.2,31293,first_routed_pass.rst
+grt-3,cmc_bank,27738,560,grt,-17.4,,-39.7,0,,,50.9,1.2,31293,first_routed_pass.rst
+route-2,cmc_bank,27738,560,route (stopped in the eighteenth iteration),,,,,1593,,,,,first_routed_pass.rst
+grt-4,cmc_bank,27738,560,grt (failed: 45% of M2 and 35% of M3 held back),,,,173,,,,,,first_routed_pass.rst
+grt-5,cmc_bank,27738,560,grt,-17.4,,-39.7,0,,,50.9,1.2,31293,first_routed_pass.rst
+grt-2,cmc_tracker,46102,560,grt,-118.4,,-8.4,0,,,50.9,13.0,57254,first_routed_pass.rst
+route-2,cmc_tracker,46102,560,route,,,,,0,,,,,first_routed_pass.rst
+finish-1,cmc_tracker,46102,560,finish,,,,,,8391,50.9,13.0,57254,first_routed_pass.rst
+signoff-1,cmc_tracker,46102,560,signoff (extracted; slow corner setup and worst hold),-77.3,,-9.7,,,8319,50.8,13.0,57254,first_routed_pass.rst
+place-5,cmc_top,13961,560,place (west strip),8.9,0.0,,807,,,,,,top_first_placement.rst
+place-6,cmc_top,13961,560,place (west strip and fixed ready gates),55.2,0.0,,269,,2742,7.0,0.0,16453,top_first_placement.rst
+cts-1,cmc_top,13961,560,cts (trial on the bank's clock-tree view),-24.8,-47.6,-63.9,,,3415,9.3,3.2,24547,first_routed_pass.rst
+grt-1,cmc_top,13961,560,grt (trial),-190.6,,-265.2,0,,,9.3,3.2,24531,first_routed_pass.rst
+route-1,cmc_top,13961,560,route (trial; stopped after the first iteration),,,,,10001,,,,,first_routed_pass.rst
+place-7,cmc_top,14059,560,place,49.9,0.0,,538,,2734,7.4,0.0,16576,first_routed_pass.rst
+cts-2,cmc_top,14059,560,cts,-36.0,-140.4,-102.3,,,3435,9.3,2.9,24930,first_routed_pass.rst
+grt-2,cmc_top,14059,560,grt,-125.7,,-222.0,0,,,9.3,3.0,24914,first_routed_pass.rst
+route-2,cmc_top,14059,560,route (10 iterations),,,,,24,,,,,first_routed_pass.rst
+route-3,cmc_bank,27738,560,route (24 iterations),,,,,173,,,,,first_routed_pass.rst
+finish-1,cmc_bank,27738,560,finish,,,,,,4454,50.9,1.2,31293,first_routed_pass.rst
+finish-1,cmc_top,14059,560,finish,,,,,,3434,9.3,3.0,24914,first_routed_pass.rst
