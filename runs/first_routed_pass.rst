@@ -262,3 +262,36 @@ finish stage, so the top's sign-off times the top with the final views of
 both partitions, while its tree was balanced to the bank's clock tree view.
 
 .. image:: cmc_top_final.png
+
+Sign-off of the bank and the top (started at the end of the session)
+====================================================================
+
+``signoff run signoff/cmc_bank.toml -j 5`` and ``signoff run
+signoff/cmc_top.toml -j 8`` were started on the final databases 20 minutes
+before landing and had not ended when this record was written. What they had
+printed by then, with the worst item of each failed check::
+
+    cmc_bank  routing   173 violations at channel 1's line_data pins, e.g. Cut_Short/V3 at (29.3, 145.3) um
+    cmc_bank  lvs       21 shorts (the routing violations)
+    cmc_bank  slack     setup -28.4 ps at SS into u_data.macros[0] wd_in; hold -15.1 ps at TT (scan shift)
+    cmc_bank  power/ir  the workload fails on the bank's final netlist (300 trigger pulses)
+    cmc_top   routing   24 M4 shorts at the west-edge pins (see above)
+    cmc_top   slack     setup -234.3 ps at SS into u_bank3/line_data; hold -169.9 ps in the line buffer
+    cmc_top   crossings 581 core_clk to ahb_clk crossings without a [[crossing]] entry
+    passed    bank: placement, grid, crossings, parasitics, corners, macros, sdc, constrained;
+              top: grid, parasitics, corners, bench, power, sdc, exceptions
+
+The bank's failing workload on its final netlist is not diagnosed; the
+tracker's final netlist passes the same bench. Every failed item is a row of
+signoff/pending, and the rows for checks that had not ended are wildcards.
+
+Flat timing
+-----------
+
+``make check-flat`` on the final netlists and SPEFs of all levels::
+
+    FAIL core_clk setup: worst slack -336.89 ps
+    FAIL u_bank3 setup: -336.89 ps from u_line_buffer.e3_select[3]/QN to u_bank3/e4_line[35]/D
+    FAIL u_tracker setup: -157.09 ps from lev_stamp[11]/QN to u_tracker/u_issue.drain_line[11]/D
+    FAIL core_clk hold: worst slack -188.93 ps
+    FAIL u_bank0 hold: -35.12 ps from u_bank0/u_data.e6_line[133]/QN to scan_lockup_u_bank0_1/D
