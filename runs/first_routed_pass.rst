@@ -279,11 +279,13 @@ printed by then, with the worst item of each failed check::
     cmc_top   slack     setup -234.3 ps at SS into u_bank3/line_data; hold -169.9 ps in the line buffer
     cmc_top   crossings 581 core_clk to ahb_clk crossings without a [[crossing]] entry
     passed    bank: placement, grid, crossings, parasitics, corners, macros, sdc, constrained;
-              top: grid, parasitics, corners, bench, power, sdc, exceptions
+              top: grid, parasitics, corners, bench, power, sdc, exceptions, gatesim, coverage
+    cmc_top   ir        static drop 3.2% (at most 1.5%) at a long-wire buffer in the north strip
+    cmc_top   clocks    port register skew 167.5 ps at SS (at most 57.5 ps)
 
 The bank's failing workload on its final netlist is not diagnosed; the
 tracker's final netlist passes the same bench. Every failed item is a row of
-signoff/pending, and the rows for checks that had not ended are wildcards.
+signoff/pending, and each check that had not ended has a row that says so.
 
 Flat timing
 -----------
