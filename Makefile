@@ -57,6 +57,11 @@ DATABASE_cts := 5_cts.odb
 DATABASE_grt := 5_grt.odb
 DATABASE_route := 6_route.odb
 DATABASE_finish := 6_final.odb
+# Hold ECO on the routed database (flow/eco.tcl). It is not yet a step on
+# the way to finish: no landed layout has been through it.
+DATABASE_eco := 6_eco.odb
+FROM_eco := route
+SCRIPTS_eco := flow/corners.tcl
 FROM_floorplan := synth
 FROM_pdn := floorplan
 FROM_place := pdn
@@ -125,10 +130,10 @@ abstract-$(1): $(ABSTRACT_FROM)-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) finish,$(eval $(call physical_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) finish eco,$(eval $(call physical_rule,$(level),$(stage)))))
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
-.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) finish eco,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -183,6 +188,18 @@ ci: place-cmc_bank check-cmc_bank check-fault-cmc_bank synth-cmc_tracker synth-c
 	signoff run signoff/cmc_bank.toml --early $(BUILD_DIR)/cmc_bank/4_place.odb --out $(CI_OUT)/cmc_bank.early
 	signoff run signoff/cmc_tracker.toml --early $(BUILD_DIR)/cmc_tracker/1_synth.v --out $(CI_OUT)/cmc_tracker.early
 	signoff run signoff/cmc_top.toml --early $(BUILD_DIR)/cmc_top/1_synth.v --out $(CI_OUT)/cmc_top.early
+
+# Release sign-off: every level to GDS and the partitions' views, the
+# sign-off command at each level, then the project's own checks. The command
+# exits 0 on OPEN, so the last line of each run is the verdict to read.
+signoff: finish-cmc_top
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory check-own || failed=1; \
+	exit $$failed
+.PHONY: signoff ci clean
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))

@@ -25,12 +25,20 @@ proc worst_slack_ps {kind} {
 
 # Hold repair with the scan enable free
 # With scan_en free the shift paths between neighbouring flops get their
-# buffers too.
+# buffers too. The HB delay cells, which the *xp* pattern of the cells not
+# used bars, are freed for it: with BUFx2 alone (12 ps each at the fast
+# corner) the bank took 2,933 hold buffers, 1,780 of them on the line_data
+# inputs at the mouths of its macro channels, whose detailed routing then
+# did not close.
 proc repair_hold {margin} {
   set scan_controls [get_ports -quiet {scan_en scan_mode}]
+  set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7*]
+  if {[llength $delay_cells] == 0} { error "no HB delay cells in the loaded libraries" }
+  unset_dont_use $delay_cells
   unset_case_analysis $scan_controls
   repair_timing -hold -hold_margin $margin -max_buffer_percent 30
   set_case_analysis 0 $scan_controls
+  set_dont_use $delay_cells
 }
 
 # Legal placement, keeping the database for a look when it fails

@@ -33,75 +33,6 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own, driven from the input of the buffer
-# that feeds the leaf nearest its clk pin. The SRAM is then clocked one
-# buffer ahead of the flops around it, about 35 ps at the slow corner, which
-# gives the read path that much more time and takes as much off the 50 ps of
-# hold that every SRAM input needs.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  set load_net [$output getNet]
-  if {$load_net eq "NULL"} continue
-  set drives_flops 0
-  foreach load [$load_net getITerms] {
-    if {[[$load getInst] isBlock]} continue
-    if {[[$load getMTerm] getName] eq "CLK"} {
-      set drives_flops 1
-      break
-    }
-  }
-  if {$drives_flops} { lappend leaf_buffers $inst }
-}
-if {[llength $sram_clocks] > 0 && [llength $leaf_buffers] == 0} {
-  error "the tree has no leaf buffers for the SRAM clock pins"
-}
-
-set sram_index 0
-foreach entry $sram_clocks {
-  lassign $entry sram_name root_net
-  set sram [$block findInst $sram_name]
-  lassign [pin_centre [$sram findITerm clk]] pin_x pin_y
-  set nearest ""
-  set nearest_distance 0
-  foreach leaf $leaf_buffers {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  set leaf_input [[$nearest findITerm A] getNet]
-  set parent ""
-  foreach iterm [$leaf_input getITerms] {
-    if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-  }
-  if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-    set feed_net [$leaf_input getName]
-  } else {
-    set feed_net [[[$parent findITerm A] getNet] getName]
-  }
-  set buffer_name clkbuf_sram_$sram_index
-  set net_name clknet_sram_$sram_index
-  make_instance $buffer_name [[$nearest getMaster] getName]
-  odb::dbNet_create $block $net_name
-  connect_pin $feed_net $buffer_name/A
-  connect_pin $net_name $buffer_name/Y
-  connect_pin $net_name $sram_name/clk
-  [$block findNet $net_name] setSigType CLOCK
-  set buffer [$block findInst $buffer_name]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr sram_index
-}
 global_connect
 
 source $flow_dir/cts_scan_order.tcl
@@ -113,6 +44,182 @@ read_sdc $root/constraints/$level.func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $flow_dir/cts_gate_skew.tcl
+read_sdc $root/constraints/$level.func.sdc
+estimate_parasitics -placement
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own, fed from a net of its own clock's tree
+# with no clock gate above it: a branch behind a gate clocks the SRAM only
+# while the gate is open. The first pass hung each SRAM on the leaf nearest
+# its pin, which in the bank was a branch of the line data gates; the SRAMs
+# then wrote only in the cycles that those gates were open, and the bench
+# failed on the bank's final netlist.
+# The registers that drive an SRAM's inputs sit behind gates as well as on
+# the free tree, and the gated branches are slower at the slow corner and
+# faster at the fast one, so no net suits them at both. Each candidate net
+# near the SRAM is tried with the buffer between its driver and the clk pin,
+# and the one kept is nearest the mean arrival of those registers at the
+# slow corner while it comes no later than that mean at the fast corner,
+# where the SRAM's 50 ps of hold binds: lateness there counts twice.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net at the head of a branch: up through buffers only, so that a branch
+# behind a clock gate ends at the gate's output, not at the root.
+proc branch_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$net getName] }
+    set net [$input getNet]
+  }
+}
+
+# Rising clock arrival at a pin, in s: the latest over the loaded corners
+# (the slow one) for max, the earliest (the fast one) for min
+proc rise_arrival {pin kind} {
+  set found 0
+  set value 0.0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $kind]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {!$found} {
+      set value $arrival
+      set found 1
+    } elseif {$kind eq "max"} {
+      set value [expr {max($value, $arrival)}]
+    } else {
+      set value [expr {min($value, $arrival)}]
+    }
+  }
+  $paths finish
+  if {!$found} { return -1.0 }
+  return $value
+}
+
+sta::worst_slack_cmd max
+set register_mean {max 0.0 min 0.0}
+set register_count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && name == CLK"] {
+  set late [rise_arrival $pin max]
+  set early [rise_arrival $pin min]
+  if {$late <= 0.0 || $early <= 0.0} continue
+  dict set register_mean max [expr {[dict get $register_mean max] + $late}]
+  dict set register_mean min [expr {[dict get $register_mean min] + $early}]
+  incr register_count
+}
+if {$register_count == 0} { error "no register has a clock arrival" }
+foreach kind {max min} {
+  dict set register_mean $kind [expr {[dict get $register_mean $kind] / $register_count}]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set sram_index 0
+foreach entry $sram_clocks {
+  lassign $entry sram_name root_net
+  set sram [$block findInst $sram_name]
+  lassign [pin_centre [$sram findITerm clk]] pin_x pin_y
+
+  # Registers (or input ports) that drive the SRAM's inputs. The inputs are
+  # endpoints only while the clk pin is connected, so the SRAM hangs on the
+  # root net for this search.
+  set sta_sram ""
+  foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+    if {[get_full_name $cell] eq [string map {\\ ""} $sram_name]} { set sta_sram $cell }
+  }
+  if {$sta_sram eq ""} { error "no timing instance $sram_name" }
+  set inputs {}
+  foreach pin [get_pins -of_objects $sta_sram -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} { lappend inputs $pin }
+  }
+  connect_pin $root_net $sram_name/clk
+  set paths [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  set target {max 0.0 min 0.0}
+  set count 0
+  foreach path $paths {
+    set start_pin [get_property $path startpoint]
+    if {[get_property $start_pin is_port]} {
+      # An input port's budget counts from the mean register arrival
+      set late [dict get $register_mean max]
+      set early [dict get $register_mean min]
+    } else {
+      set clock_pin [sta::find_pin "[[sta::sta_to_db_inst [$start_pin instance]] getName]/CLK"]
+      if {$clock_pin eq "NULL"} continue
+      set late [rise_arrival $clock_pin max]
+      set early [rise_arrival $clock_pin min]
+      if {$late <= 0.0 || $early <= 0.0} continue
+    }
+    dict set target max [expr {[dict get $target max] + $late}]
+    dict set target min [expr {[dict get $target min] + $early}]
+    incr count
+  }
+  disconnect_pin $root_net $sram_name/clk
+  if {$count == 0} { error "no registers or ports drive the inputs of $sram_name" }
+  foreach kind {max min} {
+    dict set target $kind [expr {[dict get $target $kind] / $count}]
+  }
+
+  # Candidate nets: the free tree's buffer outputs whose driver lies within
+  # 40 um of the clk pin, or the ten nearest if none does
+  set near {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[branch_root $net] ne $root_net} continue
+    lassign [$inst getLocation] x y
+    lappend near [list [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}] [$net getName] $x $y [[$inst getMaster] getName]]
+  }
+  set near [lsort -real -index 0 $near]
+  set candidates {}
+  foreach item $near {
+    if {[lindex $item 0] <= 40.0 || [llength $candidates] < 10} { lappend candidates $item }
+  }
+  if {[llength $candidates] == 0} { error "no net of $root_net's tree without a clock gate for $sram_name" }
+
+  set buffer_name clkbuf_sram_$sram_index
+  set net_name clknet_sram_$sram_index
+  make_instance $buffer_name [lindex $candidates 0 4]
+  odb::dbNet_create $block $net_name
+  connect_pin $net_name $buffer_name/Y
+  connect_pin $net_name $sram_name/clk
+  [$block findNet $net_name] setSigType CLOCK
+  set buffer [$block findInst $buffer_name]
+  set sram_clock_pin [sta::find_pin "$sram_name/clk"]
+  set best ""
+  foreach item $candidates {
+    lassign $item distance feed_net x y
+    connect_pin $feed_net $buffer_name/A
+    $buffer setLocation [expr {round(($x + $pin_x) / 2.0)}] [expr {round(($y + $pin_y) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set late [rise_arrival $sram_clock_pin max]
+    set early [rise_arrival $sram_clock_pin min]
+    set cost [expr {abs($late - [dict get $target max]) + 2.0 * max(0.0, $early - [dict get $target min])}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $feed_net $x $y $late $early]
+    }
+    disconnect_pin $feed_net $buffer_name/A
+  }
+  lassign $best cost feed_net x y late early
+  connect_pin $feed_net $buffer_name/A
+  $buffer setLocation [expr {round(($x + $pin_x) / 2.0)}] [expr {round(($y + $pin_y) / 2.0)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s: drivers at %.1f / %.1f ps (slow / fast), clk at %.1f / %.1f ps from %s (%d candidates)" \
+    $sram_name [expr {[dict get $target max] * 1e12}] [expr {[dict get $target min] * 1e12}] \
+    [expr {$late * 1e12}] [expr {$early * 1e12}] $feed_net [llength $candidates]]
+  incr sram_index
+}
+global_connect
 read_sdc $root/constraints/$level.func.sdc
 estimate_parasitics -placement
 

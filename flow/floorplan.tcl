@@ -38,6 +38,13 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Cells that a level fixes in its rows, once the taps stand
+# Fixed before tapcell, the trace_ready gate kept its row from being cut at
+# the partitions, and that row's pieces between the partitions got no tap.
+if {[llength [info procs place_after_taps]] > 0} {
+  place_after_taps
+}
+
 # Routing layers
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 [ord::get_db_block] setMinRoutingLayer [[[ord::get_db_tech] findLayer M2] getRoutingLevel]

@@ -68,10 +68,17 @@ make_level_tracks
 # Beats 0 and 2 are mirrored, so each pair's pins face the channel between them.
 set core_left $margin
 set core_top [expr {$margin + $core_height}]
+# The beat macros stand 7.02 um (26 rows) below the top core edge, so that a
+# strip of rows runs the full width above them. With the macros flush with
+# the edge, the 512 line data registers and their hold buffers filled the
+# top 20 um of the two channels to 90-110% of their area, and detailed
+# routing left 173 violations there (route-3). In the strip they spread
+# along the north edge under their pins.
 # place_macro moves a macro up onto the 48 nm pin grid, so the beat macros
-# start on that grid below the top core edge and stay inside the core.
+# start on that grid below the strip and stay inside the core.
 set pin_grid 0.048
-set data_y [expr {floor(($core_top - $data_height) / $pin_grid + 1e-6) * $pin_grid}]
+set north_strip [expr {26 * $row}]
+set data_y [expr {floor(($core_top - $north_strip - $data_height) / $pin_grid + 1e-6) * $pin_grid}]
 set data_x [list \
   $core_left \
   [expr {$core_left + $data_width + $channel}] \
@@ -87,16 +94,19 @@ set tag_x [expr {round(($core_left + ($core_width - $tag_width) / 2.0) / $site) 
 place_macro -macro_name [$tag_macro getName] -location [list $tag_x $margin] -orientation R0
 
 # Pins
-# line_data beats 0 and 1 enter over the first channel, beats 2 and 3 over the second.
-set channel_centres [list \
-  [expr {$core_left + $data_width + $channel / 2.0}] \
-  [expr {$core_left + 3 * $data_width + 1.5 * $channel + $middle}]]
-foreach centre $channel_centres half {0 1} {
+# line_data beats 0 and 1 enter along the west half of the north edge, over
+# beat macros 0 and 1 and the channel between them, and beats 2 and 3 along
+# the east half. Over the first channel alone (24 um for 256 pins) their
+# registers crowded its mouth.
+set halves [list \
+  [list [expr {$core_left + 1.0}] [expr {$core_left + 2 * $data_width + $channel + $middle / 2.0 - 1.0}]] \
+  [list [expr {$core_left + 2 * $data_width + $channel + $middle / 2.0 + 1.0}] [expr {$core_left + $core_width - 1.0}]]]
+foreach span $halves half {0 1} {
   set names {}
   for {set bit [expr {256 * $half}]} {$bit < 256 * ($half + 1)} {incr bit} {
     lappend names "line_data\[$bit\]"
   }
-  place_pin_row $names north [expr {$centre - $channel / 2.0 - 1.0}] [expr {$centre + $channel / 2.0 + 1.0}] {M5 M3}
+  place_pin_row $names north [lindex $span 0] [lindex $span 1] {M5 M3}
 }
 
 # Requests west of the tag macro, results east of it, clock and scan under it

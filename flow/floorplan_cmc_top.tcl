@@ -119,9 +119,27 @@ proc place_beside_port {port_name x_offset} {
   set site [[$row getSite] getWidth]
   set x [expr {[$box xMin] + (($pin_x + [dbu $x_offset] - [$box xMin]) / $site) * $site}]
   $driver setOrient [$row getOrient]
+  # Clear of the row's taps and end caps: one site further on each time
+  set width [[$driver getMaster] getWidth]
+  set row_y [$box yMin]
+  set moves 0
+  while {1} {
+    set clash 0
+    foreach other [$block getInsts] {
+      if {$other eq $driver || ![$other isFixed]} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] > $row_y || [$other_box yMax] <= $row_y} continue
+      if {[$other_box xMin] < $x + $width && [$other_box xMax] > $x} { set clash 1; break }
+    }
+    if {!$clash} break
+    set x [expr {$x + $site}]
+    if {[incr moves] > 40} { error "no free sites beside port $port_name" }
+  }
   $driver setLocation $x [$box yMin]
   $driver setPlacementStatus FIRM
   puts "ready gate [$driver getName] for $port_name at [format {%.3f %.3f} [microns $x] [microns [$box yMin]]]"
 }
-place_beside_port trace_ready 2.16
-place_beside_port line_ready 0.0
+proc place_after_taps {} {
+  place_beside_port trace_ready 2.16
+  place_beside_port line_ready 0.0
+}

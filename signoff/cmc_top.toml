@@ -43,9 +43,54 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*", "u_tracker/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl"
+reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl, which also joins the partitions' scan_in pins, tied in the synthesized netlist, to the top's chains"
+
+# Scan structure and the bus slave
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch at each hop of a scan chain from one partition or the top's registers to the next (flow/scan_insert.tcl); open while the clock is low, so that shift data crosses a hop with clock skew safely. They sit on the chains only and are transparent to functional paths"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave decodes htrans[1] only: SEQ and NONSEQ are answered alike, and so are BUSY and IDLE (AMBA AHB transfer types)"
+
+# Core clock to AHB clock: the bridge's toggle handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle", "acknowledge_toggle"]
+reason = "the bridge's request and acknowledge toggles: each is a flop of its own domain that enters a two-flop synchronizer of the other (u_request_sync, u_acknowledge_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_write", "held_wdata", "held_address"]
+reason = "the AHB side's holding registers of a register access: loaded before the request toggle flips and held until the acknowledge comes back; the core side loads them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_rdata", "response_error"]
+reason = "the core side's response registers: loaded before the acknowledge toggle flips and held until the next request; the AHB side reads them only on the synchronized acknowledge"
+
+# Scan ends and partition outputs without a clock
+[[crossing]]
+scheme = "other"
+from = ["ahb_hrdata[2]", "held_address"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "these AHB-clock flops end a scan chain and drive its scan_out port directly; nothing on the chip reads scan_out in functional mode, and in shift mode every chain shifts on one clock"
+
+[[crossing]]
+scheme = "static"
+from = [
+  "u_tracker.iss_l0_op", "u_tracker.iss_l1_op", "u_tracker.iss_l0_src[1]", "u_tracker.iss_l1_src[1]",
+  "u_tracker.iss_l0_ride", "u_tracker.iss_l1_ride", "u_tracker.iss_op_src[1]", "u_tracker.iss_op_kind[1]",
+  "u_tracker.iss_op_secondary", "u_tracker.iss_op_park", "u_tracker.iss_op_rep_hit", "u_tracker.iss_op_rep_wb",
+  "u_tracker.iss_op_rep_way", "u_tracker.iss_op_rep_victim", "u_tracker.iss_op_rep_state",
+  "u_bank*.rsp_class[8]", "u_bank*.rsp_class[10]", "u_bank*.rsp_class[11]"]
+reason = "partition outputs that the partitions' netlists tie to constants (listed as constant_output in the tracker's and the bank's configurations); a constant carries no clock, so the partition views give these pins no timing arc"
 
 [[crossing]]
 scheme = "reset"
