@@ -69,6 +69,21 @@ foreach port [ports_matching {trace_* trig_*}] {
   set box [[$tracker getITerm $mterm] getBBox]
   set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  # An M6 pin that would lie on or beside one of the top's M6 straps goes on
+  # M4 instead. flow/pdn_cmc_top.tcl centres the first VSS strap 0.5 um above
+  # the core edge, VDD 0.384 um above it, both 0.288 um wide, every 5.4 um,
+  # so each pair covers 0.356 to 1.028 um of the period; 0.2 um on each side
+  # keeps the pin's width and spacing clear. In the second pass 21 such pins
+  # overlapped a strap at the die edge: detailed routing does not count those
+  # shorts, and sign-off's routing and LVS checks did.
+  if {[$layer getName] eq "M6"} {
+    set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
+    set phase [expr {fmod($y - $core_bottom, 5.4)}]
+    if {$phase < 0} { set phase [expr {$phase + 5.4}] }
+    if {$phase > 0.356 - 0.2 && $phase < 1.028 + 0.2} {
+      set layer [[ord::get_db_tech] findLayer M4]
+    }
+  }
   place_pin -pin_name $port -layer [$layer getName] -location [list 0 $y] \
     -pin_size [list 0.4 [microns [$layer getWidth]]] -force_to_die_boundary -placed_status
 }

@@ -50,3 +50,18 @@ route-2,cmc_top,14059,560,route (10 iterations),,,,,24,,,,,first_routed_pass.rst
 route-3,cmc_bank,27738,560,route (24 iterations),,,,,173,,,,,first_routed_pass.rst
 finish-1,cmc_bank,27738,560,finish,,,,,,4454,50.9,1.2,31293,first_routed_pass.rst
 finish-1,cmc_top,14059,560,finish,,,,,,3434,9.3,3.0,24914,first_routed_pass.rst
+place-9,cmc_bank,27738,560,place (north strip of 26 rows; line_data pins along the north edge),42.3,0.0,,0,,4082,47.6,0.2,27414,second_routed_pass.rst
+cts-8,cmc_bank,27738,560,cts (SRAMs on the nearest leaf without a clock gate; HB delay cells for hold),35.4,0.0,-19.4,,,4458,52.0,4.4,30337,second_routed_pass.rst
+grt-6,cmc_bank,27738,560,grt (on cts-8),-60.8,,-32.4,0,,,52.0,4.4,30337,second_routed_pass.rst
+cts-9,cmc_bank,27738,560,cts (SRAM feed chosen by estimated arrival; superseded),35.3,0.0,-37.9,,,4634,54.0,1.0,32154,second_routed_pass.rst
+cts-10,cmc_bank,27738,560,cts (SRAM feed chosen by trial among nearby nets of the free tree),34.1,0.0,-34.0,,,4550,53.0,0.9,31329,second_routed_pass.rst
+grt-7,cmc_bank,27738,560,grt,-36.5,,-62.8,0,,,53.0,0.9,31329,second_routed_pass.rst
+route-4,cmc_bank,27738,560,route (10 threads; 7 iterations),,,,,0,,,,,second_routed_pass.rst
+finish-2,cmc_bank,27738,560,finish,,,,,,4550,53.0,0.9,31329,second_routed_pass.rst
+signoff-1,cmc_bank,27738,560,signoff (extracted; slow corner setup and worst hold),-98.5,,-57.1,,,4479,53.0,0.9,31329,second_routed_pass.rst
+place-8,cmc_top,14059,560,place (M5 straps 1.5 um in; ready gates fixed after the taps; second-pass bank views),64.6,0.0,,,,2737,7.5,0.0,16660,second_routed_pass.rst
+cts-3,cmc_top,14059,560,cts (HB delay cells for hold),-43.8,-135.8,-59.0,,,3165,8.6,1.1,20245,second_routed_pass.rst
+grt-3,cmc_top,14059,560,grt,-118.2,,-192.1,0,,,8.6,1.1,20229,second_routed_pass.rst
+route-3,cmc_top,14059,560,route (8 threads),,,,,0,,,,,second_routed_pass.rst
+finish-2,cmc_top,14059,560,finish,,,,,,3164,8.6,1.1,20229,second_routed_pass.rst
+signoff-1,cmc_top,14059,560,signoff (extracted; slow corner setup and worst hold),-140.8,,-86.9,,,3040,8.6,1.1,20229,second_routed_pass.rst

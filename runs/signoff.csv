@@ -1,4 +1,45 @@
 name,figure,value
+cmc_bank,bench_cycles,11494
+cmc_bank,bench_dual_bank_rate,2
+cmc_bank,bench_fill_bank_cycles,1
+cmc_bank,bench_line_rate,0.5
+cmc_bank,bench_mixed_end_ns,12396.4
+cmc_bank,bench_mixed_start_ns,8242.6
+cmc_bank,bench_single_bank_rate,1
+cmc_bank,bench_trigger_latency_cycles,8
+cmc_bank,cell_area_um2,4478.73
+cmc_bank,core_area_um2,17382.9
+cmc_bank,die_area_um2,17962.4
+cmc_bank,excepted_endpoints,0
+cmc_bank,exceptions,1
+cmc_bank,hold_slack_ns,-0.057106
+cmc_bank,period_ns,1.149
+cmc_bank,power_mw,31.7808
+cmc_bank,setup_slack_ns,-0.098533
+cmc_bank,synth_cells,27738
+cmc_bank,timed_endpoints,21296
+cmc_bank,wire_length_um,299745
+cmc_top,bench_cycles,11494
+cmc_top,bench_dual_bank_rate,2
+cmc_top,bench_fill_bank_cycles,1
+cmc_top,bench_line_rate,0.5
+cmc_top,bench_mixed_end_ns,12396.4
+cmc_top,bench_mixed_start_ns,8242.6
+cmc_top,bench_single_bank_rate,1
+cmc_top,bench_trigger_latency_cycles,8
+cmc_top,cell_area_um2,3040.02
+cmc_top,core_area_um2,134024
+cmc_top,die_area_um2,135356
+cmc_top,excepted_endpoints,583
+cmc_top,exceptions,11
+cmc_top,hold_slack_ns,-0.086867
+cmc_top,max_delays_ns,16.149
+cmc_top,period_ns,1.149
+cmc_top,power_mw,148.979
+cmc_top,setup_slack_ns,-0.140837
+cmc_top,synth_cells,14059
+cmc_top,timed_endpoints,22272
+cmc_top,wire_length_um,726327
 cmc_tracker,bench_cycles,11494
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_fill_bank_cycles,1

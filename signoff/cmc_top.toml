@@ -43,20 +43,28 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*", "u_tracker/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl, which also joins the partitions' scan_in pins, tied in the synthesized netlist, to the top's chains"
+reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl"
 
 # Scan structure and the bus slave
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "one lockup latch at each hop of a scan chain from one partition or the top's registers to the next (flow/scan_insert.tcl); open while the clock is low, so that shift data crosses a hop with clock skew safely. They sit on the chains only and are transparent to functional paths"
+reason = "one lockup latch at each hop of a scan chain from one partition or the top's registers to the next (flow/scan_insert.tcl); open while the clock is low, so that shift data crosses a hop with clock skew safely. They sit on the chains only, and no functional path passes through them"
 
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave decodes htrans[1] only: SEQ and NONSEQ are answered alike, and so are BUSY and IDLE (AMBA AHB transfer types)"
+
+# Scan ends: listed first, so that the bridge entries below do not take them
+[[crossing]]
+scheme = "other"
+from = ["ahb_hrdata[2]", "held_address"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "these AHB-clock flops end a scan chain and drive its scan_out port directly; nothing on the chip reads scan_out in functional mode, and in shift mode every chain shifts on one clock"
 
 # Core clock to AHB clock: the bridge's toggle handshake
 [[crossing]]
@@ -74,14 +82,7 @@ scheme = "qualified"
 from = ["response_rdata", "response_error"]
 reason = "the core side's response registers: loaded before the acknowledge toggle flips and held until the next request; the AHB side reads them only on the synchronized acknowledge"
 
-# Scan ends and partition outputs without a clock
-[[crossing]]
-scheme = "other"
-from = ["ahb_hrdata[2]", "held_address"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "these AHB-clock flops end a scan chain and drive its scan_out port directly; nothing on the chip reads scan_out in functional mode, and in shift mode every chain shifts on one clock"
-
+# Partition outputs without a clock
 [[crossing]]
 scheme = "static"
 from = [

@@ -12,25 +12,28 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: not signed off.** Every level is routed, filled and streamed to GDS in
-this pass (the first routed pass record in runs/). The tracker routed clean and
-its full sign-off run is OPEN on two checks only: setup at the slow corner
-(-77.3 ps, the lev\_ input paths into the in-flight table and mirrors, which call
-for an RTL change before RTL freeze) with hold misses of up to 9.7 ps, and 110
-input ports without a buffer. The bank stopped at its limit of 24 detailed-route
-iterations with 173 violations, after its outline was narrowed to 117.1 um to
-meet its utilization band; the top stopped at 10 iterations with 24 shorts
-between west-edge pins and a VSS via stack. The top's clock tree was balanced to
-the bank's clock-tree view, because the bank's route had not ended when the top
-had to start. The full sign-off runs of the bank and the top were started at the
-end of this session; their outcome is in signoff/pending where it was read
-before landing. The bench passes all ten runs, coverage is above 99% of lines at
-every level, and the mutant bars are met at every level. The design is 171,113
-cells at synthesis, well above the specification's estimate of about 112,000:
-the four banks alone come to 111,000, because ASAP7 maps the 4,900 flops and the
-512-bit line paths of each bank into more cells than the estimate assumed.
-IN_FLIGHT_DEPTH stays at 32, since 16 would save only about 8,000 cells and the
-testbench's emulated cache has not yet been run against a 16-entry table.
+**Status: not signed off.** In the second routed pass (runs/second_routed_pass.rst)
+the bank and the top routed with no violations and ran complete sign-off runs;
+the tracker's layout and sign-off are those of the first pass. The bank's
+final netlist now passes the bench (the first pass had hung its SRAM clocks on
+gated branches), and its routing, DRC, LVS, gate simulation, power, static
+drop (0.50%), equivalence and structure checks pass. What keeps each level
+from SIGNOFF PASS stands in signoff/pending with its figure: at the bank,
+setup (-98.5 ps) and hold (-57.1 ps) at the SRAM write inputs, slew and
+unbuffered ports; at the tracker, setup (-77.3 ps) on the lev\_ paths, hold
+(-9.7 ps) and unbuffered ports; at the top, setup (-140.8 ps) on the line bus
+into the banks and hold (-86.9 ps), the spread of its register tree, 21 shorts
+between west-edge pins and its M6 straps (fixed in the floorplan, not yet in a
+signed-off layout), static drop 1.83%, slew and unbuffered ports. Flat timing
+across the levels fails by -313.4 ps setup and -83.5 ps hold. The RTL is
+frozen (below). The bench passes all ten runs, coverage is above 99% of lines
+at every level, and the mutant bars are met at every level. The design is
+171,113 cells at synthesis, well above the specification's estimate of about
+112,000: the four banks alone come to 111,000, because ASAP7 maps the 4,900
+flops and the 512-bit line paths of each bank into more cells than the
+estimate assumed. IN_FLIGHT_DEPTH stays at 32, since 16 would save only about
+8,000 cells and the testbench's emulated cache has not yet been run against a
+16-entry table.
 
 ## Targets and results
 
@@ -39,12 +42,12 @@ runs/signoff.csv is written by `signoff run --record`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps | bank +42.8 ps, tracker -12.6 ps, top +49.9 ps | place-8 (bank), place-6 (tracker), place-7 (top) |
-| core clock after the clock tree, both corners | setup and hold met | bank +40.1 / +3.3 ps; tracker -60.0 / +5.8 ps; top -36.0 / -102.3 ps | cts-7, cts-2 (tracker), cts-2 (top) |
-| core clock after global routing (global-route parasitics) | setup and hold met | bank -17.4 / -39.7 ps; tracker -118.4 / -8.4 ps; top -125.7 / -222.0 ps | grt-5, grt-2 (tracker), grt-2 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | tracker -77.3 ps setup (SS), -9.7 ps hold (SS) | signoff-1 (tracker) |
-| detailed routing | no violations | tracker 0; bank 173 after 24 iterations; top 24 after 10 | route-2 (tracker), route-3 (bank), route-2 (top) |
-| global-route overflow | none | bank 0, tracker 0, top 0 | grt-5, grt-2, grt-2 |
+| core clock at placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps | bank +42.3 ps, tracker -12.6 ps, top +64.6 ps | place-9 (bank), place-6 (tracker), place-8 (top) |
+| core clock after the clock tree, both corners | setup and hold met | bank +34.1 / -34.0 ps; tracker -60.0 / +5.8 ps; top -43.8 / -59.0 ps | cts-10, cts-2 (tracker), cts-3 (top) |
+| core clock after global routing (global-route parasitics) | setup and hold met | bank -36.5 / -62.8 ps; tracker -118.4 / -8.4 ps; top -118.2 / -192.1 ps | grt-7, grt-2 (tracker), grt-3 (top) |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank -98.5 ps setup (SS), -57.1 ps hold (FF); tracker -77.3 / -9.7 ps (SS); top -140.8 ps setup (SS), -86.9 ps hold (SS) | signoff-1 of each level |
+| detailed routing | no violations | bank 0, tracker 0, top 0 (sign-off finds 21 pin-to-strap shorts at the top) | route-4 (bank), route-2 (tracker), route-3 (top) |
+| global-route overflow | none | bank 0, tracker 0, top 0 | grt-7, grt-2, grt-3 |
 | two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -53,10 +56,36 @@ runs/signoff.csv is written by `signoff run --record`.
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 6e5a7d1 |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (18), tracker 27 (19), top 27 (17) | `signoff run --only design,bench,mutants` at each level; tracker again in signoff-1 |
 | line and branch coverage | 90% | bank 100 / 100%, tracker 99.7 / 99.2%, top 99.8 / 99.6% | `signoff run --only design,coverage` at each level |
-| SLVT share | at most 35% (30% in the base) | bank 1.2%, tracker 13.0% | finish-1 |
-| static IR drop per level | 1.5% | tracker 0.80% on the final database (checks/figures.tcl); bank 0.56%, top 0.29% placement estimates | finish-1 (tracker), place-8 (bank), place-7 (top) |
-| utilization | banks 54%, tracker 52% on the final database | bank 50.9%, tracker 50.8% | finish-1 |
+| SLVT share | at most 35% (30% in the base) | bank 0.9%, tracker 13.0%, top 1.1% | finish-2 (bank, top), finish-1 (tracker) |
+| static IR drop per level | 1.5% | bank 0.50%, tracker 0.80%, top 1.83% | signoff-1 (bank, top); checks/figures.tcl on finish-1 (tracker) |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.8%, tracker 50.8% (checks/figures.tcl); both outlines kept | finish-2 (bank), finish-1 (tracker) |
 | cells | about 112,000 | 171,113 at synthesis (bank 27,738 x 4, tracker 46,102, top 14,059) | synthesis of the committed RTL |
+
+## RTL freeze
+
+The RTL is frozen at commit 6e5a7d1, the last commit that changed rtl/. A later
+change to rtl/ needs a reason from a report, a review or a failing test, and
+the run that makes it names that reason in runs/.
+
+The routed runs call for no RTL change so far. The tracker's worst setup path
+(-77.3 ps at SS, lev_addr[12] to u_issue.drain_line[11], signoff-1 of the
+tracker) has its capture register clocked 70 ps before the reference register
+of the input budget (0.2920 ns against 0.3618 ns in the command's own report),
+so most of the miss lies in the tracker's clock tree; with that skew removed
+the path would still miss by about 7 ps. If the tracker's next clock tree does not close it, the change
+that the first pass foresaw (the lev_ paths into the in-flight table) is made
+under the rule above. Flat timing's -157.1 ps into the tracker from lev_stamp
+came with the top's registers spread by about 160 ps.
+
+Endpoints with less than 38 ps of setup slack at SS (design review, R9), the
+count for this freeze record: tracker 863 of 18,992 (702 negative, signoff-1
+of the tracker), bank 335 of 10,648 (165 negative, signoff-1 of the bank), top 1,462 of
+11,226 (755 negative, signoff-1 of the top). None at TT or FF at any level.
+
+The outlines stand as they are (design review, R10): on the final databases
+the bank's utilization is 52.8% against 54% and the tracker's 50.8% against
+52%, both inside the plan's two-point band (checks/figures.tcl on finish-2 and
+finish-1).
 
 ## Building
 
@@ -71,6 +100,8 @@ inputs changes.
     make abstract-cmc_bank     # LEF and WC, BC and TT Liberty for the top from the final database
     make route-cmc_top PARTITION_VIEWS=given   # the top from the partitions' views as they stand
     make check-own             # the project's own checks of the final databases (checks/)
+    make eco-cmc_bank          # hold ECO on the routed database (flow/eco.tcl), not yet on the way to finish
+    make signoff               # every level to GDS, `signoff run` at each level, then check-own
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
@@ -81,7 +112,7 @@ the floorplan check of flow/check_floorplan.tcl. With the coverage check and the
 longer bench it takes more than the 20 minutes aimed at (87 minutes at three
 threads in a fresh clone at commit 5ec784c): the lock, design, bench,
 coverage and mutant checks of cmc_bank alone took 21 minutes at three jobs on
-commit d82b402. CI has not been run in a fresh clone since commit 5ec784c.
+commit d82b402. CI last passed at the landing of commit 0b1d04e (4,231 s).
 
 ## Tools
 
