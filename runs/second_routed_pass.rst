@@ -209,8 +209,13 @@ words::
 The shorts are M6 pins of trace_record placed across the top's M6 straps,
 which run to the die edge; detailed routing does not count a pin lying on a
 strap. The floorplan now moves such a pin to M4. The [[inserted]] entry named
-partition pins, which the command does not accept; it names ports again. The
-crossing entry for the scan ends now comes before the bridge's. Endpoints
+partition pins, which the command does not accept; it names ports again, and
+equiv and rtl, run again alone on this layout (``--only crossings,equiv,rtl``),
+each miss on the 20 partition scan_in pins only, as in the first pass. The
+crossing entry for the scan ends now comes before the bridge's and names the
+held_address flops that end the AHB chain in this layout; crossings, run
+again alone, passes (an entry naming every source made the AHB inputs
+asynchronous and left 110 crossings unlisted, and was not kept). Endpoints
 with less than 38 ps of setup slack at SS: 1,462 of 11,226 (755 negative);
 none at TT or FF.
 
@@ -226,3 +231,22 @@ With the bank and the top of this pass and the tracker of the first::
     FAIL u_tracker hold: -69.77 ps from trace_record[14] to u_tracker/u_queue.g_slot[1].record_lane0[14]$_DFF_P_/D
 
 The first pass read -336.9 ps and -188.9 ps.
+
+Own checks on the final databases
+---------------------------------
+
+``make check-xsim-LEVEL check-scan-LEVEL check-figures-LEVEL`` on finish-2 of
+the bank and the top:
+
+- Four-state reset simulation: passed at the bank (0 of 6 control outputs
+  unknown) and the top (0 of 7).
+- Scan shift simulation: passed at the bank (4 chains, 4,922 stages) and the
+  top (8 chains through the partitions and the lockup latches, 32,685
+  stages).
+- Plan figures: the bank fails 5 items, its beat macros' SRAM clocks arriving
+  68 to 90 ps after the mean of all its registers at WC against a window of
+  57.5 ps (the clock-tree stage aims each SRAM at the registers that drive
+  it); utilization 52.8% and SLVT 0.9% pass. The top fails 2 items, the port
+  registers inside u_bank2 and u_bank3 arriving 78.2 and 88.3 ps before the
+  top's port registers at WC; SLVT 1.1%, channels of 5.3 to 5.5 um and the
+  drop split of 17.6 mV against 18.9 mV pass.
