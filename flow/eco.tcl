@@ -5,6 +5,10 @@
 # a new or moved cell touches are removed, and global and detailed routing
 # are run again on those nets only. Setup is held at its slack: no hold
 # buffer may make a setup path fail.
+# Not yet usable: in two trials on the bank's route-4 database the hold
+# repair held, but detailed routing first left the rerouted nets open and
+# then, after a full global route, ended its first iteration with 468,096
+# violations (runs/second_routed_pass.rst). No landed layout uses it.
 source [file join [pwd] flow common.tcl]
 source $flow_dir/corners.tcl
 
@@ -38,7 +42,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-global_route -start_incremental
 repair_hold 2
 legalize $build/6_eco_failed.odb
 
@@ -65,8 +68,21 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: $new_cells new cells, $moved_cells moved, [dict size $touched] nets to route again"
-global_route -end_incremental
 global_connect
+
+# Guides for every net, with the global-route stage's layer settings
+# (flow/grt.tcl). A routed database read from disk holds no global route, so
+# global_route -start_incremental and -end_incremental gave the nets whose
+# wires were removed no guides, and detailed routing left them open (a trial
+# on the bank's route-4 database). Detailed routing keeps the wires that
+# stand and routes the nets that have none.
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+if {$level eq "cmc_tracker"} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+}
+set_macro_extension 2
+global_route -congestion_iterations 50
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]

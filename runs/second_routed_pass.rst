@@ -132,7 +132,14 @@ it. On a copy of the tracker's route-2 database it read -93.6 ps setup and
 hold check could be repaired within the margin); that trial was killed by the
 kernel for lack of memory during its detailed route, while two other runs were
 going. On a copy of the bank's route-4 database it read -98.5 ps and -57.1 ps,
-matching sign-off's, inserted 220 hold buffers and moved 508 cells.
+matching sign-off's, inserted 220 hold buffers (worst hold after repair
++2.0 ps on its own estimate) and moved 508 cells, but detailed routing left
+the 1,358 nets whose wires it had removed open ('checkConnectivity break'):
+a database read from disk holds no global route, so global_route
+-start_incremental and -end_incremental gave them no guides. A second trial
+with a full global route in their place reached 468,096 violations in the
+first iteration of detailed routing and was stopped. The script is committed
+as it stands after the second trial; it is not yet usable.
 
 Top on the second-pass bank views (place-8 to finish-2)
 =======================================================

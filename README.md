@@ -100,8 +100,8 @@ inputs changes.
     make abstract-cmc_bank     # LEF and WC, BC and TT Liberty for the top from the final database
     make route-cmc_top PARTITION_VIEWS=given   # the top from the partitions' views as they stand
     make check-own             # the project's own checks of the final databases (checks/)
-    make eco-cmc_bank          # hold ECO on the routed database (flow/eco.tcl), not yet on the way to finish
-    make signoff               # every level to GDS, `signoff run` at each level, then check-own
+    make eco-cmc_bank          # hold ECO on the routed database (flow/eco.tcl): not yet usable, see the second routed pass record
+    make signoff               # every level to GDS, `signoff run` at each level, then check-own (not yet run end to end from a clean checkout)
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
