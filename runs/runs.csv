@@ -65,3 +65,9 @@ grt-3,cmc_top,14059,560,grt,-118.2,,-192.1,0,,,8.6,1.1,20229,second_routed_pass.
 route-3,cmc_top,14059,560,route (8 threads),,,,,0,,,,,second_routed_pass.rst
 finish-2,cmc_top,14059,560,finish,,,,,,3164,8.6,1.1,20229,second_routed_pass.rst
 signoff-1,cmc_top,14059,560,signoff (extracted; slow corner setup and worst hold),-140.8,,-86.9,,,3040,8.6,1.1,20229,second_routed_pass.rst
+place-9,cmc_top,14059,560,place (west-edge M6 pins on strap rows moved to M4; build folder of its own),64.6,0.0,,,,2737,7.5,0.0,16660,second_routed_pass.rst
+cts-4,cmc_top,14059,560,cts,-43.8,-135.8,-59.0,,,3165,8.6,1.1,20245,second_routed_pass.rst
+grt-4,cmc_top,14059,560,grt,-118.2,,-192.1,0,,,8.6,1.1,20229,second_routed_pass.rst
+route-4,cmc_top,14059,560,route (8 threads),,,,,0,,,,,second_routed_pass.rst
+finish-3,cmc_top,14059,560,finish,,,,,,3164,8.6,1.1,20229,second_routed_pass.rst
+signoff-2,cmc_top,14059,560,signoff (extracted; slow corner setup and worst hold; power and drop figures invalid: see the record),-144.0,,-86.7,,,3040,8.6,1.1,20229,second_routed_pass.rst

@@ -257,3 +257,43 @@ the bank and the top:
   registers inside u_bank2 and u_bank3 arriving 78.2 and 88.3 ps before the
   top's port registers at WC; SLVT 1.1%, channels of 5.3 to 5.5 um and the
   drop split of 17.6 mV against 18.9 mV pass.
+
+Top laid out again with the west-edge pin fix (place-9 to finish-3)
+===================================================================
+
+The same flow with flow/floorplan_cmc_top.tcl moving each west-edge M6 pin
+that would lie on or beside an M6 strap row to M4, run in a build folder of
+its own (so that signoff-1's layout stayed whole until this one ended) and
+then copied into build/cmc_top. Placement, tree and global route read as in
+place-8 to grt-3 (+64.6 ps; -43.8 / -59.0 ps; -118.2 / -192.1 ps). Detailed
+routing at 8 threads, 1,727 s, peak 14.4 GB::
+
+    7,873  1,042  546  18  4  4  0
+
+Top sign-off (signoff-2 of the top, with --record)
+--------------------------------------------------
+
+``signoff run signoff/cmc_top.toml -j 12 --record``, about 1,900 s. Routing,
+LVS and DRC now pass; the rows for the west-edge shorts are removed. Crossings
+pass. Still missed::
+
+    OPEN  slack        fail setup/func/SS: -0.14404 ns (at least 0), u_line_buffer.e3_select[2]$_SDFF_PN0_/QN to u_bank3/line_data[231]; 749 of 11082 endpoints miss
+                       fail hold/func/SS: -0.086658 ns (at least 0), u_tracker/scan_out[0] to scan_lockup_u_tracker_0/D; 73 of 11020 endpoints miss
+    OPEN  clocks       fail port_skew/func/SS/core_clk: 0.082227 ns (at most 0.05745), lev_addr[23]$_DFF_P_/CLK at 0.9433, mean 0.861
+    OPEN  electrical   fail slew/func/SS: 241 pins over; worst place11689/Y 0.5137 ns (at most 0.32)
+    OPEN  equiv, rtl   fail macros: 20 of 3493 macro inputs differ from the synthesised netlist: u_tracker/scan_in[0], ...
+    OPEN  constrained  fail endpoints/func: 12 endpoints are unconstrained: u_tracker/rsp0_class[10], ...
+    OPEN  levels       fail cmc_bank: no run of its own has judged this GDS
+
+Endpoints with less than 38 ps of setup slack at SS: 1,450 of 11,226 (749
+negative); none at TT or FF.
+
+This run overlapped a second full run of the bank's sign-off (which ended
+SIGNOFF OPEN, every miss on its pending list), and that run empties the bank's
+sign-off folder when it starts. The top's power check then counted the banks
+without their power: it read 21.9 mW where signoff-1 of the top read 149 mW,
+and static drop 0.52% where signoff-1 read 1.83%. Those two figures of
+signoff-2 are not valid; power, ir and levels were run again alone once the
+bank's run had ended (next section). The top's flat timing and plan figures
+were run on finish-2 and not again on finish-3, which differs from it only in
+the layers of some west-edge pins and the wires to them.

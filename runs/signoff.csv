@@ -32,14 +32,14 @@ cmc_top,core_area_um2,134024
 cmc_top,die_area_um2,135356
 cmc_top,excepted_endpoints,583
 cmc_top,exceptions,11
-cmc_top,hold_slack_ns,-0.086867
+cmc_top,hold_slack_ns,-0.086658
 cmc_top,max_delays_ns,16.149
 cmc_top,period_ns,1.149
-cmc_top,power_mw,148.979
-cmc_top,setup_slack_ns,-0.140837
+cmc_top,power_mw,21.8561
+cmc_top,setup_slack_ns,-0.144042
 cmc_top,synth_cells,14059
 cmc_top,timed_endpoints,22272
-cmc_top,wire_length_um,726327
+cmc_top,wire_length_um,726316
 cmc_tracker,bench_cycles,11494
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_fill_bank_cycles,1

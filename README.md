@@ -16,16 +16,17 @@ to 900 MHz by timing ECOs.
 the bank and the top routed with no violations and ran complete sign-off runs;
 the tracker's layout and sign-off are those of the first pass. The bank's
 final netlist now passes the bench (the first pass had hung its SRAM clocks on
-gated branches), and its routing, DRC, LVS, gate simulation, power, static
-drop (0.50%), equivalence and structure checks pass. What keeps each level
-from SIGNOFF PASS stands in signoff/pending with its figure: at the bank,
-setup (-98.5 ps) and hold (-57.1 ps) at the SRAM write inputs, slew and
-unbuffered ports; at the tracker, setup (-77.3 ps) on the lev\_ paths, hold
-(-9.7 ps) and unbuffered ports; at the top, setup (-140.8 ps) on the line bus
-into the banks and hold (-86.9 ps), the spread of its register tree, 21 shorts
-between west-edge pins and its M6 straps (fixed in the floorplan, not yet in a
-signed-off layout), static drop 1.83%, slew and unbuffered ports. Flat timing
-across the levels fails by -313.4 ps setup and -83.5 ps hold. The RTL is
+gated branches), and its sign-off is OPEN: routing, DRC, LVS, gate simulation,
+power, static drop (0.50%), equivalence and structure pass, and what misses is
+on the pending list. At the top, routing, DRC, LVS, crossings and gate
+simulation pass. What keeps each level from SIGNOFF PASS stands in
+signoff/pending with its figure: at the bank, setup (-98.5 ps) and hold
+(-57.1 ps) at the SRAM write inputs, slew and unbuffered ports; at the
+tracker, setup (-77.3 ps) on the lev\_ paths, hold (-9.7 ps) and unbuffered
+ports; at the top, setup (-144.0 ps) on the line bus into the banks and hold
+(-86.7 ps), the spread of its register tree, slew, unbuffered ports and the 20
+partition scan_in pins in equiv. Flat timing across the levels fails by
+-313.4 ps setup and -83.5 ps hold. The RTL is
 frozen (below). The bench passes all ten runs, coverage is above 99% of lines
 at every level, and the mutant bars are met at every level. The design is
 171,113 cells at synthesis, well above the specification's estimate of about
@@ -45,9 +46,9 @@ runs/signoff.csv is written by `signoff run --record`.
 | core clock at placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps | bank +42.3 ps, tracker -12.6 ps, top +64.6 ps | place-9 (bank), place-6 (tracker), place-8 (top) |
 | core clock after the clock tree, both corners | setup and hold met | bank +34.1 / -34.0 ps; tracker -60.0 / +5.8 ps; top -43.8 / -59.0 ps | cts-10, cts-2 (tracker), cts-3 (top) |
 | core clock after global routing (global-route parasitics) | setup and hold met | bank -36.5 / -62.8 ps; tracker -118.4 / -8.4 ps; top -118.2 / -192.1 ps | grt-7, grt-2 (tracker), grt-3 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank -98.5 ps setup (SS), -57.1 ps hold (FF); tracker -77.3 / -9.7 ps (SS); top -140.8 ps setup (SS), -86.9 ps hold (SS) | signoff-1 of each level |
-| detailed routing | no violations | bank 0, tracker 0, top 0 (sign-off finds 21 pin-to-strap shorts at the top) | route-4 (bank), route-2 (tracker), route-3 (top) |
-| global-route overflow | none | bank 0, tracker 0, top 0 | grt-7, grt-2, grt-3 |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank -98.5 ps setup (SS), -57.1 ps hold (FF); tracker -77.3 / -9.7 ps (SS); top -144.0 ps setup (SS), -86.7 ps hold (SS) | signoff-1 (bank, tracker), signoff-2 (top) |
+| detailed routing | no violations | bank 0, tracker 0, top 0 | route-4 (bank), route-2 (tracker), route-4 (top) |
+| global-route overflow | none | bank 0, tracker 0, top 0 | grt-7, grt-2, grt-4 |
 | two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -56,8 +57,8 @@ runs/signoff.csv is written by `signoff run --record`.
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 6e5a7d1 |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (18), tracker 27 (19), top 27 (17) | `signoff run --only design,bench,mutants` at each level; tracker again in signoff-1 |
 | line and branch coverage | 90% | bank 100 / 100%, tracker 99.7 / 99.2%, top 99.8 / 99.6% | `signoff run --only design,coverage` at each level |
-| SLVT share | at most 35% (30% in the base) | bank 0.9%, tracker 13.0%, top 1.1% | finish-2 (bank, top), finish-1 (tracker) |
-| static IR drop per level | 1.5% | bank 0.50%, tracker 0.80%, top 1.83% | signoff-1 (bank, top); checks/figures.tcl on finish-1 (tracker) |
+| SLVT share | at most 35% (30% in the base) | bank 0.9%, tracker 13.0%, top 1.1% | finish-2 (bank), finish-1 (tracker), finish-3 (top) |
+| static IR drop per level | 1.5% | bank 0.50%, tracker 0.80%, top 1.83% | signoff-1 (bank, top on finish-2); checks/figures.tcl on finish-1 (tracker) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.8%, tracker 50.8% (checks/figures.tcl); both outlines kept | finish-2 (bank), finish-1 (tracker) |
 | cells | about 112,000 | 171,113 at synthesis (bank 27,738 x 4, tracker 46,102, top 14,059) | synthesis of the committed RTL |
 
@@ -79,8 +80,8 @@ came with the top's registers spread by about 160 ps.
 
 Endpoints with less than 38 ps of setup slack at SS (design review, R9), the
 count for this freeze record: tracker 863 of 18,992 (702 negative, signoff-1
-of the tracker), bank 335 of 10,648 (165 negative, signoff-1 of the bank), top 1,462 of
-11,226 (755 negative, signoff-1 of the top). None at TT or FF at any level.
+of the tracker), bank 335 of 10,648 (165 negative, signoff-1 of the bank), top 1,450 of
+11,226 (749 negative, signoff-2 of the top). None at TT or FF at any level.
 
 The outlines stand as they are (design review, R10): on the final databases
 the bank's utilization is 52.8% against 54% and the tracker's 50.8% against
