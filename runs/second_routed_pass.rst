@@ -294,6 +294,17 @@ sign-off folder when it starts. The top's power check then counted the banks
 without their power: it read 21.9 mW where signoff-1 of the top read 149 mW,
 and static drop 0.52% where signoff-1 read 1.83%. Those two figures of
 signoff-2 are not valid; power, ir and levels were run again alone once the
-bank's run had ended (next section). The top's flat timing and plan figures
+bank's run had ended: ``signoff run signoff/cmc_top.toml --only
+power,ir,levels --record -j 12``, which wrote the power figure to
+runs/signoff.csv again::
+
+    PASS  power        4 of 4 items passed, 428 s
+    FAIL  ir           0 of 2 items passed, 615 s
+            fail drop/VDD: 1.829 % (at most 1.5), 12.8 mV at u_bank1 (312.003, 107.264)
+            fail drop/VSS: 1.8663 % (at most 1.5), 13.1 mV at u_bank3 (556.947, 106.88)
+    OPEN  levels       fail cmc_bank: build/signoff/cmc_bank/report.json says OPEN
+    figures: power_mw=148.98
+
+The top's flat timing and plan figures
 were run on finish-2 and not again on finish-3, which differs from it only in
 the layers of some west-edge pins and the wires to them.

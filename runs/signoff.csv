@@ -35,7 +35,7 @@ cmc_top,exceptions,11
 cmc_top,hold_slack_ns,-0.086658
 cmc_top,max_delays_ns,16.149
 cmc_top,period_ns,1.149
-cmc_top,power_mw,21.8561
+cmc_top,power_mw,148.979
 cmc_top,setup_slack_ns,-0.144042
 cmc_top,synth_cells,14059
 cmc_top,timed_endpoints,22272

@@ -24,8 +24,8 @@ signoff/pending with its figure: at the bank, setup (-98.5 ps) and hold
 (-57.1 ps) at the SRAM write inputs, slew and unbuffered ports; at the
 tracker, setup (-77.3 ps) on the lev\_ paths, hold (-9.7 ps) and unbuffered
 ports; at the top, setup (-144.0 ps) on the line bus into the banks and hold
-(-86.7 ps), the spread of its register tree, slew, unbuffered ports and the 20
-partition scan_in pins in equiv. Flat timing across the levels fails by
+(-86.7 ps), the spread of its register tree, static drop (1.83%), slew,
+unbuffered ports and the 20 partition scan_in pins in equiv. Flat timing across the levels fails by
 -313.4 ps setup and -83.5 ps hold. The RTL is
 frozen (below). The bench passes all ten runs, coverage is above 99% of lines
 at every level, and the mutant bars are met at every level. The design is
@@ -58,7 +58,7 @@ runs/signoff.csv is written by `signoff run --record`.
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (18), tracker 27 (19), top 27 (17) | `signoff run --only design,bench,mutants` at each level; tracker again in signoff-1 |
 | line and branch coverage | 90% | bank 100 / 100%, tracker 99.7 / 99.2%, top 99.8 / 99.6% | `signoff run --only design,coverage` at each level |
 | SLVT share | at most 35% (30% in the base) | bank 0.9%, tracker 13.0%, top 1.1% | finish-2 (bank), finish-1 (tracker), finish-3 (top) |
-| static IR drop per level | 1.5% | bank 0.50%, tracker 0.80%, top 1.83% | signoff-1 (bank, top on finish-2); checks/figures.tcl on finish-1 (tracker) |
+| static IR drop per level | 1.5% | bank 0.50%, tracker 0.80%, top 1.83% | signoff-1 (bank), `--only power,ir,levels` on finish-3 (top); checks/figures.tcl on finish-1 (tracker) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.8%, tracker 50.8% (checks/figures.tcl); both outlines kept | finish-2 (bank), finish-1 (tracker) |
 | cells | about 112,000 | 171,113 at synthesis (bank 27,738 x 4, tracker 46,102, top 14,059) | synthesis of the committed RTL |
 
