@@ -37,12 +37,26 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 set after_global [list [worst_slack_ps max] [worst_slack_ps min]]
 
-# No repair here
-# Setup and hold were repaired after the clock tree with margins of 40 and
-# 6 ps. Repair on these parasitics needs incremental routing of the changed
-# nets, which on the bank disabled the clock nets' spacing rules for
-# congestion and had not ended after 30 minutes, so the margins stand in
-# for it.
+# Repair on global-route parasitics
+# Timing fell by 70 ps or more between the tree and sign-off at every level
+# when nothing repaired after the tree (bank +34.1 ps after the tree, -36.5
+# at global route, -98.5 at sign-off). Slew, capacitance, setup and hold are
+# repaired here, and only the nets that repair changed are routed again.
+# Setup keeps the 40 ps margin of the earlier stages, which is about the
+# 38 ps between the 870 and 900 MHz periods at SS. The clock nets keep the
+# tree's routes.
+global_route -start_incremental
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $scan_controls
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
+repair_hold 6
+legalize $build/5_grt_failed.odb
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+set after_repair [list [worst_slack_ps max] [worst_slack_ps min]]
+
 global_connect
 write_db $build/5_grt.odb
 
@@ -51,6 +65,8 @@ set report [open $build/reports/grt.txt w]
 puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "after global route: worst setup [lindex $after_global 0] ps, worst hold [lindex $after_global 1] ps"
+puts $report "after repair: worst setup [lindex $after_repair 0] ps, worst hold [lindex $after_repair 1] ps"
+puts $report "endpoints under 38 ps of slack [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]]"
 set figures [area_figures]
 puts $report "cells [dict get $figures cells] (without taps)"
 puts $report "utilization [format %.1f [dict get $figures utilization]] %"
