@@ -57,18 +57,17 @@ DATABASE_cts := 5_cts.odb
 DATABASE_grt := 5_grt.odb
 DATABASE_route := 6_route.odb
 DATABASE_finish := 6_final.odb
-# Hold ECO on the routed database (flow/eco.tcl). It is not yet a step on
-# the way to finish: no landed layout has been through it.
-DATABASE_eco := 6_eco.odb
-FROM_eco := route
-SCRIPTS_eco := flow/corners.tcl
+# Repair on the routed database with extracted parasitics
+DATABASE_repair := 6_repair.odb
+FROM_repair := route
+SCRIPTS_repair := flow/corners.tcl
 FROM_floorplan := synth
 FROM_pdn := floorplan
 FROM_place := pdn
 FROM_cts := place
 FROM_grt := cts
 FROM_route := grt
-FROM_finish := route
+FROM_finish := repair
 SCRIPTS_place := $(wildcard flow/scan*.tcl)
 SCRIPTS_cts := flow/corners.tcl
 SCRIPTS_grt := flow/corners.tcl
@@ -130,10 +129,10 @@ abstract-$(1): $(ABSTRACT_FROM)-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) finish eco,$(eval $(call physical_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) repair finish,$(eval $(call physical_rule,$(level),$(stage)))))
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
-.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) finish eco,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) repair finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -180,14 +179,32 @@ endif
 include checks/checks.mk
 
 # Checks on every landing
+# The levels run side by side. The outline check floorplans the top on the
+# partitions' placed views.
 CI_OUT := $(BUILD_DIR)/signoff/ci
-ci: place-cmc_bank check-cmc_bank check-fault-cmc_bank synth-cmc_tracker synth-cmc_top
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/$$level || exit 1; \
-	done
+CI_PARTS := ci-cmc_bank ci-cmc_tracker ci-cmc_top ci-outline
+ci:
+	$(MAKE) --no-print-directory -j4 ABSTRACT_FROM=place $(CI_PARTS)
+
+ci-cmc_bank: place-cmc_bank check-cmc_bank check-fault-cmc_bank
+	signoff run signoff/cmc_bank.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/cmc_bank
 	signoff run signoff/cmc_bank.toml --early $(BUILD_DIR)/cmc_bank/4_place.odb --out $(CI_OUT)/cmc_bank.early
+
+ci-cmc_tracker: synth-cmc_tracker
+	signoff run signoff/cmc_tracker.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/cmc_tracker
 	signoff run signoff/cmc_tracker.toml --early $(BUILD_DIR)/cmc_tracker/1_synth.v --out $(CI_OUT)/cmc_tracker.early
+
+ci-cmc_top: synth-cmc_top
+	signoff run signoff/cmc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/cmc_top
 	signoff run signoff/cmc_top.toml --early $(BUILD_DIR)/cmc_top/1_synth.v --out $(CI_OUT)/cmc_top.early
+
+ci-outline: check-outline
+	$(call stage_env,cmc_bank) $(OPENROAD) tests/cases/outline_square_die.tcl
+
+# Outline of the top, on its floorplan
+check-outline: floorplan-cmc_top
+	$(call stage_env,cmc_top) $(OPENROAD) flow/check_outline.tcl
+.PHONY: $(CI_PARTS) check-outline
 
 # Release sign-off: every level to GDS and the partitions' views, the
 # sign-off command at each level, then the project's own checks. The command

@@ -24,7 +24,8 @@ flat_env = env $(check_netlists) CORE_PERIOD=$(CORE_PERIOD) CLOCK_TREE_BUILT=$(C
   SPEF_cmc_tracker=$(call check_stem,cmc_tracker)_$(1).spef
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
-CHECK_TARGETS := check-flat $(foreach check,xsim scan figures,$(addprefix check-$(check)-,$(CHECK_LEVELS)))
+CHECK_TARGETS := check-flat $(foreach check,xsim scan figures,$(addprefix check-$(check)-,$(CHECK_LEVELS))) \
+  $(addprefix check-congestion-,$(CHECK_PARTITIONS))
 .PHONY: check-own check-fault-own $(CHECK_TARGETS) $(addprefix check-views-,$(CHECK_LEVELS))
 
 check-own:
@@ -64,6 +65,15 @@ check-views-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
 
+# Detour and track usage at a partition's SRAM pin edges, on its global route
+define check_congestion_rule
+check-congestion-$(1):
+	env LEVEL=$(1) BUILD=$(CHECK_BUILD)/$(1) THREADS=$(THREADS) \
+	  openroad -exit -no_init -threads $(THREADS) checks/pin_congestion.tcl
+endef
+$(foreach partition,$(CHECK_PARTITIONS),$(eval $(call check_congestion_rule,$(partition))))
+.PHONY: $(addprefix check-congestion-,$(CHECK_PARTITIONS))
+
 # The top's figures read the partitions' figures, so check-own runs those
 # first. A partition that fails its figures still gives the top its report.
 
@@ -81,4 +91,6 @@ check-fault-own: $(CELL_MODELS)/asap7_cells_R.v
 	  CHECK_OUT=$(FAULT_DIR)/scan_skipped_flop python3 tests/cases/scan_skipped_flop.py || failed=1; \
 	$(call check_openroad_env,cmc_bank) CHECK_OUT=$(FAULT_DIR)/figures_slvt_share CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) openroad -exit -no_init -threads $(THREADS) tests/cases/figures_slvt_share.tcl || failed=1; \
+	env LEVEL=cmc_bank BUILD=$(CHECK_BUILD)/cmc_bank THREADS=$(THREADS) CHECK_OUT=$(FAULT_DIR)/pin_congestion_no_guides \
+	  openroad -exit -no_init -threads $(THREADS) tests/cases/pin_congestion_no_guides.tcl || failed=1; \
 	exit $$failed

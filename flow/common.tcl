@@ -33,13 +33,19 @@ set chain_count [dict get $plan $level chains]
 set utilization_target [dict get $plan $level utilization]
 set partitions {cmc_bank cmc_tracker}
 
+# Growth of the standard-cell area from the synthesized netlist to the final
+# database, for sizing the partitions: scan, repair, the clock tree, hold
+# buffers and port buffers. The bank grew 1.27 times in its second pass and
+# the tracker 1.35 times in its first, which missed setup by 118 ps; the
+# repair after global routing and the port buffers add about 3% since.
+set cell_growth 1.31
+
 # Partition row height in rows of 0.27 um
-# 560 rows (151.2 um) rather than the 500 that the data and tag macros need.
-# At 500 rows the 4.2 um between a bank's tag macro and its data macros
-# overflowed in global routing, and the die came out 3.3 to 1. At 560 the
-# banks keep their utilization band, their widths stay above the macros'
-# least, and the die is about 2.7 to 1.
-set partition_rows 560
+# 580 rows (156.6 um) gives a die of about 2.5 to 1 with the banks and the
+# tracker at their planned utilization (the outline is derived in the
+# specification). At 500 rows the 4.2 um between a bank's tag macro and its
+# data macros overflowed in global routing.
+set partition_rows 580
 
 # Pin sides, first match wins
 set pin_sides [dict create \

@@ -1,7 +1,7 @@
 # Fill, final database, netlist, parasitics, GDS and picture
 source [file join [pwd] flow common.tcl]
 
-read_db $build/6_route.odb
+read_db $build/6_repair.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 

@@ -28,35 +28,43 @@ set data_macros [lmap entry [lsort -dictionary -index 0 $data_macros] {lindex $e
 set tag_macro [lindex $tag_macros 0]
 
 # Outline
-# The partition row holds the beat macros on the north core edge and the tag
-# macro on the south one, with rows between them. The width gives the planned
-# utilization to the first placed cell area grown by 1.2 for the clock tree,
-# repair and hold buffers.
+# The partition row holds the beat macros along the north core edge and the
+# tag macro on the south one, with rows between them. The width gives the
+# planned utilization to the final cell area that the netlist grows to
+# (cell_growth in flow/common.tcl). The macros block their halos too, except
+# where a halo lies outside the core: west of beat 0, east of beat 3 and
+# south of the tag macro.
 set core_height [expr {$partition_rows * $row}]
-set first_placed_area [expr {$netlist_area * 1.15}]
-set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
-# The beat macro channels are 22 um. At 14 um, global routing after the clock
-# tree still overflowed 235 gcell edges at the channel mouths, where the 256
-# line_data pins of each channel and their hold buffers meet the macro pins.
-# At 20 um, with an 18 um gap between beats 1 and 2, global routing was clean
-# but placement reached 40.1% utilization against a band of 43.5 to 50%, so
-# the gap is closed and the channels take 2 um of it each.
-set channel 22.0
-set macro_footprint [expr {
-  4 * ($data_width + $macro_halo) * ($data_height + $macro_halo) +
+set free_area [expr {$cell_growth * $netlist_area / ($utilization_target / 100.0)}]
+set blocked_area [expr {
+  2 * ($data_width + $macro_halo) * ($data_height + 2 * $macro_halo) +
+  2 * ($data_width + 2 * $macro_halo) * ($data_height + 2 * $macro_halo) +
   ($tag_width + 2 * $macro_halo) * ($tag_height + $macro_halo)}]
-set core_width [expr {($free_area + $macro_footprint) / $core_height}]
+set core_width [expr {($free_area + $blocked_area) / $core_height}]
 
-# The backs of beats 1 and 2 face each other. The gap between them either
-# holds a full row with its taps or is closed, with the two halos touching.
-# The backs carry no pins, so a narrow gap would hold only logic far from
-# every pin.
-set middle [expr {$core_width - 4 * $data_width - 2 * $channel}]
-set middle_min [expr {14.0 + 2 * $macro_halo}]
-if {$middle < $middle_min} { set middle [expr {2 * $macro_halo}] }
-set middle [expr {ceil($middle / $site) * $site}]
+# The backs of beats 1 and 2 face each other with their halos touching,
+# since the backs carry no pins, and the two macro channels take the rest of
+# the width. A channel needs 16 um: at 14 um global routing after the clock
+# tree overflowed 235 gcell edges at the channel mouths, where the line_data
+# pins and their hold buffers then met the macro pins. Those pins now spread
+# along the north edge above a strip of rows. Over 22 um, a full row with its
+# taps opens between beats 1 and 2 instead.
+set middle [expr {2 * $macro_halo}]
+set channel [expr {($core_width - 4 * $data_width - $middle) / 2.0}]
+if {$channel > 22.0} {
+  set opening [expr {$core_width - 4 * $data_width - 44.0}]
+  if {$opening >= 14.0 + 2 * $macro_halo} {
+    set middle [expr {ceil($opening / $site) * $site}]
+    set channel 22.0
+  }
+}
+if {$channel < 16.0} {
+  error [format "macro channels of %.1f um at %.1f um of core width; at least 16 um needed" $channel $core_width]
+}
+set channel [expr {floor($channel / $site) * $site}]
 set core_width [expr {4 * $data_width + 2 * $channel + $middle}]
 set core_width [expr {ceil($core_width / $site) * $site}]
+puts [format "outline: core %.3f by %.3f um, channels %.3f um, middle %.3f um" $core_width $core_height $channel $middle]
 
 initialize_floorplan \
   -site asap7sc7p5t \

@@ -17,10 +17,11 @@ set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set partition_height [microns [expr {max([[$tracker getMaster] getHeight], [[[lindex $banks 0] getMaster] getHeight])}]]
 
 # Outline
-# The south strip (126 rows, 34 um) holds the crossbar registers under each
-# bank and the AHB logic at its west end, and carries about 740 wires east
-# and west beside them. The north strip (111 rows, 30 um) holds the line
-# buffer and carries the 512-bit bus and lev_. The core spans the die's
+# The south strip (148 rows, 40 um) holds the AHB logic, registers and
+# counters at its west end, and carries about 860 wires east of the tracker:
+# the four banks' requests (604) and their results and events. The north
+# strip (111 rows, 30 um) holds the line buffer and its bus registers and
+# carries a 512-bit bus each way and lev_. The core spans the die's
 # width and leaves 1.08 um at the top and bottom for the rails.
 #
 # An 8.1 um west strip lies between the die's west edge and the tracker.
@@ -31,7 +32,7 @@ set partition_height [microns [expr {max([[$tracker getMaster] getHeight], [[[li
 # The strip's rows hold that gate, and the trace and trigger pins cross it
 # in stubs on their own layers.
 set margin 1.08
-set south_strip [expr {126 * $row}]
+set south_strip [expr {148 * $row}]
 set north_strip [expr {111 * $row}]
 set channel [expr {100 * $site}]
 set west_strip [expr {150 * $site}]

@@ -16,13 +16,12 @@ set log_height [microns [[$log_macro getMaster] getHeight]]
 
 # Outline
 # The tracker stands as tall as a bank in the partition row. Its width gives
-# the planned utilization to the first placed cell area grown by 1.2, as for
-# the bank.
+# the planned utilization to the final cell area, as for the bank. The log
+# macro stands on the south core edge, so its halo blocks rows on three sides.
 set core_height [expr {$partition_rows * $row}]
-set first_placed_area [expr {$netlist_area * 1.15}]
-set free_area [expr {1.2 * $first_placed_area / ($utilization_target / 100.0)}]
-set macro_footprint [expr {($log_width + $macro_halo) * ($log_height + $macro_halo)}]
-set core_width [expr {ceil(($free_area + $macro_footprint) / $core_height / $site) * $site}]
+set free_area [expr {$cell_growth * $netlist_area / ($utilization_target / 100.0)}]
+set blocked_area [expr {($log_width + 2 * $macro_halo) * ($log_height + $macro_halo)}]
+set core_width [expr {ceil(($free_area + $blocked_area) / $core_height / $site) * $site}]
 
 initialize_floorplan \
   -site asap7sc7p5t \
@@ -43,8 +42,8 @@ place_pin_row [ports_matching {trig_*}] west [expr {$core_top - 7.0}] [expr {$co
 place_pin_row [ports_matching {lev_* iss_lev_*}] north [expr {$margin + 0.5 * $core_width}] [expr {$margin + 0.75 * $core_width}] {M5 M3}
 
 # South edge from the west: register bus and events towards the AHB end of
-# the south strip, clock and scan, bank results, then the issue lanes that
-# run east to the crossbar registers
+# the south strip, clock and scan, bank results, then the banks' requests,
+# which run east to the banks' E2 registers
 set south_groups [list \
   [ports_matching {csr_* evt_*}] \
   [ports_matching {clk rst_n scan_en scan_in* scan_out*}] \

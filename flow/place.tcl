@@ -29,6 +29,15 @@ foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
 # then held again for timing repair.
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
+
+# Port buffers
+# Every input port but the clocks drives one buffer and every output port is
+# driven by one, so that a port's load and drive do not depend on the logic
+# behind it. buffer_ports skips ports under case analysis, so this runs while
+# the scan controls are free, and it needs parasitics for the netlist as scan
+# insertion left it.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $scan_controls
