@@ -15,10 +15,10 @@
   "rtl/cmc_bridge_core.sv",
   "rtl/cmc_clock_gate.sv",
   "rtl/cmc_counters.sv",
-  "rtl/cmc_crossbar.sv",
   "rtl/cmc_line_buffer.sv",
   "rtl/cmc_registers.sv",
   "rtl/cmc_reset.sv",
+  "rtl/cmc_scan_links.sv",
   "rtl/cmc_sram_data.sv",
   "rtl/cmc_sram_log.sv",
   "rtl/cmc_sram_tag.sv",

@@ -89,6 +89,7 @@ check-fault-own: $(CELL_MODELS)/asap7_cells_R.v
 	  python3 tests/cases/xsim_open_control.py || failed=1; \
 	$(call check_sim_env,cmc_bank) SCAN_REPORT=$(CHECK_BUILD)/cmc_bank/reports/scan_chains.txt \
 	  CHECK_OUT=$(FAULT_DIR)/scan_skipped_flop python3 tests/cases/scan_skipped_flop.py || failed=1; \
+	tclsh tests/cases/scan_plan_latch_end.tcl || failed=1; \
 	$(call check_openroad_env,cmc_bank) CHECK_OUT=$(FAULT_DIR)/figures_slvt_share CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) openroad -exit -no_init -threads $(THREADS) tests/cases/figures_slvt_share.tcl || failed=1; \
 	env LEVEL=cmc_bank BUILD=$(CHECK_BUILD)/cmc_bank THREADS=$(THREADS) CHECK_OUT=$(FAULT_DIR)/pin_congestion_no_guides \

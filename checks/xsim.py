@@ -15,7 +15,7 @@ from gatesim import CheckError
 CONTROL_OUTPUTS = {
     "cmc_bank": ["rsp_valid", "evt_hit", "evt_miss", "evt_fill", "evt_evict", "evt_ecc"],
     "cmc_tracker": ["trace_ready", "trig_mismatch", "trig_stop", "trig_summary",
-                    "iss_cmd0", "iss_cmd1", "iss_cmd2", "iss_cmd3", "iss_lev_take", "iss_lev_drop",
+                    "iss_valid0", "iss_valid1", "iss_valid2", "iss_valid3", "iss_lev_take", "iss_lev_drop",
                     "csr_ack", "csr_error", "evt_access", "evt_mismatch", "evt_log_dropped"],
     "cmc_top": ["trace_ready", "line_ready", "trig_mismatch", "trig_stop", "trig_summary",
                 "ahb_hreadyout", "ahb_hresp"],

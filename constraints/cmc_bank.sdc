@@ -35,20 +35,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Requests and reset
-# The crossbar register sits in the south strip right under the bank, so a
-# request arrives after its clock-to-output, about 30 um of wire and the skew
-# to the top (about 120 ps). 20% leaves the bank 884 ps to the tag macro and
-# the request flops. The reset comes from its distribution flop beside the
-# bank and fans out inside.
-input_budget $core $core_period 20 [port_list req_* rst_n]
+# A request comes straight from the tracker's issue register, which sits at
+# the west end, through up to 450 um of repeated wire along the south strip
+# for bank 3 (about 290 ps at 65 ps per 100 um) and the skew to the top. The
+# tracker keeps 20% for its clock-to-output and its own wire, and 55% at
+# the pin leaves the bank 517 ps into its E2 register. The reset comes from
+# its distribution flop beside the bank and fans out inside.
+input_budget $core $core_period 55 [port_list req_*]
+input_budget $core $core_period 20 [port_list rst_n]
 
 # Line data
-# The line buffer's 4:1 mux in the north strip drives one bus to all four
-# banks: index flop, select fan-out to 512 muxes, mux and up to 260 um of
-# repeated wire at 65 ps per 100 um come to about 380 ps with skew. 60% leaves
-# the bank 425 ps from its north-edge pins to the line data register in the
-# channel below them.
-input_budget $core $core_period 60 [port_list line_data*]
+# The line buffer's bus registers in the north strip drive the banks: a
+# clock-to-output and up to 260 um of repeated wire at 65 ps per 100 um come
+# to about 300 ps with skew. 35% leaves the bank 747 ps from its north-edge
+# pins to the E4 line register.
+input_budget $core $core_period 35 [port_list line_data*]
 
 # Results and events
 # These go from the result register to the tracker's merge and to the

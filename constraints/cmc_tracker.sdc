@@ -40,13 +40,15 @@ input_budget $core $core_period 67 [port_list trace_valid* trace_record*]
 output_budget $core $core_period 70 [port_list trace_ready]
 output_budget $core $core_period 52 [port_list trig_*]
 
-# Issue lanes
-# The issue register drives the crossbar registers along the south strip,
-# up to 400 um east for bank 3, through the 3:1 lane mux: about 360 ps with
-# skew at 65 ps per 100 um of repeated wire. The line buffer's head pointer
-# in the north strip is about 250 um away. 65% gives the top 747 ps and
-# leaves the tracker 367 ps from its issue flops to its south-edge pins.
-output_budget $core $core_period 65 [port_list iss_*]
+# Issue requests
+# Each bank's request leaves the issue register on its own port, steered
+# inside the tracker, and runs along the south strip to the bank's E2
+# register, up to 450 um east for bank 3 (about 290 ps with skew at 65 ps
+# per 100 um). The bank keeps 45% of the period from its pin. 80% leaves the
+# tracker 230 ps from its issue flops to its south-edge pins. iss_lev_take
+# and iss_lev_bank run about 250 um to the line buffer's head pointer in the
+# north strip under the same budget.
+output_budget $core $core_period 80 [port_list iss_*]
 
 # Line buffer head
 # lev_ comes from the head mux in the north strip, about 300 um east: head

@@ -34,10 +34,10 @@
    "rtl/cmc_bridge_ahb.sv",
    "rtl/cmc_bridge_core.sv",
    "rtl/cmc_counters.sv",
-   "rtl/cmc_crossbar.sv",
    "rtl/cmc_line_buffer.sv",
    "rtl/cmc_registers.sv",
    "rtl/cmc_reset.sv",
+   "rtl/cmc_scan_links.sv",
    "rtl/cmc_sram_log.sv",
    "rtl/cmc_sync.sv",
    "rtl/cmc_sync_reset.sv",

@@ -5,7 +5,9 @@ Design review
 The plan of orpiment-cmc was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it (R1 to
 R12). A second review of the revised plan found S1 to S3 and S9 to S10, and S4 to S6
-came up while the specification was written. Each row gives the failing case, its
+came up while the specification was written. T1 to T5 come from the review of
+the RTL round after the first routed passes (line bus register, per-bank
+requests, macro input registers, in-flight depth). Each row gives the failing case, its
 severity, the fix or the reason for none, and the testbench run or flow run
 that covers it. Sections named in the fix column are those of the
 specification, and a testbench run is named by its +test argument.
@@ -233,6 +235,81 @@ specification, and a testbench run is named by its +test argument.
        and fills in the bench, against 13).
      - +test=review, case (e), outcomes reported both ways in one bank and
        stores reported with another way
+   * - T1
+     - ECC_INJECT is armed and one slot sends a FILL to bank 2 and an ACCESS
+       to bank 3. With requests steered in the tracker (iss_req0 to iss_req3),
+       the registers lose the iss_cmd and lane op bits from which they pick the
+       one FILL. Rewired to the per-bank requests, req_inj\_ of crossbar 3
+       still depends on the op bits of banks 0 to 2 through the west end and
+       back, so the far crossbar is not a plain capture. The reset check's port list still names
+       iss_cmd0 to iss_cmd3 and fails on the new netlist.
+     - moderate
+     - A FILL goes only on the operation lane, so at most one per slot
+       (asserted). The registers send their armed fields as flops to every
+       bank, which captures them with its request in its E2 register. The bank already uses
+       them only in a FILL's row write. The registers disarm on any per-bank
+       valid with op FILL, and a register write in the same slot still wins.
+       The per-bank valid is reset and replaces iss_cmd in the check's list.
+     - +test=ecc (armed bit clear after the fill, flips seen once), the
+       four-state reset check, flat timing
+   * - T2
+     - A FILL to set 5 of bank 3. The tag macro's ce, we and addr come straight
+       from req_valid, req_op and req_set, and its write data from req_inj\_,
+       all driven by the top's crossbar register on the top's clock tree. The
+       bank's tree can't give the tag macro that register's node, and the
+       second routed pass put the port registers in u_bank2 and u_bank3 78.2
+       and 88.3 ps before the top's port registers at WC.
+     - moderate
+     - The E2 capture register moves into the bank as its input register, on
+       the tag macro's node, once the crossbar is a plain capture. The top
+       keeps wires and repeaters only, and every bank input still meets a flop
+       or macro pin first.
+     - bank sign-off slack at the tag macro pins, flat timing
+   * - T3
+     - A STORE to beat 2 of line A in set 5, then a LOAD of beat 0. At the
+       store's E7 its merged beat is written straight into macro 2 from the E6
+       flops (forward compare of set and way, 128-bit forward mux, beat select,
+       byte merge, pending and write-data muxes) and from the macros' own
+       rd_out. These flops are on the free tree already, so running every
+       driver ungated changes nothing on this path, and clocking the macro at
+       the drivers' node removes the late SRAM clock that cts-10 chose (460.4
+       ps against a driver mean of 439.9 ps at SS). The worst setup path
+       (-98.5 ps from e6_addr[1] to the beat-2 macro's wd_in[28]) gets worse.
+     - serious
+     - The forward match is computed at E5 against the buffer's next set, way
+       and valid and registered at E6, so only muxes and the merge remain in
+       front of wd_in. The SRAM clock stays late for setup and hold at wd_in
+       is repaired with delay cells.
+     - bank sign-off slack (setup/func/SS at wd_in), +test=review case R5
+   * - T4
+     - Stores to beat 1 of lines A and B of one set, two slots apart (the
+       stated one per two cycles). With a register stage in front of every
+       macro input, A reads at its E7 and its merged beat passes the new
+       stage at E8 and writes the macro at E9, the edge at which B reads. B
+       waits one more slot, one store per three cycles. The result moves to
+       E8 and the trigger to E9, and results come seven edges after issue,
+       where the tracker frees HIT-class entries at six.
+     - serious
+     - The stage is not used. T2 and T3 settle the macro inputs without a
+       cycle.
+     - +test=review case R5, +test=workload single-bank and latency phases
+   * - T5
+     - 171,113 cells at synthesis, of which the four banks are 110,952
+       (27,738 each), the tracker 46,102 and the top 14,059. A 16-entry table
+       changes only the tracker, by about 8,000 cells by the earlier estimate,
+       so about 163,000. No depth from 16 to 48 reaches 112,000, since the banks
+       alone come within 1,048 cells of it. The emulated cache model keeps up
+       to 32 missed accesses waiting (its default, and a literal 32 after the
+       overflow case), so random traffic against 16 entries runs into the
+       256-cycle wait and OVERFLOW.
+     - moderate
+     - None through the table. The depth is 16, the nearest the estimate, and
+       the specification's cell counts per level are corrected from synthesis.
+       The model's waiting limit follows IN_FLIGHT_DEPTH, the table depth and
+       the integration notes' contract say 16, and the killed-entry case is
+       rewritten for entries 0 to 15.
+     - synthesis cell counts in the runs table, +test=records and
+       +test=traffic at 16 entries (not run)
 
 The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
 48 nm pin pitch, and the other macros have 288 nm.

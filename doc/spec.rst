@@ -242,7 +242,7 @@ heads show a record in that cycle, the older one is taken.
 In-flight table
 ---------------
 
-The in-flight table has IN_FLIGHT_DEPTH entries (32). A LOAD or STORE that is
+The in-flight table has IN_FLIGHT_DEPTH entries (16). A LOAD or STORE that is
 reported as a miss takes an entry when it issues: its line address, the way it
 reports as victim, kind, beat, byte in beat, size, data and stamp. The table is
 searched by line address at every issue.
@@ -337,8 +337,9 @@ record is accepted (E0).
 edge  level        register and the work before it
 ====  ===========  ==============================================================
 E0    tracker      trace input register (a line record: its line buffer entry)
-E1    tracker      decode, stamp order, in-flight search, bank schedule, issue
-E2    top          crossbar register under each bank
+E1    tracker      decode, stamp order, in-flight search, bank schedule, request
+                   register of each bank
+E2    bank         input register, captured from the tracker's request register
 E3    bank         tag macro address; request fields registered
 E4    bank         corrected row; line data register for a fill or eviction
 E5    bank         compare: hit, way, victim, writeback, state, PLRU, line state
@@ -349,6 +350,11 @@ E8    tracker      merge into trigger register and log queue
 
 A record that meets no contention is accepted at E0 and raises its trigger at
 E8, 8 cycles later, against the bound of 9.
+
+Nothing but wire and repeaters lies between the tracker's request registers and
+the banks' input registers. In the same way the line buffer loads the data of
+a fill or eviction into its two line bus registers at E3, from the entry that
+its E2 select names, and the bank samples the bus at E4.
 
 A line or PLRU update is seen by the next slot's access to the same set: a fill
 writes the tag row at its own E3, so the access in the next slot reads the new
@@ -467,6 +473,16 @@ Bank details
 - ECC_INJ bits A and B naming the same bit flip it once. Bit numbers 41 to 63
   flip nothing.
 - The data macro address is {set, way}, with the set in bits 7:2.
+- Every register that drives a macro pin through logic runs on the ungated
+  clock and holds its value with a load enable instead of a clock gate, so the
+  layout can clock each macro from the same tree node as its drivers. These are
+  the E2 input register, the line register at E5, the four write buffers, the
+  previous slot's beat and the fill-row entries. Only the line data registers
+  at E4 and E6, which reach no macro, are behind clock gates.
+- The write buffer's match with a slot's set and way is computed one cycle
+  early, at E5, against the buffer as it will stand at E6, and registered. The
+  path from the E6 registers into a macro's write data then holds only the
+  byte merge and muxes.
 
 Tracker details
 ---------------
@@ -475,7 +491,11 @@ Tracker details
   high while at most two records are held. A lane-1 record sent alone takes the
   first free slot, and req_src names the lane on which the record arrived.
 - The oldest record issues on lane 0, the next on lane 1, and line and data
-  operations on the operation lane. A trace record pairs with a following line
+  operations on the operation lane. Each bank's request register takes one of
+  the three lanes. The lane is picked from the stamp order and the banks of the
+  heads alone, so the in-flight search and the mirrors decide only the valid.
+  A FILL uses the operation lane, so at most one FILL issues per cycle. A trace
+  record pairs with a following line
   event, and two trace records pair when they go to different banks. A line
   event pairs with a following trace record only when it is an eviction and
   the record takes no table entry.
@@ -587,7 +607,8 @@ req_inj_a[6:0]       in     bit 6 enables, bits 5:0 give the code word bit
 req_inj_b[6:0]       in     a second bit
 line_data[511:0]     in     line buffer bus, taken at E4 of a FILL or EVICT
 rsp_valid            out    a result (E7)
-rsp_class[11:0]      out    class mask, bit k-1 for class k
+rsp_class[7:0]       out    classes HIT to FILL, bit k-1 for class k
+rsp_ecc              out    class ECC
 rsp_stamp[15:0]      out    stamp
 rsp_src[1:0]         out    source
 rsp_addr[29:0]       out    {tag[23:0], set}, so addr[37:8]
@@ -602,15 +623,18 @@ scan_out[3:0]        out    scan chain outputs
 ===================  =====  ====================================================
 
 All evt\_ outputs are one-cycle pulses at E7 with the result. rsp_valid is 1 for
-every operation that was issued, with rsp_class 0 when it matched. A
-FILL_READ gives no result.
+every operation that was issued, with rsp_class and rsp_ecc 0 when it matched.
+A FILL_READ gives no result. When rsp_ecc is 1, rsp_class is 0. The classes
+MALFORMED, STAMP and OVERFLOW are raised only by the tracker, so the bank has
+no output for them.
 
 cmc_tracker
 -----------
 
-The tracker sends two decoded access lanes and one operation lane, and a
-command for each bank that picks one of them. The crossbar registers in the top
-take the picked lane for each bank.
+The tracker sends one request to each bank from its request register, with a
+valid. The request holds the bank's req_op to req_rep_state fields, and the top
+connects it to the bank by wire. The bank's class mask is rebuilt from rsp_class
+(HIT to FILL) and rsp_ecc (ECC). The other three classes are the tracker's own.
 
 =========================  =====  =============================================
 port                       dir    use
@@ -622,11 +646,10 @@ trace_ready                out    ready flop (the top gates it with rst_n)
 trig_mismatch              out    trigger register
 trig_stop                  out    trigger register
 trig_summary[7:0]          out    trigger register
-iss_cmd0[1:0] to           out    for each bank: 0 none, 1 lane 0, 2 lane 1,
-iss_cmd3[1:0]                     3 operation lane
-iss_l0_*, iss_l1_*         out    access lanes: the bank request fields from
-                                  req_op to req_rep_state (without req_inj)
-iss_op_*                   out    operation lane: the same fields
+iss_valid0 to iss_valid3   out    a request to that bank in this slot
+iss_request0[149:0] to     out    that bank's request: req_op in bits
+iss_request3[149:0]               149:147 down to req_rep_state in bits 3:0,
+                                  in the order of the bank's ports
 iss_lev_take               out    the line buffer's head was issued
 iss_lev_bank[1:0]          out    bank of that line operation
 iss_lev_drop               out    with iss_lev_take: the head is dropped, not
@@ -636,7 +659,8 @@ lev_kind                   in     0 fill, 1 eviction
 lev_addr[47:6]             in     line address
 lev_way[1:0]               in     way
 lev_stamp[15:0]            in     stamp
-rsp0_* to rsp3_*           in     bank results (rsp_valid to rsp_addr)
+rsp0_* to rsp3_*           in     bank results (rsp_valid, rsp_class[7:0],
+                                  rsp_ecc, rsp_stamp, rsp_src, rsp_addr)
 csr_valid                  in     register request (pulse)
 csr_write                  in     write
 csr_addr[5:0]              in     word address (haddr[7:2])
@@ -658,12 +682,43 @@ was the head when it issued.
 cmc_top
 -------
 
-The top holds the line buffer (four entries), the crossbar and its registers
-under each bank, the line data bus, the AHB-Lite slave and bridge, the ID and
-ECC_INJECT registers, the event counters, the reset synchronizers and
-distribution flops, the ready gates, and the scan ports. The ECC injection
-fields go into the next FILL that passes the crossbar, and that FILL disarms
-the register.
+The top holds the line buffer (four entries) with its two line bus registers,
+the request wires from the tracker to the banks, the AHB-Lite slave and bridge,
+the ID and ECC_INJECT registers, the event counters, the reset synchronizers
+and distribution flops, the ready gates, and the scan ports. The ECC injection
+fields go to every bank from flops and are 0 unless ECC_INJECT is armed. The
+next FILL that the tracker sends to any bank applies them and disarms the
+register.
+
+The line bus registers hold 512 bits each. One is placed beside banks 0 and 1
+and drives their line_data, the other beside banks 2 and 3. Both load on a
+clock gate enabled by any bit of the E2 select, so they hold the last line
+between operations.
+
+Cell counts
+-----------
+
+The first plan put the block at about 112,000 cells: 20,000 for a bank, 22,000
+for the tracker and 10,000 for the top. A bank comes to about 29,500 instead,
+because each of its 5,093 flops is a cell, its two 512-bit line registers and
+the 128-bit merge, compare and forward paths of four beats map into several
+thousand muxes and gates, and the 1,404 register bits that drive the macros on
+the ungated clock hold their value through a mux each. The four banks alone
+therefore exceed the whole estimate, and no in-flight depth from 16 to 48 can
+reach it. The planned counts are the measured ones below, and IN_FLIGHT_DEPTH is
+16, the allowed depth nearest the estimate.
+
+=========  =========  ==========  ================================================
+level      instances  cells       run
+=========  =========  ==========  ================================================
+bank       4          29,476      make synth-cmc_bank, E2 register in the bank and
+                                  macro drivers on the ungated clock
+tracker    1          35,504      make synth-cmc_tracker, 16 entries and a request
+                                  register per bank
+top        1          13,185      make synth-cmc_top, partitions as black boxes
+                                  and the scan links between them
+block                 166,593     four banks, the tracker and the top
+=========  =========  ==========  ================================================
 
 Clocks and modes
 ================
@@ -773,8 +828,7 @@ synchronizers sit in the top.
 reset    domain    what the synchronized copy clears
 =======  ========  ==============================================================
 rst_n    core_clk  tracker and banks (through distribution flops), line buffer,
-                   crossbar registers, core half of the bridge, registers,
-                   counters
+                   core half of the bridge, registers, counters
 rst_n    ahb_clk   hclk half of the bridge. It also gives the ERROR response.
 hresetn  ahb_clk   AHB-Lite slave and the hclk half of the bridge
 hresetn  core_clk  core half of the bridge
@@ -848,30 +902,43 @@ at both frequencies.
 Floorplan
 =========
 
-The die is 616.6 by 219.5 um, with the long edges north and south (2.81 to
-1). The partitions form one row between two strips of top logic, with an
-8.1 um west strip between the die's west edge and the tracker.
+The die is 578.3 by 230.9 um, with the long edges north and south (2.5 to 1).
+The partitions form one row between two strips of top logic, with an 8.1 um
+west strip between the die's west edge and the tracker.
 
 ::
 
-      north strip, 30 um: line pins over bank1 and bank2, line buffer,
-                          512-bit line bus, lev_ west to the tracker
+      north strip, 30 um: line pins over bank1 and bank2, line buffer and
+                          its two bus registers, lev_ west to the tracker
     W  +---------+---------+---------+---------+---------+ E
-    e  | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 153.4 um,
+    e  | tracker |  bank0  |  bank1  |  bank2  |  bank3  |  row 158.8 um,
     s  |         |         |         |         |         |  channels of
     t  +---------+---------+---------+---------+---------+  5.4 um
     west strip, 8.1 um: trace and trigger stubs, the trace_ready gate
-      south strip, 34 um: lanes east, crossbar registers under each bank,
+      south strip, 40 um: requests east to each bank,
                           results west, AHB-Lite slave, bridge, registers
                           and counters at the west end, clk at the middle
 
-A partition's core is 560 rows (151.2 um) tall, and 153.4 um with its edge
-margins. A bank stacks its 84 um data macros over its 46.8 um tag macro
-(130.8 um), so 500 rows would do for the macros alone, but at 500 rows the
-4.2 um between the tag macro and the data macros overflowed in global routing
-(see the partition row record in runs/). A bank is 117.1 um wide and the
-tracker 117.3 um. The channels between partitions are 5.4 um and carry only
-wires, since the partitions reach each other through the strips.
+The outline follows from the partitions. Each partition is sized so that its
+standard cells fill its planned share of the rows (54% in a bank, 52% in the
+tracker) once the synthesized cell area has grown 1.31 times. The bank's
+second pass grew 1.27 times from netlist to final database and the tracker's
+first pass 1.35 times, while it missed setup by 118 ps, and the repair after
+global routing and the port buffers add about 3%. The macros and their 2 um
+halos block rows on top of that (8,759 um2 in a bank). For the bank's
+3,724 um2 of synthesized cells this gives 17,784 um2 of core.
+
+The die is 2 x 1.08 + 40.0 + (H + 2.16) + 30.0 um tall for a partition core
+of height H, and 8.1 + W(tracker) + 4 x (W(bank) + 5.4) + 1.08 um wide, where
+each width is the partition's core area over H plus its 2.16 um of margin.
+A ratio of 2.5 puts H at about 157 um, so the partition row is 580 rows
+(156.6 um) tall. A bank is then 115.7 by 158.8 um (18,372 um2), with macro
+channels of 21.3 um, and the tracker 84.7 by 158.8 um. At 500 rows the 4.2 um
+between a bank's tag macro and its data macros overflowed in global routing
+(see the partition row record in runs/). The channels between partitions are
+5.4 um and carry only wires, since the partitions reach each other through
+the strips. The floorplan check in CI holds the die's ratio between 2.4 and
+2.6 to 1.
 
 The west strip holds the gate of trace_ready beside its port, fixed there by
 the floorplan, and the trace and trigger pins cross it in straight stubs to
@@ -883,38 +950,37 @@ the north and south strips (scan hops and scan_en) through the channels: over
 a partition only M7 is free, and the global router gives it no capacity there
 when M7 is the top routing layer (see the top placement record in runs/).
 
-The north strip carries the 512-bit line bus and the 62-bit lev\_ bus east to
-west, 574 wires beside the line buffer's cells. M4 (48 nm pitch) and M6 (64 nm)
-give 36.5 tracks per um, or about 22 at 60% use, so the buses need 26.2 um, and
-the strip is 30 um to leave room for the line buffer's own wiring. By the same
-count the south strip carries about 740 wires beside the tracker and needs
-about 34 um, which is its width (Design review, row S6).
+The north strip carries a 512-bit line bus each way from the line buffer and
+the 62-bit lev\_ bus west, so at most 574 wires pass beside the line buffer's
+cells. M4 (48 nm pitch) and M6 (64 nm) give 36.5 tracks per um, or about 22 at
+60% use, so the buses need 26.2 um, and the strip is 30 um to leave room for
+the line buffer's own wiring. By the same count the south strip carries about
+860 wires east of the tracker, the four banks' requests (604) and their
+results and events, and needs about 39 um, so it is 40 um (148 rows) wide
+(Design review, row S6).
 
 Banks
 -----
 
 In a bank the four data macros stand along the north edge in two facing pairs:
 D0 mirrored (MY), a channel, D1, then D2 mirrored, a channel, D3. The macro pins
-are on the west edge at R0, so every data pin faces a channel of 22 um, which
-holds the beat merge and compare logic for its pair. D1 and D2 stand back to
-back with their halos touching, 4 um apart, since their backs carry no pins.
-The channels were 14 um at first, and global routing after the clock tree
-overflowed at their mouths, where each channel's 256 line_data pins and their
-hold buffers meet the macro pins (see the clock tree record in runs/). At
-20 um, with 18 um of rows between D1 and D2, routing was clean but placement
-reached only 40.1% utilization, so the gap was closed and its width given to
-the channels. The tag macro (33.25 by 46.8 um) sits at the south centre with
-its pins towards the compare logic. Macros are placed R0 or MY, never R90, on
-the manufacturing grid, and the data macros on the 48 nm grid to which the
-placer moves them, just inside the core's north edge.
+are on the west edge at R0, so every data pin faces a channel, which holds the
+beat merge and compare logic for its pair. D1 and D2 stand back to back with
+their halos touching, 4 um apart, since their backs carry no pins. The channels
+take the rest of the bank's width, 21.3 um at present, and must be at least
+16 um: at 14 um global routing after the clock tree overflowed at their
+mouths, where the line_data pins and their hold buffers then met the macro
+pins (see the clock tree record in runs/). Over 22 um, a full row with its taps
+opens between D1 and D2 instead. The data macros stand 7 um (26 rows) below
+the core's north edge, so that a strip of rows runs over them, and the
+line_data pins spread along the whole north edge, beats 0 and 1 over its west
+half and beats 2 and 3 over its east half. The tag macro (33.25 by 46.8 um)
+sits at the south centre with its pins towards the compare logic. Macros are
+placed R0 or MY, never R90, on the manufacturing grid, and the data macros on
+the 48 nm grid to which the placer moves them.
 
-A bank is 117.1 by 153.4 um. Its utilization target of 54% applies to the
-final database, and the outline is to be re-sized once from the first routed
-run.
-
-The line_data pins lie on the bank's north edge over the two channels. 512 pins
-at the M5 pitch of 48 nm take 24.6 um, so the channels must be at least about
-12.5 um wide each, or the pins use M3 as well.
+A bank is 115.7 by 158.8 um. Its utilization target of 54% applies to the
+final database.
 
 Pins
 ----
@@ -1000,12 +1066,10 @@ top. Distances are planned or estimated.
 ==========================  ======================  ======================  ========
 ports                       from                    to                      distance
 ==========================  ======================  ======================  ========
-iss\_                       tracker issue           crossbar register       up to
-                            register (E1)           under each bank (E2)    400 um
-req\_                       crossbar register (E2)  tag macro address and   under
-                                                    request flops (E3)      30 um
-line_data                   line buffer entry       bank line data          up to
-                                                    register (E4)           200 um
+iss\_ to req\_              tracker request         bank input register     up to
+                            register (E1)           (E2)                    400 um
+line_data                   line bus register (E3)  bank line data          up to
+                            beside the bank pair    register (E4)           150 um
 rsp\_, rsp0\_ to rsp3\_     bank result register    merge into the trigger  400 um
                             (E7)                    register (E8), no flop
 lev\_                       line buffer head (E0)   stamp order and         300 um
@@ -1024,11 +1088,10 @@ Utilization
 Utilization is the standard-cell area (logic, flops, buffers, clock tree and
 taps, without fill or decap) over the core area outside the macros and their
 halos. It is measured on the final database of each level by the project's own
-script. The targets are 54% for a bank and 52% for the tracker. The first
-outline takes the first placed cell area times about 1.2, because the clock
-tree, repair and SRAM hold buffers add 8 to 24%. Each of a bank's 816 SRAM
-inputs needs about 50 ps of hold buffering at the fast corner. The outline is
-re-sized once from the first routed run, before the freeze.
+script. The targets are 54% for a bank and 52% for the tracker. The outline
+takes the synthesized cell area times 1.31, because scan, repair, the clock
+tree, hold and port buffers add about 31% (see Floorplan). Each of a bank's
+816 SRAM inputs needs about 50 ps of hold buffering at the fast corner.
 
 Static IR drop
 --------------
@@ -1104,10 +1167,29 @@ cmc_top    8       seven of balanced length joining the 20 partition chains
                    alone
 =========  ======  ==========================================================
 
-A lockup latch (DLLx1) is placed at each hop between partitions, so a chain
-does not depend on the skew between two partitions' trees. The hclk flops have
-a chain of their own, so shift never crosses between the clocks. No chain may
-end on the first stage of a synchronizer. In scan_mode the reset pins bypass the
+The top's RTL joins the partition chains (cmc_scan_links). Each partition chain
+ends in a lockup latch (DLLx1, open while clk is low), so a chain does not depend
+on the skew between two partitions' trees. The chains run west to east, and the
+split below gives the shortest longest chain for the present flop counts (the
+tracker's chains are 1,746 flops and a bank's 1,273). After synthesis the script
+stitches only the top's own flops, from the last latch of each core chain to its
+scan_out, so that every chain ends on one of the top's flops.
+
+=====  ==============================
+chain  partition chains
+=====  ==============================
+0      tracker 0 and 1
+1      tracker 2 and 3, bank0 0
+2      bank0 1 to 3
+3      bank1 0 to 2
+4      bank1 3, bank2 0 and 1
+5      bank2 2 and 3, bank3 0
+6      bank3 1 to 3
+7      none (hclk flops)
+=====  ==============================
+
+The hclk flops have a chain of their own, so shift never crosses between the
+clocks. No chain may end on the first stage of a synchronizer. In scan_mode the reset pins bypass the
 synchronizers and the clock gates are open. A shift simulation through every
 chain is part of the project's own checks.
 

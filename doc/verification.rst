@@ -22,8 +22,9 @@ emulated cache              model/cmc_cache_pkg.sv. A 64 KB, 4-way cache that
                             follows the specification's rules and produces legal
                             traffic: stamps from one counter over both channels,
                             misses that reserve a way, evictions of valid victims
-                            followed by fills, secondary misses, at most 32
-                            missed accesses outstanding, never a PENDING victim,
+                            followed by fills, secondary misses, at most
+                            IN_FLIGHT_DEPTH (16) missed accesses outstanding,
+                            never a PENDING victim,
                             DOWNGRADE and INVALIDATE snoops. Its memory behind
                             the cache gives the fill data and the load data.
 fault injector              Part of the same class. It corrupts chosen fields of
@@ -110,8 +111,9 @@ ecc          ECC_INJ: single errors in a tag bit, a check bit, the overall
              way, each corrected and counted on every read with no trigger;
              bits A and B the same (one flip) and bit numbers above 40 (no
              flip); double errors in check bits and in tag bits of another way,
-             each raising ECC. Then 33 missed loads outstanding against the
-             32-entry table, which must raise OVERFLOW after the wait.
+             each raising ECC. Then one missed load more than the in-flight
+             table holds (17 against 16 entries), which must raise OVERFLOW
+             after the wait.
 log          LOG_POP during mismatch writes, the log filled with 300 mismatches
              (256 logged, the rest LOG_DROPPED), STATUS.log_full, stop held
              until STATUS.stop is written with 1, stop_en off, log_en off.
@@ -234,6 +236,14 @@ in full sets filled newest first, skipped stamps before a fill and before an
 eviction, resets in scan_mode, and checking turned on with a fill as the
 first record.
 
+The killed-entry cases are sized from IN_FLIGHT_DEPTH and place their
+entries by the table's allocation order, which the specification does not
+state: a record alone or on lane 0 takes the lowest free entry of the low
+half, and lane 1 of a pair the lowest of the high half. With 16 entries, a
+round of four pairs of hits reported as misses takes entries 0 to 3 and 8 to
+11, eight held misses then take those, and a second round takes 4 to 7 and
+12 to 15. Another order would move the indices reached, not what is checked.
+
 Protocol model counterexamples
 ------------------------------
 
@@ -280,6 +290,10 @@ FIGURE                      phase and measure
 dual_bank_rate              300 pairs of hits (loads and stores, random sizes),
                             lane 0 and lane 1 always on different banks, banks
                             rotating. 600 records over the bracketed span.
+dual_bank_rate_table_full   100 pairs of hits as above, sent after 16 load
+                            misses (four in each bank) whose fills come only
+                            after the last pair, so every in-flight entry is
+                            held. 200 records over the bracketed span.
 single_bank_rate            100 rounds of load X, store X, load Y, store Y to
                             one beat of bank 0, in pairs. 400 records over the
                             bracketed span.
@@ -300,8 +314,12 @@ mixed_start_ns,             Start and end of 4,000 records of mixed traffic with
 mixed_end_ns                no faults, the window for power activity.
 ==========================  ===================================================
 
-The first four figures are judged against the goals of the top-level limits.
-line_rate has no goal there, so the run itself fails when it is below 0.5.
+dual_bank_rate, single_bank_rate, fill_bank_cycles and
+trigger_latency_cycles are judged against the goals of the top-level limits.
+dual_bank_rate_table_full and line_rate have no goal there, so the run itself
+fails when the first is below 2.0 or the second below 0.5. The other phases
+have no misses, or at most four outstanding in one bank, so the table never
+fills in them and its back-pressure does not enter their rates.
 
 Assumptions
 ===========

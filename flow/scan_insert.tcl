@@ -93,8 +93,19 @@ proc columns {flops count} {
   return $result
 }
 
+# Chain starts
+# A partition's chains and the top's hclk chain start at their scan_in ports.
+# The top's core chains start after the partition chains that the RTL joins.
 if {$level ne "cmc_top"} {
   set chains [lmap column [columns $scan_flops $chain_count] {serpentine $column}]
+  set starts {}
+  set hops {}
+  set stages {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    lappend starts [port_net "scan_in\[$index\]"]
+    lappend hops {}
+    lappend stages 0
+  }
 } else {
   # AHB-clock flops form the last chain of their own
   set ahb_flops {}
@@ -111,61 +122,88 @@ if {$level ne "cmc_top"} {
     }
   }
 
-  # Partition chains from west to east, with lengths from their own runs
-  set segments {}
-  foreach inst [lsort -integer -index 1 [lmap inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      list $inst [lindex [centre $inst] 0]
-    }]] {
-    set inst [lindex $inst 0]
-    set partition [[$inst getMaster] getName]
+  # Partition chain lengths from their own runs
+  set partition_lengths {}
+  foreach partition $partitions {
     set chain_report [file dirname $build]/$partition/reports/scan_chains.txt
     if {![file exists $chain_report]} { error "missing $chain_report" }
     foreach line [split [string trim [exec cat $chain_report]] \n] {
       if {![regexp {^chain (\d+) length (\d+) } $line -> index length]} { error "unread line in $chain_report: $line" }
-      lappend segments [list [$inst getName] $index $length]
+      dict set partition_lengths $partition $index $length
     }
   }
 
-  # Balance the core chains: partition chains fill them in turn from the
-  # west, then the top's own flops, cut by x, top up the shorter ones. Each
-  # chain ends on some of the top's flops, because a chain that ended on a
-  # lockup latch launched scan_out at the falling edge and missed its
-  # functional output budget by up to 444 ps.
+  # Partition chains as the RTL joins them
+  # Core chain k runs from scan_in[k] through partition chains, each followed
+  # by a lockup latch of u_scan_links, to the latch that drives scan_out[k].
+  # That latch moves to a net of its own, from which the top's flops continue
+  # the chain.
   set core_chains [expr {$chain_count - 1}]
-  set tail 8
-  set total [expr {[llength $core_flops] + [tcl::mathop::+ {*}[lmap segment $segments {lindex $segment 2}]]}]
-  set target [expr {double($total) / $core_chains}]
-  set parts [lrepeat $core_chains {}]
-  set lengths [lrepeat $core_chains $tail]
-  set bin 0
-  foreach segment $segments {
-    set length [lindex $segment 2]
-    if {$bin < $core_chains - 1 && [lindex $lengths $bin] > $tail && [lindex $lengths $bin] + $length > $target} { incr bin }
-    lset parts $bin [concat [lindex $parts $bin] [list $segment]]
-    lset lengths $bin [expr {[lindex $lengths $bin] + $length}]
+  set starts {}
+  set hops {}
+  set stages {}
+  for {set index 0} {$index < $core_chains} {incr index} {
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} { error "no scan ports for chain $index" }
+    set net [$in_port getNet]
+    if {$net eq "NULL"} { error "scan_in\[$index\] drives nothing" }
+    set chain_hops {}
+    set chain_stages 0
+    set latch ""
+    while {[$net getBTerms] ne [list $out_port]} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+      if {[llength $loads] != 1} { error "chain $index: net [$net getName] feeds [llength $loads] pins, expected one partition scan input" }
+      set load [lindex $loads 0]
+      set partition [$load getInst]
+      if {![[$partition getMaster] isBlock] || ![regexp {^scan_in\\?\[(\d+)\\?\]$} [[$load getMTerm] getName] -> partition_chain]} {
+        error "chain $index reaches [$partition getName]/[[$load getMTerm] getName], not a partition's scan input"
+      }
+      lappend chain_hops "[$partition getName]/$partition_chain"
+      incr chain_stages [dict get $partition_lengths [[$partition getMaster] getName] $partition_chain]
+
+      set out_net ""
+      foreach iterm [$partition getITerms] {
+        if {[regexp "^scan_out\\\\?\\\[$partition_chain\\\\?\\\]\$" [[$iterm getMTerm] getName]]} { set out_net [$iterm getNet] }
+      }
+      if {$out_net eq "" || $out_net eq "NULL"} { error "[$partition getName]/scan_out\[$partition_chain\] drives nothing" }
+      set latches [lmap iterm [$out_net getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }]
+      if {[llength $latches] != 1 || ![string match DLLx* [[[lindex $latches 0] getMaster] getName]]} {
+        error "[$partition getName]/scan_out\[$partition_chain\] does not feed one lockup latch"
+      }
+      set latch [lindex $latches 0]
+      set net [[$latch findITerm Q] getNet]
+      if {$net eq "NULL" || [llength $chain_hops] > 20} { error "chain $index does not reach scan_out\[$index\]" }
+    }
+    if {$latch eq "" || [llength [$net getITerms]] != 1} {
+      error "scan_out\[$index\] is not driven by the lockup latch of a partition chain alone"
+    }
+    set start "scan_chain_end_$index"
+    disconnect_pin [$net getName] [$latch getName]/Q
+    odb::dbNet_create $block $start
+    connect_pin $start [$latch getName]/Q
+    lappend starts $start
+    lappend hops $chain_hops
+    lappend stages $chain_stages
   }
-  set free_flops [expr {[llength $core_flops] - $tail * $core_chains}]
-  if {$free_flops < 0} { error "too few core flops to end every chain on the top's own flops" }
-  set level_to [lindex [lsort -integer $lengths] end]
-  while {1} {
-    set shares [lmap length $lengths {expr {max(0, $level_to - $length)}}]
-    if {[tcl::mathop::+ {*}$shares] <= $free_flops} break
-    incr level_to -1
-  }
-  set spare [expr {$free_flops - [tcl::mathop::+ {*}$shares]}]
-  for {set bin 0} {$bin < $core_chains} {incr bin} {
-    lset shares $bin [expr {$tail + [lindex $shares $bin] + $spare / $core_chains + ($bin < $spare % $core_chains)}]
-  }
+
+  # Balance the core chains
+  # The top's core flops, cut by x from the west, follow the chains' last
+  # lockup latches in shares from flow/scan_plan.tcl.
+  source $flow_dir/scan_plan.tcl
+  set shares [core_flop_shares $stages [llength $core_flops] 8]
   set by_x [lmap entry [lsort -integer -index 1 [lmap inst $core_flops {list $inst [lindex [centre $inst] 0]}]] {lindex $entry 0}]
   set chains {}
   set first 0
-  for {set bin 0} {$bin < $core_chains} {incr bin} {
-    set last [expr {$first + [lindex $shares $bin] - 1}]
-    lappend chains [concat [lindex $parts $bin] [serpentine [lrange $by_x $first $last]]]
+  foreach share $shares {
+    set last [expr {$first + $share - 1}]
+    lappend chains [serpentine [lrange $by_x $first $last]]
     set first [expr {$last + 1}]
   }
   lappend chains [serpentine $own_flops]
+  lappend starts [port_net "scan_in\[$core_chains\]"]
+  lappend hops {}
+  lappend stages 0
 }
 
 # Chain ends
@@ -175,78 +213,32 @@ set synchronizer_first_stage {*sync*stage*}
 set chains [lmap order $chains {
   set last [expr {[llength $order] - 1}]
   set end [lindex $order $last]
-  if {$last > 0 && [llength $end] == 1 && [string match $synchronizer_first_stage [$end getName]]} {
+  if {$last > 0 && [string match $synchronizer_first_stage [$end getName]]} {
     set order [lreplace $order [expr {$last - 1}] $last $end [lindex $order [expr {$last - 1}]]]
   }
   set order
 }]
 
-# Partition hops
-# The partition's scan input leaves its tie cell for the chain. Its scan
-# output passes a lockup latch, open while the clock is low, so that the next
-# flop captures it half a cycle later whatever the skew between the two trees.
-set lockup_count 0
-proc hop {previous segment} {
-  lassign $segment instance index
-  set input "$instance/scan_in\[$index\]"
-  set tied [net_name $input]
-  if {$tied ne ""} { disconnect_pin $tied $input }
-  connect_pin $previous $input
-
-  set output "$instance/scan_out\[$index\]"
-  set out_net [net_name $output]
-  if {$out_net eq ""} {
-    set out_net "scan_hop_${instance}_$index"
-    odb::dbNet_create $::block $out_net
-    connect_pin $out_net $output
-  }
-  set latch "scan_lockup_${instance}_$index"
-  make_instance $latch DLLx1_ASAP7_75t_R
-  connect_pin $out_net $latch/D
-  connect_pin [net_name $instance/clk] $latch/CLK
-  set latch_net "${latch}_q"
-  odb::dbNet_create $::block $latch_net
-  connect_pin $latch_net $latch/Q
-
-  # Beside the partition's scan output, in the strip below it
-  set inst [$::block findInst $instance]
-  set iterm [$inst findITerm "scan_out\[$index\]"]
-  if {$iterm eq "NULL"} { set iterm [$inst findITerm [string map {[ \\[ ] \\]} "scan_out\[$index\]"]] }
-  if {$iterm eq "NULL"} { error "$instance has no scan_out\[$index\]" }
-  set lockup [$::block findInst $latch]
-  $lockup setLocation [[$iterm getBBox] xMin] [expr {[[$inst getBBox] yMin] - [dbu 3.0]}]
-  $lockup setPlacementStatus PLACED
-  incr ::lockup_count
-  return $latch_net
-}
-
 # Stitch
+# A chain of the top ends on its own flops. Ending on a lockup latch, a chain
+# launched scan_out at the falling edge and missed its output budget.
 set report [open $build/reports/scan_chains.txt w]
 set index 0
-foreach order $chains {
-  if {[llength $order] == 0} { error "scan chain $index has no flops" }
-  set previous [port_net "scan_in\[$index\]"]
-  set length 0
-  set hops {}
-  foreach element $order {
-    if {[llength $element] == 3} {
-      set previous [hop $previous $element]
-      incr length [lindex $element 2]
-      lappend hops "[lindex $element 0]/[lindex $element 1]"
-      continue
-    }
-    set name [$element getName]
+foreach order $chains start $starts chain_hops $hops chain_stages $stages {
+  if {[llength $order] == 0} { error "scan chain $index has none of the level's flops, so it would end on [expr {$chain_stages > 0 ? {a lockup latch} : {its scan input}}]" }
+  set previous $start
+  foreach flop $order {
+    set name [$flop getName]
     connect_pin $previous $name/SI
     set previous [net_name $name/QN]
     if {$previous eq ""} {
-      set previous "scan_net_[$element getId]"
+      set previous "scan_net_[$flop getId]"
       odb::dbNet_create $block $previous
       connect_pin $previous $name/QN
     }
-    incr length
   }
 
-  # The scan output was tied off in the netlist
+  # The scan output was tied off, or driven by the last lockup latch, in the netlist
   set port "scan_out\[$index\]"
   set old [net_name $port]
   if {$old ne ""} {
@@ -254,8 +246,8 @@ foreach order $chains {
   }
   connect_pin $previous $port
 
-  set first [lindex $order 0]
-  puts $report "chain $index length $length first [expr {[llength $first] == 3 ? [join [lrange $first 0 1] /] : [$first getName]}] partitions [llength $hops] [join $hops { }]"
+  set first [expr {[llength $chain_hops] > 0 ? [lindex $chain_hops 0] : [[lindex $order 0] getName]}]
+  puts $report "chain $index length [expr {$chain_stages + [llength $order]}] first $first partitions [llength $chain_hops] [join $chain_hops { }]"
   incr index
 }
 close $report

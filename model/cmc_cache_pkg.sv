@@ -3,9 +3,10 @@
 // The cache behaves as the emulated core's cache must: one stamp counter over
 // both channels, misses reserve a way and are followed by the eviction of a
 // valid victim and then the fill, secondary misses wait on the same fill, at
-// most 32 missed accesses are outstanding and no PENDING way is ever chosen as
-// a victim. The injector corrupts chosen fields of chosen records, each fault
-// provoking one mismatch class, and records the class it intends.
+// most IN_FLIGHT_DEPTH missed accesses are outstanding and no PENDING way is
+// ever chosen as a victim. The injector corrupts chosen fields of chosen
+// records, each fault provoking one mismatch class, and records the class it
+// intends.
 `timescale 1ns / 1ps
 
 package cmc_cache_pkg;
@@ -92,7 +93,7 @@ package cmc_cache_pkg;
     int seq;
 
     // Limits
-    int max_waiting = 32;
+    int max_waiting = IN_FLIGHT_DEPTH;
     int max_bank_misses = 4;
     int min_fill_delay = 6;
 

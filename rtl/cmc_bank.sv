@@ -1,6 +1,6 @@
 // One bank of the shadow cache: tags, data, line state and PLRU of 64 sets
 //
-// The bank runs one operation per cycle from the crossbar register (E2) to its result
+// The bank runs one operation per cycle from its request register (E2) to its result
 // register (E7) and never stalls. The tag row is read, or written by a FILL, at E3 and
 // decoded into E4. The lookup and the line state and PLRU update form the compare
 // register at E5, the beat macros are accessed at E6, and the data checks and outcome
@@ -35,7 +35,8 @@ module cmc_bank
   input  logic [6:0]   req_inj_b,
   input  logic [511:0] line_data,
   output logic         rsp_valid,
-  output logic [11:0]  rsp_class,
+  output logic [7:0]   rsp_class,
+  output logic         rsp_ecc,
   output logic [15:0]  rsp_stamp,
   output logic [1:0]   rsp_src,
   output logic [29:0]  rsp_addr,
@@ -54,6 +55,69 @@ module cmc_bank
 
   assign scan_out = '0;
 
+  // E2 request register
+  // Its outputs drive the tag macro, so it runs on the free clock with req_valid as a
+  // hold enable. A clock gate would put it on another branch of the tree than the macro.
+  logic         e2_valid;
+  logic [2:0]   e2_op;
+  logic [1:0]   e2_kind;
+  logic [1:0]   e2_src;
+  logic [15:0]  e2_stamp;
+  logic [5:0]   e2_set;
+  logic [33:0]  e2_tag;
+  logic [1:0]   e2_beat;
+  logic [3:0]   e2_offset;
+  logic [1:0]   e2_size;
+  logic [63:0]  e2_data;
+  logic [1:0]   e2_way;
+  logic         e2_secondary;
+  logic         e2_park;
+  logic         e2_ride;
+  logic         e2_rep_hit;
+  logic [1:0]   e2_rep_way;
+  logic [1:0]   e2_rep_victim;
+  logic         e2_rep_wb;
+  logic [3:0]   e2_rep_state;
+  logic [1:0]   e2_inj_way;
+  logic [6:0]   e2_inj_a;
+  logic [6:0]   e2_inj_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e2_valid <= 1'b0;
+    end
+    else begin
+      e2_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      e2_op <= req_op;
+      e2_kind <= req_kind;
+      e2_src <= req_src;
+      e2_stamp <= req_stamp;
+      e2_set <= req_set;
+      e2_tag <= req_tag;
+      e2_beat <= req_beat;
+      e2_offset <= req_offset;
+      e2_size <= req_size;
+      e2_data <= req_data;
+      e2_way <= req_way;
+      e2_secondary <= req_secondary;
+      e2_park <= req_park;
+      e2_ride <= req_ride;
+      e2_rep_hit <= req_rep_hit;
+      e2_rep_way <= req_rep_way;
+      e2_rep_victim <= req_rep_victim;
+      e2_rep_wb <= req_rep_wb;
+      e2_rep_state <= req_rep_state;
+      e2_inj_way <= req_inj_way;
+      e2_inj_a <= req_inj_a;
+      e2_inj_b <= req_inj_b;
+    end
+  end
+
   // E2 to E3
 
   // Tag row macro
@@ -65,7 +129,7 @@ module cmc_bank
   logic [255:0] tag_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign tag_write = req_valid && req_op == OP_FILL;
+  assign tag_write = e2_valid && e2_op == OP_FILL;
 
   always_comb begin
     tag_write_data = '0;
@@ -76,9 +140,9 @@ module cmc_bank
 
   cmc_sram_tag u_tag (
     .clk        (clk),
-    .enable     (req_valid),
+    .enable     (e2_valid),
     .write      (tag_write),
-    .address    (req_set),
+    .address    (e2_set),
     .write_data (tag_write_data),
     .read_data  (tag_read_data)
   );
@@ -110,30 +174,30 @@ module cmc_bank
       e3_valid <= 1'b0;
     end
     else begin
-      e3_valid <= req_valid;
+      e3_valid <= e2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    e3_op <= req_op;
-    e3_kind <= req_kind;
-    e3_src <= req_src;
-    e3_stamp <= req_stamp;
-    e3_set <= req_set;
-    e3_tag <= req_tag;
-    e3_beat <= req_beat;
-    e3_offset <= req_offset;
-    e3_size <= req_size;
-    e3_data <= req_data;
-    e3_way <= req_way;
-    e3_secondary <= req_secondary;
-    e3_park <= req_park;
-    e3_ride <= req_ride;
-    e3_rep_hit <= req_rep_hit;
-    e3_rep_way <= req_rep_way;
-    e3_rep_victim <= req_rep_victim;
-    e3_rep_wb <= req_rep_wb;
-    e3_rep_state <= req_rep_state;
+    e3_op <= e2_op;
+    e3_kind <= e2_kind;
+    e3_src <= e2_src;
+    e3_stamp <= e2_stamp;
+    e3_set <= e2_set;
+    e3_tag <= e2_tag;
+    e3_beat <= e2_beat;
+    e3_offset <= e2_offset;
+    e3_size <= e2_size;
+    e3_data <= e2_data;
+    e3_way <= e2_way;
+    e3_secondary <= e2_secondary;
+    e3_park <= e2_park;
+    e3_ride <= e2_ride;
+    e3_rep_hit <= e2_rep_hit;
+    e3_rep_way <= e2_rep_way;
+    e3_rep_victim <= e2_rep_victim;
+    e3_rep_wb <= e2_rep_wb;
+    e3_rep_state <= e2_rep_state;
   end
 
   // E3 to E4
@@ -175,14 +239,13 @@ module cmc_bank
   cmc_bank_fill_rows u_fill_rows (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .fill_valid   (tag_write),
-    .fill_set     (req_set),
-    .fill_way     (req_way),
-    .fill_tag     (req_tag),
-    .inject_way   (req_inj_way),
-    .inject_a     (req_inj_a),
-    .inject_b     (req_inj_b),
+    .fill_set     (e2_set),
+    .fill_way     (e2_way),
+    .fill_tag     (e2_tag),
+    .inject_way   (e2_inj_way),
+    .inject_a     (e2_inj_a),
+    .inject_b     (e2_inj_b),
     .write_row    (write_row),
     .park         (e3_access && e3_park),
     .scratch      (e3_fill_read),
@@ -450,16 +513,9 @@ module cmc_bank
     e5_data <= e4_data;
   end
 
-  logic e5_line_clk;
-
-  cmc_clock_gate u_e5_line_clock_gate (
-    .clk         (clk),
-    .enable      (e4_fill || e4_evict),
-    .test_enable (scan_en),
-    .gated_clk   (e5_line_clk)
-  );
-
-  always_ff @(posedge e5_line_clk) begin
+  // The beat macros' write data comes from this register, so it runs on the free clock.
+  // It needs no enable, because e4_line changes only ahead of a FILL or EVICT at E4.
+  always_ff @(posedge clk) begin
     e5_line <= e4_line;
   end
 
@@ -534,14 +590,12 @@ module cmc_bank
   end
 
   // Result register (E7). A double error in the tag row hides every other class.
-  logic [11:0] result_class;
+  // MALFORMED, STAMP and OVERFLOW are the tracker's own, so the bank has no port for them.
+  logic [7:0] result_class;
 
   always_comb begin
     result_class = '0;
-    if (e6_ecc_double) begin
-      result_class[CLS_ECC] = 1'b1;
-    end
-    else begin
+    if (!e6_ecc_double) begin
       result_class[CLS_HIT] = e6_classes[0];
       result_class[CLS_WAY] = e6_classes[1];
       result_class[CLS_VICTIM] = e6_classes[2];
@@ -557,6 +611,7 @@ module cmc_bank
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_class <= '0;
+      rsp_ecc <= 1'b0;
       evt_hit <= 1'b0;
       evt_miss <= 1'b0;
       evt_fill <= 1'b0;
@@ -566,6 +621,7 @@ module cmc_bank
     else begin
       rsp_valid <= e6_result;
       rsp_class <= result_class;
+      rsp_ecc <= e6_ecc_double;
       evt_hit <= e6_lookup && e6_hit;
       evt_miss <= e6_lookup && !e6_hit;
       evt_fill <= e6_fill;

@@ -86,17 +86,13 @@ module cmc_bank_data (
   end
 
   // Read data with write buffer forwarding
-  logic [3:0]         buffer_valid;
-  logic [3:0][5:0]    buffer_set;
-  logic [3:0][1:0]    buffer_way;
+  logic [3:0]         buffer_forward;
   logic [3:0][127:0]  buffer_data;
   logic [3:0][127:0]  read_data;
   logic [3:0][127:0]  beat_data;
 
   for (genvar beat = 0; beat < 4; beat++) begin : forwards
-    logic forward;
-    assign forward = buffer_valid[beat] && buffer_set[beat] == e6_set && buffer_way[beat] == e6_way;
-    assign beat_data[beat] = forward ? buffer_data[beat] : read_data[beat];
+    assign beat_data[beat] = buffer_forward[beat] ? buffer_data[beat] : read_data[beat];
   end
 
   // A STORE that skipped its read takes the previous slot's beat
@@ -127,17 +123,35 @@ module cmc_bank_data (
   assign load_mismatch = e6_load_check && |lane_differs;
   assign evict_mismatch = e6_evict && beat_data != e6_line;
 
-  logic previous_clk;
-
-  cmc_clock_gate u_previous_clock_gate (
-    .clk         (clk),
-    .enable      (e6_beat_access),
-    .test_enable (scan_en),
-    .gated_clk   (previous_clk)
-  );
-
-  always_ff @(posedge previous_clk) begin
+  // previous_beat reaches the macros through the merge, so it runs on the free clock. It
+  // loads in every slot, because a STORE skips its read only in the slot right after an
+  // access to the same beat.
+  always_ff @(posedge clk) begin
     previous_beat <= e6_merge ? merged_beat : base_beat;
+  end
+
+  // Skip check
+  // The flags feed the check alone, so synthesis drops them.
+  logic       checks_on;
+  logic       previous_access;
+  logic [1:0] previous_index;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    previous_access <= rst_n && e6_beat_access;
+    previous_index <= e6_beat;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on && e6_skip) begin
+      assert (previous_access && previous_index == e6_beat);
+    end
   end
 
   // Riding store merged into the filled beat
@@ -167,10 +181,13 @@ module cmc_bank_data (
     logic [127:0] write_data;
     logic         valid;
     logic         load;
-    logic         gated_clk;
     logic [5:0]   set;
     logic [1:0]   way;
     logic [127:0] data;
+    logic         valid_next;
+    logic [5:0]   set_next;
+    logic [1:0]   way_next;
+    logic         forward;
 
     // The STORE in E6 reaches the buffer at this edge, so its beat is the one to drain.
     // The tracker issues it only when the buffer is empty or holds the same line.
@@ -181,7 +198,7 @@ module cmc_bank_data (
 
     // A FILL or EVICT in E6 discards the buffered beat of its line at E7, so that beat
     // must not reach the macro at that edge either
-    assign discard = valid && (e6_fill || e6_evict) && set == e6_set && way == e6_way;
+    assign discard = forward && (e6_fill || e6_evict);
     assign drain = pending && !e5_use[beat] && !discard;
 
     for (genvar lane = 0; lane < 16; lane++) begin : lanes
@@ -218,22 +235,31 @@ module cmc_bank_data (
       end
     end
 
-    cmc_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      set <= e6_set;
-      way <= e6_way;
-      data <= merged_beat;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        set <= e6_set;
+        way <= e6_way;
+        data <= merged_beat;
+      end
     end
 
-    assign buffer_valid[beat] = valid;
-    assign buffer_set[beat] = set;
-    assign buffer_way[beat] = way;
+    // Buffer match of the slot in E5, against the buffer as it stands after this edge.
+    // It is registered so that the E6 cycle, which ends at the macro's write data, holds
+    // no compare.
+    assign valid_next = load || (valid && !drain && !discard);
+    assign set_next = load ? e6_set : set;
+    assign way_next = load ? e6_way : way;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        forward <= 1'b0;
+      end
+      else begin
+        forward <= valid_next && set_next == e5_set && way_next == e5_way;
+      end
+    end
+
+    assign buffer_forward[beat] = forward;
     assign buffer_data[beat] = data;
   end
 

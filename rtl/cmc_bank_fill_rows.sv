@@ -9,7 +9,6 @@
 module cmc_bank_fill_rows (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         fill_valid,
   input  logic [5:0]   fill_set,
   input  logic [1:0]   fill_way,
@@ -129,26 +128,20 @@ module cmc_bank_fill_rows (
     end
   end
 
+  // The entries feed the tag macro's write data, so they run on the free clock with a
+  // hold mux rather than behind a clock gate
   for (genvar entry = 0; entry < 5; entry++) begin : entries
-    logic         gated_clk;
     logic [5:0]   set;
     logic [1:0]   way;
     logic [163:0] row;
 
-    cmc_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (load[entry] || update[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (load[entry]) begin
         set <= load_set;
         way <= load_way;
         row <= load_row;
       end
-      else begin
+      else if (update[entry]) begin
         row <= write_row;
       end
     end

@@ -1,8 +1,9 @@
 // Line buffer between the line channel and the banks.
 // Four entries hold line records from acceptance until the bank that takes the line operation
 // has sampled the data at its E4. The oldest record not yet issued is copied into the lev_
-// register, so the tracker sees flop outputs only. An issued entry's select moves through E2
-// and E3 registers, and the E3 select drives the line data bus shared by all four banks.
+// register, so the tracker sees flop outputs only. An issued entry's select is registered at
+// E2, and at E3 the entry's data is loaded into two bus registers, one placed beside banks 0
+// and 1 and one beside banks 2 and 3, which the bank samples at E4.
 module cmc_line_buffer (
   input  logic          clk,
   input  logic          rst_n,
@@ -24,7 +25,8 @@ module cmc_line_buffer (
   input  logic          iss_lev_take,
   input  logic          iss_lev_drop,
 
-  output logic [511:0]  bus_data
+  output logic [511:0]  bus_low,
+  output logic [511:0]  bus_high
 );
 
   logic [1:0]   head;
@@ -32,7 +34,6 @@ module cmc_line_buffer (
   logic [2:0]   pending;
   logic [3:0]   occupied;
   logic [3:0]   e2_select;
-  logic [3:0]   e3_select;
 
   logic         entry_kind [4];
   logic [47:6]  entry_addr [4];
@@ -86,8 +87,8 @@ module cmc_line_buffer (
     assign entry_data[i] = data;
   end
 
-  // Pointers and occupancy. An entry is released as it enters E3, so the first edge at which
-  // it can be written again is the E4 edge at which the bank samples its old data.
+  // Pointers and occupancy. An entry is released as it enters E3, the edge at which the bus
+  // registers take its data, so the first edge at which it can be written again is E4.
   assign head_next = head + {1'b0, iss_lev_take};
   assign tail_next = tail + {1'b0, accept};
   assign pending_left = pending - {2'b00, iss_lev_take};
@@ -101,7 +102,6 @@ module cmc_line_buffer (
       occupied <= 4'b0000;
       space <= 1'b0;
       e2_select <= 4'b0000;
-      e3_select <= 4'b0000;
     end else begin
       head <= head_next;
       tail <= tail_next;
@@ -109,7 +109,6 @@ module cmc_line_buffer (
       occupied <= occupied_next;
       space <= !occupied_next[tail_next];
       e2_select <= (iss_lev_take && !iss_lev_drop) ? head_select : 4'b0000;
-      e3_select <= e2_select;
     end
   end
 
@@ -139,12 +138,44 @@ module cmc_line_buffer (
     end
   end
 
-  // Line data bus
+  // Line data bus registers
+  // keep stops synthesis from merging the two registers, which are placed apart.
+  logic [511:0] bus_next;
+  logic         bus_load;
+  logic         bus_low_clk;
+  logic         bus_high_clk;
+
   always_comb begin
-    bus_data = '0;
+    bus_next = '0;
     for (int i = 0; i < 4; i++) begin
-      bus_data = bus_data | (entry_data[i] & {512{e3_select[i]}});
+      bus_next = bus_next | (entry_data[i] & {512{e2_select[i]}});
     end
+  end
+
+  assign bus_load = |e2_select;
+
+  cmc_clock_gate u_bus_low_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (test_enable),
+    .gated_clk   (bus_low_clk)
+  );
+
+  cmc_clock_gate u_bus_high_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (test_enable),
+    .gated_clk   (bus_high_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge bus_low_clk) begin
+    bus_low <= bus_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge bus_high_clk) begin
+    bus_high <= bus_next;
   end
 
   // Handshake checks

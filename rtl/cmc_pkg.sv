@@ -2,7 +2,7 @@
 package cmc_pkg;
 
   // In-flight table depth (16 to 48 allowed)
-  localparam int IN_FLIGHT_DEPTH = 32;
+  localparam int IN_FLIGHT_DEPTH = 16;
 
   // Trace record fields
   localparam int REC_W = 192;
@@ -50,5 +50,28 @@ package cmc_pkg;
   localparam logic [1:0] CMD_LANE0 = 2'd1;
   localparam logic [1:0] CMD_LANE1 = 2'd2;
   localparam logic [1:0] CMD_OP = 2'd3;
+
+  // Bank request, in the order of the bank's req_ ports
+  typedef struct packed {
+    logic [2:0]  op;
+    logic [1:0]  kind;
+    logic [1:0]  src;
+    logic [15:0] stamp;
+    logic [5:0]  set;
+    logic [33:0] tag;
+    logic [1:0]  beat;
+    logic [3:0]  offset;
+    logic [1:0]  size;
+    logic [63:0] data;
+    logic [1:0]  way;
+    logic        secondary;
+    logic        park;
+    logic        ride;
+    logic        rep_hit;
+    logic [1:0]  rep_way;
+    logic [1:0]  rep_victim;
+    logic        rep_wb;
+    logic [3:0]  rep_state;
+  } bank_request_t;
 
 endpackage

@@ -2,7 +2,7 @@
 // A bridge request to ID, ECC_INJ or a counter is answered at the next edge, and every other
 // address in 0x000 to 0x0FF is passed to the tracker on csr_, which answers it with csr_ack.
 // A CNTi_LO read keeps bits 47:32 of the same counter value for CNTi_HI. ECC_INJ, once armed,
-// goes with the first FILL that enters a crossbar register, the lowest bank first.
+// goes with the first FILL issued to a bank. At most one FILL issues in a slot.
 module cmc_registers
   import cmc_pkg::*;
 (
@@ -28,11 +28,7 @@ module cmc_registers
 
   input  logic [7:0][47:0] count,
 
-  input  logic [3:0][1:0]  bank_command,
-  input  logic [2:0]       lane0_op,
-  input  logic [2:0]       lane1_op,
-  input  logic [2:0]       operation_op,
-  output logic [3:0]       inject,
+  input  logic             fill_issued,
   output logic [1:0]       inject_way,
   output logic [6:0]       inject_a,
   output logic [6:0]       inject_b
@@ -59,10 +55,9 @@ module cmc_registers
   logic             enable_a;
   logic [5:0]       bit_b;
   logic             enable_b;
+  logic [1:0]       way;
   logic             armed;
   logic [31:0]      ecc_inject_value;
-  logic [3:0]       fill;
-  logic             taken;
 
   // Address decode
   assign is_id = (request_address == 10'h000);
@@ -76,7 +71,7 @@ module cmc_registers
   assign count_low = selected_count[31:0];
   assign count_high = selected_count[47:32];
 
-  assign ecc_inject_value = {armed, 13'd0, inject_way, 1'b0, enable_b, bit_b, 1'b0, enable_a, bit_a};
+  assign ecc_inject_value = {armed, 13'd0, way, 1'b0, enable_b, bit_b, 1'b0, enable_a, bit_a};
 
   always_comb begin
     if (is_id) begin
@@ -139,41 +134,43 @@ module cmc_registers
   end
 
   // ECC injection. A register write in the same cycle as a FILL wins over the disarm.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      fill[k] = ((bank_command[k] == CMD_LANE0) && (lane0_op == OP_FILL))
-             || ((bank_command[k] == CMD_LANE1) && (lane1_op == OP_FILL))
-             || ((bank_command[k] == CMD_OP) && (operation_op == OP_FILL));
-    end
-  end
-
-  assign inject[0] = armed && fill[0];
-  assign inject[1] = armed && fill[1] && !fill[0];
-  assign inject[2] = armed && fill[2] && !fill[1] && !fill[0];
-  assign inject[3] = armed && fill[3] && !fill[2] && !fill[1] && !fill[0];
-  assign taken = armed && (fill != 4'b0000);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bit_a <= 6'd0;
       enable_a <= 1'b0;
       bit_b <= 6'd0;
       enable_b <= 1'b0;
-      inject_way <= 2'd0;
+      way <= 2'd0;
       armed <= 1'b0;
     end else if (request_valid && request_write && is_ecc_inject) begin
       bit_a <= request_wdata[5:0];
       enable_a <= request_wdata[6];
       bit_b <= request_wdata[13:8];
       enable_b <= request_wdata[14];
-      inject_way <= request_wdata[17:16];
+      way <= request_wdata[17:16];
       armed <= request_wdata[31];
-    end else if (taken) begin
+    end else if (fill_issued) begin
       armed <= 1'b0;
     end
   end
 
-  assign inject_a = {enable_a, bit_a};
-  assign inject_b = {enable_b, bit_b};
+  // Fields for the banks
+  // Flops that are zero unless ECC_INJ is armed, so that every bank takes them straight from
+  // a register and applies them to the row write of a FILL that it receives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_way <= 2'd0;
+      inject_a <= 7'd0;
+      inject_b <= 7'd0;
+    end else if (request_valid && request_write && is_ecc_inject) begin
+      inject_way <= request_wdata[31] ? request_wdata[17:16] : 2'd0;
+      inject_a <= request_wdata[31] ? request_wdata[6:0] : 7'd0;
+      inject_b <= request_wdata[31] ? request_wdata[14:8] : 7'd0;
+    end else if (fill_issued) begin
+      inject_way <= 2'd0;
+      inject_a <= 7'd0;
+      inject_b <= 7'd0;
+    end
+  end
 
 endmodule

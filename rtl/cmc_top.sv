@@ -1,9 +1,9 @@
 // orpiment-cmc top level.
-// The tracker issues up to three operations a cycle (two access lanes and one operation lane)
-// and a command for each bank. A crossbar register under each bank takes the lane that its
-// command picks (E2), and the line buffer drives the line data bus for the bank that takes a
-// fill or eviction. The AHB-Lite slave reaches the core-domain registers through a toggle
-// bridge, and the reset block releases both resets in both clock domains.
+// The tracker picks each bank's request before its issue register, and the bank's own input
+// register takes it over wire alone (E2). The line buffer loads the line data of a fill
+// or eviction into two bus registers, one beside banks 0 and 1 and one beside banks 2 and 3,
+// which the bank samples at E4. The AHB-Lite slave reaches the core-domain registers through a
+// toggle bridge, and the reset block releases both resets in both clock domains.
 module cmc_top
   import cmc_pkg::*;
 (
@@ -41,7 +41,7 @@ module cmc_top
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  // Chains are stitched on the placed database
+  // scan_in[7] starts the hclk chain, which is stitched on the placed database
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -72,74 +72,12 @@ module cmc_top
     .hclk_core_rst_n (hclk_core_rst_n)
   );
 
-  // Tracker issue lanes
-  logic [1:0]    iss_cmd0;
-  logic [1:0]    iss_cmd1;
-  logic [1:0]    iss_cmd2;
-  logic [1:0]    iss_cmd3;
+  // Tracker requests
+  logic [3:0]    iss_valid;
+  bank_request_t iss_request [4];
   logic          iss_lev_take;
   logic [1:0]    iss_lev_bank;
   logic          iss_lev_drop;
-
-  logic [2:0]    iss_l0_op;
-  logic [1:0]    iss_l0_kind;
-  logic [1:0]    iss_l0_src;
-  logic [15:0]   iss_l0_stamp;
-  logic [5:0]    iss_l0_set;
-  logic [33:0]   iss_l0_tag;
-  logic [1:0]    iss_l0_beat;
-  logic [3:0]    iss_l0_offset;
-  logic [1:0]    iss_l0_size;
-  logic [63:0]   iss_l0_data;
-  logic [1:0]    iss_l0_way;
-  logic          iss_l0_secondary;
-  logic          iss_l0_park;
-  logic          iss_l0_ride;
-  logic          iss_l0_rep_hit;
-  logic [1:0]    iss_l0_rep_way;
-  logic [1:0]    iss_l0_rep_victim;
-  logic          iss_l0_rep_wb;
-  logic [3:0]    iss_l0_rep_state;
-
-  logic [2:0]    iss_l1_op;
-  logic [1:0]    iss_l1_kind;
-  logic [1:0]    iss_l1_src;
-  logic [15:0]   iss_l1_stamp;
-  logic [5:0]    iss_l1_set;
-  logic [33:0]   iss_l1_tag;
-  logic [1:0]    iss_l1_beat;
-  logic [3:0]    iss_l1_offset;
-  logic [1:0]    iss_l1_size;
-  logic [63:0]   iss_l1_data;
-  logic [1:0]    iss_l1_way;
-  logic          iss_l1_secondary;
-  logic          iss_l1_park;
-  logic          iss_l1_ride;
-  logic          iss_l1_rep_hit;
-  logic [1:0]    iss_l1_rep_way;
-  logic [1:0]    iss_l1_rep_victim;
-  logic          iss_l1_rep_wb;
-  logic [3:0]    iss_l1_rep_state;
-
-  logic [2:0]    iss_op_op;
-  logic [1:0]    iss_op_kind;
-  logic [1:0]    iss_op_src;
-  logic [15:0]   iss_op_stamp;
-  logic [5:0]    iss_op_set;
-  logic [33:0]   iss_op_tag;
-  logic [1:0]    iss_op_beat;
-  logic [3:0]    iss_op_offset;
-  logic [1:0]    iss_op_size;
-  logic [63:0]   iss_op_data;
-  logic [1:0]    iss_op_way;
-  logic          iss_op_secondary;
-  logic          iss_op_park;
-  logic          iss_op_ride;
-  logic          iss_op_rep_hit;
-  logic [1:0]    iss_op_rep_way;
-  logic [1:0]    iss_op_rep_victim;
-  logic          iss_op_rep_wb;
-  logic [3:0]    iss_op_rep_state;
 
   // Line buffer head
   logic          lev_valid;
@@ -163,36 +101,15 @@ module cmc_top
   logic          evt_log_dropped;
   logic          tracker_trace_ready;
 
-  // Bank requests
-  logic [3:0]    bank_req_valid;
-  logic [149:0]  bank_request [4];
-  logic [1:0]    bank_req_inj_way [4];
-  logic [6:0]    bank_req_inj_a [4];
-  logic [6:0]    bank_req_inj_b [4];
-
-  logic [2:0]    bank_req_op [4];
-  logic [1:0]    bank_req_kind [4];
-  logic [1:0]    bank_req_src [4];
-  logic [15:0]   bank_req_stamp [4];
-  logic [5:0]    bank_req_set [4];
-  logic [33:0]   bank_req_tag [4];
-  logic [1:0]    bank_req_beat [4];
-  logic [3:0]    bank_req_offset [4];
-  logic [1:0]    bank_req_size [4];
-  logic [63:0]   bank_req_data [4];
-  logic [1:0]    bank_req_way [4];
-  logic          bank_req_secondary [4];
-  logic          bank_req_park [4];
-  logic          bank_req_ride [4];
-  logic          bank_req_rep_hit [4];
-  logic [1:0]    bank_req_rep_way [4];
-  logic [1:0]    bank_req_rep_victim [4];
-  logic          bank_req_rep_wb [4];
-  logic [3:0]    bank_req_rep_state [4];
+  // ECC injection
+  logic [1:0]    inject_way;
+  logic [6:0]    inject_a;
+  logic [6:0]    inject_b;
 
   // Bank results and events
   logic [3:0]    bank_rsp_valid;
-  logic [11:0]   bank_rsp_class [4];
+  logic [7:0]    bank_rsp_class [4];
+  logic [3:0]    bank_rsp_ecc;
   logic [15:0]   bank_rsp_stamp [4];
   logic [1:0]    bank_rsp_src [4];
   logic [29:0]   bank_rsp_addr [4];
@@ -202,13 +119,26 @@ module cmc_top
   logic [3:0]    bank_evt_evict;
   logic [3:0]    bank_evt_ecc;
 
-  // Partition scan outputs are joined by the scan stitching, not here
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan links between the partitions
+  // The top's own flops join the chains on the placed database, after
+  // scan_chain_end and ahead of scan_out, and form the hclk chain alone.
+  logic [3:0]    bank_scan_in [4];
   logic [3:0]    bank_scan_out [4];
+  logic [3:0]    tracker_scan_in;
   logic [3:0]    tracker_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]    scan_chain_end;
 
-  assign scan_out = 8'd0;
+  cmc_scan_links u_scan_links (
+    .clk               (clk),
+    .scan_in           (scan_in[6:0]),
+    .tracker_scan_out  (tracker_scan_out),
+    .bank_scan_out     (bank_scan_out),
+    .tracker_scan_in   (tracker_scan_in),
+    .bank_scan_in      (bank_scan_in),
+    .chain_end         (scan_chain_end)
+  );
+
+  assign scan_out = {1'b0, scan_chain_end};
 
   // Ready gates beside the ports. rst_n clears them at once, without a clock edge. The line
   // buffer does not look at the pin, so a record that it takes at the edge where rst_n falls
@@ -221,7 +151,8 @@ module cmc_top
   assign line_accept = line_valid && line_space && reset_done;
 
   // Line buffer
-  logic [511:0] line_bus;
+  logic [511:0] line_bus_low;
+  logic [511:0] line_bus_high;
 
   cmc_line_buffer u_line_buffer (
     .clk          (clk),
@@ -241,104 +172,41 @@ module cmc_top
     .lev_stamp    (lev_stamp),
     .iss_lev_take (iss_lev_take),
     .iss_lev_drop (iss_lev_drop),
-    .bus_data     (line_bus)
+    .bus_low      (line_bus_low),
+    .bus_high     (line_bus_high)
   );
-
-  // Crossbar. Lanes are packed in the order of the bank request fields.
-  logic [149:0]   lane0_request;
-  logic [149:0]   lane1_request;
-  logic [149:0]   operation_request;
-  logic [3:0][1:0] bank_command;
-  logic [3:0]     bank_inject;
-  logic [1:0]     inject_way;
-  logic [6:0]     inject_a;
-  logic [6:0]     inject_b;
-
-  assign lane0_request = {
-    iss_l0_op, iss_l0_kind, iss_l0_src, iss_l0_stamp,
-    iss_l0_set, iss_l0_tag, iss_l0_beat, iss_l0_offset,
-    iss_l0_size, iss_l0_data, iss_l0_way, iss_l0_secondary,
-    iss_l0_park, iss_l0_ride, iss_l0_rep_hit, iss_l0_rep_way,
-    iss_l0_rep_victim, iss_l0_rep_wb, iss_l0_rep_state
-  };
-
-  assign lane1_request = {
-    iss_l1_op, iss_l1_kind, iss_l1_src, iss_l1_stamp,
-    iss_l1_set, iss_l1_tag, iss_l1_beat, iss_l1_offset,
-    iss_l1_size, iss_l1_data, iss_l1_way, iss_l1_secondary,
-    iss_l1_park, iss_l1_ride, iss_l1_rep_hit, iss_l1_rep_way,
-    iss_l1_rep_victim, iss_l1_rep_wb, iss_l1_rep_state
-  };
-
-  assign operation_request = {
-    iss_op_op, iss_op_kind, iss_op_src, iss_op_stamp,
-    iss_op_set, iss_op_tag, iss_op_beat, iss_op_offset,
-    iss_op_size, iss_op_data, iss_op_way, iss_op_secondary,
-    iss_op_park, iss_op_ride, iss_op_rep_hit, iss_op_rep_way,
-    iss_op_rep_victim, iss_op_rep_wb, iss_op_rep_state
-  };
-
-  assign bank_command = {iss_cmd3, iss_cmd2, iss_cmd1, iss_cmd0};
-
-  for (genvar k = 0; k < 4; k++) begin : g_crossbar
-    cmc_crossbar u_crossbar (
-      .clk         (clk),
-      .rst_n       (bank_rst_n[k]),
-      .test_enable (scan_en),
-      .command     (bank_command[k]),
-      .lane0       (lane0_request),
-      .lane1       (lane1_request),
-      .operation   (operation_request),
-      .inject      (bank_inject[k]),
-      .inject_way  (inject_way),
-      .inject_a    (inject_a),
-      .inject_b    (inject_b),
-      .req_valid   (bank_req_valid[k]),
-      .request     (bank_request[k]),
-      .req_inj_way (bank_req_inj_way[k]),
-      .req_inj_a   (bank_req_inj_a[k]),
-      .req_inj_b   (bank_req_inj_b[k])
-    );
-
-    assign {
-      bank_req_op[k], bank_req_kind[k], bank_req_src[k], bank_req_stamp[k],
-      bank_req_set[k], bank_req_tag[k], bank_req_beat[k], bank_req_offset[k],
-      bank_req_size[k], bank_req_data[k], bank_req_way[k], bank_req_secondary[k],
-      bank_req_park[k], bank_req_ride[k], bank_req_rep_hit[k], bank_req_rep_way[k],
-      bank_req_rep_victim[k], bank_req_rep_wb[k], bank_req_rep_state[k]
-    } = bank_request[k];
-  end
 
   // Bank 0
   cmc_bank u_bank0 (
     .clk            (clk),
     .rst_n          (bank_rst_n[0]),
-    .req_valid      (bank_req_valid[0]),
-    .req_op         (bank_req_op[0]),
-    .req_kind       (bank_req_kind[0]),
-    .req_src        (bank_req_src[0]),
-    .req_stamp      (bank_req_stamp[0]),
-    .req_set        (bank_req_set[0]),
-    .req_tag        (bank_req_tag[0]),
-    .req_beat       (bank_req_beat[0]),
-    .req_offset     (bank_req_offset[0]),
-    .req_size       (bank_req_size[0]),
-    .req_data       (bank_req_data[0]),
-    .req_way        (bank_req_way[0]),
-    .req_secondary  (bank_req_secondary[0]),
-    .req_park       (bank_req_park[0]),
-    .req_ride       (bank_req_ride[0]),
-    .req_rep_hit    (bank_req_rep_hit[0]),
-    .req_rep_way    (bank_req_rep_way[0]),
-    .req_rep_victim (bank_req_rep_victim[0]),
-    .req_rep_wb     (bank_req_rep_wb[0]),
-    .req_rep_state  (bank_req_rep_state[0]),
-    .req_inj_way    (bank_req_inj_way[0]),
-    .req_inj_a      (bank_req_inj_a[0]),
-    .req_inj_b      (bank_req_inj_b[0]),
-    .line_data      (line_bus),
+    .req_valid      (iss_valid[0]),
+    .req_op         (iss_request[0].op),
+    .req_kind       (iss_request[0].kind),
+    .req_src        (iss_request[0].src),
+    .req_stamp      (iss_request[0].stamp),
+    .req_set        (iss_request[0].set),
+    .req_tag        (iss_request[0].tag),
+    .req_beat       (iss_request[0].beat),
+    .req_offset     (iss_request[0].offset),
+    .req_size       (iss_request[0].size),
+    .req_data       (iss_request[0].data),
+    .req_way        (iss_request[0].way),
+    .req_secondary  (iss_request[0].secondary),
+    .req_park       (iss_request[0].park),
+    .req_ride       (iss_request[0].ride),
+    .req_rep_hit    (iss_request[0].rep_hit),
+    .req_rep_way    (iss_request[0].rep_way),
+    .req_rep_victim (iss_request[0].rep_victim),
+    .req_rep_wb     (iss_request[0].rep_wb),
+    .req_rep_state  (iss_request[0].rep_state),
+    .req_inj_way    (inject_way),
+    .req_inj_a      (inject_a),
+    .req_inj_b      (inject_b),
+    .line_data      (line_bus_low),
     .rsp_valid      (bank_rsp_valid[0]),
     .rsp_class      (bank_rsp_class[0]),
+    .rsp_ecc        (bank_rsp_ecc[0]),
     .rsp_stamp      (bank_rsp_stamp[0]),
     .rsp_src        (bank_rsp_src[0]),
     .rsp_addr       (bank_rsp_addr[0]),
@@ -348,7 +216,7 @@ module cmc_top
     .evt_evict      (bank_evt_evict[0]),
     .evt_ecc        (bank_evt_ecc[0]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (bank_scan_in[0]),
     .scan_out       (bank_scan_out[0])
   );
 
@@ -356,32 +224,33 @@ module cmc_top
   cmc_bank u_bank1 (
     .clk            (clk),
     .rst_n          (bank_rst_n[1]),
-    .req_valid      (bank_req_valid[1]),
-    .req_op         (bank_req_op[1]),
-    .req_kind       (bank_req_kind[1]),
-    .req_src        (bank_req_src[1]),
-    .req_stamp      (bank_req_stamp[1]),
-    .req_set        (bank_req_set[1]),
-    .req_tag        (bank_req_tag[1]),
-    .req_beat       (bank_req_beat[1]),
-    .req_offset     (bank_req_offset[1]),
-    .req_size       (bank_req_size[1]),
-    .req_data       (bank_req_data[1]),
-    .req_way        (bank_req_way[1]),
-    .req_secondary  (bank_req_secondary[1]),
-    .req_park       (bank_req_park[1]),
-    .req_ride       (bank_req_ride[1]),
-    .req_rep_hit    (bank_req_rep_hit[1]),
-    .req_rep_way    (bank_req_rep_way[1]),
-    .req_rep_victim (bank_req_rep_victim[1]),
-    .req_rep_wb     (bank_req_rep_wb[1]),
-    .req_rep_state  (bank_req_rep_state[1]),
-    .req_inj_way    (bank_req_inj_way[1]),
-    .req_inj_a      (bank_req_inj_a[1]),
-    .req_inj_b      (bank_req_inj_b[1]),
-    .line_data      (line_bus),
+    .req_valid      (iss_valid[1]),
+    .req_op         (iss_request[1].op),
+    .req_kind       (iss_request[1].kind),
+    .req_src        (iss_request[1].src),
+    .req_stamp      (iss_request[1].stamp),
+    .req_set        (iss_request[1].set),
+    .req_tag        (iss_request[1].tag),
+    .req_beat       (iss_request[1].beat),
+    .req_offset     (iss_request[1].offset),
+    .req_size       (iss_request[1].size),
+    .req_data       (iss_request[1].data),
+    .req_way        (iss_request[1].way),
+    .req_secondary  (iss_request[1].secondary),
+    .req_park       (iss_request[1].park),
+    .req_ride       (iss_request[1].ride),
+    .req_rep_hit    (iss_request[1].rep_hit),
+    .req_rep_way    (iss_request[1].rep_way),
+    .req_rep_victim (iss_request[1].rep_victim),
+    .req_rep_wb     (iss_request[1].rep_wb),
+    .req_rep_state  (iss_request[1].rep_state),
+    .req_inj_way    (inject_way),
+    .req_inj_a      (inject_a),
+    .req_inj_b      (inject_b),
+    .line_data      (line_bus_low),
     .rsp_valid      (bank_rsp_valid[1]),
     .rsp_class      (bank_rsp_class[1]),
+    .rsp_ecc        (bank_rsp_ecc[1]),
     .rsp_stamp      (bank_rsp_stamp[1]),
     .rsp_src        (bank_rsp_src[1]),
     .rsp_addr       (bank_rsp_addr[1]),
@@ -391,7 +260,7 @@ module cmc_top
     .evt_evict      (bank_evt_evict[1]),
     .evt_ecc        (bank_evt_ecc[1]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (bank_scan_in[1]),
     .scan_out       (bank_scan_out[1])
   );
 
@@ -399,32 +268,33 @@ module cmc_top
   cmc_bank u_bank2 (
     .clk            (clk),
     .rst_n          (bank_rst_n[2]),
-    .req_valid      (bank_req_valid[2]),
-    .req_op         (bank_req_op[2]),
-    .req_kind       (bank_req_kind[2]),
-    .req_src        (bank_req_src[2]),
-    .req_stamp      (bank_req_stamp[2]),
-    .req_set        (bank_req_set[2]),
-    .req_tag        (bank_req_tag[2]),
-    .req_beat       (bank_req_beat[2]),
-    .req_offset     (bank_req_offset[2]),
-    .req_size       (bank_req_size[2]),
-    .req_data       (bank_req_data[2]),
-    .req_way        (bank_req_way[2]),
-    .req_secondary  (bank_req_secondary[2]),
-    .req_park       (bank_req_park[2]),
-    .req_ride       (bank_req_ride[2]),
-    .req_rep_hit    (bank_req_rep_hit[2]),
-    .req_rep_way    (bank_req_rep_way[2]),
-    .req_rep_victim (bank_req_rep_victim[2]),
-    .req_rep_wb     (bank_req_rep_wb[2]),
-    .req_rep_state  (bank_req_rep_state[2]),
-    .req_inj_way    (bank_req_inj_way[2]),
-    .req_inj_a      (bank_req_inj_a[2]),
-    .req_inj_b      (bank_req_inj_b[2]),
-    .line_data      (line_bus),
+    .req_valid      (iss_valid[2]),
+    .req_op         (iss_request[2].op),
+    .req_kind       (iss_request[2].kind),
+    .req_src        (iss_request[2].src),
+    .req_stamp      (iss_request[2].stamp),
+    .req_set        (iss_request[2].set),
+    .req_tag        (iss_request[2].tag),
+    .req_beat       (iss_request[2].beat),
+    .req_offset     (iss_request[2].offset),
+    .req_size       (iss_request[2].size),
+    .req_data       (iss_request[2].data),
+    .req_way        (iss_request[2].way),
+    .req_secondary  (iss_request[2].secondary),
+    .req_park       (iss_request[2].park),
+    .req_ride       (iss_request[2].ride),
+    .req_rep_hit    (iss_request[2].rep_hit),
+    .req_rep_way    (iss_request[2].rep_way),
+    .req_rep_victim (iss_request[2].rep_victim),
+    .req_rep_wb     (iss_request[2].rep_wb),
+    .req_rep_state  (iss_request[2].rep_state),
+    .req_inj_way    (inject_way),
+    .req_inj_a      (inject_a),
+    .req_inj_b      (inject_b),
+    .line_data      (line_bus_high),
     .rsp_valid      (bank_rsp_valid[2]),
     .rsp_class      (bank_rsp_class[2]),
+    .rsp_ecc        (bank_rsp_ecc[2]),
     .rsp_stamp      (bank_rsp_stamp[2]),
     .rsp_src        (bank_rsp_src[2]),
     .rsp_addr       (bank_rsp_addr[2]),
@@ -434,7 +304,7 @@ module cmc_top
     .evt_evict      (bank_evt_evict[2]),
     .evt_ecc        (bank_evt_ecc[2]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (bank_scan_in[2]),
     .scan_out       (bank_scan_out[2])
   );
 
@@ -442,32 +312,33 @@ module cmc_top
   cmc_bank u_bank3 (
     .clk            (clk),
     .rst_n          (bank_rst_n[3]),
-    .req_valid      (bank_req_valid[3]),
-    .req_op         (bank_req_op[3]),
-    .req_kind       (bank_req_kind[3]),
-    .req_src        (bank_req_src[3]),
-    .req_stamp      (bank_req_stamp[3]),
-    .req_set        (bank_req_set[3]),
-    .req_tag        (bank_req_tag[3]),
-    .req_beat       (bank_req_beat[3]),
-    .req_offset     (bank_req_offset[3]),
-    .req_size       (bank_req_size[3]),
-    .req_data       (bank_req_data[3]),
-    .req_way        (bank_req_way[3]),
-    .req_secondary  (bank_req_secondary[3]),
-    .req_park       (bank_req_park[3]),
-    .req_ride       (bank_req_ride[3]),
-    .req_rep_hit    (bank_req_rep_hit[3]),
-    .req_rep_way    (bank_req_rep_way[3]),
-    .req_rep_victim (bank_req_rep_victim[3]),
-    .req_rep_wb     (bank_req_rep_wb[3]),
-    .req_rep_state  (bank_req_rep_state[3]),
-    .req_inj_way    (bank_req_inj_way[3]),
-    .req_inj_a      (bank_req_inj_a[3]),
-    .req_inj_b      (bank_req_inj_b[3]),
-    .line_data      (line_bus),
+    .req_valid      (iss_valid[3]),
+    .req_op         (iss_request[3].op),
+    .req_kind       (iss_request[3].kind),
+    .req_src        (iss_request[3].src),
+    .req_stamp      (iss_request[3].stamp),
+    .req_set        (iss_request[3].set),
+    .req_tag        (iss_request[3].tag),
+    .req_beat       (iss_request[3].beat),
+    .req_offset     (iss_request[3].offset),
+    .req_size       (iss_request[3].size),
+    .req_data       (iss_request[3].data),
+    .req_way        (iss_request[3].way),
+    .req_secondary  (iss_request[3].secondary),
+    .req_park       (iss_request[3].park),
+    .req_ride       (iss_request[3].ride),
+    .req_rep_hit    (iss_request[3].rep_hit),
+    .req_rep_way    (iss_request[3].rep_way),
+    .req_rep_victim (iss_request[3].rep_victim),
+    .req_rep_wb     (iss_request[3].rep_wb),
+    .req_rep_state  (iss_request[3].rep_state),
+    .req_inj_way    (inject_way),
+    .req_inj_a      (inject_a),
+    .req_inj_b      (inject_b),
+    .line_data      (line_bus_high),
     .rsp_valid      (bank_rsp_valid[3]),
     .rsp_class      (bank_rsp_class[3]),
+    .rsp_ecc        (bank_rsp_ecc[3]),
     .rsp_stamp      (bank_rsp_stamp[3]),
     .rsp_src        (bank_rsp_src[3]),
     .rsp_addr       (bank_rsp_addr[3]),
@@ -477,7 +348,7 @@ module cmc_top
     .evt_evict      (bank_evt_evict[3]),
     .evt_ecc        (bank_evt_ecc[3]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (bank_scan_in[3]),
     .scan_out       (bank_scan_out[3])
   );
 
@@ -491,67 +362,14 @@ module cmc_top
     .trig_mismatch     (trig_mismatch),
     .trig_stop         (trig_stop),
     .trig_summary      (trig_summary),
-    .iss_cmd0          (iss_cmd0),
-    .iss_cmd1          (iss_cmd1),
-    .iss_cmd2          (iss_cmd2),
-    .iss_cmd3          (iss_cmd3),
-    .iss_l0_op         (iss_l0_op),
-    .iss_l0_kind       (iss_l0_kind),
-    .iss_l0_src        (iss_l0_src),
-    .iss_l0_stamp      (iss_l0_stamp),
-    .iss_l0_set        (iss_l0_set),
-    .iss_l0_tag        (iss_l0_tag),
-    .iss_l0_beat       (iss_l0_beat),
-    .iss_l0_offset     (iss_l0_offset),
-    .iss_l0_size       (iss_l0_size),
-    .iss_l0_data       (iss_l0_data),
-    .iss_l0_way        (iss_l0_way),
-    .iss_l0_secondary  (iss_l0_secondary),
-    .iss_l0_park       (iss_l0_park),
-    .iss_l0_ride       (iss_l0_ride),
-    .iss_l0_rep_hit    (iss_l0_rep_hit),
-    .iss_l0_rep_way    (iss_l0_rep_way),
-    .iss_l0_rep_victim (iss_l0_rep_victim),
-    .iss_l0_rep_wb     (iss_l0_rep_wb),
-    .iss_l0_rep_state  (iss_l0_rep_state),
-    .iss_l1_op         (iss_l1_op),
-    .iss_l1_kind       (iss_l1_kind),
-    .iss_l1_src        (iss_l1_src),
-    .iss_l1_stamp      (iss_l1_stamp),
-    .iss_l1_set        (iss_l1_set),
-    .iss_l1_tag        (iss_l1_tag),
-    .iss_l1_beat       (iss_l1_beat),
-    .iss_l1_offset     (iss_l1_offset),
-    .iss_l1_size       (iss_l1_size),
-    .iss_l1_data       (iss_l1_data),
-    .iss_l1_way        (iss_l1_way),
-    .iss_l1_secondary  (iss_l1_secondary),
-    .iss_l1_park       (iss_l1_park),
-    .iss_l1_ride       (iss_l1_ride),
-    .iss_l1_rep_hit    (iss_l1_rep_hit),
-    .iss_l1_rep_way    (iss_l1_rep_way),
-    .iss_l1_rep_victim (iss_l1_rep_victim),
-    .iss_l1_rep_wb     (iss_l1_rep_wb),
-    .iss_l1_rep_state  (iss_l1_rep_state),
-    .iss_op_op         (iss_op_op),
-    .iss_op_kind       (iss_op_kind),
-    .iss_op_src        (iss_op_src),
-    .iss_op_stamp      (iss_op_stamp),
-    .iss_op_set        (iss_op_set),
-    .iss_op_tag        (iss_op_tag),
-    .iss_op_beat       (iss_op_beat),
-    .iss_op_offset     (iss_op_offset),
-    .iss_op_size       (iss_op_size),
-    .iss_op_data       (iss_op_data),
-    .iss_op_way        (iss_op_way),
-    .iss_op_secondary  (iss_op_secondary),
-    .iss_op_park       (iss_op_park),
-    .iss_op_ride       (iss_op_ride),
-    .iss_op_rep_hit    (iss_op_rep_hit),
-    .iss_op_rep_way    (iss_op_rep_way),
-    .iss_op_rep_victim (iss_op_rep_victim),
-    .iss_op_rep_wb     (iss_op_rep_wb),
-    .iss_op_rep_state  (iss_op_rep_state),
+    .iss_valid0        (iss_valid[0]),
+    .iss_valid1        (iss_valid[1]),
+    .iss_valid2        (iss_valid[2]),
+    .iss_valid3        (iss_valid[3]),
+    .iss_request0      (iss_request[0]),
+    .iss_request1      (iss_request[1]),
+    .iss_request2      (iss_request[2]),
+    .iss_request3      (iss_request[3]),
     .iss_lev_take      (iss_lev_take),
     .iss_lev_bank      (iss_lev_bank),
     .iss_lev_drop      (iss_lev_drop),
@@ -562,21 +380,25 @@ module cmc_top
     .lev_stamp         (lev_stamp),
     .rsp0_valid        (bank_rsp_valid[0]),
     .rsp0_class        (bank_rsp_class[0]),
+    .rsp0_ecc          (bank_rsp_ecc[0]),
     .rsp0_stamp        (bank_rsp_stamp[0]),
     .rsp0_src          (bank_rsp_src[0]),
     .rsp0_addr         (bank_rsp_addr[0]),
     .rsp1_valid        (bank_rsp_valid[1]),
     .rsp1_class        (bank_rsp_class[1]),
+    .rsp1_ecc          (bank_rsp_ecc[1]),
     .rsp1_stamp        (bank_rsp_stamp[1]),
     .rsp1_src          (bank_rsp_src[1]),
     .rsp1_addr         (bank_rsp_addr[1]),
     .rsp2_valid        (bank_rsp_valid[2]),
     .rsp2_class        (bank_rsp_class[2]),
+    .rsp2_ecc          (bank_rsp_ecc[2]),
     .rsp2_stamp        (bank_rsp_stamp[2]),
     .rsp2_src          (bank_rsp_src[2]),
     .rsp2_addr         (bank_rsp_addr[2]),
     .rsp3_valid        (bank_rsp_valid[3]),
     .rsp3_class        (bank_rsp_class[3]),
+    .rsp3_ecc          (bank_rsp_ecc[3]),
     .rsp3_stamp        (bank_rsp_stamp[3]),
     .rsp3_src          (bank_rsp_src[3]),
     .rsp3_addr         (bank_rsp_addr[3]),
@@ -591,7 +413,7 @@ module cmc_top
     .evt_mismatch      (evt_mismatch),
     .evt_log_dropped   (evt_log_dropped),
     .scan_en           (scan_en),
-    .scan_in           (4'd0),
+    .scan_in           (tracker_scan_in),
     .scan_out          (tracker_scan_out)
   );
 
@@ -682,6 +504,11 @@ module cmc_top
 
   // Registers and counters
   logic [7:0][47:0] count;
+  logic [3:0]       fill_issued;
+
+  for (genvar k = 0; k < 4; k++) begin : g_fill_issued
+    assign fill_issued[k] = iss_valid[k] && (iss_request[k].op == OP_FILL);
+  end
 
   cmc_registers u_registers (
     .clk             (clk),
@@ -702,11 +529,7 @@ module cmc_top
     .csr_error       (csr_error),
     .csr_rdata       (csr_rdata),
     .count           (count),
-    .bank_command    (bank_command),
-    .lane0_op        (iss_l0_op),
-    .lane1_op        (iss_l1_op),
-    .operation_op    (iss_op_op),
-    .inject          (bank_inject),
+    .fill_issued     (|fill_issued),
     .inject_way      (inject_way),
     .inject_a        (inject_a),
     .inject_b        (inject_b)
@@ -726,8 +549,8 @@ module cmc_top
     .count       (count)
   );
 
-  // A taken line record goes to the bank of iss_lev_bank as a FILL or EVICT on the operation
-  // lane, because its data reaches that bank at the operation's E4. The check judges only
+  // A taken line record goes to the bank of iss_lev_bank as a FILL or EVICT, because its data
+  // reaches that bank at the operation's E4. The check judges only
   // after a reset has been seen; its flag feeds the check alone, so synthesis drops it.
   logic checks_on;
 
@@ -743,8 +566,8 @@ module cmc_top
 
   always @(posedge clk) begin
     if (top_rst_n && checks_on && iss_lev_take && !iss_lev_drop) begin
-      assert (bank_command[iss_lev_bank] == CMD_OP);
-      assert ((iss_op_op == OP_FILL) || (iss_op_op == OP_EVICT));
+      assert (iss_valid[iss_lev_bank]);
+      assert ((iss_request[iss_lev_bank].op == OP_FILL) || (iss_request[iss_lev_bank].op == OP_EVICT));
     end
   end
 

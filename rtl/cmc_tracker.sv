@@ -18,74 +18,15 @@ module cmc_tracker
   output logic         trig_stop,
   output logic [7:0]   trig_summary,
 
-  // Bank commands
-  output logic [1:0]   iss_cmd0,
-  output logic [1:0]   iss_cmd1,
-  output logic [1:0]   iss_cmd2,
-  output logic [1:0]   iss_cmd3,
-
-  // Access lane 0
-  output logic [2:0]   iss_l0_op,
-  output logic [1:0]   iss_l0_kind,
-  output logic [1:0]   iss_l0_src,
-  output logic [15:0]  iss_l0_stamp,
-  output logic [5:0]   iss_l0_set,
-  output logic [33:0]  iss_l0_tag,
-  output logic [1:0]   iss_l0_beat,
-  output logic [3:0]   iss_l0_offset,
-  output logic [1:0]   iss_l0_size,
-  output logic [63:0]  iss_l0_data,
-  output logic [1:0]   iss_l0_way,
-  output logic         iss_l0_secondary,
-  output logic         iss_l0_park,
-  output logic         iss_l0_ride,
-  output logic         iss_l0_rep_hit,
-  output logic [1:0]   iss_l0_rep_way,
-  output logic [1:0]   iss_l0_rep_victim,
-  output logic         iss_l0_rep_wb,
-  output logic [3:0]   iss_l0_rep_state,
-
-  // Access lane 1
-  output logic [2:0]   iss_l1_op,
-  output logic [1:0]   iss_l1_kind,
-  output logic [1:0]   iss_l1_src,
-  output logic [15:0]  iss_l1_stamp,
-  output logic [5:0]   iss_l1_set,
-  output logic [33:0]  iss_l1_tag,
-  output logic [1:0]   iss_l1_beat,
-  output logic [3:0]   iss_l1_offset,
-  output logic [1:0]   iss_l1_size,
-  output logic [63:0]  iss_l1_data,
-  output logic [1:0]   iss_l1_way,
-  output logic         iss_l1_secondary,
-  output logic         iss_l1_park,
-  output logic         iss_l1_ride,
-  output logic         iss_l1_rep_hit,
-  output logic [1:0]   iss_l1_rep_way,
-  output logic [1:0]   iss_l1_rep_victim,
-  output logic         iss_l1_rep_wb,
-  output logic [3:0]   iss_l1_rep_state,
-
-  // Operation lane
-  output logic [2:0]   iss_op_op,
-  output logic [1:0]   iss_op_kind,
-  output logic [1:0]   iss_op_src,
-  output logic [15:0]  iss_op_stamp,
-  output logic [5:0]   iss_op_set,
-  output logic [33:0]  iss_op_tag,
-  output logic [1:0]   iss_op_beat,
-  output logic [3:0]   iss_op_offset,
-  output logic [1:0]   iss_op_size,
-  output logic [63:0]  iss_op_data,
-  output logic [1:0]   iss_op_way,
-  output logic         iss_op_secondary,
-  output logic         iss_op_park,
-  output logic         iss_op_ride,
-  output logic         iss_op_rep_hit,
-  output logic [1:0]   iss_op_rep_way,
-  output logic [1:0]   iss_op_rep_victim,
-  output logic         iss_op_rep_wb,
-  output logic [3:0]   iss_op_rep_state,
+  // Bank requests
+  output logic         iss_valid0,
+  output logic         iss_valid1,
+  output logic         iss_valid2,
+  output logic         iss_valid3,
+  output bank_request_t iss_request0,
+  output bank_request_t iss_request1,
+  output bank_request_t iss_request2,
+  output bank_request_t iss_request3,
 
   // Line buffer head
   output logic         iss_lev_take,
@@ -99,28 +40,32 @@ module cmc_tracker
 
   // Bank 0 result
   input  logic         rsp0_valid,
-  input  logic [11:0]  rsp0_class,
+  input  logic [7:0]   rsp0_class,
+  input  logic         rsp0_ecc,
   input  logic [15:0]  rsp0_stamp,
   input  logic [1:0]   rsp0_src,
   input  logic [29:0]  rsp0_addr,
 
   // Bank 1 result
   input  logic         rsp1_valid,
-  input  logic [11:0]  rsp1_class,
+  input  logic [7:0]   rsp1_class,
+  input  logic         rsp1_ecc,
   input  logic [15:0]  rsp1_stamp,
   input  logic [1:0]   rsp1_src,
   input  logic [29:0]  rsp1_addr,
 
   // Bank 2 result
   input  logic         rsp2_valid,
-  input  logic [11:0]  rsp2_class,
+  input  logic [7:0]   rsp2_class,
+  input  logic         rsp2_ecc,
   input  logic [15:0]  rsp2_stamp,
   input  logic [1:0]   rsp2_src,
   input  logic [29:0]  rsp2_addr,
 
   // Bank 3 result
   input  logic         rsp3_valid,
-  input  logic [11:0]  rsp3_class,
+  input  logic [7:0]   rsp3_class,
+  input  logic         rsp3_ecc,
   input  logic [15:0]  rsp3_stamp,
   input  logic [1:0]   rsp3_src,
   input  logic [29:0]  rsp3_addr,
@@ -166,6 +111,9 @@ module cmc_tracker
   logic [15:0]      own_stamp;
   logic [1:0]       own_src;
   logic [31:0]      own_addr;
+
+  logic [3:0]       iss_valid;
+  bank_request_t    iss_request [4];
 
   logic [3:0]       rsp_valid;
   logic [11:0]      rsp_class [4];
@@ -220,67 +168,8 @@ module cmc_tracker
     .lev_way           (lev_way),
     .lev_stamp         (lev_stamp),
     .kill_valid        (kill_valid),
-    .iss_cmd0          (iss_cmd0),
-    .iss_cmd1          (iss_cmd1),
-    .iss_cmd2          (iss_cmd2),
-    .iss_cmd3          (iss_cmd3),
-    .iss_l0_op               (iss_l0_op),
-    .iss_l0_kind             (iss_l0_kind),
-    .iss_l0_src              (iss_l0_src),
-    .iss_l0_stamp            (iss_l0_stamp),
-    .iss_l0_set              (iss_l0_set),
-    .iss_l0_tag              (iss_l0_tag),
-    .iss_l0_beat             (iss_l0_beat),
-    .iss_l0_offset           (iss_l0_offset),
-    .iss_l0_size             (iss_l0_size),
-    .iss_l0_data             (iss_l0_data),
-    .iss_l0_way              (iss_l0_way),
-    .iss_l0_secondary        (iss_l0_secondary),
-    .iss_l0_park             (iss_l0_park),
-    .iss_l0_ride             (iss_l0_ride),
-    .iss_l0_rep_hit          (iss_l0_rep_hit),
-    .iss_l0_rep_way          (iss_l0_rep_way),
-    .iss_l0_rep_victim       (iss_l0_rep_victim),
-    .iss_l0_rep_wb           (iss_l0_rep_wb),
-    .iss_l0_rep_state        (iss_l0_rep_state),
-    .iss_l1_op               (iss_l1_op),
-    .iss_l1_kind             (iss_l1_kind),
-    .iss_l1_src              (iss_l1_src),
-    .iss_l1_stamp            (iss_l1_stamp),
-    .iss_l1_set              (iss_l1_set),
-    .iss_l1_tag              (iss_l1_tag),
-    .iss_l1_beat             (iss_l1_beat),
-    .iss_l1_offset           (iss_l1_offset),
-    .iss_l1_size             (iss_l1_size),
-    .iss_l1_data             (iss_l1_data),
-    .iss_l1_way              (iss_l1_way),
-    .iss_l1_secondary        (iss_l1_secondary),
-    .iss_l1_park             (iss_l1_park),
-    .iss_l1_ride             (iss_l1_ride),
-    .iss_l1_rep_hit          (iss_l1_rep_hit),
-    .iss_l1_rep_way          (iss_l1_rep_way),
-    .iss_l1_rep_victim       (iss_l1_rep_victim),
-    .iss_l1_rep_wb           (iss_l1_rep_wb),
-    .iss_l1_rep_state        (iss_l1_rep_state),
-    .iss_op_op               (iss_op_op),
-    .iss_op_kind             (iss_op_kind),
-    .iss_op_src              (iss_op_src),
-    .iss_op_stamp            (iss_op_stamp),
-    .iss_op_set              (iss_op_set),
-    .iss_op_tag              (iss_op_tag),
-    .iss_op_beat             (iss_op_beat),
-    .iss_op_offset           (iss_op_offset),
-    .iss_op_size             (iss_op_size),
-    .iss_op_data             (iss_op_data),
-    .iss_op_way              (iss_op_way),
-    .iss_op_secondary        (iss_op_secondary),
-    .iss_op_park             (iss_op_park),
-    .iss_op_ride             (iss_op_ride),
-    .iss_op_rep_hit          (iss_op_rep_hit),
-    .iss_op_rep_way          (iss_op_rep_way),
-    .iss_op_rep_victim       (iss_op_rep_victim),
-    .iss_op_rep_wb           (iss_op_rep_wb),
-    .iss_op_rep_state        (iss_op_rep_state),
+    .iss_valid         (iss_valid),
+    .iss_request       (iss_request),
     .iss_lev_take      (iss_lev_take),
     .iss_lev_bank      (iss_lev_bank),
     .iss_lev_drop      (iss_lev_drop),
@@ -294,24 +183,34 @@ module cmc_tracker
     .synchronized      (synchronized)
   );
 
-  // Bank results
+  // Bank requests
+  assign iss_valid0 = iss_valid[0];
+  assign iss_valid1 = iss_valid[1];
+  assign iss_valid2 = iss_valid[2];
+  assign iss_valid3 = iss_valid[3];
+  assign iss_request0 = iss_request[0];
+  assign iss_request1 = iss_request[1];
+  assign iss_request2 = iss_request[2];
+  assign iss_request3 = iss_request[3];
+
+  // Bank results. MALFORMED, STAMP and OVERFLOW are raised here, never by a bank.
   assign rsp_valid[0] = rsp0_valid;
-  assign rsp_class[0] = rsp0_class;
+  assign rsp_class[0] = {2'b00, rsp0_ecc, 1'b0, rsp0_class};
   assign rsp_stamp[0] = rsp0_stamp;
   assign rsp_src[0] = rsp0_src;
   assign rsp_addr[0] = rsp0_addr;
   assign rsp_valid[1] = rsp1_valid;
-  assign rsp_class[1] = rsp1_class;
+  assign rsp_class[1] = {2'b00, rsp1_ecc, 1'b0, rsp1_class};
   assign rsp_stamp[1] = rsp1_stamp;
   assign rsp_src[1] = rsp1_src;
   assign rsp_addr[1] = rsp1_addr;
   assign rsp_valid[2] = rsp2_valid;
-  assign rsp_class[2] = rsp2_class;
+  assign rsp_class[2] = {2'b00, rsp2_ecc, 1'b0, rsp2_class};
   assign rsp_stamp[2] = rsp2_stamp;
   assign rsp_src[2] = rsp2_src;
   assign rsp_addr[2] = rsp2_addr;
   assign rsp_valid[3] = rsp3_valid;
-  assign rsp_class[3] = rsp3_class;
+  assign rsp_class[3] = {2'b00, rsp3_ecc, 1'b0, rsp3_class};
   assign rsp_stamp[3] = rsp3_stamp;
   assign rsp_src[3] = rsp3_src;
   assign rsp_addr[3] = rsp3_addr;

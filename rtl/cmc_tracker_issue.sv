@@ -1,7 +1,8 @@
 // Issue stage (E1): stamp order, in-flight search, bank schedule and issue registers.
 // Each cycle we issue the event holding the next stamp and, when it goes to
 // another bank, the event after it. Trace records use lanes 0 and 1 in queue
-// order, and line operations and data operations share the operation lane.
+// order, and line operations and data operations share the operation lane. Each
+// bank's request is picked from the three lanes before its own issue register.
 module cmc_tracker_issue
   import cmc_pkg::*;
 (
@@ -28,74 +29,9 @@ module cmc_tracker_issue
   // Access results with class HIT (E8)
   input  logic [3:0]       kill_valid,
 
-  // Bank commands
-  output logic [1:0]       iss_cmd0,
-  output logic [1:0]       iss_cmd1,
-  output logic [1:0]       iss_cmd2,
-  output logic [1:0]       iss_cmd3,
-
-  // Access lane 0
-  output logic [2:0]       iss_l0_op,
-  output logic [1:0]       iss_l0_kind,
-  output logic [1:0]       iss_l0_src,
-  output logic [15:0]      iss_l0_stamp,
-  output logic [5:0]       iss_l0_set,
-  output logic [33:0]      iss_l0_tag,
-  output logic [1:0]       iss_l0_beat,
-  output logic [3:0]       iss_l0_offset,
-  output logic [1:0]       iss_l0_size,
-  output logic [63:0]      iss_l0_data,
-  output logic [1:0]       iss_l0_way,
-  output logic             iss_l0_secondary,
-  output logic             iss_l0_park,
-  output logic             iss_l0_ride,
-  output logic             iss_l0_rep_hit,
-  output logic [1:0]       iss_l0_rep_way,
-  output logic [1:0]       iss_l0_rep_victim,
-  output logic             iss_l0_rep_wb,
-  output logic [3:0]       iss_l0_rep_state,
-
-  // Access lane 1
-  output logic [2:0]       iss_l1_op,
-  output logic [1:0]       iss_l1_kind,
-  output logic [1:0]       iss_l1_src,
-  output logic [15:0]      iss_l1_stamp,
-  output logic [5:0]       iss_l1_set,
-  output logic [33:0]      iss_l1_tag,
-  output logic [1:0]       iss_l1_beat,
-  output logic [3:0]       iss_l1_offset,
-  output logic [1:0]       iss_l1_size,
-  output logic [63:0]      iss_l1_data,
-  output logic [1:0]       iss_l1_way,
-  output logic             iss_l1_secondary,
-  output logic             iss_l1_park,
-  output logic             iss_l1_ride,
-  output logic             iss_l1_rep_hit,
-  output logic [1:0]       iss_l1_rep_way,
-  output logic [1:0]       iss_l1_rep_victim,
-  output logic             iss_l1_rep_wb,
-  output logic [3:0]       iss_l1_rep_state,
-
-  // Operation lane
-  output logic [2:0]       iss_op_op,
-  output logic [1:0]       iss_op_kind,
-  output logic [1:0]       iss_op_src,
-  output logic [15:0]      iss_op_stamp,
-  output logic [5:0]       iss_op_set,
-  output logic [33:0]      iss_op_tag,
-  output logic [1:0]       iss_op_beat,
-  output logic [3:0]       iss_op_offset,
-  output logic [1:0]       iss_op_size,
-  output logic [63:0]      iss_op_data,
-  output logic [1:0]       iss_op_way,
-  output logic             iss_op_secondary,
-  output logic             iss_op_park,
-  output logic             iss_op_ride,
-  output logic             iss_op_rep_hit,
-  output logic [1:0]       iss_op_rep_way,
-  output logic [1:0]       iss_op_rep_victim,
-  output logic             iss_op_rep_wb,
-  output logic [3:0]       iss_op_rep_state,
+  // Bank requests, one per bank
+  output logic [3:0]       iss_valid,
+  output bank_request_t    iss_request [4],
 
   // Line buffer advance
   output logic             iss_lev_take,
@@ -184,13 +120,6 @@ module cmc_tracker_issue
   logic        reaper_active;
 
   // Mirrors
-  logic [1:0]  bank_cmd [4];
-  logic        prev_valid [4];
-  logic [2:0]  prev_op [4];
-  logic [1:0]  prev_kind [4];
-  logic [5:0]  prev_set [4];
-  logic [33:0] prev_tag [4];
-  logic [1:0]  prev_beat [4];
   logic [1:0]  cand_store;
   logic [5:0]  cand_set [2];
   logic [33:0] cand_tag [2];
@@ -252,9 +181,11 @@ module cmc_tracker_issue
   logic        own_from_t1;
   logic        own_from_line;
   logic [2:0]  own_class_next;
-  logic        lane0_clock;
-  logic        lane1_clock;
-  logic        op_clock;
+  bank_request_t lane0_request;
+  bank_request_t lane1_request;
+  bank_request_t op_request;
+  bank_request_t request_next [4];
+  logic        lanes_open;
 
   // Trace record decode
   cmc_tracker_decode u_decode0 (
@@ -384,11 +315,6 @@ module cmc_tracker_issue
   assign drain_store = drain_active & drain_entry_store;
 
   // Bank mirrors
-  assign bank_cmd[0] = iss_cmd0;
-  assign bank_cmd[1] = iss_cmd1;
-  assign bank_cmd[2] = iss_cmd2;
-  assign bank_cmd[3] = iss_cmd3;
-
   // A data operation takes the oldest record's place in the store check,
   // because the stream is held while data operations drain.
   assign cand_store = {store1, drain_active ? drain_store : store0};
@@ -404,33 +330,6 @@ module cmc_tracker_issue
   assign query_way[1] = victim1;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_mirror
-    always_comb begin
-      prev_valid[bank] = (bank_cmd[bank] != CMD_NONE);
-      case (bank_cmd[bank])
-        CMD_LANE0: begin
-          prev_op[bank] = iss_l0_op;
-          prev_kind[bank] = iss_l0_kind;
-          prev_set[bank] = iss_l0_set;
-          prev_tag[bank] = iss_l0_tag;
-          prev_beat[bank] = iss_l0_beat;
-        end
-        CMD_LANE1: begin
-          prev_op[bank] = iss_l1_op;
-          prev_kind[bank] = iss_l1_kind;
-          prev_set[bank] = iss_l1_set;
-          prev_tag[bank] = iss_l1_tag;
-          prev_beat[bank] = iss_l1_beat;
-        end
-        default: begin
-          prev_op[bank] = iss_op_op;
-          prev_kind[bank] = iss_op_kind;
-          prev_set[bank] = iss_op_set;
-          prev_tag[bank] = iss_op_tag;
-          prev_beat[bank] = iss_op_beat;
-        end
-      endcase
-    end
-
     assign issue_t0_bank[bank] = issue_t0 & ~malformed0 & (bank0 == 2'(bank));
     assign cand_issue[bank][0] = issue_t0_bank[bank] | (issue_drain & (drain_bank == 2'(bank)));
     assign cand_issue[bank][1] = issue_t1 & ~malformed1 & (bank1 == 2'(bank));
@@ -442,12 +341,12 @@ module cmc_tracker_issue
     cmc_tracker_mirror u_mirror (
       .clk         (clk),
       .rst_n       (rst_n),
-      .prev_valid  (prev_valid[bank]),
-      .prev_op     (prev_op[bank]),
-      .prev_kind   (prev_kind[bank]),
-      .prev_set    (prev_set[bank]),
-      .prev_tag    (prev_tag[bank]),
-      .prev_beat   (prev_beat[bank]),
+      .prev_valid  (iss_valid[bank]),
+      .prev_op     (iss_request[bank].op),
+      .prev_kind   (iss_request[bank].kind),
+      .prev_set    (iss_request[bank].set),
+      .prev_tag    (iss_request[bank].tag),
+      .prev_beat   (iss_request[bank].beat),
       .cand_store  (cand_store),
       .cand_set    (cand_set),
       .cand_tag    (cand_tag),
@@ -562,7 +461,21 @@ module cmc_tracker_issue
     end
   end
 
-  // Bank commands
+  // Checks judge only after a reset has been seen. The flag feeds the checks
+  // alone, so synthesis drops it.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Lane choice per bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_cmd
     always_comb begin
       if (issue_t0_bank[bank]) begin
@@ -577,78 +490,49 @@ module cmc_tracker_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      iss_cmd0 <= CMD_NONE;
-      iss_cmd1 <= CMD_NONE;
-      iss_cmd2 <= CMD_NONE;
-      iss_cmd3 <= CMD_NONE;
-    end else begin
-      iss_cmd0 <= cmd_next[0];
-      iss_cmd1 <= cmd_next[1];
-      iss_cmd2 <= cmd_next[2];
-      iss_cmd3 <= cmd_next[3];
-    end
+  // Access lanes
+  always_comb begin
+    lane0_request.op = OP_ACCESS;
+    lane0_request.kind = kind0;
+    lane0_request.src = head0_lane ? SRC_LANE1 : SRC_LANE0;
+    lane0_request.stamp = stamp0;
+    lane0_request.set = addr0[13:8];
+    lane0_request.tag = addr0[47:14];
+    lane0_request.beat = addr0[5:4];
+    lane0_request.offset = addr0[3:0];
+    lane0_request.size = size0;
+    lane0_request.data = data0;
+    lane0_request.way = (needs0 & a_found) ? a_way : victim0;
+    lane0_request.secondary = needs0 & a_found;
+    lane0_request.park = park0;
+    lane0_request.ride = 1'b0;
+    lane0_request.rep_hit = hit0;
+    lane0_request.rep_way = hit_way0;
+    lane0_request.rep_victim = victim0;
+    lane0_request.rep_wb = writeback0;
+    lane0_request.rep_state = state0;
   end
 
-  // Access lane 0
-  cmc_clock_gate u_lane0_gate (
-    .clk         (clk),
-    .enable      (head_valid[0]),
-    .test_enable (scan_en),
-    .gated_clk   (lane0_clock)
-  );
-
-  always_ff @(posedge lane0_clock) begin
-    iss_l0_op <= OP_ACCESS;
-    iss_l0_kind <= kind0;
-    iss_l0_src <= head0_lane ? SRC_LANE1 : SRC_LANE0;
-    iss_l0_stamp <= stamp0;
-    iss_l0_set <= addr0[13:8];
-    iss_l0_tag <= addr0[47:14];
-    iss_l0_beat <= addr0[5:4];
-    iss_l0_offset <= addr0[3:0];
-    iss_l0_size <= size0;
-    iss_l0_data <= data0;
-    iss_l0_way <= (needs0 & a_found) ? a_way : victim0;
-    iss_l0_secondary <= needs0 & a_found;
-    iss_l0_park <= park0;
-    iss_l0_ride <= 1'b0;
-    iss_l0_rep_hit <= hit0;
-    iss_l0_rep_way <= hit_way0;
-    iss_l0_rep_victim <= victim0;
-    iss_l0_rep_wb <= writeback0;
-    iss_l0_rep_state <= state0;
-  end
-
-  // Access lane 1
-  cmc_clock_gate u_lane1_gate (
-    .clk         (clk),
-    .enable      (head_valid[1]),
-    .test_enable (scan_en),
-    .gated_clk   (lane1_clock)
-  );
-
-  always_ff @(posedge lane1_clock) begin
-    iss_l1_op <= OP_ACCESS;
-    iss_l1_kind <= kind1;
-    iss_l1_src <= head1_lane ? SRC_LANE1 : SRC_LANE0;
-    iss_l1_stamp <= stamp1;
-    iss_l1_set <= addr1[13:8];
-    iss_l1_tag <= addr1[47:14];
-    iss_l1_beat <= addr1[5:4];
-    iss_l1_offset <= addr1[3:0];
-    iss_l1_size <= size1;
-    iss_l1_data <= data1;
-    iss_l1_way <= (needs1 & b_found) ? b_way : victim1;
-    iss_l1_secondary <= needs1 & b_found;
-    iss_l1_park <= park1;
-    iss_l1_ride <= 1'b0;
-    iss_l1_rep_hit <= hit1;
-    iss_l1_rep_way <= hit_way1;
-    iss_l1_rep_victim <= victim1;
-    iss_l1_rep_wb <= writeback1;
-    iss_l1_rep_state <= state1;
+  always_comb begin
+    lane1_request.op = OP_ACCESS;
+    lane1_request.kind = kind1;
+    lane1_request.src = head1_lane ? SRC_LANE1 : SRC_LANE0;
+    lane1_request.stamp = stamp1;
+    lane1_request.set = addr1[13:8];
+    lane1_request.tag = addr1[47:14];
+    lane1_request.beat = addr1[5:4];
+    lane1_request.offset = addr1[3:0];
+    lane1_request.size = size1;
+    lane1_request.data = data1;
+    lane1_request.way = (needs1 & b_found) ? b_way : victim1;
+    lane1_request.secondary = needs1 & b_found;
+    lane1_request.park = park1;
+    lane1_request.ride = 1'b0;
+    lane1_request.rep_hit = hit1;
+    lane1_request.rep_way = hit_way1;
+    lane1_request.rep_victim = victim1;
+    lane1_request.rep_wb = writeback1;
+    lane1_request.rep_state = state1;
   end
 
   // Operation lane
@@ -666,47 +550,102 @@ module cmc_tracker_issue
 
   assign line_ride = ride_valid & (line_op == OP_FILL);
 
-  cmc_clock_gate u_op_gate (
-    .clk         (clk),
-    .enable      (drain_active | lev_valid),
-    .test_enable (scan_en),
-    .gated_clk   (op_clock)
-  );
-
-  always_ff @(posedge op_clock) begin
-    iss_op_secondary <= 1'b0;
-    iss_op_park <= 1'b0;
-    iss_op_rep_hit <= 1'b0;
-    iss_op_rep_way <= 2'd0;
-    iss_op_rep_victim <= 2'd0;
-    iss_op_rep_wb <= 1'b0;
-    iss_op_rep_state <= 4'd0;
+  always_comb begin
+    op_request.secondary = 1'b0;
+    op_request.park = 1'b0;
+    op_request.rep_hit = 1'b0;
+    op_request.rep_way = 2'd0;
+    op_request.rep_victim = 2'd0;
+    op_request.rep_wb = 1'b0;
+    op_request.rep_state = 4'd0;
+    op_request.beat = read_beat;
+    op_request.offset = read_offset;
+    op_request.size = read_size;
+    op_request.data = read_data;
     if (drain_active) begin
-      iss_op_op <= OP_DATA;
-      iss_op_kind <= read_store ? KIND_STORE[1:0] : KIND_LOAD[1:0];
-      iss_op_src <= SRC_DATA;
-      iss_op_stamp <= drain_stamp;
-      iss_op_set <= drain_line[7:2];
-      iss_op_tag <= drain_line[41:8];
-      iss_op_beat <= read_beat;
-      iss_op_offset <= read_offset;
-      iss_op_size <= read_size;
-      iss_op_data <= read_data;
-      iss_op_way <= drain_way;
-      iss_op_ride <= 1'b0;
+      op_request.op = OP_DATA;
+      op_request.kind = read_store ? KIND_STORE[1:0] : KIND_LOAD[1:0];
+      op_request.src = SRC_DATA;
+      op_request.stamp = drain_stamp;
+      op_request.set = drain_line[7:2];
+      op_request.tag = drain_line[41:8];
+      op_request.way = drain_way;
+      op_request.ride = 1'b0;
     end else begin
-      iss_op_op <= line_op;
-      iss_op_kind <= (line_ride & read_store) ? KIND_STORE[1:0] : KIND_LOAD[1:0];
-      iss_op_src <= SRC_LINE;
-      iss_op_stamp <= lev_stamp;
-      iss_op_set <= line_set;
-      iss_op_tag <= lev_addr[47:14];
-      iss_op_beat <= read_beat;
-      iss_op_offset <= read_offset;
-      iss_op_size <= read_size;
-      iss_op_data <= read_data;
-      iss_op_way <= lev_way;
-      iss_op_ride <= line_ride;
+      op_request.op = line_op;
+      op_request.kind = (line_ride & read_store) ? KIND_STORE[1:0] : KIND_LOAD[1:0];
+      op_request.src = SRC_LINE;
+      op_request.stamp = lev_stamp;
+      op_request.set = line_set;
+      op_request.tag = lev_addr[47:14];
+      op_request.way = lev_way;
+      op_request.ride = line_ride;
+    end
+  end
+
+  // Bank request registers
+  // Each bank's request is picked here, before its register, so that the
+  // register drives the bank's input register over wire alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_valid <= 4'b0000;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        iss_valid[bank] <= (cmd_next[bank] != CMD_NONE);
+      end
+    end
+  end
+
+  // The lane picked for each bank depends only on the stamp order and the
+  // banks of the heads, never on the in-flight search or the mirrors, so that
+  // the 150-bit select starts early. Only the valid waits for the decision.
+  // A trace record goes first when it holds the next stamp and nothing stalls
+  // the stream. Otherwise a line or data operation goes first, and only the
+  // oldest record can follow it, to another bank.
+  assign lanes_open = ~drain_active & (fill_state == 2'd0);
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_request
+    logic          pick_lane0;
+    logic          pick_lane1;
+    bank_request_t request;
+
+    assign pick_lane0 = lanes_open & ~malformed0 & (bank0 == 2'(bank)) & (trace0_next | (line_bank != 2'(bank)));
+    assign pick_lane1 = lanes_open & trace0_next & ~pick_lane0 & ~malformed1 & (bank1 == 2'(bank)) & trace1_next1;
+
+    always_comb begin
+      if (pick_lane0) begin
+        request_next[bank] = lane0_request;
+      end else if (pick_lane1) begin
+        request_next[bank] = lane1_request;
+      end else begin
+        request_next[bank] = op_request;
+      end
+    end
+
+    // The register loads in every slot. The issue decision comes too late in the cycle to
+    // enable a clock gate, which sits ahead of the register's own tree (-223 ps at the clock
+    // tree stage), and a bank reads the request only with iss_valid.
+    always_ff @(posedge clk) begin
+      request <= request_next[bank];
+    end
+
+    assign iss_request[bank] = request;
+
+    // The early pick must agree with the decision
+    always @(posedge clk) begin
+      if (rst_n && checks_on) begin
+        assert ((cmd_next[bank] != CMD_LANE0) || pick_lane0);
+        assert ((cmd_next[bank] != CMD_LANE1) || pick_lane1);
+        assert ((cmd_next[bank] != CMD_OP) || (!pick_lane0 && !pick_lane1));
+      end
+    end
+  end
+
+  // One FILL at most per slot, since FILLs use the operation lane alone
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert ($countones({iss_valid[0] && (iss_request[0].op == OP_FILL), iss_valid[1] && (iss_request[1].op == OP_FILL),
+                          iss_valid[2] && (iss_request[2].op == OP_FILL), iss_valid[3] && (iss_request[3].op == OP_FILL)}) <= 1);
     end
   end
 

@@ -53,9 +53,3 @@ load_ff = 5.0
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-
-# Result classes that only the tracker raises
-[[allow]]
-what = "constant_output"
-names = ["rsp_class[8]", "rsp_class[10]", "rsp_class[11]"]
-reason = "rsp_class bits 8, 10 and 11 are the classes MALFORMED, STAMP and OVERFLOW, which only the tracker raises (cmc_pkg); the bank's result register holds them at 0"

@@ -43,15 +43,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[7]", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl"
+reason = "the RTL joins the partitions' chains through lockup latches (cmc_scan_links); flow/scan_insert.tcl swaps the top's flops for scan flops on the placed database and stitches them after each core chain's last latch to scan_out[0] to scan_out[6], and from scan_in[7] to scan_out[7] for the hclk chain"
 
 # Scan structure and the bus slave
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "one lockup latch at each hop of a scan chain from one partition or the top's registers to the next (flow/scan_insert.tcl); open while the clock is low, so that shift data crosses a hop with clock skew safely. They sit on the chains only, and no functional path passes through them"
+names = ["u_scan_links.*"]
+reason = "the RTL's lockup latch after each of the 20 partition scan chains (cmc_scan_links, DLLx1); open while the clock is low, so that shift data reaches the next partition or the top's flops with clock skew safely. They sit on the chains only, and no functional path passes through them"
 
 [[allow]]
 what = "unread_input"
@@ -81,17 +81,6 @@ reason = "the AHB side's holding registers of a register access: loaded before t
 scheme = "qualified"
 from = ["response_rdata", "response_error"]
 reason = "the core side's response registers: loaded before the acknowledge toggle flips and held until the next request; the AHB side reads them only on the synchronized acknowledge"
-
-# Partition outputs without a clock
-[[crossing]]
-scheme = "static"
-from = [
-  "u_tracker.iss_l0_op", "u_tracker.iss_l1_op", "u_tracker.iss_l0_src[1]", "u_tracker.iss_l1_src[1]",
-  "u_tracker.iss_l0_ride", "u_tracker.iss_l1_ride", "u_tracker.iss_op_src[1]", "u_tracker.iss_op_kind[1]",
-  "u_tracker.iss_op_secondary", "u_tracker.iss_op_park", "u_tracker.iss_op_rep_hit", "u_tracker.iss_op_rep_wb",
-  "u_tracker.iss_op_rep_way", "u_tracker.iss_op_rep_victim", "u_tracker.iss_op_rep_state",
-  "u_bank*.rsp_class[8]", "u_bank*.rsp_class[10]", "u_bank*.rsp_class[11]"]
-reason = "partition outputs that the partitions' netlists tie to constants (listed as constant_output in the tracker's and the bank's configurations); a constant carries no clock, so the partition views give these pins no timing arc"
 
 [[crossing]]
 scheme = "reset"

@@ -74,23 +74,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Fields of the common issue format that a port never varies: the access
-# lanes always carry OP_ACCESS from a lane and never a ride, and the operation
-# channel carries data, fill and evict operations with no reported outcome,
-# park or secondary flag. The banks take one format on all three ports.
-[[allow]]
-what = "constant_output"
-names = [
-  "iss_l0_op[0]", "iss_l0_op[1]", "iss_l0_op[2]", "iss_l0_ride",
-  "iss_l0_src[1]", "iss_l1_op[0]", "iss_l1_op[1]", "iss_l1_op[2]",
-  "iss_l1_ride", "iss_l1_src[1]", "iss_op_kind[1]", "iss_op_park",
-  "iss_op_rep_hit", "iss_op_rep_state[0]", "iss_op_rep_state[1]",
-  "iss_op_rep_state[2]", "iss_op_rep_state[3]", "iss_op_rep_victim[0]",
-  "iss_op_rep_victim[1]", "iss_op_rep_way[0]", "iss_op_rep_way[1]",
-  "iss_op_rep_wb", "iss_op_secondary", "iss_op_src[1]"
-]
-reason = "fields of the common issue format that the access lanes or the operation channel never vary (specification, Partitions, cmc_tracker)"
-
 # CTRL, the tracker's one register with stored write data, is three bits
 # wide, and LOG_POP takes any write; the bridge carries the whole AHB word.
 [[allow]]

@@ -138,6 +138,7 @@ module cmc_tb;
 
   // Figures
   real fig_dual = -1.0;
+  real fig_dual_full = -1.0;
   real fig_single = -1.0;
   real fig_fill = -1.0;
   real fig_latency = -1.0;
@@ -656,6 +657,7 @@ module cmc_tb;
     feed();
     checkpoint("warm-up");
     phase_dual();
+    phase_dual_full();
     phase_single();
     phase_fill();
     phase_line();
@@ -675,6 +677,7 @@ module cmc_tb;
     checkpoint("workload end", 1);
 
     $display("FIGURE dual_bank_rate %0.3f", fig_dual);
+    $display("FIGURE dual_bank_rate_table_full %0.3f", fig_dual_full);
     $display("FIGURE single_bank_rate %0.3f", fig_single);
     $display("FIGURE fill_bank_cycles %0.3f", fig_fill);
     $display("FIGURE trigger_latency_cycles %0.0f", fig_latency);
@@ -704,6 +707,49 @@ module cmc_tb;
     fig_dual = (span > 0) ? 2.0 * pairs / span : 0.0;
     sb.note($sformatf("dual-bank phase: %0d records in %0d cycles", 2 * pairs, span));
     checkpoint("dual-bank phase");
+  endtask
+
+  // Pairs of hits while every entry of the in-flight table is held by a miss. Only a
+  // miss waits for an entry, so the table's back-pressure must not slow these.
+  task automatic phase_dual_full();
+    cmc_item first, last, item;
+    bit [41:0] held[IN_FLIGHT_DEPTH];
+    longint span;
+    int pairs, saved;
+    pairs = 100;
+    saved = cache.max_bank_misses;
+    cache.max_bank_misses = IN_FLIGHT_DEPTH / 4;
+    cache.close_pair();
+    for (int i = 0; i < IN_FLIGHT_DEPTH; i++) begin
+      held[i] = {34'h3A0 + 34'(i % 8), 6'(40 + i / 8), 2'(i % 4)};
+      must(cache.put_access(KIND_LOAD, {held[i], 6'd0}, 3, 0, 0, 0, 0), "miss held through the full-table phase");
+    end
+    if (cache.waiting_total() != IN_FLIGHT_DEPTH)
+      fail($sformatf("full-table phase: %0d missed accesses outstanding, expected %0d",
+                     cache.waiting_total(), IN_FLIGHT_DEPTH));
+    for (int k = 0; k < pairs; k++)
+      for (int lane = 0; lane < 2; lane++) begin
+        item = warm_access((2 * k + lane + 1) % 4, lane, lane == 0);
+        must(item, "hit while the table is full");
+        if (k == 0 && lane == 0)
+          first = item;
+        if (k == pairs - 1 && lane == 1)
+          last = item;
+      end
+    cache.corrupt_state(first);
+    cache.corrupt_state(last);
+    foreach (held[i])
+      finish_line(cache, held[i], 0);
+    cache.max_bank_misses = saved;
+    feed();
+    bracket_span("full-table phase", span);
+    fig_dual_full = (span > 0) ? 2.0 * pairs / span : 0.0;
+    sb.note($sformatf("full-table phase: %0d records in %0d cycles with %0d misses outstanding",
+                      2 * pairs, span, IN_FLIGHT_DEPTH));
+    if (fig_dual_full < 2.0)
+      fail($sformatf("full-table phase: %0.3f records per cycle, the specification states two per cycle to different banks",
+                     fig_dual_full));
+    checkpoint("full-table phase");
   endtask
 
   task automatic phase_single();
@@ -1002,7 +1048,7 @@ module cmc_tb;
 
   // ECC correction and detection, then the in-flight table overflow
   task automatic run_ecc();
-    bit [41:0] lines[33];
+    bit [41:0] lines[IN_FLIGHT_DEPTH + 1];
     cmc_item item;
     power_on();
     enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG);
@@ -1018,7 +1064,7 @@ module cmc_tb;
     ecc_case(2, 16, 0, 33, 0, 1, "double error in tag bits of another way");
     ecc_every_way();
 
-    // 33 missed accesses outstanding against a 32-entry table
+    // One missed access more than the table holds
     cache.max_waiting = IN_FLIGHT_DEPTH + 1;
     cache.max_bank_misses = 16;
     cache.close_pair();
@@ -1034,7 +1080,7 @@ module cmc_tb;
     cache.complete_all(0);
     for (int i = 0; i <= IN_FLIGHT_DEPTH; i++)
       void'(cache.put_access(KIND_LOAD, {lines[i], 6'(8 * (i % 8))}, 3));
-    cache.max_waiting = 32;
+    cache.max_waiting = IN_FLIGHT_DEPTH;
     cache.max_bank_misses = 4;
     feed();
     checkpoint("in-flight table overflow", 1, 500);

@@ -27,19 +27,22 @@
   endfunction
 
   // Killed entries at every index of the table
-  // Lane 0 allocates the lowest free entry of the low half and lane 1 of the high half,
-  // and eight pairs issue before the first HIT result returns. Eight outstanding misses
-  // sent as pairs take entries 0 to 7 and 16 to 23 first, so that the second round of
-  // hits reported as misses lands on entries 8 to 15 and 24 to 31.
+  // Lane 0 allocates the lowest free entry of the low half and lane 1 of the high half.
+  // A round of a quarter table's pairs takes the lower quarter of each half, and all its
+  // pairs issue before the first HIT result returns. Held misses sent as pairs then take
+  // those quarters, so that the second round lands on the upper quarter of each half.
+  localparam int TABLE_QUARTER = IN_FLIGHT_DEPTH / 4;
+  localparam int TABLE_HALF = IN_FLIGHT_DEPTH / 2;
+
   task automatic hits_as_misses_in_pairs();
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < TABLE_QUARTER; k++) begin
       void'(hit_as_miss(valid_line_in(k % 4, k % 8), 8 * (k % 8), 0, 1));
       void'(hit_as_miss(valid_line_in((k + 1) % 4, (k + 3) % 8), 8 * (k % 8), 1, 0));
     end
   endtask
 
   task automatic killed_in_every_entry();
-    bit [41:0] held[16];
+    bit [41:0] held[TABLE_HALF];
     int saved;
     reg_write(REG_CTRL, CTRL_CHECK | CTRL_STOP);
     cache.complete_all(0);
@@ -48,12 +51,13 @@
     cache.close_pair();
     hits_as_misses_in_pairs();
     feed();
-    checkpoint("hits reported as misses in entries 0 to 7 and 16 to 23");
+    checkpoint($sformatf("hits reported as misses in entries 0 to %0d and %0d to %0d",
+                         TABLE_QUARTER - 1, TABLE_HALF, TABLE_HALF + TABLE_QUARTER - 1));
 
     saved = cache.max_bank_misses;
     cache.max_bank_misses = 8;
     cache.close_pair();
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < TABLE_HALF; k++) begin
       held[k] = {34'h7B0, 6'(48 + k / 4), 2'(k % 4)};
       must(cache.put_access(KIND_LOAD, {held[k], 6'd0}, 3, 0, k % 2, k % 2 == 0, 0), "miss held in the table");
     end
@@ -63,7 +67,8 @@
       finish_line(cache, held[k]);
     cache.max_bank_misses = saved;
     feed();
-    checkpoint("hits reported as misses in entries 8 to 15 and 24 to 31");
+    checkpoint($sformatf("hits reported as misses in entries %0d to %0d and %0d to %0d",
+                         TABLE_QUARTER, TABLE_HALF - 1, TABLE_HALF + TABLE_QUARTER, IN_FLIGHT_DEPTH - 1));
     reg_write(REG_CTRL, CTRL_CHECK | CTRL_STOP | CTRL_LOG);
   endtask
 
@@ -73,10 +78,10 @@
   // B and C from lane 0, and two pairs of other killed entries before A keep the reaper
   // busy until B and C are killed too. B then leaves the middle of the list and C its tail
   // while A, the head, is still linked. Every access hits in the shadow, so the table must
-  // end empty, which the 32 misses at the end show.
+  // end empty, which a full table of misses at the end shows.
   task automatic reap_linked_entries();
     bit [41:0] x;
-    bit [41:0] lines[32];
+    bit [41:0] lines[IN_FLIGHT_DEPTH];
     cmc_item item;
     int saved_waiting, saved_bank_misses;
 

@@ -109,8 +109,9 @@
   endtask
 
   // A store miss waits in the list of its line behind two entries that HIT results
-  // free. Twelve outstanding misses fill the low entries first, so that the second
-  // entry of the line, freed before the first, lies at entry 12 or above.
+  // free. Outstanding misses fill three quarters of the low half first, so that the
+  // second entry of the line, freed before the first, lies above them in the low half
+  // and the pair still finds a free entry in each half.
   task automatic killed_ahead_case();
     bit [41:0] held[$];
     bit [41:0] l;
@@ -122,7 +123,7 @@
     saved = cache.max_bank_misses;
     cache.max_bank_misses = 16;
     cache.close_pair();
-    hold_misses(cache, 2, 56, 12, 34'h1A0, held);
+    hold_misses(cache, 2, 56, IN_FLIGHT_DEPTH * 3 / 8, 34'h1A0, held);
     l = line_in(cache, 0, 40, 1);
     killed_ahead(cache, 0, 40, 1, l);
     model.keep_killed = 1;
@@ -167,7 +168,7 @@
 
   // OVERFLOW comes on the 256th cycle that a miss waits with the table full
   task automatic overflow_wait();
-    bit [41:0] lines[33];
+    bit [41:0] lines[IN_FLIGHT_DEPTH + 1];
     cmc_item item;
     longint wait_cycles;
     cache.max_waiting = IN_FLIGHT_DEPTH + 1;
@@ -180,7 +181,7 @@
     end
     cache.intend(item.rec.stamp, CLS_OVERFLOW);
     cache.complete_all(0);
-    cache.max_waiting = 32;
+    cache.max_waiting = IN_FLIGHT_DEPTH;
     cache.max_bank_misses = 4;
     feed();
     quiesce(500);
