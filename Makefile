@@ -96,8 +96,10 @@ endif
 ABSTRACT_FROM ?= finish
 abstract_parasitics = $(if $(filter finish,$(ABSTRACT_FROM)),$(BUILD_DIR)/$(1)/6_final_WC.spef $(BUILD_DIR)/$(1)/6_final_BC.spef)
 
-# Helper scripts of a stage; a floorplan reads only its own level's
-stage_scripts = $(if $(filter floorplan,$(1)),flow/floorplan_$(2).tcl,$(wildcard flow/$(1)_*.tcl))
+# Helper scripts of a stage; a floorplan reads only its own level's, and the
+# top's clock trunk is the top's alone
+TOP_ONLY_SCRIPTS := flow/cts_trunk.tcl
+stage_scripts = $(if $(filter floorplan,$(1)),flow/floorplan_$(2).tcl,$(filter-out $(if $(filter cmc_top,$(2)),,$(TOP_ONLY_SCRIPTS)),$(wildcard flow/$(1)_*.tcl)))
 output_of = $(BUILD_DIR)/$(2)/$(if $(filter synth,$(1)),1_synth.v,$(DATABASE_$(1)))
 stage_env = env LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD)
 

@@ -308,8 +308,8 @@ specification, and a testbench run is named by its +test argument.
        The model's waiting limit follows IN_FLIGHT_DEPTH, the table depth and
        the integration notes' contract say 16, and the killed-entry case is
        rewritten for entries 0 to 15.
-     - synthesis cell counts in the runs table, +test=records and
-       +test=traffic at 16 entries (not run)
+     - synthesis cell counts in the specification, every bench run at 16
+       entries, and the workload's table-full phase
 
 The plan's SRAM pin pitch was corrected as well. Only fakeram7_64x256 has a
 48 nm pin pitch, and the other macros have 288 nm.

@@ -78,8 +78,8 @@ these rules. A break of any of them shows up as a mismatch, not as a hang.
   the fill.
 - A fill carries the line as fetched from memory, before the missed accesses
   that wait for it.
-- At most 32 missed accesses (IN_FLIGHT_DEPTH, primary and secondary misses
-  together) wait for their fills at any time. A 33rd stalls the trace channel
+- At most 16 missed accesses (IN_FLIGHT_DEPTH, primary and secondary misses
+  together) wait for their fills at any time. A 17th stalls the trace channel
   for 256 cycles and is then logged as OVERFLOW.
 - The emulated cache never chooses a victim way that is still waiting for its
   fill (PENDING). It holds such an access until the fill.

@@ -228,21 +228,24 @@ The ecc, log, records, enable, resets and review runs end with directed
 cases written for line and branch coverage and for mutants that survived:
 single errors at each of the 41 code-word bits in every way of every bank,
 every set of every bank filled with one-bit tags and read back, LOG_LO reads
-behind a burst of 120 mismatches, two mismatches in one cycle at each slot of
-the log's order queue, in-flight entries killed by HIT results at every
-table index, stores as the second record of a pair in each bank, a buffered
-beat against two loads of its macro in every beat of every bank, five misses
-in full sets filled newest first, skipped stamps before a fill and before an
-eviction, resets in scan_mode, and checking turned on with a fill as the
-first record.
+behind a burst of 120 mismatches, two mismatches in one cycle at each slot
+of the log's order queue, in-flight entries killed by HIT results at every
+table index, a list of a missed load and a secondary store headed by each
+entry of the low half while a HIT result frees an entry of another line (the
+store must still drain after the fill), stores as the second record of a
+pair in each bank, a buffered beat against two loads of its macro in every
+beat of every bank, five misses in full sets filled newest first, skipped
+stamps before a fill and before an eviction, resets in scan_mode, and
+checking turned on with a fill as the first record.
 
-The killed-entry cases are sized from IN_FLIGHT_DEPTH and place their
-entries by the table's allocation order, which the specification does not
-state: a record alone or on lane 0 takes the lowest free entry of the low
-half, and lane 1 of a pair the lowest of the high half. With 16 entries, a
-round of four pairs of hits reported as misses takes entries 0 to 3 and 8 to
-11, eight held misses then take those, and a second round takes 4 to 7 and
-12 to 15. Another order would move the indices reached, not what is checked.
+The killed-entry and list cases are sized from IN_FLIGHT_DEPTH and place
+their entries by the table's allocation order, which the specification does
+not state: a record alone or on lane 0 takes the lowest free entry of the
+low half, and lane 1 of a pair the lowest of the high half. With 16 entries,
+a round of four pairs of hits reported as misses takes entries 0 to 3 and 8
+to 11, eight held misses then take those, and a second round takes 4 to 7
+and 12 to 15. Another order would move the indices reached, not what is
+checked.
 
 Protocol model counterexamples
 ------------------------------

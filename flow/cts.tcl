@@ -29,9 +29,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
+# The top builds its own trunk (flow/cts_trunk.tcl) and leaves the builder
+# the trees below its taps.
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+if {$level eq "cmc_top"} {
+  source $flow_dir/cts_trunk.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets
+}
 
 global_connect
 

@@ -40,20 +40,27 @@ set after_global [list [worst_slack_ps max] [worst_slack_ps min]]
 # Repair on global-route parasitics
 # Timing fell by 70 ps or more between the tree and sign-off at every level
 # when nothing repaired after the tree (bank +34.1 ps after the tree, -36.5
-# at global route, -98.5 at sign-off). Slew, capacitance, setup and hold are
-# repaired here, and only the nets that repair changed are routed again.
-# Setup keeps the 40 ps margin of the earlier stages, which is about the
-# 38 ps between the 870 and 900 MHz periods at SS. The clock nets keep the
-# tree's routes.
-global_route -start_incremental
+# at global route, -98.5 at sign-off). Slew, capacitance and setup are
+# repaired here on these parasitics, and hold after detailed routing
+# (flow/repair.tcl): with hold repaired here too, legalization moved cells by
+# 13,492 um in all on this pass's bank and global routing then overflowed 259
+# gcell edges at the mouth of its east macro channel. Setup keeps the 40 ps margin of the
+# earlier stages, which is about the 38 ps between the 870 and 900 MHz
+# periods at SS.
+#
+# The repaired netlist is then routed again in full, which takes seconds
+# here. The router's incremental mode served on the bank of the second pass
+# (390 s for the stage), but on this pass's bank it had not ended after 30
+# minutes, after legalization had moved cells on the clock nets, which carry
+# the tree's non-default rules.
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
-repair_hold 6
 legalize $build/5_grt_failed.odb
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/route_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 set after_repair [list [worst_slack_ps max] [worst_slack_ps min]]
 

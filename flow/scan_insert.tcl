@@ -138,6 +138,26 @@ if {$level ne "cmc_top"} {
   # by a lockup latch of u_scan_links, to the latch that drives scan_out[k].
   # That latch moves to a net of its own, from which the top's flops continue
   # the chain.
+  # Buffers that timing-driven global placement put on a chain's wires are
+  # passed through.
+  proc drives_port {net} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return 1 }
+    }
+    return 0
+  }
+  proc follow_buffers {net} {
+    while {![drives_port $net]} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} { error "buffer [$inst getName] on a scan chain drives nothing" }
+    }
+    return $net
+  }
+
   set core_chains [expr {$chain_count - 1}]
   set starts {}
   set hops {}
@@ -148,6 +168,7 @@ if {$level ne "cmc_top"} {
     if {$in_port eq "NULL" || $out_port eq "NULL"} { error "no scan ports for chain $index" }
     set net [$in_port getNet]
     if {$net eq "NULL"} { error "scan_in\[$index\] drives nothing" }
+    set net [follow_buffers $net]
     set chain_hops {}
     set chain_stages 0
     set latch ""
@@ -167,22 +188,37 @@ if {$level ne "cmc_top"} {
         if {[regexp "^scan_out\\\\?\\\[$partition_chain\\\\?\\\]\$" [[$iterm getMTerm] getName]]} { set out_net [$iterm getNet] }
       }
       if {$out_net eq "" || $out_net eq "NULL"} { error "[$partition getName]/scan_out\[$partition_chain\] drives nothing" }
+      set out_net [follow_buffers $out_net]
       set latches [lmap iterm [$out_net getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }]
       if {[llength $latches] != 1 || ![string match DLLx* [[[lindex $latches 0] getMaster] getName]]} {
         error "[$partition getName]/scan_out\[$partition_chain\] does not feed one lockup latch"
       }
       set latch [lindex $latches 0]
-      set net [[$latch findITerm Q] getNet]
-      if {$net eq "NULL" || [llength $chain_hops] > 20} { error "chain $index does not reach scan_out\[$index\]" }
+      set latch_net [[$latch findITerm Q] getNet]
+      if {$latch_net eq "NULL" || [llength $chain_hops] > 20} { error "chain $index does not reach scan_out\[$index\]" }
+      set net [follow_buffers $latch_net]
     }
-    if {$latch eq "" || [llength [$net getITerms]] != 1} {
+    if {$latch eq "" || [llength [lmap iterm [$latch_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]] > 1} {
       error "scan_out\[$index\] is not driven by the lockup latch of a partition chain alone"
     }
-    set start "scan_chain_end_$index"
-    disconnect_pin [$net getName] [$latch getName]/Q
-    odb::dbNet_create $block $start
-    connect_pin $start [$latch getName]/Q
-    lappend starts $start
+    # Buffers between the last latch and scan_out go, since the top's flops
+    # now drive the port.
+    set tail_buffers {}
+    set tail_net $latch_net
+    while {![drives_port $tail_net]} {
+      set loads [lmap iterm [$tail_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { error "chain $index: [$inst getName] between its last latch and scan_out" }
+      lappend tail_buffers [$inst getName]
+      set tail_net [[$inst findITerm Y] getNet]
+    }
+    set end_net "scan_chain_end_$index"
+    disconnect_pin [$latch_net getName] [$latch getName]/Q
+    foreach buffer $tail_buffers { delete_instance $buffer }
+    odb::dbNet_create $block $end_net
+    connect_pin $end_net [$latch getName]/Q
+    lappend starts $end_net
     lappend hops $chain_hops
     lappend stages $chain_stages
   }
@@ -224,9 +260,9 @@ set chains [lmap order $chains {
 # launched scan_out at the falling edge and missed its output budget.
 set report [open $build/reports/scan_chains.txt w]
 set index 0
-foreach order $chains start $starts chain_hops $hops chain_stages $stages {
+foreach order $chains chain_start $starts chain_hops $hops chain_stages $stages {
   if {[llength $order] == 0} { error "scan chain $index has none of the level's flops, so it would end on [expr {$chain_stages > 0 ? {a lockup latch} : {its scan input}}]" }
-  set previous $start
+  set previous $chain_start
   foreach flop $order {
     set name [$flop getName]
     connect_pin $previous $name/SI

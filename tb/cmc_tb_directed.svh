@@ -54,6 +54,7 @@
     // In-flight lists whose first entries are freed by HIT results
     killed_ahead_case();
     table_end_case();
+    list_across_free_case();
 
     // Store check of the second record against a buffer of another set
     case_store_same_tag(cache, 0, 1, 61);
@@ -164,6 +165,31 @@
     cache.max_bank_misses = saved;
     feed();
     checkpoint("(e) list headed by the last entry of a full table");
+  endtask
+
+  // A list of two entries waits while an entry of another line is freed, with the list
+  // headed by each entry of the low half in turn. Held misses of bank 3 take the entries
+  // below it, because a record alone takes the lowest free entry of the low half.
+  task automatic list_across_free_case();
+    bit [41:0] held[$];
+    int saved;
+    cache.warm_set(1, 42, 34'h1E1, 34'h1E2, 34'h1E3, 34'h1E4);
+    saved = cache.max_bank_misses;
+    cache.max_bank_misses = IN_FLIGHT_DEPTH / 2;
+    for (int head = 0; head < IN_FLIGHT_DEPTH / 2; head++) begin
+      held.delete();
+      cache.close_pair();
+      for (int i = 0; i < head; i++) begin
+        held.push_back({34'h1F0 + 34'(head), 6'(24 + i), 2'd3});
+        must(cache.put_access(KIND_LOAD, {held[i], 6'd0}, 3, 0, 0, 0, 0), "miss held below the list");
+      end
+      list_across_free(cache, {34'h1E5 + 34'(head), 6'd42, 2'd1}, line_in(cache, 2, 6, head % 4), 16);
+      foreach (held[i])
+        finish_line(cache, held[i], 0);
+      feed();
+      checkpoint($sformatf("(e) list headed by entry %0d while another line's entry is freed", head));
+    end
+    cache.max_bank_misses = saved;
   endtask
 
   // OVERFLOW comes on the 256th cycle that a miss waits with the table full

@@ -758,6 +758,26 @@ package cmc_cases_pkg;
     must(g.put_access(KIND_STORE, byte_addr(l, 40), 3, 0, 0, 0, 0), "store miss of L behind them");
   endfunction
 
+  // Miss M and a secondary store of M wait for their fill while hit K of another bank,
+  // reported as a miss, is freed by its HIT result. The fill comes only after that, and
+  // must still bring the store as a data operation, which the load of the stored beat
+  // shows. The loads in between go to the set after K's.
+  function automatic void list_across_free(cmc_cache g, bit [41:0] m, bit [41:0] k, int spacing);
+    int k_bank, k_set;
+    k_bank = int'(k[1:0]);
+    k_set = int'(k[7:2]);
+    g.close_pair();
+    must(g.put_access(KIND_LOAD, byte_addr(m, 8), 3, 0, 0, 0, 0), "miss M");
+    must(g.put_access(KIND_STORE, byte_addr(m, 40), 3, 0, 0, 0, 0), "secondary store of M");
+    must(hit_reported_miss(g, KIND_LOAD, byte_addr(k, 16)), "hit K reported as a miss");
+    for (int i = 0; i < spacing; i++)
+      must(g.put_access(KIND_LOAD, byte_addr(line_in(g, k_bank, (k_set + 1) % 64, i % 4), 32), 3, 0, 0, 0, 0),
+           "record before the fill of M");
+    finish_line(g, m, 0);
+    must(g.put_access(KIND_LOAD, byte_addr(m, 40), 3, 0, 0, 0, 0), "load of the stored beat");
+    load_ways(g, int'(m[1:0]), int'(m[7:2]), 8);
+  endfunction
+
   // A store of line Y (set 2) meets the buffered beat of a store to line X (set 1) with
   // the same tag and beat. The store of Y is the second record of its transfer, and a
   // fill of the bank keeps the macro busy in the slot between, so Y must wait for the

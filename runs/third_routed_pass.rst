@@ -1,0 +1,88 @@
+=====================================================
+Third routed pass: RTL round, new outline and repairs
+=====================================================
+
+This record covers the RTL round after the first two routed passes, the new
+outline, the repair stages added to the flow, and the partitions and the top
+laid out again on them. The machine's build cache was lost before this pass,
+so every level was built again from synthesis. Every figure names its run in
+runs/runs.csv.
+
+RTL round
+=========
+
+Each change answers a report line or a row of the design review (rows T1 to T5,
+worked through before the change was written). The bench passed all ten runs
+after the round (``make sim`` on the RTL of commit 2914d01).
+
+==========================================  ====================================================  =====================================
+change                                      reason                                                cells (synthesis)
+==========================================  ====================================================  =====================================
+IN_FLIGHT_DEPTH 32 to 16                    design 171,113 cells against about 112,000 (T5);      tracker 46,102 to 35,504
+                                            the bench's rate and latency figures hold at 16
+line bus from two bus registers at the      flat timing -313.4 ps from e3_select through the      top 14,059 to 13,185 with the
+line buffer's 4:1 mux, loaded at E3         mux into u_bank0/e4_line; top -144.0 ps into          changes below
+                                            u_bank3/line_data[231]
+requests steered in the tracker before its  flat timing -140.7 ps from u_tracker/iss_cmd3 into    tracker: four 150-bit request
+issue register; the bank captures its       the top's bank_req_tag (T1, T2)                       registers in place of three lanes;
+request in its own E2 register; crossbar                                                          bank: E2 register moved in
+removed from the top
+bank registers that reach a macro input on  bank signoff-1: -98.5 ps setup into wd_in[28] and     bank 27,738 to 29,476
+the ungated clock; write-buffer forward     -57.1 ps hold into wd_in[55], drivers on gated and
+match registered at E5                      free branches 140 ps apart (T3)
+rsp_class[7:0] plus rsp_ecc; no constant    12 unconstrained top endpoints (cmc_top:constrained)
+partition port
+injection fields as armed flops from the    T1: the far bank's injection fields depended on
+registers                                   other banks' operations
+scan links with their lockup latches in     20 partition scan_in pins differ in equiv and rtl
+the top's RTL (cmc_scan_links)              (cmc_top:equiv:macros)
+tracker request registers ungated           the tracker's first tree stage of this pass read
+                                            -223.1 ps before repair at the request registers'
+                                            clock-gate enables (u_issue.g_request[0].u_gate),
+                                            which wait for the issue decision
+==========================================  ====================================================  =====================================
+
+Two of the bank's registers that drive the macros need no enable at all and
+load in every slot: e5_line copies e4_line, which changes only ahead of a FILL
+or EVICT, and previous_beat is read only by a STORE that skips its read in the
+slot right after an access to the same beat. The latter is an assertion in
+cmc_bank_data. Without those two enables the bank is 1,100 cells smaller, which
+keeps its die under the ceiling of 18,500 um2.
+
+The extra register stage in front of every macro input that the closure issue
+named was not used: it moves the macro access one cycle later and breaks the
+store rate and the trigger latency bound (review row T4). The registers that
+already drive the macros move to the free clock instead, and the macro is
+clocked at their node.
+
+Flow changes
+============
+
+- The global-route stage (flow/grt.tcl) now repairs slew, capacitance, setup
+  (40 ps margin) and hold on global-route parasitics, with the router in its
+  incremental mode, so that only the changed nets are routed again. Tried
+  first on the bank's cts-10 database of the second pass (same flow and RTL,
+  rebuilt on this machine with the same figures, +34.1/-34.0 ps after the
+  tree)::
+
+      after global route: worst setup -36.5 ps, worst hold -62.8 ps
+      after repair: worst setup 40.5 ps, worst hold 3.8 ps
+      endpoints under 38 ps of slack 0
+      cells 31831 (without taps), 502 more; 0 overflow; 390 s at 4 threads
+
+  Detailed routing of that database ended with 0 violations (3,046 s at four
+  threads, niced beside other runs).
+- A repair stage (flow/repair.tcl) follows detailed routing on the way to
+  finish: slew, capacitance, setup (20 ps margin) and hold on extracted
+  parasitics, with every existing cell locked while the new and resized ones
+  are legalized, the wires of their nets removed, the router's incremental
+  mode giving those nets guides, and detailed routing of what is open. If a
+  changed net gets no guide, every net is routed again from a full global
+  route, which the report states.
+- Placement buffers every port (buffer_ports) while the scan controls are
+  free.
+- The partitions are sized from the synthesized cell area times 1.31 plus the
+  area that the macros' halos block, in a row of 580 rows, and the top's south
+  strip is 40 um, for a die of about 2.5 to 1 (specification, Floorplan).
+  flow/check_outline.tcl holds the top's ratio between 2.4 and 2.6 in CI.
+- The top builds its own clock trunk (flow/cts_trunk.tcl): see below.
