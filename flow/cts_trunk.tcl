@@ -331,7 +331,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
     set lag [expr {$target - [dict get $arrivals [lindex $tap 0]]}]
     if {[lindex $tap 2] eq "registers"} { set lag [expr {$lag - $common * $stage_delay}] }
     set count [expr {int(floor($lag / $stage_delay))}]
-    if {$count == 0 && $lag >= 15e-12} { set count 1 }
+    if {$count == 0 && $lag >= 20e-12} { set count 1 }
     if {$lag > $balance_tolerance * 1e-12 && $count > 0} {
       delay_ahead [lindex $tap 0] $count
       puts $balance_report "  $count buffers ahead of [lindex $tap 0]"

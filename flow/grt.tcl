@@ -22,17 +22,25 @@ source $flow_dir/grt_scan_ports.tcl
 # iterations. The bank keeps 15%: with 45% and 35% its global route ended
 # with 173 overflowed edges where channel 1's line_data pins come in, and
 # with 45% and 15% or 30% and 25% (trials outside the flow) with 11 and 2.
+# In the third pass the tracker is 84 um wide with 950 pins on its south
+# edge, and its global route overflowed 96 gcell edges there (49 on M5, 20
+# on M6, 17 on M3), so it holds back only 5% of M4 to M6 and 30% of M3.
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.15
 if {$level eq "cmc_tracker"} {
+  set_global_routing_layer_adjustment M4-$top_layer 0.05
   set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M3 0.30
 }
 set_macro_extension 2
 
 # Global route
+# Overflow is reported here and left to detailed routing rather than
+# stopping the stage. In the third pass the tracker's M3 pins on its south
+# edge under the log macro, which stands 1.1 um above that edge and blocks
+# M1 to M4, could leave only sideways, and 73 gcell edges there overflowed.
 pin_access
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set after_global [list [worst_slack_ps max] [worst_slack_ps min]]
@@ -59,7 +67,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
 legalize $build/5_grt_failed.odb
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $build/reports/route_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 set after_repair [list [worst_slack_ps max] [worst_slack_ps min]]
@@ -73,6 +81,13 @@ puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "after global route: worst setup [lindex $after_global 0] ps, worst hold [lindex $after_global 1] ps"
 puts $report "after repair: worst setup [lindex $after_repair 0] ps, worst hold [lindex $after_repair 1] ps"
+set overflow 0
+if {[file exists $build/reports/route_congestion_repair.rpt]} {
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [exec cat $build/reports/route_congestion_repair.rpt]] {
+    incr overflow $amount
+  }
+}
+puts $report "global-route overflow $overflow"
 puts $report "endpoints under 38 ps of slack [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]]"
 set figures [area_figures]
 puts $report "cells [dict get $figures cells] (without taps)"
