@@ -140,6 +140,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
   while {$steps < 100000} {
     incr steps
     if {$net eq [$end getNet]} { set reached 1; break }
+    # The port buffer in front of scan_out
+    set to_port 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          [[$inst findITerm Y] getNet] eq [$end getNet]} { set to_port 1 }
+    }
+    if {$to_port} { set reached 1; break }
     set next ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

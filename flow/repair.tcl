@@ -12,6 +12,27 @@
 source [file join [pwd] flow common.tcl]
 source $flow_dir/corners.tcl
 
+# Swaps applied to the routed database in a session of its own
+# Extraction drops the router's patches from the database in memory: the
+# bank's database written after it gave a GDS with five M2 shapes missing,
+# which sign-off's lvs check found. The swaps are chosen on the extracted session below, written to a
+# list, and applied here to the routed database as read from disk.
+if {[info exists ::env(REPAIR_SWAPS)]} {
+  read_db $build/6_route.odb
+  set block [ord::get_db_block]
+  set file [open $::env(REPAIR_SWAPS)]
+  while {[gets $file line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "cannot swap $name to $master_name" }
+    $inst swapMaster $master
+  }
+  close $file
+  write_db $build/6_repair.odb
+  exit
+}
+
 set ::clock_tree_built 1
 load_stage_corners $build/6_route.odb
 set_dont_use $dont_use_cells
@@ -100,7 +121,17 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 if {[llength [$block getInsts]] != [dict size $masters]} { error "repair removed cells" }
-write_db $build/6_repair.odb
+set swap_list $build/reports/repair_swaps.txt
+set file [open $swap_list w]
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {
+    puts $file [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $file
+file delete $build/6_repair.odb
+exec env REPAIR_SWAPS=$swap_list openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+if {![file exists $build/6_repair.odb]} { error "the swaps were not applied" }
 
 # Reports
 set near [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]
