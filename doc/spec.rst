@@ -713,11 +713,11 @@ level      instances  cells       run
 =========  =========  ==========  ================================================
 bank       4          29,476      make synth-cmc_bank, E2 register in the bank and
                                   macro drivers on the ungated clock
-tracker    1          35,504      make synth-cmc_tracker, 16 entries and a request
-                                  register per bank
+tracker    1          35,829      make synth-cmc_tracker, 16 entries and an ungated
+                                  request register per bank
 top        1          13,185      make synth-cmc_top, partitions as black boxes
                                   and the scan links between them
-block                 166,593     four banks, the tracker and the top
+block                 166,918     four banks, the tracker and the top
 =========  =========  ==========  ================================================
 
 Clocks and modes

@@ -247,6 +247,20 @@ to 11, eight held misses then take those, and a second round takes 4 to 7
 and 12 to 15. Another order would move the indices reached, not what is
 checked.
 
+Two mutants of this pass survive and are not seen at the ports, by the
+specification's rules. Tracker mutant 9 clocks the payload gate of in-flight
+entry 0 on the falling edge: the entry then loads the same data half a cycle
+early, and nothing reads a free entry in that half cycle, so only a timing
+check could see it. Bank mutant 2 loses the update of the fill-row buffer's
+scratch entry, which a FILL_READ loads and its own FILL frees at the same
+edge as that update; the entry outlives its sequence only if checking stops
+between the two, which the integration notes do not allow to resume without
+a core reset. A hand-made copy of tracker mutant 9 passed all ten runs, and
+bank mutant 2 was reasoned through but not simulated. The other survivors of
+the partitions' mutant runs have no test yet: tracker 25 needs 65,535
+dropped log entries, bank 14 and 97 change results that the tracker never
+takes, and tracker 6, 100 and 109 are not analysed.
+
 Protocol model counterexamples
 ------------------------------
 

@@ -71,3 +71,9 @@ grt-4,cmc_top,14059,560,grt,-118.2,,-192.1,0,,,8.6,1.1,20229,second_routed_pass.
 route-4,cmc_top,14059,560,route (8 threads),,,,,0,,,,,second_routed_pass.rst
 finish-3,cmc_top,14059,560,finish,,,,,,3164,8.6,1.1,20229,second_routed_pass.rst
 signoff-2,cmc_top,14059,560,signoff (extracted; slow corner setup and worst hold; power and drop figures invalid: see the record),-144.0,,-86.7,,,3040,8.6,1.1,20229,second_routed_pass.rst
+place-10,cmc_bank,29476,580,place (third pass: RTL round; port buffers; 115.7 x 158.8 um),45.6,0.0,,0,,4212,46.9,0.0,29299,third_routed_pass.rst
+cts-11,cmc_bank,29476,580,cts,39.3,0.0,5.7,,,4577,50.9,0.6,32279,third_routed_pass.rst
+grt-8,cmc_bank,29476,580,grt (repair of slew and setup on global-route parasitics; hold not repaired here),-16.2,,-50.8,0,,,51.0,1.1,32295,third_routed_pass.rst
+route-5,cmc_bank,29476,580,route (5 threads),,,,,0,,,,,third_routed_pass.rst
+repair-1,cmc_bank,29476,580,repair (extracted; threshold-voltage swaps only; 73 cells),22.0,,-40.2,,,,,,,third_routed_pass.rst
+finish-3,cmc_bank,29476,580,finish,,,,,,4580,51.0,1.1,32295,third_routed_pass.rst

@@ -18,8 +18,8 @@ after the round (``make sim`` on the RTL of commit 2914d01).
 ==========================================  ====================================================  =====================================
 change                                      reason                                                cells (synthesis)
 ==========================================  ====================================================  =====================================
-IN_FLIGHT_DEPTH 32 to 16                    design 171,113 cells against about 112,000 (T5);      tracker 46,102 to 35,504
-                                            the bench's rate and latency figures hold at 16
+IN_FLIGHT_DEPTH 32 to 16                    design 171,113 cells against about 112,000 (T5);      tracker 46,102 to 35,829 with
+                                            the bench's rate and latency figures hold at 16       the changes below
 line bus from two bus registers at the      flat timing -313.4 ps from e3_select through the      top 14,059 to 13,185 with the
 line buffer's 4:1 mux, loaded at E3         mux into u_bank0/e4_line; top -144.0 ps into          changes below
                                             u_bank3/line_data[231]
@@ -86,3 +86,49 @@ Flow changes
   strip is 40 um, for a die of about 2.5 to 1 (specification, Floorplan).
   flow/check_outline.tcl holds the top's ratio between 2.4 and 2.6 in CI.
 - The top builds its own clock trunk (flow/cts_trunk.tcl): see below.
+
+Bank (place-10 to finish-3)
+===========================
+
+The bank is 115.7 by 158.8 um (18,372 um2, under the ceiling of 18,500 um2),
+with macro channels of 21.3 um. Its clock tree now drives the SRAMs from the
+same free branches as their drivers: in the tree stage the drivers' mean
+arrival was 386.7 ps at SS and 203.6 ps at FF for beat macro 0, against
+415.6 and 217.2 ps at its clk pin (the stage chooses the net late at SS and
+early at FF, where the SRAM's hold binds). The registers' insertion delay at
+SS came down from about 440 ps (cts-10) to about 387 ps.
+
+=========  ==========================================  =============  ============
+run        stage                                       setup / hold   utilization
+=========  ==========================================  =============  ============
+place-10   placement with scan and port buffers        +45.6 ps / -   46.9%
+cts-11     tree, SRAM feeds, setup and hold repair     +39.3 / +5.7   50.9%
+grt-8      global route, repair of slew and setup      -16.2 / -50.8  51.0%
+route-5    detailed route, 0 violations (2,053 s)      -              -
+repair-1   extracted, 73 threshold-voltage swaps       +22.0 / -40.2  -
+finish-3   fill, GDS, SPEF                             -              51.0%
+=========  ==========================================  =============  ============
+
+The global-route stage first repaired hold too. That legalization moved cells
+by 13,492 um in all (hold repair inserted 2 buffers and resized 7 cells, and
+the legalizer then shifted neighbours in the crowded north strip; a session
+that legalized after each repair step in turn showed 438.5 um after slew
+repair, 6.0 um after setup repair and 13,445.1 um after hold repair), and the
+global route after it overflowed 259 gcell edges at the mouth of the east
+macro channel. Before that, with the router in its incremental mode, the
+stage had not ended after 30 minutes. The stage now repairs slew and setup,
+routes again in full, and leaves hold.
+
+Hold after routing misses by 40.2 ps at FF, from e4_line into e5_line:
+e5_line now loads in every slot on the free clock, and e4_line stays behind
+its clock gate. At FF the gated branch reaches e4_line[296] at 184.0 ps and
+the free branch reaches e5_line[296] at 286.7 ps, 83 ps after the drivers'
+mean that the tree stage measured for the beat macros, and one HB4 delay cell
+on the path does not cover the difference. Why the free leaves over e5_line
+run that late was not found in this pass; a larger hold margin in the tree
+stage would buffer these paths before routing, and was not tried.
+
+Utilization came out at 51.0%, against 54% within two points: the bank grew
+1.23 times from netlist to final database, not the 1.31 that sized it, since
+hold buffering fell from 2,942 to 2,028 buffers and nothing was added after
+the tree for hold.

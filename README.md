@@ -12,29 +12,18 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: not signed off.** In the second routed pass (runs/second_routed_pass.rst)
-the bank and the top routed with no violations and ran complete sign-off runs;
-the tracker's layout and sign-off are those of the first pass. The bank's
-final netlist now passes the bench (the first pass had hung its SRAM clocks on
-gated branches), and its sign-off is OPEN: routing, DRC, LVS, gate simulation,
-power, static drop (0.50%), equivalence and structure pass, and what misses is
-on the pending list. At the top, routing, DRC, LVS, crossings and gate
-simulation pass. What keeps each level from SIGNOFF PASS stands in
-signoff/pending with its figure: at the bank, setup (-98.5 ps) and hold
-(-57.1 ps) at the SRAM write inputs, slew and unbuffered ports; at the
-tracker, setup (-77.3 ps) on the lev\_ paths, hold (-9.7 ps) and unbuffered
-ports; at the top, setup (-144.0 ps) on the line bus into the banks and hold
-(-86.7 ps), the spread of its register tree, static drop (1.83%), slew,
-unbuffered ports and the 20 partition scan_in pins in equiv. Flat timing across the levels fails by
--313.4 ps setup and -83.5 ps hold. The RTL is
-frozen (below). The bench passes all ten runs, coverage is above 99% of lines
-at every level, and the mutant bars are met at every level. The design is
-171,113 cells at synthesis, well above the specification's estimate of about
-112,000: the four banks alone come to 111,000, because ASAP7 maps the 4,900
-flops and the 512-bit line paths of each bank into more cells than the
-estimate assumed. IN_FLIGHT_DEPTH stays at 32, since 16 would save only about
-8,000 cells and the testbench's emulated cache has not yet been run against a
-16-entry table.
+**Status: not signed off.** The third routed pass (runs/third_routed_pass.rst)
+follows an RTL round and a new outline: the line bus and the requests to the
+banks now leave registers, the registers that drive a bank's SRAMs run on the
+ungated clock, the in-flight table has 16 entries, the partitions' scan chains
+are joined in the top's RTL, and the die is 2.5 to 1. Every level was laid out
+again from synthesis on this machine. What keeps each level from SIGNOFF PASS
+stands in signoff/pending with its figure and cause. The bench passes all ten
+runs on the RTL of this pass. The design is 166,918 cells at synthesis against
+the specification's first estimate of about 112,000: the four banks alone
+come to 117,904 (specification, Cell counts).
+
+STATUS_DETAIL
 
 ## Targets and results
 
@@ -101,19 +90,19 @@ inputs changes.
     make abstract-cmc_bank     # LEF and WC, BC and TT Liberty for the top from the final database
     make route-cmc_top PARTITION_VIEWS=given   # the top from the partitions' views as they stand
     make check-own             # the project's own checks of the final databases (checks/)
-    make eco-cmc_bank          # hold ECO on the routed database (flow/eco.tcl): not yet usable, see the second routed pass record
+    make repair-cmc_bank       # setup repair on the routed database by threshold-voltage swaps (flow/repair.tcl), on the way to finish
     make signoff               # every level to GDS, `signoff run` at each level, then check-own (not yet run end to end from a clean checkout)
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
-The test command, which CI runs, is `bash .ci/run`. It runs `make ci`: the lock,
-design and bench checks of `signoff` at every level, the flow of cmc_bank through
-placement, synthesis of the other levels, `signoff run --early` at every level, and
-the floorplan check of flow/check_floorplan.tcl. With the coverage check and the
-longer bench it takes more than the 20 minutes aimed at (87 minutes at three
-threads in a fresh clone at commit 5ec784c): the lock, design, bench,
-coverage and mutant checks of cmc_bank alone took 21 minutes at three jobs on
-commit d82b402. CI last passed at the landing of commit 0b1d04e (4,231 s).
+The test command, which CI runs, is `bash .ci/run`. It runs `make ci`: the
+three levels side by side, each with the lock, design, bench, mutant and
+coverage checks of `signoff` and `signoff run --early`; the flow of cmc_bank
+through placement with the floorplan check of flow/check_floorplan.tcl and its
+fault case; and the outline check (flow/check_outline.tcl), which floorplans
+the top on the partitions' placed views and holds the die between 2.4 and 2.6
+to 1, with its fault case. CI last passed at the landing of commit 7f883b3
+(4,674 s), when the levels still ran one after the other.
 
 ## Tools
 
