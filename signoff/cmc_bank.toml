@@ -28,12 +28,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted on the placed database by flow/scan_insert.tcl"
 [[timing.port]]
-name = ["req_*", "rst_n"]
+name = ["req_*"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name = ["rst_n"]
 input_pct = [0, 20]
 
 [[timing.port]]
 name = ["line_data*"]
-input_pct = [0, 60]
+input_pct = [0, 35]
 
 [[timing.port]]
 name = ["rsp_*", "evt_*"]

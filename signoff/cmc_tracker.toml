@@ -37,7 +37,7 @@ output_pct = [0, 52]
 
 [[timing.port]]
 name = ["iss_*"]
-output_pct = [0, 65]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = ["lev_*"]
