@@ -77,3 +77,15 @@ grt-8,cmc_bank,29476,580,grt (repair of slew and setup on global-route parasitic
 route-5,cmc_bank,29476,580,route (5 threads),,,,,0,,,,,third_routed_pass.rst
 repair-1,cmc_bank,29476,580,repair (extracted; threshold-voltage swaps only; 73 cells),22.0,,-40.2,,,,,,,third_routed_pass.rst
 finish-3,cmc_bank,29476,580,finish,,,,,,4580,51.0,1.1,32295,third_routed_pass.rst
+place-7,cmc_tracker,35829,580,place (third pass: 16 entries; per-bank request registers; 84.3 x 158.8 um),-18.9,-2118.1,,0,,5919,49.5,8.9,41008,third_routed_pass.rst
+cts-3,cmc_tracker,35829,580,cts,7.7,0.0,-1.0,,,6335,53.0,17.0,43748,third_routed_pass.rst
+grt-3,cmc_tracker,35829,580,grt (repair of slew and setup; overflow allowed),-21.8,,-11.9,69,,,53.1,19.3,43840,third_routed_pass.rst
+route-3,cmc_tracker,35829,580,route (7 threads),,,,,0,,,,,third_routed_pass.rst
+repair-1,cmc_tracker,35829,580,repair (extracted; threshold-voltage swaps only; 908 cells),2.6,,-14.9,,,,,,,third_routed_pass.rst
+finish-2,cmc_tracker,35829,580,finish,,,,,,6350,53.1,,43840,third_routed_pass.rst
+place-10,cmc_top,13185,580,place (third pass; 578.0 x 230.9 um; partitions' views: bank finish-3 and tracker cts-3),55.5,0.0,,,,2623,6.9,0.1,14795,third_routed_pass.rst
+cts-5,cmc_top,13185,580,cts (own trunk: 5 partition and 10 register taps balanced within 21 ps at SS),-2.1,-2.1,0.0,,,3123,8.3,1.4,19176,third_routed_pass.rst
+grt-5,cmc_top,13185,580,grt (repair of slew and setup),-94.9,,-73.3,0,,,8.4,3.3,19247,third_routed_pass.rst
+route-5,cmc_top,13185,580,route (6 threads),,,,,0,,,,,third_routed_pass.rst
+repair-1,cmc_top,13185,580,repair (extracted; threshold-voltage swaps only; 5 cells),-2.6,,-63.6,,,,,,,third_routed_pass.rst
+finish-4,cmc_top,13185,580,finish,,,,,,3176,8.4,,19247,third_routed_pass.rst

@@ -1,24 +1,25 @@
 name,figure,value
-cmc_bank,bench_cycles,11494
+cmc_bank,bench_cycles,12389
 cmc_bank,bench_dual_bank_rate,2
+cmc_bank,bench_dual_bank_rate_table_full,2
 cmc_bank,bench_fill_bank_cycles,1
 cmc_bank,bench_line_rate,0.5
-cmc_bank,bench_mixed_end_ns,12396.4
-cmc_bank,bench_mixed_start_ns,8242.6
+cmc_bank,bench_mixed_end_ns,13422.2
+cmc_bank,bench_mixed_start_ns,9262.6
 cmc_bank,bench_single_bank_rate,1
 cmc_bank,bench_trigger_latency_cycles,8
-cmc_bank,cell_area_um2,4478.73
-cmc_bank,core_area_um2,17382.9
-cmc_bank,die_area_um2,17962.4
+cmc_bank,cell_area_um2,4506.88
+cmc_bank,core_area_um2,17783.8
+cmc_bank,die_area_um2,18372
 cmc_bank,excepted_endpoints,0
 cmc_bank,exceptions,1
-cmc_bank,hold_slack_ns,-0.057106
+cmc_bank,hold_slack_ns,-0.040211
 cmc_bank,period_ns,1.149
-cmc_bank,power_mw,31.7808
-cmc_bank,setup_slack_ns,-0.098533
-cmc_bank,synth_cells,27738
-cmc_bank,timed_endpoints,21296
-cmc_bank,wire_length_um,299745
+cmc_bank,power_mw,36.4534
+cmc_bank,setup_slack_ns,0.02203
+cmc_bank,synth_cells,29476
+cmc_bank,timed_endpoints,21950
+cmc_bank,wire_length_um,323436
 cmc_top,bench_cycles,11494
 cmc_top,bench_dual_bank_rate,2
 cmc_top,bench_fill_bank_cycles,1

@@ -132,3 +132,74 @@ Utilization came out at 51.0%, against 54% within two points: the bank grew
 1.23 times from netlist to final database, not the 1.31 that sized it, since
 hold buffering fell from 2,942 to 2,028 buffers and nothing was added after
 the tree for hold.
+
+Tracker (place-7 to finish-2)
+=============================
+
+The tracker is 84.3 by 158.8 um (13,391 um2) with 16 in-flight entries. Its
+placement missed by 18.9 ps against the 40 ps repair margin, on 36-cell paths
+from the lane queues into the mirrors' park rows and on the request outputs
+(the tracker keeps 20% of the period to its south-edge pins). The request
+registers were first behind clock gates enabled by the issue decision; the
+first tree stage of this pass read -223.1 ps before repair at those gate
+enables, and the registers now load in every slot (RTL round above).
+
+=========  ==========================================  =============  ============
+run        stage                                       setup / hold   utilization
+=========  ==========================================  =============  ============
+place-7    placement with scan and port buffers        -18.9 ps / -   49.5%
+cts-3      tree, setup and hold repair                 +7.7 / -1.0    53.0%
+grt-3      global route (69 edges over), repair        -21.8 / -11.9  53.1%
+route-3    detailed route, 0 violations (2,406 s)      -              -
+repair-1   extracted, 908 threshold-voltage swaps      +2.6 / -14.9   -
+finish-2   fill, GDS, SPEF                             -              53.1%
+=========  ==========================================  =============  ============
+
+The first global route overflowed 96 gcell edges at the south edge under the
+log macro, which stands 1.1 um above that edge and blocks M1 to M4: the M3
+pins of the result group under it can leave only sideways. With 5% of M4 to
+M6 held back instead of 15% it overflowed 73, and the stage now reports
+overflow instead of stopping; detailed routing ended with no violation. The
+pins under the macro belong on M5, which needs the floorplan stage and the
+whole layout again, so it was left for the next pass.
+
+Top (place-10 to finish-4)
+==========================
+
+The top is 578.0 by 230.9 um (2.50 to 1, 133,435 um2). It was placed and
+routed on the bank's final views and the tracker's views from its tree stage
+(cts-3), since the tracker's routed database came an hour after the bank's.
+Its sign-off reads the tracker's final views.
+
+The clock trunk (flow/cts_trunk.tcl) put five partition taps and ten register
+taps on spines along the south strip, with risers through the four channels,
+and balanced them in five rounds::
+
+    round 0: target 752.0 ps, register taps up to 752.0 ps
+    round 5: target 761.1 ps, register taps up to 761.1 ps
+      clktrunk_tap_p0 partition u_tracker: 748.3 ps
+      clktrunk_tap_p3 partition u_bank1: 744.9 ps
+      clktrunk_tap_r0 registers south 290: 750.7 ps
+      clktrunk_tap_r1 registers south 156: 761.1 ps
+      clktrunk_tap_r7 registers south 4: 740.2 ps
+
+Every tap's mean arrival at SS then lay between 740.2 and 761.1 ps, where a
+partition tap counts its clk pin plus the middle of its view's clock tree
+path arcs. Before round 0 they spread from 194 to 752 ps.
+
+=========  ==========================================  =============  ============
+run        stage                                       setup / hold   utilization
+=========  ==========================================  =============  ============
+place-10   placement with scan and port buffers        +55.5 ps / -   6.9%
+cts-5      own trunk, trees below it, repair           -2.1 / 0.0     8.3%
+grt-5      global route, repair of slew and setup      -94.9 / -73.3  8.4%
+route-5    detailed route, 0 violations (1,912 s)      -              -
+repair-1   extracted, 5 threshold-voltage swaps        -2.6 / -63.6   -
+finish-4   fill, partitions' GDS merged                -              8.4%
+=========  ==========================================  =============  ============
+
+The worst path after global routing ran from bank 3's result register to
+u_tracker/rsp3_class[7] (-227.6 ps before repair): the bank keeps 20% of the
+period, the tracker's input budget is 45%, so the top has 25% (287 ps) for
+about 450 um along the south strip. Extracted, the top's own setup came to
+-2.6 ps after repair.

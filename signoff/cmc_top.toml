@@ -58,14 +58,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave decodes htrans[1] only: SEQ and NONSEQ are answered alike, and so are BUSY and IDLE (AMBA AHB transfer types)"
 
-# Scan ends: listed first, so that the bridge entries below do not take them
-[[crossing]]
-scheme = "other"
-from = ["held_address"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the AHB-clock flops that end a scan chain (held_address bits in this layout; which ones follows from the scan order) drive its scan_out port directly; nothing on the chip reads scan_out in functional mode, and in shift mode every chain shifts on one clock"
-
 # Core clock to AHB clock: the bridge's toggle handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -23,59 +23,70 @@ runs on the RTL of this pass. The design is 166,918 cells at synthesis against
 the specification's first estimate of about 112,000: the four banks alone
 come to 117,904 (specification, Cell counts).
 
-STATUS_DETAIL
+All three levels routed with no violations, and at every level placement,
+grid, structure, equivalence, LVS, DRC, routing, gate simulation, bench and
+coverage pass at sign-off. The partitions' scan chains now join in the RTL, so
+the top's equivalence and rtl checks pass, and no partition port is constant
+any more, so the top has no unconstrained endpoint. What still misses:
+
+- Bank: hold -40.2 ps at FF on e4_line into e5_line, 30 pins of slew at SS,
+  port registers 64.6 ps from the mean against 57.45 (setup passes, +22.0 ps).
+- Tracker: setup -2.1 ps on one endpoint and hold -8.3 ps (the first pass read
+  -77.3 and -9.7 ps).
+- Top: setup -101.4 ps from bank 3's results into the tracker, hold -54.1 ps
+  on scan shift paths, slew on 401 pins, and port registers up to 177 ps from
+  the mean: the own clock trunk balances each tap's mean, but a tap that holds
+  both the line buffer's gated branches and the lev\_ registers averages
+  branches 180 ps apart.
+- Flat timing: -398.5 ps setup, where the top drives the tracker's requests
+  over 450 um with a BUFx2 into a hold delay cell at bank 3's pin, and
+  -63.5 ps hold.
+- The repair stage after routing repairs setup by threshold-voltage swaps
+  only: three ways of rerouting changed nets on a routed database failed in
+  detailed routing (runs/third_routed_pass.rst), so hold, slew and
+  capacitance are not repaired after global routing.
+- The bank's utilization is 50.8% against 54% within two points.
+- `make signoff` has not been run from a clean checkout, and the 900 MHz ECO
+  rounds have not started.
 
 ## Targets and results
 
 Figures come from the runs named; runs/runs.csv has every run, and
-runs/signoff.csv is written by `signoff run --record`.
+runs/signoff.csv is written by `signoff run --record`. All figures below are
+from the third routed pass, on the RTL of commit 2914d01 and the flow of the
+commits after it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at placement (slow corner, 5% OCV, 35 ps uncertainty, 40 ps repair margin) | 1.149 ns, WNS no worse than -57 ps | bank +42.3 ps, tracker -12.6 ps, top +64.6 ps | place-9 (bank), place-6 (tracker), place-8 (top) |
-| core clock after the clock tree, both corners | setup and hold met | bank +34.1 / -34.0 ps; tracker -60.0 / +5.8 ps; top -43.8 / -59.0 ps | cts-10, cts-2 (tracker), cts-3 (top) |
-| core clock after global routing (global-route parasitics) | setup and hold met | bank -36.5 / -62.8 ps; tracker -118.4 / -8.4 ps; top -118.2 / -192.1 ps | grt-7, grt-2 (tracker), grt-3 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank -98.5 ps setup (SS), -57.1 ps hold (FF); tracker -77.3 / -9.7 ps (SS); top -144.0 ps setup (SS), -86.7 ps hold (SS) | signoff-1 (bank, tracker), signoff-2 (top) |
-| detailed routing | no violations | bank 0, tracker 0, top 0 | route-4 (bank), route-2 (tracker), route-4 (top) |
-| global-route overflow | none | bank 0, tracker 0, top 0 | grt-7, grt-2, grt-4 |
-| two accesses per cycle to different banks | 2.0 | 2.0 | signoff bench, workload run |
+| outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 578.0 x 230.9 um (2.50 to 1, 133,435 um2); bank 115.7 x 158.8 um (18,372 um2); tracker 84.3 x 158.8 um (13,391 um2) | floorplan of place-10 (top, bank), place-7 (tracker) |
+| core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +45.6 ps, tracker -18.9 ps, top +55.5 ps | place-10, place-7, place-10 |
+| core clock after global routing and its repair | setup and hold met | bank -16.2 / -50.8 ps; tracker -21.8 / -11.9 ps; top -94.9 / -73.3 ps | grt-8, grt-3, grt-5 |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.0 ps setup, -40.2 ps hold (FF); tracker -2.1 ps setup, -8.3 ps hold (SS); top -101.4 ps setup (SS), -54.1 ps hold (FF) | signoff-2 (bank, tracker), signoff-3 (top) |
+| detailed routing | no violations | bank 0, tracker 0, top 0; sign-off's routing check passes at every level | route-5, route-3, route-5 |
+| two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
 | acceptance to trigger | at most 9 cycles | 8 | signoff bench, workload run |
 | line records | one every two cycles | 0.5 per cycle | signoff bench, workload run |
-| testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 6e5a7d1 |
-| mutants caught | 26 of 30, 14 of 20 in control | bank 28 (18), tracker 27 (19), top 27 (17) | `signoff run --only design,bench,mutants` at each level; tracker again in signoff-1 |
-| line and branch coverage | 90% | bank 100 / 100%, tracker 99.7 / 99.2%, top 99.8 / 99.6% | `signoff run --only design,coverage` at each level |
-| SLVT share | at most 35% (30% in the base) | bank 0.9%, tracker 13.0%, top 1.1% | finish-2 (bank), finish-1 (tracker), finish-3 (top) |
-| static IR drop per level | 1.5% | bank 0.50%, tracker 0.80%, top 1.83% | signoff-1 (bank), `--only power,ir,levels` on finish-3 (top); checks/figures.tcl on finish-1 (tracker) |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.8%, tracker 50.8% (checks/figures.tcl); both outlines kept | finish-2 (bank), finish-1 (tracker) |
-| cells | about 112,000 | 171,113 at synthesis (bank 27,738 x 4, tracker 46,102, top 14,059) | synthesis of the committed RTL |
+| testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
+| mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
+| line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
+| SLVT share | at most 35% (30% in the base) | bank 1.1%, tracker 19.3%, top 3.3% | finish-3, finish-2, finish-4 |
+| static IR drop per level | 1.5% | bank 0.58%; tracker 0.87% (checks/figures.tcl); top in the record | signoff-2 (bank), finish-2 (tracker) |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 50.8% (misses), tracker 53.1% | checks/figures.tcl on finish-3 and finish-2 |
+| flat timing across the levels | setup and hold met | -398.5 ps setup (WC), -63.5 ps hold (BC) | checks/flat.tcl on the third pass |
+| cells | about 112,000 | 166,918 at synthesis (bank 29,476 x 4, tracker 35,829, top 13,185) | synthesis of commit 2914d01 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 6e5a7d1, the last commit that changed rtl/. A later
-change to rtl/ needs a reason from a report, a review or a failing test, and
-the run that makes it names that reason in runs/.
+The RTL was frozen at commit 6e5a7d1 after the first routed passes. One round
+of changes followed (commit 2914d01), each with its reason from a report or
+from the design review (rows T1 to T5), listed in runs/third_routed_pass.rst.
+A later change to rtl/ again needs such a reason.
 
-The routed runs call for no RTL change so far. The tracker's worst setup path
-(-77.3 ps at SS, lev_addr[12] to u_issue.drain_line[11], signoff-1 of the
-tracker) has its capture register clocked 70 ps before the reference register
-of the input budget (0.2920 ns against 0.3618 ns in the command's own report),
-so most of the miss lies in the tracker's clock tree; with that skew removed
-the path would still miss by about 7 ps. If the tracker's next clock tree does not close it, the change
-that the first pass foresaw (the lev_ paths into the in-flight table) is made
-under the rule above. Flat timing's -157.1 ps into the tracker from lev_stamp
-came with the top's registers spread by about 160 ps.
-
-Endpoints with less than 38 ps of setup slack at SS (design review, R9), the
-count for this freeze record: tracker 863 of 18,992 (702 negative, signoff-1
-of the tracker), bank 335 of 10,648 (165 negative, signoff-1 of the bank), top 1,450 of
-11,226 (749 negative, signoff-2 of the top). None at TT or FF at any level.
-
-The outlines stand as they are (design review, R10): on the final databases
-the bank's utilization is 52.8% against 54% and the tracker's 50.8% against
-52%, both inside the plan's two-point band (checks/figures.tcl on finish-2 and
-finish-1).
+Endpoints with less than 38 ps of setup slack at SS (design review, R9), from
+the repair stage's extracted timing of this pass: bank 15, tracker 937, top 8
+(repair-1 at each level).
 
 ## Building
 
