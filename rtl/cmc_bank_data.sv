@@ -149,7 +149,7 @@ module cmc_bank_data (
   end
 
   always @(posedge clk) begin
-    if (rst_n && checks_on && e6_skip) begin
+    if (rst_n && checks_on && e6_skip && (e6_merge || e6_load_check)) begin
       assert (previous_access && previous_index == e6_beat);
     end
   end

@@ -203,3 +203,86 @@ u_tracker/rsp3_class[7] (-227.6 ps before repair): the bank keeps 20% of the
 period, the tracker's input budget is 45%, so the top has 25% (287 ps) for
 about 450 um along the south strip. Extracted, the top's own setup came to
 -2.6 ps after repair.
+
+Repair after routing
+====================
+
+The issue asked for setup, hold, slew and capacitance to be repaired on the
+routed database with the changed nets routed again. Three ways of routing the
+changed nets failed, all on the bank:
+
+============================================  =====================================================
+way                                           result
+============================================  =====================================================
+incremental global route of the removed       1,358 nets left open: a routed database read from
+nets, second pass                             disk gave the removed nets no guides
+full global route, wires kept, second pass    468,096 violations after the first detailed-route
+                                              iteration; stopped
+incremental global route started before the   1,108,484 violations after the first iteration, on
+edits (4,020 nets changed), this pass         the second pass's bank database; stopped
+============================================  =====================================================
+
+The repair stage therefore keeps to threshold-voltage swaps, which leave every
+wire valid: it times the routed database on extracted parasitics, swaps the
+cells of each path under 20 ps of slack to the next faster threshold voltage
+for up to four rounds, and applies the swaps to the routed database in a
+session of its own. repair_timing's own swap move crashed in one of two runs
+(signal 11 in the global router's callback on swapMaster), and a database
+written after extraction lost five M2 shapes, which sign-off's lvs check found
+in the bank's GDS; both led to the present form. Results: bank -49.9 to
++22.0 ps (73 cells), tracker -28.3 to +2.6 ps (908 cells), top -12.5 to
+-2.6 ps (5 cells). Hold, slew and capacitance stay as routing left them.
+
+Sign-off
+========
+
+``signoff run signoff/LEVEL.toml --record`` for the bank (signoff-2) and the
+tracker (signoff-2); the top (signoff-3) ran every check but mutants, power,
+ir and levels first, and power, ir and levels after the tracker's run.
+
+The tracker's run (signoff-2) passed 25 checks, among them routing, LVS, DRC,
+equivalence, clocks (port skew and clock slew), power (14.7 mW) and static
+drop (0.38%); its setup misses by 2.1 ps and hold by 8.3 ps. Its gate
+simulation failed on the bank's new skip assertion (cmc_bank_data.sv line
+153) from random starting states, where e6_skip holds a random value in the
+first slots after reset while no operation is at E6. The assertion now judges
+a skip only with a merge or a load check at E6, which is when the beat is
+used; the bench passed all ten runs again on it (``make sim``), and the
+synthesized logic has no part of it. ``--only gatesim`` on the tracker was run
+again after the change (result below). Its electrical check failed only on a
+stale pending row for port buffers, which this pass no longer needs.
+
+The bank's run read the configuration before its port budgets were brought in
+line with the new SDC (req_* 55%, line_data 35%), and its sdc check failed on
+line_data; ``--only sdc`` with the corrected configuration passed (20 of 20).
+
+Flat timing (checks/flat.tcl) on the final netlists and SPEFs::
+
+    FAIL u_bank3 setup: -398.46 ps from u_tracker/iss_request3[18]$_DFF_P_/QN to u_bank3/e2_data[3]$_DFFE_PP_/D
+    FAIL u_bank2 setup: -227.68 ps from u_bank2/rsp_class[4]$_SDFF_PP0_/QN to u_tracker/trig_stop$_SDFF_PN0_/D
+    worst hold slack -63.50 ps, total negative slack -70819.30 ps, 3118 failing endpoints
+
+On the worst path the top drives about 450 um of south strip with a BUFx2
+(place5870) into the HB4 hold delay cell that the bank put at its req pin,
+and that cell takes 990.6 ps with the slow edge. The partitions' views give
+their input pins no transition limit, so the top's repair does not see it.
+
+The project's own checks on the final netlists: the four-state reset check
+and the scan shift through every chain pass at every level (the top's chains
+through the RTL's lockup latches included); the tracker's plan figures pass;
+the bank's fail on utilization and on the SRAM clocks of beat macros 2 and 3
+(+73.0 and -93.9 ps from the registers' mean at WC).
+
+Not done in this pass
+=====================
+
+- The top's power grid was not designed from the partitions' currents: the
+  drop map of the second pass went with the machine, and the new one comes
+  from this pass's top run.
+- The clock trunk's taps mix gated branches and direct registers; balancing
+  each gate's branch, or a tap of its own for the port registers, is next.
+- The tracker's south-edge M3 pins under the log macro, the top's slew limits
+  at partition inputs, a larger hold margin in the tree stage, and the bank's
+  growth factor (1.23, not 1.31) wait for the next layout.
+- The top's mutant check and `make signoff` from a clean checkout were not
+  run, and the 900 MHz ECO rounds have not started.

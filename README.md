@@ -101,6 +101,7 @@ inputs changes.
     make abstract-cmc_bank     # LEF and WC, BC and TT Liberty for the top from the final database
     make route-cmc_top PARTITION_VIEWS=given   # the top from the partitions' views as they stand
     make check-own             # the project's own checks of the final databases (checks/)
+    make check-outline         # the top's aspect ratio on its floorplan
     make repair-cmc_bank       # setup repair on the routed database by threshold-voltage swaps (flow/repair.tcl), on the way to finish
     make signoff               # every level to GDS, `signoff run` at each level, then check-own (not yet run end to end from a clean checkout)
     make sim                   # the top-level testbench, every run
