@@ -89,3 +89,6 @@ grt-5,cmc_top,13185,580,grt (repair of slew and setup),-94.9,,-73.3,0,,,8.4,3.3,
 route-5,cmc_top,13185,580,route (6 threads),,,,,0,,,,,third_routed_pass.rst
 repair-1,cmc_top,13185,580,repair (extracted; threshold-voltage swaps only; 5 cells),-2.6,,-63.6,,,,,,,third_routed_pass.rst
 finish-4,cmc_top,13185,580,finish,,,,,,3176,8.4,,19247,third_routed_pass.rst
+signoff-2,cmc_bank,29476,580,signoff (full; extracted; slow corner setup and worst hold),22.0,,-40.2,,,4507,50.8,1.1,32295,third_routed_pass.rst
+signoff-2,cmc_tracker,35829,580,signoff (full; extracted; slow corner setup and worst hold),-2.1,,-8.3,,,6286,53.1,19.3,43840,third_routed_pass.rst
+signoff-3,cmc_top,13185,580,signoff (all but mutants; power ir levels in a run of their own; extracted),-101.4,,-54.1,,,3046,8.4,3.3,19247,third_routed_pass.rst

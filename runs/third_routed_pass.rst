@@ -238,7 +238,16 @@ Sign-off
 
 ``signoff run signoff/LEVEL.toml --record`` for the bank (signoff-2) and the
 tracker (signoff-2); the top (signoff-3) ran every check but mutants, power,
-ir and levels first, and power, ir and levels after the tracker's run.
+ir and levels first, and power, ir and levels after the tracker's run. The
+top's first run failed equiv, rtl and constrained only on pending rows that
+no longer fail (the scan links and the narrowed result ports mended them), and
+crossings on a scan-end entry that this scan order no longer needs; with the
+rows and the entry removed, ``--only equiv,rtl,crossings,constrained`` passed
+all four. Its DRC, LVS, routing,
+gate simulation, bench, coverage and goals (die area 133,435 um2) pass. The
+top's power is 166.1 mW on the workload and its static drop 2.07%, over the
+1.5% limit (2.01% on VDD at u_bank2). levels fails, since both partitions'
+own reports say FAIL.
 
 The tracker's run (signoff-2) passed 25 checks, among them routing, LVS, DRC,
 equivalence, clocks (port skew and clock slew), power (14.7 mW) and static
@@ -248,8 +257,8 @@ simulation failed on the bank's new skip assertion (cmc_bank_data.sv line
 first slots after reset while no operation is at E6. The assertion now judges
 a skip only with a merge or a load check at E6, which is when the beat is
 used; the bench passed all ten runs again on it (``make sim``), and the
-synthesized logic has no part of it. ``--only gatesim`` on the tracker was run
-again after the change (result below). Its electrical check failed only on a
+synthesized logic has no part of it. ``--only gatesim`` on the tracker, run
+again after the change, passed (20 of 20). Its electrical check failed only on a
 stale pending row for port buffers, which this pass no longer needs.
 
 The bank's run read the configuration before its port budgets were brought in

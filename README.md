@@ -34,7 +34,8 @@ any more, so the top has no unconstrained endpoint. What still misses:
 - Tracker: setup -2.1 ps on one endpoint and hold -8.3 ps (the first pass read
   -77.3 and -9.7 ps).
 - Top: setup -101.4 ps from bank 3's results into the tracker, hold -54.1 ps
-  on scan shift paths, slew on 401 pins, and port registers up to 177 ps from
+  on scan shift paths, slew on 401 pins, static drop 2.07% against 1.5%
+  (the grid was not redesigned), and port registers up to 177 ps from
   the mean: the own clock trunk balances each tap's mean, but a tap that holds
   both the line buffer's gated branches and the lev\_ registers averages
   branches 180 ps apart.
@@ -72,7 +73,8 @@ commits after it.
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
 | line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
 | SLVT share | at most 35% (30% in the base) | bank 1.1%, tracker 19.3%, top 3.3% | finish-3, finish-2, finish-4 |
-| static IR drop per level | 1.5% | bank 0.58%; tracker 0.87% (checks/figures.tcl); top in the record | signoff-2 (bank), finish-2 (tracker) |
+| static IR drop per level | 1.5% | bank 0.58%, tracker 0.38%, top 2.07% (misses) | signoff-2 (bank, tracker), power, ir and levels of the top on finish-4 |
+| power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.7 mW, top 166.1 mW | signoff-2 (bank, tracker), the top's power run |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 50.8% (misses), tracker 53.1% | checks/figures.tcl on finish-3 and finish-2 |
 | flat timing across the levels | setup and hold met | -398.5 ps setup (WC), -63.5 ps hold (BC) | checks/flat.tcl on the third pass |
 | cells | about 112,000 | 166,918 at synthesis (bank 29,476 x 4, tracker 35,829, top 13,185) | synthesis of commit 2914d01 |
@@ -113,7 +115,8 @@ coverage checks of `signoff` and `signoff run --early`; the flow of cmc_bank
 through placement with the floorplan check of flow/check_floorplan.tcl and its
 fault case; and the outline check (flow/check_outline.tcl), which floorplans
 the top on the partitions' placed views and holds the die between 2.4 and 2.6
-to 1, with its fault case. CI last passed at the landing of commit 7f883b3
+to 1, with its fault case. `make ci` passed in a fresh clone of commit fe239c9 in about
+38 minutes at two threads (its build folder outside the clone); CI last passed at the landing of commit 7f883b3
 (4,674 s), when the levels still ran one after the other.
 
 ## Tools
