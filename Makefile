@@ -60,7 +60,7 @@ DATABASE_finish := 6_final.odb
 # Repair on the routed database with extracted parasitics
 DATABASE_repair := 6_repair.odb
 FROM_repair := route
-SCRIPTS_repair := flow/corners.tcl
+SCRIPTS_repair := flow/corners.tcl flow/routed_edit.tcl flow/extract.tcl
 FROM_floorplan := synth
 FROM_pdn := floorplan
 FROM_place := pdn
@@ -180,6 +180,9 @@ endif
 # The project's own checks of the final databases
 include checks/checks.mk
 
+# The 900 MHz revision's ECO rounds, its cell count, and the hand-off views
+include $(sort $(wildcard make/*.mk))
+
 # Checks on every landing
 # The levels run side by side. The outline check floorplans the top on the
 # partitions' placed views.
@@ -209,15 +212,36 @@ check-outline: floorplan-cmc_top
 .PHONY: $(CI_PARTS) check-outline
 
 # Release sign-off: every level to GDS and the partitions' views, the
-# sign-off command at each level, then the project's own checks. The command
-# exits 0 on OPEN, so the last line of each run is the verdict to read.
-signoff: finish-cmc_top
+# sign-off command at each level, then the project's own checks; then the
+# 900 MHz revision's ECO rounds, its sign-off at each level, its cell count
+# and its own checks. A partition's run starts as soon as its views are
+# written, beside the top's layout. The command exits 0 on OPEN, so the
+# last line of each run is the verdict to read; its exit status is kept in
+# build/signoff/NAME.status and read at the end.
+SIGNOFF_STATUS := $(BUILD_DIR)/signoff
+define signoff_run_rule
+signoff-run-$(1): $(2) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(PARTITIONS)))
+	@mkdir -p $(SIGNOFF_STATUS)
+	@status=0; signoff run signoff/$(1).toml -j $(THREADS) || status=$$$$?; echo $$$$status > $(SIGNOFF_STATUS)/$(1).status
+signoff-run-$(1)_900: $(3) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(addsuffix _900,$(PARTITIONS))))
+	@mkdir -p $(SIGNOFF_STATUS)
+	@status=0; signoff run signoff/$(1)_900.toml -j $(THREADS) || status=$$$$?; \
+	$(MAKE) --no-print-directory check-eco-touch-$(1) || status=1; echo $$$$status > $(SIGNOFF_STATUS)/$(1)_900.status
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_run_rule,$(level),$(if $(filter cmc_top,$(level)),finish-cmc_top,abstract-$(level)),$(if $(filter cmc_top,$(level)),finish-900-cmc_top $(ECO_DESIGNS),abstract-900-$(level) $(ECO_DESIGNS)))))
+
+signoff: signoff-run-cmc_top
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed=1; \
-	done; \
 	$(MAKE) --no-print-directory check-own || failed=1; \
+	$(MAKE) --no-print-directory signoff-run-cmc_top_900 || failed=1; \
+	$(MAKE) --no-print-directory check-own-900 || failed=1; \
+	for name in $(LEVELS) $(addsuffix _900,$(LEVELS)); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$name.status 2>/dev/null || echo missing); \
+	  echo "signoff $$name: exit $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
 	exit $$failed
+.PHONY: $(addprefix signoff-run-,$(LEVELS) $(addsuffix _900,$(LEVELS)))
 .PHONY: signoff ci clean
 
 clean:

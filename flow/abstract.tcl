@@ -37,26 +37,7 @@ set corner $::env(ABSTRACT_CORNER)
 if {$source in {cts finish}} {
   set ::clock_tree_built 1
 }
-if {$corner eq "TT"} {
-  # The kit's typical cell libraries, which the flow's stages do not read
-  set lib_dir $platform/lib/NLDM
-  suppress_message STA 1212
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
-      if {[llength $found] == 0} { error "no $group $vt library for corner TT" }
-      read_liberty [lindex [lsort $found] 0]
-    }
-  }
-  foreach macro [dict get $plan $level macros] {
-    read_liberty $lib_dir/$macro.lib
-  }
-  read_db $database
-  read_sdc $root/constraints/$level.views.sdc
-  set_parasitics
-} else {
-  load_stage $database $corner $root/constraints/$level.views.sdc
-}
+load_stage $database $corner $root/constraints/$level.views.sdc
 # One set of extraction rules serves every corner, so TT reads the WC SPEF.
 if {$source eq "finish"} {
   read_spef $build/6_final_[expr {$corner eq "TT" ? "WC" : $corner}].spef

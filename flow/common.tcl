@@ -100,11 +100,19 @@ proc read_physical_libraries {} {
   }
 }
 
+# Folder of a partition's views: the one beside this level's, or VIEWS_NAME
+proc partition_folder {partition} {
+  set name VIEWS_$partition
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return [file dirname $::build]/$partition
+}
+
 # Timing libraries, one corner a session
-# WC is SS, 0.63 V, 100 C; BC is FF, 0.77 V, 25 C.
+# WC is SS, 0.63 V, 100 C; BC is FF, 0.77 V, 25 C. The stages read WC and
+# BC, and the views and the hand-off TT too.
 proc corner_libraries {corner} {
   set lib_dir $::platform/lib/NLDM
-  set corner_code [dict get {WC SS BC FF} $corner]
+  set corner_code [dict get {WC SS BC FF TT TT} $corner]
   set libs {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -118,7 +126,7 @@ proc corner_libraries {corner} {
   }
   if {$::level eq "cmc_top"} {
     foreach partition $::partitions {
-      lappend libs [file dirname $::build]/$partition/${partition}_$corner.lib
+      lappend libs [partition_folder $partition]/${partition}_$corner.lib
     }
   }
   return $libs
@@ -130,6 +138,17 @@ proc read_timing_libraries {{corner WC}} {
     if {![file exists $lib]} { error "missing timing view $lib" }
     read_liberty $lib
   }
+}
+
+# Slew and capacitance repair
+# The partitions' timing views carry no slew limit on their pins, so at the
+# top a net from one partition's port to another's had none. Tracker
+# iss_request3 reached bank 3 over 450 um with no repeater, 0.83 ns of slew
+# at the bank's pin and -398 ps in flat timing (third pass). At the top a
+# wire is therefore buffered every 150 um whatever its slew.
+set repair_design_args {-slew_margin 10 -cap_margin 10}
+if {$level eq "cmc_top"} {
+  lappend repair_design_args -max_wire_length 150
 }
 
 # Cells that repair must not pick

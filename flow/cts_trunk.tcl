@@ -75,7 +75,8 @@ foreach iterm [$root_net getITerms] {
   if {[[$inst getMaster] isBlock]} {
     lappend partition_sinks [list $pin $x $y [$inst getName]]
   } else {
-    lappend register_sinks [list $pin $x $y]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "direct"}]
+    lappend register_sinks [list $pin $x $y $kind]
   }
 }
 if {[llength $partition_sinks] == 0 || [llength $register_sinks] == 0} {
@@ -131,12 +132,16 @@ foreach sink $partition_sinks {
 }
 
 # Register clusters: bins of bin_width along each strip
+# Clock gates and the registers clocked directly get taps of their own. In
+# the third pass one tap held the line buffer's gates and the lev_ port
+# registers, whose branches differ by 180 ps, and balancing its mean left
+# the port registers 177 ps early (signoff-3 of the top).
 set clusters [dict create]
 foreach sink $register_sinks {
-  lassign $sink pin x y
+  lassign $sink pin x y kind
   set strip [expr {$y > $partition_top ? "north" : "south"}]
   set bin [expr {int(floor(($x - [$core xMin]) / double([dbu $bin_width])))}]
-  dict lappend clusters "$strip $bin" $sink
+  dict lappend clusters "$strip $bin $kind" $sink
 }
 
 # Register spine behind its delay chain's head (balanced below), and risers
@@ -154,7 +159,7 @@ foreach channel $channels {
 
 set index 0
 dict for {key sinks} $clusters {
-  lassign $key strip bin
+  lassign $key strip bin kind
   set sum_x 0
   set sum_y 0
   foreach sink $sinks {
@@ -167,7 +172,7 @@ dict for {key sinks} $clusters {
   set tap clktrunk_tap_r$index
   set tap_net [trunk_stage $tap $trunk_buffer $x $y $feed]
   foreach sink $sinks { connect_pin $tap_net [lindex $sink 0] }
-  lappend taps [list $tap $tap_net registers "$strip [llength $sinks]"]
+  lappend taps [list $tap $tap_net registers "$strip $kind [llength $sinks]"]
   incr index
 }
 puts "trunk: [llength $partition_sinks] partition taps, [dict size $clusters] register taps, [llength $channels] risers"

@@ -63,7 +63,7 @@ set after_global [list [worst_slack_ps max] [worst_slack_ps min]]
 # the tree's non-default rules.
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}$repair_design_args
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
 legalize $build/5_grt_failed.odb

@@ -11,7 +11,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # detailed routing left 24 shorts there (route-2).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# Sign-off feeds each partition's current into the middle of its M6 pins,
+# so the drop is that of the M6 pin from there to the nearest M7 strap of
+# the net. With VDD every 10.8 um, bank 2's middle lay 4.3 um from one
+# (3.5 mA a pin, 2.01% of drop, signoff-3 of the third pass); at 5.4 um no
+# middle is more than 2.7 um away, which gives about 0.9%. M7 carried 0.04%
+# of the top's global route.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

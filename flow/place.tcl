@@ -39,7 +39,7 @@ unset_case_analysis $scan_controls
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}$repair_design_args
 set_case_analysis 0 $scan_controls
 
 # Legal placement

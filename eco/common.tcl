@@ -1,0 +1,114 @@
+# Shared set-up of a 900 MHz timing ECO round on a routed database
+source [file join [pwd] flow common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/routed_edit.tcl
+
+foreach name {ECO_ROUND BASE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "environment variable $name is not set" }
+}
+set round $::env(ECO_ROUND)
+set base $::env(BASE)
+set start [clock seconds]
+set source [expr {$round == 1 ? "$base/6_repair.odb" : "$build/7_eco_[expr {$round - 1}].odb"}]
+set end_iteration [expr {$level eq "cmc_top" ? 10 : 24}]
+
+# Cell budget
+# Over all rounds at most 3% of the base's functional cells may be added,
+# resized or removed. Each round lists every cell touched so far in
+# touched_ROUND.txt, and a cell touched again counts once.
+set cap_percent 3.0
+proc functional_cells {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [[$inst getMaster] getType]]} continue
+    incr count
+  }
+  return $count
+}
+set touched_file $build/touched_$round.txt
+set touched_before [dict create]
+if {$round > 1} {
+  set earlier $build/touched_[expr {$round - 1}].txt
+  if {![file exists $earlier]} { error "no list of the cells touched before round $round" }
+  set file [open $earlier]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} { dict set touched_before $name 1 }
+  }
+  close $file
+}
+
+extract_spef $source $build/7_eco_${round}_in.spef
+set ::clock_tree_built 1
+load_stage_corners $source
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+read_spef_corners $build/7_eco_${round}_in.spef
+file delete $build/7_eco_${round}_in.spef
+
+if {$round == 1} {
+  file copy -force $base/reports/scan_chains.txt $build/reports/scan_chains.txt
+  set base_cells [functional_cells $block]
+  set file [open $build/base_cells.txt w]
+  puts $file $base_cells
+  close $file
+} else {
+  set file [open $build/base_cells.txt]
+  set base_cells [string trim [read $file]]
+  close $file
+}
+set budget [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched_before]}]
+
+# Figures at both corners
+proc timing_figures {} {
+  set figures {}
+  foreach corner {WC BC} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set tns [sta::total_negative_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    lappend figures $corner [list [format %.1f $setup] [format %.1f $tns] [format %.1f $hold]]
+  }
+  return $figures
+}
+set before [timing_figures]
+puts "round $round before: $before, budget $budget cells"
+
+# End of a round: route, write, report
+proc finish_round {} {
+  global build round block start before base_cells touched_before touched_file level end_iteration
+  lassign [routed_edit_end $build/7_eco_${round}_failed.odb $build/reports/eco_${round}_drc.rpt $end_iteration] \
+    added resized removed nets violations
+  lassign [routed_edit_changes] added_cells resized_cells removed_names
+  set touched $touched_before
+  foreach inst [concat $added_cells $resized_cells] { dict set touched [$inst getName] 1 }
+  foreach name $removed_names { dict set touched $name 1 }
+  check_antennas -report_file $build/reports/eco_${round}_antenna.txt
+  write_db $build/7_eco_$round.odb
+  write_def $build/7_eco_$round.def
+  set file [open $touched_file w]
+  puts $file [join [dict keys $touched] \n]
+  close $file
+
+  extract_spef $build/7_eco_$round.odb $build/7_eco_${round}_out.spef
+  read_spef_corners $build/7_eco_${round}_out.spef
+  file delete $build/7_eco_${round}_out.spef
+  set after [timing_figures]
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/eco_${round}_paths_setup.txt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/eco_${round}_paths_hold.txt
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${round}_electrical.txt
+  set report [open $build/reports/eco_$round.txt w]
+  puts $report "level $level, 900 MHz round $round"
+  puts $report "run time [expr {[clock seconds] - $start}] s"
+  foreach {label figures} [list before $before after $after] {
+    foreach {corner values} $figures {
+      lassign $values wns tns hold
+      puts $report "$label $corner: WNS $wns ps, TNS $tns ps, worst hold $hold ps"
+    }
+  }
+  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets (every net)"
+  puts $report "detailed route violations $violations"
+  puts $report "cells touched in this round [expr {$added + $resized + $removed}], in all rounds [dict size $touched] of $base_cells ([format %.2f [expr {100.0 * [dict size $touched] / $base_cells}]]%)"
+  close $report
+  puts [exec cat $build/reports/eco_$round.txt]
+  if {[dict size $touched] > 0.03 * $base_cells} { error "round $round touched more than 3% of the base's cells" }
+}
