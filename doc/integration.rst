@@ -1,5 +1,5 @@
 =================
-Integration notes
+Integration guide
 =================
 
 orpiment-cmc is the cache reference model checker for one emulated core. It
@@ -7,47 +7,287 @@ shadows the core's L1 data cache from the trace and line channels of the
 emulation fabric, and it raises a trigger when the emulated cache reports an
 outcome or data that its own copy does not predict. The emulation chip carries
 eight of them, one for each emulated core. Each is handed over as one hard
-block, cmc_top, in ASAP7, closed at 870 MHz (1.149 ns) and then at 900 MHz
-(1.111 ns) by timing ECOs on the routed database.
+block, cmc_top, in ASAP7. The block ships in two revisions: the base at
+870 MHz (1.149 ns) and the 900 MHz revision (1.111 ns), which is made from the
+base by timing ECO rounds on its routed database.
 
 Inside, cmc_top places five hardened partitions as blocks: cmc_bank four times
 (u_bank0 to u_bank3) and cmc_tracker once (u_tracker). The chip needs only the
-views of cmc_top. The partitions' netlists and parasitics are handed over too,
-for flat timing.
+views of cmc_top. The partitions' views are handed over too, for flat timing
+and for an integrator who hardens the partitions on their own.
 
-Ports
-=====
+Figures in this guide come from the third routed pass (see the run record
+"Third routed pass: RTL round, new outline and repairs") unless marked
+otherwise, and each names the run that made it. The block is not signed off
+yet, and the open items are listed under Caveats.
 
-The ports are listed one by one in the Interface document, section Ports, and
-their budgets are derived in the specification, section Budgets.
+Deliverables
+============
 
-================  =====  ========  ================================================
-interface         edge   clock     ports
-================  =====  ========  ================================================
-trace             west   core_clk  trace_valid[1:0], trace_record[383:0],
-                                   trace_ready
-triggers          west   core_clk  trig_mismatch, trig_stop, trig_summary[7:0]
-line              north  core_clk  line_valid, line_kind, line_addr[47:6],
-                                   line_way[1:0], line_stamp[15:0],
-                                   line_data[511:0], line_ready
-AHB-Lite          south  ahb_clk   ahb_hsel to ahb_hresp, at the west end
-clocks, resets    south            clk (middle), hclk (west end), rst_n, hresetn
-scan              south  shift     scan_en, scan_mode, scan_in[7:0],
-                                   scan_out[7:0]
-================  =====  ========  ================================================
+``make handoff`` writes one folder for each revision and level from the final
+databases. The 900 MHz revision is built with a 1,111 ps core period into its
+own folders beside the base's, and its top reads the partitions' views of the
+same revision. The routed databases and the ECO scripts are handed over with
+the views.
 
-The block's budgets assume that every input is driven by BUFx4_ASAP7_75t_R and
-every output loads 5 fF. The fabric drives the trace records across the die
-with no retiming flop and has 65% of the period from its flops to the trace
-ports, so the trace pins of the block must face it directly. rst_n reaches
-trace_ready and line_ready through one gate. That path has no timing
-requirement, and the chip's constraints should carry the same false path.
+::
 
-Clocks and resets
-=================
+    build/handoff/
+        870/README                 revision, period and how each view was written
+        870/cmc_top/               the views below, for cmc_top
+        870/cmc_bank/              the same for cmc_bank
+        870/cmc_tracker/           the same for cmc_tracker
+        900/...                    the same for the 900 MHz revision
+        logs/REVISION/LEVEL/       a log for every view written by a session
 
-clk runs at 870 MHz in the base revision and at 900 MHz after the ECO. hclk
-runs at 200 MHz and is asynchronous to clk. In scan shift both run at 100 MHz.
+.. list-table:: Files of each level's folder
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - content
+   * - LEVEL.gds
+     - Layout. The top's GDS has the partitions' layouts merged. The kit ships
+       no layout for its fakeram SRAMs, so their cells are empty.
+   * - LEVEL.lef
+     - Abstract with outline, pins and obstructions. The partitions' abstracts
+       come from the flow's abstract stage, the top's from the hand-off
+       script, which blocks the layers that the level occupies (M1 to M7 at
+       the top).
+   * - LEVEL.v
+     - Routed netlist with scan, without physical-only cells.
+   * - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
+     - Timing model at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C), written
+       one corner a session. The top's model reads the partitions' models of
+       the same revision and corner.
+   * - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - Extracted parasitics. The kit's extraction rules hold one process
+       corner, so the three files are one extraction.
+   * - LEVEL.func.sdc, LEVEL.shift.sdc
+     - Standalone constraints of each mode. They are written with OpenSTA from
+       the project's SDC on the final netlist and read no other script. Each
+       is kept only when it times exactly as the project's SDC (same clocks,
+       constrained endpoints and worst slack at each corner). Port delays are
+       referenced to the register nearest the mean clock arrival, so they
+       describe the block alone and not the chip's budgets.
+
+``make handoff`` has not been run yet, so none of these folders exist at the
+time of writing. The partitions' LEF and Liberty quoted below are the views
+that the flow wrote beside their final databases in the third pass.
+
+Pins and outline
+================
+
+cmc_top
+-------
+
+The block is a rectangle of 578.016 by 230.850 um (2.50 to 1, 133,435 um2,
+signoff-3 of the top) with its long edges north and south. The partitions
+stand in one row, 158.76 um tall, between a south strip of 148 rows (40 um)
+and a north strip of 111 rows (30 um). An 8.1 um west strip lies between the
+die's west edge and the tracker, and 5.4 um channels separate the partitions.
+The derivation is in the specification, section Floorplan.
+
+=========  ================  ==================
+instance   origin (um)       size (um)
+=========  ================  ==================
+u_tracker  8.064, 41.088     84.348 x 158.760
+u_bank0    97.920, 41.040    115.722 x 158.760
+u_bank1    219.024, 41.040   115.722 x 158.760
+u_bank2    340.128, 41.040   115.722 x 158.760
+u_bank3    461.232, 41.040   115.722 x 158.760
+=========  ================  ==================
+
+All partitions are placed R0. The pins below are those of the final database
+(finish-4 of the top). Positions are along the edge, from the south-west
+corner.
+
+.. list-table:: cmc_top pins
+   :header-rows: 1
+   :widths: 38 10 12 40
+
+   * - ports
+     - edge
+     - layers
+     - position (um)
+   * - trace_valid[1:0], trace_record[383:0] (386 pins)
+     - west
+     - M4, M6
+     - 43.4 to 190.2, each level with the tracker pin of the same name
+   * - trace_ready
+     - west
+     - M4
+     - 190.6
+   * - trig_mismatch, trig_stop, trig_summary[7:0]
+     - west
+     - M4
+     - 192.1 to 197.5
+   * - line_valid, line_kind, line_addr[47:6], line_way[1:0],
+       line_stamp[15:0], line_data[511:0], line_ready (575 pins)
+     - north
+     - M5, M3
+     - 221.2 to 453.6, over bank1 and bank2
+   * - hclk, hresetn, AHB-Lite ports (88 pins)
+     - south
+     - M5, M3
+     - 2.5 to 89.9, under the tracker
+   * - rst_n
+     - south
+     - M5
+     - 123.5
+   * - clk, scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
+     - south
+     - M5
+     - 279.5 to 298.5, clk at 290.1
+   * - VDD, VSS
+     - whole die
+     - M7
+     - vertical straps (see Power and static drop)
+
+The trace pins line up with the tracker's pins across the west strip. The
+fabric drives the trace records with no retiming flop, so the block's west
+edge must face it directly. The block routes on M1 to M7, so the chip may
+route over it only on M8 and above.
+
+Partitions
+----------
+
+A partition routes on M1 to M6 and has its supply pins on M6 straps (15 for
+each net). Pin sides follow one rule list per level, and the floorplan places
+each group by query.
+
+.. list-table:: Partition pins (final databases, finish-3 of the bank and finish-2 of the tracker)
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - level
+     - edge
+     - layers
+     - pins, from west to east or south to north (um)
+   * - cmc_bank, 115.722 x 158.760 um
+     - north
+     - M5, M3
+     - line_data[511:0] at 2.2 to 113.6, beats 0 and 1 over the west half
+   * -
+     - south
+     - M5, M3
+     - req\_ (167) at 2.2 to 40.1, then clk, rst_n and scan (11) at 46.4 to
+       69.4 under the tag macro, then rsp\_ and evt\_ (63) at 75.8 to 113.3
+   * - cmc_tracker, 84.348 x 158.760 um
+     - west
+     - M4, M6
+     - trace\_ (387) at 2.3 to 149.5, trig\_ (10, M4) at 151.0 to 156.4
+   * -
+     - north
+     - M5, M3
+     - lev\_ (62) and iss_lev\_ (4) at 42.4 to 62.6
+   * -
+     - south
+     - M5, M3
+     - csr\_ and evt\_ (80) at 2.1 to 9.0, clk, rst_n and scan at 9.0 to 9.9,
+       rsp0\_ to rsp3\_ (232) at 10.0 to 30.0, iss\_ requests (604) at 30.1
+       to 82.2
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 24 20 22
+
+   * - clock
+     - port
+     - SDC name
+     - func period
+     - shift period
+     - setup / hold uncertainty
+   * - core
+     - clk
+     - core_clk
+     - 1.149 ns (870 MHz), 1.111 ns (900 MHz)
+     - 10 ns
+     - 35 / 8 ps (300 ps setup in shift)
+   * - AHB-Lite
+     - hclk
+     - ahb_clk
+     - 5.0 ns, asynchronous to core_clk
+     - 10 ns
+     - 150 / 8 ps (300 ps setup in shift)
+
+The SDC writes 35 ps of setup uncertainty on core_clk in both revisions, which
+is the specification's 3% of 1.149 ns rounded up and more than its 33.3 ps at
+1.111 ns. The on-chip variation derate is 0.95 early and 1.05 late on cells
+and nets.
+
+clk enters at the middle of the south edge. The top builds its own trunk in
+the south strip: one spine of buffers to a tap beside each partition's clk
+pin, and a second spine, behind a delay chain, to taps over the top's register
+clusters, which reach the north strip through the channels. The tree builder
+works only below the taps, and each tap is then balanced with buffers, where a
+partition's tap counts its clk pin plus the middle of its view's min and max
+clock tree path. hclk enters at the south-west and drives a small local tree
+for the AHB-Lite slave, the hclk half of the bridge and its synchronizers.
+
+In the third pass the balanced taps lay between 740.2 and 761.1 ps at SS on
+placement parasitics (cts-5 of the top). The partitions' taps read 748.3 ps
+(u_tracker), 761.0, 744.9, 759.0 and 753.7 ps (u_bank0 to u_bank3), each
+counting its view's insertion. The current flow gives clock gates and directly
+clocked registers separate taps. It has not been run yet.
+
+.. list-table:: Clock insertion delay, rising edge (ps)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - point
+     - SS
+     - TT
+     - FF
+     - run
+   * - cmc_bank clk pin, min / max clock tree path of its view
+     - 197.2 / 368.6
+     - 153.8 / 299.6
+     - 128.7 / 262.0
+     - views of the bank's finish-3 database
+   * - cmc_bank, mean arrival at its port registers
+     - 328.6
+     - 247.3
+     - 203.5
+     - signoff-2 of the bank
+   * - cmc_tracker clk pin, min / max clock tree path of its view
+     - 226.5 / 270.8
+     - 171.6 / 212.4
+     - 140.3 / 178.9
+     - views of the tracker's finish-2 database
+   * - cmc_tracker, mean arrival at its port registers
+     - 281.1
+     - 207.3
+     - 167.0
+     - signoff-2 of the tracker
+   * - cmc_top clk port, mean arrival at the port registers
+     - 743.9
+     - 579.7
+     - 485.0
+     - signoff-3 of the top
+   * - cmc_top hclk port, mean arrival at the port registers
+     - 82.9
+     - 60.8
+     - 48.7
+     - signoff-3 of the top
+   * - cmc_top clk and hclk ports, min / max clock tree path of the top's
+       own view
+     - not measured
+     - not measured
+     - not measured
+     - the top's Liberty view has not been written
+
+The port registers do not all sit at the mean. At SS the one farthest from it
+lies 64.6 ps away in the bank (signoff-2), 18.2 ps in the tracker (signoff-2)
+and 177.2 ps in the top, where lev_addr[17] is clocked at 566.8 ps against the
+mean of 743.9 ps (signoff-3). The specification allows 57.45 ps, so the bank
+and the top miss (see Caveats).
+
+Resets and checking
+===================
 
 rst_n resets the core domain and hresetn the AHB-Lite domain. Both are active
 low, asserted asynchronously and released through synchronizers inside the
@@ -57,11 +297,315 @@ other is asserted too. Either may be asserted alone. An hresetn alone leaves
 checking running. While rst_n is low, trace_ready and line_ready are 0 and
 every register transfer gets an ERROR response.
 
+rst_n reaches trace_ready and line_ready through one gate beside each port,
+and hresetn reaches ahb_hreadyout through one gate. The block's SDC bounds
+these paths and the paths to the synchronizers' clear pins to one core_clk
+period (one hclk period for ahb_hreadyout) with no hold check, and the chip's
+constraints should do the same.
+
 After rst_n the shadow cache is empty and checking is off. The shadow can only
 follow an emulated cache that is empty too, so one of the following must hold:
 
 - rst_n is asserted together with the emulated core's reset, or
 - software enables checking only after the emulated cache was invalidated.
+
+Port budgets
+============
+
+Every budget is the delay outside the block as a share of its clock's period,
+with a minimum of 0, counted from the mean clock arrival at the block's
+registers. Every input is driven by BUFx4_ASAP7_75t_R and every output loads
+5 fF. The budgets are the same share in both revisions. They are derived, in
+ps for each revision, in the specification, section Budgets.
+
+The tables give the worst setup slack at SS and the worst hold slack over the
+three corners, both in the func mode, from the per-endpoint slack tables of
+each level's sign-off run. A group meets its budget when both are at least 0.
+For an input the path ends at its first flop or, where the port feeds a
+partition, at that partition's pin as its Liberty view times it. For an
+output it is the slack at the port. In the
+shift mode every group's setup slack is above 1.5 ns and hold is as in func.
+
+.. list-table:: cmc_top (signoff-3 of the top)
+   :header-rows: 1
+   :widths: 34 22 12 12 20
+
+   * - ports
+     - budget
+     - setup (ps)
+     - hold (ps)
+     - met
+   * - trace_valid, trace_record
+     - input 65% of core_clk
+     - -56.1
+     - +33.3
+     - no (setup at SS)
+   * - trace_ready
+     - output 65%
+     - +137.6
+     - +2.9
+     - yes
+   * - trig\_
+     - output 50%
+     - +267.2
+     - +19.2
+     - yes
+   * - line_valid to line_data
+     - input 45%
+     - +19.8
+     - -32.8 (FF)
+     - no (hold at TT and FF)
+   * - line_ready
+     - output 40%
+     - +173.8
+     - +96.3
+     - yes
+   * - AHB-Lite inputs
+     - input 50% of ahb_clk
+     - +1,926.7
+     - +3.6
+     - yes
+   * - AHB-Lite outputs
+     - output 50% of ahb_clk
+     - +2,053.9
+     - +52.8
+     - yes
+   * - scan_in[6:0], scan_in[7]
+     - input 50% of core_clk, of ahb_clk for [7], 50% of 10 ns in shift
+     - -2.7
+     - +63.8
+     - no (scan_in[0] at SS)
+   * - scan_out[6:0], scan_out[7]
+     - output 50%, as scan_in
+     - +112.8
+     - +24.9
+     - yes
+   * - rst_n, hresetn
+     - no budget, one core_clk period to the synchronizers
+     - +1,059.2
+     - not checked
+     - yes
+
+The failing trace path runs from trace_valid[0] into the tracker's pin of the
+same name. The failing line inputs are 896 of the 995 hold endpoints that fail
+at FF, from line_data and line_addr into the line buffer's entries.
+
+.. list-table:: cmc_bank (signoff-2 of the bank)
+   :header-rows: 1
+   :widths: 34 22 12 12 20
+
+   * - ports
+     - budget
+     - setup (ps)
+     - hold (ps)
+     - met
+   * - req\_
+     - input 55%
+     - +97.0
+     - -20.5 (FF)
+     - no (hold at TT and FF)
+   * - rst_n
+     - input 20%
+     - +222.0
+     - +5.6
+     - yes
+   * - line_data
+     - input 35%
+     - +376.9
+     - +10.8
+     - yes
+   * - rsp\_, evt\_
+     - output 80%
+     - +67.2
+     - +29.3
+     - yes
+   * - scan_in
+     - input 40%
+     - +343.1
+     - +15.0
+     - yes
+   * - scan_out
+     - output 40%
+     - +413.9
+     - +46.2
+     - yes
+
+The bank's run read a configuration whose line_data limit predated the 35% of
+its SDC, and its sdc check failed there. A run of the sdc check alone with the
+corrected configuration passed.
+
+.. list-table:: cmc_tracker (signoff-2 of the tracker)
+   :header-rows: 1
+   :widths: 34 22 12 12 20
+
+   * - ports
+     - budget
+     - setup (ps)
+     - hold (ps)
+     - met
+   * - trace_valid, trace_record
+     - input 67%
+     - +14.2
+     - -8.3 (SS)
+     - no (hold at every corner)
+   * - trace_ready
+     - output 70%
+     - +88.4
+     - +88.5
+     - yes
+   * - trig\_
+     - output 52%
+     - +211.8
+     - +48.1
+     - yes
+   * - iss\_
+     - output 80%
+     - +8.5
+     - +42.7
+     - yes
+   * - lev\_
+     - input 35%
+     - +6.1
+     - +10.2
+     - yes
+   * - rsp0\_ to rsp3\_
+     - input 45%
+     - -2.1
+     - +0.5
+     - no (setup at SS)
+   * - csr\_ inputs, rst_n
+     - input 25%
+     - +118.3
+     - +32.4
+     - yes
+   * - csr\_ outputs, evt\_
+     - output 60%
+     - +184.6
+     - +62.5
+     - yes
+   * - scan_in
+     - input 40%
+     - +345.7
+     - +21.3
+     - yes
+   * - scan_out
+     - output 40%
+     - +430.5
+     - +70.0
+     - yes
+
+The tracker's trace budgets are the top's plus 2% for the port buffer, and 5%
+more on trace_ready for the reset gate beside its port. The partition budgets
+split one core_clk cycle between the driving partition, the top's wire and the
+receiving partition (specification, section Partition ports).
+
+Power and static drop
+=====================
+
+Power is taken on the bench's workload at TT, and static drop with ideal
+supplies at each level's own supply pins. The specification's 3% per rail
+(18.9 mV at 0.63 V) is shared as 1.5% from the top's M7 pins to the
+partitions' M6 pins and 1.5% inside each partition, because the drops of the
+levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 24 20
+
+   * - level
+     - power
+     - drop on VDD
+     - drop on VSS
+     - run
+   * - cmc_bank
+     - 36.5 mW
+     - 0.556% (3.89 mV)
+     - 0.585% (4.09 mV)
+     - signoff-2 of the bank
+   * - cmc_tracker
+     - 14.7 mW
+     - 0.384% (2.69 mV)
+     - 0.355% (2.49 mV)
+     - signoff-2 of the tracker
+   * - cmc_top
+     - 166.1 mW for the whole block
+     - 2.01% (14.1 mV at u_bank2)
+     - 2.07% (14.5 mV at u_bank1)
+     - power, ir and levels run of signoff-3 of the top, on finish-4
+
+The top's figure counts each bank at the 36.45 mW and the tracker at the
+14.74 mW of their own runs, 160.5 mW together. The top's drop misses its 1.5%.
+The partitions pass theirs.
+
+The supply pins are VDD and VSS on M7 straps that run north to south over the
+whole block, 0.544 um wide, and the chip's grid joins them from M8. In the
+current flow the top places an M7 strap of each net every 5.4 um, joined by
+vias to the partitions' M6 pins, over M6 and M5 straps every 5.4 um in the
+strips and M1 and M2 rails along the rows. The third pass had an M7 strap of
+each net every 10.8 um, 54 pin shapes per net, and its drop figure above comes
+from that grid. At 10.8 um the middle of bank 2's M6 pins lay 4.3 um from the
+nearest VDD strap. At 5.4 um none lies more than 2.7 um away, which the grid
+script estimates at about 0.9%. That figure has not been measured.
+
+Scan
+====
+
+Scan is inserted by the project's own script, which swaps every DFFHQN for
+SDFH and stitches the chains by location. The eight reset synchronizer flops
+have no scan equivalent and stay off the chains.
+
+.. list-table:: Scan chains (lengths in flops, from each level's placement of the third pass)
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - level
+     - chains
+     - lengths
+   * - cmc_bank
+     - 4
+     - 1,272, 1,273, 1,273 and 1,273 (place-10 of the bank)
+   * - cmc_tracker
+     - 4
+     - 1,745, 1,746, 1,746 and 1,746 (place-7 of the tracker)
+   * - cmc_top
+     - 8
+     - see below (place-10 of the top)
+
+======  ======  ===========================================  ========
+chain   length  partition chains, west to east               clock
+======  ======  ===========================================  ========
+0       4,458   tracker 0 and 1                              clk
+1       4,773   tracker 2 and 3, bank0 0                     clk
+2       4,457   bank0 1 to 3                                 clk
+3       4,457   bank1 0 to 2                                 clk
+4       4,457   bank1 3, bank2 0 and 1                       clk
+5       4,457   bank2 2 and 3, bank3 0                       clk
+6       4,457   bank3 1 to 3                                 clk
+7       8       none (the hclk flops)                        hclk
+======  ======  ===========================================  ========
+
+A top chain's length counts the flops of its partition chains and the top's
+own flops stitched after them, at least eight on each chain, so that every
+chain ends on one of the top's flops. The top's RTL joins the partition chains
+and puts a lockup latch (DLLx1, open while clk is low) after each of the 20,
+so a hop between partitions does not depend on the skew between their trees.
+No chain crosses between clk and hclk.
+
+=====  =======  =========  ================================================
+mode   scan_en  scan_mode  behaviour
+=====  =======  =========  ================================================
+func   0        0          normal operation, both tied to 0
+shift  1        1          chains shift on both clocks at 10 ns, clock gates
+                           open, reset pins bypass the synchronizers
+=====  =======  =========  ================================================
+
+In shift the SDC holds rst_n and hresetn at 1, as the tester does, and gives
+both clocks 10 ns with 300 ps of setup uncertainty. The scan ports have 50% of
+the period at the top, against core_clk for chains 0 to 6 and against ahb_clk
+for chain 7, and 40% on each side at the partitions. A shift simulation
+through every chain, the lockup latches included, passed at every level on the
+final netlists of the third pass. Hold on shift paths misses at the top and in
+the tracker (see Caveats).
 
 Emulated cache contract
 =======================
@@ -101,8 +645,8 @@ The registers are described in the Interface document, section Registers.
 
 1. Read ID and check that it is 0x434D4301.
 2. Set CTRL.log_en and CTRL.stop_en.
-3. Make sure that the emulated cache is empty, as described under Clocks and
-   resets.
+3. Make sure that the emulated cache is empty, as described under Resets and
+   checking.
 4. Set CTRL.check_en. The checker takes the stamp of the first record that
    arrives, and STAMP shows when it has done so.
 
@@ -111,41 +655,135 @@ each entry, writing LOG_POP after each. Writing STATUS with bit 0 set releases
 trig_stop. A counter is read low word first, because the low word read takes
 the snapshot that the high word read returns.
 
-Hand-off views
-==============
+The 900 MHz revision
+====================
 
-Every view is built by the project's Makefile for both revisions, the 870 MHz
-base and the 900 MHz ECO. The routed databases and the ECO scripts are handed
-over with them.
+Once the 870 MHz base signs off, its netlist, macros, pins, outline and clock
+tree are frozen, and the 900 MHz revision is made by ECO rounds on the base's
+routed databases (``make eco``). Each round times the database on parasitics
+extracted in a session of its own, edits it, legalizes only the new and
+resized cells, and routes every signal net again along its global-route
+guides.
 
-========  ====================================================================
-view      content
-========  ====================================================================
-GDS       cmc_top with the partitions' layouts merged
-LEF       cmc_top abstract: outline, pins, obstructions on M1 to M7
-Liberty   cmc_top timing model, one file for each corner of the kit
-netlist   Verilog of cmc_top and of each partition, with scan
-SPEF      extracted parasitics of cmc_top and of each partition
-SDC       constraints of cmc_top for the func and shift modes
-========  ====================================================================
+- Round 1 repairs setup by threshold-voltage swaps on the cells of each path
+  under 5 ps of slack. A swap keeps the footprint, and SLVT stays under a
+  quarter of the cells.
+- Round 2 repairs slew and capacitance, then setup by sizing alone, then hold
+  with delay cells (5 ps of margin kept for flat timing) within what is left
+  of the cell budget.
 
-Physical
-========
+All rounds together may touch at most 3% of a level's cells, counted against
+the base as cells added, resized or removed, a cell touched twice counting
+once. A round stops with an error when it passes that share, and the
+project's own count (the cell-touch check, from the components of the base's
+final database and of every round) checks it again. Each level has a 900 MHz
+sign-off configuration with a 1.111 ns core_clk, 33.3 ps of setup uncertainty
+in its limits, the same port budgets, a goal of at most 3.0% cells touched,
+and a frozen table on the base's final database that keeps ports, logic,
+pins, pin order, outline and clock tree. The partitions' 900 MHz views are
+written from their own rounds, and the top's 900 MHz sign-off reads them.
 
-The block is a rectangle of about 475 by 192 um with its long edges north and
-south, and its pins are on the edges given in the table above. It routes on M1
-to M7, so the chip may route over it only on M8 and above.
++-------+-----------+-----------+------------+-----------+-----------+------------+----------------------+
+| round | WNS at SS | TNS at SS | worst hold | WNS at FF | TNS at FF | worst hold | cells                |
+|       |           |           | at SS      |           |           | at FF      | touched              |
++=======+===========+===========+============+===========+===========+============+======================+
+| The rounds have not been run at the time of writing; their figures are in runs/runs.csv once they are. |
++--------------------------------------------------------------------------------------------------------+
 
-The supply pins are VDD and VSS on the M7 straps, which run north to south over
-the whole block. The chip's grid connects to them from M8. The block's own
-static drop, from its M7 pins down to every cell and macro, is held within 3%
-per rail, so the chip's grid above the M7 pins needs a budget of its own.
+Caveats
+=======
 
-Scan
-====
+The SRAMs are the kit's fakeram models, whose Liberty views have one typical
+corner. Sign-off marks every path through them as an estimate.
+The SDC doubles the derate on these cells (0.90 early and 1.10 late, against
+0.95 and 1.05 elsewhere) to cover that. Power and static drop count each SRAM
+at the fixed power that the specification gives in its section Static IR drop
+(3.0 mW per fakeram_256x128, 2.0 mW per fakeram7_64x256 and 1.5 mW per
+fakeram_256x64), so both are estimates. DRC and LVS take the SRAMs as black
+boxes with their LEF pins, and the GDS holds no SRAM layout.
 
-The block has eight scan chains from scan_in[7:0] to scan_out[7:0]. Shift runs
-with scan_en and scan_mode at 1 and both clocks at 100 MHz. One chain holds only
-the hclk flops, so it shifts on hclk. In scan_mode the reset pins act directly,
-without their synchronizers, and the clock gates are open. In functional
-operation scan_en and scan_mode must be tied to 0.
+These were not run or rest on limited checks:
+
+- ``make handoff``, the 900 MHz rounds and ``make signoff`` from a clean
+  checkout have not been run, so the top's LEF, Liberty and standalone SDC do
+  not exist yet.
+- The figures are those of the third pass's flow. The current flow's repair
+  after routing, the top's 5.4 um M7 straps, its separate trunk taps for clock
+  gates and the top's wire buffering every 150 um have not been run.
+- The top's mutant check was not run in the third pass.
+- The top's sign-off times the partitions through their Liberty views, not
+  flat. The project's flat timing of the final netlists fails (see below).
+- One extraction serves every corner, and the power's activity comes from a
+  simulation without cell delays, so glitch power is left out.
+- The DRC deck ran on a sample of windows (39 of 192 in the bank, 36 of 144
+  in the tracker, 279 of 1,392 in the top). ASAP7 has no LVS deck, so LVS
+  traced metal and vias to the cells' pins and extracted no devices.
+
+.. list-table:: Open sign-off items (third pass)
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - item
+     - figure
+     - cause
+   * - bank hold
+     - -40.2 ps at FF, -18.5 ps at TT (264 and 68 of 10,908 endpoints), e4_line
+       into e5_line (signoff-2 of the bank)
+     - e5_line loads every slot on the free clock, whose leaves arrive
+       102.7 ps after the gated branch of e4_line at FF, and hold is not
+       repaired after the tree in this flow
+   * - bank slew
+     - 30 pins over 0.32 ns at SS, worst 0.372 ns (signoff-2 of the bank)
+     - the repair after routing swaps threshold voltages only
+   * - bank port registers
+     - 64.6 ps from the mean at SS against 57.45 ps (3 of 1,830)
+       (signoff-2 of the bank)
+     - a few late leaves of the free tree
+   * - tracker setup
+     - -2.1 ps at SS on rsp1_class[3] into trig_stop, 1 of 14,070 endpoints
+       (signoff-2 of the tracker)
+     - the swaps after routing stopped 2 ps short
+   * - tracker hold
+     - -8.3 ps at SS, -5.1 ps at TT, -7.6 ps at FF, trace_record into the
+       trace queue and a scan shift path (signoff-2 of the tracker)
+     - hold is repaired only in the tree stage, on placement parasitics
+   * - top timing
+     - -101.4 ps setup at SS from u_bank3/rsp_class[1] into
+       u_tracker/rsp3_class[1] (11 of 11,816 endpoints), -54.1 ps hold at FF
+       (995 endpoints), -13.5 ps hold at SS (signoff-3 of the top)
+     - bank results cross about 450 um of south strip in the top's 25% of the
+       period, and hold is not repaired after the tree
+   * - top slew
+     - 401 pins over 0.32 ns at SS, worst 0.478 ns, and 4 at TT and FF
+       (signoff-3 of the top)
+     - long top wires, repaired last on global-route parasitics
+   * - top clocks
+     - port registers up to 177.2 ps from the mean at SS against 57.45 ps
+       (67 of 2,372), clock slew 112.2 ps at TT on 2 pins (signoff-3 of the
+       top)
+     - one trunk tap averaged the line buffer's gated branches and the lev\_
+       registers, 180 ps apart
+   * - top static drop
+     - 2.01% on VDD, 2.07% on VSS, at most 1.5% (signoff-3 of the top)
+     - the top's grid was not redesigned in the third pass
+   * - top levels
+     - the bank's and the tracker's reports say FAIL (signoff-2 of each)
+     - both partitions have open items, and both reports predate the change
+       to the bank's skip assertion
+   * - flat timing
+     - -398.5 ps setup at WC from u_tracker/iss_request3[18] into
+       u_bank3/e2_data[3], -63.5 ps hold at BC (3,118 endpoints), flat check of
+       the third pass
+     - the top drives about 450 um with a BUFx2 into a hold delay cell at the
+       bank's pin, since the views give input pins no slew limit
+   * - plan figures
+     - bank utilization 50.8% against 54% within 2 points, SRAM clocks of beat
+       macros 2 and 3 at +73.0 and -93.9 ps from their registers' mean at WC
+       against 57.5 ps (figures check on the bank's final database)
+     - the bank grew 1.23 times from netlist to final cells, not the 1.31
+       that sized it
+
+The top's timing item names its worst paths only. The port tables above show
+that the trace inputs (-56.1 ps), scan_in[0] (-2.7 ps) and the line-channel
+inputs (hold -32.8 ps at FF) miss as well, and that the bank's req\_ inputs
+miss hold by 20.5 ps at FF.

@@ -105,7 +105,7 @@ proc finish_round {} {
       puts $report "$label $corner: WNS $wns ps, TNS $tns ps, worst hold $hold ps"
     }
   }
-  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets (every net)"
+  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets (every net, or none after swaps alone)"
   puts $report "detailed route violations $violations"
   puts $report "cells touched in this round [expr {$added + $resized + $removed}], in all rounds [dict size $touched] of $base_cells ([format %.2f [expr {100.0 * [dict size $touched] / $base_cells}]]%)"
   close $report

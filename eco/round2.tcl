@@ -29,3 +29,20 @@ if {$left > 0} {
 }
 
 finish_round
+
+# Setup lost in routing again, mended by swaps on the routed database as in
+# the base's repair stage, within what is left of the budget
+set touched [dict create]
+foreach name [split [string trim [exec cat $touched_file]] \n] { dict set touched $name 1 }
+set left [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched]}]
+if {$left > 0} {
+  swap_paths 0 4 $left touched
+  write_db $build/7_eco_$round.odb
+  write_def $build/7_eco_$round.def
+  set file [open $touched_file w]
+  puts $file [join [dict keys $touched] \n]
+  close $file
+  set file [open $build/reports/eco_$round.txt a]
+  puts $file "after the swaps that follow routing: [timing_figures], cells touched in all rounds [dict size $touched] of $base_cells"
+  close $file
+}

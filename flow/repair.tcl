@@ -56,9 +56,23 @@ lassign [routed_edit_end $build/6_repair_failed.odb $build/reports/repair_drc.rp
 check_antennas -report_file $build/reports/repair_antenna.txt
 write_db $build/6_repair.odb
 
-# Reports on the repaired database's own extraction
+# Setup lost in routing again
+# Routing every net again moves wires under unchanged nets too: on the bank
+# a path that the estimate put at +38.8 ps came out at -38.2 ps, through a
+# NAND2 behind a 38-load net. Threshold-voltage swaps keep every footprint
+# and pin, so they mend it on the routed database without routing again.
+# This session never extracted, so its database is written again as it
+# stands.
 extract_spef $build/6_repair.odb $build/6_repair_out.spef
 read_spef_corners $build/6_repair_out.spef
+set routed [list [worst_slack_ps max] [worst_slack_ps min]]
+set post_swapped [dict create]
+swap_paths $setup_margin 4 -1 post_swapped
+if {[dict size $post_swapped] > 0} {
+  write_db $build/6_repair.odb
+}
+
+# Reports on the repaired database's own extraction
 set near [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]
 report_check_types -max_slew -max_capacitance -violators > $build/reports/repair_electrical.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/repair_paths_setup.txt
@@ -72,8 +86,10 @@ puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "before repair (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
 puts $report "after repair (estimated on the unchanged wires): worst setup [lindex $after_hold 0] ps, worst hold [lindex $after_hold 1] ps"
-puts $report "cells added $added, resized or swapped $resized, removed $removed, nets routed again $nets (every net)"
+puts $report "cells added $added, resized or swapped $resized, removed $removed, nets routed again $nets (every net, or none after swaps alone)"
 puts $report "detailed route violations $violations"
+puts $report "after routing (extracted): worst setup [lindex $routed 0] ps, worst hold [lindex $routed 1] ps"
+puts $report "cells swapped after routing [dict size $post_swapped]"
 puts $report "SLVT cells $slvt of [llength [$block getInsts]]"
 puts $report "after repair (extracted): worst setup [worst_slack_ps max] ps, worst hold [worst_slack_ps min] ps"
 puts $report "endpoints under 38 ps of slack [llength $near]"

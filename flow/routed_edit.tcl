@@ -93,8 +93,23 @@ proc routed_edit_end {failed_odb drc_report end_iteration} {
   legalize $failed_odb
   foreach inst $held { $inst setPlacementStatus PLACED }
 
+  # Threshold-voltage swaps alone keep every footprint and place, and then
+  # every wire stays valid
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::routed_edit_places $name] && [dict get $::routed_edit_places $name] ne [$inst getOrigin]} { incr moved }
+  }
+  set reshaped 0
+  foreach inst $resized {
+    set old [[ord::get_db] findMaster [dict get $::routed_edit_masters [$inst getName]]]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} { incr reshaped }
+  }
   global_connect
   global_route -end_incremental
+  if {[llength $added] == 0 && $moved == 0 && $reshaped == 0} {
+    return [list 0 [llength $resized] 0 0 0]
+  }
   set nets 0
   set unguided {}
   foreach net [$block getNets] {

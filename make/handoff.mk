@@ -122,8 +122,10 @@ $(HANDOFF_DIR)/$(1)/README: make/handoff.mk
 	  echo "The partitions' LEF and Liberty were written by flow/abstract.tcl beside their databases, the"; \
 	  echo "top's by flow/handoff_views.tcl, one corner a session, from the partitions' models of this"; \
 	  echo "revision and the top's SPEF. Each SDC was written by flow/handoff_sdc.tcl from the project's"; \
-	  echo "SDC of its mode and reads no other script. flow/handoff_check.sh held it to the project's SDC"; \
-	  echo "on the final netlist: the same clocks, constrained endpoints and worst slack at each corner."; \
+	  echo "SDC of its mode and reads no other script. Every timing exception in it carries the reason"; \
+	  echo "written above its command in the project's SDC. flow/handoff_check.sh found a reason above"; \
+	  echo "each exception and held the SDC to the project's SDC on the final netlist: the same clocks,"; \
+	  echo "constrained endpoints and worst slack at each corner."; \
 	  echo "Times are in ps and loads in fF, the units of the kit's Liberty."; \
 	  echo; \
 	  echo "Modes: $(foreach level,$(LEVELS),$(level) $(call handoff_modes,$(level)),)" | sed 's/,$$$$//'; \
@@ -154,13 +156,14 @@ $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision_rule,$(revision))
 handoff: $(addprefix handoff-,$(REVISIONS))
 .PHONY: handoff $(addprefix handoff-,$(REVISIONS))
 
-# The SDC comparison must reject a hand-off SDC without a clock or with a
-# source line; the bank's functional SDC of the first revision is the input.
+# The SDC comparison must reject a hand-off SDC without a clock, with a
+# source line or with an exception without its reason; the bank's functional
+# SDC of the first revision is the input.
 HANDOFF_FAULT_REVISION := $(firstword $(REVISIONS))
 HANDOFF_FAULT_SDC := $(call handoff_folder,$(HANDOFF_FAULT_REVISION),cmc_bank)/cmc_bank.func.sdc
 check-fault-handoff: $(HANDOFF_FAULT_SDC)
 	@failed=0; \
-	for fault in handoff_missing_clock handoff_sourced_script; do \
+	for fault in handoff_missing_clock handoff_sourced_script handoff_missing_reason; do \
 	  $(call handoff_env,$(HANDOFF_FAULT_REVISION),cmc_bank) MODE=func CLOCK=core_clk HANDOFF_SDC=$< \
 	    CHECK_OUT=$(HANDOFF_LOGS)/fault/$$fault bash tests/cases/$$fault.sh || failed=1; \
 	done; \
