@@ -26,7 +26,7 @@ Deliverables
 
 ``make handoff`` writes one folder for each revision and level from the final
 databases. The 900 MHz revision is built with a 1,111 ps core period into its
-own folders beside the base's, and its top reads the partitions' views of the
+own folders below the base's (build/900/LEVEL), and its top reads the partitions' views of the
 same revision. The routed databases and the ECO scripts are handed over with
 the views.
 
@@ -683,12 +683,19 @@ and a frozen table on the base's final database that keeps ports, logic,
 pins, pin order, outline and clock tree. The partitions' 900 MHz views are
 written from their own rounds, and the top's 900 MHz sign-off reads them.
 
-+-------+-----------+-----------+------------+-----------+-----------+------------+----------------------+
-| round | WNS at SS | TNS at SS | worst hold | WNS at FF | TNS at FF | worst hold | cells                |
-|       |           |           | at SS      |           |           | at FF      | touched              |
-+=======+===========+===========+============+===========+===========+============+======================+
-| The rounds have not been run at the time of writing; their figures are in runs/runs.csv once they are. |
-+--------------------------------------------------------------------------------------------------------+
+The bank's rounds of the fourth routed pass:
+
+===================  ==========  ==========  ==========  ==========  ===============
+round                WNS at SS   TNS at SS   hold at SS  hold at FF  cells touched
+===================  ==========  ==========  ==========  ==========  ===============
+1 (swaps)            +6.0 ps     0           +25.7 ps    -4.5 ps     0 of 33,499
+2 (hold and slew)    stopped     -           -           -           -
+===================  ==========  ==========  ==========  ==========  ===============
+
+Round 2 was stopped by the machine's memory limit in detailed routing. The
+tracker's and the top's rounds have not been run. The bank's 900 MHz
+sign-off on round 1 reads +0.8 ps of setup and -4.5 ps of hold
+(signoff-1 of cmc_bank_900).
 
 Caveats
 =======

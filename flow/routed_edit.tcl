@@ -80,12 +80,14 @@ proc routed_edit_end {failed_odb drc_report end_iteration} {
   lassign [routed_edit_changes] added resized removed
   if {[llength $removed] > 0} { error "[llength $removed] cells were removed, among them [lrange $removed 0 9]" }
 
-  # Only new, resized and moved cells may move in legalization
+  # Only new cells and cells that changed width may move in legalization,
+  # since a threshold-voltage swap keeps the footprint
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::routed_edit_masters $name]} continue
-    if {[dict get $::routed_edit_masters $name] ne [[$inst getMaster] getName]} continue
+    set old [[ord::get_db] findMaster [dict get $::routed_edit_masters $name]]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} continue
     if {[dict get $::routed_edit_places $name] ne [$inst getOrigin]} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst

@@ -92,3 +92,19 @@ finish-4,cmc_top,13185,580,finish,,,,,,3176,8.4,,19247,third_routed_pass.rst
 signoff-2,cmc_bank,29476,580,signoff (full; extracted; slow corner setup and worst hold),22.0,,-40.2,,,4507,50.8,1.1,32295,third_routed_pass.rst
 signoff-2,cmc_tracker,35829,580,signoff (full; extracted; slow corner setup and worst hold),-2.1,,-8.3,,,6286,53.1,19.3,43840,third_routed_pass.rst
 signoff-3,cmc_top,13185,580,signoff (all but mutants; power ir levels in a run of their own; extracted),-101.4,,-54.1,,,3046,8.4,3.3,19247,third_routed_pass.rst
+repair-2,cmc_bank,29476,580,repair (extracted; every net routed again; 70 swaps after routing),40.2,,-4.5,,0,4629,52.3,1.2,33494,fourth_routed_pass.rst
+finish-4,cmc_bank,29476,580,finish,,,,,,4629,52.3,,33494,fourth_routed_pass.rst
+signoff-3,cmc_bank,29476,580,signoff (full; extracted; slow corner setup and worst hold),17.9,,-4.5,,,4629,52.3,1.2,33494,fourth_routed_pass.rst
+repair-2,cmc_tracker,35829,580,repair (extracted; every net routed again; 844 swaps after routing),8.0,,-1.7,,0,6434,53.8,22.4,44520,fourth_routed_pass.rst
+finish-3,cmc_tracker,35829,580,finish,,,,,,6434,53.8,,44520,fourth_routed_pass.rst
+place-11,cmc_top,13185,580,place (third pass views; M7 straps at 5.4 um),47.1,0.0,,,,3266,8.6,0.0,16945,fourth_routed_pass.rst
+cts-6,cmc_top,13185,580,cts (trunk with separate gate and register taps),16.9,0.0,5.3,,,3760,9.9,1.3,21273,fourth_routed_pass.rst
+grt-6,cmc_top,13185,580,grt (after repair; 150 um wire limit),-41.8,,-60.4,0,,,10.8,,22348,fourth_routed_pass.rst
+route-6,cmc_top,13185,580,route,,,,,0,,,,,fourth_routed_pass.rst
+repair-2,cmc_top,13185,580,repair (extracted; every net routed again; 21 swaps after routing),-90.9,,-7.2,,0,,,1.3,28284,fourth_routed_pass.rst
+finish-5,cmc_top,13185,580,finish,,,,,,4252,11.2,,23814,fourth_routed_pass.rst
+eco-1,cmc_bank,29476,580,900 MHz ECO round 1 (swaps; none needed),6.0,0.0,-4.5,,0,,,,0,fourth_routed_pass.rst
+eco-2,cmc_bank,29476,580,900 MHz ECO round 2 (stopped: out of memory in detailed routing),,,,,,,,,,fourth_routed_pass.rst
+signoff-1,cmc_bank_900,29476,580,signoff (full; 900 MHz; after round 1),0.8,,-4.5,,,4629,52.3,1.2,33494,fourth_routed_pass.rst
+signoff-3,cmc_tracker,35829,580,signoff (full; extracted; DRC mutants coverage not ended at landing),pass,,pass,,,6434,53.8,22.4,44520,fourth_routed_pass.rst
+signoff-4,cmc_top,13185,580,signoff (full; extracted; DRC and mutants not ended at landing),-90.9,,-7.2,,,4252,11.2,1.3,23814,fourth_routed_pass.rst

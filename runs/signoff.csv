@@ -8,18 +8,27 @@ cmc_bank,bench_mixed_end_ns,13422.2
 cmc_bank,bench_mixed_start_ns,9262.6
 cmc_bank,bench_single_bank_rate,1
 cmc_bank,bench_trigger_latency_cycles,8
-cmc_bank,cell_area_um2,4506.88
+cmc_bank,cell_area_um2,4628.89
 cmc_bank,core_area_um2,17783.8
 cmc_bank,die_area_um2,18372
 cmc_bank,excepted_endpoints,0
 cmc_bank,exceptions,1
-cmc_bank,hold_slack_ns,-0.040211
+cmc_bank,hold_slack_ns,-0.004507
 cmc_bank,period_ns,1.149
-cmc_bank,power_mw,36.4534
-cmc_bank,setup_slack_ns,0.02203
+cmc_bank,power_mw,36.4858
+cmc_bank,setup_slack_ns,0.017923
 cmc_bank,synth_cells,29476
 cmc_bank,timed_endpoints,21950
-cmc_bank,wire_length_um,323436
+cmc_bank,wire_length_um,345643
+cmc_bank_900,cell_area_um2,4628.89
+cmc_bank_900,core_area_um2,17783.8
+cmc_bank_900,die_area_um2,18372
+cmc_bank_900,hold_slack_ns,-0.004507
+cmc_bank_900,period_ns,1.111
+cmc_bank_900,power_mw,37.2224
+cmc_bank_900,setup_slack_ns,0.000823
+cmc_bank_900,synth_cells,29476
+cmc_bank_900,wire_length_um,345643
 cmc_top,bench_cycles,11494
 cmc_top,bench_dual_bank_rate,2
 cmc_top,bench_fill_bank_cycles,1
@@ -50,15 +59,15 @@ cmc_tracker,bench_mixed_end_ns,13422.2
 cmc_tracker,bench_mixed_start_ns,9262.6
 cmc_tracker,bench_single_bank_rate,1
 cmc_tracker,bench_trigger_latency_cycles,8
-cmc_tracker,cell_area_um2,6286.27
+cmc_tracker,cell_area_um2,6369.7
 cmc_tracker,core_area_um2,12870.6
 cmc_tracker,die_area_um2,13391.1
 cmc_tracker,excepted_endpoints,0
 cmc_tracker,exceptions,1
-cmc_tracker,hold_slack_ns,-0.008333
+cmc_tracker,hold_slack_ns,0.004609
 cmc_tracker,period_ns,1.149
-cmc_tracker,power_mw,14.7355
-cmc_tracker,setup_slack_ns,-0.002074
+cmc_tracker,power_mw,14.9075
+cmc_tracker,setup_slack_ns,0.008015
 cmc_tracker,synth_cells,35829
 cmc_tracker,timed_endpoints,29466
-cmc_tracker,wire_length_um,383026
+cmc_tracker,wire_length_um,384744
