@@ -18,10 +18,11 @@ all: place
 help:
 	@echo "make synth | floorplan | pdn | place         every level"
 	@echo "make STAGE-LEVEL                              one level, LEVEL in $(LEVELS)"
-	@echo "make abstract-PARTITION                       LEF and Liberty views for the top"
+	@echo "make layout-views-PARTITION                   LEF and clock tree stage models the top is laid out on"
+	@echo "make abstract-PARTITION                       final models for the top's repair, finish and sign-off"
 	@echo "make model | sim | ci"
 	@echo "variables: THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) (ps) BUILD_DIR=$(BUILD_DIR)"
-	@echo "           ABSTRACT_FROM=place|cts|finish PARTITION_VIEWS=build|given"
+	@echo "           LAYOUT_VIEWS_FROM=place|cts ABSTRACT_FROM=finish|cts|place PARTITION_VIEWS=build|given"
 
 # RTL of each level
 # The top reads every file, since slang resolves the partitions' submodules
@@ -40,13 +41,27 @@ SDC_cmc_bank := $(SDC_SHARED) constraints/cmc_bank.sdc $(wildcard constraints/cm
 SDC_cmc_tracker := $(SDC_SHARED) constraints/cmc_tracker.sdc $(wildcard constraints/cmc_tracker.*.sdc)
 SDC_cmc_top := $(SDC_SHARED) constraints/cmc_top.sdc $(wildcard constraints/cmc_top.*.sdc)
 
-# Partition views that the top's physical stages read; the abstract stage
-# also writes a TT model, which only the top's sign-off reads
+# Partition views
+# The top is laid out (floorplan to route) on each partition's layout views:
+# its LEF, which is the same from every stage (flow/abstract.tcl), and
+# Liberty models of the clock tree stage with estimated wires, in
+# PARTITION/layout. The top's repair and finish, and its sign-off, read the
+# models of the finished layout beside the LEF, whose abstract stage fails
+# unless its LEF equals the one that the top was laid out on. The final
+# abstract stage also writes a TT model, which only the top's sign-off reads.
+LAYOUT_STAGES := floorplan pdn place cts grt route
+LAYOUT_VIEWS_FROM ?= cts
+layout_views = $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/layout/$(1)_WC.lib $(BUILD_DIR)/$(1)/layout/$(1)_BC.lib
 views = $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_WC.lib $(BUILD_DIR)/$(1)/$(1)_BC.lib
-VIEWS_cmc_bank :=
-VIEWS_cmc_tracker :=
-VIEWS_cmc_top := $(foreach partition,$(PARTITIONS),$(call views,$(partition)))
-ABSTRACTS_cmc_top := $(addprefix abstract-,$(PARTITIONS))
+final_models = $(BUILD_DIR)/$(1)/$(1)_WC.lib $(BUILD_DIR)/$(1)/$(1)_BC.lib $(BUILD_DIR)/$(1)/$(1)_TT.lib
+layout_stage = $(filter $(LAYOUT_STAGES),$(1))
+# Views, the targets that write them, and the environment of stage $(1) of
+# level $(2)
+stage_views = $(if $(filter cmc_top,$(2)),$(foreach partition,$(PARTITIONS),$(if $(call layout_stage,$(1)),$(call layout_views,$(partition)),$(call views,$(partition)))))
+stage_abstracts = $(if $(filter cmc_top,$(2)),$(if $(call layout_stage,$(1)),$(LAYOUT_ABSTRACTS),$(FINAL_ABSTRACTS)))
+stage_views_env = $(if $(and $(filter cmc_top,$(2)),$(call layout_stage,$(1))),$(foreach partition,$(PARTITIONS),VIEWS_$(partition)=$(BUILD_DIR)/$(partition)/layout))
+LAYOUT_ABSTRACTS := $(addprefix layout-views-,$(PARTITIONS))
+FINAL_ABSTRACTS := $(addprefix abstract-,$(PARTITIONS))
 
 # Physical stages: name, database, script inputs beyond flow/NAME.tcl
 PHYSICAL_STAGES := floorplan pdn place cts grt route
@@ -86,7 +101,8 @@ INPUTS_finish_cmc_top := $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partit
 # stage reruns when they change.
 PARTITION_VIEWS ?= build
 ifeq ($(PARTITION_VIEWS),given)
-ABSTRACTS_cmc_top :=
+LAYOUT_ABSTRACTS :=
+FINAL_ABSTRACTS :=
 DEPENDS_finish_cmc_top :=
 endif
 
@@ -113,21 +129,30 @@ endef
 
 # One physical stage of one level
 define physical_rule
-$(2)-$(1): $(FROM_$(2))-$(1) $(ABSTRACTS_$(1)) $(DEPENDS_$(2)_$(1))
+$(2)-$(1): $(FROM_$(2))-$(1) $(call stage_abstracts,$(2),$(1)) $(DEPENDS_$(2)_$(1))
 	@$(STAGE) $(BUILD_DIR)/$(1)/logs/$(DATABASE_$(2):.odb=.log) $(BUILD_DIR)/$(1)/$(DATABASE_$(2)) \
 	  $(addprefix $(BUILD_DIR)/$(1)/,$(OUTPUTS_$(2))) -- \
 	  $(call output_of,$(FROM_$(2)),$(1)) flow/common.tcl flow/$(2).tcl $(call stage_scripts,$(2),$(1)) \
-	  $(SCRIPTS_$(2)) $(SDC_$(1)) $(VIEWS_$(1)) $(INPUTS_$(2)_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
-	  $(call stage_env,$(1)) $(OPENROAD) flow/$(2).tcl
+	  $(SCRIPTS_$(2)) $(SDC_$(1)) $(call stage_views,$(2),$(1)) $(INPUTS_$(2)_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
+	  $(call stage_env,$(1)) $(call stage_views_env,$(2),$(1)) $(OPENROAD) flow/$(2).tcl
 endef
 
-# LEF and Liberty views of a partition
+# LEF and Liberty views of a partition: the layout views, and the final
+# models with the check of the LEF
 define abstract_rule
-abstract-$(1): $(ABSTRACT_FROM)-$(1)
-	@$(STAGE) $(BUILD_DIR)/$(1)/logs/abstract.log $(call views,$(1)) $(BUILD_DIR)/$(1)/$(1)_TT.lib -- \
-	  $(call output_of,$(ABSTRACT_FROM),$(1)) $(call abstract_parasitics,$(1)) flow/common.tcl flow/abstract.tcl \
+layout-views-$(1): $(LAYOUT_VIEWS_FROM)-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/layout_views.log $(call layout_views,$(1)) -- \
+	  $(call output_of,$(LAYOUT_VIEWS_FROM),$(1)) flow/common.tcl flow/abstract.tcl \
 	  $(SDC_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
-	  $(call stage_env,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl
+	  $(call stage_env,$(1)) ABSTRACT_FROM=$(LAYOUT_VIEWS_FROM) ABSTRACT_LEF=$(BUILD_DIR)/$(1)/$(1).lef \
+	  ABSTRACT_LIBS=$(BUILD_DIR)/$(1)/layout ABSTRACT_CORNERS="WC BC" $(OPENROAD) flow/abstract.tcl
+
+abstract-$(1): $(ABSTRACT_FROM)-$(1) layout-views-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/logs/abstract.log $(call final_models,$(1)) -- \
+	  $(call output_of,$(ABSTRACT_FROM),$(1)) $(call abstract_parasitics,$(1)) $(BUILD_DIR)/$(1)/$(1).lef \
+	  flow/common.tcl flow/abstract.tcl $(SDC_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
+	  $(call stage_env,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) ABSTRACT_LEF= \
+	  ABSTRACT_LEF_REFERENCE=$(BUILD_DIR)/$(1)/$(1).lef $(OPENROAD) flow/abstract.tcl
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
@@ -135,6 +160,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) repair finish,$(eva
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
 .PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) repair finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+.PHONY: $(addprefix layout-views-,$(PARTITIONS))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -189,7 +215,7 @@ include $(sort $(wildcard make/*.mk))
 CI_OUT := $(BUILD_DIR)/signoff/ci
 CI_PARTS := ci-cmc_bank ci-cmc_tracker ci-cmc_top ci-outline
 ci:
-	$(MAKE) --no-print-directory -j4 ABSTRACT_FROM=place $(CI_PARTS)
+	$(MAKE) --no-print-directory -j4 LAYOUT_VIEWS_FROM=place $(CI_PARTS)
 
 ci-cmc_bank: place-cmc_bank check-cmc_bank check-fault-cmc_bank
 	signoff run signoff/cmc_bank.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/cmc_bank

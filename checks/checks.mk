@@ -25,7 +25,7 @@ flat_env = env $(check_netlists) CORE_PERIOD=$(CORE_PERIOD) CLOCK_TREE_BUILT=$(C
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
 CHECK_TARGETS := check-flat $(foreach check,xsim scan figures,$(addprefix check-$(check)-,$(CHECK_LEVELS))) \
-  $(addprefix check-congestion-,$(CHECK_PARTITIONS))
+  $(addprefix check-congestion-,$(CHECK_PARTITIONS)) $(addprefix check-scan-in-,$(CHECK_PARTITIONS))
 .PHONY: check-own check-fault-own $(CHECK_TARGETS) $(addprefix check-views-,$(CHECK_LEVELS))
 
 check-own:
@@ -74,6 +74,16 @@ endef
 $(foreach partition,$(CHECK_PARTITIONS),$(eval $(call check_congestion_rule,$(partition))))
 .PHONY: $(addprefix check-congestion-,$(CHECK_PARTITIONS))
 
+# Scan inputs of a partition in functional mode: the proof behind the top's
+# false path to the partitions' scan_in pins (checks/scan_in_func.tcl)
+define check_scan_in_rule
+check-scan-in-$(1):
+	$(call check_openroad_env,$(1)) CHECK_OUT=$(CHECKS_DIR)/scan_in/$(1) \
+	  openroad -exit -no_init -threads $(THREADS) checks/scan_in_func.tcl
+endef
+$(foreach partition,$(CHECK_PARTITIONS),$(eval $(call check_scan_in_rule,$(partition))))
+.PHONY: $(addprefix check-scan-in-,$(CHECK_PARTITIONS))
+
 # The top's figures read the partitions' figures, so check-own runs those
 # first. A partition that fails its figures still gives the top its report.
 
@@ -94,4 +104,6 @@ check-fault-own: $(CELL_MODELS)/asap7_cells_R.v
 	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) openroad -exit -no_init -threads $(THREADS) tests/cases/figures_slvt_share.tcl || failed=1; \
 	env LEVEL=cmc_bank BUILD=$(CHECK_BUILD)/cmc_bank THREADS=$(THREADS) CHECK_OUT=$(FAULT_DIR)/pin_congestion_no_guides \
 	  openroad -exit -no_init -threads $(THREADS) tests/cases/pin_congestion_no_guides.tcl || failed=1; \
+	$(call check_openroad_env,cmc_bank) CHECK_OUT=$(FAULT_DIR)/scan_in_func_reaches_d \
+	  openroad -exit -no_init -threads $(THREADS) tests/cases/scan_in_func_reaches_d.tcl || failed=1; \
 	exit $$failed

@@ -61,6 +61,20 @@ output_budget $core $core_period 50 [port_list scan_out\[0\] scan_out\[1\] scan_
 input_budget $ahb $ahb_period 50 [port_list scan_in\[7\]]
 output_budget $ahb $ahb_period 50 [port_list scan_out\[7\]]
 
+# Partition scan inputs in functional mode
+# Each lockup latch of the scan links opens while clk is low, so its path to
+# the next partition's scan_in is half a cycle, and the top's port paths to
+# the first partitions' scan_in are timed as functional inputs too. In
+# functional mode scan_en is 0, and inside each partition that constant
+# blocks every timing arc from scan_in, which reaches only the scan-data
+# input of its first flop's scan multiplexer. checks/scan_in_func.tcl shows
+# this on each partition's final netlist: no timed path from any scan_in
+# with scan_en at 0, and one from each with scan_en at 1. So no functional
+# transfer ends at these 20 pins. Shift mode times them in full.
+if {$sdc_mode eq "func"} {
+  set_false_path -to [get_pins {u_tracker/scan_in[*] u_bank*/scan_in[*]}]
+}
+
 # Asynchronous resets
 # rst_n and hresetn are asserted at any time and released through the
 # two-flop synchronizers, so they have no input delay. Their paths to the

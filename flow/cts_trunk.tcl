@@ -189,8 +189,12 @@ foreach clock_port_name {hclk} {
   set port [$block findBTerm $clock_port_name]
   if {$port ne "NULL" && [$port getNet] ne "NULL"} { lappend tree_nets [[$port getNet] getName] }
 }
+# Leaf clusters at most 25 um across and 10 sinks: in the fourth pass a
+# BUFx12 leaf of the line buffer's entry 2 with 9 loads reached 81.5 ps at
+# TT on the routed top (60 ps allowed), from the length of its leaf net.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]
+  -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 10 \
+  -repair_clock_nets -clk_nets [join $tree_nets " "]
 
 # Balance
 # Register taps count the mean rising arrival at the slow corner of the
@@ -241,7 +245,7 @@ proc late_arrival {pin} {
 # Insertion delay of a partition's view at its clk pin at the slow corner, in
 # s: the middle of its min and max clock tree path arcs, rising
 proc view_insertion {master} {
-  set path [file dirname $::build]/$master/${master}_WC.lib
+  set path [partition_folder $master]/${master}_WC.lib
   if {![file exists $path]} { error "trunk: missing view $path" }
   set file [open $path]
   set text [read $file]

@@ -23,9 +23,20 @@ routed_edit_begin
 
 # Slew and capacitance, with the scan controls free so that the shift nets
 # count too
+# The wires that routing every net again gives come out longer than the
+# estimate that repair works on, so this repair keeps 25% of each limit
+# rather than the 10% of the earlier stages: in the fourth pass the bank's
+# e5_line[296] and [304] QN pins came out at 48.1 and 47.6 fF against
+# 46.08, with 56 pins over 320 ps of slew behind them, and the top's new
+# repeaters at up to 626 ps at their inputs. The top's repeaters here are at
+# most 120 um apart, not 150.
+set routed_design_args {-slew_margin 25 -cap_margin 25}
+if {$level eq "cmc_top"} {
+  lappend routed_design_args -max_wire_length 120
+}
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-repair_design {*}$repair_design_args
+repair_design {*}$routed_design_args
 set_case_analysis 0 $scan_controls
 
 # Setup
@@ -44,10 +55,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
   -skip_vt_swap -skip_crit_vt_swap -skip_buffering
 set after_setup [worst_slack_ps max]
 
-# Hold at both corners, scan shift included, with 10 ps kept: flat timing
-# reads hold inside a block 4 to 6 ps worse than the block alone.
-repair_hold 10
-mend_hold repair_hold 10 50 3
+# Hold at both corners, scan shift included, with 20 ps kept: flat timing
+# reads hold inside a block 4 to 6 ps worse than the block alone, and
+# routing every net again took 14.5 ps from the bank's hold into a beat
+# macro's addr_in and wd_in in the fourth pass (+10.0 ps estimated, -4.5 ps
+# routed) and 8.9 ps from the top's (+10.0 and -7.2 ps).
+set hold_margin_ps 20
+repair_hold $hold_margin_ps
+mend_hold repair_hold $hold_margin_ps 50 3
 set after_hold [list [worst_slack_ps max] [worst_slack_ps min]]
 puts "estimated after repair: worst setup [lindex $after_hold 0] ps, worst hold [lindex $after_hold 1] ps"
 

@@ -41,11 +41,13 @@ finish-900-$(1): eco-$(1) $(if $(filter cmc_top,$(1)),$(addprefix finish-900-,$(
 endef
 
 define eco_abstract_rule
-abstract-900-$(1): finish-900-$(1)
-	@$(STAGE) $(ECO_DIR)/$(1)/logs/abstract.log $(call eco_views,$(1)) $(ECO_DIR)/$(1)/$(1)_TT.lib -- \
+abstract-900-$(1): finish-900-$(1) layout-views-$(1)
+	@$(STAGE) $(ECO_DIR)/$(1)/logs/abstract.log $(ECO_DIR)/$(1)/$(1)_WC.lib $(ECO_DIR)/$(1)/$(1)_BC.lib \
+	  $(ECO_DIR)/$(1)/$(1)_TT.lib $(ECO_DIR)/$(1)/$(1).lef -- \
 	  $(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final_WC.spef $(ECO_DIR)/$(1)/6_final_BC.spef \
-	  flow/common.tcl flow/abstract.tcl $(SDC_$(1)) CORE_PERIOD=$(ECO_PERIOD) -- \
-	  $(call eco_env,$(1)) ABSTRACT_FROM=finish $(OPENROAD) flow/abstract.tcl
+	  $(BUILD_DIR)/$(1)/$(1).lef flow/common.tcl flow/abstract.tcl $(SDC_$(1)) CORE_PERIOD=$(ECO_PERIOD) -- \
+	  $(call eco_env,$(1)) ABSTRACT_FROM=finish ABSTRACT_LEF_REFERENCE=$(BUILD_DIR)/$(1)/$(1).lef \
+	  $(OPENROAD) flow/abstract.tcl
 endef
 
 $(foreach level,$(LEVELS),$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rule,$(level),$(round)))))

@@ -72,13 +72,14 @@ $(call handoff_folder,$(1),$(2))/$(2).$(mode).sdc: $(call handoff_source,$(1),$(
 endef
 
 # A partition's views, which must come from its final database of this
-# revision: the abstract stage's input list names that database's hash and
-# the revision's period.
+# revision: the abstract stage's input list (beside its WC model) names that
+# database's hash and the revision's period, and that stage checked the LEF
+# against the final database.
 define handoff_partition_rules
 $(call handoff_folder,$(1),$(2))/$(2).lef: $(call handoff_source,$(1),$(2))/$(2).lef $(call handoff_source,$(1),$(2))/6_final.odb
 	@mkdir -p $$(@D)
 	@hash=$$$$(sha256sum < $(call handoff_source,$(1),$(2))/6_final.odb | cut -d' ' -f1); \
-	inputs=$(call handoff_source,$(1),$(2))/$(2).lef.inputs; \
+	inputs=$(call handoff_source,$(1),$(2))/$(2)_WC.lib.inputs; \
 	if ! grep -qE "/6_final\.odb $$$$hash$$$$" $$$$inputs || ! grep -qx CORE_PERIOD=$(PERIOD_$(1)) $$$$inputs; then \
 	  echo "handoff: the views of $(2) for revision $(1) were not written from its final database at $(PERIOD_$(1)) ps (see $$$$inputs)" >&2; \
 	  exit 1; \
