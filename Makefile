@@ -93,7 +93,7 @@ SCRIPTS_route := flow/corners.tcl
 OUTPUTS_finish := 6_final.def 6_final.v 6_final_WC.spef 6_final_BC.spef 6_final.gds
 SCRIPTS_finish := flow/gds.py flow/picture.py
 DEPENDS_finish_cmc_top := $(addprefix finish-,$(PARTITIONS))
-INPUTS_finish_cmc_top := $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/6_final.gds)
+INPUTS_finish_cmc_top := $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/6_final.gds $(BUILD_DIR)/$(partition)/6_final.def)
 
 # PARTITION_VIEWS=given builds the top from the partitions' views and GDS as
 # they stand in the build folder, without making the partitions first. The

@@ -117,8 +117,20 @@ puts $gds_log
 if {![regexp {gds via shapes total (\d+)} $gds_log -> gds_vias]} { error "gds.py gave no via count" }
 
 # Picture
+# The top's shows each partition's cells from the partition's own DEF.
+set block_defs {}
+set block_lefs {}
+if {$level eq "cmc_top"} {
+  foreach partition $partitions {
+    lappend block_defs $partition:[file normalize [file dirname $build]/$partition/6_final.def]
+    foreach macro [dict get $plan $partition macros] {
+      lappend block_lefs $platform/lef/$macro.lef
+    }
+  }
+}
 exec klayout -zz -r $flow_dir/picture.py -rd def=[file normalize $build/6_final.def] \
-  -rd lefs=[join $lefs ,] -rd out=[file normalize $build/reports/finish.png] 2>@ stderr
+  -rd lefs=[join $lefs ,] -rd blocks=[join $block_defs ,] -rd blocklefs=[join [lsort -unique $block_lefs] ,] \
+  -rd out=[file normalize $build/reports/finish.png] 2>@ stderr
 
 # Report
 set figures [area_figures]

@@ -1,5 +1,8 @@
 # Small layout picture of a placed or finished DEF
 # klayout -zz -r flow/picture.py -rd def=DEF -rd lefs=LEF,LEF,... -rd out=PNG
+#   [-rd blocks=MASTER:DEF,... -rd blocklefs=LEF,...]
+# blocks draws each named block's cells from its own DEF inside the block's
+# instances (the top's partitions), with blocklefs for the block's macros.
 import sys
 
 import pya
@@ -29,6 +32,15 @@ source = pya.Layout()
 source.read(def_file, options)
 design = source.top_cell()
 
+block_defs = {}
+for entry in [entry for entry in globals().get("blocks", "").split(",") if entry]:
+    master, _, path = entry.partition(":")
+    if not path:
+        print("picture.py: block entry %s is not MASTER:DEF" % entry, file=sys.stderr)
+        sys.exit(1)
+    block_defs[master] = path
+block_lefs = [name for name in globals().get("blocklefs", "").split(",") if name]
+
 # A flat copy with instances as filled boxes: logic grey, taps and fill light,
 # macros blue
 layout = pya.Layout()
@@ -37,14 +49,55 @@ top = layout.create_cell(design.name)
 layers = {name: layout.layer(pya.LayerInfo(1000 + number, 0, name))
           for number, name in enumerate(["outline", "logic", "taps", "macros", "pins"])}
 outline = source.find_layer(pya.LayerInfo(999, 0))
-for instance in design.each_inst():
-    box = instance.bbox_per_layer(outline)
-    if box.width() * box.height() > 100.0 / (source.dbu * source.dbu):
-        top.shapes(layers["macros"]).insert(box)
-    elif instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
-        top.shapes(layers["taps"]).insert(box)
+def cell_boxes(layout, cell, outline_layer):
+    """Each instance's outline and kind, in the cell's coordinates"""
+    boxes = []
+    for instance in cell.each_inst():
+        box = instance.bbox_per_layer(outline_layer)
+        if box.width() * box.height() > 100.0 / (layout.dbu * layout.dbu):
+            kind = "macros"
+        elif instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            kind = "taps"
+        else:
+            kind = "logic"
+        boxes.append((instance, box, kind))
+    return boxes
+
+block_boxes = {}
+def boxes_of_block(master):
+    if master not in block_boxes:
+        block_options = pya.LoadLayoutOptions()
+        config = block_options.lefdef_config
+        for name in ("read_lef_with_def", "produce_routing", "produce_special_routing",
+                     "produce_via_geometry", "produce_pins"):
+            setattr(config, name, False)
+        config.lef_files = lef_files + block_lefs
+        config.macro_resolution_mode = 1
+        config.produce_cell_outlines = True
+        config.cell_outline_layer = "OUTLINE (999/0)"
+        block = pya.Layout()
+        block.read(block_defs[master], block_options)
+        if abs(block.dbu - source.dbu) > 1e-12:
+            print("picture.py: %s has another database unit" % master, file=sys.stderr)
+            sys.exit(1)
+        block_boxes[master] = [(box, kind) for _, box, kind in
+                               cell_boxes(block, block.top_cell(), block.find_layer(pya.LayerInfo(999, 0)))]
+    return block_boxes[master]
+
+drawn_blocks = set()
+for instance, box, kind in cell_boxes(source, design, outline):
+    master = instance.cell.name
+    if master in block_defs:
+        top.shapes(layers["outline"]).insert(box)
+        for inner, inner_kind in boxes_of_block(master):
+            top.shapes(layers[inner_kind]).insert(inner.transformed(instance.trans))
+        drawn_blocks.add(master)
     else:
-        top.shapes(layers["logic"]).insert(box)
+        top.shapes(layers[kind]).insert(box)
+missing = set(block_defs) - drawn_blocks
+if missing:
+    print("picture.py: no instance of %s" % ", ".join(sorted(missing)), file=sys.stderr)
+    sys.exit(1)
 # Signal pins only: the supply pins are straps that would hide the rest
 for index in source.layer_indexes():
     if source.get_info(index).name.endswith(".PIN"):
@@ -59,8 +112,8 @@ view.show_layout(layout, False)
 view.clear_layers()
 colours = {
     "outline": (0x000000, 1),
-    "logic": (0x707070, 0),
-    "taps": (0xc8c8c8, 0),
+    "logic": (0x505050, 0),
+    "taps": (0xe8e8e8, 0),
     "macros": (0x3060c0, 0),
     "pins": (0xd02020, 0),
 }

@@ -55,12 +55,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
   -skip_vt_swap -skip_crit_vt_swap -skip_buffering
 set after_setup [worst_slack_ps max]
 
-# Hold at both corners, scan shift included, with 20 ps kept: flat timing
-# reads hold inside a block 4 to 6 ps worse than the block alone, and
-# routing every net again took 14.5 ps from the bank's hold into a beat
-# macro's addr_in and wd_in in the fourth pass (+10.0 ps estimated, -4.5 ps
-# routed) and 8.9 ps from the top's (+10.0 and -7.2 ps).
-set hold_margin_ps 20
+# Hold at both corners, scan shift included, with 10 ps kept: flat timing
+# reads hold inside a block 4 to 6 ps worse than the block alone. Routing
+# every net again took 14.5 ps from the bank's hold into a beat macro's
+# addr_in and wd_in in the fourth pass (+10.0 ps estimated, -4.5 ps routed),
+# but 20 ps kept on the fifth pass's bank (-61.7 ps before repair, 4,778
+# endpoints under 20 ps) added cells that legalization spread over 4,579
+# places (up to 39.3 um, HPWL +11%), and detailed routing then stood at
+# 10,691 violations after 7 iterations, where the route stage had reached 0.
+set hold_margin_ps 10
 repair_hold $hold_margin_ps
 mend_hold repair_hold $hold_margin_ps 50 3
 set after_hold [list [worst_slack_ps max] [worst_slack_ps min]]

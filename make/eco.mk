@@ -36,7 +36,7 @@ finish-900-$(1): eco-$(1) $(if $(filter cmc_top,$(1)),$(addprefix finish-900-,$(
 	@$(STAGE) $(ECO_DIR)/$(1)/logs/6_final.log $(ECO_DIR)/$(1)/6_final.odb \
 	  $(addprefix $(ECO_DIR)/$(1)/,$(OUTPUTS_finish)) -- \
 	  $(ECO_DIR)/$(1)/6_repair.odb flow/common.tcl flow/finish.tcl $(SCRIPTS_finish) \
-	  $(if $(filter cmc_top,$(1)),$(foreach partition,$(PARTITIONS),$(ECO_DIR)/$(partition)/6_final.gds)) -- \
+	  $(if $(filter cmc_top,$(1)),$(foreach partition,$(PARTITIONS),$(ECO_DIR)/$(partition)/6_final.gds $(ECO_DIR)/$(partition)/6_final.def)) -- \
 	  $(call eco_env,$(1)) $(OPENROAD) flow/finish.tcl
 endef
 

@@ -108,3 +108,16 @@ eco-2,cmc_bank,29476,580,900 MHz ECO round 2 (stopped: out of memory in detailed
 signoff-1,cmc_bank_900,29476,580,signoff (full; 900 MHz; after round 1),0.8,,-4.5,,,4629,52.3,1.2,33494,fourth_routed_pass.rst
 signoff-3,cmc_tracker,35829,580,signoff (full; extracted; DRC mutants coverage not ended at landing),pass,,pass,,,6434,53.8,22.4,44520,fourth_routed_pass.rst
 signoff-4,cmc_top,13185,580,signoff (full; extracted; DRC and mutants not ended at landing),-90.9,,-7.2,,,4252,11.2,1.3,23814,fourth_routed_pass.rst
+place-11,cmc_bank,28972,580,place (fifth pass; the clean run of b35aeaf; committed RTL),43.6,0.0,,0,,4186,46.8,0.0,28818,fifth_routed_pass.rst
+cts-12,cmc_bank,28972,580,cts (fifth pass; the clean run of b35aeaf),36.3,0.0,2.2,,,4551,50.9,0.7,31818,fifth_routed_pass.rst
+grt-9,cmc_bank,28972,580,grt (fifth pass; the clean run of b35aeaf; after repair),-65.2,,-55.9,0,,,51.0,0.9,31873,fifth_routed_pass.rst
+route-6,cmc_bank,28972,580,route (fifth pass),,,,,0,,,,,fifth_routed_pass.rst
+place-8,cmc_tracker,35829,580,place (fifth pass; the clean run of b35aeaf),-18.9,-2118.1,,32,,5919,49.5,8.9,41008,fifth_routed_pass.rst
+cts-4,cmc_tracker,35829,580,cts (fifth pass; the clean run of b35aeaf),7.7,0.0,-1.0,,,6335,53.0,17.0,43748,fifth_routed_pass.rst
+grt-4,cmc_tracker,35829,580,grt (fifth pass; after repair),-21.8,,-11.9,69,,,53.1,19.3,43840,fifth_routed_pass.rst
+route-4,cmc_tracker,35829,580,route (fifth pass),,,,,0,,,,,fifth_routed_pass.rst
+place-12,cmc_top,13185,580,place (fifth pass; partitions' layout views from cts),48.5,0.0,,0,,3264,8.6,0.0,16942,fifth_routed_pass.rst
+cts-7,cmc_top,13185,580,cts (fifth pass; leaf clusters 25 um and 10 sinks),10.2,0.0,0.6,,,3780,10.0,1.4,21230,fifth_routed_pass.rst
+grt-7,cmc_top,13185,580,grt (fifth pass; after repair),-44.6,,-52.7,0,,,10.9,2.4,22276,fifth_routed_pass.rst
+route-7,cmc_top,13185,580,route (fifth pass),,,,,0,,,,,fifth_routed_pass.rst
+repair-3,cmc_bank,28972,580,repair (fifth pass; 20 ps hold margin; stopped: 10691 violations after 7 detailed-route iterations),,,,,10691,,,,,fifth_routed_pass.rst
