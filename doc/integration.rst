@@ -599,6 +599,20 @@ shift  1        1          chains shift on both clocks at 10 ns, clock gates
                            open, reset pins bypass the synchronizers
 =====  =======  =========  ================================================
 
+In the functional mode the top's SDC has a false path to the 20 partition
+scan_in pins: the path from each lockup latch to the next partition's
+scan_in is half a cycle, and no functional transfer ends there, since inside
+each partition scan_in reaches only SI pins of scan flops whose SE comes from
+scan_en, and with scan_en at 0 the flop's next state ignores SI. The
+project's check of that (checks/scan_in_func.tcl) reads each partition's
+database and the flops' next-state functions in their Liberty; it passed on
+both partitions' clock-tree databases of the fifth pass. Shift mode times
+these pins in full. Timing the partitions flat does not remove these paths
+by itself: OpenSTA keeps the SI setup check with SE held at 0, since it does
+not apply the check's condition, so a flat run needs the same exception at
+the first scan flops' SI pins. The project's flat check has not yet been run
+with it.
+
 In shift the SDC holds rst_n and hresetn at 1, as the tester does, and gives
 both clocks 10 ns with 300 ps of setup uncertainty. The scan ports have 50% of
 the period at the top, against core_clk for chains 0 to 6 and against ahb_clk

@@ -87,8 +87,66 @@ iteration after two hours as not converging. The stage went back to 10 ps
 (963 endpoints under it), with which legalization moved 1,161 cells by up to
 33.4 um (HPWL +3%), as in the fourth pass.
 
+Bank repair, second attempt (repair-4)
+--------------------------------------
+
+==========================================  ===============================
+figure                                      bank
+==========================================  ===============================
+before repair (extracted)                   -83.4 / -61.7 ps
+estimated before routing again              +18.6 / +10.0 ps
+after routing (extracted)                   -70.7 / +4.0 ps
+after 226 swaps (extracted)                 +39.2 / +4.0 ps
+cells added / resized or swapped            1,144 / 538
+detailed route violations                   0 (12,473, 2,004, 1,269, 49 and
+                                            12 in the first iterations)
+endpoints under 38 ps of setup slack        0
+run time                                    3,214 s at four threads
+==========================================  ===============================
+
+The finish stage (finish-5) gives 52.4% utilization (54 +- 2 asked),
+33,017 cells without taps, fill and decap, and 335,513 um of signal wire.
+The final abstract stage wrote the bank's LEF from the finished database and
+found it equal to the one written from the clock-tree stage, on which the
+top had been laid out.
+
+Sign-off's timing group on it (signoff-4 of the bank, ``--only timing``):
+setup +20.4 ps and hold +4.0 ps, the slowest and the worst over SS, TT and
+FF, so slack passes (the fourth pass's hold row in signoff/pending no longer
+fails and is removed); parasitics, corners, exceptions, constrained and sdc
+pass. Two classes miss:
+
+* slew over 0.32 ns on the inputs of 8 leaf buffers of the register clock
+  tree (9 at FF; worst 0.3436 ns at clkbuf_leaf_161_clk_regs/A). The net
+  from the branch buffer to these leaves is long on the routed database, and
+  no repair stage touches clock nets. The fourth pass's 56 data pins over
+  slew and 2 over capacitance did not come back with the 25% margin.
+* port skew: u_data.macros[3].forward at 0.429 ns against a mean of
+  0.330 ns at SS (98.7 ps, 57.45 allowed; 3 of 1,828 port registers over).
+  This tree is the clean run's of commit b35aeaf; the fourth pass's bank
+  had 49.9 ps. Its cause has not been read on the tree yet.
+
+The full sign-off of the bank was started after the timing group and had not
+ended at landing.
+
+The plan figures (checks/figures.tcl) on the bank's final database fail on
+the same SRAM clocks as in the fourth pass: beat macro 2 at +64.8 ps and
+beat macro 3 at -97.4 ps from the registers' mean at WC (-63.3 ps at BC),
+against 57.5 ps; utilization 52.2% and SLVT 1.7% pass.
+
+![cmc_bank after finish, fifth pass](cmc_bank_final.png)
+
 Not run or not done
 ===================
 
-* The results of the second repair attempts, and everything after them,
-  are added below as they end.
+* The tracker's repair (second attempt, with 10 ps of hold, as the bank's)
+  was in detailed routing at landing (12,521 and 2,035 violations in its
+  first two iterations), so the tracker's finish, final models and sign-off,
+  and the top's repair, finish, picture and sign-off did not run in this
+  pass. The top's picture with the partitions' cells drawn from their own
+  DEFs was tried on the fourth pass's databases only.
+* The full sign-off of the bank had not ended at landing.
+* Flat timing, the own checks on final databases, ECO rounds and
+  ``make signoff`` from a clean checkout were not run in this pass.
+* The scan_in proof ran on the bank's final database (passes, 4 of 4 ports)
+  and on the tracker's clock-tree database only.

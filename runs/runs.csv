@@ -121,3 +121,6 @@ cts-7,cmc_top,13185,580,cts (fifth pass; leaf clusters 25 um and 10 sinks),10.2,
 grt-7,cmc_top,13185,580,grt (fifth pass; after repair),-44.6,,-52.7,0,,,10.9,2.4,22276,fifth_routed_pass.rst
 route-7,cmc_top,13185,580,route (fifth pass),,,,,0,,,,,fifth_routed_pass.rst
 repair-3,cmc_bank,28972,580,repair (fifth pass; 20 ps hold margin; stopped: 10691 violations after 7 detailed-route iterations),,,,,10691,,,,,fifth_routed_pass.rst
+repair-4,cmc_bank,28972,580,repair (fifth pass; extracted; every net routed again; 226 swaps after routing),39.2,,4.0,,0,,,1.6,35532,fifth_routed_pass.rst
+finish-5,cmc_bank,28972,580,finish (fifth pass),,,,,,4680,52.4,,33017,fifth_routed_pass.rst
+signoff-4,cmc_bank,28972,580,signoff (fifth pass; timing group only; extracted; slow corner setup and worst hold),20.4,,4.0,,,4680,52.4,1.6,33017,fifth_routed_pass.rst

@@ -12,54 +12,59 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: not signed off.** The fourth routed pass (runs/fourth_routed_pass.rst)
-made the repair stage after detailed routing work: it repairs slew,
-capacitance, setup and hold on extracted parasitics, routes every net again
-along its guides, and ends with threshold-voltage swaps that mend what the
-routing cost. On the third pass's partitions it took the bank from -40.2 to
--4.5 ps of hold with setup passing, and the tracker to passing setup and hold
-at sign-off. The top was laid out again with M7 supply straps every 5.4 um,
-separate clock taps for gates and registers, and wires buffered every 150 um.
-The 900 MHz revision's ECO flow, its sign-off configurations, the cell-touch
-count and the hand-off views are in place; of its rounds only the bank's
-first ran. What keeps each level from SIGNOFF PASS stands in signoff/pending
-with its figure and cause.
+**Status: not signed off.** The fifth routed pass (runs/fifth_routed_pass.rst)
+lays every level out again from this commit's files. The fourth pass's bank
+had been synthesized before an assertion-only change to the bank's RTL and
+its netlist differs from the one the committed RTL gives, so its figures
+below (marked fourth pass) do not rebuild from this commit. In the fifth
+pass the bank was repaired on its routed database to +39.2 ps setup and
++4.0 ps hold (extracted, in the flow) with 0 routing violations and no
+endpoint under 38 ps; the tracker's repair and the top's repair, finish and
+sign-off had not ended when this was written. The top is now laid out on the
+partitions' clock-tree views and one LEF that every stage writes alike (the
+fourth pass's 7 LVS shorts came from two differing abstracts), and repaired
+and signed off on their final models; the half-cycle lockup-latch paths into
+the partitions' scan_in pins are a functional-mode false path with its proof
+(checks/scan_in_func.tcl). What keeps each level from SIGNOFF PASS stands in
+signoff/pending with its figure and cause; those rows still give the fourth
+pass's sign-off figures, the last full sign-off that ran.
 
 What still misses:
 
-- Bank: hold -4.5 ps at FF on 5 endpoints into one beat macro, slew on 56 pins
-  and capacitance on 2 pins, where routing every net again lengthened nets
-  whose cells did not move; its SRAM clocks against the plan's window.
-- Top: 7 LVS shorts into two banks, because this session routed the top on
-  the third pass's bank abstract while the bank's new layout reaches nearer
-  its edge (a make-ordered build reads the final abstract); setup -90.9 ps
-  on a half-cycle path from a scan lockup latch into u_bank0/scan_in[0] in
-  the functional mode; hold -7.2 ps.
-- Flat timing: -170.3 ps setup on the same lockup-latch paths and -92.2 ps
-  into the tracker's trace queue, -7.2 ps hold (the third pass read -398.5
-  and -63.5 ps).
-- 900 MHz: the tracker's and the top's rounds did not run, and the bank's
-  second round was stopped by the machine's memory limit.
-- `make signoff` from a clean checkout was started and stopped after 1 h 35
-  min for memory, so it has still not run to its end.
+- Bank (fifth pass): slew over 320 ps at SS on the inputs of 8 leaf buffers
+  of the register clock tree (worst 343.6 ps, clkbuf_leaf_161_clk_regs/A),
+  which the repair stage does not touch since they are clock nets; its
+  sign-off had not ended at landing. The fourth pass's bank missed hold by
+  4.5 ps and slew and capacitance on data pins; its SRAM clocks against the
+  plan's window.
+- Tracker and top (fifth pass): repair, finish and sign-off not ended; the
+  fourth pass's top missed setup on the lockup-latch paths (now excepted with
+  the proof above), hold by 7.2 ps, slew on 18 pins and clock slew on 4.
+- Flat timing: -170.3 ps setup on the lockup-latch paths and -92.2 ps into
+  the tracker's trace queue, -7.2 ps hold (fourth pass; not run in the fifth).
+- 900 MHz: only the fourth pass's bank ran a round; the tracker's and the
+  top's rounds did not run.
+- `make signoff` from a clean checkout has still not run to its end.
 
 ## Targets and results
 
 Figures come from the runs named; runs/runs.csv has every run, and
-runs/signoff.csv is written by `signoff run --record`. Figures are from the
-fourth routed pass on the RTL of commit 2914d01 and the flow of this commit,
-except where a row names the third pass. The partitions' layouts below the
-repair stage are the third pass's.
+runs/signoff.csv is written by `signoff run --record`. Runs named "fifth
+pass" were made from this commit's files (the RTL of commit 7339b0a).
+Figures marked "fourth pass" come from runs on a bank netlist synthesized
+before that commit's assertion-only change, which the committed RTL does not
+give again, and on the third pass's partition layouts below the repair
+stage; they stand until the fifth pass's runs replace them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 578.0 x 230.9 um (2.50 to 1, 133,435 um2); bank 115.7 x 158.8 um (18,372 um2); tracker 84.3 x 158.8 um (13,391 um2) | floorplan of place-10 (top, bank), place-7 (tracker) |
-| core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +45.6 ps, tracker -18.9 ps, top +55.5 ps | place-10, place-7, place-10 |
-| core clock after global routing and its repair | setup and hold met | bank -16.2 / -50.8 ps; tracker -21.8 / -11.9 ps (third pass); top -41.8 / -60.4 ps | grt-8, grt-3, grt-6 |
-| core clock after the repair on the routed database (extracted) | setup and hold met | bank +40.2 / -4.5 ps; tracker +8.0 / -1.7 ps; top -90.9 / -7.2 ps | repair-2 at each level |
+| outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 576.7 x 230.8 um (2.50 to 1, 133,136 um2); bank 115.4 x 158.8 um (18,321 um2); tracker 84.3 x 158.8 um (13,391 um2) | fifth pass: floorplan of place-12 (top), place-11 (bank), place-8 (tracker) |
+| core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
+| core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
+| core clock after the repair on the routed database (extracted) | setup and hold met | bank +39.2 / +4.0 ps (fifth pass); tracker +8.0 / -1.7 ps, top -90.9 / -7.2 ps (fourth pass) | repair-4 (bank), repair-2 (tracker, top) |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +17.9 ps setup, -4.5 ps hold (FF, 5 endpoints); tracker setup and hold pass; top -90.9 ps setup (SS, 12 endpoints), -7.2 ps hold (FF) | signoff-3 (bank, tracker), signoff-4 (top, DRC and mutants not ended) |
 | 900 MHz revision, sign-off | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +0.8 ps setup, -4.5 ps hold, 0 cells touched; tracker and top not run | signoff-1 of cmc_bank_900 (after round 1) |
-| detailed routing | no violations | bank 0, tracker 0, top 0 after the repair stage's routing; sign-off's routing check passes at the bank and tracker; the top's LVS finds 7 shorts (see the status) | repair-2 at each level |
+| detailed routing | no violations | fifth pass: bank 0 after the repair stage's routing, tracker 0 and top 0 at the route stage; fourth pass: the top's LVS found 7 shorts from two differing bank abstracts, which one LEF from every stage now excludes | repair-4 (bank), route-4 (tracker), route-7 (top) |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -68,12 +73,12 @@ repair stage are the third pass's.
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
 | line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
-| SLVT share | at most 35% (30% in the base) | bank 1.2%, tracker 22.4%, top 1.3% | repair-2 at each level |
+| SLVT share | at most 35% (30% in the base) | bank 1.6% (fifth pass), tracker 22.4%, top 1.3% (fourth pass) | repair-4 (bank), repair-2 (tracker, top) |
 | static IR drop per level | 1.5% | bank 0.59%, tracker passes; top passes with M7 straps every 5.4 um (2.07% in the third pass at 10.8 um) | signoff-3 (bank, tracker), signoff-4 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW (37.2 mW at 900 MHz), tracker 14.7 mW and top 166.1 mW (third pass) | signoff-3 and signoff-1 of cmc_bank_900 (bank), signoff-2 (tracker), the third pass's top power run |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.3%, tracker 53.8% | finish-4 (bank), finish-3 (tracker) |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.4% (fifth pass), tracker 53.8% (fourth pass) | finish-5 (bank), finish-3 (tracker) |
 | flat timing across the levels | setup and hold met | -170.3 ps setup (WC), -7.2 ps hold (BC) | checks/flat.tcl on the fourth pass |
-| cells | about 112,000 | 166,918 at synthesis (bank 29,476 x 4, tracker 35,829, top 13,185) | synthesis of commit 2914d01 |
+| cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
 
@@ -96,7 +101,8 @@ inputs changes.
     make place-cmc_bank        # synthesis, floorplan, power grid, placement with scan
     make place                 # partitions, their abstracts, then the top
     make finish-cmc_bank       # ... clock tree, global and detailed routing, fill, GDS, SPEF
-    make abstract-cmc_bank     # LEF and WC, BC and TT Liberty for the top from the final database
+    make layout-views-cmc_bank # the LEF (the same from every stage) and clock-tree-stage models that the top is laid out on
+    make abstract-cmc_bank     # WC, BC and TT Liberty for the top's repair, finish and sign-off from the final database; fails unless its LEF equals the layout LEF
     make route-cmc_top PARTITION_VIEWS=given   # the top from the partitions' views as they stand
     make check-own             # the project's own checks of the final databases (checks/)
     make check-outline         # the top's aspect ratio on its floorplan
@@ -113,9 +119,9 @@ coverage checks of `signoff` and `signoff run --early`; the flow of cmc_bank
 through placement with the floorplan check of flow/check_floorplan.tcl and its
 fault case; and the outline check (flow/check_outline.tcl), which floorplans
 the top on the partitions' placed views and holds the die between 2.4 and 2.6
-to 1, with its fault case. `make ci` passed in a fresh clone of commit fe239c9 in about
-38 minutes at two threads (its build folder outside the clone); CI last passed at the landing of commit 7f883b3
-(4,674 s), when the levels still ran one after the other.
+to 1, with its fault case. `make ci` (through `bash .ci/run`, with an empty HOME) passed in a fresh
+clone of commit 23760c2 in about 40 minutes at two threads beside two detailed routes; CI last passed
+at the landing of the fourth pass (1,687 s).
 
 ## Tools
 
@@ -134,7 +140,7 @@ to 1, with its fault case. `make ci` passed in a fresh clone of commit fe239c9 i
 | model/murphi/ | the protocol models of event order and of the bank pipeline |
 | constraints/ | SDC per level and mode (func, shift) |
 | flow/ | synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed routing, finish and abstract scripts |
-| checks/ | the project's own checks: flat timing, four-state reset simulation, scan shift simulation, plan figures |
+| checks/ | the project's own checks: flat timing, four-state reset simulation, scan shift simulation, plan figures, SRAM pin congestion, the partitions' scan inputs in functional mode (the proof behind the top's false path to them) |
 | designs/, design.json, signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interface, integration notes, design review, protocol models, verification plan |
 | runs/ | the runs table and a record of each run that decided something |
