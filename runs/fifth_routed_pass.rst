@@ -123,8 +123,11 @@ pass. Two classes miss:
   slew and 2 over capacitance did not come back with the 25% margin.
 * port skew: u_data.macros[3].forward at 0.429 ns against a mean of
   0.330 ns at SS (98.7 ps, 57.45 allowed; 3 of 1,828 port registers over).
-  This tree is the clean run's of commit b35aeaf; the fourth pass's bank
-  had 49.9 ps. Its cause has not been read on the tree yet.
+  The register hangs on clkbuf_leaf_154_clk_regs, one of the leaf buffers
+  of the slew row above (459.7 ps at its CLK pin at WC in a session of the
+  flow, against 246.7 ps at beat macro 3's clk pin), so both misses come
+  from one branch net of this tree (the clean run's of commit b35aeaf); the
+  fourth pass's bank had 49.9 ps.
 
 The full sign-off of the bank was started after the timing group and had not
 ended at landing.
@@ -136,14 +139,26 @@ against 57.5 ps; utilization 52.2% and SLVT 1.7% pass.
 
 ![cmc_bank after finish, fifth pass](cmc_bank_final.png)
 
+Tracker repair (repair-3)
+-------------------------
+
+The tracker's repair ran with the same script as the bank's second attempt
+(10 ps of hold): -28.3 / -14.9 ps before (extracted), +4.4 / -1.7 ps
+estimated before routing again, 1,107 cells added and 2,508 resized or
+swapped, every net routed again to 0 violations (12,521, 2,035, then 67 and
+4 in its first iterations), -40.1 / +4.4 ps after routing and +9.3 /
+-2.2 ps after 857 swaps (extracted, in the flow), with 305 endpoints under
+38 ps of setup slack, 10,479 SLVT cells of 47,145 (22.2%) and 4,921 s at
+four threads. The swaps after routing took 6.6 ps from hold at the worst
+endpoint; the fourth pass's tracker passed hold at sign-off from -1.7 ps in
+the flow.
+
 Not run or not done
 ===================
 
-* The tracker's repair (second attempt, with 10 ps of hold, as the bank's)
-  was in detailed routing at landing (12,521 and 2,035 violations in its
-  first two iterations), so the tracker's finish, final models and sign-off,
-  and the top's repair, finish, picture and sign-off did not run in this
-  pass. The top's picture with the partitions' cells drawn from their own
+* The tracker's finish, final models and sign-off had just started at
+  landing, so the top's repair, finish, picture and sign-off did not run in
+  this pass. The top's picture with the partitions' cells drawn from their own
   DEFs was tried on the fourth pass's databases only.
 * The full sign-off of the bank had not ended at landing.
 * Flat timing, the own checks on final databases, ECO rounds and

@@ -19,8 +19,10 @@ its netlist differs from the one the committed RTL gives, so its figures
 below (marked fourth pass) do not rebuild from this commit. In the fifth
 pass the bank was repaired on its routed database to +39.2 ps setup and
 +4.0 ps hold (extracted, in the flow) with 0 routing violations and no
-endpoint under 38 ps; the tracker's repair and the top's repair, finish and
-sign-off had not ended when this was written. The top is now laid out on the
+endpoint under 38 ps, and sign-off's timing group on it passes setup
+(+20.4 ps) and hold (+4.0 ps). The tracker was repaired to +9.3 / -2.2 ps
+with 0 routing violations; its finish and sign-off, and the top's repair,
+finish and sign-off, had not run when this was written. The top is now laid out on the
 partitions' clock-tree views and one LEF that every stage writes alike (the
 fourth pass's 7 LVS shorts came from two differing abstracts), and repaired
 and signed off on their final models; the half-cycle lockup-latch paths into
@@ -31,10 +33,11 @@ pass's sign-off figures, the last full sign-off that ran.
 
 What still misses:
 
-- Bank (fifth pass): slew over 320 ps at SS on the inputs of 8 leaf buffers
-  of the register clock tree (worst 343.6 ps, clkbuf_leaf_161_clk_regs/A),
-  which the repair stage does not touch since they are clock nets; its
-  sign-off had not ended at landing. The fourth pass's bank missed hold by
+- Bank (fifth pass): slew over 0.32 ns on the inputs of 8 leaf buffers of
+  the register clock tree (9 at FF, worst 0.344 ns), which no repair stage
+  touches since they are clock nets, and port skew 98.7 ps (57.45 allowed)
+  at a register on one of those leaves; its full sign-off had not ended at
+  landing. The fourth pass's bank missed hold by
   4.5 ps and slew and capacitance on data pins; its SRAM clocks against the
   plan's window.
 - Tracker and top (fifth pass): repair, finish and sign-off not ended; the
@@ -61,7 +64,7 @@ stage; they stand until the fifth pass's runs replace them.
 | outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 576.7 x 230.8 um (2.50 to 1, 133,136 um2); bank 115.4 x 158.8 um (18,321 um2); tracker 84.3 x 158.8 um (13,391 um2) | fifth pass: floorplan of place-12 (top), place-11 (bank), place-8 (tracker) |
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
-| core clock after the repair on the routed database (extracted) | setup and hold met | bank +39.2 / +4.0 ps (fifth pass); tracker +8.0 / -1.7 ps, top -90.9 / -7.2 ps (fourth pass) | repair-4 (bank), repair-2 (tracker, top) |
+| core clock after the repair on the routed database (extracted) | setup and hold met | bank +39.2 / +4.0 ps, tracker +9.3 / -2.2 ps (fifth pass); top -90.9 / -7.2 ps (fourth pass) | repair-4 (bank), repair-3 (tracker), repair-2 (top) |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +17.9 ps setup, -4.5 ps hold (FF, 5 endpoints); tracker setup and hold pass; top -90.9 ps setup (SS, 12 endpoints), -7.2 ps hold (FF) | signoff-3 (bank, tracker), signoff-4 (top, DRC and mutants not ended) |
 | 900 MHz revision, sign-off | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +0.8 ps setup, -4.5 ps hold, 0 cells touched; tracker and top not run | signoff-1 of cmc_bank_900 (after round 1) |
 | detailed routing | no violations | fifth pass: bank 0 after the repair stage's routing, tracker 0 and top 0 at the route stage; fourth pass: the top's LVS found 7 shorts from two differing bank abstracts, which one LEF from every stage now excludes | repair-4 (bank), route-4 (tracker), route-7 (top) |
@@ -73,7 +76,7 @@ stage; they stand until the fifth pass's runs replace them.
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
 | line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
-| SLVT share | at most 35% (30% in the base) | bank 1.6% (fifth pass), tracker 22.4%, top 1.3% (fourth pass) | repair-4 (bank), repair-2 (tracker, top) |
+| SLVT share | at most 35% (30% in the base) | bank 1.6%, tracker 22.2% (fifth pass), top 1.3% (fourth pass) | repair-4 (bank), repair-3 (tracker), repair-2 (top) |
 | static IR drop per level | 1.5% | bank 0.59%, tracker passes; top passes with M7 straps every 5.4 um (2.07% in the third pass at 10.8 um) | signoff-3 (bank, tracker), signoff-4 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW (37.2 mW at 900 MHz), tracker 14.7 mW and top 166.1 mW (third pass) | signoff-3 and signoff-1 of cmc_bank_900 (bank), signoff-2 (tracker), the third pass's top power run |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.4% (fifth pass), tracker 53.8% (fourth pass) | finish-5 (bank), finish-3 (tracker) |
