@@ -153,12 +153,20 @@ four threads. The swaps after routing took 6.6 ps from hold at the worst
 endpoint; the fourth pass's tracker passed hold at sign-off from -1.7 ps in
 the flow.
 
+The finish stage (finish-4 of the tracker) gives 54.0% utilization (52 +- 2
+asked, at the edge) and 44,947 cells without taps, fill and decap; its final
+LEF equals the clock-tree-stage LEF. Sign-off's timing group on it
+(signoff-4 of the tracker, ``--only timing``) passes every check: setup
++9.0 ps and hold +4.7 ps over SS, TT and FF, electrical, clocks,
+parasitics, corners, exceptions, constrained and sdc.
+
+![cmc_tracker after finish, fifth pass](cmc_tracker_final.png)
+
 Not run or not done
 ===================
 
-* The tracker's finish, final models and sign-off had just started at
-  landing, so the top's repair, finish, picture and sign-off did not run in
-  this pass. The top's picture with the partitions' cells drawn from their own
+* The tracker's full sign-off, and the top's repair, finish, picture and
+  sign-off on the partitions' final models, did not run in this pass. The top's picture with the partitions' cells drawn from their own
   DEFs was tried on the fourth pass's databases only.
 * The full sign-off of the bank had not ended at landing.
 * Flat timing, the own checks on final databases, ECO rounds and

@@ -125,3 +125,5 @@ repair-4,cmc_bank,28972,580,repair (fifth pass; extracted; every net routed agai
 finish-5,cmc_bank,28972,580,finish (fifth pass),,,,,,4680,52.4,,33017,fifth_routed_pass.rst
 signoff-4,cmc_bank,28972,580,signoff (fifth pass; timing group only; extracted; slow corner setup and worst hold),20.4,,4.0,,,4680,52.4,1.6,33017,fifth_routed_pass.rst
 repair-3,cmc_tracker,35829,580,repair (fifth pass; extracted; every net routed again; 857 swaps after routing),9.3,,-2.2,,0,,,22.2,47145,fifth_routed_pass.rst
+finish-4,cmc_tracker,35829,580,finish (fifth pass),,,,,,6459,54.0,,44947,fifth_routed_pass.rst
+signoff-4,cmc_tracker,35829,580,signoff (fifth pass; timing group only; extracted; slow corner setup and worst hold),9.0,,4.7,,,6459,54.0,22.2,44947,fifth_routed_pass.rst

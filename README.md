@@ -21,8 +21,9 @@ pass the bank was repaired on its routed database to +39.2 ps setup and
 +4.0 ps hold (extracted, in the flow) with 0 routing violations and no
 endpoint under 38 ps, and sign-off's timing group on it passes setup
 (+20.4 ps) and hold (+4.0 ps). The tracker was repaired to +9.3 / -2.2 ps
-with 0 routing violations; its finish and sign-off, and the top's repair,
-finish and sign-off, had not run when this was written. The top is now laid out on the
+with 0 routing violations, and sign-off's timing group on it passes every
+check (+9.0 / +4.7 ps). The top's repair, finish and sign-off on these final
+models had not run when this was written. The top is now laid out on the
 partitions' clock-tree views and one LEF that every stage writes alike (the
 fourth pass's 7 LVS shorts came from two differing abstracts), and repaired
 and signed off on their final models; the half-cycle lockup-latch paths into
@@ -37,12 +38,14 @@ What still misses:
   the register clock tree (9 at FF, worst 0.344 ns), which no repair stage
   touches since they are clock nets, and port skew 98.7 ps (57.45 allowed)
   at a register on one of those leaves; its full sign-off had not ended at
-  landing. The fourth pass's bank missed hold by
-  4.5 ps and slew and capacitance on data pins; its SRAM clocks against the
-  plan's window.
-- Tracker and top (fifth pass): repair, finish and sign-off not ended; the
-  fourth pass's top missed setup on the lockup-latch paths (now excepted with
-  the proof above), hold by 7.2 ps, slew on 18 pins and clock slew on 4.
+  landing. The SRAM clocks of beat macros 2 and 3 stand +64.8 and -97.4 ps
+  from their registers' mean at WC, against the plan's 57.5 ps.
+- Tracker (fifth pass): only sign-off's timing group ran (it passes); the
+  full sign-off did not run.
+- Top (fifth pass): routed with 0 violations on the layout views; its repair
+  on the partitions' final models, finish and sign-off did not run. The
+  fourth pass's top missed setup on the lockup-latch paths (now excepted
+  with the proof above), hold by 7.2 ps, slew on 18 pins and clock slew on 4.
 - Flat timing: -170.3 ps setup on the lockup-latch paths and -92.2 ps into
   the tracker's trace queue, -7.2 ps hold (fourth pass; not run in the fifth).
 - 900 MHz: only the fourth pass's bank ran a round; the tracker's and the
@@ -65,7 +68,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +39.2 / +4.0 ps, tracker +9.3 / -2.2 ps (fifth pass); top -90.9 / -7.2 ps (fourth pass) | repair-4 (bank), repair-3 (tracker), repair-2 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +17.9 ps setup, -4.5 ps hold (FF, 5 endpoints); tracker setup and hold pass; top -90.9 ps setup (SS, 12 endpoints), -7.2 ps hold (FF) | signoff-3 (bank, tracker), signoff-4 (top, DRC and mutants not ended) |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +20.4 / +4.0 ps, tracker +9.0 / +4.7 ps (fifth pass, timing group); top -90.9 ps setup (SS, 12 endpoints, the lockup-latch paths now excepted), -7.2 ps hold (FF) (fourth pass) | signoff-4 of the bank and the tracker (`--only timing`), signoff-4 of the top |
 | 900 MHz revision, sign-off | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +0.8 ps setup, -4.5 ps hold, 0 cells touched; tracker and top not run | signoff-1 of cmc_bank_900 (after round 1) |
 | detailed routing | no violations | fifth pass: bank 0 after the repair stage's routing, tracker 0 and top 0 at the route stage; fourth pass: the top's LVS found 7 shorts from two differing bank abstracts, which one LEF from every stage now excludes | repair-4 (bank), route-4 (tracker), route-7 (top) |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
@@ -79,7 +82,7 @@ stage; they stand until the fifth pass's runs replace them.
 | SLVT share | at most 35% (30% in the base) | bank 1.6%, tracker 22.2% (fifth pass), top 1.3% (fourth pass) | repair-4 (bank), repair-3 (tracker), repair-2 (top) |
 | static IR drop per level | 1.5% | bank 0.59%, tracker passes; top passes with M7 straps every 5.4 um (2.07% in the third pass at 10.8 um) | signoff-3 (bank, tracker), signoff-4 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW (37.2 mW at 900 MHz), tracker 14.7 mW and top 166.1 mW (third pass) | signoff-3 and signoff-1 of cmc_bank_900 (bank), signoff-2 (tracker), the third pass's top power run |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.4% (fifth pass), tracker 53.8% (fourth pass) | finish-5 (bank), finish-3 (tracker) |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.4%, tracker 54.0% (fifth pass) | finish-5 (bank), finish-4 (tracker) |
 | flat timing across the levels | setup and hold met | -170.3 ps setup (WC), -7.2 ps hold (BC) | checks/flat.tcl on the fourth pass |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
