@@ -75,7 +75,7 @@ DATABASE_finish := 6_final.odb
 # Repair on the routed database with extracted parasitics
 DATABASE_repair := 6_repair.odb
 FROM_repair := route
-SCRIPTS_repair := flow/corners.tcl flow/routed_edit.tcl flow/extract.tcl
+SCRIPTS_repair := flow/corners.tcl flow/routed_edit.tcl flow/extract.tcl flow/clock_nets.tcl
 FROM_floorplan := synth
 FROM_pdn := floorplan
 FROM_place := pdn

@@ -4,22 +4,62 @@
 source [file join [pwd] flow common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/routed_edit.tcl
+source $flow_dir/clock_nets.tcl
 
 set start [clock seconds]
 set end_iteration [expr {$level eq "cmc_top" ? 10 : 24}]
 
-extract_spef $build/6_route.odb $build/6_repair_in.spef
+# The database repaired: the routed one, or, in the session that the one
+# below starts after it has routed the mended clock nets, that one's
+set repair_input $build/6_route.odb
+set clock_routed [info exists ::env(REPAIR_CLOCK_ROUTED)]
+if {$clock_routed} { set repair_input $::env(REPAIR_CLOCK_ROUTED) }
+
+extract_spef $repair_input $build/6_repair_in.spef
 set ::clock_tree_built 1
-load_stage_corners $build/6_route.odb
+load_stage_corners $repair_input
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 read_spef_corners $build/6_repair_in.spef
 set before [list [worst_slack_ps max] [worst_slack_ps min]]
 puts "before repair: worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
-report_check_types -max_slew -max_capacitance -violators > $build/reports/repair_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > \
+  $build/reports/repair_electrical_before[expr {$clock_routed ? "_repair" : ""}].txt
 
 routed_edit_begin
+
+# Clock nets whose sinks lie far from their driver (flow/clock_nets.tcl),
+# with the same 25% of the slew limit kept as the repair of the data nets
+# below
+# The mended nets are routed and extracted before anything else is
+# repaired, in a session of their own, and this script then runs again on
+# that database in another. Repair estimates a changed net's wire, and the
+# long clock wire that a moved buffer's input then has came out slower
+# when routed: on the fifth pass's bank, hold repaired to +10.0 ps on the
+# estimate stood at -13.1 ps at FF after routing (a beat macro's clock 50 ps
+# after the registers that drive it).
+if {$clock_routed} {
+  set clock_nets_mended $::env(REPAIR_CLOCK_NETS)
+} else {
+  set clock_nets_mended [mend_far_clock_sinks BUFx12_ASAP7_75t_L 25]
+  if {$clock_nets_mended > 0} {
+    lassign [routed_edit_end $build/6_repair_failed.odb $build/reports/repair_clock_drc.rpt $end_iteration] \
+      added resized removed nets violations
+    set report [open $build/reports/repair_clock.txt w]
+    puts $report "before (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
+    puts $report "clock nets mended $clock_nets_mended; cells added $added, resized $resized, nets routed again $nets"
+    puts $report "detailed route violations $violations"
+    puts $report "run time [expr {[clock seconds] - $start}] s"
+    close $report
+    write_db $build/6_repair_clock.odb
+    file delete $build/6_repair_in.spef
+    exec env REPAIR_CLOCK_ROUTED=$build/6_repair_clock.odb REPAIR_CLOCK_NETS=$clock_nets_mended \
+      openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+    file delete $build/6_repair_clock.odb
+    exit 0
+  }
+}
 
 # Slew and capacitance, with the scan controls free so that the shift nets
 # count too
@@ -104,6 +144,11 @@ puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "before repair (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
 puts $report "after repair (estimated on the unchanged wires): worst setup [lindex $after_hold 0] ps, worst hold [lindex $after_hold 1] ps"
+puts $report "clock nets mended $clock_nets_mended (driver moved to its sinks or a buffer added; routed first in a session of their own)"
+if {$clock_routed} {
+  puts $report [string trim [exec cat $build/reports/repair_clock.txt]]
+  puts $report "the figures below count from the database with the mended clock nets routed"
+}
 puts $report "cells added $added, resized or swapped $resized, removed $removed, nets routed again $nets (every net, or none after swaps alone)"
 puts $report "detailed route violations $violations"
 puts $report "after routing (extracted): worst setup [lindex $routed 0] ps, worst hold [lindex $routed 1] ps"
