@@ -127,3 +127,11 @@ signoff-4,cmc_bank,28972,580,signoff (fifth pass; timing group only; extracted; 
 repair-3,cmc_tracker,35829,580,repair (fifth pass; extracted; every net routed again; 857 swaps after routing),9.3,,-2.2,,0,,,22.2,47145,fifth_routed_pass.rst
 finish-4,cmc_tracker,35829,580,finish (fifth pass),,,,,,6459,54.0,,44947,fifth_routed_pass.rst
 signoff-4,cmc_tracker,35829,580,signoff (fifth pass; timing group only; extracted; slow corner setup and worst hold),9.0,,4.7,,,6459,54.0,22.2,44947,fifth_routed_pass.rst
+repair-5,cmc_bank,28972,580,repair (fifth pass; clock nets far from their sinks mended; extracted; 226 swaps after routing),38.3,,-13.1,,0,,,1.6,35532,clock_tree_repair.rst
+signoff-5,cmc_bank,28972,580,signoff (after repair-5; timing group only; extracted; slow corner setup and worst hold; port skew 73.5 ps),21.3,,-13.1,,,,,,,clock_tree_repair.rst
+repair-6,cmc_bank,28972,580,repair (fifth pass; mended clock nets routed first in a session of their own; extracted; 214 swaps after routing),38.1,,-0.4,,0,,,1.5,35436,clock_tree_repair.rst
+finish-6,cmc_bank,28972,580,finish (after repair-6),,,,,,4671,52.3,,32921,clock_tree_repair.rst
+signoff-6,cmc_bank,28972,580,signoff (after repair-6; timing group only; extracted; slow corner setup and worst hold; port skew 67.3 ps),22.8,,7.2,,,4671,52.3,1.5,32921,clock_tree_repair.rst
+repair-4,cmc_tracker,35829,580,repair (the script of repair-6 of the bank; no clock net qualified; the same database as repair-3),9.3,,-2.2,,0,,,22.2,47145,clock_tree_repair.rst
+eco-1,cmc_tracker,35829,580,900 MHz ECO round 1 (189 swaps),-22.7,-890.4,-6.8,,0,,,,189,clock_tree_repair.rst
+signoff-5,cmc_tracker,35829,580,signoff (full; after repair-4; extracted; SIGNOFF PASS),9.0,,4.7,,,6395,,22.2,,clock_tree_repair.rst

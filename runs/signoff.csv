@@ -59,15 +59,15 @@ cmc_tracker,bench_mixed_end_ns,13422.2
 cmc_tracker,bench_mixed_start_ns,9262.6
 cmc_tracker,bench_single_bank_rate,1
 cmc_tracker,bench_trigger_latency_cycles,8
-cmc_tracker,cell_area_um2,6369.7
+cmc_tracker,cell_area_um2,6394.53
 cmc_tracker,core_area_um2,12870.6
 cmc_tracker,die_area_um2,13391.1
 cmc_tracker,excepted_endpoints,0
 cmc_tracker,exceptions,1
-cmc_tracker,hold_slack_ns,0.004609
+cmc_tracker,hold_slack_ns,0.004729
 cmc_tracker,period_ns,1.149
-cmc_tracker,power_mw,14.9075
-cmc_tracker,setup_slack_ns,0.008015
+cmc_tracker,power_mw,14.9191
+cmc_tracker,setup_slack_ns,0.009039
 cmc_tracker,synth_cells,35829
 cmc_tracker,timed_endpoints,29466
-cmc_tracker,wire_length_um,384744
+cmc_tracker,wire_length_um,384706
