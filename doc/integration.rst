@@ -725,86 +725,62 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 
 These were not run or rest on limited checks:
 
-- ``make handoff``, the 900 MHz rounds and ``make signoff`` from a clean
-  checkout have not been run, so the top's LEF, Liberty and standalone SDC do
-  not exist yet.
-- The figures are those of the third pass's flow. The current flow's repair
-  after routing, the top's 5.4 um M7 straps, its separate trunk taps for clock
-  gates and the top's wire buffering every 150 um have not been run.
-- The top's mutant check was not run in the third pass.
+- ``make signoff`` from a clean checkout has not been run to its end, and
+  ``make handoff`` has not been run on the current databases, so the
+  hand-off folder does not exist yet.
+- The tables of port budgets, clock insertion, power and static drop above
+  come from the runs they name (mostly the third pass); the fifth pass
+  (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
+  refreshed them. The open items below are the fifth pass's.
 - The top's sign-off times the partitions through their Liberty views, not
-  flat. The project's flat timing of the final netlists fails (see below).
+  flat. The project's flat timing of the final netlists is a separate check
+  (checks/flat.tcl).
 - One extraction serves every corner, and the power's activity comes from a
   simulation without cell delays, so glitch power is left out.
-- The DRC deck ran on a sample of windows (39 of 192 in the bank, 36 of 144
-  in the tracker, 279 of 1,392 in the top). ASAP7 has no LVS deck, so LVS
+- The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open sign-off items (third pass)
+.. list-table:: Open sign-off items (fifth pass, runs/clock_tree_repair.rst)
    :header-rows: 1
    :widths: 20 42 38
 
    * - item
      - figure
      - cause
-   * - bank hold
-     - -40.2 ps at FF, -18.5 ps at TT (264 and 68 of 10,908 endpoints), e4_line
-       into e5_line (signoff-2 of the bank)
-     - e5_line loads every slot on the free clock, whose leaves arrive
-       102.7 ps after the gated branch of e4_line at FF, and hold is not
-       repaired after the tree in this flow
-   * - bank slew
-     - 30 pins over 0.32 ns at SS, worst 0.372 ns (signoff-2 of the bank)
-     - the repair after routing swaps threshold voltages only
    * - bank port registers
-     - 64.6 ps from the mean at SS against 57.45 ps (3 of 1,830)
-       (signoff-2 of the bank)
-     - a few late leaves of the free tree
-   * - tracker setup
-     - -2.1 ps at SS on rsp1_class[3] into trig_stop, 1 of 14,070 endpoints
-       (signoff-2 of the tracker)
-     - the swaps after routing stopped 2 ps short
-   * - tracker hold
-     - -8.3 ps at SS, -5.1 ps at TT, -7.6 ps at FF, trace_record into the
-       trace queue and a scan shift path (signoff-2 of the tracker)
-     - hold is repaired only in the tree stage, on placement parasitics
-   * - top timing
-     - -101.4 ps setup at SS from u_bank3/rsp_class[1] into
-       u_tracker/rsp3_class[1] (11 of 11,816 endpoints), -54.1 ps hold at FF
-       (995 endpoints), -13.5 ps hold at SS (signoff-3 of the top)
-     - bank results cross about 450 um of south strip in the top's 25% of the
-       period, and hold is not repaired after the tree
+     - 67.3 ps from the mean at SS and 59.5 ps at TT against 57.45 ps, 1 of
+       1,828 (u_data.macros[2].valid) (signoff-7 of the bank, SIGNOFF OPEN
+       on this row alone)
+     - its leaf at the bank's north edge hangs on a branch that the tree
+       builder started at a beat macro's corner, about 85 um away
+   * - bank SRAM clocks (plan figure)
+     - beat macros 2 and 3 at +66.0 and -95.3 ps from the registers' mean
+       at WC, against 57.5 ps (checks/figures.tcl on finish-6)
+     - each SRAM clock follows the registers that drive its inputs, which
+       sit on late or early branches
+   * - top hold
+     - -1.7 ps at FF, 3 of 11,712 endpoints, scan hops in the line buffer
+       (signoff-5 of the top)
+     - routing every net again after the hold repair
    * - top slew
-     - 401 pins over 0.32 ns at SS, worst 0.478 ns, and 4 at TT and FF
-       (signoff-3 of the top)
-     - long top wires, repaired last on global-route parasitics
-   * - top clocks
-     - port registers up to 177.2 ps from the mean at SS against 57.45 ps
-       (67 of 2,372), clock slew 112.2 ps at TT on 2 pins (signoff-3 of the
-       top)
-     - one trunk tap averaged the line buffer's gated branches and the lev\_
-       registers, 180 ps apart
-   * - top static drop
-     - 2.01% on VDD, 2.07% on VSS, at most 1.5% (signoff-3 of the top)
-     - the top's grid was not redesigned in the third pass
-   * - top levels
-     - the bank's and the tracker's reports say FAIL (signoff-2 of each)
-     - both partitions have open items, and both reports predate the change
-       to the bank's skip assertion
+     - one repeater input at 0.355 ns at SS (signoff-5 of the top)
+     - as above
+   * - top clock slew
+     - 107.9 ps at TT on 11 line-buffer clock pins, at most 60 ps
+       (signoff-5 of the top)
+     - leaves below the line buffer's clock gates; no stage repairs clock
+       pins against 60 ps
    * - flat timing
-     - -398.5 ps setup at WC from u_tracker/iss_request3[18] into
-       u_bank3/e2_data[3], -63.5 ps hold at BC (3,118 endpoints), flat check of
-       the third pass
-     - the top drives about 450 um with a BUFx2 into a hold delay cell at the
-       bank's pin, since the views give input pins no slew limit
-   * - plan figures
-     - bank utilization 50.8% against 54% within 2 points, SRAM clocks of beat
-       macros 2 and 3 at +73.0 and -93.9 ps from their registers' mean at WC
-       against 57.5 ps (figures check on the bank's final database)
-     - the bank grew 1.23 times from netlist to final cells, not the 1.31
-       that sized it
+     - -235.3 ps setup at WC on scan SI paths in functional mode, -16.6 ps
+       hold at BC from trace_record into the tracker's trace queue
+       (checks/flat.tcl on the fifth pass's final netlists)
+     - the SI paths are the ones the top's SDC declares false with a proof
+       (checks/scan_in_func.tcl) and the flat session still times; the
+       hold paths were not examined further
+   * - 900 MHz tracker
+     - -22.7 ps setup at SS at 1.111 ns, 101 endpoints, 276 cells touched
+       (signoff-1 of cmc_tracker_900)
+     - the base tracker keeps 305 endpoints under 38 ps of slack
 
-The top's timing item names its worst paths only. The port tables above show
-that the trace inputs (-56.1 ps), scan_in[0] (-2.7 ps) and the line-channel
-inputs (hold -32.8 ps at FF) miss as well, and that the bank's req\_ inputs
-miss hold by 20.5 ps at FF.
+The tracker signs off (SIGNOFF PASS, signoff-5 of the tracker). The top's
+DRC, mutants, levels and goals had not ended when this was written.

@@ -113,9 +113,24 @@ Attempt 3 (bank, in a build folder of its own): port registers whose clock
 arrival at SS is more than 90% of sign-off's 5% of the period from their
 mean move their clock pin onto a leaf net of the same branch within 20 um
 whose registers arrive nearer the mean (flow/clock_nets.tcl in that
-folder; not in this commit).
+folder; not in this commit). It ran on the database of repair-6 as a
+script of its own: the clock pins moved, every net routed again to 0
+violations, then extracted, with no repair after. 19 port registers moved,
+among them u_data.macros[2].valid from +71.2 ps to a leaf whose registers
+stand at +21.0 ps from the mean (clknet_leaf_152_clk_regs); the others
+were e2_data and e2_tag registers at +55 to +56 ps (this session's own
+mean, the figures check's way of finding port registers).
 
-This experiment had not run to its end when this record was written.
+After routing (extracted, in that session): setup +32.2 ps, hold -38.6 ps.
+Sign-off's timing group on it (``--only timing``, in that folder): hold
+misses at every corner, -38.6 ps at FF on 5 endpoints, from the moved
+u_data.macros[2].valid into the SI pin of u_data.macros[2].set[4], the
+next flop on its scan chain, which stayed on the late leaf. Port skew passes there (the clocks group's
+items all pass; it reports FAIL only because the pending row for port skew
+no longer fails), and setup stands at +21.3 ps.
+Moving a port register's clock pin thus needs the hold repair after it,
+and its scan neighbours (or the whole leaf) moved with it; that is where a
+next attempt would start. The flow keeps attempt 2.
 
 Tracker
 =======
@@ -133,3 +148,143 @@ applicable. Setup +9.0 ps and hold +4.7 ps over SS, TT and FF; power
 14.9 mW; the bench's figures as in the specification (two accesses per
 cycle to different banks 2.0, one bank 1.0, fill 1 cycle, trigger 8
 cycles).
+
+Top
+===
+
+The top's floorplan to detailed route are the fifth pass's (route-7, on
+the partitions' clock-tree views). Its first repair on the partitions'
+final models (repair-3) routed every net again to 0 violations and then
+stopped at its report: flow/repair.tcl had been edited while it ran, and
+the session read the edited file's later lines. It ran again (repair-4)
+after the bank's repair-6, on the bank's and the tracker's final models:
+
+==========================================  ===============================
+figure (repair-4 of the top)                top
+==========================================  ===============================
+before repair (extracted)                   -7.1 / -39.1 ps
+clock nets mended                           0
+estimated before routing again              +13.0 / +10.0 ps
+after routing (extracted)                   -44.1 / -1.7 ps
+after 83 swaps (extracted)                  +17.8 / -1.7 ps
+cells added / resized or swapped            3,202 / 181
+detailed route violations                   0
+endpoints under 38 ps of setup slack        15
+run time                                    3,969 s at four threads
+==========================================  ===============================
+
+The finish stage (finish-6 of the top) gives 25,478 cells without taps,
+fill and decap, 11.7% utilization of the top's own area and 700,201 um of
+signal wire. Its picture draws the partitions' cells from their own
+DEFs:
+
+.. image:: cmc_top_final.png
+
+The top's full sign-off (signoff-5 of the top, ``signoff run
+signoff/cmc_top.toml --record``), as far as it had come when this was
+written:
+
+* pass: lock, size, placement, structure, design, grid, equiv, crossings,
+  parasitics, corners, exceptions, constrained, sdc, and LVS and macros,
+  whose pending rows (7 shorts and 12 differing obstructions, both from
+  two differing bank abstracts in the fourth pass) no longer failed and
+  were removed; so those two groups report FAIL in this run on the rows
+  alone.
+* slack: setup passes at every corner; hold misses by 1.7 ps at FF in
+  both modes, 3 of 11,712 endpoints, u_line_buffer.entry_addr[48] into the
+  SI pin of u_line_buffer.entry_data[1041] (a scan hop). The repair had
+  held 10 ps on the estimate, and routing every net again took it.
+* electrical: one pin over the slew limit, wire14406/A at 0.3552 ns at SS
+  (0.32 ns), against 18 pins in the fourth pass.
+* clocks: port skew passes; clock slew at TT is 107.9 ps on 11 of 4,205
+  clock pins below the line buffer's gates (u_line_buffer.entry_data[1670]),
+  60 ps allowed (81.5 ps on 4 pins in the fourth pass).
+
+* also passing: power (167 mW, each partition counted with its own run's
+  power), ir (static drop 1.16% on VDD and 1.17% on VSS, 1.5% allowed; the
+  fourth pass's grid redesign now passes on this layout), routing, bench,
+  coverage, gatesim and rtl.
+* DRC, mutants, levels and goals had not ended at landing, so the run has
+  no verdict in this record.
+
+Pending rows that no longer failed (lvs, macros) were removed, and the
+slack, electrical, clocks and levels rows were written again with this
+run's figures.
+
+Flat timing
+===========
+
+checks/flat.tcl on the final netlists and SPEFs of the three levels
+(``make check-flat``, after finish-6 of the top) fails:
+
+* setup at WC: -235.3 ps, 30 failing endpoints. The worst path into each
+  partition ends at a scan flop's SI pin in functional mode: from the
+  top's scan_in[6] into u_bank3/e2_tag[14] (-235.3 ps), from the lockup
+  latches after the tracker's and the banks' chains into u_bank0 to u_bank2
+  (-217.9, -185.2 and -181.6 ps), and from scan_in[0] into the tracker's
+  u_csr.address[5] (-112.1 ps). These are the paths that the top's SDC
+  declares false in functional mode, with checks/scan_in_func.tcl as the
+  proof that SI is unused there; the flat session still times them (whether
+  it applies the exception to the partitions' hierarchical scan_in pins
+  was not examined). The report lists the worst path of each partition
+  only, so that all 30 endpoints are SI pins is not shown.
+* hold at BC: -16.6 ps, 428 failing endpoints, worst from the top's input
+  trace_record[352] into u_tracker/u_queue.g_slot[0].record_lane1[160];
+  the banks' worst hold paths pass (+16.6 to +24.8 ps).
+
+The fourth pass's flat figures were -170.3 ps setup and -7.2 ps hold.
+
+900 MHz rounds
+==============
+
+The rounds ran on the fifth pass's repaired databases (eco/round1.tcl,
+eco/round2.tcl, ``make eco-roundN-LEVEL``), four threads.
+
+==========  =====  ==========================================================
+level       round  result (flow's figures, WC setup and BC hold)
+==========  =====  ==========================================================
+cmc_tracker 1      189 threshold-voltage swaps: WNS -28.7 to -22.7 ps, TNS
+                   -1,746.7 to -890.4 ps; hold at BC -2.2 to -6.8 ps
+cmc_tracker 2      14 cells added and 5 resized, every net routed again to 0
+                   violations, then swaps after routing: WNS -22.7 ps, TNS
+                   -621.4 ps, hold +4.7 ps at BC; 276 cells touched in all
+                   rounds of 44,948 (0.61%, 3% allowed); 4,904 s
+cmc_bank    1      66 swaps: WNS +0.9 to +9.2 ps; hold at BC -0.4 to -2.7 ps
+cmc_bank    2      not ended at landing
+==========  =====  ==========================================================
+
+The tracker's rounds leave 22.7 ps of setup at 1.111 ns: its base has 305
+endpoints under 38 ps of slack at 870 MHz (repair-4), which the base's
+repair could not bring up, and round 2's sizing (setup margin 0) changed
+5 cells.
+
+Weaknesses found in these runs
+==============================
+
+* The repair stage's first session (clock nets mended and routed) waits
+  for the second with its database still loaded: the bank's repair held
+  about 14.7 GB in the first and up to 13 GB in the second at once, so two
+  partitions' repairs beside a third detailed route come near the
+  machine's 47 GB. The first session's work belongs in a child started
+  before anything is loaded.
+* routed_edit_end routes again only when cells were added, moved or
+  resized; a clock pin moved onto another net alone leaves the old wires in
+  place. The flow's clock-net mend moves or adds cells, so it is not
+  affected; the port-register experiment above was (its first run wrote a
+  database with stale wires and was thrown away) and routes every net
+  itself.
+* OpenROAD reads a stage's script as it runs, so editing a script under a
+  running stage changes what that stage does (repair-3 of the top).
+* The clock-net mend judges clock nets by the data pins' slew limit less
+  25% (240 ps); the top's clock pins are held to 60 ps at TT, which no
+  repair stage checks (cmc_top:clocks).
+
+Not run
+=======
+
+* The top's 900 MHz rounds, the bank's 900 MHz sign-off, the top's 900 MHz
+  sign-off, ``make handoff`` and ``make signoff`` from a clean checkout did
+  not run in this session.
+* checks other than flat timing and the bank's plan figures (xsim, scan,
+  congestion, scan_in proof, fault cases) were not run on these final
+  databases.

@@ -135,3 +135,12 @@ signoff-6,cmc_bank,28972,580,signoff (after repair-6; timing group only; extract
 repair-4,cmc_tracker,35829,580,repair (the script of repair-6 of the bank; no clock net qualified; the same database as repair-3),9.3,,-2.2,,0,,,22.2,47145,clock_tree_repair.rst
 eco-1,cmc_tracker,35829,580,900 MHz ECO round 1 (189 swaps),-22.7,-890.4,-6.8,,0,,,,189,clock_tree_repair.rst
 signoff-5,cmc_tracker,35829,580,signoff (full; after repair-4; extracted; SIGNOFF PASS),9.0,,4.7,,,6395,,22.2,,clock_tree_repair.rst
+signoff-7,cmc_bank,28972,580,signoff (full; after repair-6; extracted; SIGNOFF OPEN: port skew 67.3 ps on the pending list),22.8,,7.2,,,4598,52.3,1.5,32921,clock_tree_repair.rst
+repair-3,cmc_top,13185,580,repair (fifth pass; on the partitions' fifth-pass final models before the clock-net repair; failed at its report line after routing to 0 violations: flow/repair.tcl was edited while it ran),,,,,0,,,,,clock_tree_repair.rst
+repair-4,cmc_top,13185,580,repair (fifth pass; on the partitions' final models after bank repair-6; extracted; every net routed again; 83 swaps after routing),17.8,,-1.7,,0,,,2.5,29948,clock_tree_repair.rst
+finish-6,cmc_top,13185,580,finish (after repair-4),,,,,,4407,11.7,,25478,clock_tree_repair.rst
+eco-2,cmc_tracker,35829,580,900 MHz ECO round 2 (14 added and 5 resized; every net routed again; then swaps: 276 touched in all rounds; 0.61%),-22.7,-621.4,4.7,,0,,,,276,clock_tree_repair.rst
+signoff-5,cmc_top,13185,580,signoff (full; after finish-6; DRC mutants levels goals not ended at landing; hold 3 endpoints; slew 1 pin; clock slew 11 pins),pass,,-1.7,,,4407,11.7,2.5,25478,clock_tree_repair.rst
+signoff-1,cmc_tracker_900,35829,580,signoff (full; 900 MHz; after rounds 1 and 2; benches not ended at landing),-22.7,,pass,,,,,,,clock_tree_repair.rst
+eco-1,cmc_bank,28972,580,900 MHz ECO round 1 on repair-6 (66 swaps),9.2,0.0,-2.7,,0,,,,66,clock_tree_repair.rst
+experiment-1,cmc_bank,28972,580,port registers' clock pins moved on repair-6's database (outside the flow; every net routed again; no repair after),32.2,,-38.6,,0,,,,,clock_tree_repair.rst

@@ -13,44 +13,43 @@ to 900 MHz by timing ECOs.
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
 **Status: not signed off.** The fifth routed pass (runs/fifth_routed_pass.rst)
-lays every level out again from this commit's files. The fourth pass's bank
-had been synthesized before an assertion-only change to the bank's RTL and
-its netlist differs from the one the committed RTL gives, so its figures
-below (marked fourth pass) do not rebuild from this commit. In the fifth
-pass the bank was repaired on its routed database to +39.2 ps setup and
-+4.0 ps hold (extracted, in the flow) with 0 routing violations and no
-endpoint under 38 ps, and sign-off's timing group on it passes setup
-(+20.4 ps) and hold (+4.0 ps). The tracker was repaired to +9.3 / -2.2 ps
-with 0 routing violations, and sign-off's timing group on it passes every
-check (+9.0 / +4.7 ps). The top's repair, finish and sign-off on these final
-models had not run when this was written. The top is now laid out on the
-partitions' clock-tree views and one LEF that every stage writes alike (the
-fourth pass's 7 LVS shorts came from two differing abstracts), and repaired
-and signed off on their final models; the half-cycle lockup-latch paths into
-the partitions' scan_in pins are a functional-mode false path with its proof
-(checks/scan_in_func.tcl). What keeps each level from SIGNOFF PASS stands in
-signoff/pending with its figure and cause; those rows still give the fourth
-pass's sign-off figures, the last full sign-off that ran.
+laid every level out from committed files; runs/clock_tree_repair.rst
+continues it. The repair stage after routing now also mends clock nets whose
+sinks lie far from their driver (flow/clock_nets.tcl): the bank's tree had a
+level-5 buffer parked at a beat macro's corner 60 to 85 um from its leaves.
 
-What still misses:
+- **Tracker: SIGNOFF PASS** (signoff-5 of the tracker, full run, setup
+  +9.0 ps, hold +4.7 ps over SS, TT and FF).
+- **Bank:** sign-off's timing group (signoff-6) passes slack (+22.8 /
+  +7.2 ps), electrical and every other timing check except port skew: one
+  register of 1,828 (u_data.macros[2].valid) at 67.3 ps from the mean at SS
+  and 59.5 ps at TT, 57.45 ps allowed. Its full sign-off (signoff-7) gives SIGNOFF OPEN: 27 checks pass and clocks stays open on that row alone. A third attempt, moving such port registers' clock pins onto a nearer leaf, ran as an experiment outside the flow: port skew then passes, but hold misses by 38.6 ps at FF into the moved register's scan neighbour, with no repair after it (runs/clock_tree_repair.rst).
+- **Top:** repaired on the partitions' final models to +17.8 / -1.7 ps
+  (extracted, in the flow) with 0 routing violations (repair-4); its
+  sign-off (signoff-5) passes setup, LVS (the fourth pass's 7 shorts are
+  gone with one LEF from every stage) and the macro views, and misses hold
+  by 1.7 ps at FF on 3 scan hops in the line buffer, slew on one repeater
+  input (0.355 ns at SS) and clock slew at TT on 11 line-buffer clock pins
+  (107.9 ps, 60 allowed). Static drop passes at 1.16% / 1.17%; power,
+  bench, coverage, gatesim and routing pass; its DRC, mutants, levels and
+  goals had not ended at landing.
+- **Flat timing** (checks/flat.tcl, final netlists): -235.3 ps setup at WC,
+  the worst path into each partition ending at a scan flop's SI pin in
+  functional mode (the paths the top's SDC declares false with its proof),
+  and -16.6 ps hold at BC from the top's trace_record inputs into the
+  tracker's trace queue.
+- **900 MHz:** the tracker's two rounds leave -22.7 ps setup at 1.111 ns
+  with 276 cells touched (0.61%); the bank's round 1 gives +9.2 ps (66
+  swaps) and its round 2 had not ended at landing; the top's rounds did not run.
+  The tracker's 900 MHz sign-off (signoff-1 of cmc_tracker_900) misses
+  setup by 22.7 ps at SS on 101 endpoints.
+- `make signoff` from a clean checkout has not run to its end: its
+  critical path (tracker synthesis to repair, then the top's repair and
+  finish, then sign-off and the ECO rounds) is about seven hours at four
+  threads, more than a session leaves after the day's runs.
 
-- Bank (fifth pass): slew over 0.32 ns on the inputs of 8 leaf buffers of
-  the register clock tree (9 at FF, worst 0.344 ns), which no repair stage
-  touches since they are clock nets, and port skew 98.7 ps (57.45 allowed)
-  at a register on one of those leaves; its full sign-off had not ended at
-  landing. The SRAM clocks of beat macros 2 and 3 stand +64.8 and -97.4 ps
-  from their registers' mean at WC, against the plan's 57.5 ps.
-- Tracker (fifth pass): only sign-off's timing group ran (it passes); the
-  full sign-off did not run.
-- Top (fifth pass): routed with 0 violations on the layout views; its repair
-  on the partitions' final models, finish and sign-off did not run. The
-  fourth pass's top missed setup on the lockup-latch paths (now excepted
-  with the proof above), hold by 7.2 ps, slew on 18 pins and clock slew on 4.
-- Flat timing: -170.3 ps setup on the lockup-latch paths and -92.2 ps into
-  the tracker's trace queue, -7.2 ps hold (fourth pass; not run in the fifth).
-- 900 MHz: only the fourth pass's bank ran a round; the tracker's and the
-  top's rounds did not run.
-- `make signoff` from a clean checkout has still not run to its end.
+What keeps each level from SIGNOFF PASS stands in signoff/pending with its
+figure and cause.
 
 ## Targets and results
 
@@ -67,10 +66,10 @@ stage; they stand until the fifth pass's runs replace them.
 | outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 576.7 x 230.8 um (2.50 to 1, 133,136 um2); bank 115.4 x 158.8 um (18,321 um2); tracker 84.3 x 158.8 um (13,391 um2) | fifth pass: floorplan of place-12 (top), place-11 (bank), place-8 (tracker) |
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
-| core clock after the repair on the routed database (extracted) | setup and hold met | bank +39.2 / +4.0 ps, tracker +9.3 / -2.2 ps (fifth pass); top -90.9 / -7.2 ps (fourth pass) | repair-4 (bank), repair-3 (tracker), repair-2 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +20.4 / +4.0 ps, tracker +9.0 / +4.7 ps (fifth pass, timing group); top -90.9 ps setup (SS, 12 endpoints, the lockup-latch paths now excepted), -7.2 ps hold (FF) (fourth pass) | signoff-4 of the bank and the tracker (`--only timing`), signoff-4 of the top |
-| 900 MHz revision, sign-off | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +0.8 ps setup, -4.5 ps hold, 0 cells touched; tracker and top not run | signoff-1 of cmc_bank_900 (after round 1) |
-| detailed routing | no violations | fifth pass: bank 0 after the repair stage's routing, tracker 0 and top 0 at the route stage; fourth pass: the top's LVS found 7 shorts from two differing bank abstracts, which one LEF from every stage now excludes | repair-4 (bank), route-4 (tracker), route-7 (top) |
+| core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / -0.4 ps, tracker +9.3 / -2.2 ps, top +17.8 / -1.7 ps | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.8 / +7.2 ps, tracker +9.0 / +4.7 ps; top: setup passes, hold -1.7 ps at FF (3 endpoints) | signoff-7 of the bank, signoff-5 of the tracker (full runs), signoff-5 of the top |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank: +9.2 ps after round 1 in the flow, 66 cells touched, its round 2 not ended at landing; top: rounds not run | signoff-1 of cmc_tracker_900 (timing groups ended at landing), eco-1 and eco-2 of the tracker, eco-1 of the bank |
+| detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at the bank and the tracker | repair-6 (bank), repair-4 (tracker), repair-4 (top), signoff-7 (bank), signoff-5 (tracker) |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -79,10 +78,10 @@ stage; they stand until the fifth pass's runs replace them.
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
 | line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
-| SLVT share | at most 35% (30% in the base) | bank 1.6%, tracker 22.2% (fifth pass), top 1.3% (fourth pass) | repair-4 (bank), repair-3 (tracker), repair-2 (top) |
-| static IR drop per level | 1.5% | bank 0.59%, tracker passes; top passes with M7 straps every 5.4 um (2.07% in the third pass at 10.8 um) | signoff-3 (bank, tracker), signoff-4 (top) |
-| power on the workload (TT) | none stated per level | bank 36.5 mW (37.2 mW at 900 MHz), tracker 14.7 mW and top 166.1 mW (third pass) | signoff-3 and signoff-1 of cmc_bank_900 (bank), signoff-2 (tracker), the third pass's top power run |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.4%, tracker 54.0% (fifth pass) | finish-5 (bank), finish-4 (tracker) |
+| SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.5% | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
+| static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.16% (VDD) and 1.17% (VSS), passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-5 (top) |
+| power on the workload (TT) | none stated per level | bank 36.4 mW, tracker 14.9 mW, top 167 mW, each partition counted with its own run's power | signoff-7 (bank), signoff-5 (tracker), signoff-5 (top) |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.3%, tracker 54.0% | finish-6 (bank), finish-4 (tracker) |
 | flat timing across the levels | setup and hold met | -170.3 ps setup (WC), -7.2 ps hold (BC) | checks/flat.tcl on the fourth pass |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
@@ -94,8 +93,8 @@ from the design review (rows T1 to T5), listed in runs/third_routed_pass.rst.
 A later change to rtl/ again needs such a reason.
 
 Endpoints with less than 38 ps of setup slack at SS (design review, R9), from
-the repair stage's extracted timing of the fourth pass: bank 0, tracker 311,
-top 15 (repair-2 at each level).
+the repair stage's extracted timing of the fifth pass: bank 0 (repair-6),
+tracker 305 (repair-4), top 15 (repair-4).
 
 ## Building
 
