@@ -250,7 +250,9 @@ cmc_tracker 2      14 cells added and 5 resized, every net routed again to 0
                    -621.4 ps, hold +4.7 ps at BC; 276 cells touched in all
                    rounds of 44,948 (0.61%, 3% allowed); 4,904 s
 cmc_bank    1      66 swaps: WNS +0.9 to +9.2 ps; hold at BC -0.4 to -2.7 ps
-cmc_bank    2      not ended at landing
+cmc_bank    2      9 hold cells added, every net routed again to 0
+                   violations: WNS +1.7 ps at WC, hold +7.3 ps at BC; 75
+                   cells touched in all rounds of 32,926 (0.23%); 3,497 s
 ==========  =====  ==========================================================
 
 The tracker's rounds leave 22.7 ps of setup at 1.111 ns: its base has 305
@@ -282,7 +284,8 @@ Weaknesses found in these runs
 Not run
 =======
 
-* The top's 900 MHz rounds, the bank's 900 MHz sign-off, the top's 900 MHz
+* The top's 900 MHz rounds (they need the partitions' 900 MHz views), the
+  bank's 900 MHz finish, views and sign-off, the top's 900 MHz
   sign-off, ``make handoff`` and ``make signoff`` from a clean checkout did
   not run in this session.
 * checks other than flat timing and the bank's plan figures (xsim, scan,

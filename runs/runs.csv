@@ -144,3 +144,4 @@ signoff-5,cmc_top,13185,580,signoff (full; after finish-6; DRC mutants levels go
 signoff-1,cmc_tracker_900,35829,580,signoff (full; 900 MHz; after rounds 1 and 2; benches not ended at landing),-22.7,,pass,,,,,,,clock_tree_repair.rst
 eco-1,cmc_bank,28972,580,900 MHz ECO round 1 on repair-6 (66 swaps),9.2,0.0,-2.7,,0,,,,66,clock_tree_repair.rst
 experiment-1,cmc_bank,28972,580,port registers' clock pins moved on repair-6's database (outside the flow; every net routed again; no repair after),32.2,,-38.6,,0,,,,,clock_tree_repair.rst
+eco-2,cmc_bank,28972,580,900 MHz ECO round 2 on round 1 (9 cells added; every net routed again; 75 touched in all rounds; 0.23%),1.7,0.0,7.3,,0,,,,75,clock_tree_repair.rst
