@@ -255,6 +255,12 @@ cmc_bank    2      9 hold cells added, every net routed again to 0
                    cells touched in all rounds of 32,926 (0.23%); 3,497 s
 ==========  =====  ==========================================================
 
+The tracker's 900 MHz sign-off (signoff-1 of cmc_tracker_900, full run
+after building its 900 MHz design description, which the first attempt of
+the run lacked) misses setup by 22.7 ps at SS on 101 of 14,070 endpoints;
+hold, electrical, clocks, frozen, LVS, DRC, power, ir, bench, coverage and
+gatesim pass; rtl, mutants and goals had not ended at landing.
+
 The tracker's rounds leave 22.7 ps of setup at 1.111 ns: its base has 305
 endpoints under 38 ps of slack at 870 MHz (repair-4), which the base's
 repair could not bring up, and round 2's sizing (setup margin 0) changed

@@ -141,7 +141,7 @@ repair-4,cmc_top,13185,580,repair (fifth pass; on the partitions' final models a
 finish-6,cmc_top,13185,580,finish (after repair-4),,,,,,4407,11.7,,25478,clock_tree_repair.rst
 eco-2,cmc_tracker,35829,580,900 MHz ECO round 2 (14 added and 5 resized; every net routed again; then swaps: 276 touched in all rounds; 0.61%),-22.7,-621.4,4.7,,0,,,,276,clock_tree_repair.rst
 signoff-5,cmc_top,13185,580,signoff (full; after finish-6; DRC mutants levels goals not ended at landing; hold 3 endpoints; slew 1 pin; clock slew 11 pins),pass,,-1.7,,,4407,11.7,2.5,25478,clock_tree_repair.rst
-signoff-1,cmc_tracker_900,35829,580,signoff (full; 900 MHz; after rounds 1 and 2; benches not ended at landing),-22.7,,pass,,,,,,,clock_tree_repair.rst
+signoff-1,cmc_tracker_900,35829,580,signoff (full; 900 MHz; after rounds 1 and 2; every ended group but slack passes; rtl mutants goals not ended at landing),-22.7,,pass,,,,,,,clock_tree_repair.rst
 eco-1,cmc_bank,28972,580,900 MHz ECO round 1 on repair-6 (66 swaps),9.2,0.0,-2.7,,0,,,,66,clock_tree_repair.rst
 experiment-1,cmc_bank,28972,580,port registers' clock pins moved on repair-6's database (outside the flow; every net routed again; no repair after),32.2,,-38.6,,0,,,,,clock_tree_repair.rst
 eco-2,cmc_bank,28972,580,900 MHz ECO round 2 on round 1 (9 cells added; every net routed again; 75 touched in all rounds; 0.23%),1.7,0.0,7.3,,0,,,,75,clock_tree_repair.rst

@@ -69,7 +69,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / -0.4 ps, tracker +9.3 / -2.2 ps, top +17.8 / -1.7 ps | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.8 / +7.2 ps, tracker +9.0 / +4.7 ps; top: setup passes, hold -1.7 ps at FF (3 endpoints) | signoff-7 of the bank, signoff-5 of the tracker (full runs), signoff-5 of the top |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank: +1.7 ps setup and +7.3 ps hold in the flow after two rounds, 75 cells touched (0.23%), not signed off; top: rounds not run | signoff-1 of cmc_tracker_900 (timing groups ended at landing), eco-1 and eco-2 of the tracker and of the bank |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank: +1.7 ps setup and +7.3 ps hold in the flow after two rounds, 75 cells touched (0.23%), not signed off; top: rounds not run | signoff-1 of cmc_tracker_900 (all groups but slack that had ended at landing pass, DRC, gatesim, bench and clocks among them; rtl, mutants and goals had not ended), eco-1 and eco-2 of the tracker and of the bank |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at the bank and the tracker | repair-6 (bank), repair-4 (tracker), repair-4 (top), signoff-7 (bank), signoff-5 (tracker) |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
