@@ -749,10 +749,14 @@ These were not run or rest on limited checks:
      - cause
    * - bank port registers
      - 67.3 ps from the mean at SS and 59.5 ps at TT against 57.45 ps, 1 of
-       1,828 (u_data.macros[2].valid) (signoff-7 of the bank, SIGNOFF OPEN
-       on this row alone)
+       1,828 (u_data.macros[2].valid) in the clean run of commit c8d254f
+       (signoff-8 of the bank, SIGNOFF OPEN on this row alone); 42.8 ps with
+       the repair stage of the commit that adds runs/clean_run.rst, whose
+       full sign-off in a folder of its own says SIGNOFF PASS (signoff-10)
      - its leaf at the bank's north edge hangs on a branch that the tree
-       builder started at a beat macro's corner, about 85 um away
+       builder started at a beat macro's corner, about 85 um away; the
+       repair stage now moves such port registers' clock pins onto a nearer
+       leaf of the same gate before its repair of hold
    * - bank SRAM clocks (plan figure)
      - beat macros 2 and 3 at +66.0 and -95.3 ps from the registers' mean
        at WC, against 57.5 ps (checks/figures.tcl on finish-6)
@@ -768,8 +772,10 @@ These were not run or rest on limited checks:
    * - top clock slew
      - 107.9 ps at TT on 11 line-buffer clock pins, at most 60 ps
        (signoff-5 of the top)
-     - leaves below the line buffer's clock gates; no stage repairs clock
-       pins against 60 ps
+     - three leaves below the line buffer's entry gates reach registers
+       spread 87 to 148 um along the north strip; no stage repairs clock
+       pins against 60 ps (a trial that splits such leaves has no result,
+       runs/clean_run.rst)
    * - flat timing
      - -235.3 ps setup at WC on scan SI paths in functional mode, -16.6 ps
        hold at BC from trace_record into the tracker's trace queue
@@ -782,5 +788,6 @@ These were not run or rest on limited checks:
        (signoff-1 of cmc_tracker_900)
      - the base tracker keeps 305 endpoints under 38 ps of slack
 
-The tracker signs off (SIGNOFF PASS, signoff-5 of the tracker). The top's
-DRC, mutants, levels and goals had not ended when this was written.
+The tracker signs off (SIGNOFF PASS, signoff-5 and, in the clean run of
+commit c8d254f, signoff-6 of the tracker). The top's sign-off of the clean
+run had not ended when this was written.

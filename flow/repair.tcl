@@ -9,8 +9,27 @@ source $flow_dir/clock_nets.tcl
 set start [clock seconds]
 set end_iteration [expr {$level eq "cmc_top" ? 10 : 24}]
 
-# The database repaired: the routed one, or, in the session that the one
-# below starts after it has routed the mended clock nets, that one's
+# Sessions: this one loads no design and starts the others. The first
+# repairs the database as it is unless it mends clock nets (below); then it
+# routes them, writes 6_repair_clock.odb and ends, and a second session
+# repairs that database. The first session used to start the second itself
+# and held its design meanwhile: about 14.7 GB on the bank, beside the
+# second's 13 GB.
+if {![info exists ::env(REPAIR_SESSION)]} {
+  file delete $build/6_repair_clock.odb $build/6_repair_clock.nets
+  set session [list openroad -exit -no_init -threads $::env(THREADS) [info script]]
+  exec env REPAIR_SESSION=first {*}$session >@ stdout 2>@ stderr
+  if {[file exists $build/6_repair_clock.odb]} {
+    set nets [string trim [exec cat $build/6_repair_clock.nets]]
+    exec env REPAIR_SESSION=second REPAIR_CLOCK_ROUTED=$build/6_repair_clock.odb REPAIR_CLOCK_NETS=$nets \
+      {*}$session >@ stdout 2>@ stderr
+    file delete $build/6_repair_clock.odb $build/6_repair_clock.nets
+  }
+  exit 0
+}
+
+# The database repaired: the routed one, or, in the second session, the
+# first one's with the mended clock nets routed
 set repair_input $build/6_route.odb
 set clock_routed [info exists ::env(REPAIR_CLOCK_ROUTED)]
 if {$clock_routed} { set repair_input $::env(REPAIR_CLOCK_ROUTED) }
@@ -53,13 +72,20 @@ if {$clock_routed} {
     puts $report "run time [expr {[clock seconds] - $start}] s"
     close $report
     write_db $build/6_repair_clock.odb
+    set count [open $build/6_repair_clock.nets w]
+    puts $count $clock_nets_mended
+    close $count
     file delete $build/6_repair_in.spef
-    exec env REPAIR_CLOCK_ROUTED=$build/6_repair_clock.odb REPAIR_CLOCK_NETS=$clock_nets_mended \
-      openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
-    file delete $build/6_repair_clock.odb
     exit 0
   }
 }
+
+# Port registers far from their mean clock arrival (flow/clock_nets.tcl),
+# on the timing of the routed clock nets: moved to a nearer leaf of the
+# same gate when more than 90% of the sign-off's window from the mean, 30 um
+# at most, before the repair of hold below
+set port_clocks_moved [mend_port_register_clocks 30 0.9]
+puts "port register clock pins moved: $port_clocks_moved"
 
 # Slew and capacitance, with the scan controls free so that the shift nets
 # count too
@@ -149,6 +175,7 @@ if {$clock_routed} {
   puts $report [string trim [exec cat $build/reports/repair_clock.txt]]
   puts $report "the figures below count from the database with the mended clock nets routed"
 }
+puts $report "port register clock pins moved to a nearer leaf $port_clocks_moved"
 puts $report "cells added $added, resized or swapped $resized, removed $removed, nets routed again $nets (every net, or none after swaps alone)"
 puts $report "detailed route violations $violations"
 puts $report "after routing (extracted): worst setup [lindex $routed 0] ps, worst hold [lindex $routed 1] ps"

@@ -109,7 +109,10 @@ proc routed_edit_end {failed_odb drc_report end_iteration} {
   }
   global_connect
   global_route -end_incremental
-  if {[llength $added] == 0 && $moved == 0 && $reshaped == 0} {
+  # A clock pin moved onto another net (flow/clock_nets.tcl) needs its
+  # wires again as much as a moved cell does
+  set rewired [expr {[info exists ::routed_edit_rewired] ? $::routed_edit_rewired : 0}]
+  if {[llength $added] == 0 && $moved == 0 && $reshaped == 0 && $rewired == 0} {
     return [list 0 [llength $resized] 0 0 0]
   }
   set nets 0

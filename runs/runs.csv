@@ -145,3 +145,24 @@ signoff-1,cmc_tracker_900,35829,580,signoff (full; 900 MHz; after rounds 1 and 2
 eco-1,cmc_bank,28972,580,900 MHz ECO round 1 on repair-6 (66 swaps),9.2,0.0,-2.7,,0,,,,66,clock_tree_repair.rst
 experiment-1,cmc_bank,28972,580,port registers' clock pins moved on repair-6's database (outside the flow; every net routed again; no repair after),32.2,,-38.6,,0,,,,,clock_tree_repair.rst
 eco-2,cmc_bank,28972,580,900 MHz ECO round 2 on round 1 (9 cells added; every net routed again; 75 touched in all rounds; 0.23%),1.7,0.0,7.3,,0,,,,75,clock_tree_repair.rst
+place-12,cmc_bank,28972,580,place (clean make signoff of c8d254f; same figures as place-11),43.6,0.0,,0,,4186,46.8,0.0,28818,clean_run.rst
+cts-13,cmc_bank,28972,580,cts (clean make signoff of c8d254f; same figures as cts-12),36.3,0.0,2.2,,,4551,50.9,0.7,31818,clean_run.rst
+grt-10,cmc_bank,28972,580,grt (clean make signoff of c8d254f; after repair; same figures as grt-9),-65.2,,-55.9,0,,,51.0,0.9,31873,clean_run.rst
+route-7,cmc_bank,28972,580,route (clean make signoff of c8d254f),,,,,0,,,,,clean_run.rst
+repair-7,cmc_bank,28972,580,repair (clean make signoff of c8d254f; same figures as repair-6; 214 swaps after routing),38.1,,-0.4,,0,,,1.5,35436,clean_run.rst
+finish-7,cmc_bank,28972,580,finish (clean make signoff of c8d254f),,,,,,4671,52.3,,32921,clean_run.rst
+signoff-8,cmc_bank,28972,580,signoff (full; clean make signoff of c8d254f; SIGNOFF OPEN: port skew 67.3 ps on the pending list),22.8,,7.2,,,4598,52.3,1.5,32921,clean_run.rst
+experiment-2,cmc_bank,28972,580,repair (attempt 4: port registers' clock pins moved before the repair; second session on the clean run's first-session database; build folder of its own; 19 pins moved; 195 swaps after routing),38.1,,1.9,,0,,,1.4,35426,clean_run.rst
+signoff-9,cmc_bank,28972,580,signoff (timing group on experiment-2 after its finish; port skew 42.8 ps SS),21.5,,4.6,,,,,,,clean_run.rst
+place-9,cmc_tracker,35829,580,place (clean make signoff of c8d254f; same figures as place-8),-18.9,-2118.1,,32,,5919,49.5,8.9,41008,clean_run.rst
+cts-5,cmc_tracker,35829,580,cts (clean make signoff of c8d254f; same figures as cts-4),7.7,0.0,-1.0,,,6335,53.0,17.0,43748,clean_run.rst
+grt-5,cmc_tracker,35829,580,grt (clean make signoff of c8d254f; after repair),-21.8,,-11.9,69,,,53.1,19.3,43840,clean_run.rst
+route-5,cmc_tracker,35829,580,route (clean make signoff of c8d254f),,,,,0,,,,,clean_run.rst
+repair-5,cmc_tracker,35829,580,repair (clean make signoff of c8d254f; same figures as repair-3; 857 swaps after routing),9.3,,-2.2,,0,,,22.2,47145,clean_run.rst
+finish-5,cmc_tracker,35829,580,finish (clean make signoff of c8d254f),,,,,,6459,54.0,,44947,clean_run.rst
+place-13,cmc_top,13185,580,place (clean make signoff of c8d254f; same figures as place-12),48.5,0.0,,0,,3264,8.6,0.0,16942,clean_run.rst
+cts-8,cmc_top,13185,580,cts (clean make signoff of c8d254f; same figures as cts-7),10.2,0.0,0.6,,,3780,10.0,1.4,21230,clean_run.rst
+grt-8,cmc_top,13185,580,grt (clean make signoff of c8d254f; after repair),-44.6,,-52.7,0,,,10.9,2.4,22276,clean_run.rst
+route-8,cmc_top,13185,580,route (clean make signoff of c8d254f),,,,,0,,,,,clean_run.rst
+signoff-6,cmc_tracker,35829,580,signoff (full; clean make signoff of c8d254f; SIGNOFF PASS),9.0,,4.7,,,6395,,22.2,,clean_run.rst
+signoff-10,cmc_bank,28972,580,signoff (full; experiment-2 after its finish; build folder of its own; SIGNOFF PASS; port skew 42.8 ps SS),21.5,,4.6,,,4597,52.3,1.4,32911,clean_run.rst

@@ -8,18 +8,18 @@ cmc_bank,bench_mixed_end_ns,13422.2
 cmc_bank,bench_mixed_start_ns,9262.6
 cmc_bank,bench_single_bank_rate,1
 cmc_bank,bench_trigger_latency_cycles,8
-cmc_bank,cell_area_um2,4597.93
+cmc_bank,cell_area_um2,4597.03
 cmc_bank,core_area_um2,17733.1
 cmc_bank,die_area_um2,18320.6
 cmc_bank,excepted_endpoints,0
 cmc_bank,exceptions,1
-cmc_bank,hold_slack_ns,0.007155
+cmc_bank,hold_slack_ns,0.004627
 cmc_bank,period_ns,1.149
-cmc_bank,power_mw,36.4494
-cmc_bank,setup_slack_ns,0.022765
+cmc_bank,power_mw,36.4607
+cmc_bank,setup_slack_ns,0.021486
 cmc_bank,synth_cells,28972
 cmc_bank,timed_endpoints,21950
-cmc_bank,wire_length_um,335086
+cmc_bank,wire_length_um,334990
 cmc_bank_900,cell_area_um2,4628.89
 cmc_bank_900,core_area_um2,17783.8
 cmc_bank_900,die_area_um2,18372

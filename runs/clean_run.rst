@@ -1,0 +1,245 @@
+==================================================================
+A clean ``make signoff``, and port registers' clocks after routing
+==================================================================
+
+This record follows runs/clock_tree_repair.rst. The build folder of this
+machine was empty at the start of the session, so every stage ran again
+from committed files. Every run here is at four threads.
+
+The clean run of commit c8d254f
+===============================
+
+``make -j3 THREADS=4 signoff`` started at 23:10 UTC on an empty build
+folder, with the checkout at commit c8d254f unchanged while it ran. Make
+ran the bank's, the tracker's and the top's stages side by side, the top's
+layout on the partitions' clock-tree views as soon as they were written, and
+each partition's sign-off as soon as its final views were written.
+
+Every figure that an earlier record gives for these stages came out the
+same, so the stages repeat exactly at four threads from the committed files:
+
+===========  ==========  ==============================  ===========  ======================
+level        stage       result                          run time     earlier run, same
+===========  ==========  ==============================  ===========  ======================
+cmc_bank     synthesis   28,972 cells                    29 s         fifth pass
+cmc_bank     place       +43.6 ps, no overflow           172 s        place-11
+cmc_bank     cts         +36.3 / +2.2 ps                 1,761 s      cts-12
+cmc_bank     grt         -65.2 / -55.9 ps after repair   335 s        grt-9
+cmc_bank     route       0 violations                    3,032 s      route-6
+cmc_bank     repair      +38.1 / -0.4 ps (extracted),    3,430 s and  repair-6
+                         2 clock nets mended, 214 swaps  3,090 s
+                         after routing, 0 violations
+cmc_bank     finish      52.3%, 32,921 cells, 335,086    39 s         finish-6
+                         um of signal wire
+cmc_tracker  place       -18.9 ps, overflow 32           554 s        place-8
+cmc_tracker  cts         +7.7 / -1.0 ps                  2,611 s      cts-4
+cmc_tracker  grt         -21.8 / -11.9 ps, overflow 69   2,783 s      grt-4
+cmc_tracker  route       0 violations                    4,620 s      route-4
+cmc_tracker  repair      +9.3 / -2.2 ps (extracted),     4,844 s      repair-3 and repair-4
+                         857 swaps after routing, 305
+                         endpoints under 38 ps
+cmc_tracker  finish      54.0%, 44,947 cells             50 s         finish-4
+cmc_top      place       +48.5 ps, no overflow           121 s        place-12
+cmc_top      cts         +10.2 / +0.6 ps                 138 s        cts-7
+cmc_top      grt         -44.6 / -52.7 ps after repair   738 s        grt-7
+cmc_top      route       0 violations                    3,873 s      route-7
+===========  ==========  ==============================  ===========  ======================
+
+The bank's sign-off in this run (signoff-8 of the bank, make's ``signoff
+run signoff/cmc_bank.toml -j 4``) gives SIGNOFF OPEN: 28 checks pass and
+clocks stays open on its pending port-skew row alone (u_data.macros[2].valid
+67.3 ps from the mean at SS and 59.5 ps at TT, 57.45 ps allowed; 55.7 ps at
+FF passes), setup +22.8 ps and hold +7.2 ps, static drop 0.51%, 36.4 mW,
+mutants 93.3% (95.0% in control), as signoff-7.
+
+The tracker's sign-off in this run (signoff-6 of the tracker) gives
+SIGNOFF PASS: 29 checks pass, setup +9.0 ps and hold +4.7 ps, port skew
+18.6 ps at SS, clock slew 27.5 ps at TT, static drop 0.38%, 14.9 mW,
+mutants 90.0% (90.0% in control), lines 99.7% and branches 99.2%, as
+signoff-5.
+
+The top's repair on the partitions' final models (repair-5 of the top)
+was routing every net again at landing (971 violations after its second
+iteration), and its finish and sign-off had not run.
+
+Memory
+------
+
+The partitions' and the top's detailed routes overlapped: at 01:05 the top's
+route (13.5 GB), the bank's repair (12.5 GB, first session) and the
+tracker's route (11.0 GB) ran at once, and the bank's first session then held
+14.9 GB while its second session ran beside the tracker's route (14.9 GB).
+The least memory available was 4.5 GB of 47 GB (01:36). The top's route was
+given an OOM score of 1000 as the one stage off the critical path, so that
+the kernel would have stopped it first; nothing was stopped.
+
+Bank port skew, attempt 4
+=========================
+
+Attempt 3 (runs/clock_tree_repair.rst) moved port registers' clock pins
+onto nearer leaves with no repair after it, and hold then missed by 38.6 ps
+at FF into a moved register's scan neighbour. Attempt 4 moves them in the
+repair stage itself, before its repair of setup and hold
+(flow/clock_nets.tcl, mend_port_register_clocks, called from
+flow/repair.tcl):
+
+* port registers are found as checks/figures.tcl finds them (flops on paths
+  from the inputs and to the outputs), each clock with its own mean and
+  window, 5% of its period;
+* a register whose latest clock arrival at the slow corner, on the extracted
+  parasitics of the routed clock nets, is more than 90% of the window from
+  its clock's mean has its clock pin moved onto the leaf net within 30 um
+  (Manhattan, from the leaf's driver) whose registers arrive nearest the
+  mean, among the leaves below the same clock gate or port with the same
+  count of inversions, so the register's function stays the same; a leaf
+  qualifies only if its registers arrive inside the window and at least
+  10 ps nearer the mean;
+* the repair of slew, setup and hold follows, and every net is routed again
+  (a moved clock pin now makes routed_edit_end route again even with no
+  cell moved).
+
+It ran as the repair's second session on the clean run's first-session
+database of the bank (the two clock nets mended and routed), in a build
+folder of its own (attempt-4 of the bank in runs/runs.csv):
+
+==========================================  ===============================
+figure                                      bank, attempt 4 (repair-6 / clean run)
+==========================================  ===============================
+port register clock pins moved              19 (0)
+estimated before routing again              +9.0 / +10.0 ps (+19.8 / +10.0)
+after routing (extracted)                   -84.9 / +4.6 ps (-64.9 / +7.2)
+after swaps (extracted)                     +38.1 / +1.9 ps, 195 swaps
+                                            (+38.1 / -0.4 ps, 214 swaps)
+cells added / resized or swapped            1,038 / 374 (1,048 / 374)
+detailed route violations                   0
+endpoints under 38 ps of setup slack        0
+run time of the second session              3,164 s (3,090 s)
+==========================================  ===============================
+
+The moved registers are u_data.macros[2].valid, from +75.3 ps (this
+session's measure; 67.3 ps at sign-off) onto clknet_leaf_151_clk_regs at
++6.8 ps, and 18 e2_data registers from +54.6 to +55.7 ps onto leaves at +7.2
+to +11.7 ps.
+
+Sign-off's timing group on its finished database (``signoff run
+signoff/cmc_bank.toml --only timing`` in that folder): port skew 42.8 ps
+at SS, 41.2 ps at TT and 40.9 ps at FF (57.45 ps allowed, 0 of 1,828 port
+registers over, worst e2_tag[7]), clock slew 32.9 ps at TT; slack passes
+at +21.5 ps setup and +4.6 ps hold (FF); electrical passes (0 pins over
+slew or capacitance). The clocks group reports FAIL there only on its
+pending row, which no longer fails, so this commit removes the row.
+
+The full sign-off on it (signoff-10 of the bank, ``signoff run
+signoff/cmc_bank.toml -j 4 --record`` in that folder, with the port-skew
+row taken out of signoff/pending) gives SIGNOFF PASS: 27 checks pass, among
+them equiv (5,091 of 5,091 registers' next states equal to the synthesized
+netlist, so the moved clock pins keep the function), LVS, DRC, ir (0.52% /
+0.48%), gatesim, mutants (93.3%, 95.0% in control), bench, coverage and
+power (36.5 mW); lock and record were not applicable there, since that
+checkout lies outside the project's folder, and levels and faults are not
+applicable to a partition. runs/signoff.csv holds its figures. This is a
+run of the committed flow's repair stage on the clean run's first-session
+database, not a run of ``make signoff``: the stage's own driver session
+(below) did not start it.
+
+.. image:: cmc_bank_attempt4.png
+
+After these runs the scan over a clock net's pins became one procedure
+shared with the earlier mend (clock_net_pins); a session of the committed
+code on the bank's clock-tree database finds the same 25 registers to move
+as the code that ran attempt 4 did on that database.
+
+On the tracker's routed database of the clean run, the same mend (a
+session of its own on the extraction) finds 3,118 port registers and
+moves none, so the tracker's repair does the same work as before with this
+change.
+
+The repair's sessions
+=====================
+
+The repair stage's first session used to start the second session itself
+and hold its design meanwhile (14.9 GB on the bank, above). The stage's
+own session now loads no design: it starts the first session, and then the
+second one if the first wrote the database with mended clock nets
+(flow/repair.tcl). A level with no clock net mended (the tracker, and the
+top so far) is repaired by the first session alone, as before.
+The trial above ran through the new driver until the OOM
+killer stopped its first session; the stage's own session then failed on
+the child's signal, as it should.
+
+Top trial
+=========
+
+The top's sign-off of the fifth pass (signoff-5 of the top) missed clock
+slew at TT on 11 clock pins below the line buffer's clock gates (107.9 ps,
+60 ps allowed), hold at FF by 1.7 ps on three scan hops in the line buffer,
+and slew on one repeater input (wire14406/A, 0.355 ns at SS, 0.32 ns
+allowed).
+
+Clock slew. A session on the clean run's routed top (6_route.odb, the same
+as route-7; its own extraction; standard cells at TT and the partitions'
+clock-tree WC models in place of TT ones; runs/scripts/clock_slew_tt.tcl)
+lists 91 sinks of clock nets over 55 ps at TT, 12 of them register clock
+pins over 60 ps, all on three leaf nets of the line buffer's gated entry
+clocks:
+
+=========================================================  ==========  ==============
+leaf net (driver BUFx12 at)                                registers   worst at TT
+=========================================================  ==========  ==============
+clknet_leaf_56 of g_entry[0].entry_clk (184.6, 211.8) um   10 over     96.5 ps at
+                                                           148 um      entry_data[1670]
+clknet_leaf_55 of g_entry[2].entry_clk (239.8, 210.7) um   10 over     68.5 ps
+                                                           139 um
+clknet_leaf_48 of g_entry[1].entry_clk (354.9, 212.6) um   10 over     63.9 ps
+                                                           87 um
+=========================================================  ==========  ==============
+
+The tree stage asks the builder for leaf clusters at most 25 um across and
+10 sinks (flow/cts_trunk.tcl), yet these leaves reach registers spread 87 to
+148 um along the north strip: each entry's gate clocks registers spread over
+the whole line buffer, and the builder's leaves below such a gate do not
+keep the diameter. The other 79 sinks listed are leaf buffers' inputs
+(up to 131.5 ps, below the gated bus_high_clk and bus_low_clk branches)
+and trunk taps, which the clock-pin check of the sign-off does not count
+(its 4,205 pins are the registers'; the fifth pass's top sign-off listed
+none of them).
+
+The trial (runs/scripts/repair_top_trial.patch, not in the flow) changes the
+repair stage at the top only:
+
+* a clock net driven by a buffer or inverter whose register clock pins are
+  over 60 ps at SS (the slow corner bounds TT from above) is mended like
+  the nets over 240 ps; when its registers spread more than 60 um along the
+  longer axis, they are cut at their widest gaps into runs of at most 60 um,
+  each behind a new BUFx12 at its centre fed from the net (on the clean
+  run's routed top: 8 buffers on the three leaf nets above, runs of 1 to 7
+  registers);
+* 20 ps of hold margin instead of 10 (the top's own area is 11.7% used, so
+  the added cells do not crowd as the bank's did at 20 ps);
+* repeaters at most 100 um apart instead of 120 on the top's long nets.
+
+Its first session mended the three nets and was routing every net again
+(2,158 violations at 90% of the first iteration, 23 minutes in) when the
+kernel's OOM killer stopped it at 04:13: two top repairs (the trial's and
+the clean run's, 15.0 and 15.4 GB), a gate-level simulation build of the
+bank's sign-off (6.7 GB) and two sign-off sessions had left 3 GB free. The
+trial ran with an OOM score of 1000 so that it, and no stage of the clean
+run, would be stopped. It has no result, and the top's repair in the flow
+is unchanged. A next run needs about two hours alone (both sessions route
+every net of the top again, about 50 minutes each).
+
+Not run
+=======
+
+* The top's repair, finish and sign-off in the clean run had not ended at
+  landing; the 900 MHz part of ``make signoff`` (ECO rounds of all levels,
+  their sign-off and their own checks) and check-own had not started. The
+  bank's 900 MHz rounds were started by hand beside the run, on the clean
+  run's base, and had not ended.
+* The bank under this commit's flow was signed off in a folder of its own
+  (above), not by a clean ``make signoff`` of this commit; the top has not
+  been laid out on that bank's views, and checks/figures.tcl (the plan
+  figures) was not run on it.
+* Flat timing and the project's own checks were not run on the clean
+  run's databases.
+* The top trial has no result (above).

@@ -12,42 +12,50 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: not signed off.** The fifth routed pass (runs/fifth_routed_pass.rst)
-laid every level out from committed files; runs/clock_tree_repair.rst
-continues it. The repair stage after routing now also mends clock nets whose
-sinks lie far from their driver (flow/clock_nets.tcl): the bank's tree had a
-level-5 buffer parked at a beat macro's corner 60 to 85 um from its leaves.
+**Status: not signed off.** `make signoff` ran from an empty build folder
+on commit c8d254f (runs/clean_run.rst): every stage it reached gave the same
+figures as the earlier records, so the flow repeats exactly at four
+threads from committed files. This commit adds to the repair stage after
+routing a mend of port registers' clocks (flow/clock_nets.tcl), which closes
+the bank's last open item in a run of its own.
 
-- **Tracker: SIGNOFF PASS** (signoff-5 of the tracker, full run, setup
-  +9.0 ps, hold +4.7 ps over SS, TT and FF).
-- **Bank:** sign-off's timing group (signoff-6) passes slack (+22.8 /
-  +7.2 ps), electrical and every other timing check except port skew: one
-  register of 1,828 (u_data.macros[2].valid) at 67.3 ps from the mean at SS
-  and 59.5 ps at TT, 57.45 ps allowed. Its full sign-off (signoff-7) gives SIGNOFF OPEN: 27 checks pass and clocks stays open on that row alone. A third attempt, moving such port registers' clock pins onto a nearer leaf, ran as an experiment outside the flow: port skew then passes, but hold misses by 38.6 ps at FF into the moved register's scan neighbour, with no repair after it (runs/clock_tree_repair.rst).
-- **Top:** repaired on the partitions' final models to +17.8 / -1.7 ps
-  (extracted, in the flow) with 0 routing violations (repair-4); its
-  sign-off (signoff-5) passes setup, LVS (the fourth pass's 7 shorts are
-  gone with one LEF from every stage) and the macro views, and misses hold
-  by 1.7 ps at FF on 3 scan hops in the line buffer, slew on one repeater
+- **Tracker: SIGNOFF PASS** in the clean run (signoff-6 of the tracker,
+  setup +9.0 ps, hold +4.7 ps over SS, TT and FF), as in signoff-5.
+- **Bank:** the clean run's sign-off (signoff-8) gives SIGNOFF OPEN on port
+  skew alone (u_data.macros[2].valid at 67.3 ps from the mean at SS, 57.45
+  allowed), as signoff-7. With this commit's repair stage (attempt 4, run
+  in a build folder of its own on the clean run's first-session database),
+  19 port registers' clock pins move onto nearer leaves before the repair
+  of hold: port skew 42.8 ps at SS, slack +21.5 / +4.6 ps, electrical
+  passes (signoff-9, timing group). Its full sign-off there
+  (signoff-10) gives **SIGNOFF PASS** (27 checks; lock and record not
+  applicable outside the project's folder); a clean `make signoff` of this
+  commit has not run.
+- **Top:** the fifth pass's sign-off (signoff-5 of the top) misses hold by
+  1.7 ps at FF on 3 scan hops in the line buffer, slew on one repeater
   input (0.355 ns at SS) and clock slew at TT on 11 line-buffer clock pins
-  (107.9 ps, 60 allowed). Static drop passes at 1.16% / 1.17%; power,
-  bench, coverage, gatesim and routing pass; its DRC, mutants, levels and
-  goals had not ended at landing.
-- **Flat timing** (checks/flat.tcl, final netlists): -235.3 ps setup at WC,
-  the worst path into each partition ending at a scan flop's SI pin in
-  functional mode (the paths the top's SDC declares false with its proof),
-  and -16.6 ps hold at BC from the top's trace_record inputs into the
-  tracker's trace queue.
+  (107.9 ps, 60 allowed); setup, LVS, macros, static drop (1.16% / 1.17%),
+  power, bench, coverage, gatesim and routing pass. The clock pins hang on
+  three leaves of the line buffer's gated entry clocks whose registers
+  spread 87 to 148 um along the north strip; a trial of the repair that
+  splits such leaves was stopped by the OOM killer and has no result
+  (runs/clean_run.rst). The clean run's top repair was still routing at
+  landing.
+- **Flat timing** (checks/flat.tcl, fifth pass's final netlists): -235.3 ps
+  setup at WC, the worst path into each partition ending at a scan flop's
+  SI pin in functional mode (the paths the top's SDC declares false with
+  its proof), and -16.6 ps hold at BC from the top's trace_record inputs
+  into the tracker's trace queue. Not run on the clean run's netlists.
 - **900 MHz:** the tracker's two rounds leave -22.7 ps setup at 1.111 ns
-  with 276 cells touched (0.61%); the bank's two rounds give +1.7 ps
-  setup and +7.3 ps hold in the flow with 75 cells touched (0.23%), its
-  900 MHz sign-off not run; the top's rounds did not run.
-  The tracker's 900 MHz sign-off (signoff-1 of cmc_tracker_900) misses
-  setup by 22.7 ps at SS on 101 endpoints.
-- `make signoff` from a clean checkout has not run to its end: its
-  critical path (tracker synthesis to repair, then the top's repair and
-  finish, then sign-off and the ECO rounds) is about seven hours at four
-  threads, more than a session leaves after the day's runs.
+  with 276 cells touched (0.61%), and its 900 MHz sign-off (signoff-1 of
+  cmc_tracker_900) misses setup by 22.7 ps at SS on 101 endpoints; the
+  bank's two rounds give +1.7 ps setup and +7.3 ps hold in the flow with 75
+  cells touched (0.23%); they ran again by hand beside the clean run and had not ended at
+  landing, so the bank's 900 MHz sign-off has not run;the top's rounds did not run.
+- `make signoff` of c8d254f reached the top's repair, finish and sign-off
+  (the top's repair was routing every net again at landing); its 900 MHz part, which starts after the top's
+  sign-off, did not fit in the session. The critical path is the tracker
+  (its route and repair alone take 2.6 hours at four threads).
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
 figure and cause.
@@ -68,7 +76,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / -0.4 ps, tracker +9.3 / -2.2 ps, top +17.8 / -1.7 ps | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.8 / +7.2 ps, tracker +9.0 / +4.7 ps; top: setup passes, hold -1.7 ps at FF (3 endpoints) | signoff-7 of the bank, signoff-5 of the tracker (full runs), signoff-5 of the top |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.8 / +7.2 ps (clean run of c8d254f), +21.5 / +4.6 ps with this commit's repair stage; tracker +9.0 / +4.7 ps; top: setup passes, hold -1.7 ps at FF (3 endpoints) | signoff-8 and signoff-10 of the bank, signoff-6 of the tracker (full runs), signoff-5 of the top |
 | 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank: +1.7 ps setup and +7.3 ps hold in the flow after two rounds, 75 cells touched (0.23%), not signed off; top: rounds not run | signoff-1 of cmc_tracker_900 (all groups but slack that had ended at landing pass, DRC, gatesim, bench and clocks among them; rtl, mutants and goals had not ended), eco-1 and eco-2 of the tracker and of the bank |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at the bank and the tracker | repair-6 (bank), repair-4 (tracker), repair-4 (top), signoff-7 (bank), signoff-5 (tracker) |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
