@@ -790,4 +790,7 @@ These were not run or rest on limited checks:
 
 The tracker signs off (SIGNOFF PASS, signoff-5 and, in the clean run of
 commit c8d254f, signoff-6 of the tracker). The top's sign-off of the clean
-run had not ended when this was written.
+run (signoff-6 of the top) repeats the top's rows above and fails its
+record check on the stale figures of runs/signoff.csv; the bank's 900 MHz
+sign-off on the clean run's base misses port skew at 70.8 ps against
+55.55 ps on the register that the repair stage now moves.

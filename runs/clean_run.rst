@@ -58,9 +58,76 @@ SIGNOFF PASS: 29 checks pass, setup +9.0 ps and hold +4.7 ps, port skew
 mutants 90.0% (90.0% in control), lines 99.7% and branches 99.2%, as
 signoff-5.
 
-The top's repair on the partitions' final models (repair-5 of the top)
-was routing every net again at landing (971 violations after its second
-iteration), and its finish and sign-off had not run.
+The top's repair on the partitions' final models (repair-5 of the top,
+3,837 s) gave the figures of repair-4: -7.1 / -39.1 ps before, every net
+routed again to 0 violations, 83 swaps after routing, +17.8 / -1.7 ps
+(extracted), 15 endpoints under 38 ps. Its finish (finish-7) and the first
+part of its sign-off (signoff-6 of the top) repeat signoff-5 of the top:
+hold -1.7 ps at FF on 3 of 11,712 endpoints (u_line_buffer.entry_addr[48]
+into the SI pin of entry_data[1041]), slew 0.3552 ns at SS on wire14406/A,
+clock slew 107.94 ps at TT on 11 of 4,205 clock pins
+(u_line_buffer.entry_data[1670]), each on its pending row; lock,
+placement, size, structure, design, grid, equiv, LVS, crossings,
+parasitics, corners, macros, power, rtl, constrained, exceptions, sdc,
+coverage, routing, ir, bench and gatesim pass. DRC
+(0 violations), mutants (86.7%, 85.0% in control) and goals pass too. Levels
+stays open on its row (the bank's report of this run says OPEN), and record
+fails: runs/signoff.csv holds the top's figures of an earlier run, whose
+bench figures differ from this run's (bench_cycles 12,389 against 11,494
+recorded) and which lacks bench_dual_bank_rate_table_full; ``make signoff``
+runs the command without ``--record``, and no run of the top with it was
+made this session. Verdict: SIGNOFF FAIL, on record alone, with slack,
+clocks, electrical and levels open on their pending rows; setup +14.2 ps,
+static drop 1.17%, 167 mW.
+
+The bank's 900 MHz rounds
+-------------------------
+
+Beside the run, ``make THREADS=4 abstract-900-cmc_bank`` took the clean
+run's bank base through the two ECO rounds, the 900 MHz finish and views:
+round 1 (eco-3 of the bank) gives the 66 swaps and +9.2 / -2.7 ps of eco-1,
+round 2 (eco-4) the 9 hold cells, 0 routing violations and +1.7 / +7.3 ps
+of eco-2, 75 cells touched of 32,926 (0.23%, 3% allowed), 3,081 s. The
+bank's 900 MHz sign-off on it (signoff-2 of cmc_bank_900, ``signoff run
+signoff/cmc_bank_900.toml -j 4`` with an output folder of its own) passes
+slack and electrical at 1.111 ns, so the fourth pass's pending rows for
+them (hold -4.5 ps, 56 slew pins) failed as rows that no longer fail and
+are removed; it misses port skew on the base's register, 70.8 ps at SS,
+62.8 ps at TT and 59.3 ps at FF (u_data.macros[2].valid, 55.55 ps allowed
+at this period), now a pending row. Its verdict is SIGNOFF FAIL: besides
+those rows, record fails, since runs/signoff.csv has no 900 MHz bank figures
+of a run with ``--record`` for most of them and a wire length of an earlier
+base (345,640 against 335,110 um). Setup +1.7 ps and hold +7.8 ps, DRC 0,
+mutants 93.3%, 37.2 mW.
+
+The project's own checks
+------------------------
+
+``make check-own`` ran by hand beside the run, on its final databases and
+netlists (with a checks folder of its own, build/checks_hand), from 04:44:
+
+* flat timing (checks/flat.tcl) fails as in the fifth pass: -235.26 ps setup
+  at WC on 30 endpoints, each partition's worst path ending at a scan
+  flop's SI pin in functional mode, and -16.61 ps hold at BC on 428
+  endpoints, worst from the top's input trace_record[352] into the
+  tracker's u_queue.g_slot[0].record_lane1[160]. The flat session's log
+  now shows why the SI paths are timed: the top's SDC makes the 20
+  partition scan_in pins false path ends in functional mode with
+  ``set_false_path -to``, and in the flat netlist those pins are
+  hierarchical, so the timer drops the exception (STA-1551, "is not a
+  valid endpoint", once for each of the 20 pins). The exception and its
+  proof stand for the top's own sign-off, which times the partitions
+  through their Liberty views; checks/flat.tcl does not carry it over.
+* plan figures (checks/figures.tcl): the bank fails on its SRAM clocks
+  (beat macro 2 at +66.0 ps, macro 3 at -95.3 ps at WC and -61.0 ps at BC,
+  57.5 ps allowed), as after repair-6; the tracker fails on utilization,
+  54.0% (6,459 um2 of cells over 11,958 um2) against 52% within 2 points,
+  not checked on its final database before; the top passes (partition
+  port registers within 45.7 ps of the top's, channels 5.3 to 5.5 um,
+  static drop of top and partition together 15.95 mV against 18.90 mV).
+* four-state reset (all three levels), scan shift (all three) and the
+  scan_in proof (bank and tracker, 4 of 4 ports each) pass; the pin
+  congestion report of the bank was written.
 
 Memory
 ------
@@ -231,15 +298,19 @@ every net of the top again, about 50 minutes each).
 Not run
 =======
 
-* The top's repair, finish and sign-off in the clean run had not ended at
-  landing; the 900 MHz part of ``make signoff`` (ECO rounds of all levels,
-  their sign-off and their own checks) and check-own had not started. The
-  bank's 900 MHz rounds were started by hand beside the run, on the clean
-  run's base, and had not ended.
+* The 900 MHz part of ``make signoff`` (ECO rounds of all
+  levels, their sign-off, the cell-touch count and their own checks) did
+  not run: the run was stopped at 06:14, in its check-own step after the
+  top's sign-off (those checks had run by hand, above), as the session's
+  end was near. The exit status of the three sign-offs was 0 (bank, OPEN),
+  0 (tracker) and 1 (top, FAIL). The bank's 900 MHz rounds, finish, views and sign-off ran
+  by hand beside it (above); the tracker's and the top's did not.
+* ``make handoff`` did not run.
 * The bank under this commit's flow was signed off in a folder of its own
   (above), not by a clean ``make signoff`` of this commit; the top has not
   been laid out on that bank's views, and checks/figures.tcl (the plan
   figures) was not run on it.
-* Flat timing and the project's own checks were not run on the clean
-  run's databases.
+* The project's own checks ran by hand beside the clean run, not as the
+  step of ``make signoff`` after the top's sign-off; the fault cases
+  (check-fault-own) were not run.
 * The top trial has no result (above).

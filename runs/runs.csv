@@ -166,3 +166,9 @@ grt-8,cmc_top,13185,580,grt (clean make signoff of c8d254f; after repair),-44.6,
 route-8,cmc_top,13185,580,route (clean make signoff of c8d254f),,,,,0,,,,,clean_run.rst
 signoff-6,cmc_tracker,35829,580,signoff (full; clean make signoff of c8d254f; SIGNOFF PASS),9.0,,4.7,,,6395,,22.2,,clean_run.rst
 signoff-10,cmc_bank,28972,580,signoff (full; experiment-2 after its finish; build folder of its own; SIGNOFF PASS; port skew 42.8 ps SS),21.5,,4.6,,,4597,52.3,1.4,32911,clean_run.rst
+repair-5,cmc_top,13185,580,repair (clean make signoff of c8d254f; same figures as repair-4; 83 swaps after routing),17.8,,-1.7,,0,,,2.5,29948,clean_run.rst
+finish-7,cmc_top,13185,580,finish (clean make signoff of c8d254f),,,,,,4407,11.7,,25478,clean_run.rst
+signoff-6,cmc_top,13185,580,signoff (full; clean make signoff of c8d254f; SIGNOFF FAIL on record (stale runs/signoff.csv figures); open slack clocks electrical levels; hold 3 endpoints; slew 1 pin; clock slew 11 pins as signoff-5),pass,,-1.7,,,4407,11.7,2.5,25478,clean_run.rst
+eco-3,cmc_bank,28972,580,900 MHz ECO round 1 on repair-7 (66 swaps; the same as eco-1 on repair-6),9.2,0.0,-2.7,,0,,,,66,clean_run.rst
+eco-4,cmc_bank,28972,580,900 MHz ECO round 2 on round 1 (9 cells added; every net routed again; 75 touched in all rounds; 0.23%),1.7,0.0,7.3,,0,,,,75,clean_run.rst
+signoff-2,cmc_bank_900,28972,580,signoff (full; on eco-4 after its finish; SIGNOFF FAIL; slack and electrical pass; stale pending rows and record fail; port skew 70.8 ps SS against 55.55),,,,,,,,,,clean_run.rst

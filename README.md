@@ -31,7 +31,8 @@ the bank's last open item in a run of its own.
   (signoff-10) gives **SIGNOFF PASS** (27 checks; lock and record not
   applicable outside the project's folder); a clean `make signoff` of this
   commit has not run.
-- **Top:** the fifth pass's sign-off (signoff-5 of the top) misses hold by
+- **Top:** the fifth pass's sign-off (signoff-5 of the top) and the clean
+  run's (signoff-6) miss hold by
   1.7 ps at FF on 3 scan hops in the line buffer, slew on one repeater
   input (0.355 ns at SS) and clock slew at TT on 11 line-buffer clock pins
   (107.9 ps, 60 allowed); setup, LVS, macros, static drop (1.16% / 1.17%),
@@ -39,23 +40,31 @@ the bank's last open item in a run of its own.
   three leaves of the line buffer's gated entry clocks whose registers
   spread 87 to 148 um along the north strip; a trial of the repair that
   splits such leaves was stopped by the OOM killer and has no result
-  (runs/clean_run.rst). The clean run's top repair was still routing at
-  landing.
-- **Flat timing** (checks/flat.tcl, fifth pass's final netlists): -235.3 ps
-  setup at WC, the worst path into each partition ending at a scan flop's
-  SI pin in functional mode (the paths the top's SDC declares false with
-  its proof), and -16.6 ps hold at BC from the top's trace_record inputs
-  into the tracker's trace queue. Not run on the clean run's netlists.
+  (runs/clean_run.rst). The clean run's repair and sign-off of the top
+  (repair-5, signoff-6) repeat these figures.
+- **Flat timing** (checks/flat.tcl, the clean run's final netlists, the
+  same as the fifth pass's): -235.3 ps setup at WC, the worst path into
+  each partition ending at a scan flop's SI pin in functional mode: the
+  top's SDC declares these false (with its proof) by `-to` the partitions'
+  scan_in pins, which are hierarchical in the flat netlist, so the flat
+  session drops the exception (STA-1551). Hold misses by 16.6 ps at BC
+  from the top's trace_record inputs into the tracker's trace queue.
 - **900 MHz:** the tracker's two rounds leave -22.7 ps setup at 1.111 ns
   with 276 cells touched (0.61%), and its 900 MHz sign-off (signoff-1 of
-  cmc_tracker_900) misses setup by 22.7 ps at SS on 101 endpoints; the
+  cmc_tracker_900) misses setup by 22.7 ps at SS on 101 endpoints. The
   bank's two rounds give +1.7 ps setup and +7.3 ps hold in the flow with 75
-  cells touched (0.23%); they ran again by hand beside the clean run and had not ended at
-  landing, so the bank's 900 MHz sign-off has not run;the top's rounds did not run.
-- `make signoff` of c8d254f reached the top's repair, finish and sign-off
-  (the top's repair was routing every net again at landing); its 900 MHz part, which starts after the top's
-  sign-off, did not fit in the session. The critical path is the tracker
-  (its route and repair alone take 2.6 hours at four threads).
+  cells touched (0.23%), the same when run again on the clean run's base;
+  its 900 MHz sign-off (signoff-2 of cmc_bank_900) passes slack and
+  electrical at 1.111 ns and misses port skew on the base's register
+  (70.8 ps at SS, 55.55 ps allowed), the register that this commit's
+  repair stage moves. The top's rounds did not run.
+- `make signoff` of c8d254f ran through every level's layout and the
+  three 870 MHz sign-offs (the top's says SIGNOFF FAIL on runs/signoff.csv holding an earlier run's figures, with its three rows above open); it was stopped before
+  its 900 MHz part, which would not have fitted in the session. The
+  project's own checks ran by hand on its databases: flat timing, the
+  bank's SRAM clocks and the tracker's utilization (54.0%, 52 +- 2) fail,
+  every other check passes. The critical path is the tracker (its route
+  and repair alone take 2.6 hours at four threads).
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
 figure and cause.
@@ -77,7 +86,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / -0.4 ps, tracker +9.3 / -2.2 ps, top +17.8 / -1.7 ps | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.8 / +7.2 ps (clean run of c8d254f), +21.5 / +4.6 ps with this commit's repair stage; tracker +9.0 / +4.7 ps; top: setup passes, hold -1.7 ps at FF (3 endpoints) | signoff-8 and signoff-10 of the bank, signoff-6 of the tracker (full runs), signoff-5 of the top |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank: +1.7 ps setup and +7.3 ps hold in the flow after two rounds, 75 cells touched (0.23%), not signed off; top: rounds not run | signoff-1 of cmc_tracker_900 (all groups but slack that had ended at landing pass, DRC, gatesim, bench and clocks among them; rtl, mutants and goals had not ended), eco-1 and eco-2 of the tracker and of the bank |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank (base of c8d254f): slack and electrical pass, port skew 70.8 ps at SS against 55.55 ps, 75 cells touched (0.23%); top: rounds not run | signoff-1 of cmc_tracker_900, signoff-2 of cmc_bank_900, eco-1 to eco-4 of the bank, eco-1 and eco-2 of the tracker |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at the bank and the tracker | repair-6 (bank), repair-4 (tracker), repair-4 (top), signoff-7 (bank), signoff-5 (tracker) |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
@@ -90,8 +99,8 @@ stage; they stand until the fifth pass's runs replace them.
 | SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.5% | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.16% (VDD) and 1.17% (VSS), passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-5 (top) |
 | power on the workload (TT) | none stated per level | bank 36.4 mW, tracker 14.9 mW, top 167 mW, each partition counted with its own run's power | signoff-7 (bank), signoff-5 (tracker), signoff-5 (top) |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.3%, tracker 54.0% | finish-6 (bank), finish-4 (tracker) |
-| flat timing across the levels | setup and hold met | -170.3 ps setup (WC), -7.2 ps hold (BC) | checks/flat.tcl on the fourth pass |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.3%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-7 (bank), finish-5 (tracker), check-own by hand on the clean run |
+| flat timing across the levels | setup and hold met | -235.3 ps setup (WC, scan SI paths whose exception the flat session drops), -16.6 ps hold (BC) | checks/flat.tcl on the clean run of c8d254f |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
