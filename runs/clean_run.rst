@@ -136,9 +136,11 @@ The partitions' and the top's detailed routes overlapped: at 01:05 the top's
 route (13.5 GB), the bank's repair (12.5 GB, first session) and the
 tracker's route (11.0 GB) ran at once, and the bank's first session then held
 14.9 GB while its second session ran beside the tracker's route (14.9 GB).
-The least memory available was 4.5 GB of 47 GB (01:36). The top's route was
+Memory available fell to 4.5 GB of 47 GB at 01:36. The top's route was
 given an OOM score of 1000 as the one stage off the critical path, so that
-the kernel would have stopped it first; nothing was stopped.
+the kernel would have stopped it first; no stage of the run was stopped.
+Later the runs beside it, which were given the same score, came to 3.0 GB
+free at 04:07, and the kernel stopped the top trial (below).
 
 Bank port skew, attempt 4
 =========================
