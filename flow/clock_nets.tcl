@@ -15,6 +15,11 @@
 # (below). The repair of setup and hold that follows sees the new arrivals.
 # Slews and the limit (the libraries' max_transition of 320 ps, as the
 # slew check reads it) are in the user's unit of time, ps.
+# With a clock-pin limit given, a net also qualifies when a sink's slew at
+# the slow corner is over it: the sign-off holds clock pins to 60 ps at the
+# typical corner, which the slow corner's slew bounds from above. The top's
+# fifth pass had 11 clock pins below the line buffer's gates at 107.9 ps
+# there after every net was routed again, far under the 240 ps above.
 # Returns the number of nets mended.
 
 # The instance that drives a net ("" for none) and the net's input pins,
@@ -62,7 +67,7 @@ proc clock_buffer_behind {net iterms buffer_master x y index} {
   return $name
 }
 
-proc mend_far_clock_sinks {buffer_master margin_pct} {
+proc mend_far_clock_sinks {buffer_master margin_pct {clock_pin_limit_ps 0} {split_um 60}} {
   set block [ord::get_db_block]
   if {[[ord::get_db] findMaster $buffer_master] eq "NULL"} { error "no master $buffer_master" }
   # Slews on the parasitics loaded
@@ -74,18 +79,30 @@ proc mend_far_clock_sinks {buffer_master margin_pct} {
     if {$driver eq "" || [llength $sinks] < 2} continue
     if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
     set worst 0.0
+    set worst_register 0.0
     foreach iterm $sinks {
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "NULL"} { error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {[get_property $pin is_register_clock]} { set worst_register [expr {max($worst_register, $slew)}] }
     }
-    lappend nets [list $net $driver $sinks $worst]
+    lappend nets [list $net $driver $sinks $worst $worst_register]
   }
   set limit_ps [expr {[sta::max_slew_check_limit] * (100.0 - $margin_pct) / 100.0}]
   set added 0
   foreach item $nets {
-    lassign $item net driver sinks worst
-    if {$worst <= $limit_ps} continue
+    lassign $item net driver sinks worst worst_register
+    set by_clock_pins 0
+    if {$worst > $limit_ps} {
+      set limit_ps_net $limit_ps
+    } elseif {$clock_pin_limit_ps > 0 && $worst_register > $clock_pin_limit_ps} {
+      set limit_ps_net $clock_pin_limit_ps
+      set worst $worst_register
+      set by_clock_pins 1
+    } else {
+      continue
+    }
     set moved {}
     set sum_x 0.0
     set sum_y 0.0
@@ -100,6 +117,73 @@ proc mend_far_clock_sinks {buffer_master margin_pct} {
     if {[llength $moved] < 2} continue
     set x [expr {round($sum_x / [llength $moved])}]
     set y [expr {round($sum_y / [llength $moved])}]
+    # Registers spread wider than the split length along a strip: a driver
+    # at their centre still reaches the far ones over half of it. Each run
+    # of them along the longer axis, at most that long, gets a buffer of its
+    # own at its centre, fed from the net; every register on the net then
+    # sees one stage more, and the repair that follows takes up the change.
+    if {$by_clock_pins} {
+      set xs {}
+      set ys {}
+      foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
+      }
+      set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set span [expr {max($span_x, $span_y)}]
+      set split [expr {round($split_um * 1000)}]
+      if {$span > $split} {
+        set axis [expr {$span_x >= $span_y ? 0 : 1}]
+        set keyed {}
+        foreach iterm $moved {
+          lappend keyed [list $iterm [lindex [[$iterm getInst] getLocation] $axis]]
+        }
+        # Runs are cut at their widest gap until none is longer than the
+        # split length
+        set runs [list [lsort -integer -index 1 $keyed]]
+        set done {}
+        while {[llength $runs] > 0} {
+          set run [lindex $runs 0]
+          set runs [lrange $runs 1 end]
+          if {[llength $run] < 2 || [lindex $run end 1] - [lindex $run 0 1] <= $split} {
+            lappend done $run
+            continue
+          }
+          set cut 1
+          set widest -1
+          for {set i 1} {$i < [llength $run]} {incr i} {
+            set gap [expr {[lindex $run $i 1] - [lindex $run [expr {$i - 1}] 1]}]
+            if {$gap > $widest} {
+              set widest $gap
+              set cut $i
+            }
+          }
+          lappend runs [lrange $run 0 [expr {$cut - 1}]] [lrange $run $cut end]
+        }
+        foreach run $done {
+          set part {}
+          set sum_x 0.0
+          set sum_y 0.0
+          foreach entry $run {
+            set iterm [lindex $entry 0]
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set sum_x [expr {$sum_x + $sink_x}]
+            set sum_y [expr {$sum_y + $sink_y}]
+            lappend part $iterm
+          }
+          set part_x [expr {round($sum_x / [llength $part])}]
+          set part_y [expr {round($sum_y / [llength $part])}]
+          set name [clock_buffer_behind $net $part $buffer_master $part_x $part_y $added]
+          puts [format "clock net %s from %s: registers over %.1f um at up to %.1f ps of slew (over %.1f); %d of them now behind %s at (%.2f, %.2f) um" \
+            [$net getName] [$driver getName] [expr {$span / 1000.0}] $worst $limit_ps_net [llength $part] $name \
+            [expr {$part_x / 1000.0}] [expr {$part_y / 1000.0}]]
+          incr added
+        }
+        continue
+      }
+    }
     # A buffer fed from the tree moves to the centre of its sinks, with the
     # dummy loads that balance it: the long wire then runs before it to one
     # input instead of after it to all of them, with no stage added. Any
@@ -118,14 +202,14 @@ proc mend_far_clock_sinks {buffer_master margin_pct} {
         $inst setPlacementStatus PLACED
       }
       puts [format "clock net %s: %d sinks at up to %.1f ps of slew (over %.1f); its driver %s moved from (%.2f, %.2f) to (%.2f, %.2f) um" \
-        [$net getName] [llength $moved] $worst $limit_ps [$driver getName] \
+        [$net getName] [llength $moved] $worst $limit_ps_net [$driver getName] \
         [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       incr added
       continue
     }
     set name [clock_buffer_behind $net $moved $buffer_master $x $y $added]
     puts [format "clock net %s from %s: %d sinks at up to %.1f ps of slew (over %.1f), now behind %s at (%.2f, %.2f) um" \
-      [$net getName] [$driver getName] [llength $moved] $worst $limit_ps $name \
+      [$net getName] [$driver getName] [llength $moved] $worst $limit_ps_net $name \
       [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr added
   }

@@ -196,6 +196,130 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 10 \
   -repair_clock_nets -clk_nets [join $tree_nets " "]
 
+# Wide leaves
+# The builder's clusters keep 10 sinks but not the 25 um: along the line
+# buffer, whose registers stand in a strip about 4 um tall, 84 of its 387
+# leaves reached over 40 um and three 87 to 148 um (the clean run's 5_cts of
+# the top), and behind those three the routed top had 11 clock pins at up
+# to 107.9 ps of slew at TT against the sign-off's 60 ps (signoff-6). Each
+# leaf wider than split_um is cut at its widest gaps into runs no wider
+# than that; the first run keeps the leaf's buffer, moved to its centre, and
+# each other run gets a copy of it at its own centre, fed from the same
+# net. Every register keeps its number of stages, and the balance below
+# sees the new wires.
+set split_um 50.0
+proc split_wide_leaves {split_um} {
+  set split [dbu $split_um]
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      # A buffer or gate that drives a net is the tree's; one that drives
+      # none is a dummy load and stays with the run nearest it
+      if {[regexp {^(BUF|INV|HB|CKINV|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set tree 1 }
+        }
+      }
+      lappend sinks $iterm
+    }
+    if {$tree || $driver eq "" || [llength $sinks] < 2} continue
+    if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves [list $net $driver $sinks]
+  }
+  set added 0
+  set split_nets 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($span_x, $span_y) <= $split} continue
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed {}
+    foreach iterm $sinks {
+      lappend keyed [list $iterm [lindex [[$iterm getInst] getLocation] $axis]]
+    }
+    # Runs are cut at their widest gap until none is wider than the split
+    set runs [list [lsort -integer -index 1 $keyed]]
+    set done {}
+    while {[llength $runs] > 0} {
+      set run [lindex $runs 0]
+      set runs [lrange $runs 1 end]
+      if {[llength $run] < 2 || [lindex $run end 1] - [lindex $run 0 1] <= $split} {
+        lappend done $run
+        continue
+      }
+      set cut 1
+      set widest -1
+      for {set i 1} {$i < [llength $run]} {incr i} {
+        set gap [expr {[lindex $run $i 1] - [lindex $run [expr {$i - 1}] 1]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set cut $i
+        }
+      }
+      lappend runs [lrange $run 0 [expr {$cut - 1}]] [lrange $run $cut end]
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [[$iterm getNet] getName] }
+    }
+    if {$input eq ""} { error "trunk: leaf buffer [$buffer getName] has no input net" }
+    set first 1
+    foreach run $done {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $run {
+        lassign [[[lindex $entry 0] getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {round($sum_x / [llength $run])}]
+      set y [expr {round($sum_y / [llength $run])}]
+      if {$first} {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set first 0
+        continue
+      }
+      set name clksplit_$::split_index
+      incr ::split_index
+      set out [trunk_stage $name $master $x $y $input]
+      foreach entry $run {
+        set iterm [lindex $entry 0]
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        disconnect_pin [$net getName] $pin
+        connect_pin $out $pin
+      }
+      incr added
+    }
+    incr split_nets
+    puts [format "trunk: leaf %s over %.1f um in %d runs" [$net getName] [expr {max($span_x, $span_y) / 1000.0}] [llength $done]]
+  }
+  puts "trunk: $split_nets leaves wider than $split_um um split, $added buffers added"
+}
+set ::split_index 0
+split_wide_leaves $split_um
+
 # Balance
 # Register taps count the mean rising arrival at the slow corner of the
 # register clock pins below them, through buffers and clock gates. A

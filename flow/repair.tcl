@@ -58,10 +58,14 @@ routed_edit_begin
 # when routed: on the fifth pass's bank, hold repaired to +10.0 ps on the
 # estimate stood at -13.1 ps at FF after routing (a beat macro's clock 50 ps
 # after the registers that drive it).
+# At the top the clock pins' own limit of 60 ps (at TT) counts too; the
+# partitions pass it at sign-off (bank signoff-7, tracker signoff-5) and
+# their trees stay as they are.
+set clock_pin_limit_ps [expr {$level eq "cmc_top" ? 60 : 0}]
 if {$clock_routed} {
   set clock_nets_mended $::env(REPAIR_CLOCK_NETS)
 } else {
-  set clock_nets_mended [mend_far_clock_sinks BUFx12_ASAP7_75t_L 25]
+  set clock_nets_mended [mend_far_clock_sinks BUFx12_ASAP7_75t_L 25 $clock_pin_limit_ps]
   if {$clock_nets_mended > 0} {
     lassign [routed_edit_end $build/6_repair_failed.odb $build/reports/repair_clock_drc.rpt $end_iteration] \
       added resized removed nets violations
@@ -95,10 +99,11 @@ puts "port register clock pins moved: $port_clocks_moved"
 # e5_line[296] and [304] QN pins came out at 48.1 and 47.6 fF against
 # 46.08, with 56 pins over 320 ps of slew behind them, and the top's new
 # repeaters at up to 626 ps at their inputs. The top's repeaters here are at
-# most 120 um apart, not 150.
+# most 100 um apart, not 150: at 120 um one repeater input (wire14406/A)
+# came out at 0.355 ns at SS after routing again (signoff-5 of the top).
 set routed_design_args {-slew_margin 25 -cap_margin 25}
 if {$level eq "cmc_top"} {
-  lappend routed_design_args -max_wire_length 120
+  lappend routed_design_args -max_wire_length 100
 }
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
@@ -129,7 +134,11 @@ set after_setup [worst_slack_ps max]
 # endpoints under 20 ps) added cells that legalization spread over 4,579
 # places (up to 39.3 um, HPWL +11%), and detailed routing then stood at
 # 10,691 violations after 7 iterations, where the route stage had reached 0.
-set hold_margin_ps 10
+# The top keeps 20 ps: its own area is 11.7% used (finish-6), so the
+# added cells do not crowd as the bank's did, and 10 ps kept there left
+# -1.7 ps at FF on three scan hops in the line buffer after routing again
+# (signoff-5 of the top).
+set hold_margin_ps [expr {$level eq "cmc_top" ? 20 : 10}]
 repair_hold $hold_margin_ps
 mend_hold repair_hold $hold_margin_ps 50 3
 set after_hold [list [worst_slack_ps max] [worst_slack_ps min]]
