@@ -245,13 +245,16 @@ check-outline: floorplan-cmc_top
 # last line of each run is the verdict to read; its exit status is kept in
 # build/signoff/NAME.status and read at the end.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff
+# RECORD=1 renews runs/signoff.csv with the figures of these runs, after a
+# change that moves them; the release run compares against the file.
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
 define signoff_run_rule
 signoff-run-$(1): $(2) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(PARTITIONS)))
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; signoff run signoff/$(1).toml -j $(THREADS) || status=$$$$?; echo $$$$status > $(SIGNOFF_STATUS)/$(1).status
+	@status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD) || status=$$$$?; echo $$$$status > $(SIGNOFF_STATUS)/$(1).status
 signoff-run-$(1)_900: $(3) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(addsuffix _900,$(PARTITIONS))))
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; signoff run signoff/$(1)_900.toml -j $(THREADS) || status=$$$$?; \
+	@status=0; signoff run signoff/$(1)_900.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=$$$$?; \
 	$(MAKE) --no-print-directory check-eco-touch-$(1) || status=1; echo $$$$status > $(SIGNOFF_STATUS)/$(1)_900.status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run_rule,$(level),$(if $(filter cmc_top,$(level)),finish-cmc_top,abstract-$(level)),$(if $(filter cmc_top,$(level)),finish-900-cmc_top $(ECO_DESIGNS),abstract-900-$(level) $(ECO_DESIGNS)))))

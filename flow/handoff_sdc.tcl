@@ -165,7 +165,9 @@ set counts [dict create]
 foreach line [split [string trimright $text \n] \n] {
   append command $line \n
   if {![info complete $command]} continue
-  set kind [lindex [regexp -inline {^\S+} $command] 0]
+  # write_sdc puts a line break right after the name of a command that has
+  # no options, as in "set_false_path\"
+  set kind [lindex [regexp -inline {^[^\s\\]+} $command] 0]
   if {$kind ni $exception_kinds} {
     append reasoned $command
     set command {}
