@@ -91,7 +91,7 @@ $(foreach partition,$(CHECK_PARTITIONS),$(eval $(call check_scan_in_rule,$(parti
 FAULT_DIR := $(CHECKS_DIR)/fault
 check-fault-own: $(CELL_MODELS)/asap7_cells_R.v
 	@failed=0; \
-	for fault in flat_missing_spef flat_loose_uncertainty; do \
+	for fault in flat_missing_spef flat_loose_uncertainty flat_scan_in_pins; do \
 	  $(call flat_env,WC) CHECK_OUT=$(FAULT_DIR)/$$fault STA="$(STA)" \
 	    bash tests/cases/$$fault.sh || failed=1; \
 	done; \

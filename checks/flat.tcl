@@ -116,7 +116,38 @@ dict for {instance cell} $instances {
 # The partitions' SDCs give their SRAMs twice the derate, because these have a
 # typical view only. The top's SDC names no SRAM, so the flat run sets it here.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
-if {[catch {read_sdc $sdc_file} message]} { not_run "read_sdc $sdc_file: $message" }
+
+# Port budget reference
+# The top's SDC counts its port delays from the mean clock arrival at the
+# registers that the timer sees. The sign-off reads the partitions as
+# macros and takes the top's own registers alone, so here the partitions'
+# registers are hidden from all_registers while the SDC is read. Their mean
+# is about 21 ps earlier at BC, which read 425 input hold misses into the
+# tracker that the top's budgets do not give.
+set ::partition_prefixes [lmap instance [dict keys $instances] {string cat $instance /}]
+set ::hidden_registers 0
+set ::kept_registers 0
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach prefix $::partition_prefixes {
+      if {[string first $prefix $name] == 0} { set inside 1; break }
+    }
+    if {$inside} { incr ::hidden_registers } else { incr ::kept_registers; lappend kept $object }
+  }
+  return $kept
+}
+set sdc_status [catch {read_sdc $sdc_file} message]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$sdc_status} { not_run "read_sdc $sdc_file: $message" }
+if {$::hidden_registers == 0 || $::kept_registers == 0} {
+  not_run "the SDC's register queries kept $::kept_registers and hid $::hidden_registers partition registers"
+}
+note "port budgets counted from the top's own registers ($::kept_registers kept, $::hidden_registers in partitions hidden)"
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   set extra [require_file $::env(FLAT_EXTRA_SDC) "extra constraints"]
   if {[catch {read_sdc $extra} message]} { not_run "read_sdc $extra: $message" }
@@ -126,12 +157,41 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
+
+# Partition scan inputs in functional mode
+# The top's false path -to the partitions' scan_in pins is dropped here,
+# because these are hierarchical pins in a flat netlist (STA-1551). We set it
+# again -through the same 20 pins, which inside each partition reach only SI
+# pins of scan flops, so it covers exactly the paths that the sign-off leaves out.
+if {![info exists ::sdc_mode]} { not_run "$sdc_file set no sdc_mode" }
+if {$::sdc_mode eq "func"} {
+  set expected {}
+  dict for {instance cell} $instances {
+    foreach chain {0 1 2 3} { lappend expected "$instance/scan_in\[$chain\]" }
+  }
+  set scan_pins [get_pins -quiet {u_tracker/scan_in[*] u_bank*/scan_in[*]}]
+  set found [lsort [lmap pin $scan_pins {get_full_name $pin}]]
+  set expected [lsort $expected]
+  if {[llength $expected] != 20 || $found ne $expected} {
+    not_run "the top's false path needs the 20 partition scan_in pins, found [llength $found] ([join $found { }])"
+  }
+  set_false_path -through $scan_pins
+  note "scan_in false path carried over -through [llength $found] partition pins"
+}
+
 note "constraints: $sdc_file, clocks [expr {$::clock_tree_built ? {propagated} : {ideal (no clock tree in these netlists)}}]"
 
 # Parasitics on every loaded net
 if {[catch {missing_parasitics [expr {!$::clock_tree_built}]} result]} { not_run $result }
 lassign $result missing partial ideal
 verdict parasitics [expr {[llength $missing] + [llength $partial] > 0}] [annotation_summary $missing $partial $ideal]
+
+# No timed path may cross the partitions' scan_in pins in functional mode
+if {$::sdc_mode eq "func"} {
+  set crossing [find_timing_paths -path_delay min_max -through $scan_pins -group_path_count 1]
+  verdict "scan_in false path" [expr {[llength $crossing] > 0}] \
+    "[llength $crossing] timed paths through the partitions' scan_in pins"
+}
 
 # Uncertainty of each clock as the limits give it, in ns as {hold setup}
 proc clock_limits {path} {
