@@ -259,6 +259,28 @@ dict for {instance cell} $instances {
 }
 close $path_report
 
+# Slew across the levels
+# The partitions' views give their input pins no slew limit, so only a flat
+# session sees the slew that the top's wires bring to the first cells inside.
+note ""
+if {[catch {sta::max_slew_violation_count} slew_count]} { not_run "slew count: $slew_count" }
+set slew_detail "$slew_count pins over their limit"
+if {$slew_count > 0} {
+  set worst_pin ""
+  set worst_slack 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 320.0} continue
+    if {$slew - 320.0 > $worst_slack} {
+      set worst_slack [expr {$slew - 320.0}]
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst_pin ne ""} { append slew_detail [format ", worst %s at %.1f ps" $worst_pin [expr {320.0 + $worst_slack}]] }
+}
+verdict slew [expr {$slew_count > 0}] $slew_detail
+
 # Totals
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
