@@ -1,5 +1,7 @@
-# 900 MHz round 2: hold, slew and capacitance, and setup by sizing
+# 900 MHz round 2: hold, slew and capacitance, and setup by sizing and
+# buffering on the failing paths
 source [file join [pwd] eco common.tcl]
+source [file join [pwd] eco sizing.tcl]
 routed_edit_begin
 
 # Slew and capacitance
@@ -9,10 +11,39 @@ repair_design {*}$repair_design_args
 set_case_analysis 0 $scan_controls
 
 # Setup by sizing
-# Buffering and repair_timing's own swaps stay off, as in the base's repair
-# stage (RSZ-0074 and a crash in the router's callback).
+# repair_timing's buffering and swaps stay off (RSZ-0074 and a crash in the
+# router's callback). Our own loop then sizes each cell on a failing path
+# and keeps a size only where the worst slack holds and the total improves.
+# Sizing brings other paths of the same cone to the top, so sizing and
+# swaps on several paths an endpoint take turns.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal \
   -skip_vt_swap -skip_crit_vt_swap -skip_buffering
+set touched $touched_before
+lassign [routed_edit_changes] added resized
+foreach inst [concat $added $resized] { dict set touched [$inst getName] 1 }
+proc budget_left {} {
+  global budget touched touched_before
+  return [expr {$budget - [dict size $touched] + [dict size $touched_before]}]
+}
+size_paths 0 3 [budget_left] touched 0
+swap_paths 5 4 [budget_left] touched
+
+# Buffers for slow loads and long wires
+# insert_buffer with a place of our own, as mend_hold does, since the
+# resizer's buffering stopped with RSZ-0074 in the incremental global route.
+# The far loads of a wide net on the failing paths (over 150 ps of slew at
+# SS) go onto a BUFx12f at their centroid, at most ten a buffer, and a
+# single load at the end of 30 um or more gets a BUFx4f beside its driver.
+set split [split_slow_loads 0 12 150 10 BUFx12f_ASAP7_75t_SL eco${round}_split [budget_left]]
+foreach name $split { dict set touched $name 1 }
+set repeat [repeat_long_wires 0 30 80 BUFx4f_ASAP7_75t_SL eco${round}_repeat [budget_left]]
+foreach name $repeat { dict set touched $name 1 }
+
+foreach passes {1 2 3} {
+  size_paths 0 $passes [budget_left] touched 0
+  swap_paths_deep 5 4 [budget_left] touched
+}
+puts "setup before hold repair: [timing_figures], cells touched in all rounds [dict size $touched]"
 
 # Hold with 5 ps kept for flat timing, and the buffers within what is left
 # of the budget

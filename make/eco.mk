@@ -9,6 +9,7 @@ eco_views = $(ECO_DIR)/$(1)/$(1).lef $(ECO_DIR)/$(1)/$(1)_WC.lib $(ECO_DIR)/$(1)
 ECO_VIEWS_cmc_top := $(foreach partition,$(PARTITIONS),$(call eco_views,$(partition)))
 ECO_ABSTRACTS_cmc_top := $(addprefix abstract-900-,$(PARTITIONS))
 ECO_SCRIPTS := flow/common.tcl flow/corners.tcl flow/routed_edit.tcl flow/extract.tcl eco/common.tcl
+ECO_SCRIPTS_2 := eco/sizing.tcl
 
 # Round N reads the base's repaired database (round 1) or round N-1's
 eco_source = $(if $(filter 1,$(2)),$(BUILD_DIR)/$(1)/6_repair.odb,$(ECO_DIR)/$(1)/7_eco_$(word $(2),0 $(ECO_ROUNDS)).odb)
@@ -20,7 +21,7 @@ eco-round$(2)-$(1): $(call eco_after,$(1),$(2)) $(ECO_ABSTRACTS_$(1))
 	@mkdir -p $(ECO_DIR)/$(1)/logs
 	@$(STAGE) $(ECO_DIR)/$(1)/logs/7_eco_$(2).log $(ECO_DIR)/$(1)/7_eco_$(2).odb $(ECO_DIR)/$(1)/7_eco_$(2).def \
 	  $(ECO_DIR)/$(1)/touched_$(2).txt -- \
-	  $(call eco_source,$(1),$(2)) $(call eco_earlier,$(1),$(2)) $(ECO_SCRIPTS) eco/round$(2).tcl $(SDC_$(1)) \
+	  $(call eco_source,$(1),$(2)) $(call eco_earlier,$(1),$(2)) $(ECO_SCRIPTS) $(ECO_SCRIPTS_$(2)) eco/round$(2).tcl $(SDC_$(1)) \
 	  $(ECO_VIEWS_$(1)) CORE_PERIOD=$(ECO_PERIOD) -- \
 	  $(call eco_env,$(1)) ECO_ROUND=$(2) $(OPENROAD) eco/round$(2).tcl
 endef
