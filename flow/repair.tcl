@@ -99,11 +99,10 @@ puts "port register clock pins moved: $port_clocks_moved"
 # e5_line[296] and [304] QN pins came out at 48.1 and 47.6 fF against
 # 46.08, with 56 pins over 320 ps of slew behind them, and the top's new
 # repeaters at up to 626 ps at their inputs. The top's repeaters here are at
-# most 100 um apart, not 150: at 120 um one repeater input (wire14406/A)
-# came out at 0.355 ns at SS after routing again (signoff-5 of the top).
+# most 120 um apart, not 150.
 set routed_design_args {-slew_margin 25 -cap_margin 25}
 if {$level eq "cmc_top"} {
-  lappend routed_design_args -max_wire_length 100
+  lappend routed_design_args -max_wire_length 120
 }
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
@@ -134,13 +133,51 @@ set after_setup [worst_slack_ps max]
 # endpoints under 20 ps) added cells that legalization spread over 4,579
 # places (up to 39.3 um, HPWL +11%), and detailed routing then stood at
 # 10,691 violations after 7 iterations, where the route stage had reached 0.
-# The top keeps 20 ps: its own area is 11.7% used (finish-6), so the
-# added cells do not crowd as the bank's did, and 10 ps kept there left
-# -1.7 ps at FF on three scan hops in the line buffer after routing again
-# (signoff-5 of the top).
-set hold_margin_ps [expr {$level eq "cmc_top" ? 20 : 10}]
+# A top run with 20 ps kept added 4,045 cells and still left -3.8 ps at FF
+# after routing again (repair-6 of the top).
+set hold_margin_ps 10
 repair_hold $hold_margin_ps
 mend_hold repair_hold $hold_margin_ps 50 3
+
+# Long top wires
+# The resizer buffers a net across a channel with the smallest buffer that
+# meets the estimate. Routed again, a BUFx2 that drove the 166 um crossing
+# from the south strip to the north one took its load to 313.8 ps of delay
+# at SS (wire14761, repair-6 of the top), and another such input stood at
+# 0.355 ns of slew (wire14406, signoff-5). At the top every buffer that
+# drives more than 80 um of estimated wire takes the 16-drive buffer of its
+# threshold voltage.
+if {$level eq "cmc_top"} {
+  set long_drivers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> drive vt] || $drive >= 12} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$output getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length <= [dbu 80.0]} continue
+    set stronger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    if {$stronger eq "NULL"} { error "no BUFx16f_ASAP7_75t_$vt" }
+    $inst swapMaster $stronger
+    incr long_drivers
+  }
+  puts "buffers on long top wires resized to 16 drive: $long_drivers"
+}
 set after_hold [list [worst_slack_ps max] [worst_slack_ps min]]
 puts "estimated after repair: worst setup [lindex $after_hold 0] ps, worst hold [lindex $after_hold 1] ps"
 
