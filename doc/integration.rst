@@ -697,19 +697,23 @@ and a frozen table on the base's final database that keeps ports, logic,
 pins, pin order, outline and clock tree. The partitions' 900 MHz views are
 written from their own rounds, and the top's 900 MHz sign-off reads them.
 
-The bank's rounds of the fourth routed pass:
+The rounds of the sixth routed pass (runs/sixth_routed_pass.rst), flow
+figures on the extracted routed databases:
 
-===================  ==========  ==========  ==========  ==========  ===============
-round                WNS at SS   TNS at SS   hold at SS  hold at FF  cells touched
-===================  ==========  ==========  ==========  ==========  ===============
-1 (swaps)            +6.0 ps     0           +25.7 ps    -4.5 ps     0 of 33,499
-2 (hold and slew)    stopped     -           -           -           -
-===================  ==========  ==========  ==========  ==========  ===============
+=============  ==================  =========  ===========  ==========  =============
+level          round               WNS at SS  TNS at SS    hold at FF  cells touched
+=============  ==================  =========  ===========  ==========  =============
+cmc_bank       1 (swaps)           +6.2 ps    0            -3.3 ps     60
+cmc_bank       2 (hold, slew)      +0.9 ps    0            +5.6 ps     66 (0.20%)
+cmc_tracker    1 (swaps)           -22.7 ps   -890.4 ps    -6.8 ps     189
+cmc_tracker    2 (sizing, hold)    -22.3 ps   -588.9 ps    +4.7 ps     322 (0.72%)
+=============  ==================  =========  ===========  ==========  =============
 
-Round 2 was stopped by the machine's memory limit in detailed routing. The
-tracker's and the top's rounds have not been run. The bank's 900 MHz
-sign-off on round 1 reads +0.8 ps of setup and -4.5 ps of hold
-(signoff-1 of cmc_bank_900).
+Each round 2 routes every net again. The tracker's round 2 read +2.8 ps
+before that, on the unchanged wires, so the reroute costs it about 27 ps.
+The bank's 900 MHz sign-off (signoff-3 of cmc_bank_900) misses setup by
+3.2 ps at SS on one input endpoint (req_tag[18]) and passes every other
+check. The top's rounds have not been run.
 
 Caveats
 =======
@@ -725,9 +729,9 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 
 These were not run or rest on limited checks:
 
-- ``make signoff`` from a clean checkout has not been run to its end, and
-  ``make handoff`` has not been run on the current databases, so the
-  hand-off folder does not exist yet.
+- ``make signoff`` from a clean checkout has not been run to its end.
+  ``make handoff-870`` ran on the sixth pass's final databases, and each
+  hand-off SDC passed its check there; the 900 MHz hand-off has not run.
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass); the fifth pass
   (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
@@ -740,57 +744,52 @@ These were not run or rest on limited checks:
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open sign-off items (fifth pass, runs/clock_tree_repair.rst)
+.. list-table:: Open sign-off items (sixth pass, runs/sixth_routed_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
    * - item
      - figure
      - cause
-   * - bank port registers
-     - 67.3 ps from the mean at SS and 59.5 ps at TT against 57.45 ps, 1 of
-       1,828 (u_data.macros[2].valid) in the clean run of commit c8d254f
-       (signoff-8 of the bank, SIGNOFF OPEN on this row alone); 42.8 ps with
-       the repair stage of the commit that adds runs/clean_run.rst, whose
-       full sign-off in a folder of its own says SIGNOFF PASS (signoff-10)
-     - its leaf at the bank's north edge hangs on a branch that the tree
-       builder started at a beat macro's corner, about 85 um away; the
-       repair stage now moves such port registers' clock pins onto a nearer
-       leaf of the same gate before its repair of hold
    * - bank SRAM clocks (plan figure)
-     - beat macros 2 and 3 at +66.0 and -95.3 ps from the registers' mean
-       at WC, against 57.5 ps (checks/figures.tcl on finish-6)
+     - beat macros 2 and 3 at +66.7 and -96.5 ps from the registers' mean
+       at WC, against 57.5 ps (checks/figures.tcl on finish-8)
      - each SRAM clock follows the registers that drive its inputs, which
        sit on late or early branches
+   * - tracker utilization (plan figure)
+     - 54.0% against 52% within 2 points (finish-5)
+     - the repair stage's added and resized cells
+   * - top setup
+     - -39.6 ps at SS, 1 endpoint, u_bank3/rsp_class[0] into
+       u_tracker/rsp3_class[0] (signoff-7 of the top)
+     - the repair after routing loses setup when every net is routed
+       again, from a routed top that starts 23 ps worse than before
    * - top hold
-     - -1.7 ps at FF, 3 of 11,712 endpoints, scan hops in the line buffer
-       (signoff-5 of the top)
-     - routing every net again after the hold repair
+     - -16.1 ps at FF (5 endpoints) and -1.9 ps at TT, the line buffer's
+       entry registers into the bus registers (signoff-7 of the top)
+     - the bus registers' clock arrives 83 ps after the entry registers'
+       at FF once the line buffer's wide leaves are split
    * - top slew
-     - one repeater input at 0.355 ns at SS (signoff-5 of the top)
-     - as above
-   * - top clock slew
-     - 107.9 ps at TT on 11 line-buffer clock pins, at most 60 ps
-       (signoff-5 of the top)
-     - three leaves below the line buffer's entry gates reach registers
-       spread 87 to 148 um along the north strip; no stage repairs clock
-       pins against 60 ps (a trial that splits such leaves has no result,
-       runs/clean_run.rst)
+     - 6 repeater inputs up to 0.465 ns at SS (signoff-7 of the top)
+     - long wires into repeaters after every net is routed again
    * - flat timing
-     - -235.3 ps setup at WC on scan SI paths in functional mode, -16.6 ps
-       hold at BC from trace_record into the tracker's trace queue
-       (checks/flat.tcl on the fifth pass's final netlists)
-     - the SI paths are the ones the top's SDC declares false with a proof
-       (checks/scan_in_func.tcl) and the flat session still times; the
-       hold paths were not examined further
+     - -98.9 ps setup at WC, -16.1 ps hold at BC, 8 pins over their slew
+       limit (checks/flat.tcl on the sixth pass's final netlists)
+     - the partitions' views give scalar setup and hold at zero input slew
+       and no input slew limit, so the top neither sees nor limits the
+       slew that reaches a partition's first cell; the views also leave
+       out the 5% derates
+   * - 900 MHz bank
+     - -3.2 ps setup at SS at 1.111 ns, 1 input endpoint (signoff-3 of
+       cmc_bank_900)
+     - the flow's +0.9 ps reads lower in the sign-off on this input path
    * - 900 MHz tracker
-     - -22.7 ps setup at SS at 1.111 ns, 101 endpoints, 276 cells touched
-       (signoff-1 of cmc_tracker_900)
-     - the base tracker keeps 305 endpoints under 38 ps of slack
+     - -22.3 ps setup at SS at 1.111 ns, 95 endpoints, 322 cells touched
+       (signoff-2 of cmc_tracker_900)
+     - routing every net again in round 2 costs about 27 ps
 
-The tracker signs off (SIGNOFF PASS, signoff-5 and, in the clean run of
-commit c8d254f, signoff-6 of the tracker). The top's sign-off of the clean
-run (signoff-6 of the top) repeats the top's rows above and fails its
-record check on the stale figures of runs/signoff.csv; the bank's 900 MHz
-sign-off on the clean run's base misses port skew at 70.8 ps against
-55.55 ps on the register that the repair stage now moves.
+The bank and the tracker sign off (SIGNOFF PASS, signoff-11 of the bank and
+signoff-7 of the tracker). The top's sign-off (signoff-7 of the top)
+gives SIGNOFF OPEN on the top's setup, hold and slew rows above; its clock
+slew (26.6 ps at TT), port skew (37.1 ps at SS), static drop (1.17%) and
+every other check pass.

@@ -172,3 +172,22 @@ signoff-6,cmc_top,13185,580,signoff (full; clean make signoff of c8d254f; SIGNOF
 eco-3,cmc_bank,28972,580,900 MHz ECO round 1 on repair-7 (66 swaps; the same as eco-1 on repair-6),9.2,0.0,-2.7,,0,,,,66,clean_run.rst
 eco-4,cmc_bank,28972,580,900 MHz ECO round 2 on round 1 (9 cells added; every net routed again; 75 touched in all rounds; 0.23%),1.7,0.0,7.3,,0,,,,75,clean_run.rst
 signoff-2,cmc_bank_900,28972,580,signoff (full; on eco-4 after its finish; SIGNOFF FAIL; slack and electrical pass; stale pending rows and record fail; port skew 70.8 ps SS against 55.55),,,,,,,,,,clean_run.rst
+repair-8,cmc_bank,28972,580,repair (make on route-7; two sessions; 2 clock nets mended and routed; 19 port register clock pins moved; 195 swaps after routing; same figures as experiment-2),38.1,,1.9,,0,,,1.5,,sixth_routed_pass.rst
+finish-8,cmc_bank,28972,580,finish (on repair-8),,,,,,4670,52.1,1.5,32911,sixth_routed_pass.rst
+signoff-11,cmc_bank,28972,580,signoff (full; --record; SIGNOFF PASS; port skew 42.8 ps SS; runs/signoff.csv unchanged),21.5,,4.6,,,,,1.5,32911,sixth_routed_pass.rst
+repair-6,cmc_tracker,35829,580,repair (make on route-5; the same database as repair-5; finish not run again),9.3,,-2.2,,0,,,,,sixth_routed_pass.rst
+signoff-7,cmc_tracker,35829,580,signoff (full; --record; SIGNOFF PASS; runs/signoff.csv unchanged),9.0,,4.7,,,,,,44947,sixth_routed_pass.rst
+cts-9,cmc_top,13185,580,cts (leaves wider than 50 um split: 45 leaves; 47 buffers),2.9,0.0,1.0,,,,10.1,0.7,21636,sixth_routed_pass.rst
+grt-9,cmc_top,13185,580,grt (after repair),-56.4,,-32.1,0,,,11.0,1.5,22684,sixth_routed_pass.rst
+route-9,cmc_top,13185,580,route (3068 s),,,,,0,,,,,sixth_routed_pass.rst
+repair-6,cmc_top,13185,580,repair (hold margin 20 ps; repeaters 100 um; 4045 cells added; -206.8 ps after routing; 275 swaps),-118.8,,-3.8,,0,,,,,sixth_routed_pass.rst
+repair-7,cmc_top,13185,580,repair (hold margin 10 ps; repeaters 120 um; 1650 buffers over 80 um to BUFx16f; -80.0 / -16.1 ps after routing; 68 swaps; 5 slew pins),-39.6,,-16.1,,0,,,1.9,29511,sixth_routed_pass.rst
+eco-5,cmc_bank,28972,580,900 MHz ECO round 1 on repair-8 (60 swaps),6.2,0.0,-3.3,,0,,,,60,sixth_routed_pass.rst
+eco-6,cmc_bank,28972,580,900 MHz ECO round 2 on round 1 (6 hold cells; every net routed again; 66 touched in all rounds; 0.20%),0.9,0.0,5.6,,0,,,,66,sixth_routed_pass.rst
+signoff-3,cmc_bank_900,28972,580,signoff (full; --record; SIGNOFF FAIL on two stale pending rows; setup -3.2 ps SS on 1 endpoint; port skew 41.4 ps),-3.2,,pass,,,,,,,sixth_routed_pass.rst
+eco-3,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 (189 swaps; as eco-1),-22.7,-890.4,-6.8,,0,,,,189,sixth_routed_pass.rst
+eco-4,cmc_tracker,35829,580,900 MHz ECO round 2 with own sizing and load splitting (+2.8 ps on the unchanged wires; 14 added and 56 resized; -24.3 ps after routing; then swaps; 322 touched; 0.72%),-22.3,-588.9,4.7,,0,,,,322,sixth_routed_pass.rst
+finish-8,cmc_top,13185,580,finish (on repair-6; replaced by finish-9),,,,,,,,,,sixth_routed_pass.rst
+finish-9,cmc_top,13185,580,finish (on repair-7),,,,,,,,,29511,sixth_routed_pass.rst
+signoff-2,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF OPEN on slack; setup -22.3 ps SS on 95 endpoints; 322 cells touched 0.72%),-22.3,-619.8,7.8,,,,,,,sixth_routed_pass.rst
+signoff-7,cmc_top,13185,580,signoff (full; --record; SIGNOFF OPEN on slack and electrical; clock slew 26.6 ps TT (was 107.9); port skew 37.1 ps; levels pass),-39.6,,-16.1,,,,,1.9,25041,sixth_routed_pass.rst

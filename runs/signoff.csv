@@ -20,36 +20,50 @@ cmc_bank,setup_slack_ns,0.021486
 cmc_bank,synth_cells,28972
 cmc_bank,timed_endpoints,21950
 cmc_bank,wire_length_um,334990
-cmc_bank_900,cell_area_um2,4628.89
-cmc_bank_900,core_area_um2,17783.8
-cmc_bank_900,die_area_um2,18372
-cmc_bank_900,hold_slack_ns,-0.004507
+cmc_bank_900,bench_cycles,12601
+cmc_bank_900,bench_dual_bank_rate,2
+cmc_bank_900,bench_dual_bank_rate_table_full,2
+cmc_bank_900,bench_fill_bank_cycles,1
+cmc_bank_900,bench_line_rate,0.5
+cmc_bank_900,bench_mixed_end_ns,13164.4
+cmc_bank_900,bench_mixed_start_ns,9127.6
+cmc_bank_900,bench_single_bank_rate,1
+cmc_bank_900,bench_trigger_latency_cycles,8
+cmc_bank_900,cell_area_um2,4597.64
+cmc_bank_900,core_area_um2,17733.1
+cmc_bank_900,die_area_um2,18320.6
+cmc_bank_900,eco_touched_pct,0.200541
+cmc_bank_900,excepted_endpoints,0
+cmc_bank_900,exceptions,1
+cmc_bank_900,hold_slack_ns,0.005618
 cmc_bank_900,period_ns,1.111
-cmc_bank_900,power_mw,37.2224
-cmc_bank_900,setup_slack_ns,0.000823
-cmc_bank_900,synth_cells,29476
-cmc_bank_900,wire_length_um,345643
-cmc_top,bench_cycles,11494
+cmc_bank_900,power_mw,37.1981
+cmc_bank_900,setup_slack_ns,-0.003247
+cmc_bank_900,synth_cells,28972
+cmc_bank_900,timed_endpoints,21950
+cmc_bank_900,wire_length_um,335049
+cmc_top,bench_cycles,12389
 cmc_top,bench_dual_bank_rate,2
+cmc_top,bench_dual_bank_rate_table_full,2
 cmc_top,bench_fill_bank_cycles,1
 cmc_top,bench_line_rate,0.5
-cmc_top,bench_mixed_end_ns,12396.4
-cmc_top,bench_mixed_start_ns,8242.6
+cmc_top,bench_mixed_end_ns,13422.2
+cmc_top,bench_mixed_start_ns,9262.6
 cmc_top,bench_single_bank_rate,1
 cmc_top,bench_trigger_latency_cycles,8
-cmc_top,cell_area_um2,3040.02
-cmc_top,core_area_um2,134024
-cmc_top,die_area_um2,135356
-cmc_top,excepted_endpoints,583
-cmc_top,exceptions,11
-cmc_top,hold_slack_ns,-0.086658
+cmc_top,cell_area_um2,4656.82
+cmc_top,core_area_um2,131890
+cmc_top,die_area_um2,133136
+cmc_top,excepted_endpoints,683
+cmc_top,exceptions,12
+cmc_top,hold_slack_ns,-0.016117
 cmc_top,max_delays_ns,16.149
 cmc_top,period_ns,1.149
-cmc_top,power_mw,148.979
-cmc_top,setup_slack_ns,-0.144042
-cmc_top,synth_cells,14059
-cmc_top,timed_endpoints,22272
-cmc_top,wire_length_um,726316
+cmc_top,power_mw,167.687
+cmc_top,setup_slack_ns,-0.039621
+cmc_top,synth_cells,13185
+cmc_top,timed_endpoints,23720
+cmc_top,wire_length_um,697481
 cmc_tracker,bench_cycles,12389
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_dual_bank_rate_table_full,2
@@ -71,3 +85,25 @@ cmc_tracker,setup_slack_ns,0.009039
 cmc_tracker,synth_cells,35829
 cmc_tracker,timed_endpoints,29466
 cmc_tracker,wire_length_um,384706
+cmc_tracker_900,bench_cycles,12601
+cmc_tracker_900,bench_dual_bank_rate,2
+cmc_tracker_900,bench_dual_bank_rate_table_full,2
+cmc_tracker_900,bench_fill_bank_cycles,1
+cmc_tracker_900,bench_line_rate,0.5
+cmc_tracker_900,bench_mixed_end_ns,13164.4
+cmc_tracker_900,bench_mixed_start_ns,9127.6
+cmc_tracker_900,bench_single_bank_rate,1
+cmc_tracker_900,bench_trigger_latency_cycles,8
+cmc_tracker_900,cell_area_um2,6396.11
+cmc_tracker_900,core_area_um2,12870.6
+cmc_tracker_900,die_area_um2,13391.1
+cmc_tracker_900,eco_touched_pct,0.716399
+cmc_tracker_900,excepted_endpoints,0
+cmc_tracker_900,exceptions,1
+cmc_tracker_900,hold_slack_ns,0.007806
+cmc_tracker_900,period_ns,1.111
+cmc_tracker_900,power_mw,15.3354
+cmc_tracker_900,setup_slack_ns,-0.022315
+cmc_tracker_900,synth_cells,35829
+cmc_tracker_900,timed_endpoints,29466
+cmc_tracker_900,wire_length_um,384714

@@ -12,59 +12,43 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: not signed off.** `make signoff` ran from an empty build folder
-on commit c8d254f (runs/clean_run.rst): every stage it reached gave the same
-figures as the earlier records, so the flow repeats exactly at four
-threads from committed files. This commit adds to the repair stage after
-routing a mend of port registers' clocks (flow/clock_nets.tcl), which closes
-the bank's last open item in a run of its own.
+**Status: not signed off.** The figures below come from the sixth routed
+pass (runs/sixth_routed_pass.rst, commits 1b49de8 to acd646e, each run
+naming its commit there), in a build folder that held the clean run of
+c8d254f (runs/clean_run.rst), so only the stages whose inputs changed ran
+again. No clean `make signoff` of this commit has run.
 
-- **Tracker: SIGNOFF PASS** in the clean run (signoff-6 of the tracker,
-  setup +9.0 ps, hold +4.7 ps over SS, TT and FF), as in signoff-5.
-- **Bank:** the clean run's sign-off (signoff-8) gives SIGNOFF OPEN on port
-  skew alone (u_data.macros[2].valid at 67.3 ps from the mean at SS, 57.45
-  allowed), as signoff-7. With this commit's repair stage (attempt 4, run
-  in a build folder of its own on the clean run's first-session database),
-  19 port registers' clock pins move onto nearer leaves before the repair
-  of hold: port skew 42.8 ps at SS, slack +21.5 / +4.6 ps, electrical
-  passes (signoff-9, timing group). Its full sign-off there
-  (signoff-10) gives **SIGNOFF PASS** (27 checks; lock and record not
-  applicable outside the project's folder); a clean `make signoff` of this
-  commit has not run.
-- **Top:** the fifth pass's sign-off (signoff-5 of the top) and the clean
-  run's (signoff-6) miss hold by
-  1.7 ps at FF on 3 scan hops in the line buffer, slew on one repeater
-  input (0.355 ns at SS) and clock slew at TT on 11 line-buffer clock pins
-  (107.9 ps, 60 allowed); setup, LVS, macros, static drop (1.16% / 1.17%),
-  power, bench, coverage, gatesim and routing pass. The clock pins hang on
-  three leaves of the line buffer's gated entry clocks whose registers
-  spread 87 to 148 um along the north strip; a trial of the repair that
-  splits such leaves was stopped by the OOM killer and has no result
-  (runs/clean_run.rst). The clean run's repair and sign-off of the top
-  (repair-5, signoff-6) repeat these figures.
-- **Flat timing** (checks/flat.tcl, the clean run's final netlists, the
-  same as the fifth pass's): -235.3 ps setup at WC, the worst path into
-  each partition ending at a scan flop's SI pin in functional mode: the
-  top's SDC declares these false (with its proof) by `-to` the partitions'
-  scan_in pins, which are hierarchical in the flat netlist, so the flat
-  session drops the exception (STA-1551). Hold misses by 16.6 ps at BC
-  from the top's trace_record inputs into the tracker's trace queue.
-- **900 MHz:** the tracker's two rounds leave -22.7 ps setup at 1.111 ns
-  with 276 cells touched (0.61%), and its 900 MHz sign-off (signoff-1 of
-  cmc_tracker_900) misses setup by 22.7 ps at SS on 101 endpoints. The
-  bank's two rounds give +1.7 ps setup and +7.3 ps hold in the flow with 75
-  cells touched (0.23%), the same when run again on the clean run's base;
-  its 900 MHz sign-off (signoff-2 of cmc_bank_900) passes slack and
-  electrical at 1.111 ns and misses port skew on the base's register
-  (70.8 ps at SS, 55.55 ps allowed), the register that this commit's
-  repair stage moves. The top's rounds did not run.
-- `make signoff` of c8d254f ran through every level's layout and the
-  three 870 MHz sign-offs (the top's says SIGNOFF FAIL on runs/signoff.csv holding an earlier run's figures, with its three rows above open); it was stopped before
-  its 900 MHz part, which would not have fitted in the session. The
-  project's own checks ran by hand on its databases: flat timing, the
-  bank's SRAM clocks and the tracker's utilization (54.0%, 52 +- 2) fail,
-  every other check passes. The critical path is the tracker (its route
-  and repair alone take 2.6 hours at four threads).
+- **Bank: SIGNOFF PASS** (signoff-11, full run with `--record`): setup
+  +21.5 ps, hold +4.6 ps, port skew 42.8 ps at SS, after the repair stage
+  moved 19 port registers' clock pins onto nearer leaves.
+- **Tracker: SIGNOFF PASS** (signoff-7): setup +9.0 ps, hold +4.7 ps.
+- **Top:** SIGNOFF OPEN (signoff-7) on slack and electrical. Clock slew at
+  TT is 26.6 ps (107.9 ps before), now that the tree stage splits the line
+  buffer's wide clock leaves, and port skew, levels and every other check
+  pass. Setup misses by 39.6 ps at SS (one path from bank 3 across the die
+  into the tracker), hold by 16.1 ps at FF, and 6 repeater inputs exceed
+  the slew limit (up to 0.465 ns): the routed top started 23 ps worse, and
+  the repair after routing lost 40 ps of setup and 26 ps of hold when every
+  net was routed again. The clean run's top read +17.8 / -1.7 ps with the
+  earlier tree.
+- **Flat timing** (checks/flat.tcl, which now carries the top's scan_in
+  false path over and counts port budgets from the top's registers as the
+  sign-off does): -98.9 ps setup at WC from bank 3 through the top into
+  the tracker, -16.1 ps hold at BC, and 8 pins over their slew limit. The
+  partitions' views give scalar setup and hold values at zero input slew
+  and no input slew limit, so the top's sign-off does not see what its
+  wires do inside a partition; the fix at the cause (a slew limit and the
+  derates in the views) needs the top laid out again.
+- **900 MHz:** bank: two rounds, 66 cells touched (0.20%); its sign-off
+  (signoff-3 of cmc_bank_900) misses setup by 3.2 ps at SS on one input
+  endpoint, and passes port skew (41.4 ps) and every other check.
+  Tracker: round 2 with our own sizing and load splitting read +2.8 ps
+  on the unchanged wires and -22.3 ps once every net was routed again and
+  swapped (322 cells, 0.72%); its sign-off (signoff-2 of cmc_tracker_900) gives SIGNOFF OPEN on that miss
+  (-22.3 ps at SS, 95 endpoints), every other check passing. The top's rounds
+  did not run.
+- The project's own checks on the partitions' final databases pass but
+  for the bank's SRAM clocks and the tracker's utilization (54.0%, 52 +- 2).
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
 figure and cause.
@@ -83,11 +67,11 @@ stage; they stand until the fifth pass's runs replace them.
 |---|---|---|---|
 | outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 576.7 x 230.8 um (2.50 to 1, 133,136 um2); bank 115.4 x 158.8 um (18,321 um2); tracker 84.3 x 158.8 um (13,391 um2) | fifth pass: floorplan of place-12 (top), place-11 (bank), place-8 (tracker) |
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
-| core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -44.6 / -52.7 ps | fifth pass: grt-9, grt-4, grt-7 |
-| core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / -0.4 ps, tracker +9.3 / -2.2 ps, top +17.8 / -1.7 ps | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +22.8 / +7.2 ps (clean run of c8d254f), +21.5 / +4.6 ps with this commit's repair stage; tracker +9.0 / +4.7 ps; top: setup passes, hold -1.7 ps at FF (3 endpoints) | signoff-8 and signoff-10 of the bank, signoff-6 of the tracker (full runs), signoff-5 of the top |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | tracker: setup -22.7 ps at SS (101 endpoints), hold and electrical pass, 276 cells touched (0.61%); bank (base of c8d254f): slack and electrical pass, port skew 70.8 ps at SS against 55.55 ps, 75 cells touched (0.23%); top: rounds not run | signoff-1 of cmc_tracker_900, signoff-2 of cmc_bank_900, eco-1 to eco-4 of the bank, eco-1 and eco-2 of the tracker |
-| detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at the bank and the tracker | repair-6 (bank), repair-4 (tracker), repair-4 (top), signoff-7 (bank), signoff-5 (tracker) |
+| core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
+| core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top -39.6 ps setup at SS (1 endpoint), -16.1 ps hold at FF (5 endpoints) | signoff-11 (bank), signoff-7 (tracker), signoff-7 (top), sixth pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: setup -3.2 ps at SS on 1 endpoint, every other check passes, 66 cells touched (0.20%); tracker: setup -22.3 ps at SS (95 endpoints), every other check passes, 322 cells touched (0.72%); top: rounds not run | signoff-3 of cmc_bank_900, signoff-2 of cmc_tracker_900, eco-5 and eco-6 (bank), eco-3 and eco-4 (tracker), sixth pass |
+| detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at every level | repair-8 (bank), repair-6 (tracker), repair-7 (top), signoff-11, signoff-7 and signoff-7 of bank, tracker and top |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -99,8 +83,8 @@ stage; they stand until the fifth pass's runs replace them.
 | SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.5% | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.16% (VDD) and 1.17% (VSS), passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-5 (top) |
 | power on the workload (TT) | none stated per level | bank 36.4 mW, tracker 14.9 mW, top 167 mW, each partition counted with its own run's power | signoff-7 (bank), signoff-5 (tracker), signoff-5 (top) |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.3%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-7 (bank), finish-5 (tracker), check-own by hand on the clean run |
-| flat timing across the levels | setup and hold met | -235.3 ps setup (WC, scan SI paths whose exception the flat session drops), -16.6 ps hold (BC) | checks/flat.tcl on the clean run of c8d254f |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
+| flat timing across the levels | setup and hold met | -98.9 ps setup at WC (bank 3 through the top into the tracker), -16.1 ps hold at BC, 8 pins over their slew limit | checks/flat.tcl on the sixth pass's final netlists |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
@@ -111,8 +95,8 @@ from the design review (rows T1 to T5), listed in runs/third_routed_pass.rst.
 A later change to rtl/ again needs such a reason.
 
 Endpoints with less than 38 ps of setup slack at SS (design review, R9), from
-the repair stage's extracted timing of the fifth pass: bank 0 (repair-6),
-tracker 305 (repair-4), top 15 (repair-4).
+the repair stage's extracted timing of the sixth pass: bank 0 (repair-8),
+tracker 305 (repair-6), top 49 (repair-7).
 
 ## Building
 
