@@ -83,6 +83,15 @@ FROM_cts := place
 FROM_grt := cts
 FROM_route := grt
 FROM_finish := repair
+# The top's touch-up after its repair: the last misses mended with only the
+# changed nets routed again; the top's finish and its 900 MHz rounds start
+# from it
+DATABASE_touchup := 6_touchup.odb
+FROM_touchup := repair
+SCRIPTS_touchup := flow/corners.tcl flow/routed_edit.tcl flow/routed_incremental.tcl flow/extract.tcl eco/sizing.tcl
+FROM_finish_cmc_top := touchup
+# The stage that stage $(1) of level $(2) starts from
+from_stage = $(or $(FROM_$(1)_$(2)),$(FROM_$(1)))
 SCRIPTS_place := $(wildcard flow/scan*.tcl)
 SCRIPTS_cts := flow/corners.tcl
 SCRIPTS_grt := flow/corners.tcl
@@ -129,12 +138,13 @@ endef
 
 # One physical stage of one level
 define physical_rule
-$(2)-$(1): $(FROM_$(2))-$(1) $(call stage_abstracts,$(2),$(1)) $(DEPENDS_$(2)_$(1))
+$(2)-$(1): $(call from_stage,$(2),$(1))-$(1) $(call stage_abstracts,$(2),$(1)) $(DEPENDS_$(2)_$(1))
 	@$(STAGE) $(BUILD_DIR)/$(1)/logs/$(DATABASE_$(2):.odb=.log) $(BUILD_DIR)/$(1)/$(DATABASE_$(2)) \
 	  $(addprefix $(BUILD_DIR)/$(1)/,$(OUTPUTS_$(2))) -- \
-	  $(call output_of,$(FROM_$(2)),$(1)) flow/common.tcl flow/$(2).tcl $(call stage_scripts,$(2),$(1)) \
+	  $(call output_of,$(call from_stage,$(2),$(1)),$(1)) flow/common.tcl flow/$(2).tcl $(call stage_scripts,$(2),$(1)) \
 	  $(SCRIPTS_$(2)) $(SDC_$(1)) $(call stage_views,$(2),$(1)) $(INPUTS_$(2)_$(1)) CORE_PERIOD=$(CORE_PERIOD) -- \
-	  $(call stage_env,$(1)) $(call stage_views_env,$(2),$(1)) $(OPENROAD) flow/$(2).tcl
+	  $(call stage_env,$(1)) $(call stage_views_env,$(2),$(1)) $(if $(filter finish,$(2)),FINISH_INPUT=$(call output_of,$(call from_stage,$(2),$(1)),$(1))) \
+	  $(OPENROAD) flow/$(2).tcl
 endef
 
 # LEF and Liberty views of a partition: the layout views, and the final
@@ -157,9 +167,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(PHYSICAL_STAGES) repair finish,$(eval $(call physical_rule,$(level),$(stage)))))
+$(eval $(call physical_rule,cmc_top,touchup))
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
-.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) repair finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+.PHONY: $(foreach stage,synth $(PHYSICAL_STAGES) repair finish,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS)) touchup-cmc_top
 .PHONY: $(addprefix layout-views-,$(PARTITIONS))
 
 synth: $(addprefix synth-,$(LEVELS))

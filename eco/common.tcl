@@ -2,6 +2,7 @@
 source [file join [pwd] flow common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/routed_edit.tcl
+source $flow_dir/routed_incremental.tcl
 
 foreach name {ECO_ROUND BASE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "environment variable $name is not set" }
@@ -9,7 +10,11 @@ foreach name {ECO_ROUND BASE} {
 set round $::env(ECO_ROUND)
 set base $::env(BASE)
 set start [clock seconds]
-set source [expr {$round == 1 ? "$base/6_repair.odb" : "$build/7_eco_[expr {$round - 1}].odb"}]
+# Round 1 reads the base's last routed database before fill: the repaired
+# one, or the top's touch-up, as make names it in ECO_BASE_DB
+set base_db $base/6_repair.odb
+if {[info exists ::env(ECO_BASE_DB)] && $::env(ECO_BASE_DB) ne ""} { set base_db $::env(ECO_BASE_DB) }
+set source [expr {$round == 1 ? $base_db : "$build/7_eco_[expr {$round - 1}].odb"}]
 set end_iteration [expr {$level eq "cmc_top" ? 10 : 24}]
 
 # Cell budget
@@ -76,8 +81,16 @@ puts "round $round before: $before, budget $budget cells"
 # End of a round: route, write, report
 proc finish_round {} {
   global build round block start before base_cells touched_before touched_file level end_iteration
-  lassign [routed_edit_end $build/7_eco_${round}_failed.odb $build/reports/eco_${round}_drc.rpt $end_iteration] \
-    added resized removed nets violations
+  # ECO_ROUTE=incremental routes only the changed nets again
+  # (flow/routed_incremental.tcl); otherwise every net is routed again
+  set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+  if {$incremental} {
+    lassign [routed_edit_end_incremental $build/7_eco_${round}_failed.odb $build/reports/eco_${round}_drc.rpt \
+      $end_iteration {}] added resized removed nets violations
+  } else {
+    lassign [routed_edit_end $build/7_eco_${round}_failed.odb $build/reports/eco_${round}_drc.rpt $end_iteration] \
+      added resized removed nets violations
+  }
   lassign [routed_edit_changes] added_cells resized_cells removed_names
   set touched $touched_before
   foreach inst [concat $added_cells $resized_cells] { dict set touched [$inst getName] 1 }
@@ -105,7 +118,7 @@ proc finish_round {} {
       puts $report "$label $corner: WNS $wns ps, TNS $tns ps, worst hold $hold ps"
     }
   }
-  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets (every net, or none after swaps alone)"
+  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets ([expr {$incremental ? "the changed ones" : "every net, or none after swaps alone"}])"
   puts $report "detailed route violations $violations"
   puts $report "cells touched in this round [expr {$added + $resized + $removed}], in all rounds [dict size $touched] of $base_cells ([format %.2f [expr {100.0 * [dict size $touched] / $base_cells}]]%)"
   close $report

@@ -62,12 +62,14 @@ if {$left > 0} {
 finish_round
 
 # Setup lost in routing again, mended by swaps on the routed database as in
-# the base's repair stage, within what is left of the budget
+# the base's repair stage, within what is left of the budget. They keep
+# 5 ps: the bank's sign-off read its input path req_tag[18] 4.1 ps lower
+# than the round's +0.9 ps (signoff-3 of cmc_bank_900).
 set touched [dict create]
 foreach name [split [string trim [exec cat $touched_file]] \n] { dict set touched $name 1 }
 set left [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched]}]
 if {$left > 0} {
-  swap_paths 0 4 $left touched
+  swap_paths 5 4 $left touched
   write_db $build/7_eco_$round.odb
   write_def $build/7_eco_$round.def
   set file [open $touched_file w]

@@ -1,7 +1,11 @@
 # Fill, final database, netlist, parasitics, GDS and picture
 source [file join [pwd] flow common.tcl]
 
-read_db $build/6_repair.odb
+# The repaired database, or the stage that the make rule names (the top's
+# touch-up)
+set finish_input $build/6_repair.odb
+if {[info exists ::env(FINISH_INPUT)] && $::env(FINISH_INPUT) ne ""} { set finish_input $::env(FINISH_INPUT) }
+read_db $finish_input
 set block [ord::get_db_block]
 set start [clock seconds]
 

@@ -3,17 +3,32 @@
 ECO_DIR := $(BUILD_DIR)/900
 ECO_PERIOD := 1111
 ECO_ROUNDS := 1 2
-ECO_LAST := $(lastword $(ECO_ROUNDS))
+# The top's revision goes on from round 1 alone: each of its rounds routes
+# the changed nets again, about 45 minutes a round at four threads, and
+# round 2 did not fit the session of runs/seventh_pass.rst
+ECO_ROUNDS_cmc_top := 1
+eco_last = $(lastword $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS)))
 eco_env = env LEVEL=$(1) BUILD=$(ECO_DIR)/$(1) BASE=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(ECO_PERIOD)
 eco_views = $(ECO_DIR)/$(1)/$(1).lef $(ECO_DIR)/$(1)/$(1)_WC.lib $(ECO_DIR)/$(1)/$(1)_BC.lib
 ECO_VIEWS_cmc_top := $(foreach partition,$(PARTITIONS),$(call eco_views,$(partition)))
 ECO_ABSTRACTS_cmc_top := $(addprefix abstract-900-,$(PARTITIONS))
-ECO_SCRIPTS := flow/common.tcl flow/corners.tcl flow/routed_edit.tcl flow/extract.tcl eco/common.tcl
+ECO_SCRIPTS := flow/common.tcl flow/corners.tcl flow/routed_edit.tcl flow/routed_incremental.tcl flow/extract.tcl eco/common.tcl
+# How a round routes its changes: the changed nets alone (incremental) or
+# every net (full). At the top's touch-up, routing only the changed nets
+# kept the estimate (+0.2 ps before, +7.6 ps after). On the tracker it did
+# not: round 2 read +2.1 ps before and -41.9 ps after, its worst stage a new
+# clone buffer at 145 ps, where routing every net had given -24.3 ps
+# (runs/seventh_pass.rst). The partitions keep routing every net.
+ECO_ROUTE_cmc_bank := full
+ECO_ROUTE_cmc_tracker := full
+ECO_ROUTE_cmc_top := incremental
 ECO_SCRIPTS_2 := eco/sizing.tcl
 
 # Round N reads the base's repaired database (round 1) or round N-1's
-eco_source = $(if $(filter 1,$(2)),$(BUILD_DIR)/$(1)/6_repair.odb,$(ECO_DIR)/$(1)/7_eco_$(word $(2),0 $(ECO_ROUNDS)).odb)
-eco_after = $(if $(filter 1,$(2)),repair-$(1),eco-round$(word $(2),0 $(ECO_ROUNDS))-$(1))
+# (the stage that the base's finish starts from: the top's touch-up)
+eco_base_db = $(BUILD_DIR)/$(1)/$(DATABASE_$(call from_stage,finish,$(1)))
+eco_source = $(if $(filter 1,$(2)),$(call eco_base_db,$(1)),$(ECO_DIR)/$(1)/7_eco_$(word $(2),0 $(ECO_ROUNDS)).odb)
+eco_after = $(if $(filter 1,$(2)),$(call from_stage,finish,$(1))-$(1),eco-round$(word $(2),0 $(ECO_ROUNDS))-$(1))
 eco_earlier = $(if $(filter 1,$(2)),,$(ECO_DIR)/$(1)/touched_$(word $(2),0 $(ECO_ROUNDS)).txt $(ECO_DIR)/$(1)/base_cells.txt)
 
 define eco_round_rule
@@ -22,16 +37,16 @@ eco-round$(2)-$(1): $(call eco_after,$(1),$(2)) $(ECO_ABSTRACTS_$(1))
 	@$(STAGE) $(ECO_DIR)/$(1)/logs/7_eco_$(2).log $(ECO_DIR)/$(1)/7_eco_$(2).odb $(ECO_DIR)/$(1)/7_eco_$(2).def \
 	  $(ECO_DIR)/$(1)/touched_$(2).txt -- \
 	  $(call eco_source,$(1),$(2)) $(call eco_earlier,$(1),$(2)) $(ECO_SCRIPTS) $(ECO_SCRIPTS_$(2)) eco/round$(2).tcl $(SDC_$(1)) \
-	  $(ECO_VIEWS_$(1)) CORE_PERIOD=$(ECO_PERIOD) -- \
-	  $(call eco_env,$(1)) ECO_ROUND=$(2) $(OPENROAD) eco/round$(2).tcl
+	  $(ECO_VIEWS_$(1)) CORE_PERIOD=$(ECO_PERIOD) ECO_ROUTE=$(ECO_ROUTE_$(1)) -- \
+	  $(call eco_env,$(1)) ECO_ROUND=$(2) ECO_BASE_DB=$(call eco_base_db,$(1)) ECO_ROUTE=$(ECO_ROUTE_$(1)) $(OPENROAD) eco/round$(2).tcl
 endef
 
 # The last round's database goes on as the revision's repaired database
 define eco_rule
-eco-$(1): eco-round$(ECO_LAST)-$(1)
+eco-$(1): eco-round$(call eco_last,$(1))-$(1)
 	@$(STAGE) $(ECO_DIR)/$(1)/logs/6_repair.log $(ECO_DIR)/$(1)/6_repair.odb -- \
-	  $(ECO_DIR)/$(1)/7_eco_$(ECO_LAST).odb -- \
-	  cp $(ECO_DIR)/$(1)/7_eco_$(ECO_LAST).odb $(ECO_DIR)/$(1)/6_repair.odb
+	  $(ECO_DIR)/$(1)/7_eco_$(call eco_last,$(1)).odb -- \
+	  cp $(ECO_DIR)/$(1)/7_eco_$(call eco_last,$(1)).odb $(ECO_DIR)/$(1)/6_repair.odb
 
 finish-900-$(1): eco-$(1) $(if $(filter cmc_top,$(1)),$(addprefix finish-900-,$(PARTITIONS)))
 	@$(STAGE) $(ECO_DIR)/$(1)/logs/6_final.log $(ECO_DIR)/$(1)/6_final.odb \

@@ -191,3 +191,11 @@ finish-8,cmc_top,13185,580,finish (on repair-6; replaced by finish-9),,,,,,,,,,s
 finish-9,cmc_top,13185,580,finish (on repair-7),,,,,,,,,29511,sixth_routed_pass.rst
 signoff-2,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF OPEN on slack; setup -22.3 ps SS on 95 endpoints; 322 cells touched 0.72%),-22.3,-619.8,7.8,,,,,,,sixth_routed_pass.rst
 signoff-7,cmc_top,13185,580,signoff (full; --record; SIGNOFF OPEN on slack and electrical; clock slew 26.6 ps TT (was 107.9); port skew 37.1 ps; levels pass),-39.6,,-16.1,,,,,1.9,25041,sixth_routed_pass.rst
+touchup-1,cmc_top,13185,580,touch-up on repair-7 with a double width and spacing rule on 18 slow nets (stopped by hand after 5 router iterations: 702 rectangle-only violations on M5; ASAP7 width tables),,,,,914,,,,,seventh_pass.rst
+touchup-2,cmc_top,13185,580,touch-up on repair-7: 5 drivers to BUFx16f; 4 cells sized; 336 hold cells; 592 changed nets routed (+0.2 ps estimated; slew 6 pins up to 0.367 ns),7.5,,1.1,,0,,,,,seventh_pass.rst
+guide-1,cmc_top,13185,580,experiment on repair-7: the guides of 5 channel crossings moved to M6 and M7 and the nets routed again (0 violations; slew 0.142 to 0.320 ns at SS),,,,,0,,,,,seventh_pass.rst
+touchup-3,cmc_top,13185,580,touch-up on repair-7 as touchup-2 with the long guides of the 18 slow nets moved to M6 and M7 (605 nets routed; 1 partition input at 0.326 ns),7.6,,1.1,,0,,,,,seventh_pass.rst
+finish-10,cmc_top,13185,580,finish (on touchup-3),,,,,,4807,12.7,,25377,seventh_pass.rst
+eco-1,cmc_top,13185,580,900 MHz ECO round 1 on touchup-3 (10 swaps; 15 changed nets routed; round 2 not run),-28.5,-101.1,0.9,,0,,,,10,seventh_pass.rst
+eco-5,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 with the changed nets routed (189 swaps; 461 nets; set aside),-25.1,-1182.2,-2.6,,0,,,,189,seventh_pass.rst
+eco-6,cmc_tracker,35829,580,900 MHz ECO round 2 with the changed nets routed (+2.1 ps estimated; -41.9 ps routed; -29.8 ps after 208 swaps; 540 touched; set aside),-29.8,-1692.1,4.5,,0,,,,540,seventh_pass.rst

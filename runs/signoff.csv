@@ -51,19 +51,19 @@ cmc_top,bench_mixed_end_ns,13422.2
 cmc_top,bench_mixed_start_ns,9262.6
 cmc_top,bench_single_bank_rate,1
 cmc_top,bench_trigger_latency_cycles,8
-cmc_top,cell_area_um2,4656.82
+cmc_top,cell_area_um2,4676.78
 cmc_top,core_area_um2,131890
 cmc_top,die_area_um2,133136
 cmc_top,excepted_endpoints,683
 cmc_top,exceptions,12
-cmc_top,hold_slack_ns,-0.016117
+cmc_top,hold_slack_ns,0.00106
 cmc_top,max_delays_ns,16.149
 cmc_top,period_ns,1.149
-cmc_top,power_mw,167.687
-cmc_top,setup_slack_ns,-0.039621
+cmc_top,power_mw,167.694
+cmc_top,setup_slack_ns,0.003968
 cmc_top,synth_cells,13185
 cmc_top,timed_endpoints,23720
-cmc_top,wire_length_um,697481
+cmc_top,wire_length_um,697340
 cmc_tracker,bench_cycles,12389
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_dual_bank_rate_table_full,2

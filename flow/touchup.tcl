@@ -1,0 +1,135 @@
+# Touch-up of the top's repaired routed database: the last slew, setup and
+# hold misses, with only the changed nets routed again
+# (flow/routed_incremental.tcl)
+#
+# The repair stage routes every net again and loses setup and hold on nets
+# that it did not change. Its result at the top (repair-7,
+# runs/sixth_routed_pass.rst) misses on few pins: slew on five repeater
+# inputs at the end of 167 um channel crossings routed on M3 (up to 0.465 ns
+# against 0.32), setup on one bank-to-tracker path through a BUFx2 that
+# drives 19.6 fF, and hold at FF on six line-buffer paths whose capture
+# clock is 83 ps later than the launch. This stage mends them where they
+# are and leaves the other wires alone.
+source [file join [pwd] flow common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/routed_edit.tcl
+source $flow_dir/routed_incremental.tcl
+source $root/eco/sizing.tcl
+
+set start [clock seconds]
+set end_iteration 10
+set input $build/6_repair.odb
+
+extract_spef $input $build/6_touchup_in.spef
+set ::clock_tree_built 1
+load_stage_corners $input
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+read_spef_corners $build/6_touchup_in.spef
+file delete $build/6_touchup_in.spef
+set before [list [worst_slack_ps max] [worst_slack_ps min]]
+puts "before touch-up (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
+report_check_types -max_slew -max_capacitance -violators > $build/reports/touchup_electrical_before.txt
+
+routed_edit_begin
+
+# Slew
+# Every net with a load over 85% of the 320 ps limit at WC: its driver, if a
+# buffer, becomes the 16-drive buffer of its threshold voltage, and its long
+# guides go to M6 and M7 before it is routed again
+# (flow/routed_incremental.tcl). The five repeater inputs over the limit sit
+# at the end of 167 um channel crossings routed on M3 (36 ohm/um), whose
+# wire sets most of the slew: 0.465 ns at SS and 0.455 ns at FF. A first run
+# of this stage gave those nets a rule of double width and spacing; the
+# router then stood at 702 rectangle-only violations on M5 after five
+# iterations, since ASAP7's width tables allow 0.018 and then 0.09 um on M3
+# (0.024 and 0.12 on M4 and M5) and no width in between. Moved to M7, the
+# five crossings read 0.142, 0.261, 0.265, 0.320 and 0.129 ns with their
+# drivers unchanged (runs/seventh_pass.rst).
+set slew_limit_ps 320.0
+set slew_aim_ps [expr {0.85 * $slew_limit_ps}]
+set_max_transition $slew_aim_ps [current_design]
+set slow_nets [dict create]
+report_check_types -max_slew -violators > $build/reports/touchup_slow_pins.txt
+set file [open $build/reports/touchup_slow_pins.txt]
+set slow_report [read $file]
+close $file
+set slow_pins 0
+foreach line [split $slow_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK"} continue
+  dict set slow_nets [$db_net getName] $db_net
+  incr slow_pins
+}
+if {$slow_pins == 0 && [string match *VIOLATED* $slow_report]} { error "touch-up: no pin read from the slew report" }
+set_max_transition $slew_limit_ps [current_design]
+set slew_drivers 0
+dict for {name db_net} $slow_nets {
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> drive vt] && $master ne "BUFx16f_ASAP7_75t_$vt"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+      incr slew_drivers
+    }
+  }
+}
+puts "slow nets: [dict size $slow_nets], $slew_drivers drivers resized to 16 drive"
+
+# Setup with 5 ps kept: drive strengths kept only where the worst and total
+# slack improve (eco/sizing.tcl), then threshold-voltage swaps
+set setup_margin 5
+set touched [dict create]
+size_paths $setup_margin 3 -1 touched 0
+swap_paths $setup_margin 4 -1 touched
+set after_setup [worst_slack_ps max]
+
+# Hold with 5 ps kept, by delay cells at the endpoints where setup can spare
+# 30 ps
+set hold_cells [mend_hold touchup_hold 5 30 3]
+set estimated [list [worst_slack_ps max] [worst_slack_ps min]]
+puts "estimated after touch-up: worst setup [lindex $estimated 0] ps, worst hold [lindex $estimated 1] ps"
+
+lassign [routed_edit_end_incremental $build/6_touchup_failed.odb $build/reports/touchup_drc.rpt \
+  $end_iteration {} [dict values $slow_nets]] added resized removed nets violations attempts promoted
+check_antennas -report_file $build/reports/touchup_antenna.txt
+write_db $build/6_touchup.odb
+
+# Timing on the touched database's own extraction, with swaps for setup lost
+# in routing
+extract_spef $build/6_touchup.odb $build/6_touchup_out.spef
+read_spef_corners $build/6_touchup_out.spef
+file delete $build/6_touchup_out.spef
+set routed [list [worst_slack_ps max] [worst_slack_ps min]]
+set post_swapped [dict create]
+swap_paths 0 4 -1 post_swapped
+if {[dict size $post_swapped] > 0} { write_db $build/6_touchup.odb }
+
+report_check_types -max_slew -max_capacitance -violators > $build/reports/touchup_electrical.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/touchup_paths_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/touchup_paths_hold.txt
+set near [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]
+set report [open $build/reports/touchup.txt w]
+puts $report "level $level"
+puts $report "run time [expr {[clock seconds] - $start}] s"
+puts $report "before (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
+puts $report "nets with a load over [format %.0f $slew_aim_ps] ps of slew [dict size $slow_nets], drivers resized to 16 drive $slew_drivers"
+puts $report "after sizing and swaps (estimated on the unchanged wires): worst setup $after_setup ps"
+puts $report "nets whose long guides went to M6 and M7 $promoted"
+puts $report "hold delay cells $hold_cells"
+puts $report "estimated after touch-up: worst setup [lindex $estimated 0] ps, worst hold [lindex $estimated 1] ps"
+puts $report "cells added $added, resized or swapped $resized, removed $removed, nets routed again $nets in $attempts attempts"
+puts $report "detailed route violations $violations"
+puts $report "after routing (extracted): worst setup [lindex $routed 0] ps, worst hold [lindex $routed 1] ps"
+puts $report "cells swapped after routing [dict size $post_swapped]"
+puts $report "after touch-up (extracted): worst setup [worst_slack_ps max] ps, worst hold [worst_slack_ps min] ps"
+puts $report "endpoints under 38 ps of slack [llength $near]"
+close $report
+puts [exec cat $build/reports/touchup.txt]

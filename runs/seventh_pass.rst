@@ -1,0 +1,136 @@
+============================================================
+Seventh pass: the top touched up with only its changed nets
+============================================================
+
+This record follows runs/sixth_routed_pass.rst, in the same build folder,
+so only the stages whose inputs changed ran again. Every run is at four
+threads. The flow of these runs is that of this record's commit; the
+stages were started through make or by the command lines that make
+prints for them (``make -n``), so that the partitions' stages, whose
+stamps went stale when flow/repair.tcl, flow/finish.tcl and eco/ changed,
+did not run again unless named below.
+
+What changed
+============
+
+* **flow/routed_incremental.tcl** ends an edit round on a routed database
+  with only the changed nets routed again: the nets of new cells, of cells
+  that moved or changed width, and any signal net without a wire (the
+  incremental global route takes the wires of the nets it routes again,
+  so a threshold-voltage swap's nets count too), plus nets that the caller
+  names. Should the detailed router stop on a pin without access point
+  (DRT-1231, met in the fourth pass), the wires of every net on that cell
+  and its neighbours within 2 um are destroyed too and routing starts
+  again, at most four times. No run of this pass met it.
+* **flow/touchup.tcl**, a stage of the top only, between its repair and
+  its finish: nets with a load over 85% of the slew limit get a 16-drive
+  buffer as driver and their long guides moved to M6 and M7, own sizing
+  (eco/sizing.tcl) and swaps for setup with 5 ps kept, delay cells for
+  hold with 5 ps kept, then the incremental route. The top's finish and
+  its 900 MHz rounds start from it (FROM_finish_cmc_top, ECO_BASE_DB).
+* **Guides moved up** (promote_long_guides): a run of a net's guide on M2
+  to M5 longer than 20 um goes to M6 if horizontal and to M7 if vertical,
+  with guides on every layer between at both end cells of the routing
+  grid.
+* **900 MHz rounds** route only the changed nets (ECO_ROUTE=incremental at
+  every level), and the swaps after routing in round 2 keep 5 ps. The top's
+  revision goes on from round 1 alone (ECO_ROUNDS_cmc_top).
+
+The top's slew: three attempts
+==============================
+
+The five repeater inputs over the slew limit in signoff-7 of the top sit
+at the far end of nets that cross from one strip to the other through a
+channel between partitions. The channels carry only wires (no rows), so
+no repeater can stand in them. The global route put the 164 um vertical
+run on M3 (36 ohm/um in the platform's table, 12.5 on M7): net8845 has
+167.2 um on M3 and 82.2 um on M4, and its load wire15618/A reads 0.465 ns
+at SS and 0.455 ns at FF, so the wire sets it.
+
+=====================================  ==========================================
+attempt                                result
+=====================================  ==========================================
+repeaters at most 100 or 120 um        the crossing is one 164 um run between
+apart and BUFx16f on every buffer      the strips; 0.355 ns (signoff-5), 0.465
+driving more than 80 um (repair-5      ns (signoff-7)
+to repair-7, sixth pass)
+touchup-1: the 18 nets over 272 ps     stopped by hand after five iterations of
+given a rule of double width and       the detailed router at 702 rectangle-only
+spacing (create_ndr, assign_ndr)       violations on M5 and 132 on M4: ASAP7's
+                                       width tables allow 0.018 and then 0.09 um
+                                       on M3 and 0.024 and then 0.12 um on M4
+                                       and M5, nothing in between
+guide-1 (experiment on repair-7's      0 violations after 7 iterations of the
+database): the guides of the five      router; the runs went to M7 (164 um) and
+nets moved up, their drivers as        M6; at SS the five loads read 0.142,
+they were                              0.261, 0.265, 0.320 and 0.129 ns
+touchup-3: 16-drive drivers and        no top pin over the limit; one
+guides moved up on the 18 nets         partition input, u_tracker/rsp2_valid,
+                                       reads 0.326 ns in the flow
+=====================================  ==========================================
+
+The top's touch-up
+==================
+
+==========================================  ===================  ===================
+figure (flow, extracted, WC / BC)           touchup-2            touchup-3
+==========================================  ===================  ===================
+before (repair-7)                           -39.6 / -16.1 ps     -39.6 / -16.1 ps
+drivers resized to 16 drive                 5                    5
+nets with guides moved to M6 and M7         none                 18
+sizing (kept where WNS and TNS improve)     4 cells              4 cells
+hold delay cells (5 ps kept)                336                  336
+estimated before routing                    +0.2 / +5.0 ps       +0.2 / +5.0 ps
+nets routed again                           592                  605
+detailed route                              0 violations,        0 violations
+                                            5 iterations
+after routing                               +7.5 / +1.1 ps       +7.6 / +1.1 ps
+slew over the limit                         6 pins, up to        1 partition input,
+                                            0.367 ns             0.326 ns
+endpoints under 38 ps                       39                   39
+run time                                    2,495 s              2,616 s
+==========================================  ===================  ===================
+
+Touchup-1 is the run with wide wires above; touchup-2 had no rule and no
+moved guides. The sizing took the bank-to-tracker path from -39.6 to +0.2
+ps on the estimate, mostly by wire16270 (BUFx2 to BUFx10) at the end of a
+19.6 fF wire. Routing only the 605 changed nets kept the estimate (+7.6
+ps, where routing every net again in repair-7 had turned -17.8 ps into
+-80.0 ps). The worst hold moved from -16.1 to +1.1 ps at BC.
+
+The 900 MHz rounds with only the changed nets routed
+====================================================
+
+The rounds were started on this pass's bases through the command lines
+of make (``make -n``), without the partitions' base stages, whose stamps
+went stale when flow/repair.tcl and flow/finish.tcl changed (their
+content for the partitions is the same; the bank's repair stage ran
+again through make, 2,992 s and 2,858 s for its two sessions, and wrote a
+database with the same SHA-256 as before).
+
+The top (eco-1 of the top, round 1 on touchup-3): at 1.111 ns the top
+reads -26.1 ps at WC on 9 endpoints before the round, the base's +7.6 ps
+less the 38 ps of the shorter period. The swaps found 10 cells to make
+faster and none on the worst path, and after the 15 nets of those cells
+were routed again the round read -28.5 ps (worst hold +0.9 ps at BC),
+2,489 s. Round 2 did not run on the top: each of its rounds takes about
+45 minutes of detailed routing at four threads, since the router's first
+iteration goes over the whole die however few nets changed, and the
+sign-off had to start within the session. The top's revision goes on from
+round 1 (ECO_ROUNDS_cmc_top := 1).
+
+The tracker, with only the changed nets routed (eco-5 and eco-6 of the
+tracker): round 1 (189 swaps) routed the 461 nets of the swapped cells
+again, since the incremental global route takes the wires of the nets it
+routes, and read -25.1 ps against -22.7 ps when those nets kept their
+wires (eco-3). Round 2 read +2.1 ps on the unchanged wires and -41.9 ps
+after the 517 changed nets were routed (its worst stage clone15055, a
+BUFx10 that repair_timing's cloning added, at 145.0 ps), and -29.8 ps
+after 208 swaps; routing every net again had given -24.3 and then -22.3
+ps (eco-4). These rounds were set aside: the build folder holds eco-3 and
+eco-4 again, their sign-off (signoff-2 of cmc_tracker_900) stands, and the
+partitions' rounds route every net again (ECO_ROUTE_cmc_bank and
+ECO_ROUTE_cmc_tracker := full). The bank's rounds did not run in this
+pass, so both partitions' 900 MHz databases come from the scripts of
+runs/sixth_routed_pass.rst, and their stamps are stale against this
+commit's eco/ scripts.
