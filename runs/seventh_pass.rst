@@ -134,3 +134,69 @@ ECO_ROUTE_cmc_tracker := full). The bank's rounds did not run in this
 pass, so both partitions' 900 MHz databases come from the scripts of
 runs/sixth_routed_pass.rst, and their stamps are stale against this
 commit's eco/ scripts.
+
+The top's sign-off
+==================
+
+The finish of touchup-3 (finish-10: 25,377 cells without taps, fill and
+decap, 4,807 um2, 12.7% of the free core area, 697,340 um of signal wire)
+was signed off in full with ``--record`` (signoff-8 of the top), after the
+top's slack and electrical rows were taken out of signoff/pending on the
+flow's figures. It gives **SIGNOFF PASS** (29 checks pass; frozen,
+antenna, rebuilt, faults and record do not apply).
+
+===========================  ========================  ========================
+figure                       signoff-7 (sixth pass)    signoff-8 (this pass)
+===========================  ========================  ========================
+setup at SS                  -39.6 ps (1 endpoint)     +4.0 ps
+setup at TT / FF             not read                  +96.8 / +143.0 ps
+hold at FF                   -16.1 ps (5 endpoints)    +1.1 ps
+hold at TT / SS              -1.9 ps / not read        +8.8 / +7.5 ps
+slew                         6 pins, up to 0.465 ns    passes
+clock slew at TT             26.6 ps                   26.5 ps
+port skew at SS              37.1 ps                   39.2 ps
+static drop                  1.17%                     1.17%
+power (TT, workload)         167.7 mW                  167.7 mW
+DRC, LVS, routing            pass                      pass (0 DRC markers)
+===========================  ========================  ========================
+
+The worst setup path at SS now ends at the tracker's trace_valid[1] input
+from the top's input port (a port budget path), and the worst hold path at
+FF is still a line-buffer path, entry_data[114] into line_bus_low[149]
+(+1.1 ps, the delay cells' 5 ps kept on the estimate). The
+bank-to-tracker path that failed in signoff-7 (u_bank3/rsp_class[0] into
+u_tracker/rsp3_class[0]) has its BUFx2 stage (wire16270) at BUFx10 and its
+two first repeaters back at BUFx12f.
+
+The project's own checks
+========================
+
+On the final databases of finish-8 (bank), finish-5 (tracker) and finish-10
+(top):
+
+===========================  ================================================
+check                        result
+===========================  ================================================
+check-figures-cmc_top        passes: SLVT 2.2% (564 of 25,377), channels
+                             5.27 to 5.51 um, the partitions' port registers
+                             within 38.8 ps of the top's at WC, drop 15.97 mV
+                             with the worst partition's (limit 18.90 mV)
+check-xsim-cmc_top           passes: 0 of 7 control outputs unknown
+check-scan-cmc_top           passes
+check-flat                   fails: setup -56.1 ps at WC (u_bank3/rsp_class[1]
+                             through the top into u_tracker/trig_stop), slew
+                             on 3 pins inside the tracker up to 397.0 ps;
+                             hold passes (+0.74 ps at BC, the tracker's
+                             csr_rdata[3] into response_rdata[3])
+check-fault-own              first run failed in its own test: the scan fault
+                             case (tests/cases/scan_skipped_flop.py) looked
+                             for the flop whose SI is scan_in[1], and the
+                             bank's final netlist has a hold delay cell
+                             (hold6877) between them. The case now follows
+                             buffers and delay cells from the port; run
+                             again, all ten cases pass (each check failed
+                             on its bad input)
+===========================  ================================================
+
+The partitions' own checks did not run again: their final databases are
+those of the sixth pass, whose checks are in runs/sixth_routed_pass.rst.

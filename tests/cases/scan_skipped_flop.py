@@ -23,11 +23,24 @@ for found in instance.finditer(text):
     flops[found.group(2)] = (found, {pin: net.strip() for pin, net in pins.items()})
 
 
+# Buffers and hold delay cells, input net to output nets: the repair stage
+# puts hold cells on the chain's hops, scan_in[1] among them
+buffers = {}
+for found in re.finditer(r"^ ((?:HB|BUF)\S+) (\\?\S+)\s+\(([^;]*?)\);$", text, re.M | re.S):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", found.group(3)))
+    if "A" in pins and "Y" in pins:
+        buffers.setdefault(pins["A"].strip(), []).append(pins["Y"].strip())
+
+
 def fed_by(net):
-    names = [name for name, (_, pins) in flops.items() if pins.get("SI") == net]
-    if len(names) != 1:
-        sys.exit(f"{len(names)} scan flops take SI from {net}, expected one")
-    return names[0]
+    start = net
+    while True:
+        names = [name for name, (_, pins) in flops.items() if pins.get("SI") == net]
+        if len(names) == 1:
+            return names[0]
+        if names or len(buffers.get(net, [])) != 1:
+            sys.exit(f"{len(names)} scan flops take SI from {start} (through buffers to {net}), expected one")
+        net = buffers[net][0]
 
 
 # First, second and third stage of chain 1: the third takes the first's output

@@ -12,43 +12,45 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: not signed off.** The figures below come from the sixth routed
-pass (runs/sixth_routed_pass.rst, commits 1b49de8 to acd646e, each run
-naming its commit there), in a build folder that held the clean run of
-c8d254f (runs/clean_run.rst), so only the stages whose inputs changed ran
-again. No clean `make signoff` of this commit has run.
+**Status: 870 MHz signed off at every level; the 900 MHz revision and flat
+timing are open.** The figures below come from the seventh pass
+(runs/seventh_pass.rst, commit bcc5907 and this record's commit) and the
+sixth (runs/sixth_routed_pass.rst), in a build folder that held the clean
+run of c8d254f (runs/clean_run.rst), so only the stages whose inputs changed
+ran again. No clean `make signoff` of this commit has run.
 
-- **Bank: SIGNOFF PASS** (signoff-11, full run with `--record`): setup
-  +21.5 ps, hold +4.6 ps, port skew 42.8 ps at SS, after the repair stage
-  moved 19 port registers' clock pins onto nearer leaves.
-- **Tracker: SIGNOFF PASS** (signoff-7): setup +9.0 ps, hold +4.7 ps.
-- **Top:** SIGNOFF OPEN (signoff-7) on slack and electrical. Clock slew at
-  TT is 26.6 ps (107.9 ps before), now that the tree stage splits the line
-  buffer's wide clock leaves, and port skew, levels and every other check
-  pass. Setup misses by 39.6 ps at SS (one path from bank 3 across the die
-  into the tracker), hold by 16.1 ps at FF, and 6 repeater inputs exceed
-  the slew limit (up to 0.465 ns): the routed top started 23 ps worse, and
-  the repair after routing lost 40 ps of setup and 26 ps of hold when every
-  net was routed again. The clean run's top read +17.8 / -1.7 ps with the
-  earlier tree.
-- **Flat timing** (checks/flat.tcl, which now carries the top's scan_in
-  false path over and counts port budgets from the top's registers as the
-  sign-off does): -98.9 ps setup at WC from bank 3 through the top into
-  the tracker, -16.1 ps hold at BC, and 8 pins over their slew limit. The
-  partitions' views give scalar setup and hold values at zero input slew
-  and no input slew limit, so the top's sign-off does not see what its
-  wires do inside a partition; the fix at the cause (a slew limit and the
-  derates in the views) needs the top laid out again.
+- **Bank: SIGNOFF PASS** (signoff-11, sixth pass): setup +21.5 ps, hold
+  +4.6 ps, port skew 42.8 ps at SS.
+- **Tracker: SIGNOFF PASS** (signoff-7, sixth pass): setup +9.0 ps, hold
+  +4.7 ps.
+- **Top: SIGNOFF PASS** (signoff-8, seventh pass, with `--record`): setup
+  +4.0 ps at SS, hold +1.1 ps at FF and +8.8 ps at TT, clock slew 26.5 ps
+  at TT, port skew 39.2 ps, static drop 1.17%, 167.7 mW. A touch-up stage
+  after the repair (flow/touchup.tcl) sized four cells on the one failing
+  path, added 336 hold delay cells, gave the 18 nets that cross from strip
+  to strip through the channels 16-drive drivers and moved their long
+  guides from M3 to M7, and routed only the 605 changed nets again: the
+  flow's -39.6 / -16.1 ps became +7.6 / +1.1 ps, and the five repeater
+  inputs over the slew limit (up to 0.465 ns) came under it.
+- **Flat timing** (checks/flat.tcl on the final netlists): -56.1 ps setup at
+  WC from bank 3 through the top into the tracker (-98.9 ps before), hold
+  passes (+0.74 ps at BC), and 3 pins inside the tracker over the slew
+  limit (up to 397 ps). The partitions' views give scalar setup and hold
+  values at zero input slew and no input slew limit, so the top's sign-off
+  does not see what its wires do inside a partition; the fix at the cause
+  (a slew limit and the derates in the views) changes the views that the
+  top is laid out on, and has not been made.
 - **900 MHz:** bank: two rounds, 66 cells touched (0.20%); its sign-off
   (signoff-3 of cmc_bank_900) misses setup by 3.2 ps at SS on one input
-  endpoint, and passes port skew (41.4 ps) and every other check.
-  Tracker: round 2 with our own sizing and load splitting read +2.8 ps
-  on the unchanged wires and -22.3 ps once every net was routed again and
-  swapped (322 cells, 0.72%); its sign-off (signoff-2 of cmc_tracker_900) gives SIGNOFF OPEN on that miss
-  (-22.3 ps at SS, 95 endpoints), every other check passing. The top's rounds
-  did not run.
-- The project's own checks on the partitions' final databases pass but
-  for the bank's SRAM clocks and the tracker's utilization (54.0%, 52 +- 2).
+  endpoint. Tracker: 322 cells touched (0.72%); its sign-off (signoff-2 of
+  cmc_tracker_900) misses setup by 22.3 ps at SS on 95 endpoints; rounds
+  that routed only the changed nets read -29.8 ps and were set aside. Top:
+  round 1 alone (10 cells swapped) reads -28.5 ps in the flow; TOP900_RESULT
+- The project's own checks pass on the top's final database (figures,
+  four-state reset, scan shift) and on the partitions' but for the bank's
+  SRAM clocks and the tracker's utilization (54.0%, 52 +- 2); flat timing
+  fails as above. The fault cases of the own checks (`make check-fault-own`)
+  pass: each check fails on its bad input.
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
 figure and cause.
@@ -68,10 +70,10 @@ stage; they stand until the fifth pass's runs replace them.
 | outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 576.7 x 230.8 um (2.50 to 1, 133,136 um2); bank 115.4 x 158.8 um (18,321 um2); tracker 84.3 x 158.8 um (13,391 um2) | fifth pass: floorplan of place-12 (top), place-11 (bank), place-8 (tracker) |
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
-| core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top -39.6 ps setup at SS (1 endpoint), -16.1 ps hold at FF (5 endpoints) | signoff-11 (bank), signoff-7 (tracker), signoff-7 (top), sixth pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: setup -3.2 ps at SS on 1 endpoint, every other check passes, 66 cells touched (0.20%); tracker: setup -22.3 ps at SS (95 endpoints), every other check passes, 322 cells touched (0.72%); top: rounds not run | signoff-3 of cmc_bank_900, signoff-2 of cmc_tracker_900, eco-5 and eco-6 (bank), eco-3 and eco-4 (tracker), sixth pass |
-| detailed routing | no violations | 0 at every level after the repair stage routed every net again; LVS passes at every level | repair-8 (bank), repair-6 (tracker), repair-7 (top), signoff-11, signoff-7 and signoff-7 of bank, tracker and top |
+| core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | signoff-11 (bank), signoff-7 (tracker), sixth pass; signoff-8 (top), seventh pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: setup -3.2 ps at SS on 1 endpoint, every other check passes, 66 cells touched (0.20%); tracker: setup -22.3 ps at SS (95 endpoints), every other check passes, 322 cells touched (0.72%); top: TOP900_TABLE | signoff-3 of cmc_bank_900, signoff-2 of cmc_tracker_900, eco-5 and eco-6 (bank), eco-3 and eco-4 (tracker), sixth pass; eco-1 of the top and signoff-1 of cmc_top_900, seventh pass |
+| detailed routing | no violations | 0 at every level after the repair stage routed every net again, and at the top after the touch-up routed its changed nets; DRC and LVS pass at every level | repair-8 (bank), repair-6 (tracker), touchup-3 (top); signoff-11, signoff-7 and signoff-8 of bank, tracker and top |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -80,11 +82,11 @@ stage; they stand until the fifth pass's runs replace them.
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
 | line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
-| SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.5% | repair-6 (bank), repair-4 (tracker), repair-4 (top) |
-| static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.16% (VDD) and 1.17% (VSS), passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-5 (top) |
-| power on the workload (TT) | none stated per level | bank 36.4 mW, tracker 14.9 mW, top 167 mW, each partition counted with its own run's power | signoff-7 (bank), signoff-5 (tracker), signoff-5 (top) |
+| SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.2% (564 of 25,377) | repair-6 (bank), repair-4 (tracker); checks/figures.tcl on finish-10 of the top, seventh pass |
+| static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.17%, passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-8 (top) |
+| power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.9 mW, top 167.7 mW, each partition counted with its own run's power | signoff-11 (bank), signoff-7 (tracker), signoff-8 (top) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
-| flat timing across the levels | setup and hold met | -98.9 ps setup at WC (bank 3 through the top into the tracker), -16.1 ps hold at BC, 8 pins over their slew limit | checks/flat.tcl on the sixth pass's final netlists |
+| flat timing across the levels | setup and hold met | -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit | checks/flat.tcl on the final netlists of finish-8 (bank), finish-5 (tracker) and finish-10 (top), seventh pass |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
@@ -96,7 +98,7 @@ A later change to rtl/ again needs such a reason.
 
 Endpoints with less than 38 ps of setup slack at SS (design review, R9), from
 the repair stage's extracted timing of the sixth pass: bank 0 (repair-8),
-tracker 305 (repair-6), top 49 (repair-7).
+tracker 305 (repair-6); top 39 after its touch-up (touchup-3, seventh pass).
 
 ## Building
 
@@ -114,7 +116,8 @@ inputs changes.
     make check-own             # the project's own checks of the final databases (checks/)
     make check-outline         # the top's aspect ratio on its floorplan
     make repair-cmc_bank       # slew, setup and hold repair on the routed database, every net routed again (flow/repair.tcl)
-    make eco                   # the 900 MHz revision: ECO rounds (eco/) on each level's repaired database, fill, GDS and views in build/900/
+    make touchup-cmc_top       # the top's last misses mended on its repaired database, only the changed nets routed again (flow/touchup.tcl)
+    make eco                   # the 900 MHz revision: ECO rounds (eco/) on each level's last routed database (the top's touch-up), fill, GDS and views in build/900/
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and standalone SDC per level and revision in build/handoff/
     make signoff               # both revisions: every level to GDS, `signoff run` on all six configurations, check-own, the cell-touch count (not yet run to its end from a clean checkout)
     make sim                   # the top-level testbench, every run
