@@ -71,9 +71,10 @@ the views.
        referenced to the register nearest the mean clock arrival, so they
        describe the block alone and not the chip's budgets.
 
-``make handoff`` has not been run yet, so none of these folders exist at the
-time of writing. The partitions' LEF and Liberty quoted below are the views
-that the flow wrote beside their final databases in the third pass.
+``make handoff`` ran on the final databases of the seventh pass
+(runs/seventh_pass.rst) for both revisions, and each hand-off SDC passed its
+check. The partitions' LEF and Liberty quoted below are the views that the
+flow wrote beside their final databases in the third pass.
 
 Pins and outline
 ================
@@ -674,10 +675,11 @@ The 900 MHz revision
 
 Once the 870 MHz base signs off, its netlist, macros, pins, outline and clock
 tree are frozen, and the 900 MHz revision is made by ECO rounds on the base's
-routed databases (``make eco``). Each round times the database on parasitics
-extracted in a session of its own, edits it, legalizes only the new and
-resized cells, and routes every signal net again along its global-route
-guides.
+routed databases (``make eco``): the partitions' repaired databases and the
+top's touched-up one. Each round times the database on parasitics extracted
+in a session of its own, edits it, legalizes only the new and resized cells,
+and routes again: every signal net along its global-route guides in the
+partitions, only the changed nets at the top.
 
 - Round 1 repairs setup by threshold-voltage swaps on the cells of each path
   under 5 ps of slack. A swap keeps the footprint, and SLVT stays under a
@@ -697,8 +699,9 @@ and a frozen table on the base's final database that keeps ports, logic,
 pins, pin order, outline and clock tree. The partitions' 900 MHz views are
 written from their own rounds, and the top's 900 MHz sign-off reads them.
 
-The rounds of the sixth routed pass (runs/sixth_routed_pass.rst), flow
-figures on the extracted routed databases:
+The partitions' rounds of the sixth routed pass (runs/sixth_routed_pass.rst)
+and the top's of the seventh (runs/seventh_pass.rst), flow figures on the
+extracted routed databases:
 
 =============  ==================  =========  ===========  ==========  =============
 level          round               WNS at SS  TNS at SS    hold at FF  cells touched
@@ -707,13 +710,20 @@ cmc_bank       1 (swaps)           +6.2 ps    0            -3.3 ps     60
 cmc_bank       2 (hold, slew)      +0.9 ps    0            +5.6 ps     66 (0.20%)
 cmc_tracker    1 (swaps)           -22.7 ps   -890.4 ps    -6.8 ps     189
 cmc_tracker    2 (sizing, hold)    -22.3 ps   -588.9 ps    +4.7 ps     322 (0.72%)
+cmc_top        1 (swaps)           -28.5 ps   -101.1 ps    +0.9 ps     10 (0.04%)
 =============  ==================  =========  ===========  ==========  =============
 
 Each round 2 routes every net again. The tracker's round 2 read +2.8 ps
 before that, on the unchanged wires, so the reroute costs it about 27 ps.
 The bank's 900 MHz sign-off (signoff-3 of cmc_bank_900) misses setup by
 3.2 ps at SS on one input endpoint (req_tag[18]) and passes every other
-check. The top's rounds have not been run.
+check. The top's revision has round 1 alone; round 2 did not run on it.
+The top's 900 MHz sign-off (signoff-1 of cmc_top_900) gives SIGNOFF OPEN:
+setup misses by 40.7 ps at SS on 14 of 11,796 endpoints (the trace_record
+inputs into the tracker), and the partitions' 900 MHz sign-offs are not
+PASS; every other check passes, with hold +0.9 ps at FF and 10 cells
+touched (0.04%). Rounds on the tracker that routed only the changed nets
+read -29.8 ps and were set aside (runs/seventh_pass.rst).
 
 Caveats
 =======
@@ -730,12 +740,13 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 These were not run or rest on limited checks:
 
 - ``make signoff`` from a clean checkout has not been run to its end.
-  ``make handoff-870`` ran on the sixth pass's final databases, and each
-  hand-off SDC passed its check there; the 900 MHz hand-off has not run.
+  ``make handoff`` ran on the seventh pass's final databases of both
+  revisions (the partitions' from the sixth pass, the top's after its
+  touch-up), and each hand-off SDC passed its check there.
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass); the fifth pass
   (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
-  refreshed them. The open items below are the fifth pass's.
+  refreshed them. The open items below are the seventh pass's.
 - The top's sign-off times the partitions through their Liberty views, not
   flat. The project's flat timing of the final netlists is a separate check
   (checks/flat.tcl).
@@ -744,7 +755,7 @@ These were not run or rest on limited checks:
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open sign-off items (sixth pass, runs/sixth_routed_pass.rst)
+.. list-table:: Open items (seventh pass, runs/seventh_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -759,22 +770,10 @@ These were not run or rest on limited checks:
    * - tracker utilization (plan figure)
      - 54.0% against 52% within 2 points (finish-5)
      - the repair stage's added and resized cells
-   * - top setup
-     - -39.6 ps at SS, 1 endpoint, u_bank3/rsp_class[0] into
-       u_tracker/rsp3_class[0] (signoff-7 of the top)
-     - the repair after routing loses setup when every net is routed
-       again, from a routed top that starts 23 ps worse than before
-   * - top hold
-     - -16.1 ps at FF (5 endpoints) and -1.9 ps at TT, the line buffer's
-       entry registers into the bus registers (signoff-7 of the top)
-     - the bus registers' clock arrives 83 ps after the entry registers'
-       at FF once the line buffer's wide leaves are split
-   * - top slew
-     - 6 repeater inputs up to 0.465 ns at SS (signoff-7 of the top)
-     - long wires into repeaters after every net is routed again
    * - flat timing
-     - -98.9 ps setup at WC, -16.1 ps hold at BC, 8 pins over their slew
-       limit (checks/flat.tcl on the sixth pass's final netlists)
+     - -56.1 ps setup at WC, 3 pins inside the tracker over their slew
+       limit; hold met (checks/flat.tcl on the final netlists, seventh
+       pass)
      - the partitions' views give scalar setup and hold at zero input slew
        and no input slew limit, so the top neither sees nor limits the
        slew that reaches a partition's first cell; the views also leave
@@ -787,9 +786,14 @@ These were not run or rest on limited checks:
      - -22.3 ps setup at SS at 1.111 ns, 95 endpoints, 322 cells touched
        (signoff-2 of cmc_tracker_900)
      - routing every net again in round 2 costs about 27 ps
+   * - 900 MHz top
+     - -40.7 ps setup at SS at 1.111 ns, 14 endpoints, the trace_record
+       inputs into the tracker (signoff-1 of cmc_top_900); the partitions'
+       900 MHz sign-offs are not PASS
+     - the base meets 870 MHz by +7.6 ps in the flow, 30 ps short of the
+       shorter period; round 2 did not run on the top
 
-The bank and the tracker sign off (SIGNOFF PASS, signoff-11 of the bank and
-signoff-7 of the tracker). The top's sign-off (signoff-7 of the top)
-gives SIGNOFF OPEN on the top's setup, hold and slew rows above; its clock
-slew (26.6 ps at TT), port skew (37.1 ps at SS), static drop (1.17%) and
-every other check pass.
+Every level signs off at 870 MHz (SIGNOFF PASS: signoff-11 of the bank,
+signoff-7 of the tracker, signoff-8 of the top). The top's sign-off reads
+setup +4.0 ps at SS, hold +1.1 ps at FF, clock slew 26.5 ps at TT, port
+skew 39.2 ps at SS and static drop 1.17%.

@@ -199,3 +199,5 @@ finish-10,cmc_top,13185,580,finish (on touchup-3),,,,,,4807,12.7,,25377,seventh_
 eco-1,cmc_top,13185,580,900 MHz ECO round 1 on touchup-3 (10 swaps; 15 changed nets routed; round 2 not run),-28.5,-101.1,0.9,,0,,,,10,seventh_pass.rst
 eco-5,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 with the changed nets routed (189 swaps; 461 nets; set aside),-25.1,-1182.2,-2.6,,0,,,,189,seventh_pass.rst
 eco-6,cmc_tracker,35829,580,900 MHz ECO round 2 with the changed nets routed (+2.1 ps estimated; -41.9 ps routed; -29.8 ps after 208 swaps; 540 touched; set aside),-29.8,-1692.1,4.5,,0,,,,540,seventh_pass.rst
+signoff-8,cmc_top,13185,580,signoff (full; --record; SIGNOFF PASS; setup +4.0 ps SS; hold +1.1 ps FF and +8.8 ps TT; clock slew 26.5 ps TT; port skew 39.2 ps; IR 1.17%; 167.7 mW),4.0,,1.1,,0,4677,,2.2,25377,seventh_pass.rst
+signoff-1,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF OPEN on slack and levels; setup -40.7 ps SS on 14 endpoints; hold +0.9 ps FF; 10 cells touched 0.04%),-40.7,-187.6,0.9,,0,4677,,,25377,seventh_pass.rst

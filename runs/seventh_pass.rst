@@ -200,3 +200,68 @@ check-fault-own              first run failed in its own test: the scan fault
 
 The partitions' own checks did not run again: their final databases are
 those of the sixth pass, whose checks are in runs/sixth_routed_pass.rst.
+
+The 900 MHz top's sign-off
+==========================
+
+The top's 900 MHz database (round 1 on touchup-3, then fill, GDS and the
+finish) was signed off in full with ``--record`` on the partitions' 900 MHz
+views of the sixth pass (signoff-1 of cmc_top_900). It gives **SIGNOFF
+OPEN** on slack and levels, both on their pending rows; 28 checks pass,
+frozen among them (10 cells touched, 0.04%).
+
+===========================  ==================================================
+figure                       signoff-1 of cmc_top_900
+===========================  ==================================================
+setup at SS                  -40.7 ps on 14 of 11,796 endpoints (187.6 ps in
+                             all), trace_record[362] into
+                             u_tracker/trace_record[362]
+setup at TT / FF             +79.1 / +126.3 ps
+hold at FF / TT              +0.9 / +8.6 ps
+clock slew at TT             26.5 ps
+port skew at SS              39.9 ps
+static drop                  1.19%
+power (TT, workload)         171.2 mW
+levels                       the bank's 900 MHz report says FAIL (signoff-3 of
+                             cmc_bank_900 ran before its pending row was
+                             written), the tracker's OPEN (signoff-2)
+===========================  ==================================================
+
+The sign-off reads the worst setup 12 ps lower than the round's flow
+figure (-28.5 ps at WC), on a path from an input port, whose budget the
+sign-off counts from its own port limits.
+
+Hand-off
+========
+
+``make handoff`` rebuilt the files of both revisions whose sources had
+changed (the top's of both revisions, and the partitions' 900 MHz ones
+that the sixth pass had not built) and checked each hand-off SDC that it
+wrote (8 checks, all passing). ``make check-fault-handoff`` passes: the
+check rejects an SDC with a source line and an exception without its
+reason.
+
+Not run, and open
+=================
+
+* No clean ``make signoff`` of this commit has run. At four threads the
+  base alone took about seven hours to its sign-offs in the clean run
+  (runs/clean_run.rst), and the 900 MHz revision comes on top of that, so
+  a clean run of both revisions does not fit one session.
+* The partitions' base stages did not run again, but for the bank's
+  repair (the same database as before). Their stamps are stale against
+  flow/repair.tcl and flow/finish.tcl, whose content for the partitions
+  acts as before; a clean run builds them anew.
+* The partitions' 900 MHz databases are those of the sixth pass (their
+  stamps are stale against this commit's eco/ scripts). The bank's -3.2 ps
+  and the tracker's -22.3 ps stay in signoff/pending; a round 2 on the
+  bank with the 5 ps kept by the swaps after routing did not run.
+* Round 2 did not run on the top's 900 MHz revision.
+* Flat timing (-56.1 ps) stays open: the views' input slew limit and
+  derates were not added.
+* The partitions' own checks did not run on new databases (there were
+  none); the plan-figures row (bank SRAM clocks, tracker utilization)
+  stands as in the sixth pass.
+* flow/routed_incremental.tcl repeats routed_edit_end's legalization block
+  (the duplicates tool lists it): routed_edit.tcl is an input of every
+  repair stage, and was left unchanged.

@@ -29,7 +29,7 @@ ran again. No clean `make signoff` of this commit has run.
   after the repair (flow/touchup.tcl) sized four cells on the one failing
   path, added 336 hold delay cells, gave the 18 nets that cross from strip
   to strip through the channels 16-drive drivers and moved their long
-  guides from M3 to M7, and routed only the 605 changed nets again: the
+  guides from M3 and M4 to M7 and M6, and routed only the 605 changed nets again: the
   flow's -39.6 / -16.1 ps became +7.6 / +1.1 ps, and the five repeater
   inputs over the slew limit (up to 0.465 ns) came under it.
 - **Flat timing** (checks/flat.tcl on the final netlists): -56.1 ps setup at
@@ -45,7 +45,15 @@ ran again. No clean `make signoff` of this commit has run.
   endpoint. Tracker: 322 cells touched (0.72%); its sign-off (signoff-2 of
   cmc_tracker_900) misses setup by 22.3 ps at SS on 95 endpoints; rounds
   that routed only the changed nets read -29.8 ps and were set aside. Top:
-  round 1 alone (10 cells swapped) reads -28.5 ps in the flow; TOP900_RESULT
+  round 1 alone (10 cells swapped, 0.04%) reads -28.5 ps in the flow, and its
+  sign-off (signoff-1 of cmc_top_900) gives SIGNOFF OPEN on slack (setup
+  -40.7 ps at SS on 14 of 11,796 endpoints, the trace_record inputs into the
+  tracker; hold +0.9 ps at FF) and on levels (the partitions' 900 MHz
+  sign-offs are not PASS); every other check passes. Round 2 did not run on
+  the top.
+- `make handoff` built the hand-off views of both revisions (GDS, LEF,
+  Liberty and SPEF at SS, TT and FF, netlist, SDC per mode) from these
+  databases, and each hand-off SDC passed its check.
 - The project's own checks pass on the top's final database (figures,
   four-state reset, scan shift) and on the partitions' but for the bank's
   SRAM clocks and the tracker's utilization (54.0%, 52 +- 2); flat timing
@@ -72,7 +80,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | signoff-11 (bank), signoff-7 (tracker), sixth pass; signoff-8 (top), seventh pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: setup -3.2 ps at SS on 1 endpoint, every other check passes, 66 cells touched (0.20%); tracker: setup -22.3 ps at SS (95 endpoints), every other check passes, 322 cells touched (0.72%); top: TOP900_TABLE | signoff-3 of cmc_bank_900, signoff-2 of cmc_tracker_900, eco-5 and eco-6 (bank), eco-3 and eco-4 (tracker), sixth pass; eco-1 of the top and signoff-1 of cmc_top_900, seventh pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: setup -3.2 ps at SS on 1 endpoint, every other check passes, 66 cells touched (0.20%); tracker: setup -22.3 ps at SS (95 endpoints), every other check passes, 322 cells touched (0.72%); top: setup -40.7 ps at SS (14 endpoints), hold +0.9 ps at FF, every check but levels (the partitions' runs) passes, 10 cells touched (0.04%) | signoff-3 of cmc_bank_900, signoff-2 of cmc_tracker_900, eco-5 and eco-6 (bank), eco-3 and eco-4 (tracker), sixth pass; eco-1 of the top and signoff-1 of cmc_top_900, seventh pass |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again, and at the top after the touch-up routed its changed nets; DRC and LVS pass at every level | repair-8 (bank), repair-6 (tracker), touchup-3 (top); signoff-11, signoff-7 and signoff-8 of bank, tracker and top |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
