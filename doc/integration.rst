@@ -715,9 +715,9 @@ cmc_top        1 (swaps)           -28.5 ps   -101.1 ps    +0.9 ps     10 (0.04%
 
 Each round 2 routes every net again. The tracker's round 2 read +2.8 ps
 before that, on the unchanged wires, so the reroute costs it about 27 ps.
-The bank's 900 MHz sign-off (signoff-3 of cmc_bank_900) misses setup by
-3.2 ps at SS on one input endpoint (req_tag[18]) and passes every other
-check. The top's revision has round 1 alone; round 2 did not run on it.
+The bank's 900 MHz sign-off (signoff-4 of cmc_bank_900, SIGNOFF OPEN) misses
+setup by 3.2 ps at SS on one input endpoint (req_tag[18]) and passes every
+other check. The top's revision has round 1 alone; round 2 did not run on it.
 The top's 900 MHz sign-off (signoff-1 of cmc_top_900) gives SIGNOFF OPEN:
 setup misses by 40.7 ps at SS on 14 of 11,796 endpoints (the trace_record
 inputs into the tracker), and the partitions' 900 MHz sign-offs are not
@@ -779,7 +779,7 @@ These were not run or rest on limited checks:
        slew that reaches a partition's first cell; the views also leave
        out the 5% derates
    * - 900 MHz bank
-     - -3.2 ps setup at SS at 1.111 ns, 1 input endpoint (signoff-3 of
+     - -3.2 ps setup at SS at 1.111 ns, 1 input endpoint (signoff-4 of
        cmc_bank_900)
      - the flow's +0.9 ps reads lower in the sign-off on this input path
    * - 900 MHz tracker

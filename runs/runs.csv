@@ -201,3 +201,4 @@ eco-5,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 with the changed net
 eco-6,cmc_tracker,35829,580,900 MHz ECO round 2 with the changed nets routed (+2.1 ps estimated; -41.9 ps routed; -29.8 ps after 208 swaps; 540 touched; set aside),-29.8,-1692.1,4.5,,0,,,,540,seventh_pass.rst
 signoff-8,cmc_top,13185,580,signoff (full; --record; SIGNOFF PASS; setup +4.0 ps SS; hold +1.1 ps FF and +8.8 ps TT; clock slew 26.5 ps TT; port skew 39.2 ps; IR 1.17%; 167.7 mW),4.0,,1.1,,0,4677,,2.2,25377,seventh_pass.rst
 signoff-1,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF OPEN on slack and levels; setup -40.7 ps SS on 14 endpoints; hold +0.9 ps FF; 10 cells touched 0.04%),-40.7,-187.6,0.9,,0,4677,,,25377,seventh_pass.rst
+signoff-4,cmc_bank_900,28972,580,signoff (full; --record; unchanged database; SIGNOFF OPEN on slack alone; setup -3.2 ps SS on 1 endpoint; figures as signoff-3),-3.2,-3.2,5.6,,0,,,,,seventh_pass.rst

@@ -231,6 +231,13 @@ The sign-off reads the worst setup 12 ps lower than the round's flow
 figure (-28.5 ps at WC), on a path from an input port, whose budget the
 sign-off counts from its own port limits.
 
+The bank's 900 MHz database was signed off again, unchanged, with its
+pending row in place (signoff-4 of cmc_bank_900, ``--record``): SIGNOFF
+OPEN on slack alone, setup -3.2 ps at SS on req_tag[18] into e2_tag[18],
+hold +5.6 ps, port skew 41.4 ps, 66 cells touched (0.20%); runs/signoff.csv
+kept the same figures. Signoff-3, which the top's run read, had said FAIL,
+since it ran before that row was written.
+
 Hand-off
 ========
 

@@ -40,9 +40,9 @@ ran again. No clean `make signoff` of this commit has run.
   does not see what its wires do inside a partition; the fix at the cause
   (a slew limit and the derates in the views) changes the views that the
   top is laid out on, and has not been made.
-- **900 MHz:** bank: two rounds, 66 cells touched (0.20%); its sign-off
-  (signoff-3 of cmc_bank_900) misses setup by 3.2 ps at SS on one input
-  endpoint. Tracker: 322 cells touched (0.72%); its sign-off (signoff-2 of
+- **900 MHz:** bank: two rounds, 66 cells touched (0.20%); its sign-off,
+  run again with its pending row in place (signoff-4 of cmc_bank_900), gives
+  SIGNOFF OPEN on setup alone: -3.2 ps at SS on one input endpoint. Tracker: 322 cells touched (0.72%); its sign-off (signoff-2 of
   cmc_tracker_900) misses setup by 22.3 ps at SS on 95 endpoints; rounds
   that routed only the changed nets read -29.8 ps and were set aside. Top:
   round 1 alone (10 cells swapped, 0.04%) reads -28.5 ps in the flow, and its
