@@ -3,8 +3,8 @@ Seventh pass: the top touched up with only its changed nets
 ============================================================
 
 This record follows runs/sixth_routed_pass.rst, in the same build folder,
-so only the stages whose inputs changed ran again. Every run is at four
-threads. The flow of these runs is that of this record's commit; the
+so only the stages whose inputs changed ran again. Every flow run is at
+four threads; the sign-offs ran with -j 4 (the top at 870 MHz) or -j 6. The flow of these runs is that of this record's commit; the
 stages were started through make or by the command lines that make
 prints for them (``make -n``), so that the partitions' stages, whose
 stamps went stale when flow/repair.tcl, flow/finish.tcl and eco/ changed,
@@ -32,9 +32,11 @@ What changed
   to M5 longer than 20 um goes to M6 if horizontal and to M7 if vertical,
   with guides on every layer between at both end cells of the routing
   grid.
-* **900 MHz rounds** route only the changed nets (ECO_ROUTE=incremental at
-  every level), and the swaps after routing in round 2 keep 5 ps. The top's
-  revision goes on from round 1 alone (ECO_ROUNDS_cmc_top).
+* **900 MHz rounds** at the top route only the changed nets
+  (ECO_ROUTE_cmc_top := incremental); the partitions' rounds route every
+  net again, as before, after a trial on the tracker (below). The swaps
+  after routing in round 2 keep 5 ps. The top's revision goes on from
+  round 1 alone (ECO_ROUNDS_cmc_top).
 
 The top's slew: three attempts
 ==============================
@@ -91,6 +93,8 @@ endpoints under 38 ps                       39                   39
 run time                                    2,495 s              2,616 s
 ==========================================  ===================  ===================
 
+Guide-1 ran from a scratch script outside the repository that moved the
+guides as promote_long_guides now does; touchup-3 is its committed form.
 Touchup-1 is the run with wide wires above; touchup-2 had no rule and no
 moved guides. The sizing took the bank-to-tracker path from -39.6 to +0.2
 ps on the estimate, mostly by wire16270 (BUFx2 to BUFx10) at the end of a
