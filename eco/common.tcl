@@ -42,14 +42,21 @@ if {$round > 1} {
   close $file
 }
 
-extract_spef $source $build/7_eco_${round}_in.spef
+# The extracted parasitics stay on disk for the round: a command of the
+# resizer (repair_design, repair_timing) drops the parasitics of every net
+# on a cell it changes, and with no estimate set up those nets are then
+# timed with no wire at all. Resizing four cells so took the tracker from
+# -27.2 to +0.2 ps in the round, a gain that routing took back (-24.3 and
+# -27.2 ps after routing, runs/eighth_pass.rst). Reading the file again
+# after such a command gives the changed cells' nets their wires back.
+set eco_spef $build/7_eco_${round}_in.spef
+extract_spef $source $eco_spef
 set ::clock_tree_built 1
 load_stage_corners $source
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-read_spef_corners $build/7_eco_${round}_in.spef
-file delete $build/7_eco_${round}_in.spef
+read_spef_corners $eco_spef
 
 if {$round == 1} {
   file copy -force $base/reports/scan_chains.txt $build/reports/scan_chains.txt
@@ -63,6 +70,32 @@ if {$round == 1} {
   close $file
 }
 set budget [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched_before]}]
+
+# Inputs that the top times tighter than the level's own constraints
+# The top's sign-off read the tracker's trace inputs 39 to 58 ps lower than
+# the tracker's own timing did, and rsp3_class[1] 63 ps lower (signoff-1 of
+# cmc_top_900 against the tracker's 900 MHz database): the top's trunk
+# brings the tracker's clock about 43 ps before the mean arrival that the
+# port budgets count from, and the top's port and hold buffers take the
+# rest. The tracker's budgets (67% of the period on the trace inputs, 45% on
+# the bank results, constraints/cmc_tracker.sdc) are therefore raised by
+# 65 ps while a round picks its setup moves, and set back before any figure
+# is reported or the database is written. Hold is not touched.
+#   LEVEL  {patterns percent context_ps ...}
+set eco_context [dict create cmc_tracker {{trace_valid* trace_record*} 67 65 {rsp*_class*} 45 65}]
+proc eco_context {on} {
+  global level eco_context
+  if {![dict exists $eco_context $level]} return
+  # The reference register that the level's SDC chose for the budgets
+  set chosen [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $chosen] != 1} { error "eco_context: [llength $chosen] reference registers for core_clk" }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  set period [get_property [get_clocks core_clk] period]
+  foreach {patterns percent context} [dict get $eco_context $level] {
+    set delay [expr {$period * $percent / 100.0 + ($on ? $context : 0)}]
+    set_input_delay -clock core_clk -reference_pin $reference -max $delay [port_list {*}$patterns]
+  }
+}
 
 # Figures at both corners
 proc timing_figures {} {
@@ -80,11 +113,32 @@ puts "round $round before: $before, budget $budget cells"
 
 # End of a round: route, write, report
 proc finish_round {} {
-  global build round block start before base_cells touched_before touched_file level end_iteration
+  global build round block start before base_cells touched_before touched_file level end_iteration eco_spef
+  file delete $eco_spef
   # ECO_ROUTE=incremental routes only the changed nets again
   # (flow/routed_incremental.tcl); otherwise every net is routed again
   set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
-  if {$incremental} {
+  if {[info exists ::swaps_only] && $::swaps_only} {
+    # A round of swaps alone, with the router's incremental mode ended
+    # before them: every cell keeps its footprint and place, so every wire
+    # stays as it was
+    lassign [routed_edit_changes] added_cells resized_cells removed_names
+    if {[llength $added_cells] > 0 || [llength $removed_names] > 0} {
+      error "a round of swaps alone added [llength $added_cells] and removed [llength $removed_names] cells"
+    }
+    foreach inst $resized_cells {
+      set name [$inst getName]
+      set old [[ord::get_db] findMaster [dict get $::routed_edit_masters $name]]
+      if {[$old getWidth] != [[$inst getMaster] getWidth] || [dict get $::routed_edit_places $name] ne [$inst getOrigin]} {
+        error "a round of swaps alone changed the footprint or place of $name"
+      }
+    }
+    set added 0
+    set resized [llength $resized_cells]
+    set removed 0
+    set nets 0
+    set violations 0
+  } elseif {$incremental} {
     lassign [routed_edit_end_incremental $build/7_eco_${round}_failed.odb $build/reports/eco_${round}_drc.rpt \
       $end_iteration {}] added resized removed nets violations
   } else {
@@ -118,7 +172,8 @@ proc finish_round {} {
       puts $report "$label $corner: WNS $wns ps, TNS $tns ps, worst hold $hold ps"
     }
   }
-  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets ([expr {$incremental ? "the changed ones" : "every net, or none after swaps alone"}])"
+  set routed [expr {[info exists ::swaps_only] && $::swaps_only ? "none: swaps alone" : ($incremental ? "the changed ones" : "every net, or none after swaps alone")}]
+  puts $report "cells added $added, resized $resized, removed $removed, nets routed again $nets ($routed)"
   puts $report "detailed route violations $violations"
   puts $report "cells touched in this round [expr {$added + $resized + $removed}], in all rounds [dict size $touched] of $base_cells ([format %.2f [expr {100.0 * [dict size $touched] / $base_cells}]]%)"
   close $report

@@ -3,21 +3,24 @@
 source [file join [pwd] eco common.tcl]
 source [file join [pwd] eco sizing.tcl]
 routed_edit_begin
+eco_context 1
 
 # Slew and capacitance
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 repair_design {*}$repair_design_args
 set_case_analysis 0 $scan_controls
+read_spef_corners $eco_spef
 
 # Setup by sizing
-# repair_timing's buffering and swaps stay off (RSZ-0074 and a crash in the
-# router's callback). Our own loop then sizes each cell on a failing path
-# and keeps a size only where the worst slack holds and the total improves.
-# Sizing brings other paths of the same cone to the top, so sizing and
-# swaps on several paths an endpoint take turns.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal \
-  -skip_vt_swap -skip_crit_vt_swap -skip_buffering
+# Our own loop sizes each cell on a failing path (swapMaster, which keeps
+# the nets' extracted parasitics) and keeps a size only where the worst
+# slack holds and the total improves. repair_timing does not size here: it
+# judged each later move on nets whose parasitics its earlier moves had
+# dropped (see eco/common.tcl), and its pin swaps leave a net whose pins no
+# longer match the extracted file. Sizing brings other paths of the same
+# cone to the top, so sizing and swaps on several paths an endpoint take
+# turns.
 set touched $touched_before
 lassign [routed_edit_changes] added resized
 foreach inst [concat $added $resized] { dict set touched [$inst getName] 1 }
@@ -26,7 +29,7 @@ proc budget_left {} {
   return [expr {$budget - [dict size $touched] + [dict size $touched_before]}]
 }
 size_paths 0 3 [budget_left] touched 0
-swap_paths 5 4 [budget_left] touched
+swap_paths_deep 5 4 [budget_left] touched 1
 
 # Buffers for slow loads and long wires
 # insert_buffer with a place of our own, as mend_hold does, since the
@@ -59,6 +62,7 @@ if {$left > 0} {
   mend_hold eco${round}_hold 5 30 2
 }
 
+eco_context 0
 finish_round
 
 # Setup lost in routing again, mended by swaps on the routed database as in
@@ -69,7 +73,9 @@ set touched [dict create]
 foreach name [split [string trim [exec cat $touched_file]] \n] { dict set touched $name 1 }
 set left [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched]}]
 if {$left > 0} {
-  swap_paths 5 4 $left touched
+  eco_context 1
+  swap_paths_deep 5 4 $left touched 1
+  eco_context 0
   write_db $build/7_eco_$round.odb
   write_def $build/7_eco_$round.def
   set file [open $touched_file w]

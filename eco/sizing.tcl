@@ -55,6 +55,7 @@ proc size_paths {margin passes budget touched_var hold_floor} {
   set start_count [dict size $touched]
   set kept 0
   for {set pass 0} {$pass < $passes} {incr pass} {
+    sta::arrivals_invalid
     set names [failing_path_cells $margin]
     set kept_pass 0
     foreach name $names {
@@ -197,8 +198,32 @@ proc net_length {net} {
   return [microns $length]
 }
 
-# swap_paths with several paths to each endpoint, so that the paths under
-# the worst one are seen too
+# Worst hold slack (ps) over the paths through a cell's outputs
+proc hold_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# swap_paths of flow/routed_edit.tcl with several paths to each endpoint,
+# so that the paths under the worst one are seen too, and with hold kept: a
+# faster cell shortens the hold paths through it as well. A cell with less
+# than swap_hold_guard ps of hold slack through it keeps its threshold
+# voltage. Without the guard, the tracker's swaps with the top's context
+# took the hold delay cells on its trace inputs to faster cells, and the
+# worst hold at BC from -2.2 to -24.2 ps (runs/eighth_pass.rst).
+# The hold slacks of a pass are all read before its first swap, and every
+# arrival is computed afresh after each pass: hold queries between swaps
+# left the timer's incremental state wrong (a worst setup slack of
+# -1,248 ps that no path had, -69.2 ps once the arrivals were computed
+# again; runs/eighth_pass.rst).
+set ::swap_hold_guard 10.0
 proc swap_paths_deep {margin passes budget touched_var {paths_per_endpoint 5}} {
   upvar $touched_var touched
   set block [ord::get_db_block]
@@ -219,12 +244,17 @@ proc swap_paths_deep {margin passes budget touched_var {paths_per_endpoint 5}} {
     foreach inst [$block getInsts] {
       if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
     }
+    set held [dict create]
+    foreach name [dict keys $cells] {
+      if {[hold_through [$block findInst $name]] < $::swap_hold_guard} { dict set held $name 1 }
+    }
     set changed 0
     foreach name [dict keys $cells] {
       set inst [$block findInst $name]
       set faster [faster_master [$inst getMaster]]
       if {$faster eq ""} continue
       if {![dict exists $touched $name] && $budget >= 0 && [dict size $touched] - $start_count >= $budget} continue
+      if {[dict exists $held $name]} continue
       if {[string match *_SL [$faster getName]]} {
         if {$slvt >= $slvt_ceiling} continue
         incr slvt
@@ -233,7 +263,8 @@ proc swap_paths_deep {margin passes budget touched_var {paths_per_endpoint 5}} {
       $inst swapMaster $faster
       incr changed
     }
-    puts "deep swap pass $pass: $changed cells swapped, worst setup [worst_slack_ps max] ps"
+    sta::arrivals_invalid
+    puts "deep swap pass $pass: $changed cells swapped, [dict size $held] kept for hold, worst setup [worst_slack_ps max] ps"
     incr total $changed
     if {$changed == 0} break
   }

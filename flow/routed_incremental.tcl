@@ -43,12 +43,16 @@ proc routed_incremental_neighbours {inst reach} {
 }
 
 # Instances named in a router message as INSTANCE/PIN
+# The router escapes the brackets of a name (u_data.buffer_data\[442\]...),
+# which the database holds without the backslashes.
 proc routed_incremental_named_insts {message} {
   set block [ord::get_db_block]
   set found {}
   foreach token [regexp -all -inline {[^\s()'",:]+/[^\s()'",:]+} $message] {
     set slash [string last / $token]
-    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+    set name [string range $token 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map [list \\ ""] $name]] }
     if {$inst ne "NULL"} { lappend found $inst }
   }
   return $found
@@ -174,9 +178,15 @@ proc routed_edit_end_incremental {failed_odb drc_report end_iteration extra_nets
       error "[llength $unguided] nets to route again have no guide, among them [lrange $unguided 0 9]"
     }
     puts "incremental route, attempt $attempt: [dict size $dirty] nets routed again"
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]} break
+    # The error that catch returns holds only the message's ID (DRT-1231);
+    # its text, with the pin's name, is taken from the router's output. tee
+    # runs its command's words as given, so they are substituted here.
+    set router_output ""
+    set route [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1]
+    if {![catch {tee -variable router_output $route} message]} break
+    set errors [join [lsearch -all -inline -regexp [split $router_output \n] {^\[ERROR }] \n]
     puts "incremental route, attempt $attempt stopped: $message"
-    set named [routed_incremental_named_insts $message]
+    set named [routed_incremental_named_insts "$message\n$errors"]
     if {$attempt >= 4 || [llength $named] == 0} {
       write_db $failed_odb
       error "incremental detailed route stopped after $attempt attempts, database in $failed_odb: $message"

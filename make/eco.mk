@@ -3,10 +3,6 @@
 ECO_DIR := $(BUILD_DIR)/900
 ECO_PERIOD := 1111
 ECO_ROUNDS := 1 2
-# The top's revision goes on from round 1 alone: each of its rounds routes
-# the changed nets again, about 45 minutes a round at four threads, and
-# round 2 did not fit the session of runs/seventh_pass.rst
-ECO_ROUNDS_cmc_top := 1
 eco_last = $(lastword $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS)))
 eco_env = env LEVEL=$(1) BUILD=$(ECO_DIR)/$(1) BASE=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(ECO_PERIOD)
 eco_views = $(ECO_DIR)/$(1)/$(1).lef $(ECO_DIR)/$(1)/$(1)_WC.lib $(ECO_DIR)/$(1)/$(1)_BC.lib
@@ -14,14 +10,17 @@ ECO_VIEWS_cmc_top := $(foreach partition,$(PARTITIONS),$(call eco_views,$(partit
 ECO_ABSTRACTS_cmc_top := $(addprefix abstract-900-,$(PARTITIONS))
 ECO_SCRIPTS := flow/common.tcl flow/corners.tcl flow/routed_edit.tcl flow/routed_incremental.tcl flow/extract.tcl eco/common.tcl
 # How a round routes its changes: the changed nets alone (incremental) or
-# every net (full). At the top's touch-up, routing only the changed nets
-# kept the estimate (+0.2 ps before, +7.6 ps after). On the tracker it did
-# not: round 2 read +2.1 ps before and -41.9 ps after, its worst stage a new
-# clone buffer at 145 ps, where routing every net had given -24.3 ps
-# (runs/seventh_pass.rst). The partitions keep routing every net.
-ECO_ROUTE_cmc_bank := full
-ECO_ROUTE_cmc_tracker := full
+# every net (full). Routing every net again lost what the round had won: the
+# bank's round 2 read +6.2 ps before and +0.9 ps after, the tracker's +2.8
+# and -24.3 ps (runs/sixth_routed_pass.rst). At the top's touch-up, routing
+# only the changed nets kept the estimate (+0.2 ps before, +7.6 ps after).
+# On the tracker it lost 44 ps to one clone buffer of repair_timing, whose
+# cloning is now off (eco/round2.tcl; runs/seventh_pass.rst). A round of
+# swaps alone routes nothing (eco/round1.tcl).
+ECO_ROUTE_cmc_bank := incremental
+ECO_ROUTE_cmc_tracker := incremental
 ECO_ROUTE_cmc_top := incremental
+ECO_SCRIPTS_1 := eco/sizing.tcl
 ECO_SCRIPTS_2 := eco/sizing.tcl
 
 # Round N reads the base's repaired database (round 1) or round N-1's

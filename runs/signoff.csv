@@ -29,19 +29,19 @@ cmc_bank_900,bench_mixed_end_ns,13164.4
 cmc_bank_900,bench_mixed_start_ns,9127.6
 cmc_bank_900,bench_single_bank_rate,1
 cmc_bank_900,bench_trigger_latency_cycles,8
-cmc_bank_900,cell_area_um2,4597.64
+cmc_bank_900,cell_area_um2,4597.34
 cmc_bank_900,core_area_um2,17733.1
 cmc_bank_900,die_area_um2,18320.6
-cmc_bank_900,eco_touched_pct,0.200541
+cmc_bank_900,eco_touched_pct,0.191425
 cmc_bank_900,excepted_endpoints,0
 cmc_bank_900,exceptions,1
-cmc_bank_900,hold_slack_ns,0.005618
+cmc_bank_900,hold_slack_ns,0.007012
 cmc_bank_900,period_ns,1.111
-cmc_bank_900,power_mw,37.1981
-cmc_bank_900,setup_slack_ns,-0.003247
+cmc_bank_900,power_mw,37.1957
+cmc_bank_900,setup_slack_ns,0.00591
 cmc_bank_900,synth_cells,28972
 cmc_bank_900,timed_endpoints,21950
-cmc_bank_900,wire_length_um,335049
+cmc_bank_900,wire_length_um,335008
 cmc_top,bench_cycles,12389
 cmc_top,bench_dual_bank_rate,2
 cmc_top,bench_dual_bank_rate_table_full,2
