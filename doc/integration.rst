@@ -677,16 +677,26 @@ Once the 870 MHz base signs off, its netlist, macros, pins, outline and clock
 tree are frozen, and the 900 MHz revision is made by ECO rounds on the base's
 routed databases (``make eco``): the partitions' repaired databases and the
 top's touched-up one. Each round times the database on parasitics extracted
-in a session of its own, edits it, legalizes only the new and resized cells,
-and routes again: every signal net along its global-route guides in the
-partitions, only the changed nets at the top.
+in a session of its own, and reads that file again after each command of
+the resizer, which drops the parasitics of the nets on every cell it
+changes. It edits the database, legalizes only the new and resized cells,
+and routes only the changed nets again, the rest of the wiring staying as
+it was.
 
 - Round 1 repairs setup by threshold-voltage swaps on the cells of each path
-  under 5 ps of slack. A swap keeps the footprint, and SLVT stays under a
-  quarter of the cells.
-- Round 2 repairs slew and capacitance, then setup by sizing alone, then hold
-  with delay cells (5 ps of margin kept for flat timing) within what is left
-  of the cell budget.
+  under 5 ps of slack, and routes nothing: a swap keeps the footprint, pins
+  and place. SLVT stays under a quarter of the cells, and a cell with less
+  than 10 ps of hold slack through it keeps its threshold voltage.
+- Round 2 repairs slew and capacitance, then setup by our own sizing loop
+  and swaps, then hold with delay cells (5 ps of margin kept for flat
+  timing) within what is left of the cell budget, routes the changed nets,
+  and makes a last set of swaps on the routed database.
+- The tracker's rounds pick their setup moves with its trace and bank-result
+  inputs timed 65 ps tighter than its own budgets, since the top's sign-off
+  reads those inputs 39 to 63 ps lower than the tracker's own timing (the
+  top's trunk clocks the tracker's registers earlier than the register that
+  the top's port budgets count from). The figures that a round
+  reports, and the views, use the tracker's own constraints.
 
 All rounds together may touch at most 3% of a level's cells, counted against
 the base as cells added, resized or removed, a cell touched twice counting
@@ -699,31 +709,33 @@ and a frozen table on the base's final database that keeps ports, logic,
 pins, pin order, outline and clock tree. The partitions' 900 MHz views are
 written from their own rounds, and the top's 900 MHz sign-off reads them.
 
-The partitions' rounds of the sixth routed pass (runs/sixth_routed_pass.rst)
-and the top's of the seventh (runs/seventh_pass.rst), flow figures on the
+Earlier rounds routed every net again after round 2 and read, at sign-off,
+bank -3.2 ps, tracker -22.3 ps and top -40.7 ps at SS (the sixth and
+seventh passes, runs/sixth_routed_pass.rst and runs/seventh_pass.rst). The
+rounds of the eighth pass (runs/eighth_pass.rst), flow figures on the
 extracted routed databases:
 
-=============  ==================  =========  ===========  ==========  =============
-level          round               WNS at SS  TNS at SS    hold at FF  cells touched
-=============  ==================  =========  ===========  ==========  =============
-cmc_bank       1 (swaps)           +6.2 ps    0            -3.3 ps     60
-cmc_bank       2 (hold, slew)      +0.9 ps    0            +5.6 ps     66 (0.20%)
-cmc_tracker    1 (swaps)           -22.7 ps   -890.4 ps    -6.8 ps     189
-cmc_tracker    2 (sizing, hold)    -22.3 ps   -588.9 ps    +4.7 ps     322 (0.72%)
-cmc_top        1 (swaps)           -28.5 ps   -101.1 ps    +0.9 ps     10 (0.04%)
-=============  ==================  =========  ===========  ==========  =============
+=============  ====================  =========  ==========  ==========  =============
+level          round                 WNS at SS  TNS at SS   hold at FF  cells touched
+=============  ====================  =========  ==========  ==========  =============
+cmc_bank       1 (swaps)             +5.7 ps    0           +1.9 ps     60
+cmc_bank       2 (hold)              +6.4 ps    0           +3.3 ps     63 (0.19%)
+cmc_tracker    1 (swaps)             -24.8 ps   -1128.3 ps  -2.2 ps     380
+cmc_tracker    2 (sizing, hold)      -4.7 ps    -33.6 ps    +2.6 ps     803 (1.79%)
+cmc_top        1 (swaps)             -14.9 ps   -14.9 ps    +1.1 ps     10 (0.04%)
+=============  ====================  =========  ==========  ==========  =============
 
-Each round 2 routes every net again. The tracker's round 2 read +2.8 ps
-before that, on the unchanged wires, so the reroute costs it about 27 ps.
-The bank's 900 MHz sign-off (signoff-4 of cmc_bank_900, SIGNOFF OPEN) misses
-setup by 3.2 ps at SS on one input endpoint (req_tag[18]) and passes every
-other check. The top's revision has round 1 alone; round 2 did not run on it.
-The top's 900 MHz sign-off (signoff-1 of cmc_top_900) gives SIGNOFF OPEN:
-setup misses by 40.7 ps at SS on 14 of 11,796 endpoints (the trace_record
-inputs into the tracker), and the partitions' 900 MHz sign-offs are not
-PASS; every other check passes, with hold +0.9 ps at FF and 10 cells
-touched (0.04%). Rounds on the tracker that routed only the changed nets
-read -29.8 ps and were set aside (runs/seventh_pass.rst).
+The bank's 900 MHz sign-off (signoff-5 of cmc_bank_900) gives SIGNOFF PASS:
+setup +5.9 ps at SS, hold +7.0 ps at FF. The tracker's (signoff-4 of
+cmc_tracker_900) gives SIGNOFF OPEN on setup alone: -4.7 ps at SS on 24
+endpoints, the queue lanes into the issue stage's park rows, hold +7.0 ps
+at FF. The top's revision has round 1 alone, on the partitions' new views;
+its sign-off (signoff-2 of cmc_top_900) reads setup -14.9 ps at SS on 2
+endpoints (the wire from bank 3 into the tracker's rsp3_class[1]), hold
++1.1 ps at FF, 10 cells touched (0.04%), and stays open on levels while the
+tracker is. A round 2 on the top was tried and set aside: its
+slew repair put BUFx2 cells on 17 long scan wires, which read -135.5 ps
+once routed.
 
 Caveats
 =======
@@ -739,14 +751,18 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 
 These were not run or rest on limited checks:
 
-- ``make signoff`` from a clean checkout has not been run to its end.
-  ``make handoff`` ran on the seventh pass's final databases of both
-  revisions (the partitions' from the sixth pass, the top's after its
-  touch-up), and each hand-off SDC passed its check there.
+- ``make signoff`` from a clean checkout has not been run to its end (a
+  clean run of an earlier commit had reached the partitions' repair when
+  the eighth pass ended, runs/eighth_pass.rst). ``make handoff`` wrote the
+  870 MHz views from the seventh pass's final databases and the 900 MHz
+  views from the eighth pass's, and each hand-off SDC passed its check.
+- The top's 900 MHz sign-off (signoff-2 of cmc_top_900) did not judge power
+  and static drop, since the tracker's report it reads was being written
+  again beside it; run alone afterwards, both pass (171.2 mW, 1.19%).
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass); the fifth pass
   (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
-  refreshed them. The open items below are the seventh pass's.
+  refreshed them. The open items below are the seventh and eighth passes'.
 - The top's sign-off times the partitions through their Liberty views, not
   flat. The project's flat timing of the final netlists is a separate check
   (checks/flat.tcl).
@@ -755,7 +771,7 @@ These were not run or rest on limited checks:
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open items (seventh pass, runs/seventh_pass.rst)
+.. list-table:: Open items (seventh and eighth passes, runs/seventh_pass.rst and runs/eighth_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -773,25 +789,24 @@ These were not run or rest on limited checks:
    * - flat timing
      - -56.1 ps setup at WC, 3 pins inside the tracker over their slew
        limit; hold met (checks/flat.tcl on the final netlists, seventh
-       pass)
+       pass); at 900 MHz -77.9 ps on the same path from bank 3 into the
+       tracker, hold +0.86 ps (eighth pass)
      - the partitions' views give scalar setup and hold at zero input slew
        and no input slew limit, so the top neither sees nor limits the
        slew that reaches a partition's first cell; the views also leave
        out the 5% derates
-   * - 900 MHz bank
-     - -3.2 ps setup at SS at 1.111 ns, 1 input endpoint (signoff-4 of
-       cmc_bank_900)
-     - the flow's +0.9 ps reads lower in the sign-off on this input path
    * - 900 MHz tracker
-     - -22.3 ps setup at SS at 1.111 ns, 95 endpoints, 322 cells touched
-       (signoff-2 of cmc_tracker_900)
-     - routing every net again in round 2 costs about 27 ps
+     - -4.7 ps setup at SS at 1.111 ns, 24 endpoints, 803 cells touched
+       (signoff-4 of cmc_tracker_900, eighth pass)
+     - the queue lanes into the issue stage's park rows, paths of some 45
+       cells already in SLVT, where sizing and swaps within the budget
+       ran out
    * - 900 MHz top
-     - -40.7 ps setup at SS at 1.111 ns, 14 endpoints, the trace_record
-       inputs into the tracker (signoff-1 of cmc_top_900); the partitions'
-       900 MHz sign-offs are not PASS
-     - the base meets 870 MHz by +7.6 ps in the flow, 30 ps short of the
-       shorter period; round 2 did not run on the top
+     - -14.9 ps setup at SS at 1.111 ns, 2 endpoints, u_bank3/rsp_class[1]
+       into u_tracker/rsp3_class[1] (signoff-2 of cmc_top_900, eighth
+       pass); the tracker's 900 MHz sign-off is not PASS
+     - a wire across the die with seven repeaters, one a BUFx2; the round 2
+       that sizes them did not run without its long-wire buffering
 
 Every level signs off at 870 MHz (SIGNOFF PASS: signoff-11 of the bank,
 signoff-7 of the tracker, signoff-8 of the top). The top's sign-off reads

@@ -74,13 +74,15 @@ set budget [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched_
 # Inputs that the top times tighter than the level's own constraints
 # The top's sign-off read the tracker's trace inputs 39 to 58 ps lower than
 # the tracker's own timing did, and rsp3_class[1] 63 ps lower (signoff-1 of
-# cmc_top_900 against the tracker's 900 MHz database): the top's trunk
-# brings the tracker's clock about 43 ps before the mean arrival that the
-# port budgets count from, and the top's port and hold buffers take the
-# rest. The tracker's budgets (67% of the period on the trace inputs, 45% on
-# the bank results, constraints/cmc_tracker.sdc) are therefore raised by
-# 65 ps while a round picks its setup moves, and set back before any figure
-# is reported or the database is written. Hold is not touched.
+# cmc_top_900 against the tracker's 900 MHz database). The top's budgets
+# count from a register clocked at 678.8 ps at SS (trace_record[362]),
+# and the top's trunk reaches the tracker's clk pin at 336.4 ps, so the
+# tracker's registers, some 260 to 290 ps inside it, are clocked earlier;
+# the top's port and hold buffers add to that. The tracker's budgets (67%
+# of the period on the trace inputs, 45% on the bank results,
+# constraints/cmc_tracker.sdc) are therefore raised by 65 ps while a round
+# picks its setup moves, and set back before any figure is reported or the
+# database is written. Hold is not touched.
 #   LEVEL  {patterns percent context_ps ...}
 set eco_context [dict create cmc_tracker {{trace_valid* trace_record*} 67 65 {rsp*_class*} 45 65}]
 proc eco_context {on} {

@@ -202,3 +202,16 @@ eco-6,cmc_tracker,35829,580,900 MHz ECO round 2 with the changed nets routed (+2
 signoff-8,cmc_top,13185,580,signoff (full; --record; SIGNOFF PASS; setup +4.0 ps SS; hold +1.1 ps FF and +8.8 ps TT; clock slew 26.5 ps TT; port skew 39.2 ps; IR 1.17%; 167.7 mW),4.0,,1.1,,0,4677,,2.2,25377,seventh_pass.rst
 signoff-1,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF OPEN on slack and levels; setup -40.7 ps SS on 14 endpoints; hold +0.9 ps FF; 10 cells touched 0.04%),-40.7,-187.6,0.9,,0,4677,,,25377,seventh_pass.rst
 signoff-4,cmc_bank_900,28972,580,signoff (full; --record; unchanged database; SIGNOFF OPEN on slack alone; setup -3.2 ps SS on 1 endpoint; figures as signoff-3),-3.2,-3.2,5.6,,0,,,,,seventh_pass.rst
+eco-7,cmc_bank,28972,580,900 MHz ECO round 1 on repair-8 (60 swaps; nothing routed),5.7,0.0,1.9,,0,,,,60,eighth_pass.rst
+eco-8,cmc_bank,28972,580,900 MHz ECO round 2 on eco-7 (3 hold cells; 144 nets routed: 6 changed and 138 around a DRT-1231 pin; 63 touched; 0.19%),6.4,0.0,3.3,,0,,,,63,eighth_pass.rst
+signoff-5,cmc_bank_900,28972,580,signoff (full; --record; SIGNOFF PASS; setup +5.9 ps SS; hold +7.0 ps FF; 0.19% touched),5.9,,7.0,,0,,,,,eighth_pass.rst
+eco-7,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 with the top's context (383 swaps; nothing routed; first attempt),-24.8,-1128.6,-2.2,,0,,,,383,eighth_pass.rst
+eco-8,cmc_tracker,35829,580,900 MHz ECO round 2 on eco-7 (repair_timing sizing on dropped parasitics: +1.1 ps with the context before routing; 469 changed nets routed; 620 touched; set aside),-27.2,-1266.6,5.2,,0,,,,620,eighth_pass.rst
+eco-9,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 (380 swaps with the hold guard and the top's context; nothing routed),-24.8,-1128.3,-2.2,,0,,,,380,eighth_pass.rst
+eco-10,cmc_tracker,35829,580,900 MHz ECO round 2 on eco-9 (138 cells sized by the loop; 2 load splits; 1 repeater; 16 hold cells; 1739 changed nets routed: -10.0 ps; 40 swaps after routing; 803 touched; 1.79%),-4.7,-33.6,2.6,,0,,,,803,eighth_pass.rst
+signoff-3,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF FAIL: the pending row's name ran into its text; setup -4.7 ps SS on 24 endpoints; hold +7.0 ps FF),-4.7,-47.1,7.0,,0,,,,,eighth_pass.rst
+eco-2,cmc_top,13185,580,900 MHz ECO round 1 on touchup-3 with the partitions' views of eco-8 and eco-10 (10 swaps; nothing routed),-14.9,-14.9,1.1,,0,,,,10,eighth_pass.rst
+eco-3,cmc_top,13185,580,900 MHz ECO round 2 on eco-2 (3 sized; 17 long-wire buffers and 109 hold cells by repair; 274 changed nets routed: -135.5 ps on a scan path; set aside),-107.4,-113.7,-1.3,,0,,,,157,eighth_pass.rst
+signoff-4,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF OPEN on slack alone; setup -4.7 ps SS on 24 of 14070 endpoints; hold +7.0 ps FF; 1.79% touched),-4.7,-47.1,7.0,,0,,,,,eighth_pass.rst
+signoff-2,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF FAIL: power and ir found no report of the tracker's run going beside it; open on slack and levels; setup -14.9 ps SS on 2 endpoints; hold +1.1 ps FF; 0.04% touched),-14.9,-17.6,1.1,,0,,,,25382,eighth_pass.rst
+signoff-3,cmc_top_900,13185,580,signoff (--only power and ir on the database of signoff-2; both pass; 171.2 mW; static drop 1.19%),,,,,,,,,,eighth_pass.rst

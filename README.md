@@ -12,12 +12,17 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: 870 MHz signed off at every level; the 900 MHz revision and flat
-timing are open.** The figures below come from the seventh pass
-(runs/seventh_pass.rst, commit bcc5907 and this record's commit) and the
-sixth (runs/sixth_routed_pass.rst), in a build folder that held the clean
-run of c8d254f (runs/clean_run.rst), so only the stages whose inputs changed
-ran again. No clean `make signoff` of this commit has run.
+**Status: 870 MHz signed off at every level; at 900 MHz the bank signs off
+and the tracker and the top are open; flat timing is open.** The 870 MHz
+figures below come from the seventh pass (runs/seventh_pass.rst) and the
+sixth (runs/sixth_routed_pass.rst), the 900 MHz ones from the eighth
+(runs/eighth_pass.rst, this record's commit), in a build folder that held
+the clean run of c8d254f (runs/clean_run.rst), so only the stages whose
+inputs changed ran again. A clean `make signoff` of commit 497fe52 started
+in this pass and had not ended with the session: its bank came out the
+same byte for byte and signed off with signoff-11's figures, the tracker's repair gave the same figures and GDS,
+and it stood at the top's repair (runs/eighth_pass.rst). No clean run
+of this commit has run.
 
 - **Bank: SIGNOFF PASS** (signoff-11, sixth pass): setup +21.5 ps, hold
   +4.6 ps, port skew 42.8 ps at SS.
@@ -40,24 +45,39 @@ ran again. No clean `make signoff` of this commit has run.
   does not see what its wires do inside a partition; the fix at the cause
   (a slew limit and the derates in the views) changes the views that the
   top is laid out on, and has not been made.
-- **900 MHz:** bank: two rounds, 66 cells touched (0.20%); its sign-off,
-  run again with its pending row in place (signoff-4 of cmc_bank_900), gives
-  SIGNOFF OPEN on setup alone: -3.2 ps at SS on one input endpoint. Tracker: 322 cells touched (0.72%); its sign-off (signoff-2 of
-  cmc_tracker_900) misses setup by 22.3 ps at SS on 95 endpoints; rounds
-  that routed only the changed nets read -29.8 ps and were set aside. Top:
-  round 1 alone (10 cells swapped, 0.04%) reads -28.5 ps in the flow, and its
-  sign-off (signoff-1 of cmc_top_900) gives SIGNOFF OPEN on slack (setup
-  -40.7 ps at SS on 14 of 11,796 endpoints, the trace_record inputs into the
-  tracker; hold +0.9 ps at FF) and on levels (the partitions' 900 MHz
-  sign-offs are not PASS); every other check passes. Round 2 did not run on
-  the top.
+- **900 MHz** (eighth pass): the rounds now keep the extracted parasitics
+  true through each round (the resizer had dropped them on every cell it
+  changed, which showed gains that routing took back), route only the
+  changed nets, and time the tracker's inputs as the top sees them.
+  - Bank: **SIGNOFF PASS** (signoff-5 of cmc_bank_900): setup +5.9 ps at SS
+    (was -3.2 ps), hold +7.0 ps at FF, 63 cells touched (0.19%).
+  - Tracker: SIGNOFF OPEN on setup alone (signoff-4 of cmc_tracker_900):
+    -4.7 ps at SS on 24 endpoints (was -22.3 ps on 95), hold +7.0 ps at FF,
+    803 cells touched (1.79%).
+  - Top: round 1 alone on the partitions' new views (10 swaps, 0.04%).
+    Its sign-off (signoff-2 of cmc_top_900) reads setup -14.9 ps at SS on
+    2 of 11,796 endpoints (was -40.7 ps on 14), the wire from bank 3 into
+    the tracker's rsp3_class[1]; the tracker's trace inputs now pass; hold
+    +1.1 ps at FF; levels stays open while the tracker is. It says SIGNOFF
+    FAIL, since its power and static drop checks found no report of the
+    tracker's 900 MHz sign-off: that run was going again beside it (a
+    mistake of this pass). Those two, run again alone afterwards (`--only
+    power,ir`), pass: 171.2 mW, static drop 1.19%. A round 2 on the top was tried and set
+    aside (-135.5 ps after routing, on long scan wires that its slew repair
+    had buffered with BUFx2 cells).
+  - Flat timing at 900 MHz (checks/flat.tcl on the revision's final
+    netlists): -77.9 ps setup at WC on the same bank-3-to-tracker path,
+    hold +0.86 ps at BC.
 - `make handoff` built the hand-off views of both revisions (GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlist, SDC per mode) from these
-  databases, and each hand-off SDC passed its check.
+  databases (the 900 MHz ones again in the eighth pass), and each hand-off
+  SDC passed its check.
 - The project's own checks pass on the top's final database (figures,
   four-state reset, scan shift) and on the partitions' but for the bank's
   SRAM clocks and the tracker's utilization (54.0%, 52 +- 2); flat timing
-  fails as above. The fault cases of the own checks (`make check-fault-own`)
+  fails as above. On the 900 MHz revision (`make check-own-900`, eighth
+  pass) they give the same: flat timing, the bank's SRAM clocks and the
+  tracker's utilization (54.1%) fail, everything else passes. The fault cases of the own checks (`make check-fault-own`)
   pass: each check fails on its bad input.
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
@@ -80,7 +100,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | signoff-11 (bank), signoff-7 (tracker), sixth pass; signoff-8 (top), seventh pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: setup -3.2 ps at SS on 1 endpoint, every other check passes, 66 cells touched (0.20%); tracker: setup -22.3 ps at SS (95 endpoints), every other check passes, 322 cells touched (0.72%); top: setup -40.7 ps at SS (14 endpoints), hold +0.9 ps at FF, every check but levels (the partitions' runs) passes, 10 cells touched (0.04%) | signoff-3 of cmc_bank_900, signoff-2 of cmc_tracker_900, eco-5 and eco-6 (bank), eco-3 and eco-4 (tracker), sixth pass; eco-1 of the top and signoff-1 of cmc_top_900, seventh pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.7 ps at SS (24 endpoints), hold +7.0 ps at FF, every other check passes, 803 cells touched (1.79%); top: setup -14.9 ps at SS (2 endpoints), hold +1.1 ps at FF, levels open, power and static drop not judged in its full run (they pass when run alone: 171.2 mW, drop 1.19%), every other check passes, 10 cells touched (0.04%) | eighth pass: eco-7 and eco-8 (bank), eco-9 and eco-10 (tracker), eco-2 (top); signoff-5 of cmc_bank_900, signoff-4 of cmc_tracker_900, signoff-2 of cmc_top_900 |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again, and at the top after the touch-up routed its changed nets; DRC and LVS pass at every level | repair-8 (bank), repair-6 (tracker), touchup-3 (top); signoff-11, signoff-7 and signoff-8 of bank, tracker and top |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
@@ -94,7 +114,7 @@ stage; they stand until the fifth pass's runs replace them.
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.17%, passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-8 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.9 mW, top 167.7 mW, each partition counted with its own run's power | signoff-11 (bank), signoff-7 (tracker), signoff-8 (top) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
-| flat timing across the levels | setup and hold met | -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit | checks/flat.tcl on the final netlists of finish-8 (bank), finish-5 (tracker) and finish-10 (top), seventh pass |
+| flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -77.9 ps on the same path, hold +0.86 ps, the same 3 pins | checks/flat.tcl on the final netlists of finish-8 (bank), finish-5 (tracker) and finish-10 (top), seventh pass; `make check-own-900` on the 900 MHz revision, eighth pass |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
