@@ -182,3 +182,41 @@ proc finish_round {} {
   puts [exec cat $build/reports/eco_$round.txt]
   if {[dict size $touched] > 0.03 * $base_cells} { error "round $round touched more than 3% of the base's cells" }
 }
+
+# Cells that a round may still touch, with the names touched so far in the
+# global dict touched
+proc budget_left {} {
+  global budget touched touched_before
+  return [expr {$budget - [dict size $touched] + [dict size $touched_before]}]
+}
+
+# Setup lost in routing, mended by swaps on the routed database as in the
+# base's repair stage, within what is left of the budget; a swap keeps
+# every wire. They keep 5 ps: the bank's sign-off read its input path
+# req_tag[18] 4.1 ps lower than the round's +0.9 ps (signoff-3 of
+# cmc_bank_900). The swaps choose their paths with the top's context on
+# the level's inputs; with own_timing 1 they go on with the level's own
+# timing, since under the context the paths into the inputs take the first
+# place and no cell of the level's own worst paths may be reached.
+proc swaps_after_routing {own_timing} {
+  global build round touched_file cap_percent base_cells
+  set touched [dict create]
+  foreach name [split [string trim [exec cat $touched_file]] \n] { dict set touched $name 1 }
+  set left [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched]}]
+  if {$left <= 0} return
+  eco_context 1
+  swap_paths_deep 5 4 $left touched 1
+  eco_context 0
+  if {$own_timing} {
+    set left [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched]}]
+    if {$left > 0} { swap_paths_deep 5 4 $left touched 5 }
+  }
+  write_db $build/7_eco_$round.odb
+  write_def $build/7_eco_$round.def
+  set file [open $touched_file w]
+  puts $file [join [dict keys $touched] \n]
+  close $file
+  set file [open $build/reports/eco_$round.txt a]
+  puts $file "after the swaps that follow routing: [timing_figures], cells touched in all rounds [dict size $touched] of $base_cells"
+  close $file
+}

@@ -6,9 +6,16 @@ routed_edit_begin
 eco_context 1
 
 # Slew and capacitance
+# Without the base's rule of a buffer every 150 um at the top (flow/common.tcl),
+# which stood in for the slew limits that the partitions' pins lack while
+# nothing was routed. Here every wire is routed and read from its extracted
+# parasitics, so slew and capacitance are judged on the wires themselves.
+# With the rule, the top's round 2 put a BUFx2 on 17 scan wires longer than
+# 150 um whose new nets it timed with no wire, and read -135.5 ps once they
+# were routed (runs/eighth_pass.rst).
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-repair_design {*}$repair_design_args
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $scan_controls
 read_spef_corners $eco_spef
 
@@ -24,10 +31,6 @@ read_spef_corners $eco_spef
 set touched $touched_before
 lassign [routed_edit_changes] added resized
 foreach inst [concat $added $resized] { dict set touched [$inst getName] 1 }
-proc budget_left {} {
-  global budget touched touched_before
-  return [expr {$budget - [dict size $touched] + [dict size $touched_before]}]
-}
 size_paths 0 3 [budget_left] touched 0
 swap_paths_deep 5 4 [budget_left] touched 1
 
@@ -48,40 +51,27 @@ foreach passes {1 2 3} {
 }
 puts "setup before hold repair: [timing_figures], cells touched in all rounds [dict size $touched]"
 
-# Hold with 5 ps kept for flat timing, and the buffers within what is left
-# of the budget
+# Hold with 5 ps kept at a partition for flat timing, where its paths meet
+# the top's, and the buffers within what is left of the budget. The top's
+# own hold is the one that flat timing adds nothing to, so it is repaired
+# to 0 ps: round 1 left it at +1.1 ps at BC, and a margin of 5 ps there
+# added 109 delay cells on 105 endpoints that the top's sign-off passes
+# (runs/eighth_pass.rst).
+set hold_margin [expr {$level eq "cmc_top" ? 0 : 5}]
 lassign [routed_edit_changes] added resized removed
 set left [expr {$budget - [llength $added] - [llength $resized]}]
 if {$left > 0} {
   set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7*]
   unset_dont_use $delay_cells
   unset_case_analysis $scan_controls
-  repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {max(0.01, 100.0 * $left / [llength [$block getInsts]])}]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [expr {max(0.01, 100.0 * $left / [llength [$block getInsts]])}]
   set_case_analysis 0 $scan_controls
   set_dont_use $delay_cells
-  mend_hold eco${round}_hold 5 30 2
+  mend_hold eco${round}_hold $hold_margin 30 2
 }
 
 eco_context 0
 finish_round
 
-# Setup lost in routing again, mended by swaps on the routed database as in
-# the base's repair stage, within what is left of the budget. They keep
-# 5 ps: the bank's sign-off read its input path req_tag[18] 4.1 ps lower
-# than the round's +0.9 ps (signoff-3 of cmc_bank_900).
-set touched [dict create]
-foreach name [split [string trim [exec cat $touched_file]] \n] { dict set touched $name 1 }
-set left [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched]}]
-if {$left > 0} {
-  eco_context 1
-  swap_paths_deep 5 4 $left touched 1
-  eco_context 0
-  write_db $build/7_eco_$round.odb
-  write_def $build/7_eco_$round.def
-  set file [open $touched_file w]
-  puts $file [join [dict keys $touched] \n]
-  close $file
-  set file [open $build/reports/eco_$round.txt a]
-  puts $file "after the swaps that follow routing: [timing_figures], cells touched in all rounds [dict size $touched] of $base_cells"
-  close $file
-}
+# Setup lost in routing again, mended by swaps on the routed database
+swaps_after_routing 0

@@ -2,14 +2,11 @@
 # fill, GDS and views as for the base, in $(ECO_DIR)/LEVEL
 ECO_DIR := $(BUILD_DIR)/900
 ECO_PERIOD := 1111
-ECO_ROUNDS := 1 2
-# The top's revision goes on from round 1 alone (-14.9 ps). Its round 2 on
-# the views of runs/eighth_pass.rst read +0.7 ps before routing and
-# -135.5 ps after: repair_design, timing the scan nets with scan_en free,
-# put BUFx2 cells on 17 long wires whose new nets it timed with no wire
-# (292 ps on the wire from bank 2's lockup latch into line_bus_high[190]),
-# and hold repair added 109 delay cells.
-ECO_ROUNDS_cmc_top := 1
+ECO_ROUNDS := 1 2 3
+# Round 3 sizes on the routed database with the level's own timing, for the
+# tracker, whose own worst paths round 2 left at -4.7 ps (runs/ninth_pass.rst)
+ECO_ROUNDS_cmc_bank := 1 2
+ECO_ROUNDS_cmc_top := 1 2
 eco_last = $(lastword $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS)))
 eco_env = env LEVEL=$(1) BUILD=$(ECO_DIR)/$(1) BASE=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(ECO_PERIOD)
 eco_views = $(ECO_DIR)/$(1)/$(1).lef $(ECO_DIR)/$(1)/$(1)_WC.lib $(ECO_DIR)/$(1)/$(1)_BC.lib
@@ -29,6 +26,7 @@ ECO_ROUTE_cmc_tracker := incremental
 ECO_ROUTE_cmc_top := incremental
 ECO_SCRIPTS_1 := eco/sizing.tcl
 ECO_SCRIPTS_2 := eco/sizing.tcl
+ECO_SCRIPTS_3 := eco/sizing.tcl
 
 # Round N reads the base's repaired database (round 1) or round N-1's
 # (the stage that the base's finish starts from: the top's touch-up)
