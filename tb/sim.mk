@@ -1,6 +1,7 @@
 # Top-level testbench: make sim, or make sim-NAME for one run
 
-TB_BUILD ?= /var/cache/orpiment-cmc/build/tb
+# Inside the build folder, so that a clean checkout's run starts empty
+TB_BUILD ?= $(BUILD_DIR)/tb
 TB_THREADS ?= 2
 TB_PERIOD_NS ?= 1.149
 VERILATOR ?= verilator
