@@ -31,7 +31,7 @@ CHECK_TARGETS := check-flat $(foreach check,xsim scan figures,$(addprefix check-
 check-own:
 	@failed=0; \
 	for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target || failed=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
 	done; \
 	exit $$failed
 
