@@ -687,10 +687,15 @@ it was.
   under 5 ps of slack, and routes nothing: a swap keeps the footprint, pins
   and place. SLVT stays under a quarter of the cells, and a cell with less
   than 10 ps of hold slack through it keeps its threshold voltage.
-- Round 2 repairs slew and capacitance, then setup by our own sizing loop
-  and swaps, then hold with delay cells (5 ps of margin kept for flat
-  timing) within what is left of the cell budget, routes the changed nets,
-  and makes a last set of swaps on the routed database.
+- Round 2 repairs slew and capacitance on the extracted wires (without the
+  base's rule of a buffer every 150 um at the top), then setup by our own
+  sizing loop and swaps, then hold with delay cells within what is left of
+  the cell budget (5 ps of margin kept at a partition for flat timing, 0 ps
+  at the top), routes the changed nets, and makes a last set of swaps on the
+  routed database.
+- Round 3, the tracker's alone, sizes and swaps on the routed database of
+  round 2 with the tracker's own timing as well as the top's context,
+  routes the changed nets, and swaps again.
 - The tracker's rounds pick their setup moves with its trace and bank-result
   inputs timed 65 ps tighter than its own budgets, since the top's sign-off
   reads those inputs 39 to 63 ps lower than the tracker's own timing (the
@@ -712,30 +717,36 @@ written from their own rounds, and the top's 900 MHz sign-off reads them.
 Earlier rounds routed every net again after round 2 and read, at sign-off,
 bank -3.2 ps, tracker -22.3 ps and top -40.7 ps at SS (the sixth and
 seventh passes, runs/sixth_routed_pass.rst and runs/seventh_pass.rst). The
-rounds of the eighth pass (runs/eighth_pass.rst), flow figures on the
-extracted routed databases:
+rounds of the revision as handed over (the bank's and the tracker's rounds
+1 and 2 from the eighth pass, run again for the bank in the ninth; the
+tracker's round 3 and the top's rounds from the ninth, runs/ninth_pass.rst),
+flow figures on the extracted routed databases:
 
-=============  ====================  =========  ==========  ==========  =============
-level          round                 WNS at SS  TNS at SS   hold at FF  cells touched
-=============  ====================  =========  ==========  ==========  =============
-cmc_bank       1 (swaps)             +5.7 ps    0           +1.9 ps     60
-cmc_bank       2 (hold)              +6.4 ps    0           +3.3 ps     63 (0.19%)
-cmc_tracker    1 (swaps)             -24.8 ps   -1128.3 ps  -2.2 ps     380
-cmc_tracker    2 (sizing, hold)      -4.7 ps    -33.6 ps    +2.6 ps     803 (1.79%)
-cmc_top        1 (swaps)             -14.9 ps   -14.9 ps    +1.1 ps     10 (0.04%)
-=============  ====================  =========  ==========  ==========  =============
+=============  ======================  =========  ==========  ==========  =============
+level          round                   WNS at SS  TNS at SS   hold at FF  cells touched
+=============  ======================  =========  ==========  ==========  =============
+cmc_bank       1 (swaps)               +5.7 ps    0           +1.9 ps     60
+cmc_bank       2 (hold)                +6.4 ps    0           +3.3 ps     63 (0.19%)
+cmc_tracker    1 (swaps)               -24.8 ps   -1128.3 ps  -2.2 ps     380
+cmc_tracker    2 (sizing, hold)        -4.7 ps    -33.6 ps    +2.6 ps     803
+cmc_tracker    3 (sizing on the        +1.0 ps    0           +2.6 ps     950 (2.11%)
+               routed database)
+cmc_top        1 (swaps)               -4.1 ps    -4.1 ps     +1.1 ps     10
+cmc_top        2 (sizing, slew)        +11.2 ps   0           +0.9 ps     12 (0.05%)
+=============  ======================  =========  ==========  ==========  =============
 
-The bank's 900 MHz sign-off (signoff-5 of cmc_bank_900) gives SIGNOFF PASS:
-setup +5.9 ps at SS, hold +7.0 ps at FF. The tracker's (signoff-4 of
-cmc_tracker_900) gives SIGNOFF OPEN on setup alone: -4.7 ps at SS on 24
-endpoints, the queue lanes into the issue stage's park rows, hold +7.0 ps
-at FF. The top's revision has round 1 alone, on the partitions' new views;
-its sign-off (signoff-2 of cmc_top_900) reads setup -14.9 ps at SS on 2
-endpoints (the wire from bank 3 into the tracker's rsp3_class[1]), hold
-+1.1 ps at FF, 10 cells touched (0.04%), and stays open on levels while the
-tracker is. A round 2 on the top was tried and set aside: its
-slew repair put BUFx2 cells on 17 long scan wires, which read -135.5 ps
-once routed.
+The bank's 900 MHz sign-off (signoff-6 of cmc_bank_900) gives SIGNOFF PASS:
+setup +5.9 ps at SS, hold +7.0 ps at FF. The tracker's
+(signoff-5 of cmc_tracker_900) gives SIGNOFF OPEN on setup alone: -3.2 ps
+at SS on 8 endpoints, input paths from lev_addr into the iss_request
+registers, which the rounds read 5.2 ps easier than the sign-off does (the
+register that the port budgets count from is chosen per session, and a
+round's session of two corners chose another than the sign-off's session
+of one); hold +7.4 ps at FF, 950 cells touched (2.11%). The top's
+(signoff-4 of cmc_top_900) gives SIGNOFF OPEN on levels alone: setup +1.1
+ps at SS (the line_valid input into the line buffer's entry 2 clock gate),
+hold +0.9 ps at FF, 171.2 mW on the workload, static drop 1.19%, 12 cells
+touched (0.05%); it stays open while the tracker's revision is.
 
 Caveats
 =======
@@ -751,18 +762,17 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 
 These were not run or rest on limited checks:
 
-- ``make signoff`` from a clean checkout has not been run to its end (a
-  clean run of an earlier commit had reached the partitions' repair when
-  the eighth pass ended, runs/eighth_pass.rst). ``make handoff`` wrote the
-  870 MHz views from the seventh pass's final databases and the 900 MHz
-  views from the eighth pass's, and each hand-off SDC passed its check.
-- The top's 900 MHz sign-off (signoff-2 of cmc_top_900) did not judge power
-  and static drop, since the tracker's report it reads was being written
-  again beside it; run alone afterwards, both pass (171.2 mW, 1.19%).
+- ``make signoff`` from a clean checkout ran its 870 MHz part to its end in
+  the ninth pass (SIGNOFF PASS at every level with the figures below, the
+  own checks failing on the open items below) and was stopped as its 900
+  MHz rounds began, so the 900 MHz revision has not been built from a
+  clean checkout (runs/ninth_pass.rst). ``make handoff`` wrote the 870 MHz
+  views from the seventh pass's final databases and the 900 MHz views from
+  the ninth pass's, and each hand-off SDC passed its check.
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass); the fifth pass
   (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
-  refreshed them. The open items below are the seventh and eighth passes'.
+  refreshed them. The open items below are the seventh to ninth passes'.
 - The top's sign-off times the partitions through their Liberty views, not
   flat. The project's flat timing of the final netlists is a separate check
   (checks/flat.tcl).
@@ -771,7 +781,7 @@ These were not run or rest on limited checks:
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open items (seventh and eighth passes, runs/seventh_pass.rst and runs/eighth_pass.rst)
+.. list-table:: Open items (seventh to ninth passes, runs/seventh_pass.rst, runs/eighth_pass.rst and runs/ninth_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -789,24 +799,25 @@ These were not run or rest on limited checks:
    * - flat timing
      - -56.1 ps setup at WC, 3 pins inside the tracker over their slew
        limit; hold met (checks/flat.tcl on the final netlists, seventh
-       pass); at 900 MHz -77.9 ps on the same path from bank 3 into the
-       tracker, hold +0.86 ps (eighth pass)
+       pass); at 900 MHz -51.6 ps from the tracker's iss_request3 into bank
+       3, hold +0.90 ps (ninth pass)
      - the partitions' views give scalar setup and hold at zero input slew
        and no input slew limit, so the top neither sees nor limits the
        slew that reaches a partition's first cell; the views also leave
        out the 5% derates
    * - 900 MHz tracker
-     - -4.7 ps setup at SS at 1.111 ns, 24 endpoints, 803 cells touched
-       (signoff-4 of cmc_tracker_900, eighth pass)
-     - the queue lanes into the issue stage's park rows, paths of some 45
-       cells already in SLVT, where sizing and swaps within the budget
-       ran out
+     - -3.2 ps setup at SS at 1.111 ns, 8 endpoints, lev_addr into the
+       iss_request registers, 950 cells touched (signoff-5 of
+       cmc_tracker_900, ninth pass)
+     - the rounds time the inputs from another register than the sign-off
+       does (5.2 ps earlier), so they read these paths as met; a scratch
+       round that times them from the sign-off's register read +1.7 ps at
+       sign-off and did not land
    * - 900 MHz top
-     - -14.9 ps setup at SS at 1.111 ns, 2 endpoints, u_bank3/rsp_class[1]
-       into u_tracker/rsp3_class[1] (signoff-2 of cmc_top_900, eighth
-       pass); the tracker's 900 MHz sign-off is not PASS
-     - a wire across the die with seven repeaters, one a BUFx2; the round 2
-       that sizes them did not run without its long-wire buffering
+     - open on levels alone: its setup passes (+1.1 ps at SS), but the
+       tracker's 900 MHz sign-off is not PASS (signoff-4 of cmc_top_900,
+       ninth pass)
+     - the tracker's open item
 
 Every level signs off at 870 MHz (SIGNOFF PASS: signoff-11 of the bank,
 signoff-7 of the tracker, signoff-8 of the top). The top's sign-off reads

@@ -215,3 +215,12 @@ eco-3,cmc_top,13185,580,900 MHz ECO round 2 on eco-2 (3 sized; 17 long-wire buff
 signoff-4,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF OPEN on slack alone; setup -4.7 ps SS on 24 of 14070 endpoints; hold +7.0 ps FF; 1.79% touched),-4.7,-47.1,7.0,,0,,,,,eighth_pass.rst
 signoff-2,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF FAIL: power and ir found no report of the tracker's run going beside it; open on slack and levels; setup -14.9 ps SS on 2 endpoints; hold +1.1 ps FF; 0.04% touched),-14.9,-17.6,1.1,,0,,,,25382,eighth_pass.rst
 signoff-3,cmc_top_900,13185,580,signoff (--only power and ir on the database of signoff-2; both pass; 171.2 mW; static drop 1.19%),,,,,,,,,,eighth_pass.rst
+eco-9,cmc_bank,28972,580,900 MHz ECO round 1 on repair-8 again with the ninth pass's scripts (60 swaps; nothing routed; eco-7's figures),5.7,0.0,1.9,,0,,,,60,ninth_pass.rst
+eco-10,cmc_bank,28972,580,900 MHz ECO round 2 on eco-9 again with the ninth pass's scripts (3 hold cells; 144 nets routed; eco-8's figures; 63 touched; 0.19%),6.4,0.0,3.3,,0,,,,63,ninth_pass.rst
+eco-11,cmc_tracker,35829,580,900 MHz ECO round 3 on eco-10 (20 cells sized and 70 swapped with the context then the own timing: +0.6 ps before routing; 561 changed nets routed: -0.1 ps; 61 swaps after routing; 950 touched; 2.11%),1.0,0.0,2.6,,0,,,,950,ninth_pass.rst
+eco-4,cmc_top,13185,580,900 MHz ECO round 2 on eco-2 (judgement run; script edited under the run and ended in STA-0341 after writing; 3 sized; 1 slew buffer; 10 changed nets routed),13.1,0.0,0.9,,0,,,,14,ninth_pass.rst
+eco-5,cmc_top,13185,580,900 MHz ECO round 1 on touchup-3 with the partitions' views of eco-10 (bank) and eco-11 (tracker) (10 swaps; nothing routed),-4.1,-4.1,1.1,,0,,,,10,ninth_pass.rst
+eco-6,cmc_top,13185,580,900 MHz ECO round 2 on eco-5 (1 sized; 1 slew buffer; no hold cell; 10 changed nets routed),11.2,0.0,0.9,,0,,,,12,ninth_pass.rst
+signoff-5,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF OPEN on slack alone; setup -3.2 ps SS on 8 of 14070 endpoints: lev_addr[27] into iss_request3[58]; hold +7.4 ps FF; 2.11% touched),-3.2,-13.0,7.4,,0,,,,,ninth_pass.rst
+signoff-6,cmc_bank_900,28972,580,signoff (full; --record; on the database of eco-10 written again; SIGNOFF PASS; setup +5.9 ps SS; hold +7.0 ps FF; 0.19% touched),5.9,,7.0,,0,,,,,ninth_pass.rst
+signoff-4,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF OPEN on levels alone; setup +1.1 ps SS: line_valid into the line buffer's entry 2 clock gate; hold +0.9 ps FF; 171.2 mW; static drop 1.19%; 0.05% touched),1.1,0.0,0.9,,0,,,,,ninth_pass.rst

@@ -73,19 +73,20 @@ cmc_top_900,bench_mixed_end_ns,13164.4
 cmc_top_900,bench_mixed_start_ns,9127.6
 cmc_top_900,bench_single_bank_rate,1
 cmc_top_900,bench_trigger_latency_cycles,8
-cmc_top_900,cell_area_um2,4676.78
+cmc_top_900,cell_area_um2,4676.8
 cmc_top_900,core_area_um2,131890
 cmc_top_900,die_area_um2,133136
-cmc_top_900,eco_touched_pct,0.0394058
+cmc_top_900,eco_touched_pct,0.0472869
 cmc_top_900,excepted_endpoints,683
 cmc_top_900,exceptions,12
-cmc_top_900,hold_slack_ns,0.00106
+cmc_top_900,hold_slack_ns,0.000902
 cmc_top_900,max_delays_ns,16.111
 cmc_top_900,period_ns,1.111
-cmc_top_900,setup_slack_ns,-0.014902
+cmc_top_900,power_mw,171.245
+cmc_top_900,setup_slack_ns,0.001131
 cmc_top_900,synth_cells,13185
 cmc_top_900,timed_endpoints,23720
-cmc_top_900,wire_length_um,697340
+cmc_top_900,wire_length_um,697315
 cmc_tracker,bench_cycles,12389
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_dual_bank_rate_table_full,2
@@ -116,16 +117,16 @@ cmc_tracker_900,bench_mixed_end_ns,13164.4
 cmc_tracker_900,bench_mixed_start_ns,9127.6
 cmc_tracker_900,bench_single_bank_rate,1
 cmc_tracker_900,bench_trigger_latency_cycles,8
-cmc_tracker_900,cell_area_um2,6402.31
+cmc_tracker_900,cell_area_um2,6403.8
 cmc_tracker_900,core_area_um2,12870.6
 cmc_tracker_900,die_area_um2,13391.1
-cmc_tracker_900,eco_touched_pct,1.78655
+cmc_tracker_900,eco_touched_pct,2.10693
 cmc_tracker_900,excepted_endpoints,0
 cmc_tracker_900,exceptions,1
-cmc_tracker_900,hold_slack_ns,0.007033
+cmc_tracker_900,hold_slack_ns,0.007408
 cmc_tracker_900,period_ns,1.111
-cmc_tracker_900,power_mw,15.3415
-cmc_tracker_900,setup_slack_ns,-0.004675
+cmc_tracker_900,power_mw,15.3455
+cmc_tracker_900,setup_slack_ns,-0.003159
 cmc_tracker_900,synth_cells,35829
 cmc_tracker_900,timed_endpoints,29466
-cmc_tracker_900,wire_length_um,384834
+cmc_tracker_900,wire_length_um,384816

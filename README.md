@@ -12,17 +12,16 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: 870 MHz signed off at every level; at 900 MHz the bank signs off
-and the tracker and the top are open; flat timing is open.** The 870 MHz
-figures below come from the seventh pass (runs/seventh_pass.rst) and the
-sixth (runs/sixth_routed_pass.rst), the 900 MHz ones from the eighth
-(runs/eighth_pass.rst, this record's commit), in a build folder that held
-the clean run of c8d254f (runs/clean_run.rst), so only the stages whose
-inputs changed ran again. A clean `make signoff` of commit 497fe52 started
-in this pass and had not ended with the session: its bank came out the
-same byte for byte and signed off with signoff-11's figures, the tracker's repair gave the same figures and GDS,
-and it stood at the top's repair (runs/eighth_pass.rst). No clean run
-of this commit has run.
+**Status: 870 MHz signed off at every level, also by a clean `make signoff`
+whose 870 MHz part ran to its end in the ninth pass; at 900 MHz the bank
+signs off, the tracker is open on one input path (-3.2 ps) and the top on
+levels alone; flat timing is open.** The 870 MHz figures below come from the
+seventh pass (runs/seventh_pass.rst) and the sixth
+(runs/sixth_routed_pass.rst), and the clean run gave them again
+(runs/ninth_pass.rst); the 900 MHz ones come from the ninth pass
+(runs/ninth_pass.rst, this record's commit) and the eighth
+(runs/eighth_pass.rst), in a build folder where only the stages whose
+inputs changed ran again.
 
 - **Bank: SIGNOFF PASS** (signoff-11, sixth pass): setup +21.5 ps, hold
   +4.6 ps, port skew 42.8 ps at SS.
@@ -37,6 +36,15 @@ of this commit has run.
   guides from M3 and M4 to M7 and M6, and routed only the 605 changed nets again: the
   flow's -39.6 / -16.1 ps became +7.6 / +1.1 ps, and the five repeater
   inputs over the slew limit (up to 0.465 ns) came under it.
+- **Clean run** (runs/ninth_pass.rst): `make -j2 THREADS=4 signoff` begun
+  in a second checkout with an empty build folder (commit 497fe52, carried
+  on to b100ead, 8bb4993 and d4850e0, whose changes reach no 870 MHz stage)
+  gave SIGNOFF PASS at the bank, the tracker and the top with the figures
+  above, the top's databases and GDS the same byte for byte as this build
+  folder's, and `make check-own` failing on the same items (flat timing,
+  the bank's SRAM clocks, the tracker's utilization). It was stopped by hand
+  as its 900 MHz rounds began, so the 900 MHz revision has not been built
+  from a clean checkout.
 - **Flat timing** (checks/flat.tcl on the final netlists): -56.1 ps setup at
   WC from bank 3 through the top into the tracker (-98.9 ps before), hold
   passes (+0.74 ps at BC), and 3 pins inside the tracker over the slew
@@ -45,39 +53,42 @@ of this commit has run.
   does not see what its wires do inside a partition; the fix at the cause
   (a slew limit and the derates in the views) changes the views that the
   top is laid out on, and has not been made.
-- **900 MHz** (eighth pass): the rounds now keep the extracted parasitics
-  true through each round (the resizer had dropped them on every cell it
-  changed, which showed gains that routing took back), route only the
-  changed nets, and time the tracker's inputs as the top sees them.
-  - Bank: **SIGNOFF PASS** (signoff-5 of cmc_bank_900): setup +5.9 ps at SS
-    (was -3.2 ps), hold +7.0 ps at FF, 63 cells touched (0.19%).
-  - Tracker: SIGNOFF OPEN on setup alone (signoff-4 of cmc_tracker_900):
-    -4.7 ps at SS on 24 endpoints (was -22.3 ps on 95), hold +7.0 ps at FF,
-    803 cells touched (1.79%).
-  - Top: round 1 alone on the partitions' new views (10 swaps, 0.04%).
-    Its sign-off (signoff-2 of cmc_top_900) reads setup -14.9 ps at SS on
-    2 of 11,796 endpoints (was -40.7 ps on 14), the wire from bank 3 into
-    the tracker's rsp3_class[1]; the tracker's trace inputs now pass; hold
-    +1.1 ps at FF; levels stays open while the tracker is. It says SIGNOFF
-    FAIL, since its power and static drop checks found no report of the
-    tracker's 900 MHz sign-off: that run was going again beside it (a
-    mistake of this pass). Those two, run again alone afterwards (`--only
-    power,ir`), pass: 171.2 mW, static drop 1.19%. A round 2 on the top was tried and set
-    aside (-135.5 ps after routing, on long scan wires that its slew repair
-    had buffered with BUFx2 cells).
-  - Flat timing at 900 MHz (checks/flat.tcl on the revision's final
-    netlists): -77.9 ps setup at WC on the same bank-3-to-tracker path,
-    hold +0.86 ps at BC.
+- **900 MHz** (ninth pass): the rounds keep the extracted parasitics true
+  through each round, route only the changed nets, and time the tracker's
+  inputs as the top sees them (eighth pass); the tracker now has a round 3
+  that sizes on its routed database with its own timing, and the top a
+  round 2 without the base's long-wire rule.
+  - Bank: **SIGNOFF PASS** (signoff-6 of cmc_bank_900, on its rounds run
+    again): setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched
+    (0.19%).
+  - Tracker: SIGNOFF OPEN on setup alone (signoff-5 of cmc_tracker_900):
+    -3.2 ps at SS on 8 of 14,070 endpoints (was -4.7 ps on 24), input paths
+    from lev_addr into the iss_request registers; hold +7.4 ps at FF; 950
+    cells touched (2.11%). The rounds read those paths 5.2 ps easier than
+    the sign-off, since the register that the port budgets count from is
+    chosen anew in each session. A scratch round 3 that times the ports
+    from the sign-off's reference read +1.7 ps at SS in a full sign-off run
+    in a scratch copy, every check passing but the record comparison; it is
+    not committed, and is the next attempt (runs/ninth_pass.rst).
+  - Top: SIGNOFF OPEN on levels alone (signoff-4 of cmc_top_900): round 2
+    now runs, without the base's long-wire rule (one cell sized, one slew
+    buffer, 10 nets routed); setup +1.1 ps at SS (was -14.9 ps), hold
+    +0.9 ps at FF, 171.2 mW, static drop 1.19%, 12 cells touched (0.05%);
+    it stays open while the tracker's revision is.
+  - Flat timing at 900 MHz (`make check-own-900` on the revision's final
+    netlists): -51.6 ps setup at WC (u_tracker/iss_request3[105] into
+    u_bank3/e2_tag[18]; -77.9 ps in the eighth pass), hold +0.90 ps at BC,
+    and the same 3 slew pins inside the tracker.
 - `make handoff` built the hand-off views of both revisions (GDS, LEF,
-  Liberty and SPEF at SS, TT and FF, netlist, SDC per mode) from these
-  databases (the 900 MHz ones again in the eighth pass), and each hand-off
-  SDC passed its check.
+  Liberty and SPEF at SS, TT and FF, netlist, SDC per mode), the 870 MHz
+  ones from the seventh pass's final databases and the 900 MHz ones again
+  in the ninth, and each hand-off SDC passed its check.
 - The project's own checks pass on the top's final database (figures,
   four-state reset, scan shift) and on the partitions' but for the bank's
   SRAM clocks and the tracker's utilization (54.0%, 52 +- 2); flat timing
-  fails as above. On the 900 MHz revision (`make check-own-900`, eighth
+  fails as above. On the 900 MHz revision (`make check-own-900`, ninth
   pass) they give the same: flat timing, the bank's SRAM clocks and the
-  tracker's utilization (54.1%) fail, everything else passes. The fault cases of the own checks (`make check-fault-own`)
+  tracker's utilization (54.1%) fail, everything else passes. The fault cases of the own checks (`make check-fault-own`, seventh pass)
   pass: each check fails on its bad input.
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
@@ -99,8 +110,8 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | signoff-11 (bank), signoff-7 (tracker), sixth pass; signoff-8 (top), seventh pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.7 ps at SS (24 endpoints), hold +7.0 ps at FF, every other check passes, 803 cells touched (1.79%); top: setup -14.9 ps at SS (2 endpoints), hold +1.1 ps at FF, levels open, power and static drop not judged in its full run (they pass when run alone: 171.2 mW, drop 1.19%), every other check passes, 10 cells touched (0.04%) | eighth pass: eco-7 and eco-8 (bank), eco-9 and eco-10 (tracker), eco-2 (top); signoff-5 of cmc_bank_900, signoff-4 of cmc_tracker_900, signoff-2 of cmc_top_900 |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | signoff-11 (bank), signoff-7 (tracker), sixth pass; signoff-8 (top), seventh pass; the same figures in the clean run of the ninth pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -3.2 ps at SS (8 endpoints, lev_addr inputs), hold +7.4 ps at FF, every other check passes, 950 cells touched (2.11%); top: SIGNOFF OPEN on levels alone, setup +1.1 ps at SS, hold +0.9 ps at FF, 171.2 mW, static drop 1.19%, 12 cells touched (0.05%) | eighth pass: eco-9 and eco-10 (tracker rounds 1 and 2); ninth pass: eco-9 and eco-10 (bank), eco-11 (tracker round 3), eco-5 and eco-6 (top); signoff-6 of cmc_bank_900, signoff-5 of cmc_tracker_900, signoff-4 of cmc_top_900 |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again, and at the top after the touch-up routed its changed nets; DRC and LVS pass at every level | repair-8 (bank), repair-6 (tracker), touchup-3 (top); signoff-11, signoff-7 and signoff-8 of bank, tracker and top |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
@@ -114,7 +125,7 @@ stage; they stand until the fifth pass's runs replace them.
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.17%, passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-8 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.9 mW, top 167.7 mW, each partition counted with its own run's power | signoff-11 (bank), signoff-7 (tracker), signoff-8 (top) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
-| flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -77.9 ps on the same path, hold +0.86 ps, the same 3 pins | checks/flat.tcl on the final netlists of finish-8 (bank), finish-5 (tracker) and finish-10 (top), seventh pass; `make check-own-900` on the 900 MHz revision, eighth pass |
+| flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -51.6 ps (the tracker's iss_request3 into bank 3), hold +0.90 ps, the same 3 pins | checks/flat.tcl on the final netlists of finish-8 (bank), finish-5 (tracker) and finish-10 (top), seventh pass, and again in the clean run of the ninth pass; `make check-own-900` on the 900 MHz revision, ninth pass |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
@@ -147,7 +158,7 @@ inputs changes.
     make touchup-cmc_top       # the top's last misses mended on its repaired database, only the changed nets routed again (flow/touchup.tcl)
     make eco                   # the 900 MHz revision: ECO rounds (eco/) on each level's last routed database (the top's touch-up), fill, GDS and views in build/900/
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and standalone SDC per level and revision in build/handoff/
-    make signoff               # both revisions: every level to GDS, `signoff run` on all six configurations, check-own, the cell-touch count (not yet run to its end from a clean checkout)
+    make signoff               # both revisions: every level to GDS, `signoff run` on all six configurations, check-own, the cell-touch count (its 870 MHz part ran to its end from a clean checkout in the ninth pass; its 900 MHz part has not)
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
@@ -157,9 +168,8 @@ coverage checks of `signoff` and `signoff run --early`; the flow of cmc_bank
 through placement with the floorplan check of flow/check_floorplan.tcl and its
 fault case; and the outline check (flow/check_outline.tcl), which floorplans
 the top on the partitions' placed views and holds the die between 2.4 and 2.6
-to 1, with its fault case. `make ci` (through `bash .ci/run`, with an empty HOME) passed in a fresh
-clone of commit 23760c2 in about 40 minutes at two threads beside two detailed routes; CI last passed
-at the landing of the fourth pass (1,687 s).
+to 1, with its fault case. `bash .ci/run`, with an empty HOME and THREADS=2, passed in a fresh clone of
+commit e1fa24a in about 41 minutes, beside three sign-off runs (ninth pass).
 
 ## Tools
 
