@@ -249,12 +249,15 @@ check-outline: floorplan-cmc_top
 .PHONY: $(CI_PARTS) check-outline
 
 # Release sign-off: every level to GDS and the partitions' views, the
-# sign-off command at each level, then the project's own checks; then the
-# 900 MHz revision's ECO rounds, its sign-off at each level, its cell count
-# and its own checks. A partition's run starts as soon as its views are
-# written, beside the top's layout. The command exits 0 on OPEN, so the
-# last line of each run is the verdict to read; its exit status is kept in
-# build/signoff/NAME.status and read at the end.
+# sign-off command at each level, and the 900 MHz revision's ECO rounds, its
+# sign-off at each level and its cell count; then the project's own checks
+# on both revisions. The revision's rounds start as soon as the base's
+# routed databases are written, beside the base's sign-off runs (with -j,
+# the base's runs no longer hold the rounds back by some two hours), and a
+# partition's run starts as soon as its views are written, beside the top's
+# layout. The command exits 0 on OPEN, so the last line of each run is the
+# verdict to read; its exit status is kept in build/signoff/NAME.status and
+# read at the end.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff
 # RECORD=1 renews runs/signoff.csv with the figures of these runs, after a
 # change that moves them; the release run compares against the file.
@@ -270,10 +273,10 @@ signoff-run-$(1)_900: $(3) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run_rule,$(level),$(if $(filter cmc_top,$(level)),finish-cmc_top,abstract-$(level)),$(if $(filter cmc_top,$(level)),finish-900-cmc_top $(ECO_DESIGNS),abstract-900-$(level) $(ECO_DESIGNS)))))
 
-signoff: signoff-run-cmc_top
+signoff:
 	@failed=0; \
+	$(MAKE) --no-print-directory signoff-run-cmc_top signoff-run-cmc_top_900 || failed=1; \
 	$(MAKE) --no-print-directory check-own || failed=1; \
-	$(MAKE) --no-print-directory signoff-run-cmc_top_900 || failed=1; \
 	$(MAKE) --no-print-directory check-own-900 || failed=1; \
 	for name in $(LEVELS) $(addsuffix _900,$(LEVELS)); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$name.status 2>/dev/null || echo missing); \

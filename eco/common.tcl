@@ -81,23 +81,101 @@ set budget [expr {int($cap_percent / 100.0 * $base_cells) - [dict size $touched_
 # the top's port and hold buffers add to that. The tracker's budgets (67%
 # of the period on the trace inputs, 45% on the bank results,
 # constraints/cmc_tracker.sdc) are therefore raised by 65 ps while a round
-# picks its setup moves, and set back before any figure is reported or the
-# database is written. Hold is not touched.
-#   LEVEL  {patterns percent context_ps ...}
-set eco_context [dict create cmc_tracker {{trace_valid* trace_record*} 67 65 {rsp*_class*} 45 65}]
-proc eco_context {on} {
-  global level eco_context
-  if {![dict exists $eco_context $level]} return
-  # The reference register that the level's SDC chose for the budgets
+# picks its setup moves. Hold is not touched.
+#   LEVEL  {patterns context_ps ...}
+set eco_context [dict create cmc_tracker {{trace_valid* trace_record*} 65 {rsp*_class*} 65}]
+
+# The port budgets as the sign-off reads them
+# The level's SDC counts its core clock budgets from the register nearest
+# the mean clock arrival (at_mean_arrival, from the sign-off's sdc.tcl,
+# which the SDC sources). The sign-off chooses that register in a session
+# of one corner with the extracted parasitics read; a round's session holds
+# both corners and reads its SDC before the parasitics, and on the tracker
+# it chose a register clocked 5.2 ps earlier at WC than the sign-off's, so
+# every input read 5.2 ps easier in the round than at sign-off (lev_addr[27]
+# into iss_request3[58]: +2.1 ps in the round, -3.2 ps in signoff-5 of
+# cmc_tracker_900, runs/ninth_pass.rst). reference_offset is the WC clock
+# arrival of the register that a session of WC alone would choose, less
+# that of the register chosen here; the rounds add it to every core clock
+# input budget (inputs later) and take it from every output budget.
+proc chosen_reference {} {
   set chosen [array names ::clock_arrival::chosen core_clk,*]
-  if {[llength $chosen] != 1} { error "eco_context: [llength $chosen] reference registers for core_clk" }
-  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  if {[llength $chosen] != 1} { error "[llength $chosen] reference registers for core_clk" }
+  return $::clock_arrival::chosen([lindex $chosen 0])
+}
+proc rising_arrival_wc {pin clock} {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $clock WC]} { return "" }
+  return [dict get $rising $clock WC]
+}
+proc signoff_reference_offset {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict exists $means WC]} { error "no mean clock arrival at WC for core_clk (corners: [dict keys $means])" }
+  set mean [dict get $means WC]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set time [rising_arrival_wc $pin $name]
+    if {$time eq ""} continue
+    lappend ranked [list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $time]
+  }
+  if {![llength $ranked]} { error "no register of core_clk has a rising clock arrival at WC" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off best_name best_time
+  set reference [chosen_reference]
+  set chosen_time [rising_arrival_wc $reference $name]
+  if {$chosen_time eq ""} { error "the chosen reference [sta::get_full_name $reference] has no rising clock arrival at WC" }
+  # the session's time unit (ps), as the budgets are set in
+  set best_time [sta::time_sta_ui $best_time]
+  set chosen_time [sta::time_sta_ui $chosen_time]
+  set offset [expr {$best_time - $chosen_time}]
+  puts "port budgets: the round's reference [sta::get_full_name $reference] at [format %.1f $chosen_time] ps at WC, a session of WC alone would take $best_name at [format %.1f $best_time] ps: offset [format %.1f $offset] ps"
+  return $offset
+}
+
+# The core clock budgets of the level's SDC: {input|output patterns percent ...}
+proc sdc_core_budgets {} {
+  global level root
+  set file [open $root/constraints/$level.sdc]
+  set text [read $file]
+  close $file
+  set budgets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(input|output)_budget \$core \$core_period (\d+) \[port_list (.*)\]\s*$} $line -> side percent ports]} {
+      lappend budgets $side $ports $percent
+    }
+  }
+  if {![llength $budgets]} { error "no core clock budget found in constraints/$level.sdc" }
+  return $budgets
+}
+
+# Budgets at the sign-off's reference, and with on, the top's context too
+proc eco_context {on} {
+  global level eco_context reference_offset core_budgets
+  set reference [chosen_reference]
   set period [get_property [get_clocks core_clk] period]
-  foreach {patterns percent context} [dict get $eco_context $level] {
-    set delay [expr {$period * $percent / 100.0 + ($on ? $context : 0)}]
+  set percents [dict create]
+  foreach {side patterns percent} $core_budgets {
+    if {$side eq "input" && $reference_offset > 0} {
+      set_input_delay -clock core_clk -reference_pin $reference -max [expr {$period * $percent / 100.0 + $reference_offset}] [port_list {*}$patterns]
+    } elseif {$side eq "output" && $reference_offset < 0} {
+      set_output_delay -clock core_clk -reference_pin $reference -max [expr {$period * $percent / 100.0 + $reference_offset}] [port_list {*}$patterns]
+    }
+    if {$side eq "input"} { foreach pattern $patterns { dict set percents $pattern $percent } }
+  }
+  if {![dict exists $eco_context $level]} return
+  foreach {patterns context} [dict get $eco_context $level] {
+    # the budget of the SDC pattern that covers these ports
+    set percent ""
+    dict for {pattern value} $percents {
+      if {[string match $pattern [lindex $patterns 0]]} { set percent $value }
+    }
+    if {$percent eq ""} { error "eco_context: no input budget of the SDC covers $patterns" }
+    set delay [expr {$period * $percent / 100.0 + max(0.0, $reference_offset) + ($on ? $context : 0)}]
     set_input_delay -clock core_clk -reference_pin $reference -max $delay [port_list {*}$patterns]
   }
 }
+set core_budgets [sdc_core_budgets]
+set reference_offset [signoff_reference_offset]
+eco_context 0
 
 # Figures at both corners
 proc timing_figures {} {
