@@ -702,6 +702,14 @@ it was.
   top's trunk clocks the tracker's registers earlier than the register that
   the top's port budgets count from). The figures that a round
   reports, and the views, use the tracker's own constraints.
+- Every round times its level's core clock ports from the register that
+  the sign-off counts the port budgets from. The SDC takes the register
+  nearest the mean clock arrival, and the sign-off chooses it in a session
+  of one corner with the extracted parasitics read, where a round's session
+  holds two corners; the round measures the difference of the two
+  registers' arrivals at WC (16.0 ps at the bank, 7.1 ps at the tracker,
+  11.0 ps at the top on the base's databases) and adds it to every input
+  budget.
 
 All rounds together may touch at most 3% of a level's cells, counted against
 the base as cells added, resized or removed, a cell touched twice counting
@@ -717,36 +725,35 @@ written from their own rounds, and the top's 900 MHz sign-off reads them.
 Earlier rounds routed every net again after round 2 and read, at sign-off,
 bank -3.2 ps, tracker -22.3 ps and top -40.7 ps at SS (the sixth and
 seventh passes, runs/sixth_routed_pass.rst and runs/seventh_pass.rst). The
-rounds of the revision as handed over (the bank's and the tracker's rounds
-1 and 2 from the eighth pass, run again for the bank in the ninth; the
-tracker's round 3 and the top's rounds from the ninth, runs/ninth_pass.rst),
-flow figures on the extracted routed databases:
+rounds as the committed scripts build them, in the release run of the tenth
+pass (runs/tenth_pass.rst), give these flow figures on the extracted routed
+databases (WC and BC in the flow are the sign-off's SS and FF):
 
 =============  ======================  =========  ==========  ==========  =============
 level          round                   WNS at SS  TNS at SS   hold at FF  cells touched
 =============  ======================  =========  ==========  ==========  =============
 cmc_bank       1 (swaps)               +5.7 ps    0           +1.9 ps     60
 cmc_bank       2 (hold)                +6.4 ps    0           +3.3 ps     63 (0.19%)
-cmc_tracker    1 (swaps)               -24.8 ps   -1128.3 ps  -2.2 ps     380
-cmc_tracker    2 (sizing, hold)        -4.7 ps    -33.6 ps    +2.6 ps     803
-cmc_tracker    3 (sizing on the        +1.0 ps    0           +2.6 ps     950 (2.11%)
+cmc_tracker    1 (swaps)               -24.8 ps   -1177.9 ps  -2.2 ps     519
+cmc_tracker    2 (sizing, hold)        -7.0 ps    -74.5 ps    +2.7 ps     850
+cmc_tracker    3 (sizing on the        -4.2 ps                            1,023 (2.28%)
                routed database)
-cmc_top        1 (swaps)               -4.1 ps    -4.1 ps     +1.1 ps     10
-cmc_top        2 (sizing, slew)        +11.2 ps   0           +0.9 ps     12 (0.05%)
+cmc_top        1 (swaps)               -13.3 ps   -16.1 ps    +1.1 ps     10
+cmc_top        2 (sizing, slew)        +4.1 ps    0           +0.9 ps     16 (0.06%)
 =============  ======================  =========  ==========  ==========  =============
 
-The bank's 900 MHz sign-off (signoff-6 of cmc_bank_900) gives SIGNOFF PASS:
-setup +5.9 ps at SS, hold +7.0 ps at FF. The tracker's
-(signoff-5 of cmc_tracker_900) gives SIGNOFF OPEN on setup alone: -3.2 ps
-at SS on 8 endpoints, input paths from lev_addr into the iss_request
-registers, which the rounds read 5.2 ps easier than the sign-off does (the
-register that the port budgets count from is chosen per session, and a
-round's session of two corners chose another than the sign-off's session
-of one); hold +7.4 ps at FF, 950 cells touched (2.11%). The top's
-(signoff-4 of cmc_top_900) gives SIGNOFF OPEN on levels alone: setup +1.1
-ps at SS (the line_valid input into the line buffer's entry 2 clock gate),
-hold +0.9 ps at FF, 171.2 mW on the workload, static drop 1.19%, 12 cells
-touched (0.05%); it stays open while the tracker's revision is.
+The bank's 900 MHz sign-off (signoff-7 and signoff-8 of cmc_bank_900) gives
+SIGNOFF PASS: setup +5.9 ps at SS, hold +7.0 ps at FF. The tracker's
+(signoff-6 of cmc_tracker_900) reads setup -4.2 ps at SS on 15 endpoints, the queue lanes into the
+park_row registers of u_issue, the same figure as its round 3's, where
+routing the changed nets took back 4.7 ps that the round's sizing had
+gained; hold +7.1 ps at FF, 15.3 mW, 1,023 cells touched (2.28%). Its
+verdict is SIGNOFF FAIL on that check alone, since the run read the
+pending list before the level's row went back into it. The top's 900 MHz
+sign-off of this revision did not run to its end; on the
+revision before (signoff-4 of cmc_top_900, ninth pass, runs/ninth_pass.rst)
+it read setup +1.1 ps at SS, hold +0.9 ps at FF, 171.2 mW on the workload
+and static drop 1.19%, open on levels alone.
 
 Caveats
 =======
@@ -762,17 +769,19 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 
 These were not run or rest on limited checks:
 
-- ``make signoff`` from a clean checkout ran its 870 MHz part to its end in
-  the ninth pass (SIGNOFF PASS at every level with the figures below, the
-  own checks failing on the open items below) and was stopped as its 900
-  MHz rounds began, so the 900 MHz revision has not been built from a
-  clean checkout (runs/ninth_pass.rst). ``make handoff`` wrote the 870 MHz
-  views from the seventh pass's final databases and the 900 MHz views from
-  the ninth pass's, and each hand-off SDC passed its check.
+- ``make signoff`` ran in a clean checkout in the tenth pass (the release
+  run, runs/tenth_pass.rst): SIGNOFF PASS at every level of the 870 MHz
+  revision and at the bank's 900 MHz revision, the tracker's 900 MHz
+  revision open on setup, and the top's 900 MHz sign-off not run to its
+  end. ``make handoff`` wrote the 870 MHz views from the seventh
+  pass's final databases, which the release run rebuilt, and the 900 MHz
+  views from the ninth pass's; those 900 MHz views are not the release
+  run's tracker and top, and were not written again. Each hand-off SDC
+  passed its check.
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass); the fifth pass
   (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
-  refreshed them. The open items below are the seventh to ninth passes'.
+  refreshed them. The open items below are the seventh to tenth passes'.
 - The top's sign-off times the partitions through their Liberty views, not
   flat. The project's flat timing of the final netlists is a separate check
   (checks/flat.tcl).
@@ -781,7 +790,7 @@ These were not run or rest on limited checks:
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open items (seventh to ninth passes, runs/seventh_pass.rst, runs/eighth_pass.rst and runs/ninth_pass.rst)
+.. list-table:: Open items (seventh to tenth passes, runs/seventh_pass.rst to runs/tenth_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -806,20 +815,19 @@ These were not run or rest on limited checks:
        slew that reaches a partition's first cell; the views also leave
        out the 5% derates
    * - 900 MHz tracker
-     - -3.2 ps setup at SS at 1.111 ns, 8 endpoints, lev_addr into the
-       iss_request registers, 950 cells touched (signoff-5 of
-       cmc_tracker_900, ninth pass)
-     - the rounds time the inputs from another register than the sign-off
-       does (5.2 ps earlier), so they read these paths as met; a scratch
-       round that times them from the sign-off's register read +1.7 ps at
-       sign-off and did not land
+     - -4.2 ps setup at SS at 1.111 ns, 15 endpoints, the queue lanes
+       into u_issue's park_row registers, 1,023 cells touched (signoff-6
+       of cmc_tracker_900, release run, tenth pass)
+     - routing the changed nets of round 3 took back 4.7 ps that its
+       sizing had gained on the queue lanes into the park_row registers
    * - 900 MHz top
-     - open on levels alone: its setup passes (+1.1 ps at SS), but the
-       tracker's 900 MHz sign-off is not PASS (signoff-4 of cmc_top_900,
-       ninth pass)
+     - its sign-off on this revision did not run to its end (the release
+       run, tenth pass); the revision before was open on levels alone
+       (signoff-4 of cmc_top_900, ninth pass)
      - the tracker's open item
 
-Every level signs off at 870 MHz (SIGNOFF PASS: signoff-11 of the bank,
-signoff-7 of the tracker, signoff-8 of the top). The top's sign-off reads
+Every level signs off at 870 MHz (SIGNOFF PASS in the release run of the
+tenth pass: signoff-12 of the bank, signoff-8 of the tracker, signoff-9 of
+the top, with the figures of signoff-11, signoff-7 and signoff-8). The top's sign-off reads
 setup +4.0 ps at SS, hold +1.1 ps at FF, clock slew 26.5 ps at TT, port
 skew 39.2 ps at SS and static drop 1.17%.

@@ -224,3 +224,13 @@ eco-6,cmc_top,13185,580,900 MHz ECO round 2 on eco-5 (1 sized; 1 slew buffer; no
 signoff-5,cmc_tracker_900,35829,580,signoff (full; --record; SIGNOFF OPEN on slack alone; setup -3.2 ps SS on 8 of 14070 endpoints: lev_addr[27] into iss_request3[58]; hold +7.4 ps FF; 2.11% touched),-3.2,-13.0,7.4,,0,,,,,ninth_pass.rst
 signoff-6,cmc_bank_900,28972,580,signoff (full; --record; on the database of eco-10 written again; SIGNOFF PASS; setup +5.9 ps SS; hold +7.0 ps FF; 0.19% touched),5.9,,7.0,,0,,,,,ninth_pass.rst
 signoff-4,cmc_top_900,13185,580,signoff (full; --record; SIGNOFF OPEN on levels alone; setup +1.1 ps SS: line_valid into the line buffer's entry 2 clock gate; hold +0.9 ps FF; 171.2 mW; static drop 1.19%; 0.05% touched),1.1,0.0,0.9,,0,,,,,ninth_pass.rst
+signoff-12,cmc_bank,28972,580,signoff (full; release run in the clean checkout at 3b42313; against runs/signoff.csv; SIGNOFF PASS; signoff-11's figures),21.5,,4.6,,,,,1.5,32911,tenth_pass.rst
+signoff-8,cmc_tracker,35829,580,signoff (full; release run in the clean checkout at 3b42313; against runs/signoff.csv; SIGNOFF PASS; signoff-7's figures),9.0,,4.7,,,,,,44947,tenth_pass.rst
+signoff-9,cmc_top,13185,580,signoff (full; release run in the clean checkout at 3b42313; against runs/signoff.csv; SIGNOFF PASS; setup +4.0 ps SS; hold +1.1 ps FF; 167.7 mW; IR 1.17%; signoff-8's figures),4.0,,1.1,,0,,,2.2,25377,tenth_pass.rst
+eco-11,cmc_bank,28972,580,900 MHz ECO round 1 on repair-8 in the release run (ports timed from the sign-off's reference: offset 16.0 ps; 60 swaps; nothing routed; the same database as eco-9),5.7,0.0,1.9,,0,,,,60,tenth_pass.rst
+eco-12,cmc_bank,28972,580,900 MHz ECO round 2 on eco-11 in the release run (3 hold cells; 144 changed nets routed; the same database as eco-10; 63 touched; 0.19%),6.4,0.0,3.3,,0,,,,63,tenth_pass.rst
+signoff-7,cmc_bank_900,28972,580,signoff (full; release run; against runs/signoff.csv; SIGNOFF PASS; signoff-6's figures),5.9,,7.0,,0,,,,,tenth_pass.rst
+signoff-8,cmc_bank_900,28972,580,signoff (full; release run; --record; SIGNOFF PASS; runs/signoff.csv unchanged),5.9,,7.0,,0,,,,,tenth_pass.rst
+eco-12,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 in the release run (ports timed from the sign-off's reference: offset 7.1 ps; 519 swaps; nothing routed),-24.8,-1177.9,-2.2,,0,,,,519,tenth_pass.rst
+eco-13,cmc_tracker,35829,580,900 MHz ECO round 2 on eco-12 in the release run (276 cells sized; 2 load splits; 14 hold cells; 1812 changed nets routed: -7.1 ps; 39 swaps after routing; 850 touched; 1.89%),-7.0,-74.5,2.7,,0,,,,850,tenth_pass.rst
+eco-14,cmc_tracker,35829,580,900 MHz ECO round 3 on eco-13 in the release run (offset 7.3 ps; 153 cells sized or swapped: +0.1 ps before routing; 867 changed nets routed then 1022 after DRT-1231: -4.6 ps; 26 swaps after routing; 1023 touched; 2.28%),-4.2,,,,0,,,,1023,tenth_pass.rst

@@ -117,16 +117,16 @@ cmc_tracker_900,bench_mixed_end_ns,13164.4
 cmc_tracker_900,bench_mixed_start_ns,9127.6
 cmc_tracker_900,bench_single_bank_rate,1
 cmc_tracker_900,bench_trigger_latency_cycles,8
-cmc_tracker_900,cell_area_um2,6403.8
+cmc_tracker_900,cell_area_um2,6404.06
 cmc_tracker_900,core_area_um2,12870.6
 cmc_tracker_900,die_area_um2,13391.1
-cmc_tracker_900,eco_touched_pct,2.10693
+cmc_tracker_900,eco_touched_pct,2.27379
 cmc_tracker_900,excepted_endpoints,0
 cmc_tracker_900,exceptions,1
-cmc_tracker_900,hold_slack_ns,0.007408
+cmc_tracker_900,hold_slack_ns,0.007127
 cmc_tracker_900,period_ns,1.111
-cmc_tracker_900,power_mw,15.3455
-cmc_tracker_900,setup_slack_ns,-0.003159
+cmc_tracker_900,power_mw,15.3443
+cmc_tracker_900,setup_slack_ns,-0.004192
 cmc_tracker_900,synth_cells,35829
 cmc_tracker_900,timed_endpoints,29466
-cmc_tracker_900,wire_length_um,384816
+cmc_tracker_900,wire_length_um,384874

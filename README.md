@@ -12,40 +12,43 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: 870 MHz signed off at every level, also by a clean `make signoff`
-whose 870 MHz part ran to its end in the ninth pass; at 900 MHz the bank
-signs off, the tracker is open on one input path (-3.2 ps) and the top on
-levels alone; flat timing is open.** The 870 MHz figures below come from the
-seventh pass (runs/seventh_pass.rst) and the sixth
-(runs/sixth_routed_pass.rst), and the clean run gave them again
-(runs/ninth_pass.rst); the 900 MHz ones come from the ninth pass
-(runs/ninth_pass.rst, this record's commit) and the eighth
-(runs/eighth_pass.rst), in a build folder where only the stages whose
-inputs changed ran again.
+**Status: 870 MHz signed off at every level by the release run of `make
+signoff` in a clean checkout (tenth pass); at 900 MHz the bank signs off,
+the tracker misses setup by 4.2 ps at SS, and the top's sign-off of this
+revision did not run to its end; flat timing is open. Release 1.0 is not
+marked.** Figures come from the release run (runs/tenth_pass.rst): a
+checkout whose build folder was empty when its first `make signoff` began
+and which make has carried forward since, stage by stage as their inputs
+changed, here at commit 3b42313 and brought forward during the run to
+6602ac2, whose later commits change signoff/pending alone. The top's
+touch-up is described from the seventh pass (runs/seventh_pass.rst), which
+made the database that the release run rebuilt byte for byte.
 
-- **Bank: SIGNOFF PASS** (signoff-11, sixth pass): setup +21.5 ps, hold
-  +4.6 ps, port skew 42.8 ps at SS.
-- **Tracker: SIGNOFF PASS** (signoff-7, sixth pass): setup +9.0 ps, hold
-  +4.7 ps.
-- **Top: SIGNOFF PASS** (signoff-8, seventh pass, with `--record`): setup
-  +4.0 ps at SS, hold +1.1 ps at FF and +8.8 ps at TT, clock slew 26.5 ps
-  at TT, port skew 39.2 ps, static drop 1.17%, 167.7 mW. A touch-up stage
-  after the repair (flow/touchup.tcl) sized four cells on the one failing
-  path, added 336 hold delay cells, gave the 18 nets that cross from strip
-  to strip through the channels 16-drive drivers and moved their long
-  guides from M3 and M4 to M7 and M6, and routed only the 605 changed nets again: the
-  flow's -39.6 / -16.1 ps became +7.6 / +1.1 ps, and the five repeater
-  inputs over the slew limit (up to 0.465 ns) came under it.
-- **Clean run** (runs/ninth_pass.rst): `make -j2 THREADS=4 signoff` begun
-  in a second checkout with an empty build folder (commit 497fe52, carried
-  on to b100ead, 8bb4993 and d4850e0, whose changes reach no 870 MHz stage)
-  gave SIGNOFF PASS at the bank, the tracker and the top with the figures
-  above, the top's databases and GDS the same byte for byte as this build
-  folder's, and `make check-own` failing on the same items (flat timing,
-  the bank's SRAM clocks, the tracker's utilization). It was stopped by hand
-  as its 900 MHz rounds began, so the 900 MHz revision has not been built
-  from a clean checkout.
-- **Flat timing** (checks/flat.tcl on the final netlists): -56.1 ps setup at
+- **Bank: SIGNOFF PASS** (signoff-12, release run; signoff-11's figures):
+  setup +21.5 ps, hold +4.6 ps, port skew 42.8 ps at SS, 36.5 mW.
+- **Tracker: SIGNOFF PASS** (signoff-8, release run; signoff-7's figures):
+  setup +9.0 ps, hold +4.7 ps, 14.9 mW.
+- **Top: SIGNOFF PASS** (signoff-9, release run; signoff-8's figures):
+  setup +4.0 ps at SS, hold +1.1 ps at FF and +8.8 ps at TT, clock slew
+  26.5 ps at TT, port skew 39.2 ps, static drop 1.17%, 167.7 mW. A touch-up
+  stage after the repair (flow/touchup.tcl) sized four cells on the one
+  failing path, added 336 hold delay cells, gave the 18 nets that cross
+  from strip to strip through the channels 16-drive drivers and moved their
+  long guides from M3 and M4 to M7 and M6, and routed only the 605 changed
+  nets again: the flow's -39.6 / -16.1 ps became +7.6 / +1.1 ps, and the
+  five repeater inputs over the slew limit (up to 0.465 ns) came under it.
+- **Release run** (runs/tenth_pass.rst): every 870 MHz stage was up to date
+  against the committed files; make ran the three base sign-offs, each of
+  which passed the record check against runs/signoff.csv, and the 900 MHz
+  rounds beside them. Since this pass's change moves the tracker's and the
+  top's 900 MHz figures, the 900 MHz sign-offs went on with `RECORD=1` once
+  the bank's had passed against the file. `make check-own` fails on the
+  items of signoff/pending (flat timing, the bank's SRAM clocks, the
+  tracker's utilization). The top's 900 MHz sign-off started after the
+  tracker's and had not ended when this was written, so the release run is
+  not complete, and release 1.0 is not marked.
+- **Flat timing** (checks/flat.tcl on the final netlists, the release run's
+  `make check-own`): -56.1 ps setup at
   WC from bank 3 through the top into the tracker (-98.9 ps before), hold
   passes (+0.74 ps at BC), and 3 pins inside the tracker over the slew
   limit (up to 397 ps). The partitions' views give scalar setup and hold
@@ -53,42 +56,53 @@ inputs changed ran again.
   does not see what its wires do inside a partition; the fix at the cause
   (a slew limit and the derates in the views) changes the views that the
   top is laid out on, and has not been made.
-- **900 MHz** (ninth pass): the rounds keep the extracted parasitics true
-  through each round, route only the changed nets, and time the tracker's
-  inputs as the top sees them (eighth pass); the tracker now has a round 3
-  that sizes on its routed database with its own timing, and the top a
-  round 2 without the base's long-wire rule.
-  - Bank: **SIGNOFF PASS** (signoff-6 of cmc_bank_900, on its rounds run
-    again): setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched
-    (0.19%).
-  - Tracker: SIGNOFF OPEN on setup alone (signoff-5 of cmc_tracker_900):
-    -3.2 ps at SS on 8 of 14,070 endpoints (was -4.7 ps on 24), input paths
-    from lev_addr into the iss_request registers; hold +7.4 ps at FF; 950
-    cells touched (2.11%). The rounds read those paths 5.2 ps easier than
-    the sign-off, since the register that the port budgets count from is
-    chosen anew in each session. A scratch round 3 that times the ports
-    from the sign-off's reference read +1.7 ps at SS in a full sign-off run
-    in a scratch copy, every check passing but the record comparison; it is
-    not committed, and is the next attempt (runs/ninth_pass.rst).
-  - Top: SIGNOFF OPEN on levels alone (signoff-4 of cmc_top_900): round 2
-    now runs, without the base's long-wire rule (one cell sized, one slew
-    buffer, 10 nets routed); setup +1.1 ps at SS (was -14.9 ps), hold
-    +0.9 ps at FF, 171.2 mW, static drop 1.19%, 12 cells touched (0.05%);
-    it stays open while the tracker's revision is.
-  - Flat timing at 900 MHz (`make check-own-900` on the revision's final
-    netlists): -51.6 ps setup at WC (u_tracker/iss_request3[105] into
-    u_bank3/e2_tag[18]; -77.9 ps in the eighth pass), hold +0.90 ps at BC,
-    and the same 3 slew pins inside the tracker.
+- **900 MHz** (release run, tenth pass): the rounds keep the extracted
+  parasitics true through each round, route only the changed nets, time the
+  tracker's inputs as the top sees them, and now time every level's ports
+  from the register that the sign-off counts the port budgets from (offsets
+  of 16.0, 7.1 and 11.0 ps at the bank, the tracker and the top); the
+  tracker has a round 3 that sizes on its routed database.
+  - Bank: **SIGNOFF PASS** (signoff-7 of cmc_bank_900 against the file,
+    signoff-8 with `--record`): setup +5.9 ps at SS, hold +7.0 ps at FF,
+    63 cells touched (0.19%); its rounds wrote the ninth pass's databases
+    again, byte for byte.
+  - Tracker: SIGNOFF FAIL on slack alone (signoff-6 of cmc_tracker_900, with
+    `--record`; it began at 11:26 UTC, 13 minutes before the level's slack
+    row went back into signoff/pending): setup -4.2 ps at SS on 15 of
+    14,070 endpoints (27.1 ps in all), the same as the flow's, hold +7.1 ps
+    at FF, 15.3 mW, 1,023 cells touched (2.28%).
+    Round 3 sized its worst paths (the queue lanes into the park_row
+    registers) to +0.1 ps before routing, and routing the changed nets took
+    4.7 ps of it back (-4.2 ps after the swaps on the routed database).
+  - Top: rounds 1 and 2 on the tracker's new views. Round 1 read -13.3 ps
+    with the 11.0 ps offset on its inputs (the ninth pass's round 1 read
+    -4.1 ps); round 2 sized four buffers and an AND3 and read +4.1 ps after
+    routing its 20 changed nets, hold +0.9 ps, 16 cells touched (0.06%).
+    Its sign-off on this revision did not run to its end; the ninth pass's (signoff-4,
+    on the revision before) read setup +1.1 ps at SS, hold +0.9 ps at FF,
+    171.2 mW and static drop 1.19%, open on levels alone.
+  - Flat timing at 900 MHz: checks/flat.tcl in the release run's `make
+    check-own-900` reads -51.5 ps setup at WC (u_tracker/iss_request3[105]
+    into u_bank3/e2_tag[18]; -51.6 ps in the ninth pass), hold +0.90 ps at
+    BC, and the same 3 slew pins inside the tracker.
 - `make handoff` built the hand-off views of both revisions (GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlist, SDC per mode), the 870 MHz
-  ones from the seventh pass's final databases and the 900 MHz ones again
-  in the ninth, and each hand-off SDC passed its check.
-- The project's own checks pass on the top's final database (figures,
-  four-state reset, scan shift) and on the partitions' but for the bank's
-  SRAM clocks and the tracker's utilization (54.0%, 52 +- 2); flat timing
-  fails as above. On the 900 MHz revision (`make check-own-900`, ninth
-  pass) they give the same: flat timing, the bank's SRAM clocks and the
-  tracker's utilization (54.1%) fail, everything else passes. The fault cases of the own checks (`make check-fault-own`, seventh pass)
+  ones from the seventh pass's final databases and the 900 MHz ones in the
+  ninth, and each hand-off SDC passed its check. The 900 MHz views were
+  not written again from the release run's databases, whose tracker and
+  top differ from the ninth pass's; `make handoff-900` did not run in this
+  pass.
+- The project's own checks (`make check-own` in the release run) pass on
+  the top's final database (figures, four-state reset, scan shift) and on
+  the partitions' but for the bank's SRAM clocks and the tracker's
+  utilization (54.0%, 52 +- 2); flat timing fails as above. On the 900 MHz revision (`make
+  check-own-900` in the release run) flat timing fails as above, the
+  four-state reset passes at every level and the scan shift at the
+  partitions; the top's scan shift and the plan figures of the three levels
+  had not ended when this was written (in the ninth pass they gave the
+  bank's SRAM clocks and the tracker's utilization, 54.1%, as the only
+  misses). The
+  fault cases of the own checks (`make check-fault-own`, seventh pass)
   pass: each check fails on its bad input.
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
@@ -110,8 +124,8 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | signoff-11 (bank), signoff-7 (tracker), sixth pass; signoff-8 (top), seventh pass; the same figures in the clean run of the ninth pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -3.2 ps at SS (8 endpoints, lev_addr inputs), hold +7.4 ps at FF, every other check passes, 950 cells touched (2.11%); top: SIGNOFF OPEN on levels alone, setup +1.1 ps at SS, hold +0.9 ps at FF, 171.2 mW, static drop 1.19%, 12 cells touched (0.05%) | eighth pass: eco-9 and eco-10 (tracker rounds 1 and 2); ninth pass: eco-9 and eco-10 (bank), eco-11 (tracker round 3), eco-5 and eco-6 (top); signoff-6 of cmc_bank_900, signoff-5 of cmc_tracker_900, signoff-4 of cmc_top_900 |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | release run, tenth pass: signoff-12 (bank), signoff-8 (tracker), signoff-9 (top); first made by signoff-11 (bank) and signoff-7 (tracker), sixth pass, and signoff-8 (top), seventh pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.2 ps at SS (15 endpoints, the queue lanes into the park_row registers), hold +7.1 ps at FF, SIGNOFF FAIL on slack alone, 1,023 cells touched (2.28%); top: rounds 1 and 2 at +4.1 ps and +0.9 ps in the flow, 16 cells touched (0.06%), its sign-off on this revision not run to its end (the ninth pass's revision: +1.1 / +0.9 ps, 171.2 mW, drop 1.19%) | release run, tenth pass: eco-11 and eco-12 (bank), eco-12 to eco-14 (tracker), eco-7 and eco-8 (top); signoff-7 and signoff-8 of cmc_bank_900, signoff-6 of cmc_tracker_900; signoff-4 of cmc_top_900, ninth pass |
 | detailed routing | no violations | 0 at every level after the repair stage routed every net again, and at the top after the touch-up routed its changed nets; DRC and LVS pass at every level | repair-8 (bank), repair-6 (tracker), touchup-3 (top); signoff-11, signoff-7 and signoff-8 of bank, tracker and top |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
@@ -125,7 +139,7 @@ stage; they stand until the fifth pass's runs replace them.
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.17%, passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-8 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.9 mW, top 167.7 mW, each partition counted with its own run's power | signoff-11 (bank), signoff-7 (tracker), signoff-8 (top) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
-| flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -51.6 ps (the tracker's iss_request3 into bank 3), hold +0.90 ps, the same 3 pins | checks/flat.tcl on the final netlists of finish-8 (bank), finish-5 (tracker) and finish-10 (top), seventh pass, and again in the clean run of the ninth pass; `make check-own-900` on the 900 MHz revision, ninth pass |
+| flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -51.5 ps (the tracker's iss_request3 into bank 3), hold +0.90 ps, the same 3 pins | checks/flat.tcl on the final netlists: 870 MHz in the seventh pass and in the release run's `make check-own` (tenth pass); 900 MHz in the release run's `make check-own-900` (tenth pass) |
 | cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
 
 ## RTL freeze
@@ -158,7 +172,7 @@ inputs changes.
     make touchup-cmc_top       # the top's last misses mended on its repaired database, only the changed nets routed again (flow/touchup.tcl)
     make eco                   # the 900 MHz revision: ECO rounds (eco/) on each level's last routed database (the top's touch-up), fill, GDS and views in build/900/
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and standalone SDC per level and revision in build/handoff/
-    make signoff               # both revisions: every level to GDS, `signoff run` on all six configurations, check-own, the cell-touch count (its 870 MHz part ran to its end from a clean checkout in the ninth pass; its 900 MHz part has not)
+    make signoff               # both revisions: every level to GDS, `signoff run` on all six configurations, the cell-touch count, then check-own and check-own-900 (the tenth pass's release run; its top 900 MHz sign-off did not run to its end)
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
@@ -168,8 +182,10 @@ coverage checks of `signoff` and `signoff run --early`; the flow of cmc_bank
 through placement with the floorplan check of flow/check_floorplan.tcl and its
 fault case; and the outline check (flow/check_outline.tcl), which floorplans
 the top on the partitions' placed views and holds the die between 2.4 and 2.6
-to 1, with its fault case. `bash .ci/run`, with an empty HOME and THREADS=2, passed in a fresh clone of
-commit e1fa24a in about 41 minutes, beside three sign-off runs (ninth pass).
+to 1, with its fault case. `bash .ci/run`, with an empty HOME and THREADS=2, ran in a fresh clone of
+commit 9ea50b1 in about 34 minutes beside the release run (tenth pass):
+every part printed its result and no step failed, but the run's exit status
+was not kept; it passed in a fresh clone of e1fa24a in the ninth pass.
 
 ## Tools
 
