@@ -201,9 +201,11 @@ of runs/signoff.csv are still those of the ninth pass's revision.
 ``make check-own-900`` on the release run's final databases: flat timing
 fails, setup -51.45 ps at WC (u_tracker/iss_request3[105] into
 u_bank3/e2_tag[18], 59 endpoints), hold +0.90 ps at BC, the same 3 slew
-pins inside the tracker (up to 396.8 ps); the four-state reset passes at
-every level and the scan shift at the partitions. The top's scan shift and the plan figures of
-the three levels were still running when this record was written.
+pins inside the tracker (up to 396.8 ps); the bank's plan figures fail on
+the SRAM clocks of beat macros 2 and 3 (+66.5 and -95.5 ps from the
+registers' mean at WC, -61.1 ps at BC, against 55.6 ps at 1.111 ns) and
+the tracker's on utilization (54.1%); the top's figures, the four-state
+reset and the scan shift pass at every level. It ended at 12:43.
 
 CI
 ==

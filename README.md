@@ -96,12 +96,10 @@ made the database that the release run rebuilt byte for byte.
   the top's final database (figures, four-state reset, scan shift) and on
   the partitions' but for the bank's SRAM clocks and the tracker's
   utilization (54.0%, 52 +- 2); flat timing fails as above. On the 900 MHz revision (`make
-  check-own-900` in the release run) flat timing fails as above, the
-  four-state reset passes at every level and the scan shift at the
-  partitions; the top's scan shift and the plan figures of the three levels
-  had not ended when this was written (in the ninth pass they gave the
-  bank's SRAM clocks and the tracker's utilization, 54.1%, as the only
-  misses). The
+  check-own-900` in the release run) they give the same: flat timing, the
+  bank's SRAM clocks (+66.5 and -95.5 ps at WC) and the tracker's
+  utilization (54.1%) fail; the four-state reset, the scan shift and the
+  top's figures pass. The
   fault cases of the own checks (`make check-fault-own`, seventh pass)
   pass: each check fails on its bad input.
 
