@@ -255,27 +255,28 @@ check-outline: floorplan-cmc_top
 # routed databases are written, beside the base's sign-off runs (with -j,
 # the base's runs no longer hold the rounds back by some two hours), and a
 # partition's run starts as soon as its views are written, beside the top's
-# layout. The command exits 0 on OPEN, so the last line of each run is the
-# verdict to read; its exit status is kept in build/signoff/NAME.status and
-# read at the end.
+# layout. make signoff runs the command with --release, under which an item
+# of signoff/pending fails the run, so only SIGNOFF PASS exits 0; each run's
+# exit status is kept in build/signoff/NAME.status and read at the end. A
+# signoff-run-NAME target alone exits 0 on OPEN, unless RELEASE=1.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff
 # RECORD=1 renews runs/signoff.csv with the figures of these runs, after a
 # change that moves them; the release run compares against the file.
-SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 define signoff_run_rule
 signoff-run-$(1): $(2) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(PARTITIONS)))
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD) || status=$$$$?; echo $$$$status > $(SIGNOFF_STATUS)/$(1).status
+	@status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$$$?; echo $$$$status > $(SIGNOFF_STATUS)/$(1).status
 signoff-run-$(1)_900: $(3) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(addsuffix _900,$(PARTITIONS))))
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; signoff run signoff/$(1)_900.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=$$$$?; \
+	@status=0; signoff run signoff/$(1)_900.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$$$?; \
 	$(MAKE) --no-print-directory check-eco-touch-$(1) || status=1; echo $$$$status > $(SIGNOFF_STATUS)/$(1)_900.status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run_rule,$(level),$(if $(filter cmc_top,$(level)),finish-cmc_top,abstract-$(level)),$(if $(filter cmc_top,$(level)),finish-900-cmc_top $(ECO_DESIGNS),abstract-900-$(level) $(ECO_DESIGNS)))))
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-run-cmc_top signoff-run-cmc_top_900 || failed=1; \
+	$(MAKE) --no-print-directory signoff-run-cmc_top signoff-run-cmc_top_900 RELEASE=1 || failed=1; \
 	$(MAKE) --no-print-directory check-own || failed=1; \
 	$(MAKE) --no-print-directory check-own-900 || failed=1; \
 	for name in $(LEVELS) $(addsuffix _900,$(LEVELS)); do \

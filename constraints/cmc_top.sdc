@@ -90,9 +90,10 @@ if {[llength $synchronizers] != 8} {
 set_max_delay $core_period -ignore_clock_latency -from [port_list rst_n hresetn] -to [get_pins -of_objects $synchronizers -filter "direction == input && name == RESETN"]
 set_max_delay $core_period -ignore_clock_latency -from [port_list rst_n] -to [port_list trace_ready line_ready]
 
-# hresetn also gates ahb_hreadyout low while the slave's synchronizer releases,
-# so a transfer started right after reset waits instead of being lost. The
-# bound is one hclk period, because the port's output delay is half of it.
+# hresetn also holds ahb_hreadyout high through a reset and low while the
+# slave's synchronizer releases, so a transfer started right after reset waits
+# instead of being lost. The bound is one hclk period, because the port's
+# output delay is half of it.
 set_max_delay $ahb_period -ignore_clock_latency -from [port_list hresetn] -to [port_list ahb_hreadyout]
 
 # Clock crossing

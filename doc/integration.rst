@@ -649,9 +649,10 @@ these rules. A break of any of them shows up as a mismatch, not as a hang.
   declares a stamp lost.
 - The emulated memory keeps returning fills while either channel is held by
   back-pressure. If it stops too, the checker and the cache wait on each other.
-- When checking is turned on, the first record after it must reach the checker
-  alone. A newer line record at the head of the line channel in the same cycle
-  as an older trace record would otherwise set the wrong first stamp.
+- When checking is turned on, the first event in stamp order is an access, as
+  it is for an empty cache. The checker takes its first stamp from the trace
+  channel, and a fill that arrives first, or in the same cycle as the first
+  trace record, waits for it.
 
 Software bring-up
 =================
@@ -662,8 +663,8 @@ The registers are described in the Interface document, section Registers.
 2. Set CTRL.log_en and CTRL.stop_en.
 3. Make sure that the emulated cache is empty, as described under Resets and
    checking.
-4. Set CTRL.check_en. The checker takes the stamp of the first record that
-   arrives, and STAMP shows when it has done so.
+4. Set CTRL.check_en. The checker takes the stamp of the first trace record
+   that arrives, and STAMP shows when it has done so.
 
 When trig_stop rises, software reads LOG_COUNT and then LOG_LO and LOG_HI for
 each entry, writing LOG_POP after each. Writing STATUS with bit 0 set releases

@@ -81,15 +81,20 @@ address      name       acc    content
 0x008        STATUS     rw1c   [0] stop (trig_stop), [1] log_full (r),
                                [2] log_empty (r)
 0x00C        ECC_INJ    rw     [5:0] bit A, [6] A enable, [13:8] bit B,
-                               [14] B enable, [17:16] way, [31] armed
+                               [14] B enable, [17:16] way, [31] armed; reset 0
 0x010        LOG_COUNT  r      [8:0] entries held (0 to 256)
 0x014        LOG_LO     r      oldest entry, bits 31:0 (0 when empty)
 0x018        LOG_HI     r      oldest entry, bits 63:32 (0 when empty)
-0x01C        LOG_POP    w      any write removes the oldest entry
-0x020        STAMP      r      [15:0] next stamp expected, [16] synchronized
+0x01C        LOG_POP    w      any write removes the oldest entry; reads 0, and
+                               a pop of an empty log does nothing
+0x020        STAMP      r      [15:0] next stamp expected, meaningful only
+                               while [16] is 1; [16] synchronized (0 while
+                               check_en is 0)
 0x100+8i     CNTi_LO    r      counter i, bits 31:0; the read captures bits 47:32
 0x104+8i     CNTi_HI    r      bits 47:32 as captured by the last CNTi_LO read
 ===========  =========  =====  ===================================================
+
+Reserved bits read 0.
 
 ECC_INJ: writing it with bit 31 set arms it. The next FILL in any bank flips
 bit A and bit B (where enabled, each 0 to 40) of the chosen way's code word in

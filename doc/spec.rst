@@ -45,9 +45,9 @@ state  name       meaning
 3      PENDING    way reserved by a miss, fill not yet applied
 =====  =========  ===============================================
 
-Valid is 1 exactly for SHARED and EXCLUSIVE. Dirty can be 1 only while valid,
-so EXCLUSIVE with dirty is the usual modified state and SHARED with dirty is
-owned. Where a state is reported as four bits it is {valid, dirty, state[1:0]}.
+Valid is 1 exactly for SHARED and EXCLUSIVE. Dirty can be 1 only while valid
+or PENDING. EXCLUSIVE with dirty is the usual modified state and SHARED with
+dirty is owned. A PENDING line is dirty while a STORE waits for its fill. Where a state is reported as four bits it is {valid, dirty, state[1:0]}.
 After a core reset every line is INVALID, clean, and every PLRU field is 0.
 
 Tree PLRU
@@ -85,12 +85,14 @@ and writeback 0.
 
 A LOAD or STORE that misses is either a primary or a secondary miss. It is
 secondary when an earlier missed access to the same line is still waiting for
-its fill (see In-flight table). A secondary miss changes nothing, predicts the
-way that the primary miss reserved as its victim, and predicts writeback 0.
+its fill (see In-flight table). A secondary miss predicts the way that the
+primary miss reserved as its victim, and predicts writeback 0. It changes
+nothing, except that a secondary STORE makes that PENDING way dirty.
 
 A primary miss chooses its victim way v: the lowest-numbered way in state
 INVALID, else the PLRU victim. It predicts writeback = valid[v] and dirty[v].
-It then touches v and sets v to PENDING (valid 0, dirty 0). The tag row in the
+It then touches v and sets v to PENDING (valid 0, dirty 1 for a STORE and 0
+for a LOAD). The tag row in the
 macro still holds the old tag of way v until the fill. A PLRU victim in state
 PENDING is outside the contract of the emulated cache, which holds such an
 access until the fill. The checker predicts it as stated and lets the compare
@@ -107,9 +109,14 @@ STORE hit                         {1, 1, EXCLUSIVE}
 DOWNGRADE hit                     {1, 0, SHARED}
 INVALIDATE hit                    {0, 0, INVALID}
 LOAD miss                         {1, 0, EXCLUSIVE}
+LOAD miss behind a STORE miss     {1, 1, EXCLUSIVE}
 STORE miss                        {1, 1, EXCLUSIVE}
 DOWNGRADE or INVALIDATE miss      {0, 0, INVALID}
 ================================  ====================
+
+A LOAD miss is behind a STORE miss when an older STORE of its line, a primary
+or a secondary miss, still waits for the same fill. The fill and the STORE's
+data then make the line dirty before the LOAD is complete.
 
 Fills and evictions
 -------------------
@@ -139,7 +146,8 @@ bytes are compared with the filled beat. Every further waiting access of the
 line is issued to its bank as a data operation in the slots right after the
 fill, before any later event. A data operation merges or compares its bytes in
 the way of the fill, exactly like the data part of a hit. A STORE data operation
-sets the line {1, 1, EXCLUSIVE}.
+sets the line {1, 1, EXCLUSIVE}. A riding LOAD's LOAD_DATA is logged in the
+fill's entry, with the fill's stamp and source 2.
 
 Tag row and SEC-DED
 -------------------
@@ -177,7 +185,8 @@ bits       field         use
 2:0        kind          0 LOAD, 1 STORE, 2 DOWNGRADE, 3 INVALIDATE
 4:3        size          log2 of the access size in bytes (1 to 8 bytes)
 52:5       addr          48-bit byte address
-116:53     data          load data returned, or store data, in data[8n-1:0]
+116:53     data          load data returned, or store data, in data[8n-1:0];
+                         data byte i is the byte at addr + i
 117        hit           reported hit
 119:118    hit_way       way hit
 121:120    victim        victim way of a miss
@@ -199,6 +208,8 @@ when any of these holds:
 - hit is 1 and victim is not 0, or hit is 0 and hit_way is not 0;
 - state has code PENDING, valid 1 with INVALID, or valid 0 with a state other
   than INVALID or with dirty 1.
+
+A malformed record uses up its stamp.
 
 Line record
 -----------
@@ -235,9 +246,14 @@ Stamp faults:
   other is empty, the checker logs class STAMP and takes that record's stamp.
 
 While checking is off (CTRL.check_en = 0) every record is accepted and
-discarded, and the in-flight table is empty. When checking is turned on the
-checker waits for the first record at either head and takes its stamp. If both
-heads show a record in that cycle, the older one is taken.
+discarded, and the in-flight table is empty. The emulated cache is empty when
+checking is turned on, so the first event in stamp order is an access, while
+the fill of a missed LOAD reaches the line channel before that LOAD's record.
+The checker therefore takes its first stamp from the first record at the trace
+head, and a fill at the line head waits for it, also when both heads show a
+record in the same cycle. An eviction can't come before an access of an empty
+cache, so an eviction alone at the line head gives the first stamp at once. A
+fill that waits alone for 256 cycles is a stamp fault as above.
 
 In-flight table
 ---------------
@@ -307,8 +323,9 @@ bit  trig_summary
 7    STAMP or OVERFLOW
 ===  ==========================
 
-trig_stop rises with the first mismatch while CTRL.stop_en is 1 and stays high
-until STATUS.stop is written with 1.
+trig_stop rises with the first mismatch after a core reset or after STATUS.stop
+was cleared, while CTRL.stop_en is 1, and stays high until STATUS.stop is
+written with 1.
 
 Each mismatch writes one 64-bit log entry into the 256-entry log, oldest first,
 while CTRL.log_en is 1. With log_en at 0 no entry is written and none is
@@ -463,13 +480,16 @@ Bank details
   req_park is 1, whatever the shadow sees, because the mirror counts on it. A
   FILL that finds no parked row writes zero code words into the other ways.
 - A parked row is the corrected row, and every later FILL's written row of the
-  set (injected flips included) replaces it. An injected error therefore stays
-  in the macro until its way is filled again.
+  set (injected flips included) replaces it. An injected single error stays
+  until its way is filled again or a fill writes the row from a park or
+  FILL_READ made after the injection. A double error stays until its way is
+  filled again.
 - With a double error only the classes change. Line state, PLRU and store
   merges still follow the tag bits as read. A wrong parity with a syndrome
   above 40 counts as a double error.
 - evt_ecc pulses for every row read with a corrected error and no double error,
-  including the read of a FILL_READ.
+  including the read of a FILL_READ. A FILL_READ raises no class, and a double
+  error that it reads stays in the row.
 - ECC_INJ bits A and B naming the same bit flip it once. Bit numbers 41 to 63
   flip nothing.
 - The data macro address is {set, way}, with the set in bits 7:2.
@@ -503,8 +523,10 @@ Tracker details
   cycle. A STAMP entry names the first event issued after the skip. OVERFLOW
   issues on the 256th cycle in which the next record needs an entry and the
   table is full.
-- After check_en rises, a lone trace head synchronizes and issues in the same
-  cycle, and a line head takes one more cycle.
+- After check_en rises, a trace head synchronizes and issues in the same
+  cycle. A lone eviction at the line head loads its stamp in one cycle and
+  issues in the next, so its trigger comes 9 cycles after its acceptance, one
+  more than a trace record's.
 - The table is split in two halves, and two allocations in one cycle need a
   free entry in each. Entries of one line are linked, so fills and data
   operations keep allocation order. Every access result returns exactly six
@@ -522,7 +544,8 @@ Tracker details
   front of the macro, and a queue of source numbers keeps their order. A
   mismatch is dropped when its source's queue or the log is full. evt_log_dropped
   is one bit, so drops beyond one per cycle are counted out one per cycle later.
-  Register reads and pops of the log wait until the queues are empty.
+  Reads of LOG_LO and LOG_HI wait until the queues are empty, and a pop until
+  the oldest entry has been written. Other registers do not wait.
 - evt_mismatch comes at E9 and counts the tracker's own mismatches too.
 - Turning check_en off clears the table, ends a drain or a row-read sequence,
   and drops line heads. The mirrors keep following the banks.

@@ -131,9 +131,14 @@ module cmc_bank_lookup
   end
 
   // Line update
+  // A PENDING way's dirty bit says that a STORE waits for its fill, so that a
+  // LOAD that misses behind it is predicted dirty.
+  logic       secondary_store;
   logic       update;
   logic [1:0] update_way;
   logic [2:0] update_line;
+
+  assign secondary_store = access && !hit && secondary && store && pending[way];
 
   always_comb begin
     update = 1'b0;
@@ -152,7 +157,11 @@ module cmc_bank_lookup
     end
     else if (primary_miss) begin
       update = 1'b1;
-      update_line = {1'b0, ST_PENDING};
+      update_line = {store, ST_PENDING};
+    end
+    else if (secondary_store) begin
+      update = 1'b1;
+      update_line = {1'b1, ST_PENDING};
     end
     else if (data && store) begin
       update = 1'b1;
@@ -164,7 +173,7 @@ module cmc_bank_lookup
     end
   end
 
-  assign update_way = access ? touch_way : way;
+  assign update_way = access && !secondary_store ? touch_way : way;
 
   // Write each way through a constant select. Yosys turns a variable part-select write
   // into a shift by a negative amount, and its Verilog writer prints that as a select
@@ -192,8 +201,7 @@ module cmc_bank_lookup
       writeback_predicted = (downgrade || invalidate) && dirty[hit_way];
     end
     else begin
-      // Dirty is 1 only while the line is valid
-      writeback_predicted = primary_miss && dirty[victim];
+      writeback_predicted = primary_miss && valid[victim] && dirty[victim];
     end
   end
 
@@ -208,7 +216,7 @@ module cmc_bank_lookup
       state_predicted = {2'b11, ST_EXCLUSIVE};
     end
     else if (load) begin
-      state_predicted = {2'b10, ST_EXCLUSIVE};
+      state_predicted = {1'b1, secondary && pending[way] && dirty[way], ST_EXCLUSIVE};
     end
     else begin
       state_predicted = {2'b00, ST_INVALID};

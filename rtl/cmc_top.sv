@@ -463,10 +463,11 @@ module cmc_top
     .response_rdata (response_rdata)
   );
 
-  // Wait states while the slave's reset synchronizer is still releasing. A master that starts
-  // a transfer in the first cycle after hresetn rises keeps its address phase until the slave
-  // can take it, instead of getting an OKAY that was never performed.
-  assign ahb_hreadyout = slave_hreadyout && (!hresetn || hclk_ahb_rst_n);
+  // High through every reset, as AHB-Lite asks, and wait states while the slave's reset
+  // synchronizer is still releasing. A master that starts a transfer in the first cycle after
+  // hresetn rises keeps its address phase until the slave can take it, instead of getting an
+  // OKAY that was never performed.
+  assign ahb_hreadyout = (slave_hreadyout || !hresetn) && (!hresetn || hclk_ahb_rst_n);
 
   cmc_bridge_ahb u_bridge_ahb (
     .hclk               (hclk),

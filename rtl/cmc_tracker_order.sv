@@ -1,7 +1,9 @@
 // Stamp order over the trace and line channels.
 // We keep the next stamp expected and compare it with the heads of both
 // channels. A skipped stamp is detected when both heads are past it, or when
-// one head waits 256 cycles with the other channel empty.
+// one head waits 256 cycles with the other channel empty. After check_en
+// rises we take the first stamp from the trace head, since the first event
+// of an empty cache is an access and the fill of a missed LOAD can come first.
 module cmc_tracker_order (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,8 +14,8 @@ module cmc_tracker_order (
   input  logic [15:0] trace0_stamp,
   input  logic        trace1_valid,
   input  logic [15:0] trace1_stamp,
-  input  logic        line_present,
   input  logic        line_valid,
+  input  logic        line_evict,
   input  logic [15:0] line_stamp,
 
   // Events issued this cycle
@@ -43,7 +45,6 @@ module cmc_tracker_order (
   logic        lone_timeout;
   logic        take;
   logic        take_pending;
-  logic        take_skip;
   logic        taken_trace;
   logic        taken_line;
   logic [15:0] taken_trace_stamp;
@@ -63,13 +64,13 @@ module cmc_tracker_order (
   assign issued_next = issue_second ? 2'd2 : {1'b0, issue_first};
 
   // Synchronization
-  // A lone trace head after check_en rises is issued in the same cycle. A
-  // line head, or both heads, give their stamp through the taken register,
-  // like a skip, because lev_ arrives too late to feed the stamp adders. The
-  // lone-head test looks only at lev_valid, which keeps the stamp compare of
-  // a stale line head out of every trace decision.
-  assign trace_sync = check_en & ~synchronized & ~take_pending & trace0_valid & ~line_present;
-  assign line_sync = check_en & ~synchronized & ~take_pending & line_valid;
+  // A trace head after check_en rises is issued in the same cycle, and a fill
+  // at the line head waits for it. An eviction alone at the line head can't
+  // follow an access, so its stamp is loaded at once and it issues in the
+  // next cycle. The stamp goes straight into the stamp register, because
+  // lev_ arrives too late to feed the stamp adders.
+  assign trace_sync = check_en & ~synchronized & ~take_pending & trace0_valid;
+  assign line_sync = check_en & ~synchronized & ~take_pending & ~trace0_valid & line_valid & line_evict;
   assign enabled = check_en & ~take_pending & (synchronized | trace_sync);
 
   // Head comparisons
@@ -85,9 +86,11 @@ module cmc_tracker_order (
 
   // Skipped stamps
   assign both_past = check_en & synchronized & ~take_pending & trace0_valid & line_valid & ~trace0_next & ~line_next;
-  assign lone_waiting = check_en & synchronized & ~take_pending & (trace0_valid ^ line_valid) & ~trace0_next & ~line_next;
+  assign lone_waiting = check_en & ~take_pending
+                        & (synchronized ? ((trace0_valid ^ line_valid) & ~trace0_next & ~line_next)
+                                        : (~trace0_valid & line_valid & ~line_evict));
   assign lone_timeout = lone_waiting & (wait_count == 8'd255);
-  assign take = line_sync | both_past | lone_timeout;
+  assign take = both_past | lone_timeout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +108,7 @@ module cmc_tracker_order (
       issued <= 2'd0;
     end else if (take_pending) begin
       synchronized <= 1'b1;
-      skip_flag <= take_skip;
+      skip_flag <= 1'b1;
       take_pending <= 1'b0;
       base_stamp <= taken_stamp;
       issued <= 2'd0;
@@ -116,8 +119,14 @@ module cmc_tracker_order (
       issued <= 2'd0;
     end else if (trace_sync) begin
       synchronized <= 1'b1;
+      wait_count <= 8'd0;
       base_stamp <= trace0_stamp;
       issued <= issued_next;
+    end else if (line_sync) begin
+      synchronized <= 1'b1;
+      wait_count <= 8'd0;
+      base_stamp <= line_stamp;
+      issued <= 2'd0;
     end else begin
       if (issue_first) begin
         skip_flag <= 1'b0;
@@ -138,7 +147,6 @@ module cmc_tracker_order (
       taken_line <= line_valid;
       taken_trace_stamp <= trace0_stamp;
       taken_line_stamp <= line_stamp;
-      take_skip <= synchronized;
     end
   end
 
