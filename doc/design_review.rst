@@ -325,19 +325,13 @@ made yet.
 Writing the directed cases for coverage and mutants found these, which are not
 settled yet:
 
-- The specification says that register reads and pops of the log wait until
-  the log queues are empty, but the RTL pops as soon as the macro holds an
-  entry.
 - The pending drop count saturates at 65,535, so LOG_DROPPED can undercount,
   and the specification does not say so.
-- The specification says an injected tag error stays in the macro until its
-  way is filled again. A later miss of the set parks the corrected row, and
-  its fill writes the corrected row back, so the error goes sooner.
 - For a reported miss whose row has a double error, the RTL keeps the table
   entry and the reference model drops it. No test reaches the difference.
-- With an empty cache, the first record after check_en rises can be a fill
-  whose missed LOAD comes after it, as the specification requires. The checker
-  then takes the fill's newer stamp, and a false FILL and STAMP follow. The
-  integration notes do not cover this case yet.
+- A missed access that finds the in-flight table full waits for 256 cycles
+  and then issues without an entry, logged as OVERFLOW, and its data is not
+  applied, because the fill that would free an entry is newer. The
+  requirements ask for back-pressure alone at any depth from 16 to 48.
 - A park for a hit reported as a miss stays until a fill of that set and way
   comes, so it holds mirror capacity (see S10).

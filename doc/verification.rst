@@ -121,7 +121,11 @@ enable       Checking off after power-on (faulty traffic is taken and dropped,
              nothing counts), the enable sequence, rst_n alone in mid-traffic
              with a warm emulated cache and no trigger afterwards (R8), enable
              again once the emulated cache is empty, and check_en cleared
-             during operation.
+             during operation. After an enable with the cache empty, the fill
+             of the first LOAD miss arrives 30, 1 and 0 cycles before its
+             record with no mismatch. A lone eviction as the first record
+             triggers within 9 cycles of its acceptance and a trace record
+             within 8, and a fill alone for 256 cycles gives STAMP.
 resets       Each reset alone and both together, at the minimum length, from a
              random start state with traffic flowing, placed at every core
              cycle of an AHB register transfer, with an access in the first
@@ -130,11 +134,17 @@ ahb          ID, register fields, writes to read-only registers, ERROR for
              wrong sizes and unmapped addresses with no effect, zero-wait OKAY
              for IDLE and BUSY, SEQ, a transfer with ahb_hsel low, another
              slave holding ahb_hready low, two pipelined reads, counter reads
-             against updates, and ERROR for every register during a core reset.
+             against updates, ERROR for every register during a core reset,
+             and hresetn asserted between hclk edges in the data phase of a
+             read of ID. In every run ahb_hreadyout must be 1 at time zero and
+             whenever hresetn is low.
 review       Directed cases for R1, R5, R12, the ordering cases (a) to (e),
              two records of one bank in one transfer and records of one set in
-             consecutive cycles, the write buffer rules, and the
-             counterexamples of the protocol models.
+             consecutive cycles, the write buffer rules, the
+             counterexamples of the protocol models, and LOAD misses behind a
+             waiting STORE miss of their line (STORE then LOAD, and LOAD,
+             STORE, LOAD, back to back and as a pair), reported dirty and
+             reported clean.
 ===========  ===================================================================
 
 Resets
@@ -367,9 +377,16 @@ following.
   never sends long bursts of mismatches at two a cycle. Injected faults are
   random at 20% or less, or spaced by three records, apart from a few short
   runs.
-- At the enable, the first record must reach the DUT alone. The bench holds
-  every later record until it is taken, because a line record with a newer
-  stamp arriving first would be taken as the start.
+- A fill that comes first in stamp order after check_en (possible only when
+  the emulated cache was not empty) is predicted as STAMP on its own stamp,
+  because the bench then keeps the trace channel empty for 256 cycles. A trace
+  record arriving sooner after such a fill is not modelled.
+- The fill and the first LOAD taken in the same cycle pass with the earlier
+  RTL too, which took the older head. Legal traffic never puts a newer trace
+  record beside the fill.
+- ahb_hreadyout is sampled without gate delays, so glitches shorter than the
+  1 ps sample step are not seen. A LOAD behind a STORE whose entry was freed by
+  a HIT result, or behind a STORE that overflowed, is not tested.
 
 Not covered
 ===========

@@ -300,7 +300,7 @@ package cmc_cache_pkg;
           if (!dry && waiting_total() >= max_waiting)
             return null;
           rec.victim = pending.way;
-          rec.state = (kind == KIND_STORE) ? RS_MODIFIED : RS_EXCLUSIVE;
+          rec.state = (kind == KIND_STORE || store_waits(pending)) ? RS_MODIFIED : RS_EXCLUSIVE;
           if (kind == KIND_LOAD)
             rec.data = pending_bytes(pending, offset, bytes);
           if (!dry)
@@ -357,6 +357,14 @@ package cmc_cache_pkg;
           pending.stamp.push_back(rec.stamp);
       end
       return item;
+    endfunction
+
+    // A LOAD that misses behind a waiting STORE of its line completes dirty
+    function bit store_waits(cmc_miss pending);
+      foreach (pending.kind[i])
+        if (pending.kind[i] == KIND_STORE)
+          return 1;
+      return 0;
     endfunction
 
     function void add_waiting(cmc_miss pending, bit [2:0] kind, int offset, int bytes, bit [63:0] value);

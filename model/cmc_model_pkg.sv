@@ -432,6 +432,12 @@ package cmc_model_pkg;
       if (!synced) begin
         synced = 1;
         next_stamp = stamp;
+
+        // A fill can be first in stamp order only if the emulated cache was not empty at
+        // check_en. The checker holds it for a trace record, and the bench sends none for
+        // 256 cycles, so it is taken as a stamp fault.
+        if (item.is_line && !item.line_kind)
+          report(item, 12'(1) << CLS_STAMP, stamp, SRC_LINE, item.line, 1, stamp);
       end
       if (stamp != next_stamp)
         report(item, 12'(1) << CLS_STAMP, next_stamp, item.is_line ? SRC_LINE : 2'(item.lane),
@@ -513,6 +519,14 @@ package cmc_model_pkg;
           predicted_state = (rec.kind == KIND_STORE) ? RS_MODIFIED : RS_EXCLUSIVE;
           if (secondary) begin
             victim = flight[entry_index].way;
+
+            // A PENDING way is dirty while a STORE of its line waits for the fill
+            if (state[b][s][victim] == ST_PENDING) begin
+              if (rec.kind == KIND_STORE)
+                dirty[b][s][victim] = 1;
+              else if (dirty[b][s][victim])
+                predicted_state = RS_MODIFIED;
+            end
           end else begin
             victim = -1;
             for (int i = 3; i >= 0; i--)
@@ -523,7 +537,7 @@ package cmc_model_pkg;
             predicted_wb = valid_line(b, s, victim) && dirty[b][s][victim];
             plru[b][s] = plru_touch(plru[b][s], 2'(victim));
             state[b][s][victim] = ST_PENDING;
-            dirty[b][s][victim] = 0;
+            dirty[b][s][victim] = rec.kind == KIND_STORE;
           end
         end
       end else begin

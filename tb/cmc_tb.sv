@@ -123,8 +123,6 @@ module cmc_tb;
   cmc_item line_item;
   bit trace_busy = 0;
   bit line_busy = 0;
-  int barrier_seq = -1;
-  bit barrier_open = 1;
   longint accepted = 0;
   longint accepted_trace = 0;
   longint accepted_line = 0;
@@ -224,12 +222,6 @@ module cmc_tb;
       accepted_line++;
       void'(line_q.pop_front());
     end
-    if (item.seq == barrier_seq)
-      barrier_open = 1;
-  endfunction
-
-  function automatic bit may_present(cmc_item item);
-    return barrier_open || item.seq <= barrier_seq;
   endfunction
 
   function automatic bit [191:0] junk_record();
@@ -250,8 +242,6 @@ module cmc_tb;
       head.gap--;
       return;
     end
-    if (!may_present(head))
-      return;
     if (head.lane == 0 && head.pair) begin
       if (trace_q.size() < 2)
         return;
@@ -295,8 +285,6 @@ module cmc_tb;
       head.gap--;
       return;
     end
-    if (!may_present(head))
-      return;
     line_item = head;
     line_valid <= 1;
     line_kind <= head.line_kind;
@@ -313,6 +301,19 @@ module cmc_tb;
       #0.001;
       if (trace_ready || line_ready)
         fail("trace_ready or line_ready still high 1 ps after rst_n fell");
+    end
+  end
+
+  // ahb_hreadyout is 1 whenever hresetn is low, with or without hclk. Only the first
+  // failure is reported at once, since every later AHB reset of the run would repeat it.
+  int hready_faults = 0;
+
+  always @(negedge hresetn or negedge ahb_hreadyout) begin
+    #0.001;
+    if (!hresetn && !ahb_hreadyout) begin
+      if (hready_faults == 0)
+        fail($sformatf("%0.3f ns: ahb_hreadyout is 0 while hresetn is low", $realtime));
+      hready_faults++;
     end
   end
 
@@ -352,7 +353,6 @@ module cmc_tb;
       end else if (edge_no - last_edge > 4000) begin
         fail($sformatf("edge %0d: no record taken for 4000 cycles, %0d trace and %0d line records waiting (trace_ready %0b line_ready %0b)",
                        edge_no, trace_q.size(), line_q.size(), trace_ready, line_ready));
-        $display("  barrier at record %0d, open %0b", barrier_seq, barrier_open);
         if (trace_q.size() > 0)
           $display("  trace head: record %0d pair %0b gap %0d %s", trace_q[0].seq, trace_q[0].pair,
                    trace_q[0].gap, trace_q[0].describe());
@@ -447,13 +447,8 @@ module cmc_tb;
 
   function automatic void note_write(bit [11:0] addr, bit [31:0] value);
     case (addr)
-      REG_CTRL: begin
-        if (value[0] && !model.check_en) begin
-          barrier_seq = cache.seq;
-          barrier_open = 0;
-        end
+      REG_CTRL:
         model.write_ctrl(value);
-      end
       REG_STATUS:
         if (value[0])
           model.stop = 0;
@@ -565,6 +560,9 @@ module cmc_tb;
     rst_n = 0;
     hresetn = 0;
     clocks_on = 1;
+    #0.001;
+    if (!ahb_hreadyout)
+      fail("power-on: ahb_hreadyout is 0 with hresetn low before the first hclk edge");
     #(50.0 + rng.below(2000) / 1000.0);
     rst_n = 1;
     #(rng.below(3000) / 1000.0);
@@ -1258,6 +1256,10 @@ module cmc_tb;
     reg_write(REG_CTRL, CTRL_STOP | CTRL_LOG);
     generate_steps(500);
     checkpoint("checking turned off", 1);
+    enable_fill_first(30);
+    enable_fill_first(1);
+    enable_fill_first(0);
+    first_record_latency();
     enable_at_fill();
   endtask
 
@@ -1567,6 +1569,8 @@ module cmc_tb;
     if (ahb_hrdata != 32'h7 || ahb_hresp)
       fail($sformatf("second of two pipelined reads: 0x%08h", ahb_hrdata));
     checkpoint("register access");
+    ahb_reset_in_read();
+    checkpoint("hresetn in the data phase of a read of ID");
 
     // Counter reads against updates
     cache.fault_pct = 0;
@@ -1709,12 +1713,24 @@ module cmc_tb;
     held_store_beats();
     for (int b = 0; b < 4; b++)
       fills_against_parked_rows(b, 46);
+
+    // LOAD misses behind STORE misses of their line
+    load_behind_store(1, 60, 0, "load miss behind a store miss, its record after the fill");
+    load_behind_store(3, 60, 1, "load miss behind a store miss reported clean");
+    case_load_store_load(cache, 2, 60, 0);
+    feed();
+    checkpoint("load miss, secondary store and secondary load in consecutive slots");
+    case_load_store_load(cache, 1, 62, 1);
+    feed();
+    checkpoint("load miss, then a secondary store and a secondary load in one transfer", 1);
   endtask
 
   `include "tb/cmc_tb_directed.svh"
   `include "tb/cmc_tb_coverage.svh"
 
   task automatic finish_bench();
+    if (hready_faults > 1)
+      fail($sformatf("ahb_hreadyout was 0 with hresetn low %0d times in all", hready_faults));
     $display("bench: %0d records taken (%0d trace, %0d line), %0d mismatches and %0d log entries checked",
              accepted, accepted_trace, accepted_line, sb.mismatches_checked, sb.entries_checked);
     if (sb.errors == 0)
@@ -1729,6 +1745,7 @@ module cmc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     sb = new();
+    void'($value$plusargs("max_errors=%d", sb.max_errors));
     rng = new(seed, 32'h7E57);
     model = new();
     cache = new(seed);

@@ -317,11 +317,14 @@
 
   // Checking turned on while a fill is outstanding
   // The emulated cache missed while checking was off, so its fill is the first record
-  // after check_en rises. The checker must take the fill's stamp from the line channel
-  // alone, and the shadow, emptied by the reset, has no PENDING way for it.
+  // after check_en rises. The checker holds a fill for the first trace record, and the
+  // load behind it comes only 400 cycles later, so the fill waits alone for 256 cycles,
+  // raises STAMP with its own stamp taken, and then FILL, since the shadow, emptied by
+  // the reset, has no PENDING way for it.
   task automatic enable_at_fill();
     bit [41:0] line;
     cmc_item item;
+    longint wait_cycles;
     core_reset_pulse(RESET_NS);
     expect_reset_state("reset before the outstanding fill", 0);
     cache.reset();
@@ -333,11 +336,21 @@
     pulses_after_reset_from = -1;
     item = cache.put_line(line, 0);
     must(item, "fill, the first record after check_en");
-    if (item != null)
+    if (item != null) begin
+      cache.intend(item.stamp, CLS_STAMP);
       cache.intend(item.stamp, CLS_FILL);
-    must(cache.put_access(KIND_LOAD, {line, 6'd8}, 3, 0, 0, 0, 0), "load of the filled line");
+    end
+    must(cache.put_access(KIND_LOAD, {line, 6'd8}, 3, 0, 0, 0, 400), "load of the filled line");
     feed();
-    checkpoint("fill as the first record after check_en", 0, 60);
+    quiesce(60);
+    if (item != null && sb.pulses.size() == 1) begin
+      wait_cycles = sb.pulses[0].edge_no - item.accept_edge;
+      sb.note($sformatf("fill alone after check_en: STAMP and FILL %0d cycles after the fill was taken", wait_cycles));
+      if (wait_cycles < 256 + 7 || wait_cycles > 256 + 24)
+        fail($sformatf("fill alone after check_en: STAMP raised %0d cycles after the fill was taken, expected 263 to 280",
+                       wait_cycles));
+    end
+    checkpoint("fill alone for 256 cycles as the first record after check_en", 0, 60);
     expect_reg(REG_STAMP, 32'h1_0000 | 32'(cache.stamp), "stamp after the fill", 32'h0001_FFFF);
     cache.fault_pct = 0;
     generate_steps(300);

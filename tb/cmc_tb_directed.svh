@@ -1,4 +1,4 @@
-// Directed cases of the review, ECC and log runs, included in cmc_tb
+// Directed cases of the review, ECC, log, enable and ahb runs, included in cmc_tb
 
   // Review cases (d) and (e)
   task automatic review_directed();
@@ -242,4 +242,186 @@
     cache.complete_all(0);
     feed();
     quiesce(40);
+  endtask
+
+  task automatic load_behind_store(int bank, int set, bit wrong_state, string what);
+    cmc_item load, fill;
+    case_load_behind_store(cache, bank, set, wrong_state, load, fill);
+    feed();
+    quiesce(20);
+    if (load != null && fill != null && load.accept_edge <= fill.accept_edge)
+      fail($sformatf("%s: case setup: the load was taken at edge %0d, not after the fill at edge %0d", what,
+                     load.accept_edge, fill.accept_edge));
+    checkpoint(what);
+  endtask
+
+  // Core reset with the emulated core, then checking turned on with an empty cache
+  task automatic enable_empty(string what);
+    core_reset_pulse(RESET_NS);
+    expect_reset_state(what, 0);
+    cache.reset();
+    reg_write(REG_CTRL, CTRL_STOP | CTRL_LOG);
+    enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG);
+    pulses_after_reset_from = -1;
+  endtask
+
+  // The first access after check_en is a load miss, whose fill reaches the line channel
+  // lead cycles before the load's record (0: both in one cycle). The fill must wait for
+  // the load, so nothing is raised.
+  task automatic enable_fill_first(int lead);
+    bit [41:0] line;
+    cmc_item load, fill;
+    bit [15:0] first;
+    string what;
+    what = $sformatf("fill %0d cycles ahead of the first load after check_en", lead);
+    enable_empty({what, ": reset"});
+    line = {34'h3B1 + 34'(lead), 6'd11, 2'd1};
+    first = cache.stamp;
+    cache.close_pair();
+    load = cache.put_access(KIND_LOAD, {line, 6'd16}, 3, 0, 0, 0, lead);
+    fill = cache.put_line(line, 0);
+    must(load, "first load");
+    must(fill, "fill of the first load");
+    if (load == null || fill == null)
+      return;
+    if (load.rec.hit || load.rec.victim != 0 || load.rec.state != RS_EXCLUSIVE || fill.way != 0 ||
+        fill.stamp != first + 16'd1)
+      fail($sformatf("%s: case setup: load %s, fill %s", what, load.describe(), fill.describe()));
+    feed();
+    quiesce(60);
+    if (load.accept_edge - fill.accept_edge != lead)
+      fail($sformatf("%s: case setup: fill taken at edge %0d and load at edge %0d", what, fill.accept_edge,
+                     load.accept_edge));
+    if (trig_stop)
+      fail($sformatf("%s: trig_stop is high", what));
+    checkpoint(what);
+    expect_reg(REG_STAMP, 32'h1_0000 | 32'(first + 16'd2), {what, ": STAMP"});
+    expect_reg(REG_CNT + 12'(8 * CNT_MISS), 1, {what, ": MISS counter"});
+    expect_reg(REG_CNT + 12'(8 * CNT_FILL), 1, {what, ": FILL counter"});
+    expect_reg(REG_LOG_COUNT, 0, {what, ": LOG_COUNT"});
+  endtask
+
+  // Acceptance to trigger of the first record after check_en: a lone eviction of a line
+  // that the emulated cache kept from before (the shadow is empty, so EVICT), then a
+  // load with a wrong reported state after a reset of both
+  task automatic first_record_latency();
+    bit [41:0] line;
+    cmc_item item;
+    longint latency;
+    int gset;
+    string what;
+
+    // Eviction alone
+    what = "eviction as the first record after check_en";
+    core_reset_pulse(RESET_NS);
+    expect_reset_state({what, ": reset"}, 0);
+    cache.reset();
+    line = {34'h3C1, 6'd13, 2'd3};
+    gset = cache.gset_of(line);
+    cache.close_pair();
+    must(cache.put_access(KIND_LOAD, {line, 6'd0}, 3, 0, 0, 0, 0), "miss while checking is off");
+    finish_line(cache, line);
+    feed();
+    if (cache.hit_way(line) != 0)
+      fail($sformatf("%s: case setup: the line is not in way 0", what));
+    enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG, 0);
+    pulses_after_reset_from = -1;
+    repeat (30) @(posedge clk);
+    item = new();
+    item.is_line = 1;
+    item.line_kind = 1;
+    item.line = line;
+    item.way = 0;
+    item.line_data = cache.data[gset][0];
+    item.stamp = cache.take_stamp();
+    item.gap = 0;
+    item.note = "eviction of a line held before check_en";
+    cache.state[gset][0] = ST_INVALID;
+    cache.retired[gset] = 1;
+    cache.intend(item.stamp, CLS_EVICT);
+    cache.emit(item);
+    feed();
+    quiesce(30);
+    if (sb.pulses.size() != 1 || sb.pulses[0].summary != 8'h10) begin
+      fail($sformatf("%s: %0d trigger pulses, expected one with summary bit 4", what, sb.pulses.size()));
+    end else begin
+      latency = sb.pulses[0].edge_no - item.accept_edge;
+      sb.note($sformatf("%s: trigger %0d cycles after acceptance", what, latency));
+      if (latency > 9)
+        fail($sformatf("%s: trigger %0d cycles after acceptance, the limit is 9", what, latency));
+    end
+    checkpoint(what);
+    expect_reg(REG_STAMP, 32'h1_0000 | 32'(item.stamp + 16'd1), {what, ": STAMP"});
+
+    // Trace record alone
+    what = "trace record as the first record after check_en";
+    enable_empty({what, ": reset"});
+    repeat (30) @(posedge clk);
+    line = {34'h3C2, 6'd13, 2'd0};
+    cache.close_pair();
+    item = cache.put_access(KIND_LOAD, {line, 6'd8}, 3, 0, 0, 0, 0);
+    must(item, "first load");
+    if (item == null)
+      return;
+    cache.corrupt_state(item);
+    feed();
+    quiesce(30);
+    if (sb.pulses.size() != 1) begin
+      fail($sformatf("%s: %0d trigger pulses, expected one", what, sb.pulses.size()));
+    end else begin
+      latency = sb.pulses[0].edge_no - item.accept_edge;
+      sb.note($sformatf("%s: trigger %0d cycles after acceptance", what, latency));
+      if (latency > 8)
+        fail($sformatf("%s: trigger %0d cycles after acceptance, expected 8", what, latency));
+    end
+    finish_line(cache, line);
+    feed();
+    checkpoint(what);
+  endtask
+
+  // hresetn falls in the data phase of a read of ID, between two hclk edges, and is held
+  // for the minimum length. ahb_hreadyout must be 1 throughout, and 0 again once hresetn
+  // rises until the slave's synchronizer releases, and a read made at once must be served.
+  task automatic ahb_reset_in_read();
+    bit [31:0] value;
+    int resp;
+    bit low_seen;
+    string what;
+    what = "hresetn in the data phase of a read of ID";
+    quiesce(20);
+    @(posedge hclk);
+    ahb_address(1, REG_ID, 0, 3'd2, 2'b10);
+    @(posedge hclk);
+    if (!ahb_hready)
+      fail($sformatf("%s: case setup: the address phase was not taken", what));
+    ahb_data(0);
+    @(posedge hclk);
+    #(HCLK_NS * 0.3);
+    if (ahb_hreadyout)
+      fail($sformatf("%s: case setup: ahb_hreadyout is 1 in the data phase", what));
+    hresetn = 0;
+    #0.001;
+    if (!ahb_hreadyout)
+      fail($sformatf("%s: ahb_hreadyout is 0 1 ps after hresetn fell", what));
+    low_seen = 0;
+    repeat (int'(RESET_NS / 0.25)) begin
+      #0.25;
+      if (!ahb_hreadyout && !low_seen) begin
+        fail($sformatf("%s: ahb_hreadyout is 0 at %0.2f ns with hresetn low", what, $realtime));
+        low_seen = 1;
+      end
+    end
+    hresetn = 1;
+    ahb_hsel = 1;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b10;
+    #0.001;
+    if (ahb_hreadyout)
+      fail($sformatf("%s: ahb_hreadyout is 1 right after hresetn rose, before the slave's synchronizer released", what));
+    ahb_transfer_now(REG_ID, 0, 0, value, resp);
+    if (resp != RESP_ERROR && !(resp == RESP_OKAY && value == ID_VALUE))
+      fail($sformatf("%s: read of ID right after hresetn: response %0d value 0x%08h", what, resp, value));
+    expect_reg(REG_ID, ID_VALUE, {what, ": ID afterwards"});
   endtask

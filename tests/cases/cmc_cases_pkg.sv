@@ -805,4 +805,74 @@ package cmc_cases_pkg;
     g.close_pair();
   endfunction
 
+  // LOAD misses behind STORE misses
+
+  function automatic void expect_outcome(cmc_item item, int victim, bit [3:0] state, string what);
+    if (item != null && (item.rec.hit || item.rec.victim != 2'(victim) || item.rec.writeback || item.rec.state != state))
+      $display("BENCH FAIL case setup: %s reports hit %0b victim %0d writeback %0b state %h, not a miss into way %0d with state %h",
+               what, item.rec.hit, item.rec.victim, item.rec.writeback, item.rec.state, victim, state);
+  endfunction
+
+  // Store miss of X into the INVALID way 0 of its set, then a load of another beat of X
+  // that misses behind it. The load's record comes 24 cycles late, after the fill, as the
+  // emulated cache sends a missed load once its data has returned. With wrong_state the
+  // load reports the clean state, which must raise STATE.
+  function automatic void case_load_behind_store(cmc_cache g, int bank, int set, bit wrong_state,
+                                                 output cmc_item load, output cmc_item fill);
+    bit [41:0] x;
+    cmc_item item;
+    if (g.state[set * 4 + bank][0] != ST_INVALID || g.retired[set * 4 + bank])
+      $display("BENCH FAIL case setup: way 0 of bank %0d set %0d is not INVALID", bank, set);
+    g.close_pair();
+    x = {34'h1F1, 6'(set), 2'(bank)};
+    item = g.put_access(KIND_STORE, byte_addr(x, 0), 3, 0, 0, 0, 0);
+    must(item, "store miss X");
+    expect_outcome(item, 0, RS_MODIFIED, "store miss X");
+    item = g.put_access(KIND_LOAD, byte_addr(x, 8), 3, 0, 0, 0, 24);
+    must(item, "load miss X behind the store");
+    expect_outcome(item, 0, RS_MODIFIED, "load miss X behind the store");
+    if (item != null && item.rec.data != line_bytes(g.mem_line(x), 8, 8))
+      $display("BENCH FAIL case setup: load miss X behind the store does not carry memory data");
+    if (item != null && wrong_state) begin
+      item.rec.state = RS_EXCLUSIVE;
+      item.note = "load behind a store reported clean";
+      g.intend(item.rec.stamp, CLS_STATE);
+    end
+    load = item;
+    fill = g.put_line(x, 0);
+    must(fill, "fill X");
+    item = g.put_access(KIND_LOAD, byte_addr(x, 0), 3, 0, 0, 0, 0);
+    must(item, "load hit X");
+    if (item != null && (!item.rec.hit || item.rec.state != RS_MODIFIED))
+      $display("BENCH FAIL case setup: load of X after the fill reports hit %0b state %h", item.rec.hit, item.rec.state);
+    g.close_pair();
+  endfunction
+
+  // Load miss of X, a secondary store and a secondary load of X, in consecutive slots or
+  // as one transfer of two records, then the fill and a load hit. Only the first load
+  // completes clean.
+  function automatic void case_load_store_load(cmc_cache g, int bank, int set, bit paired);
+    bit [41:0] x;
+    cmc_item item;
+    int victim;
+    g.close_pair();
+    x = {34'h1F2, 6'(set), 2'(bank)};
+    victim = g.victim_of(set * 4 + bank);
+    item = g.put_access(KIND_LOAD, byte_addr(x, 24), 3, 0, 0, 0, 0);
+    must(item, "load miss X");
+    expect_outcome(item, victim, RS_EXCLUSIVE, "load miss X");
+    item = g.put_access(KIND_STORE, byte_addr(x, 40), 2, 0, 0, paired, 0);
+    must(item, "secondary store X");
+    expect_outcome(item, victim, RS_MODIFIED, "secondary store X");
+    item = g.put_access(KIND_LOAD, byte_addr(x, 40), 3, 0, paired ? 1 : 0, 0, 0);
+    must(item, "secondary load X");
+    expect_outcome(item, victim, RS_MODIFIED, "secondary load X");
+    finish_line(g, x, 6);
+    item = g.put_access(KIND_LOAD, byte_addr(x, 40), 3, 0, 0, 0, 0);
+    must(item, "load hit X");
+    if (item != null && (!item.rec.hit || item.rec.state != RS_MODIFIED))
+      $display("BENCH FAIL case setup: load of X after the fill reports hit %0b state %h", item.rec.hit, item.rec.state);
+    g.close_pair();
+  endfunction
+
 endpackage

@@ -128,7 +128,8 @@ stage; they stand until the fifth pass's runs replace them.
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
-| acceptance to trigger | at most 9 cycles | 8 | signoff bench, workload run |
+| acceptance to trigger | at most 9 cycles | 8; 9 for a lone eviction as the first record after check_en | signoff bench, workload run; the enable run for the eviction |
+| in-flight capacity | 32 entries planned, 16 to 48 accepted, with back-pressure starting sooner below 32 | **missed**: 16 waiting missed accesses are held; a 17th back-pressures the trace channel for 256 cycles and then issues without an entry, logged as OVERFLOW, and its bytes and dirty state are not applied, since the fill that would free an entry is newer | specification, In-flight table; the in-flight table overflow case of the ecc run |
 | line records | one every two cycles | 0.5 per cycle | signoff bench, workload run |
 | testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
@@ -170,7 +171,7 @@ inputs changes.
     make touchup-cmc_top       # the top's last misses mended on its repaired database, only the changed nets routed again (flow/touchup.tcl)
     make eco                   # the 900 MHz revision: ECO rounds (eco/) on each level's last routed database (the top's touch-up), fill, GDS and views in build/900/
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and standalone SDC per level and revision in build/handoff/
-    make signoff               # both revisions: every level to GDS, `signoff run` on all six configurations, the cell-touch count, then check-own and check-own-900 (the tenth pass's release run; its top 900 MHz sign-off did not run to its end)
+    make signoff               # both revisions: every level to GDS, `signoff run --release` on all six configurations (an open item fails), the cell-touch count, then check-own and check-own-900
     make sim                   # the top-level testbench, every run
     make model                 # the two protocol models (Murphi, rumur), outside CI
 
