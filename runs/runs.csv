@@ -234,3 +234,16 @@ signoff-8,cmc_bank_900,28972,580,signoff (full; release run; --record; SIGNOFF P
 eco-12,cmc_tracker,35829,580,900 MHz ECO round 1 on repair-6 in the release run (ports timed from the sign-off's reference: offset 7.1 ps; 519 swaps; nothing routed),-24.8,-1177.9,-2.2,,0,,,,519,tenth_pass.rst
 eco-13,cmc_tracker,35829,580,900 MHz ECO round 2 on eco-12 in the release run (276 cells sized; 2 load splits; 14 hold cells; 1812 changed nets routed: -7.1 ps; 39 swaps after routing; 850 touched; 1.89%),-7.0,-74.5,2.7,,0,,,,850,tenth_pass.rst
 eco-14,cmc_tracker,35829,580,900 MHz ECO round 3 on eco-13 in the release run (offset 7.3 ps; 153 cells sized or swapped: +0.1 ps before routing; 867 changed nets routed then 1022 after DRT-1231: -4.6 ps; 26 swaps after routing; 1023 touched; 2.28%),-4.2,,,,0,,,,1023,tenth_pass.rst
+place-13,cmc_bank,29515,580,place (eleventh pass; RTL of 38a0c08),50.4,0.0,,0,,4244,46.9,0.1,29438,eleventh_pass.rst
+cts-14,cmc_bank,29515,580,cts (eleventh pass),41.8,0.0,-6.5,,,4615,51.0,0.7,32453,eleventh_pass.rst
+grt-11,cmc_bank,29515,580,grt (eleventh pass; after repair),-73.0,,-68.5,0,,,51.0,1.1,32480,eleventh_pass.rst
+route-8,cmc_bank,29515,580,route (eleventh pass; 2436 s),,,,,0,,,,,eleventh_pass.rst
+place-10,cmc_tracker,35938,580,place (eleventh pass; RTL of 38a0c08),1.6,0.0,,26,,5934,49.4,8.7,41111,eleventh_pass.rst
+cts-6,cmc_tracker,35938,580,cts (eleventh pass),11.4,0.0,-1.8,,,6356,53.0,13.6,43902,eleventh_pass.rst
+grt-6,cmc_tracker,35938,580,grt (eleventh pass; after repair),6.0,,-16.3,70,,,53.1,15.7,43990,eleventh_pass.rst
+route-6,cmc_tracker,35938,580,route (eleventh pass; ended by the kernel for want of memory at 70% of its first iteration),,,,,,,,,,eleventh_pass.rst
+route-7,cmc_tracker,35938,580,route (eleventh pass; started again; 5777 s),,,,,0,,,,,eleventh_pass.rst
+place-14,cmc_top,13229,580,place (eleventh pass; RTL of 38a0c08; the placement's route estimate overflows 1112 capacity-0 edges on 4 nets),41.9,0.0,,1112,,3274,8.6,0.1,16989,eleventh_pass.rst
+cts-10,cmc_top,13229,580,cts (eleventh pass),20.9,0.0,-3.5,,,3841,10.1,1.8,21717,eleventh_pass.rst
+grt-10,cmc_top,13229,580,grt (eleventh pass; after repair),-29.3,,-33.2,0,,,11.0,2.3,22785,eleventh_pass.rst
+route-10,cmc_top,13229,580,route (eleventh pass; 3608 s),,,,,0,,,,,eleventh_pass.rst

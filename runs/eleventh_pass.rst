@@ -1,0 +1,140 @@
+=======================================================================
+Eleventh pass: functional repairs, and every level laid out again
+=======================================================================
+
+This pass changed the RTL (four functional repairs, commit 38a0c08) and
+began the layout of every level again from an empty build folder. The
+machine's build folders were empty at the start of the session, so no
+stage of an earlier pass was at hand. Every flow run is at four threads.
+No level of the repaired RTL has reached sign-off in this pass.
+
+The RTL round
+=============
+
+Each repair has a testbench case that fails on the RTL before it (commit
+fb5c8e5) and passes after it (commit b1c45a0 holds the cases; runs named as
+in doc/verification.rst).
+
+===================================  ====================================  ===========================================
+repair                               cause                                 case and its result before the repair
+===================================  ====================================  ===========================================
+first stamp after check_en from the  the checker took the stamp of         enable: fill 30 and 1 cycles ahead of the
+trace head; a fill waits for the     whichever head came first, and the    first LOAD gave FILL, then HIT and STAMP
+first LOAD                           fill of a missed LOAD comes before    after 256 cycles, with trig_stop high
+                                     its record (rtl/cmc_tracker_order.sv)
+a lone eviction as the first record  a line head passed through the        enable: trigger 10 cycles after acceptance,
+issues one cycle after loading its   taken register, two cycles before it  limit 9 (now 9; a trace record 8)
+stamp                                could issue
+a LOAD that misses behind a waiting  every LOAD miss was predicted         review: STATE raised on a report of
+STORE of its line is predicted       {1, 0, EXCLUSIVE}                     {1, 1, EXCLUSIVE}, none on {1, 0,
+{1, 1, EXCLUSIVE}; the PENDING                                             EXCLUSIVE}, STORE then LOAD and LOAD,
+way's dirty bit records the STORE                                          STORE, LOAD
+(rtl/cmc_bank_lookup.sv)
+ahb_hreadyout is 1 whenever hresetn  the port passed the slave's flop,     ahb: 0 at 1 ps after hresetn fell in the
+is low (rtl/cmc_top.sv)              which resets synchronously            data phase of a read of ID; 0 at time zero
+                                                                           in every run
+===================================  ====================================  ===========================================
+
+The testbench and the reference model follow the repaired rules; the enable
+barrier that held every record until the first was taken is gone, so random
+enables now let a fill arrive ahead of its LOAD. ``make sim`` passes all ten
+runs on the repaired RTL. ``make signoff`` now runs the sign-off with
+``--release``, so a level that is SIGNOFF OPEN fails it.
+
+The in-flight table keeps its 16 entries: a 17th waiting missed access
+still waits 256 cycles and issues without an entry, logged as OVERFLOW, and
+its data is not applied. The README lists this as a missed target.
+
+Synthesis of the repaired RTL: bank 29,515 cells (28,972 before), tracker
+35,938 (35,829), top 13,229 (13,185).
+
+The release run
+===============
+
+``make signoff THREADS=4 -j3 RECORD=1`` started at 19:23 UTC in a clean
+checkout of commit 38a0c08 with an empty build folder; the checkout was
+brought to b1c45a0 (testbench and documents only) at 20:25.
+
+At 20:53 the kernel ended the tracker's detailed routing for want of
+memory (``Out of memory: Killed process 25737 (openroad.bin)``, 13.4 GB).
+Three detailed routers (the bank's repair, the tracker's and the top's
+routing) ran beside the project's CI, whose Verilator builds reach 8.6 GB.
+The CI run was stopped, the tracker's chain was started again at 21:05 by
+``make abstract-cmc_tracker`` (with the other routers marked to be ended
+first, through their OOM score), and the rest of the make ran on. Its
+stages repeat at a fixed thread count, so the restart changes nothing but
+the time.
+
+=============  ==========  ===================================  ==============================
+level          stage       this pass                            tenth pass (the RTL before)
+=============  ==========  ===================================  ==============================
+cmc_bank       place       +50.4 ps, no overflow, 46.9%         +43.6 ps, no overflow
+cmc_bank       cts         +41.8 / -6.5 ps                      +36.3 / +2.2 ps
+cmc_bank       grt         -73.0 / -68.5 ps after repair        -65.2 / -55.9 ps
+cmc_bank       route       0 violations (2,436 s)               0 violations
+cmc_tracker    place       +1.6 ps, overflow 26 on 15 edges     -18.9 ps, overflow 32
+cmc_tracker    cts         +11.4 / -1.8 ps                      +7.7 / -1.0 ps
+cmc_tracker    grt         +6.0 / -16.3 ps, overflow 70         -21.8 / -11.9 ps, overflow 69
+cmc_tracker    route       0 violations (5,777 s, restarted)    0 violations
+cmc_top        place       +41.9 ps, overflow 1,112 edges       +48.5 ps, no overflow
+cmc_top        cts         +20.9 / -3.5 ps                      +10.2 / +0.6 ps
+cmc_top        grt         -29.3 / -33.2 ps, no overflow        -44.6 / -52.7 ps
+cmc_top        route       0 violations (3,608 s)               0 violations
+=============  ==========  ===================================  ==============================
+
+The top's placement-stage estimate reports 1,112 overflowed edges, each a
+capacity-0 vertical edge with one net on it, on four nets (clk and three
+long nets over the partitions); the global routing stage of the top then
+has none.
+
+The bank's repair does not converge
+-----------------------------------
+
+The bank's repair stage (flow/repair.tcl) read -81.5 ps setup and -53.1 ps
+hold on the extracted routed database, repaired slew on 78 nets, swapped 344
+cells and inserted 1,698 hold buffers (+1.5% area) for 1,181 endpoints under
+10 ps, and then routed every net again. That routing stands at 2,168, 2,145
+and 2,135 violations in its 6th to 8th iterations (15,506 in the first),
+where the fifth pass's repair, with 1,144 cells added, reached 0 by its
+sixth.
+
+The hold endpoints are the E5 line registers. At the clock-tree stage the
+512 e4_line registers behind their clock gate arrive at 415 to 432 ps at the
+slow corner, and the e5_line registers on the ungated register tree at 421
+to 504 ps; those on leaves 130 to 168 of that tree sit at 480 to 500 ps.
+The worst hold path runs from e4_line[429] (clock at 189.3 ps at the fast
+corner) through an inverter into e5_line[429] (clock at 316.6 ps): 127 ps of
+skew on a path of one cell.
+
+So the hold cells come from the tree: the register tree's leaves arrive at
+370 to 520 ps at the slow corner on the clock-tree stage's estimate, most at
+380 to 420 ps, and the 38 leaves along the north edge (y 140 to 155 um) at
+480 to 520 ps. 274 e5_line registers arrive after 460 ps, and most of them
+lie 30 to 60 um from a leaf that arrives before 445 ps (19 within 10 um, 81
+within 30 um), so moving their clock pins to a nearer leaf, as the repair
+stage does for port registers, would reach only a few of them.
+
+One attempt at the cause was tried on a copy of the bank's placed database
+and stopped: the clock gate rule of flow/cts_gate_skew.tcl (a gate whose
+registers are more than 25 ps late moves onto the input of the buffer that
+drives it) applied to every clock buffer, top-down. Each move loaded the
+net above, and the offsets grew with every move (+420 to +1,072 ps on the
+line data leaves) before the run was stopped. The change was not kept.
+
+The top's placement is in runs/cmc_top_place_eleventh.png (the
+placement stage's picture of this run).
+
+What did not run
+================
+
+At the time of this record no sign-off ran on the repaired RTL, and the
+900 MHz rounds, the own checks (``make check-own``, ``make check-own-900``)
+and ``make handoff`` did not run. The figures of runs/signoff.csv and of
+signoff/pending are still those of the tenth pass, on the RTL before commit
+38a0c08.
+
+``bash .ci/run`` (THREADS=2, empty HOME) passed in a fresh clone of commit
+b1c45a0 from 21:45 to 22:33 UTC beside the release run (exit status 0).
+A first CI run on 38a0c08, before the testbench followed the repaired rules,
+failed the bench at every level, as expected, and a second was stopped to
+free memory (above).

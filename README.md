@@ -12,23 +12,35 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
-**Status: 870 MHz signed off at every level by the release run of `make
-signoff` in a clean checkout (tenth pass); at 900 MHz the bank signs off,
-the tracker misses setup by 4.2 ps at SS, and the top's sign-off of this
-revision did not run to its end; flat timing is open. Release 1.0 is not
-marked.** Figures come from the release run (runs/tenth_pass.rst): a
-checkout whose build folder was empty when its first `make signoff` began
-and which make has carried forward since, stage by stage as their inputs
-changed, here at commit 3b42313 and brought forward during the run to
-6602ac2, whose later commits change signoff/pending alone. The top's
-touch-up is described from the seventh pass (runs/seventh_pass.rst), which
-made the database that the release run rebuilt byte for byte.
+**Status: not signed off. The RTL was repaired after the tenth pass (commit
+38a0c08), and no level of the repaired RTL has reached sign-off yet.**
+The repairs: the first stamp after check_en comes from the trace head, so the
+fill of a first missed LOAD waits for it; a lone eviction as the first record
+triggers within 9 cycles; a LOAD that misses behind a waiting STORE of its line
+is predicted dirty; ahb_hreadyout is high whenever hresetn is low. Each has a
+testbench case that fails on the RTL before it (`make sim`, 10 of 10 runs
+pass). The eleventh pass (runs/eleventh_pass.rst) began the layout of every
+level again from an empty build folder, and it stands as follows:
 
-- **Bank: SIGNOFF PASS** (signoff-12, release run; signoff-11's figures):
+- The bank's repair stage added 1,698 hold buffers, and routing every net
+  again stalled at about 2,100 violations: the E5 line registers hang on a
+  late branch of the register clock tree, up to 127 ps after the E4
+  registers that drive them.
+- The tracker and the top were routed with no violations, and the tracker's
+  repair was running.
+- Release 1.0 is not marked.
+
+The figures below that name the tenth pass are of the layout of the RTL
+before commit 38a0c08. They were made by the release run of `make signoff`
+in a clean checkout (runs/tenth_pass.rst), with the top's touch-up described
+from the seventh pass (runs/seventh_pass.rst). They stand until the repaired
+RTL is laid out, and they are not a sign-off of the committed RTL.
+
+- **Bank: SIGNOFF PASS** (tenth pass: signoff-12, release run; signoff-11's figures):
   setup +21.5 ps, hold +4.6 ps, port skew 42.8 ps at SS, 36.5 mW.
-- **Tracker: SIGNOFF PASS** (signoff-8, release run; signoff-7's figures):
+- **Tracker: SIGNOFF PASS** (tenth pass: signoff-8, release run; signoff-7's figures):
   setup +9.0 ps, hold +4.7 ps, 14.9 mW.
-- **Top: SIGNOFF PASS** (signoff-9, release run; signoff-8's figures):
+- **Top: SIGNOFF PASS** (tenth pass: signoff-9, release run; signoff-8's figures):
   setup +4.0 ps at SS, hold +1.1 ps at FF and +8.8 ps at TT, clock slew
   26.5 ps at TT, port skew 39.2 ps, static drop 1.17%, 167.7 mW. A touch-up
   stage after the repair (flow/touchup.tcl) sized four cells on the one
@@ -131,21 +143,23 @@ stage; they stand until the fifth pass's runs replace them.
 | acceptance to trigger | at most 9 cycles | 8; 9 for a lone eviction as the first record after check_en | signoff bench, workload run; the enable run for the eviction |
 | in-flight capacity | 32 entries planned, 16 to 48 accepted, with back-pressure starting sooner below 32 | **missed**: 16 waiting missed accesses are held; a 17th back-pressures the trace channel for 256 cycles and then issues without an entry, logged as OVERFLOW, and its bytes and dirty state are not applied, since the fill that would free an entry is newer | specification, In-flight table; the in-flight table overflow case of the ecc run |
 | line records | one every two cycles | 0.5 per cycle | signoff bench, workload run |
-| testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit 20fa5cc |
-| mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19), tracker 27 (17); top not run in this pass | signoff-2 (bank), `--only bench,mutants,coverage` (tracker) |
-| line and branch coverage | 90% | bank 394 of 394 lines, 123 of 123 branches; tracker 637 of 639, 258 of 260; top passes | signoff-2 (bank), `--only` runs (tracker), signoff-3 (top) |
+| testbench runs on RTL | all pass | 10 of 10 pass | `make sim` on commit b1c45a0 (eleventh pass) |
+| mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19 in control), tracker 28 (18), top 26 (17) | `bash .ci/run` on commit b1c45a0 (`--only lock,design,bench,mutants,coverage` at each level), eleventh pass |
+| line and branch coverage | 90% | bank 100% of lines and branches, tracker 99.7% and 99.2%, top 99.8% and 99.6% | the same CI run |
 | SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.2% (564 of 25,377) | repair-6 (bank), repair-4 (tracker); checks/figures.tcl on finish-10 of the top, seventh pass |
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.17%, passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-8 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.9 mW, top 167.7 mW, each partition counted with its own run's power | signoff-11 (bank), signoff-7 (tracker), signoff-8 (top) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
 | flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -51.5 ps (the tracker's iss_request3 into bank 3), hold +0.90 ps, the same 3 pins | checks/flat.tcl on the final netlists: 870 MHz in the seventh pass and in the release run's `make check-own` (tenth pass); 900 MHz in the release run's `make check-own-900` (tenth pass) |
-| cells | about 112,000 | 164,902 at synthesis (bank 28,972 x 4, tracker 35,829, top 13,185) | fifth pass: synthesis of commit 7339b0a's RTL |
+| cells | about 112,000 | 167,227 at synthesis (bank 29,515 x 4, tracker 35,938, top 13,229) | eleventh pass: synthesis of commit 38a0c08's RTL |
 
 ## RTL freeze
 
 The RTL was frozen at commit 6e5a7d1 after the first routed passes. One round
 of changes followed (commit 2914d01), each with its reason from a report or
 from the design review (rows T1 to T5), listed in runs/third_routed_pass.rst.
+A second round (commit 38a0c08) repaired four functional faults, each with
+the testbench case that shows it, listed in runs/eleventh_pass.rst.
 A later change to rtl/ again needs such a reason.
 
 Endpoints with less than 38 ps of setup slack at SS (design review, R9), from
