@@ -255,22 +255,28 @@ check-outline: floorplan-cmc_top
 # routed databases are written, beside the base's sign-off runs (with -j,
 # the base's runs no longer hold the rounds back by some two hours), and a
 # partition's run starts as soon as its views are written, beside the top's
-# layout. make signoff runs the command with --release, under which an item
-# of signoff/pending fails the run, so only SIGNOFF PASS exits 0; each run's
-# exit status is kept in build/signoff/NAME.status and read at the end. A
-# signoff-run-NAME target alone exits 0 on OPEN, unless RELEASE=1.
+# layout. The command exits 0 on OPEN, so each run's exit status and the
+# verdict of its report.json are kept in build/signoff/NAME.status, and make
+# signoff fails unless every one reads "0 PASS". make signoff also runs the
+# command with --release, under which an item of signoff/pending fails the
+# run.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff
 # RECORD=1 renews runs/signoff.csv with the figures of these runs, after a
-# change that moves them; the release run compares against the file.
-SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+# change that moves them; the release run compares against the file. The
+# command takes no --release beside --record, so a record run is judged by
+# its verdict alone.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record,$(if $(filter 1,$(RELEASE)),--release))
+signoff_verdict = $$$$(sed -n 's/^ *"verdict": *"\([A-Z]*\)".*/\1/p' $(SIGNOFF_STATUS)/$(1)/report.json 2>/dev/null | head -n 1)
 define signoff_run_rule
 signoff-run-$(1): $(2) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(PARTITIONS)))
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$$$?; echo $$$$status > $(SIGNOFF_STATUS)/$(1).status
+	@status=0; signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$$$?; \
+	echo "$$$$status $(call signoff_verdict,$(1))" > $(SIGNOFF_STATUS)/$(1).status
 signoff-run-$(1)_900: $(3) $(if $(filter cmc_top,$(1)),$(addprefix signoff-run-,$(addsuffix _900,$(PARTITIONS))))
 	@mkdir -p $(SIGNOFF_STATUS)
 	@status=0; signoff run signoff/$(1)_900.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$$$?; \
-	$(MAKE) --no-print-directory check-eco-touch-$(1) || status=1; echo $$$$status > $(SIGNOFF_STATUS)/$(1)_900.status
+	$(MAKE) --no-print-directory check-eco-touch-$(1) || status=1; \
+	echo "$$$$status $(call signoff_verdict,$(1)_900)" > $(SIGNOFF_STATUS)/$(1)_900.status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run_rule,$(level),$(if $(filter cmc_top,$(level)),finish-cmc_top,abstract-$(level)),$(if $(filter cmc_top,$(level)),finish-900-cmc_top $(ECO_DESIGNS),abstract-900-$(level) $(ECO_DESIGNS)))))
 
@@ -281,8 +287,8 @@ signoff:
 	$(MAKE) --no-print-directory check-own-900 || failed=1; \
 	for name in $(LEVELS) $(addsuffix _900,$(LEVELS)); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$name.status 2>/dev/null || echo missing); \
-	  echo "signoff $$name: exit $$status"; \
-	  [ "$$status" = 0 ] || failed=1; \
+	  echo "signoff $$name: exit and verdict $$status"; \
+	  [ "$$status" = "0 PASS" ] || failed=1; \
 	done; \
 	exit $$failed
 .PHONY: $(addprefix signoff-run-,$(LEVELS) $(addsuffix _900,$(LEVELS)))
