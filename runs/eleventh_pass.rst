@@ -87,6 +87,27 @@ capacity-0 vertical edge with one net on it, on four nets (clk and three
 long nets over the partitions); the global routing stage of the top then
 has none.
 
+The tracker's repair and finish
+-------------------------------
+
+==========================================  ====================  ====================
+figure (flow)                               this pass (repair-7)  tenth pass
+==========================================  ====================  ====================
+before repair (extracted)                   -4.3 / -8.7 ps
+estimated after repair                      +21.2 / +1.8 ps
+after routing every net again (extracted)   -32.2 / +1.2 ps
+after 388 swaps (extracted)                 +12.5 / +1.2 ps       +9.3 / -2.2 ps
+cells added / resized or swapped            850 / 1,891
+detailed route violations                   0 (12,262, 2,202,     0
+                                            1,781 ... 46, 5)
+endpoints under 38 ps of setup slack        126                   305
+utilization at finish                       53.9% (44,840 cells)  54.0% (44,947)
+==========================================  ====================  ====================
+
+The tracker's 900 MHz round 1 began on this database at 00:20 UTC, and its
+870 MHz sign-off at 00:21 (with ``--record``; the command refuses
+``--release`` beside ``--record``, which the Makefile now heeds).
+
 The bank's repair does not converge
 -----------------------------------
 
@@ -127,9 +148,13 @@ placement stage's picture of this run).
 What did not run
 ================
 
-At the time of this record no sign-off ran on the repaired RTL, and the
-900 MHz rounds, the own checks (``make check-own``, ``make check-own-900``)
-and ``make handoff`` did not run. The figures of runs/signoff.csv and of
+At the time of this record the tracker's 870 MHz sign-off (begun at 00:21
+UTC with ``--record``) had passed lock, placement, size, structure, grid,
+design, equiv, lvs, crossings, parasitics, electrical, slack and corners, and
+had not ended. The bank's repair routing stood at 741 violations in its
+16th iteration and 2,191 in its 17th (of 24). The tracker's 900 MHz round 2
+was running. No other sign-off, the own checks (``make check-own``, ``make
+check-own-900``) and ``make handoff`` did not run. The figures of runs/signoff.csv and of
 signoff/pending are still those of the tenth pass, on the RTL before commit
 38a0c08.
 

@@ -247,3 +247,5 @@ place-14,cmc_top,13229,580,place (eleventh pass; RTL of 38a0c08; the placement's
 cts-10,cmc_top,13229,580,cts (eleventh pass),20.9,0.0,-3.5,,,3841,10.1,1.8,21717,eleventh_pass.rst
 grt-10,cmc_top,13229,580,grt (eleventh pass; after repair),-29.3,,-33.2,0,,,11.0,2.3,22785,eleventh_pass.rst
 route-10,cmc_top,13229,580,route (eleventh pass; 3608 s),,,,,0,,,,,eleventh_pass.rst
+repair-7,cmc_tracker,35938,580,repair (eleventh pass; 850 cells added; every net routed again; 388 swaps after routing; 126 endpoints under 38 ps; 5684 s),12.5,,1.2,,0,,,17.3,47038,eleventh_pass.rst
+finish-6,cmc_tracker,35938,580,finish (eleventh pass; on repair-7),,,,,,6465,53.9,,44840,eleventh_pass.rst

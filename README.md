@@ -22,12 +22,17 @@ testbench case that fails on the RTL before it (`make sim`, 10 of 10 runs
 pass). The eleventh pass (runs/eleventh_pass.rst) began the layout of every
 level again from an empty build folder, and it stands as follows:
 
-- The bank's repair stage added 1,698 hold buffers, and routing every net
-  again stalled at about 2,100 violations: the E5 line registers hang on a
-  late branch of the register clock tree, up to 127 ps after the E4
-  registers that drive them.
-- The tracker and the top were routed with no violations, and the tracker's
-  repair was running.
+- Bank: the repair stage added 1,698 hold buffers, and routing every net
+  again has not converged (2,135 violations in its 8th iteration, 741 in its
+  16th, 2,191 in its 17th). The E5 line registers hang on a late band of the
+  register clock tree, up to 127 ps after the E4 registers that drive them.
+- Tracker: routed and repaired with no violations, +12.5 / +1.2 ps
+  extracted, 53.9% utilization (repair-7, finish-6).
+  Its 870 MHz sign-off (with `--record`) began at 00:21 UTC and had passed
+  slack, corners, LVS, equivalence and placement when this was written.
+  Its 900 MHz round 1 read -16.3 ps with 216 swaps, and round 2 was running.
+- Top: routed with no violations (route-10). Its repair waits for the
+  bank's final views.
 - Release 1.0 is not marked.
 
 The figures below that name the tenth pass are of the layout of the RTL
