@@ -148,13 +148,40 @@ placement stage's picture of this run).
 What did not run
 ================
 
-At the time of this record the tracker's 870 MHz sign-off (begun at 00:21
-UTC with ``--record``) had passed lock, placement, size, structure, grid,
-design, equiv, lvs, crossings, parasitics, electrical, slack and corners, and
-had not ended. The bank's repair routing stood at 741 violations in its
-16th iteration and 2,191 in its 17th (of 24). The tracker's 900 MHz round 2
-was running. No other sign-off, the own checks (``make check-own``, ``make
-check-own-900``) and ``make handoff`` did not run. The figures of runs/signoff.csv and of
+The tracker's 870 MHz sign-off (signoff-9 of cmc_tracker, ``signoff run
+signoff/cmc_tracker.toml -j 4 --record``, 00:21 to 01:33 UTC) gives SIGNOFF
+PASS, 28 checks passed:
+
+==================  ==============================  ==============================
+figure              this pass (signoff-9)           tenth pass (signoff-8)
+==================  ==============================  ==============================
+setup at SS         +8.2 ps                         +9.0 ps
+hold at FF          +4.5 ps                         +4.7 ps
+port skew           40.4 ps                         18.6 ps (signoff-6)
+static drop         0.38%                           0.38% (signoff-6)
+power (workload)    15.0 mW                         14.9 mW
+mutants             93.3%, 90.0% in control         90.0%, 90.0% (signoff-6)
+die                 13,442.5 um2                    13,391.1 um2
+==================  ==============================  ==============================
+
+Its ``--record`` renewed the tracker's rows of runs/signoff.csv. The die
+grew with the synthesized area, as the floorplan derives it.
+
+The bank's repair routing stood at 717 violations in its 18th iteration and
+324 in its 21st (of 24) at 01:34. The tracker's 900 MHz rounds, on its
+repair-7 database:
+
+============  ==============================================  =========  ==========  ==========  =========
+run           round                                           WNS at WC  TNS at WC   hold at BC  touched
+============  ==============================================  =========  ==========  ==========  =========
+eco-15        1: 216 swaps, none routed (offset 4.0 ps)       -16.3 ps   -219.5 ps   +1.2 ps     216
+eco-16        2: 2 cells added, 55 sized, 645 changed nets    -0.6 ps    -0.6 ps     +5.2 ps     272
+              routed                                                                             (0.61%)
+============  ==============================================  =========  ==========  ==========  =========
+
+The tenth pass's round 2 had ended at -7.0 ps with 850 cells touched.
+Round 3 was running at 01:36. No other sign-off, the own checks (``make check-own``,
+``make check-own-900``) and ``make handoff`` did not run. The figures of runs/signoff.csv and of
 signoff/pending are still those of the tenth pass, on the RTL before commit
 38a0c08.
 

@@ -249,3 +249,6 @@ grt-10,cmc_top,13229,580,grt (eleventh pass; after repair),-29.3,,-33.2,0,,,11.0
 route-10,cmc_top,13229,580,route (eleventh pass; 3608 s),,,,,0,,,,,eleventh_pass.rst
 repair-7,cmc_tracker,35938,580,repair (eleventh pass; 850 cells added; every net routed again; 388 swaps after routing; 126 endpoints under 38 ps; 5684 s),12.5,,1.2,,0,,,17.3,47038,eleventh_pass.rst
 finish-6,cmc_tracker,35938,580,finish (eleventh pass; on repair-7),,,,,,6465,53.9,,44840,eleventh_pass.rst
+signoff-9,cmc_tracker,35938,580,signoff (full; eleventh pass; --record; SIGNOFF PASS; 15.0 mW; static drop 0.38%; port skew 40.4 ps),8.2,,4.5,,0,,55.5,,44840,eleventh_pass.rst
+eco-15,cmc_tracker,35938,580,eco round 1 (900 MHz; eleventh pass; on repair-7; 216 swaps; offset 4.0 ps),-16.3,-219.5,1.2,,,,,,,eleventh_pass.rst
+eco-16,cmc_tracker,35938,580,eco round 2 (900 MHz; eleventh pass; 2 added; 55 sized; 645 nets routed; 272 touched),-0.6,-0.6,5.2,,0,,,,,eleventh_pass.rst

@@ -96,18 +96,18 @@ cmc_tracker,bench_mixed_end_ns,13422.2
 cmc_tracker,bench_mixed_start_ns,9262.6
 cmc_tracker,bench_single_bank_rate,1
 cmc_tracker,bench_trigger_latency_cycles,8
-cmc_tracker,cell_area_um2,6394.53
-cmc_tracker,core_area_um2,12870.6
-cmc_tracker,die_area_um2,13391.1
+cmc_tracker,cell_area_um2,6401.09
+cmc_tracker,core_area_um2,12921.4
+cmc_tracker,die_area_um2,13442.5
 cmc_tracker,excepted_endpoints,0
 cmc_tracker,exceptions,1
-cmc_tracker,hold_slack_ns,0.004729
+cmc_tracker,hold_slack_ns,0.004471
 cmc_tracker,period_ns,1.149
-cmc_tracker,power_mw,14.9191
-cmc_tracker,setup_slack_ns,0.009039
-cmc_tracker,synth_cells,35829
-cmc_tracker,timed_endpoints,29466
-cmc_tracker,wire_length_um,384706
+cmc_tracker,power_mw,14.9649
+cmc_tracker,setup_slack_ns,0.008221
+cmc_tracker,synth_cells,35937
+cmc_tracker,timed_endpoints,29462
+cmc_tracker,wire_length_um,384900
 cmc_tracker_900,bench_cycles,12601
 cmc_tracker_900,bench_dual_bank_rate,2
 cmc_tracker_900,bench_dual_bank_rate_table_full,2

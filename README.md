@@ -28,9 +28,11 @@ level again from an empty build folder, and it stands as follows:
   register clock tree, up to 127 ps after the E4 registers that drive them.
 - Tracker: routed and repaired with no violations, +12.5 / +1.2 ps
   extracted, 53.9% utilization (repair-7, finish-6).
-  Its 870 MHz sign-off (with `--record`) began at 00:21 UTC and had passed
-  slack, corners, LVS, equivalence and placement when this was written.
-  Its 900 MHz round 1 read -16.3 ps with 216 swaps, and round 2 was running.
+  **Its 870 MHz sign-off gives SIGNOFF PASS** (signoff-9 of cmc_tracker,
+  with `--record`): setup +8.2 ps at SS, hold +4.5 ps at FF, port skew
+  40.4 ps, static drop 0.38%, 15.0 mW, mutants 93.3% (90.0% in control).
+  Its 900 MHz rounds read -16.3 ps after round 1 and -0.6 ps at WC after
+  round 2, with 272 cells touched (0.61%); round 3 was running.
 - Top: routed with no violations (route-10). Its repair waits for the
   bank's final views.
 - Release 1.0 is not marked.
