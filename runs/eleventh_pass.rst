@@ -167,8 +167,13 @@ die                 13,442.5 um2                    13,391.1 um2
 Its ``--record`` renewed the tracker's rows of runs/signoff.csv. The die
 grew with the synthesized area, as the floorplan derives it.
 
-The bank's repair routing stood at 717 violations in its 18th iteration and
-324 in its 21st (of 24) at 01:34. The tracker's 900 MHz rounds, on its
+The bank's repair (repair-9) ended at 01:52 with 272 routing violations
+after its 24th and last iteration (717 in the 18th, 324 in the 21st), and
++39.7 / -2.5 ps extracted after 166 swaps (1,775 cells added; 15,744 s with
+the session that routed one mended clock net first). Its database is not
+fit for sign-off, and nothing was built on it: the make of the release
+run, which had gone on to the own checks of databases that did not exist,
+was stopped at 01:54. The tracker's 900 MHz rounds, on its
 repair-7 database:
 
 ============  ==============================================  =========  ==========  ==========  =========

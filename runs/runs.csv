@@ -252,3 +252,4 @@ finish-6,cmc_tracker,35938,580,finish (eleventh pass; on repair-7),,,,,,6465,53.
 signoff-9,cmc_tracker,35938,580,signoff (full; eleventh pass; --record; SIGNOFF PASS; 15.0 mW; static drop 0.38%; port skew 40.4 ps),8.2,,4.5,,0,,55.5,,44840,eleventh_pass.rst
 eco-15,cmc_tracker,35938,580,eco round 1 (900 MHz; eleventh pass; on repair-7; 216 swaps; offset 4.0 ps),-16.3,-219.5,1.2,,,,,,,eleventh_pass.rst
 eco-16,cmc_tracker,35938,580,eco round 2 (900 MHz; eleventh pass; 2 added; 55 sized; 645 nets routed; 272 touched),-0.6,-0.6,5.2,,0,,,,,eleventh_pass.rst
+repair-9,cmc_bank,29515,580,repair (eleventh pass; 1 clock net mended; 1775 cells added; every net routed again; 272 violations left after 24 iterations; 166 swaps after routing; 15744 s),39.7,,-2.5,,272,,,1.7,36770,eleventh_pass.rst

@@ -23,8 +23,7 @@ pass). The eleventh pass (runs/eleventh_pass.rst) began the layout of every
 level again from an empty build folder, and it stands as follows:
 
 - Bank: the repair stage added 1,698 hold buffers, and routing every net
-  again has not converged (2,135 violations in its 8th iteration, 741 in its
-  16th, 2,191 in its 17th). The E5 line registers hang on a late band of the
+  again ended with 272 violations after its 24 iterations (repair-9). The E5 line registers hang on a late band of the
   register clock tree, up to 127 ps after the E4 registers that drive them.
 - Tracker: routed and repaired with no violations, +12.5 / +1.2 ps
   extracted, 53.9% utilization (repair-7, finish-6).
