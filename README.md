@@ -13,7 +13,7 @@ to 900 MHz by timing ECOs.
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
 **Status: not signed off. The RTL was repaired after the tenth pass (commit
-38a0c08), and no level of the repaired RTL has reached sign-off yet.**
+38a0c08). Of the repaired RTL only the tracker is signed off, at 870 MHz.**
 The repairs: the first stamp after check_en comes from the trace head, so the
 fill of a first missed LOAD waits for it; a lone eviction as the first record
 triggers within 9 cycles; a LOAD that misses behind a waiting STORE of its line
