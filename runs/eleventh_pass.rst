@@ -6,7 +6,7 @@ This pass changed the RTL (four functional repairs, commit 38a0c08) and
 began the layout of every level again from an empty build folder. The
 machine's build folders were empty at the start of the session, so no
 stage of an earlier pass was at hand. Every flow run is at four threads.
-No level of the repaired RTL has reached sign-off in this pass.
+Of the repaired RTL only the tracker reached sign-off in this pass (870 MHz).
 
 The RTL round
 =============
