@@ -31,12 +31,34 @@ foreach inst [$block getInsts] {
 # Tree
 # The top builds its own trunk (flow/cts_trunk.tcl) and leaves the builder
 # the trees below its taps.
+# In the bank the builder places its branch buffers where the tree wants
+# them, beat macros or not, and legalization below moves them to the nearest
+# free rows. With the macros as obstructions it moved every branch point
+# that fell on beat macros 1 and 2 to the lower corner of macro 1: in the
+# eleventh pass four level-5 buffers sat at (37 to 39, 64 to 72) um and
+# drove leaves in the east channel and the north strip 50 to 90 um away.
+# Those leaves came last, e5_line up to 41 ps after e4_line at the slow
+# corner on this stage's estimate, and on the routed database each of the
+# 512 e4_line to e5_line hops (one inverter) needed hold buffers in the
+# strip, whose detailed routing then did not close (repair-9, 272
+# violations). On the same placed database, legalized, the tree without
+# obstructions arrives at 322.2 ps mean, 13.2 ps deviation, where the tree
+# with them gave 372.2 and 17.6, and no e5_line register is more than 3 ps
+# after its e4_line register at the fast corner (35 ps with them). The
+# macros block M1 to M4 only, so the tree's wires cross them on M5.
+# The tracker keeps the tree it was signed off with (signoff-9).
 set clock_buffer BUFx12_ASAP7_75t_L
+set obstruction_args [expr {$level eq "cmc_bank" ? "-no_obstruction_aware" : ""}]
 if {$level eq "cmc_top"} {
   source $flow_dir/cts_trunk.tcl
 } else {
   clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$obstruction_args
+}
+# Branch buffers that the bank's tree left on a macro go to free rows before
+# the arrivals below are read.
+if {$level eq "cmc_bank"} {
+  detailed_placement -max_displacement {1500 300}
 }
 
 global_connect
