@@ -66,7 +66,8 @@ AHB-Lite
 The slave takes word transfers (ahb_hsize 2) at word addresses. A transfer
 with another size, to an address that is not in the map, or to any register
 while the core domain is in reset, gets the two-cycle ERROR response and has no
-effect. IDLE and BUSY transfers get a zero-wait OKAY. Every register is in the
+effect. The slave counts the core domain as in reset until the fourth hclk
+edge after rst_n rises (Specification, Reset implementation). IDLE and BUSY transfers get a zero-wait OKAY. Every register is in the
 core domain, so each NONSEQ or SEQ transfer takes a few cycles of each clock
 with ahb_hreadyout low. Writes to read-only registers are ignored.
 

@@ -882,9 +882,13 @@ until the slave can take it, instead of being lost.
 While its hclk copy of rst_n is asserted, the slave answers every register
 transfer with ERROR and passes nothing to the bridge. A transfer that is
 already waiting on the bridge when the copy asserts ends with ERROR too. The
-copy is released at least one hclk period (5 ns) after rst_n rises, and a
-request then needs two more core_clk edges to cross the bridge, so it always
-finds the core domain out of reset.
+copy is released at the third hclk edge after rst_n rises (the fourth when
+the synchronizer's first stage resolves late), so at least one hclk period
+(5 ns) after it, and a request then needs two more core_clk edges to cross
+the bridge, so it always finds the core domain out of reset. trace_ready and
+line_ready may rise before the copy is released, so a register transfer
+whose address phase is taken before the fourth hclk edge after rst_n rises
+may get ERROR; one taken at or after that edge is served.
 
 Minimum reset length
 --------------------

@@ -574,6 +574,9 @@ module cmc_tb;
     judging = 1;
   endtask
 
+  // Ready, then four hclk edges: the slave answers ERROR until its hclk copy of rst_n is
+  // released at the third or fourth hclk edge after rst_n rises (specification, Reset
+  // implementation), and ready may rise before that
   task automatic wait_ready(string what);
     int cycles;
     cycles = 0;
@@ -585,6 +588,7 @@ module cmc_tb;
         return;
       end
     end
+    repeat (4) @(posedge hclk);
   endtask
 
   // Core-domain reset seen by the model and the scoreboard
