@@ -568,15 +568,13 @@ module cmc_tb;
     #(rng.below(3000) / 1000.0);
     hresetn = 1;
     wait_ready("power-on reset");
+    wait_registers();
     repeat (4) @(posedge clk);
     if (trig_mismatch || trig_stop || trig_summary != 0)
       fail("trigger outputs not clear after the power-on reset");
     judging = 1;
   endtask
 
-  // Ready, then four hclk edges: the slave answers ERROR until its hclk copy of rst_n is
-  // released at the third or fourth hclk edge after rst_n rises (specification, Reset
-  // implementation), and ready may rise before that
   task automatic wait_ready(string what);
     int cycles;
     cycles = 0;
@@ -588,6 +586,12 @@ module cmc_tb;
         return;
       end
     end
+  endtask
+
+  // The slave answers ERROR until its hclk copy of rst_n is released, at the third or fourth
+  // hclk edge after rst_n rises (specification, Reset implementation), and ready may rise
+  // before that, so register accesses after a core reset wait four hclk edges after ready
+  task automatic wait_registers();
     repeat (4) @(posedge hclk);
   endtask
 
@@ -1203,6 +1207,7 @@ module cmc_tb;
     pulses_after_reset_from = edge_no + 1;
     core_reset_model();
     wait_ready("core reset");
+    wait_registers();
     stop_may_fall = 0;
   endtask
 
@@ -1615,6 +1620,7 @@ module cmc_tb;
     sb.check_triggers(1, "before the long core reset");
     core_reset_model();
     wait_ready("long core reset");
+    wait_registers();
     stop_may_fall = 0;
     expect_reset_state("after a long core reset", 1);
     enable(CTRL_CHECK | CTRL_STOP | CTRL_LOG);

@@ -183,6 +183,7 @@
     core_reset_model();
     wait_ready(bypass ? "reset in scan_mode" : "reset before scan_mode");
     edges = int'(edge_no - release_edge);
+    wait_registers();
     stop_may_fall = 0;
   endtask
 
