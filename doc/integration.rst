@@ -296,7 +296,9 @@ block. Each must stay low for at least the minimum length given in the
 specification, section Resets, whichever reset it is and whether or not the
 other is asserted too. Either may be asserted alone. An hresetn alone leaves
 checking running. While rst_n is low, trace_ready and line_ready are 0 and
-every register transfer gets an ERROR response.
+every register transfer gets an ERROR response, and so may a transfer whose
+address phase comes before the fourth hclk edge after rst_n rises, even with
+trace_ready and line_ready already high.
 
 rst_n reaches trace_ready and line_ready through one gate beside each port,
 and hresetn reaches ahb_hreadyout through one gate. The block's SDC bounds
@@ -659,7 +661,8 @@ Software bring-up
 
 The registers are described in the Interface document, section Registers.
 
-1. Read ID and check that it is 0x434D4301.
+1. At least four hclk cycles after rst_n rises, read ID and check that it
+   is 0x434D4301.
 2. Set CTRL.log_en and CTRL.stop_en.
 3. Make sure that the emulated cache is empty, as described under Resets and
    checking.
@@ -791,20 +794,37 @@ These were not run or rest on limited checks:
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open items (seventh to tenth passes, runs/seventh_pass.rst to runs/tenth_pass.rst)
+.. list-table:: Open items (seventh to twelfth passes, runs/seventh_pass.rst to runs/twelfth_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
    * - item
      - figure
      - cause
+   * - register access right after a core reset (testbench)
+     - the 900 MHz bench's enable run, seed 7, got the ERROR response on
+       the two reads of CTRL that follow a core reset (signoff-9 of
+       cmc_bank_900, twelfth pass)
+     - the bench reads as soon as trace_ready and line_ready rise, while
+       the slave's hclk copy of rst_n is released three or four hclk
+       edges after rst_n rises; the specification gives no bound after
+       which software may access the registers
+   * - bank utilization (plan figure)
+     - 50.5% against 54% within 2 points (checks/figures.tcl on finish-9,
+       twelfth pass)
+     - the floorplan sizes the bank for a growth of 1.31 from the
+       synthesized cell area; with the clock tree mended it grew 1.22
+       times
    * - bank SRAM clocks (plan figure)
-     - beat macros 2 and 3 at +66.7 and -96.5 ps from the registers' mean
-       at WC, against 57.5 ps (checks/figures.tcl on finish-8)
+     - on the tenth pass's bank, beat macros 2 and 3 at +66.7 and -96.5 ps
+       from the registers' mean at WC, against 57.5 ps (checks/figures.tcl
+       on finish-8); on the twelfth pass's bank all five within 31.2 ps
+       (finish-9), which passes
      - each SRAM clock follows the registers that drive its inputs, which
-       sit on late or early branches
+       sat on late or early branches of the tree with macro obstructions
    * - tracker utilization (plan figure)
-     - 54.0% against 52% within 2 points (finish-5)
+     - 54.0% against 52% within 2 points on the tenth pass's tracker
+       (finish-5); 53.8% on the twelfth pass's (finish-7), which passes
      - the repair stage's added and resized cells
    * - flat timing
      - -56.1 ps setup at WC, 3 pins inside the tracker over their slew
@@ -827,8 +847,20 @@ These were not run or rest on limited checks:
        (signoff-4 of cmc_top_900, ninth pass)
      - the tracker's open item
 
-Every level signs off at 870 MHz (SIGNOFF PASS in the release run of the
-tenth pass: signoff-12 of the bank, signoff-8 of the tracker, signoff-9 of
-the top, with the figures of signoff-11, signoff-7 and signoff-8). The top's sign-off reads
-setup +4.0 ps at SS, hold +1.1 ps at FF, clock slew 26.5 ps at TT, port
-skew 39.2 ps at SS and static drop 1.17%.
+On the RTL before commit 38a0c08 every level signed off at 870 MHz (SIGNOFF
+PASS in the release run of the tenth pass: signoff-12 of the bank,
+signoff-8 of the tracker, signoff-9 of the top, with the figures of
+signoff-11, signoff-7 and signoff-8). The top's sign-off read setup +4.0 ps
+at SS, hold +1.1 ps at FF, clock slew 26.5 ps at TT, port skew 39.2 ps at
+SS and static drop 1.17%.
+
+Of the repaired RTL (runs/eleventh_pass.rst and runs/twelfth_pass.rst) the
+bank signs off at 870 MHz (signoff-13 of cmc_bank: setup +48.0 ps at SS,
+hold +5.8 ps at FF, port skew 21.2 ps at SS, static drop 0.62%, 36.2 mW)
+and the tracker at 870 MHz (signoff-9 of cmc_tracker: setup +8.2 ps, hold
++4.5 ps). The bank's 900 MHz rounds touched no cell, and its 900 MHz
+sign-off (signoff-9 of cmc_bank_900) fails the bench run above. The top is
+routed on the bank's new views and has not been repaired, finished or
+signed off. The bank's clock tree is now built without macro obstructions,
+so its clock insertion is lower than the tables above give: the mean
+arrival at its port registers is 273.3 ps at SS in signoff-13.

@@ -253,3 +253,27 @@ signoff-9,cmc_tracker,35938,580,signoff (full; eleventh pass; --record; SIGNOFF 
 eco-15,cmc_tracker,35938,580,eco round 1 (900 MHz; eleventh pass; on repair-7; 216 swaps; offset 4.0 ps),-16.3,-219.5,1.2,,,,,,,eleventh_pass.rst
 eco-16,cmc_tracker,35938,580,eco round 2 (900 MHz; eleventh pass; 2 added; 55 sized; 645 nets routed; 272 touched),-0.6,-0.6,5.2,,0,,,,,eleventh_pass.rst
 repair-9,cmc_bank,29515,580,repair (eleventh pass; 1 clock net mended; 1775 cells added; every net routed again; 272 violations left after 24 iterations; 166 swaps after routing; 15744 s),39.7,,-2.5,,272,,,1.7,36770,eleventh_pass.rst
+place-14,cmc_bank,29515,580,place (twelfth pass; the same figures as place-13),50.4,0.0,,0,,4244,46.9,0.1,29438,twelfth_pass.rst
+experiment-3,cmc_bank,29515,580,clock tree trial on place-14: the flow's tree with macros as obstructions; stopped after the clock gate rule; legalized; mean register arrival 372.2 ps at SS; deviation 17.6 ps; e5_line up to 35.2 ps after e4_line at FF,,,,,,,,,,twelfth_pass.rst
+experiment-4,cmc_bank,29515,580,clock tree trial on place-14: the 465 ungated registers north of the beat macros on a buffer of their own before the tree; not legalized; mean 399.8 ps; deviation 20.0 ps; e5_line up to 45.1 ps after e4_line at FF; not kept,,,,,,,,,,twelfth_pass.rst
+experiment-5,cmc_bank,29515,580,clock tree trial on place-14: no obstructions (-no_obstruction_aware); legalized; mean 322.2 ps; deviation 13.2 ps; e5_line at most 3.0 ps after e4_line at FF; kept (commit 53be77e),,,,,,,,,,twelfth_pass.rst
+cts-15,cmc_bank,29515,580,cts (twelfth pass; tree without macro obstructions; 1290 hold buffers; 1748 s),43.4,0.0,5.4,,,4535,50.1,0.7,31685,twelfth_pass.rst
+grt-12,cmc_bank,29515,580,grt (twelfth pass; after repair; -17.2 / -24.7 ps before),7.7,,-14.0,0,,,50.1,0.7,31704,twelfth_pass.rst
+route-9,cmc_bank,29515,580,route (twelfth pass; 2606 s),,,,,0,,,,,twelfth_pass.rst
+repair-10,cmc_bank,29515,580,repair (twelfth pass; no clock net mended; 528 cells added (455 hold buffers); every net routed again; 0 violations; +21.3 / +5.8 ps after routing; 31 swaps after routing; 2993 s),46.9,,5.8,,0,,,1.2,34747,twelfth_pass.rst
+finish-9,cmc_bank,29515,580,finish (twelfth pass; on repair-10),,,,,,4592,50.7,,32232,twelfth_pass.rst
+place-11,cmc_tracker,35938,580,place (twelfth pass; the same figures as place-10),1.6,0.0,,26,,5934,49.4,8.7,41111,twelfth_pass.rst
+cts-7,cmc_tracker,35938,580,cts (twelfth pass; the same figures as cts-6),11.4,0.0,-1.8,,,6356,53.0,13.6,43902,twelfth_pass.rst
+grt-7,cmc_tracker,35938,580,grt (twelfth pass; after repair; the same figures as grt-6),6.0,,-16.3,70,,,53.1,15.7,43990,twelfth_pass.rst
+route-8,cmc_tracker,35938,580,route (twelfth pass; 6727 s beside two other routers),,,,,0,,,,,twelfth_pass.rst
+place-15,cmc_top,13229,580,place (twelfth pass; on the bank's new layout views; the placement's route estimate overflows 278 edges),41.7,0.0,,278,,3267,8.6,0.1,17063,twelfth_pass.rst
+cts-11,cmc_top,13229,580,cts (twelfth pass; 3760 hold buffers),6.2,0.0,3.2,,,3825,10.1,0.6,21680,twelfth_pass.rst
+grt-11,cmc_top,13229,580,grt (twelfth pass; after repair; -67.3 / -62.8 ps before),-58.2,,-65.5,0,,,11.0,1.3,22737,twelfth_pass.rst
+route-11,cmc_top,13229,580,route (twelfth pass; 4164 s beside two other routers),,,,,0,,,,,twelfth_pass.rst
+signoff-13,cmc_bank,29515,580,signoff (full; twelfth pass; --record; SIGNOFF PASS; 36.2 mW; static drop 0.62%; port skew 21.2 ps; bench before commit 8b15ca7),48.0,,5.8,,0,,,1.3,32232,twelfth_pass.rst
+eco-13,cmc_bank,29515,580,900 MHz ECO round 1 on repair-10 (nothing to do; offset 1.5 ps; 0 touched),11.2,0.0,5.8,,0,,,,0,twelfth_pass.rst
+eco-14,cmc_bank,29515,580,900 MHz ECO round 2 on eco-13 (nothing to do; 0 touched; 0.00%),11.2,0.0,5.8,,0,,,,0,twelfth_pass.rst
+signoff-9,cmc_bank_900,29515,580,signoff (full; twelfth pass; --record; SIGNOFF FAIL: the bench's enable run seed 7 read CTRL in the ERROR window after a core reset (bench; coverage; mutants; gatesim); timing and layout pass; 37.0 mW),11.2,,5.8,,0,,,,,twelfth_pass.rst
+repair-8,cmc_tracker,35938,580,repair (twelfth pass; the same figures as repair-7: 850 cells added; 388 swaps after routing; 0 violations; 7293 s beside other runs),12.5,,1.2,,0,,,17.3,47038,twelfth_pass.rst
+finish-7,cmc_tracker,35938,580,finish (twelfth pass; on repair-8; the same figures as finish-6; checks/figures.tcl: utilization 53.8% passes),,,,,,6465,53.9,,44840,twelfth_pass.rst
+signoff-10,cmc_bank_900,29515,580,signoff (full; twelfth pass; on commit 8b15ca7; stopped after some 14 minutes when make sim failed the resets run on that commit's bench),,,,,,,,,,twelfth_pass.rst

@@ -8,18 +8,18 @@ cmc_bank,bench_mixed_end_ns,13422.2
 cmc_bank,bench_mixed_start_ns,9262.6
 cmc_bank,bench_single_bank_rate,1
 cmc_bank,bench_trigger_latency_cycles,8
-cmc_bank,cell_area_um2,4597.03
-cmc_bank,core_area_um2,17733.1
-cmc_bank,die_area_um2,18320.6
+cmc_bank,cell_area_um2,4519.09
+cmc_bank,core_area_um2,17851.5
+cmc_bank,die_area_um2,18440.6
 cmc_bank,excepted_endpoints,0
 cmc_bank,exceptions,1
-cmc_bank,hold_slack_ns,0.004627
+cmc_bank,hold_slack_ns,0.005801
 cmc_bank,period_ns,1.149
-cmc_bank,power_mw,36.4607
-cmc_bank,setup_slack_ns,0.021486
-cmc_bank,synth_cells,28972
+cmc_bank,power_mw,36.2333
+cmc_bank,setup_slack_ns,0.04797
+cmc_bank,synth_cells,29510
 cmc_bank,timed_endpoints,21950
-cmc_bank,wire_length_um,334990
+cmc_bank,wire_length_um,324072
 cmc_bank_900,bench_cycles,12601
 cmc_bank_900,bench_dual_bank_rate,2
 cmc_bank_900,bench_dual_bank_rate_table_full,2
@@ -29,19 +29,19 @@ cmc_bank_900,bench_mixed_end_ns,13164.4
 cmc_bank_900,bench_mixed_start_ns,9127.6
 cmc_bank_900,bench_single_bank_rate,1
 cmc_bank_900,bench_trigger_latency_cycles,8
-cmc_bank_900,cell_area_um2,4597.34
-cmc_bank_900,core_area_um2,17733.1
-cmc_bank_900,die_area_um2,18320.6
-cmc_bank_900,eco_touched_pct,0.191425
+cmc_bank_900,cell_area_um2,4519.09
+cmc_bank_900,core_area_um2,17851.5
+cmc_bank_900,die_area_um2,18440.6
+cmc_bank_900,eco_touched_pct,0
 cmc_bank_900,excepted_endpoints,0
 cmc_bank_900,exceptions,1
-cmc_bank_900,hold_slack_ns,0.007012
+cmc_bank_900,hold_slack_ns,0.005801
 cmc_bank_900,period_ns,1.111
-cmc_bank_900,power_mw,37.1957
-cmc_bank_900,setup_slack_ns,0.00591
-cmc_bank_900,synth_cells,28972
+cmc_bank_900,power_mw,36.9598
+cmc_bank_900,setup_slack_ns,0.01123
+cmc_bank_900,synth_cells,29510
 cmc_bank_900,timed_endpoints,21950
-cmc_bank_900,wire_length_um,335008
+cmc_bank_900,wire_length_um,324072
 cmc_top,bench_cycles,12389
 cmc_top,bench_dual_bank_rate,2
 cmc_top,bench_dual_bank_rate_table_full,2

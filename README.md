@@ -13,27 +13,67 @@ to 900 MHz by timing ECOs.
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
 **Status: not signed off. The RTL was repaired after the tenth pass (commit
-38a0c08). Of the repaired RTL only the tracker is signed off, at 870 MHz.**
+38a0c08). Of the repaired RTL the bank and the tracker pass their 870 MHz
+sign-offs, run with the bench before its last change (commit 8b15ca7); the
+bank's 900 MHz sign-off failed on a testbench fault since mended, and the
+top is routed but not repaired.**
 The repairs: the first stamp after check_en comes from the trace head, so the
 fill of a first missed LOAD waits for it; a lone eviction as the first record
 triggers within 9 cycles; a LOAD that misses behind a waiting STORE of its line
 is predicted dirty; ahb_hreadyout is high whenever hresetn is low. Each has a
 testbench case that fails on the RTL before it (`make sim`, 10 of 10 runs
-pass). The eleventh pass (runs/eleventh_pass.rst) began the layout of every
-level again from an empty build folder, and it stands as follows:
+pass). The eleventh pass (runs/eleventh_pass.rst) laid every level out again,
+and its bank repair did not converge (272 routing violations). The twelfth
+pass (runs/twelfth_pass.rst) found the cause in the bank's clock tree: with
+the beat macros as obstructions, the tree builder had parked its branch
+buffers at a macro's corner, and the E5 line registers came up to 127 ps
+after the E4 registers that drive them. The bank's tree is now built
+without obstructions (commit 53be77e). The levels stand as follows:
 
-- Bank: the repair stage added 1,698 hold buffers, and routing every net
-  again ended with 272 violations after its 24 iterations (repair-9). The E5 line registers hang on a late band of the
-  register clock tree, up to 127 ps after the E4 registers that drive them.
-- Tracker: routed and repaired with no violations, +12.5 / +1.2 ps
-  extracted, 53.9% utilization (repair-7, finish-6).
-  **Its 870 MHz sign-off gives SIGNOFF PASS** (signoff-9 of cmc_tracker,
-  with `--record`): setup +8.2 ps at SS, hold +4.5 ps at FF, port skew
-  40.4 ps, static drop 0.38%, 15.0 mW, mutants 93.3% (90.0% in control).
-  Its 900 MHz rounds read -16.3 ps after round 1 and -0.6 ps at WC after
-  round 2, with 272 cells touched (0.61%); round 3 was running.
-- Top: routed with no violations (route-10). Its repair waits for the
-  bank's final views.
+- Bank: repaired with no routing violations, +46.9 / +5.8 ps extracted,
+  528 cells added (1,775 before) (repair-10, finish-9).
+  **Its 870 MHz sign-off gives SIGNOFF PASS** (signoff-13 of cmc_bank,
+  with `--record`): setup +48.0 ps at SS, hold +5.8 ps at FF, port skew
+  21.2 ps, static drop 0.62%, 36.2 mW, mutants 93.3% (95.0% in control).
+  The 900 MHz rounds changed nothing (0 cells touched; +11.2 ps at WC in
+  the flow). Its 900 MHz sign-off (signoff-9 of cmc_bank_900) failed one
+  bench run, test=enable seed=7, on a testbench fault (below), and the
+  coverage, mutant and gate-level checks that rerun it; timing (setup
+  +11.2 ps at SS, hold +5.8 ps at FF), layout and the other checks passed.
+  The project's own checks on its final database pass but for
+  utilization: 50.5% against 54% within 2 points. The floorplan sizes the
+  bank for a growth of 1.31 from the synthesized cell area, and with the
+  tree mended it grew 1.22 times. The SRAM clocks, which failed before,
+  now lie within 31.2 ps of the registers' mean (57.5 ps allowed).
+- Tracker: laid out again to its final database with the eleventh pass's
+  figures at every stage (repair-8: +12.5 / +1.2 ps extracted, 0
+  violations; finish-7: 53.9%); its command did not change, and the stages
+  repeat at a fixed thread count. The project's figures check passes on it
+  (utilization 53.8%, SRAM clock +22.4 ps from the registers' mean). **Its 870 MHz SIGNOFF PASS is signoff-9 of
+  cmc_tracker** (eleventh pass, on the database that these stages give):
+  setup +8.2 ps at SS, hold +4.5 ps at FF, 15.0 mW. It was not run again in
+  this pass, and neither were its 900 MHz rounds (-0.6 ps at WC after round
+  2 in the eleventh pass).
+- Top: routed on the bank's new layout views with no violations (route-11,
+  -58.2 / -65.5 ps on global-route parasitics). Its repair, touch-up,
+  finish and sign-offs wait for the tracker's final views and did not run.
+- Testbench fault found at 900 MHz: after a core reset the bench read CTRL
+  as soon as trace_ready and line_ready rose, but the slave's hclk copy of
+  rst_n passes a two-flop synchronizer and one more flop (specification,
+  Reset implementation), so it is released three or four hclk edges after
+  rst_n rises, where ready rises on the fourth core_clk edge at the
+  soonest; a read in between gets the ERROR response that the
+  specification gives while that copy is asserted. With the 1.111 ns
+  period the two reads of CTRL that follow a core reset in the enable run
+  (seed 7) failed so. This diagnosis comes from reading the RTL and the
+  bench; no waveform of the failing run was taken. The specification
+  stated no bound after which software may access the registers. It now
+  does (a transfer taken at or after the fourth hclk edge after rst_n rises
+  is served), and the bench waits four hclk edges after ready before it
+  reads a register (commits 8b15ca7 and 122874f); the RTL is unchanged.
+  `make sim` passes 10 of 10 runs at 1.149 ns and at 1.111 ns
+  (TB_PERIOD_NS=1.111). The bank's 870 MHz sign-off (signoff-13) and the
+  tracker's (signoff-9) ran with the bench before this change.
 - Release 1.0 is not marked.
 
 The figures below that name the tenth pass are of the layout of the RTL
@@ -140,9 +180,9 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +21.5 / +4.6 ps; tracker +9.0 / +4.7 ps; top +4.0 / +1.1 ps | release run, tenth pass: signoff-12 (bank), signoff-8 (tracker), signoff-9 (top); first made by signoff-11 (bank) and signoff-7 (tracker), sixth pass, and signoff-8 (top), seventh pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.2 ps at SS (15 endpoints, the queue lanes into the park_row registers), hold +7.1 ps at FF, SIGNOFF FAIL on slack alone, 1,023 cells touched (2.28%); top: rounds 1 and 2 at +4.1 ps and +0.9 ps in the flow, 16 cells touched (0.06%), its sign-off on this revision not run to its end (the ninth pass's revision: +1.1 / +0.9 ps, 171.2 mW, drop 1.19%) | release run, tenth pass: eco-11 and eco-12 (bank), eco-12 to eco-14 (tracker), eco-7 and eco-8 (top); signoff-7 and signoff-8 of cmc_bank_900, signoff-6 of cmc_tracker_900; signoff-4 of cmc_top_900, ninth pass |
-| detailed routing | no violations | 0 at every level after the repair stage routed every net again, and at the top after the touch-up routed its changed nets; DRC and LVS pass at every level | repair-8 (bank), repair-6 (tracker), touchup-3 (top); signoff-11, signoff-7 and signoff-8 of bank, tracker and top |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | repaired RTL: bank +48.0 / +5.8 ps, tracker +8.2 / +4.5 ps, top not run; RTL before 38a0c08: bank +21.5 / +4.6 ps, tracker +9.0 / +4.7 ps, top +4.0 / +1.1 ps | signoff-13 (bank), twelfth pass; signoff-9 (tracker), eleventh pass; release run, tenth pass: signoff-12 (bank), signoff-8 (tracker), signoff-9 (top) |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | repaired RTL: bank rounds touched no cell (+11.2 ps at WC in the flow), its sign-off fails the bench's enable run (a testbench fault, above), the tracker's and the top's not run; RTL before 38a0c08: bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.2 ps at SS (15 endpoints, the queue lanes into the park_row registers), hold +7.1 ps at FF, SIGNOFF FAIL on slack alone, 1,023 cells touched (2.28%); top: rounds 1 and 2 at +4.1 ps and +0.9 ps in the flow, 16 cells touched (0.06%), its sign-off on this revision not run to its end (the ninth pass's revision: +1.1 / +0.9 ps, 171.2 mW, drop 1.19%) | eco rounds of the bank and signoff-9 of cmc_bank_900, twelfth pass; release run, tenth pass: eco-11 and eco-12 (bank), eco-12 to eco-14 (tracker), eco-7 and eco-8 (top); signoff-7 and signoff-8 of cmc_bank_900, signoff-6 of cmc_tracker_900; signoff-4 of cmc_top_900, ninth pass |
+| detailed routing | no violations | repaired RTL: 0 after the bank's and the tracker's repair stages, which route every net again, and 0 at the top's route stage (its repair not run); DRC and LVS pass at the bank and the tracker. RTL before 38a0c08: 0 at every level, DRC and LVS pass at every level | repair-10 and signoff-13 (bank), twelfth pass; repair-7 and signoff-9 (tracker), eleventh pass; route-11 (top), twelfth pass; repair-8 (bank), repair-6 (tracker), touchup-3 (top), signoff-11, signoff-7 and signoff-8 |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -155,7 +195,7 @@ stage; they stand until the fifth pass's runs replace them.
 | SLVT share | at most 35% (30% in the base) | bank 1.5%, tracker 22.2%, top 2.2% (564 of 25,377) | repair-6 (bank), repair-4 (tracker); checks/figures.tcl on finish-10 of the top, seventh pass |
 | static IR drop per level | 1.5% | bank 0.95% (VDD) and 0.90% (VSS), tracker passes; top 1.17%, passes | checks/figures.tcl on finish-6 (bank), signoff-7 (bank, passes), signoff-5 (tracker), signoff-8 (top) |
 | power on the workload (TT) | none stated per level | bank 36.5 mW, tracker 14.9 mW, top 167.7 mW, each partition counted with its own run's power | signoff-11 (bank), signoff-7 (tracker), signoff-8 (top) |
-| utilization | banks 54%, tracker 52% on the final database (within 2 points) | bank 52.1%; tracker 54.0% (6,459 of 11,958 um2), over by checks/figures.tcl | finish-8 (bank), finish-5 (tracker), checks/figures.tcl in the sixth pass |
+| utilization | banks 54%, tracker 52% on the final database (within 2 points) | **missed** by the bank: 50.5% (4,592 of 9,089 um2) on the repaired RTL's layout, whose clock tree took fewer hold buffers than the floorplan's growth of 1.31 allows for (it grew 1.22 times); tracker 53.8%, which passes; on the RTL before 38a0c08 bank 52.1%, tracker 54.0% (over) | checks/figures.tcl on finish-9 (bank) and finish-7 (tracker), twelfth pass; finish-8 (bank), finish-5 (tracker) and checks/figures.tcl in the sixth pass |
 | flat timing across the levels | setup and hold met | 870 MHz: -56.1 ps setup at WC (bank 3 through the top into the tracker), hold met (+0.74 ps at BC), 3 pins inside the tracker over their slew limit; 900 MHz: -51.5 ps (the tracker's iss_request3 into bank 3), hold +0.90 ps, the same 3 pins | checks/flat.tcl on the final netlists: 870 MHz in the seventh pass and in the release run's `make check-own` (tenth pass); 900 MHz in the release run's `make check-own-900` (tenth pass) |
 | cells | about 112,000 | 167,227 at synthesis (bank 29,515 x 4, tracker 35,938, top 13,229) | eleventh pass: synthesis of commit 38a0c08's RTL |
 
