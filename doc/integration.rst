@@ -801,14 +801,14 @@ These were not run or rest on limited checks:
    * - item
      - figure
      - cause
-   * - register access right after a core reset (testbench)
+   * - register access right after a core reset (testbench; mended)
      - the 900 MHz bench's enable run, seed 7, got the ERROR response on
        the two reads of CTRL that follow a core reset (signoff-9 of
-       cmc_bank_900, twelfth pass)
-     - the bench reads as soon as trace_ready and line_ready rise, while
+       cmc_bank_900, twelfth pass); with the bound stated and the bench
+       waiting for it, signoff-11 of cmc_bank_900 passes
+     - the bench read as soon as trace_ready and line_ready rose, while
        the slave's hclk copy of rst_n is released three or four hclk
-       edges after rst_n rises; the specification gives no bound after
-       which software may access the registers
+       edges after rst_n rises; the specification gave no such bound
    * - bank utilization (plan figure)
      - 50.5% against 54% within 2 points (checks/figures.tcl on finish-9,
        twelfth pass)
@@ -859,7 +859,9 @@ bank signs off at 870 MHz (signoff-13 of cmc_bank: setup +48.0 ps at SS,
 hold +5.8 ps at FF, port skew 21.2 ps at SS, static drop 0.62%, 36.2 mW)
 and the tracker at 870 MHz (signoff-9 of cmc_tracker: setup +8.2 ps, hold
 +4.5 ps). The bank's 900 MHz rounds touched no cell, and its 900 MHz
-sign-off (signoff-9 of cmc_bank_900) fails the bench run above. The top is
+sign-off passes with the bench mended (signoff-11 of cmc_bank_900: setup
++11.2 ps at SS, hold +5.8 ps at FF); its first run (signoff-9) failed on
+the bench's read after a core reset, the first open item below. The top is
 routed on the bank's new views and has not been repaired, finished or
 signed off. The bank's clock tree is now built without macro obstructions,
 so its clock insertion is lower than the tables above give: the mean

@@ -277,3 +277,4 @@ signoff-9,cmc_bank_900,29515,580,signoff (full; twelfth pass; --record; SIGNOFF 
 repair-8,cmc_tracker,35938,580,repair (twelfth pass; the same figures as repair-7: 850 cells added; 388 swaps after routing; 0 violations; 7293 s beside other runs),12.5,,1.2,,0,,,17.3,47038,twelfth_pass.rst
 finish-7,cmc_tracker,35938,580,finish (twelfth pass; on repair-8; the same figures as finish-6; checks/figures.tcl: utilization 53.8% passes),,,,,,6465,53.9,,44840,twelfth_pass.rst
 signoff-10,cmc_bank_900,29515,580,signoff (full; twelfth pass; on commit 8b15ca7; stopped after some 14 minutes when make sim failed the resets run on that commit's bench),,,,,,,,,,twelfth_pass.rst
+signoff-11,cmc_bank_900,29515,580,signoff (full; twelfth pass; commit 122874f; -j 8; --record; SIGNOFF PASS; 37.0 mW; static drop 0.64%; 0 cells touched),11.2,,5.8,,0,,,,,twelfth_pass.rst

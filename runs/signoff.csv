@@ -20,13 +20,13 @@ cmc_bank,setup_slack_ns,0.04797
 cmc_bank,synth_cells,29510
 cmc_bank,timed_endpoints,21950
 cmc_bank,wire_length_um,324072
-cmc_bank_900,bench_cycles,12601
+cmc_bank_900,bench_cycles,12610
 cmc_bank_900,bench_dual_bank_rate,2
 cmc_bank_900,bench_dual_bank_rate_table_full,2
 cmc_bank_900,bench_fill_bank_cycles,1
 cmc_bank_900,bench_line_rate,0.5
-cmc_bank_900,bench_mixed_end_ns,13164.4
-cmc_bank_900,bench_mixed_start_ns,9127.6
+cmc_bank_900,bench_mixed_end_ns,13181.1
+cmc_bank_900,bench_mixed_start_ns,9147.6
 cmc_bank_900,bench_single_bank_rate,1
 cmc_bank_900,bench_trigger_latency_cycles,8
 cmc_bank_900,cell_area_um2,4519.09
@@ -37,7 +37,7 @@ cmc_bank_900,excepted_endpoints,0
 cmc_bank_900,exceptions,1
 cmc_bank_900,hold_slack_ns,0.005801
 cmc_bank_900,period_ns,1.111
-cmc_bank_900,power_mw,36.9598
+cmc_bank_900,power_mw,37.0132
 cmc_bank_900,setup_slack_ns,0.01123
 cmc_bank_900,synth_cells,29510
 cmc_bank_900,timed_endpoints,21950

@@ -220,8 +220,22 @@ started on commit 8b15ca7 and was stopped when this showed.
 The same ``make sim TB_PERIOD_NS=1.111`` in a clone at commit 53be77e (the
 bench before the change) fails the enable run with the sign-off's two
 errors ("read of 0x004: ERROR response") and passes the other nine.
-A third run of the configuration (signoff-11 of cmc_bank_900, with
-``RECORD=1`` and ``-j 8``) started at 07:47 UTC on that commit.
+A third run of the configuration (``make signoff-run-cmc_bank_900
+THREADS=8 RECORD=1``, signoff-11 of cmc_bank_900, 07:47 to 08:25 UTC on
+that commit) gives SIGNOFF PASS, 29 checks passed, the bench's 13 runs
+among them; its ``--record`` renewed the revision's rows of
+runs/signoff.csv, and the cell-touch check passes (0 of 32,237):
+
+==================  ==============================  ==============================
+figure              this pass (signoff-11)          tenth pass (signoff-8)
+==================  ==============================  ==============================
+setup at SS         +11.2 ps                        +5.9 ps
+hold at FF          +5.8 ps                         +7.0 ps
+power (workload)    37.0 mW
+static drop         0.64% (VDD), 0.60% (VSS)
+mutants             93.3%, 95.0% in control
+cells touched       0 (0.00%)                       63 (0.19%)
+==================  ==============================  ==============================
 
 What did not run
 ================

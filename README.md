@@ -13,10 +13,10 @@ to 900 MHz by timing ECOs.
 ![cmc_top after routing: tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final.png)
 
 **Status: not signed off. The RTL was repaired after the tenth pass (commit
-38a0c08). Of the repaired RTL the bank and the tracker pass their 870 MHz
-sign-offs, run with the bench before its last change (commit 8b15ca7); the
-bank's 900 MHz sign-off failed on a testbench fault since mended, and the
-top is routed but not repaired.**
+38a0c08). Of the repaired RTL the bank passes its 870 MHz and 900 MHz
+sign-offs and the tracker its 870 MHz one (the 870 MHz runs with the bench
+before its last change, commit 8b15ca7); the top is routed but not
+repaired.**
 The repairs: the first stamp after check_en comes from the trace head, so the
 fill of a first missed LOAD waits for it; a lone eviction as the first record
 triggers within 9 cycles; a LOAD that misses behind a waiting STORE of its line
@@ -36,10 +36,12 @@ without obstructions (commit 53be77e). The levels stand as follows:
   with `--record`): setup +48.0 ps at SS, hold +5.8 ps at FF, port skew
   21.2 ps, static drop 0.62%, 36.2 mW, mutants 93.3% (95.0% in control).
   The 900 MHz rounds changed nothing (0 cells touched; +11.2 ps at WC in
-  the flow). Its 900 MHz sign-off (signoff-9 of cmc_bank_900) failed one
-  bench run, test=enable seed=7, on a testbench fault (below), and the
-  coverage, mutant and gate-level checks that rerun it; timing (setup
-  +11.2 ps at SS, hold +5.8 ps at FF), layout and the other checks passed.
+  the flow). Its first 900 MHz sign-off (signoff-9 of cmc_bank_900) failed
+  one bench run, test=enable seed=7, on a testbench fault (below), and the
+  coverage, mutant and gate-level checks that rerun it. With the bench
+  mended, **its 900 MHz sign-off gives SIGNOFF PASS** (signoff-11 of
+  cmc_bank_900, with `--record`, commit 122874f): setup +11.2 ps at SS,
+  hold +5.8 ps at FF, 37.0 mW, static drop 0.64%, 0 cells touched.
   The project's own checks on its final database pass but for
   utilization: 50.5% against 54% within 2 points. The floorplan sizes the
   bank for a growth of 1.31 from the synthesized cell area, and with the
@@ -181,7 +183,7 @@ stage; they stand until the fifth pass's runs replace them.
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +38.1 / +1.9 ps, tracker +9.3 / -2.2 ps, top -39.6 / -16.1 ps, and +7.6 / +1.1 ps after the top's touch-up | repair-8 (bank), repair-6 (tracker), repair-7 (top), sixth pass; touchup-3 of the top, seventh pass |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | repaired RTL: bank +48.0 / +5.8 ps, tracker +8.2 / +4.5 ps, top not run; RTL before 38a0c08: bank +21.5 / +4.6 ps, tracker +9.0 / +4.7 ps, top +4.0 / +1.1 ps | signoff-13 (bank), twelfth pass; signoff-9 (tracker), eleventh pass; release run, tenth pass: signoff-12 (bank), signoff-8 (tracker), signoff-9 (top) |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | repaired RTL: bank rounds touched no cell (+11.2 ps at WC in the flow), its sign-off fails the bench's enable run (a testbench fault, above), the tracker's and the top's not run; RTL before 38a0c08: bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.2 ps at SS (15 endpoints, the queue lanes into the park_row registers), hold +7.1 ps at FF, SIGNOFF FAIL on slack alone, 1,023 cells touched (2.28%); top: rounds 1 and 2 at +4.1 ps and +0.9 ps in the flow, 16 cells touched (0.06%), its sign-off on this revision not run to its end (the ninth pass's revision: +1.1 / +0.9 ps, 171.2 mW, drop 1.19%) | eco rounds of the bank and signoff-9 of cmc_bank_900, twelfth pass; release run, tenth pass: eco-11 and eco-12 (bank), eco-12 to eco-14 (tracker), eco-7 and eco-8 (top); signoff-7 and signoff-8 of cmc_bank_900, signoff-6 of cmc_tracker_900; signoff-4 of cmc_top_900, ninth pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | repaired RTL: bank SIGNOFF PASS, setup +11.2 ps at SS, hold +5.8 ps at FF, no cell touched; the tracker's and the top's not run; RTL before 38a0c08: bank: SIGNOFF PASS, setup +5.9 ps at SS, hold +7.0 ps at FF, 63 cells touched (0.19%); tracker: setup -4.2 ps at SS (15 endpoints, the queue lanes into the park_row registers), hold +7.1 ps at FF, SIGNOFF FAIL on slack alone, 1,023 cells touched (2.28%); top: rounds 1 and 2 at +4.1 ps and +0.9 ps in the flow, 16 cells touched (0.06%), its sign-off on this revision not run to its end (the ninth pass's revision: +1.1 / +0.9 ps, 171.2 mW, drop 1.19%) | eco-13 and eco-14 (bank) and signoff-11 of cmc_bank_900, twelfth pass; release run, tenth pass: eco-11 and eco-12 (bank), eco-12 to eco-14 (tracker), eco-7 and eco-8 (top); signoff-7 and signoff-8 of cmc_bank_900, signoff-6 of cmc_tracker_900; signoff-4 of cmc_top_900, ninth pass |
 | detailed routing | no violations | repaired RTL: 0 after the bank's and the tracker's repair stages, which route every net again, and 0 at the top's route stage (its repair not run); DRC and LVS pass at the bank and the tracker. RTL before 38a0c08: 0 at every level, DRC and LVS pass at every level | repair-10 and signoff-13 (bank), twelfth pass; repair-7 and signoff-9 (tracker), eleventh pass; route-11 (top), twelfth pass; repair-8 (bank), repair-6 (tracker), touchup-3 (top), signoff-11, signoff-7 and signoff-8 |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
