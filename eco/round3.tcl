@@ -12,6 +12,16 @@ source [file join [pwd] eco common.tcl]
 source [file join [pwd] eco sizing.tcl]
 routed_edit_begin
 
+# The moves before routing aim at a margin over the SDC's setup uncertainty,
+# for what routing the changed nets takes back: in the tenth pass the round
+# read +0.1 ps before routing and -4.6 ps after it (867 changed nets), and
+# its sign-off -4.2 ps (signoff-6 of cmc_tracker_900, runs/tenth_pass.rst).
+# The margin is taken off again before the round routes, and every figure
+# that the round reports after this point is read without it.
+set routing_margin 6.0
+if {![info exists ::core_setup_margin]} { error "the SDC set no core_setup_margin" }
+set_clock_uncertainty -setup [expr {$::core_setup_margin + $routing_margin}] [get_clocks core_clk]
+
 set touched $touched_before
 eco_context 1
 size_paths 0 3 [budget_left] touched 0
@@ -20,6 +30,8 @@ foreach passes {3 2 2} {
   size_paths 0 $passes [budget_left] touched 0
   swap_paths_deep 5 4 [budget_left] touched 5
 }
+puts "setup before routing, with the margin of $routing_margin ps: [timing_figures]"
+set_clock_uncertainty -setup $::core_setup_margin [get_clocks core_clk]
 puts "setup before routing: [timing_figures], cells touched in all rounds [dict size $touched]"
 eco_context 1
 puts "with the context: [timing_figures]"

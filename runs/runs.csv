@@ -278,3 +278,6 @@ repair-8,cmc_tracker,35938,580,repair (twelfth pass; the same figures as repair-
 finish-7,cmc_tracker,35938,580,finish (twelfth pass; on repair-8; the same figures as finish-6; checks/figures.tcl: utilization 53.8% passes),,,,,,6465,53.9,,44840,twelfth_pass.rst
 signoff-10,cmc_bank_900,29515,580,signoff (full; twelfth pass; on commit 8b15ca7; stopped after some 14 minutes when make sim failed the resets run on that commit's bench),,,,,,,,,,twelfth_pass.rst
 signoff-11,cmc_bank_900,29515,580,signoff (full; twelfth pass; commit 122874f; -j 8; --record; SIGNOFF PASS; 37.0 mW; static drop 0.64%; 0 cells touched),11.2,,5.8,,0,,,,,twelfth_pass.rst
+signoff-10,cmc_tracker,35938,580,signoff (full; thirteenth pass; on finish-7 with the bench of commit 122874f; --record; SIGNOFF PASS; 15.0 mW),8.2,,4.5,,0,,,,,thirteenth_pass.rst
+eco-17,cmc_tracker,35938,580,eco round 1 (900 MHz; thirteenth pass; on repair-8; 216 swaps; offset 4.0 ps; the same figures as eco-15),-16.3,-219.5,1.2,,,,,,216,thirteenth_pass.rst
+eco-18,cmc_tracker,35938,580,eco round 2 (900 MHz; thirteenth pass; 2 added; 55 sized; 645 nets routed; 14 swaps after routing; the same figures as eco-16),-0.6,-0.6,5.2,,0,,,,286,thirteenth_pass.rst

@@ -92,8 +92,8 @@ cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_dual_bank_rate_table_full,2
 cmc_tracker,bench_fill_bank_cycles,1
 cmc_tracker,bench_line_rate,0.5
-cmc_tracker,bench_mixed_end_ns,13422.2
-cmc_tracker,bench_mixed_start_ns,9262.6
+cmc_tracker,bench_mixed_end_ns,13417.6
+cmc_tracker,bench_mixed_start_ns,9277.6
 cmc_tracker,bench_single_bank_rate,1
 cmc_tracker,bench_trigger_latency_cycles,8
 cmc_tracker,cell_area_um2,6401.09
@@ -103,7 +103,7 @@ cmc_tracker,excepted_endpoints,0
 cmc_tracker,exceptions,1
 cmc_tracker,hold_slack_ns,0.004471
 cmc_tracker,period_ns,1.149
-cmc_tracker,power_mw,14.9649
+cmc_tracker,power_mw,14.978
 cmc_tracker,setup_slack_ns,0.008221
 cmc_tracker,synth_cells,35937
 cmc_tracker,timed_endpoints,29462
