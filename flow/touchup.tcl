@@ -34,6 +34,62 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/touchu
 
 routed_edit_begin
 
+# Partition clocks on the final views
+# The trunk (flow/cts_trunk.tcl) balances each partition's tap on the
+# insertion delay of its layout view, written at the partition's clock tree
+# stage on estimated wires. The final views give less: at WC the tracker's
+# clock tree paths read 226.9 to 295.3 ps against 256.7 to 329.6 in its
+# layout view, the bank's 203.5 to 287.1 against 266.8 to 366.7 (thirteenth
+# pass). The partitions' registers are then clocked before the top's, and
+# the trace inputs, whose budget counts from a register of the top, missed
+# setup into the tracker by 6.4 ps after the repair stage (repair-8), where
+# the paths out of the tracker kept 155.7 ps of setup at WC and the paths
+# into it 29.8 ps of hold at BC. A partition whose inputs miss setup by
+# more than the margin gets a clock buffer ahead of its clk pin, one at a
+# time and at most three, while the setup of its outputs and the hold of
+# its inputs keep their floors. The rest of this stage then sees the later
+# clock.
+set clock_setup_margin 5.0
+set clock_hold_floor 15.0
+set clock_out_floor 40.0
+set clock_buffer BUFx4_ASAP7_75t_L
+proc partition_worst {partition kind corner side} {
+  set pins [get_pins -quiet $partition/* -filter "direction==$side"]
+  if {![llength $pins]} { error "touch-up: $partition has no $side pins" }
+  set through [expr {$side eq "input" ? "-to" : "-through"}]
+  set paths [find_timing_paths -path_delay $kind -corner $corner $through $pins -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return 1e30 }
+  # the property is in the session's time unit (ps)
+  return [get_property [lindex $paths 0] slack]
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set partition [$inst getName]
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { error "touch-up: $partition has no clock net" }
+  for {set added_here 0} {$added_here < 3} {incr added_here} {
+    set into [partition_worst $partition max WC input]
+    set hold [partition_worst $partition min BC input]
+    set out [partition_worst $partition max WC output]
+    puts [format "partition clock %s: setup into %.1f ps, hold into %.1f ps at BC, setup out of it %.1f ps" $partition $into $hold $out]
+    if {$into >= $clock_setup_margin || $hold < $clock_hold_floor || $out < $clock_out_floor} break
+    lassign [$clock_pin getAvgXY] found x y
+    set name touchup_clock_${partition}_$added_here
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_buffer] 0] -load_pins [list [sta::find_pin $partition/clk]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+    # the clk pin's net is now the new buffer's output
+    set new_net [$clock_pin getNet]
+    set new_driver [$new_net getFirstOutput]
+    if {$new_driver eq "NULL" || [[[$new_driver getInst] getMaster] getName] ne $clock_buffer} {
+      error "touch-up: no $clock_buffer drives $partition/clk after the insertion"
+    }
+    $new_net setSigType CLOCK
+    incr clock_buffers
+  }
+}
+puts "partition clock buffers: $clock_buffers"
+
 # Slew
 # Every net with a load over 85% of the 320 ps limit at WC: its driver, if a
 # buffer, becomes the 16-drive buffer of its threshold voltage, and its long
@@ -120,6 +176,7 @@ set report [open $build/reports/touchup.txt w]
 puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "before (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
+puts $report "clock buffers ahead of partition clk pins $clock_buffers"
 puts $report "nets with a load over [format %.0f $slew_aim_ps] ps of slew [dict size $slow_nets], drivers resized to 16 drive $slew_drivers"
 puts $report "after sizing and swaps (estimated on the unchanged wires): worst setup $after_setup ps"
 puts $report "nets whose long guides went to M6 and M7 $promoted"

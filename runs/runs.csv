@@ -281,3 +281,7 @@ signoff-11,cmc_bank_900,29515,580,signoff (full; twelfth pass; commit 122874f; -
 signoff-10,cmc_tracker,35938,580,signoff (full; thirteenth pass; on finish-7 with the bench of commit 122874f; --record; SIGNOFF PASS; 15.0 mW),8.2,,4.5,,0,,,,,thirteenth_pass.rst
 eco-17,cmc_tracker,35938,580,eco round 1 (900 MHz; thirteenth pass; on repair-8; 216 swaps; offset 4.0 ps; the same figures as eco-15),-16.3,-219.5,1.2,,,,,,216,thirteenth_pass.rst
 eco-18,cmc_tracker,35938,580,eco round 2 (900 MHz; thirteenth pass; 2 added; 55 sized; 645 nets routed; 14 swaps after routing; the same figures as eco-16),-0.6,-0.6,5.2,,0,,,,286,thirteenth_pass.rst
+repair-8,cmc_top,13229,580,repair (thirteenth pass; on route-11 with the partitions' final views; -0.3 / -52.9 ps before; 1554 buffers and 1410 hold buffers; every net routed: -44.1 / +3.6 ps; 26 swaps after routing; 5022 s),-6.4,,3.6,,0,,,1.6,30171,thirteenth_pass.rst
+touchup-4,cmc_top,13229,580,touch-up on repair-8 (one BUFx4 ahead of the tracker's clk pin: setup into the tracker -6.4 to +27.1 ps estimated; 5 drivers to BUFx16f; 4 hold cells; 37 changed nets routed; 1 partition input over 320 ps of slew: u_tracker/rsp3_addr[18] at 358.8 ps; 3213 s),28.9,,3.1,,0,,,,,thirteenth_pass.rst
+finish-11,cmc_top,13229,580,finish (thirteenth pass; on touchup-4),,,,,,4829,12.7,,25706,thirteenth_pass.rst
+eco-19,cmc_tracker,35938,580,eco round 3 (900 MHz; thirteenth pass; on eco-18; sized and swapped with 6 ps over the SDC's setup uncertainty: +6.1 ps before routing; 154 cells; 750 changed nets routed; 0 swaps after routing; 435 touched; 0.97%),8.2,0.0,5.3,,0,,,,435,thirteenth_pass.rst
