@@ -285,3 +285,4 @@ repair-8,cmc_top,13229,580,repair (thirteenth pass; on route-11 with the partiti
 touchup-4,cmc_top,13229,580,touch-up on repair-8 (one BUFx4 ahead of the tracker's clk pin: setup into the tracker -6.4 to +27.1 ps estimated; 5 drivers to BUFx16f; 4 hold cells; 37 changed nets routed; 1 partition input over 320 ps of slew: u_tracker/rsp3_addr[18] at 358.8 ps; 3213 s),28.9,,3.1,,0,,,,,thirteenth_pass.rst
 finish-11,cmc_top,13229,580,finish (thirteenth pass; on touchup-4),,,,,,4829,12.7,,25706,thirteenth_pass.rst
 eco-19,cmc_tracker,35938,580,eco round 3 (900 MHz; thirteenth pass; on eco-18; sized and swapped with 6 ps over the SDC's setup uncertainty: +6.1 ps before routing; 154 cells; 750 changed nets routed; 0 swaps after routing; 435 touched; 0.97%),8.2,0.0,5.3,,0,,,,435,thirteenth_pass.rst
+signoff-7,cmc_tracker_900,35938,580,signoff (full; thirteenth pass; on eco-19; --record; SIGNOFF PASS; 15.4 mW; 435 cells touched; 0.97%),8.1,,5.3,,0,,,,,thirteenth_pass.rst

@@ -108,25 +108,25 @@ cmc_tracker,setup_slack_ns,0.008221
 cmc_tracker,synth_cells,35937
 cmc_tracker,timed_endpoints,29462
 cmc_tracker,wire_length_um,384900
-cmc_tracker_900,bench_cycles,12601
+cmc_tracker_900,bench_cycles,12610
 cmc_tracker_900,bench_dual_bank_rate,2
 cmc_tracker_900,bench_dual_bank_rate_table_full,2
 cmc_tracker_900,bench_fill_bank_cycles,1
 cmc_tracker_900,bench_line_rate,0.5
-cmc_tracker_900,bench_mixed_end_ns,13164.4
-cmc_tracker_900,bench_mixed_start_ns,9127.6
+cmc_tracker_900,bench_mixed_end_ns,13181.1
+cmc_tracker_900,bench_mixed_start_ns,9147.6
 cmc_tracker_900,bench_single_bank_rate,1
 cmc_tracker_900,bench_trigger_latency_cycles,8
-cmc_tracker_900,cell_area_um2,6404.06
-cmc_tracker_900,core_area_um2,12870.6
-cmc_tracker_900,die_area_um2,13391.1
-cmc_tracker_900,eco_touched_pct,2.27379
+cmc_tracker_900,cell_area_um2,6404.59
+cmc_tracker_900,core_area_um2,12921.4
+cmc_tracker_900,die_area_um2,13442.5
+cmc_tracker_900,eco_touched_pct,0.970116
 cmc_tracker_900,excepted_endpoints,0
 cmc_tracker_900,exceptions,1
-cmc_tracker_900,hold_slack_ns,0.007127
+cmc_tracker_900,hold_slack_ns,0.005258
 cmc_tracker_900,period_ns,1.111
-cmc_tracker_900,power_mw,15.3443
-cmc_tracker_900,setup_slack_ns,-0.004192
-cmc_tracker_900,synth_cells,35829
-cmc_tracker_900,timed_endpoints,29466
-cmc_tracker_900,wire_length_um,384874
+cmc_tracker_900,power_mw,15.3799
+cmc_tracker_900,setup_slack_ns,0.008066
+cmc_tracker_900,synth_cells,35937
+cmc_tracker_900,timed_endpoints,29462
+cmc_tracker_900,wire_length_um,384922
