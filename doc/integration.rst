@@ -728,36 +728,32 @@ written from their own rounds, and the top's 900 MHz sign-off reads them.
 
 Earlier rounds routed every net again after round 2 and read, at sign-off,
 bank -3.2 ps, tracker -22.3 ps and top -40.7 ps at SS (the sixth and
-seventh passes, runs/sixth_routed_pass.rst and runs/seventh_pass.rst). The
-rounds as the committed scripts build them, in the release run of the tenth
-pass (runs/tenth_pass.rst), give these flow figures on the extracted routed
-databases (WC and BC in the flow are the sign-off's SS and FF):
+seventh passes, runs/sixth_routed_pass.rst and runs/seventh_pass.rst). On
+the repaired RTL's layout (runs/twelfth_pass.rst and
+runs/thirteenth_pass.rst) the rounds give these flow figures on the
+extracted routed databases (WC and BC in the flow are the sign-off's SS and
+FF):
 
 =============  ======================  =========  ==========  ==========  =============
 level          round                   WNS at SS  TNS at SS   hold at FF  cells touched
 =============  ======================  =========  ==========  ==========  =============
-cmc_bank       1 (swaps)               +5.7 ps    0           +1.9 ps     60
-cmc_bank       2 (hold)                +6.4 ps    0           +3.3 ps     63 (0.19%)
-cmc_tracker    1 (swaps)               -24.8 ps   -1177.9 ps  -2.2 ps     519
-cmc_tracker    2 (sizing, hold)        -7.0 ps    -74.5 ps    +2.7 ps     850
-cmc_tracker    3 (sizing on the        -4.2 ps                            1,023 (2.28%)
-               routed database)
-cmc_top        1 (swaps)               -13.3 ps   -16.1 ps    +1.1 ps     10
-cmc_top        2 (sizing, slew)        +4.1 ps    0           +0.9 ps     16 (0.06%)
+cmc_bank       1 (swaps)               +11.2 ps   0           +5.8 ps     0
+cmc_bank       2 (hold)                +11.2 ps   0           +5.8 ps     0
+cmc_tracker    1 (swaps)               -16.3 ps   -219.5 ps   +1.2 ps     216
+cmc_tracker    2 (sizing, hold)        -0.6 ps    -0.6 ps     +5.2 ps     286
+cmc_tracker    3 (sizing with a 6 ps   +8.2 ps    0           +5.3 ps     435 (0.97%)
+               margin, then routing)
+cmc_top        1 (swaps)               +6.8 ps    0           +3.1 ps     0
+cmc_top        2 (slew, hold)          +6.8 ps    0           +0.3 ps     6 (0.02%)
 =============  ======================  =========  ==========  ==========  =============
 
-The bank's 900 MHz sign-off (signoff-7 and signoff-8 of cmc_bank_900) gives
-SIGNOFF PASS: setup +5.9 ps at SS, hold +7.0 ps at FF. The tracker's
-(signoff-6 of cmc_tracker_900) reads setup -4.2 ps at SS on 15 endpoints, the queue lanes into the
-park_row registers of u_issue, the same figure as its round 3's, where
-routing the changed nets took back 4.7 ps that the round's sizing had
-gained; hold +7.1 ps at FF, 15.3 mW, 1,023 cells touched (2.28%). Its
-verdict is SIGNOFF FAIL on that check alone, since the run read the
-pending list before the level's row went back into it. The top's 900 MHz
-sign-off of this revision did not run to its end; on the
-revision before (signoff-4 of cmc_top_900, ninth pass, runs/ninth_pass.rst)
-it read setup +1.1 ps at SS, hold +0.9 ps at FF, 171.2 mW on the workload
-and static drop 1.19%, open on levels alone.
+Round 3 sizes and swaps the tracker's paths with 6 ps of setup uncertainty
+over the SDC's and takes the margin off before it routes the changed nets,
+because in the tenth pass routing them took back 4.7 ps of what the sizing
+had gained. The bank's 900 MHz sign-off gives SIGNOFF PASS (signoff-11 of
+cmc_bank_900: setup +11.2 ps at SS, hold +5.8 ps at FF), and so does the
+tracker's (signoff-7 of cmc_tracker_900: setup +8.1 ps, hold +5.3 ps,
+15.4 mW). The top's is given at the end of this section.
 
 Caveats
 =======
@@ -773,96 +769,67 @@ boxes with their LEF pins, and the GDS holds no SRAM layout.
 
 These were not run or rest on limited checks:
 
-- ``make signoff`` ran in a clean checkout in the tenth pass (the release
-  run, runs/tenth_pass.rst): SIGNOFF PASS at every level of the 870 MHz
-  revision and at the bank's 900 MHz revision, the tracker's 900 MHz
-  revision open on setup, and the top's 900 MHz sign-off not run to its
-  end. ``make handoff`` wrote the 870 MHz views from the seventh
-  pass's final databases, which the release run rebuilt, and the 900 MHz
-  views from the ninth pass's; those 900 MHz views are not the release
-  run's tracker and top, and were not written again. Each hand-off SDC
-  passed its check.
+- No release run of ``make signoff`` has been made on the repaired RTL's
+  layout. Each level's sign-off ran on its own with ``--record`` (the
+  table at the end of this section). The last release run, in the tenth
+  pass (runs/tenth_pass.rst), was of the RTL before commit 38a0c08.
+- ``make handoff`` has not run on this layout. The hand-off views in an
+  earlier build were written from the seventh and ninth passes' databases.
 - The tables of port budgets, clock insertion, power and static drop above
-  come from the runs they name (mostly the third pass); the fifth pass
-  (runs/fifth_routed_pass.rst, runs/clock_tree_repair.rst) has not
-  refreshed them. The open items below are the seventh to tenth passes'.
+  come from the runs they name (mostly the third pass) and were not
+  refreshed. The bank's clock tree is now built without macro obstructions,
+  so its clock insertion is lower than they give: the mean arrival at its
+  port registers is 273.3 ps at SS in signoff-13 of cmc_bank.
 - The top's sign-off times the partitions through their Liberty views, not
   flat. The project's flat timing of the final netlists is a separate check
-  (checks/flat.tcl).
+  (checks/flat.tcl), and it fails (below).
 - One extraction serves every corner, and the power's activity comes from a
   simulation without cell delays, so glitch power is left out.
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open items (seventh to twelfth passes, runs/seventh_pass.rst to runs/twelfth_pass.rst)
+.. list-table:: Open items (runs/thirteenth_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
    * - item
      - figure
      - cause
-   * - register access right after a core reset (testbench; mended)
-     - the 900 MHz bench's enable run, seed 7, got the ERROR response on
-       the two reads of CTRL that follow a core reset (signoff-9 of
-       cmc_bank_900, twelfth pass); with the bound stated and the bench
-       waiting for it, signoff-11 of cmc_bank_900 passes
-     - the bench read as soon as trace_ready and line_ready rose, while
-       the slave's hclk copy of rst_n is released three or four hclk
-       edges after rst_n rises; the specification gave no such bound
-   * - bank utilization (plan figure)
-     - 50.5% against 54% within 2 points (checks/figures.tcl on finish-9,
-       twelfth pass)
-     - the floorplan sizes the bank for a growth of 1.31 from the
-       synthesized cell area; with the clock tree mended it grew 1.22
-       times
-   * - bank SRAM clocks (plan figure)
-     - on the tenth pass's bank, beat macros 2 and 3 at +66.7 and -96.5 ps
-       from the registers' mean at WC, against 57.5 ps (checks/figures.tcl
-       on finish-8); on the twelfth pass's bank all five within 31.2 ps
-       (finish-9), which passes
-     - each SRAM clock follows the registers that drive its inputs, which
-       sat on late or early branches of the tree with macro obstructions
-   * - tracker utilization (plan figure)
-     - 54.0% against 52% within 2 points on the tenth pass's tracker
-       (finish-5); 53.8% on the twelfth pass's (finish-7), which passes
-     - the repair stage's added and resized cells
    * - flat timing
-     - -56.1 ps setup at WC, 3 pins inside the tracker over their slew
-       limit; hold met (checks/flat.tcl on the final netlists, seventh
-       pass); at 900 MHz -51.6 ps from the tracker's iss_request3 into bank
-       3, hold +0.90 ps (ninth pass)
-     - the partitions' views give scalar setup and hold at zero input slew
-       and no input slew limit, so the top neither sees nor limits the
-       slew that reaches a partition's first cell; the views also leave
-       out the 5% derates
-   * - 900 MHz tracker
-     - -4.2 ps setup at SS at 1.111 ns, 15 endpoints, the queue lanes
-       into u_issue's park_row registers, 1,023 cells touched (signoff-6
-       of cmc_tracker_900, release run, tenth pass)
-     - routing the changed nets of round 3 took back 4.7 ps that its
-       sizing had gained on the queue lanes into the park_row registers
-   * - 900 MHz top
-     - its sign-off on this revision did not run to its end (the release
-       run, tenth pass); the revision before was open on levels alone
-       (signoff-4 of cmc_top_900, ninth pass)
-     - the tracker's open item
+     - -13.95 ps setup at WC from u_bank3/rsp_addr[18] into the tracker,
+       6 pins over their slew limit (up to 501.3 ps), hold +2.27 ps at BC;
+       at 900 MHz -52.17 ps on the same path, 8 slew pins, hold +0.32 ps
+       (checks/flat.tcl on the final netlists)
+     - the top's net reaches the tracker's pin rsp3_addr[18] with 358.8 ps
+       of slew, and the hold delay cell behind the pin then takes 445.5 ps.
+       The partitions' views give scalar setup and hold at zero input slew
+       and no input slew limit, so the top's timing neither sees nor limits
+       this, and the views also leave out the 5% derates
+   * - bank utilization (plan figure)
+     - 50.5% against 54% within 2 points (checks/figures.tcl on finish-9)
+     - the floorplan sizes the bank for a growth of 1.31 from the
+       synthesized cell area, and with the clock tree built without macro
+       obstructions it grew 1.22 times. A smaller bank changes the top's
+       floorplan and every view that the top is laid out on
 
-On the RTL before commit 38a0c08 every level signed off at 870 MHz (SIGNOFF
-PASS in the release run of the tenth pass: signoff-12 of the bank,
-signoff-8 of the tracker, signoff-9 of the top, with the figures of
-signoff-11, signoff-7 and signoff-8). The top's sign-off read setup +4.0 ps
-at SS, hold +1.1 ps at FF, clock slew 26.5 ps at TT, port skew 39.2 ps at
-SS and static drop 1.17%.
+The repaired RTL's sign-offs, each run on its own with ``--record``:
 
-Of the repaired RTL (runs/eleventh_pass.rst and runs/twelfth_pass.rst) the
-bank signs off at 870 MHz (signoff-13 of cmc_bank: setup +48.0 ps at SS,
-hold +5.8 ps at FF, port skew 21.2 ps at SS, static drop 0.62%, 36.2 mW)
-and the tracker at 870 MHz (signoff-9 of cmc_tracker: setup +8.2 ps, hold
-+4.5 ps). The bank's 900 MHz rounds touched no cell, and its 900 MHz
-sign-off passes with the bench mended (signoff-11 of cmc_bank_900: setup
-+11.2 ps at SS, hold +5.8 ps at FF); its first run (signoff-9) failed on
-the bench's read after a core reset, the first open item below. The top is
-routed on the bank's new views and has not been repaired, finished or
-signed off. The bank's clock tree is now built without macro obstructions,
-so its clock insertion is lower than the tables above give: the mean
-arrival at its port registers is 273.3 ps at SS in signoff-13.
+============  =======================================  =======================================
+level         870 MHz                                  900 MHz
+============  =======================================  =======================================
+cmc_bank      SIGNOFF PASS (signoff-13): setup +48.0   SIGNOFF PASS (signoff-11): setup +11.2
+              ps at SS, hold +5.8 ps at FF, port skew  ps, hold +5.8 ps, 37.0 mW, no cell
+              21.2 ps, static drop 0.62%, 36.2 mW      touched
+cmc_tracker   SIGNOFF PASS (signoff-10): setup +8.2    SIGNOFF PASS (signoff-7): setup +8.1
+              ps, hold +4.5 ps, port skew 40.4 ps,     ps, hold +5.3 ps, 15.4 mW, 435 cells
+              static drop 0.38%, 15.0 mW               touched (0.97%)
+cmc_top       SIGNOFF PASS (signoff-10): setup +23.4   not ended when this
+              ps at SS, hold +3.1 ps at FF, port skew  was written (signoff-5); the flow
+              31.0 ps, clock slew 27.4 ps at TT,       reads +6.8 / +0.3 ps after round 2,
+              static drop 1.19%, 169.9 mW              6 cells touched (0.02%)
+============  =======================================  =======================================
+
+The bank's 870 MHz sign-off ran with the testbench from before commit
+8b15ca7. From that commit on, the testbench waits four hclk edges after a
+core reset before it reads a register. The bank's 870 MHz sign-off was not
+run again with it, and its 900 MHz sign-off was.

@@ -286,3 +286,6 @@ touchup-4,cmc_top,13229,580,touch-up on repair-8 (one BUFx4 ahead of the tracker
 finish-11,cmc_top,13229,580,finish (thirteenth pass; on touchup-4),,,,,,4829,12.7,,25706,thirteenth_pass.rst
 eco-19,cmc_tracker,35938,580,eco round 3 (900 MHz; thirteenth pass; on eco-18; sized and swapped with 6 ps over the SDC's setup uncertainty: +6.1 ps before routing; 154 cells; 750 changed nets routed; 0 swaps after routing; 435 touched; 0.97%),8.2,0.0,5.3,,0,,,,435,thirteenth_pass.rst
 signoff-7,cmc_tracker_900,35938,580,signoff (full; thirteenth pass; on eco-19; --record; SIGNOFF PASS; 15.4 mW; 435 cells touched; 0.97%),8.1,,5.3,,0,,,,,thirteenth_pass.rst
+eco-9,cmc_top,13229,580,900 MHz ECO round 1 on touchup-4 (nothing to do; offset 5.2 ps; 0 touched),6.8,0.0,3.1,,0,,,,0,thirteenth_pass.rst
+eco-10,cmc_top,13229,580,900 MHz ECO round 2 on eco-9 (2 slew buffers; 2 hold buffers; 2 resized; 12 changed nets routed; 6 touched; 0.02%),6.8,0.0,0.3,,0,,,,6,thirteenth_pass.rst
+signoff-10,cmc_top,13229,580,signoff (full; thirteenth pass; on finish-11; --record; SIGNOFF PASS; 169.9 mW; static drop 1.19%; port skew 31.0 ps; levels read the bank's 900 MHz run on the same GDS),23.4,,3.1,,0,,,,,thirteenth_pass.rst

@@ -47,23 +47,23 @@ cmc_top,bench_dual_bank_rate,2
 cmc_top,bench_dual_bank_rate_table_full,2
 cmc_top,bench_fill_bank_cycles,1
 cmc_top,bench_line_rate,0.5
-cmc_top,bench_mixed_end_ns,13422.2
-cmc_top,bench_mixed_start_ns,9262.6
+cmc_top,bench_mixed_end_ns,13417.6
+cmc_top,bench_mixed_start_ns,9277.6
 cmc_top,bench_single_bank_rate,1
 cmc_top,bench_trigger_latency_cycles,8
-cmc_top,cell_area_um2,4676.78
-cmc_top,core_area_um2,131890
-cmc_top,die_area_um2,133136
+cmc_top,cell_area_um2,4699.08
+cmc_top,core_area_um2,132656
+cmc_top,die_area_um2,133909
 cmc_top,excepted_endpoints,683
 cmc_top,exceptions,12
-cmc_top,hold_slack_ns,0.00106
+cmc_top,hold_slack_ns,0.0031
 cmc_top,max_delays_ns,16.149
 cmc_top,period_ns,1.149
-cmc_top,power_mw,167.694
-cmc_top,setup_slack_ns,0.003968
-cmc_top,synth_cells,13185
+cmc_top,power_mw,169.908
+cmc_top,setup_slack_ns,0.023404
+cmc_top,synth_cells,13224
 cmc_top,timed_endpoints,23720
-cmc_top,wire_length_um,697340
+cmc_top,wire_length_um,703537
 cmc_top_900,bench_cycles,12601
 cmc_top_900,bench_dual_bank_rate,2
 cmc_top_900,bench_dual_bank_rate_table_full,2
