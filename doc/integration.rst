@@ -805,6 +805,12 @@ These were not run or rest on limited checks:
        The partitions' views give scalar setup and hold at zero input slew
        and no input slew limit, so the top's timing neither sees nor limits
        this, and the views also leave out the 5% derates
+   * - 900 MHz top: slew
+     - wire14844/A at 0.526 ns and wire14846/A at 0.483 ns at SS against
+       0.32 ns, every mode and corner (signoff-5 of cmc_top_900)
+     - round 2's repair_design put a BUFx2 ahead of each of these
+       repeaters, and the round routed the new nets on the lower layers,
+       where the 870 MHz touch-up had moved those wires to M6 and M7
    * - bank utilization (plan figure)
      - 50.5% against 54% within 2 points (checks/figures.tcl on finish-9)
      - the floorplan sizes the bank for a growth of 1.31 from the
@@ -823,10 +829,10 @@ cmc_bank      SIGNOFF PASS (signoff-13): setup +48.0   SIGNOFF PASS (signoff-11)
 cmc_tracker   SIGNOFF PASS (signoff-10): setup +8.2    SIGNOFF PASS (signoff-7): setup +8.1
               ps, hold +4.5 ps, port skew 40.4 ps,     ps, hold +5.3 ps, 15.4 mW, 435 cells
               static drop 0.38%, 15.0 mW               touched (0.97%)
-cmc_top       SIGNOFF PASS (signoff-10): setup +23.4   not ended when this
-              ps at SS, hold +3.1 ps at FF, port skew  was written (signoff-5); the flow
-              31.0 ps, clock slew 27.4 ps at TT,       reads +6.8 / +0.3 ps after round 2,
-              static drop 1.19%, 169.9 mW              6 cells touched (0.02%)
+cmc_top       SIGNOFF PASS (signoff-10): setup +23.4   fails on slew (signoff-5): two
+              ps at SS, hold +3.1 ps at FF, port skew  repeater inputs at 0.526 and 0.483
+              31.0 ps, clock slew 27.4 ps at TT,       ns against 0.32; slack passes; 6
+              static drop 1.19%, 169.9 mW              cells touched (0.02%)
 ============  =======================================  =======================================
 
 The bank's 870 MHz sign-off ran with the testbench from before commit

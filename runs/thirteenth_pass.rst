@@ -207,3 +207,40 @@ Its levels check read the tracker's 870 MHz run and, for the bank, the
 bank's 900 MHz run (signoff-11 of cmc_bank_900), whose rounds touched no
 cell and whose GDS is the same file; the command takes a run under
 build/signoff that says PASS on the same GDS and RTL. Its ``--record`` renewed the top's rows of runs/signoff.csv.
+
+Sign-off of the top at 900 MHz
+==============================
+
+Once the tracker's 900 MHz sign-off had passed, the top's 900 MHz levels
+row left signoff/pending, and ``signoff run signoff/cmc_top_900.toml -j 8
+--record`` began at 13:29 UTC (commit e4c6708). Its slack check passed (33
+of 33 items), and its electrical check failed on two pins at every corner
+and mode:
+
+::
+
+  FAIL  electrical   7 of 13 items passed, 105 s
+        fail slew/func/SS: 2 pins over; worst wire14844/A 0.5259 ns (at most 0.32), wire14846/A 0.4826 ns (at most 0.32)
+
+Both pins are BUFx16f repeaters on wires that the 870 MHz touch-up had
+given 16-drive drivers and M6/M7 guides. Round 2 (eco/round2.tcl) runs
+repair_design with a 10% slew margin, which put a BUFx2 (wire17770,
+wire17771) ahead of each; the round times new nets without wires, and it
+routes its changed nets without the touch-up's move to the upper layers,
+so each BUFx2 now drives the long wire on the lower layers. The mend (the
+touch-up's slow-net rule after the round's routing, or no repair_design in
+the top's round 2) changes round 2, whose run takes an hour, and did not
+run. The item stands in signoff/pending (cmc_top_900:electrical:slew/*).
+
+What did not run
+================
+
+- No release run of ``make signoff``. Each sign-off above ran on its own
+  with ``--record``; the top's two ran the command without make's
+  prerequisites, which would have run the partitions' sign-offs again.
+- The bank's 870 MHz sign-off was not run again with the mended bench
+  (signoff-13 of cmc_bank stands, run with the bench before commit
+  8b15ca7). Its 900 MHz sign-off (signoff-11) ran with the mended bench.
+- The top's round 2 was not mended and run again, and neither were the
+  bank's floorplan (utilization) or the fix of the flat timing miss.
+- ``bash .ci/run`` did not run in this session.

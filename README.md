@@ -12,11 +12,11 @@ to 900 MHz by timing ECOs.
 
 ![cmc_top after its finish stage (finish-11): tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final_thirteenth.png)
 
-**Status: not signed off. Every level of both revisions has a SIGNOFF PASS
-of its own on the repaired RTL (commit 38a0c08) but the top's 900 MHz one,
-which had not ended when this was written; no release run of `make
-signoff` has been made on this layout, and two of the project's own checks
-fail (flat timing, the bank's utilization).**
+**Status: not signed off. On the repaired RTL (commit 38a0c08) every level
+of both revisions has a SIGNOFF PASS of its own but the top at 900 MHz,
+whose sign-off fails on the slew of two repeater inputs; no release run of
+`make signoff` has been made on this layout, and two of the project's own
+checks fail (flat timing, the bank's utilization).**
 
 The repairs of commit 38a0c08: the first stamp after check_en comes from the
 trace head, so the fill of a first missed LOAD waits for it; a lone eviction
@@ -35,7 +35,7 @@ the top.
 |---|---|---|
 | cmc_bank | **SIGNOFF PASS** (signoff-13, twelfth pass): setup +48.0 ps at SS, hold +5.8 ps at FF, port skew 21.2 ps, static drop 0.62%, 36.2 mW; run with the bench before commit 8b15ca7 | **SIGNOFF PASS** (signoff-11 of cmc_bank_900, twelfth pass): setup +11.2 ps, hold +5.8 ps, 37.0 mW, no cell touched |
 | cmc_tracker | **SIGNOFF PASS** (signoff-10, thirteenth pass): setup +8.2 ps, hold +4.5 ps, port skew 40.4 ps, static drop 0.38%, 15.0 mW | **SIGNOFF PASS** (signoff-7 of cmc_tracker_900, thirteenth pass): setup +8.1 ps, hold +5.3 ps, 15.4 mW, 435 cells touched (0.97%) |
-| cmc_top | **SIGNOFF PASS** (signoff-10, thirteenth pass): setup +23.4 ps at SS, hold +3.1 ps at FF, port skew 31.0 ps, clock slew 27.4 ps at TT, static drop 1.19%, 169.9 mW | signoff-5 of cmc_top_900 had not ended when this was written; the flow reads +6.8 / +0.3 ps after round 2, 6 cells touched |
+| cmc_top | **SIGNOFF PASS** (signoff-10, thirteenth pass): setup +23.4 ps at SS, hold +3.1 ps at FF, port skew 31.0 ps, clock slew 27.4 ps at TT, static drop 1.19%, 169.9 mW | **fails** on slew (signoff-5 of cmc_top_900): wire14844/A at 0.526 ns and wire14846/A at 0.483 ns against 0.32 ns at SS; slack and every other check that had ended pass; 6 cells touched (0.02%) |
 
 All of these ran with `--record`, so each renewed its level's rows of
 runs/signoff.csv and was judged by its verdict alone.
@@ -55,7 +55,13 @@ runs/signoff.csv and was judged by its verdict alone.
   back in the tenth pass. It read +6.1 ps before routing and +8.2 ps after.
 - Top at 900 MHz: round 1 found nothing to do (+6.8 ps at WC), and round 2
   added two slew buffers and two hold buffers (hold +0.3 ps at BC, 6 cells
-  touched).
+  touched). The two slew buffers are BUFx2 cells that repair_design put
+  ahead of two BUFx16f repeaters, whose input wires the 870 MHz touch-up
+  had moved to M6 and M7. The round routes its changed nets without that
+  move and timed them without wires, so each BUFx2 now drives a long wire
+  on the lower layers, and the sign-off reads 0.526 and 0.483 ns of slew at
+  the repeaters' inputs (0.32 ns allowed). The mend is in round 2 and did
+  not run.
 - Flat timing (checks/flat.tcl in `make check-own`) fails: setup -13.95 ps
   at WC from u_bank3/rsp_addr[18] into the tracker, through a hold delay
   cell inside the tracker that the top's wire reaches with 501 ps of slew
@@ -96,7 +102,7 @@ figures are in runs/runs.csv and their records.
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
 | core clock after the repair on the routed database (extracted) | setup and hold met | bank +46.9 / +5.8 ps, tracker +12.5 / +1.2 ps, top -6.4 / +3.6 ps, and +28.9 / +3.1 ps after the top's touch-up | repair-10 (bank), repair-8 (tracker), twelfth pass; repair-8 and touchup-4 (top), thirteenth pass |
 | core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +48.0 / +5.8 ps, tracker +8.2 / +4.5 ps, top +23.4 / +3.1 ps | signoff-13 (bank), twelfth pass; signoff-10 (tracker) and signoff-10 (top), thirteenth pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +11.2 / +5.8 ps, no cell touched; tracker +8.1 / +5.3 ps, 435 cells touched (0.97%); top +6.8 / +0.3 ps in the flow (its sign-off had not ended), 6 cells touched (0.02%) | signoff-11 of cmc_bank_900, twelfth pass; signoff-7 of cmc_tracker_900 and signoff-5 of cmc_top_900, thirteenth pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +11.2 / +5.8 ps, no cell touched; tracker +8.1 / +5.3 ps, 435 cells touched (0.97%); top: slack passes (+6.8 / +0.3 ps in the flow), 6 cells touched (0.02%), and the sign-off fails on the slew of two repeater inputs (0.526 and 0.483 ns against 0.32) | signoff-11 of cmc_bank_900, twelfth pass; signoff-7 of cmc_tracker_900 and signoff-5 of cmc_top_900, thirteenth pass |
 | detailed routing | no violations | 0 at every level and at every round of the 900 MHz revision; DRC and LVS pass at every level of the 870 MHz revision and at the partitions' 900 MHz revision | repair-10 and signoff-13 (bank), twelfth pass; repair-8, eco-17 to eco-19 and signoff-10 (tracker), touchup-4, eco-9, eco-10 and signoff-10 (top), thirteenth pass |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
