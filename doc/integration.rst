@@ -773,8 +773,10 @@ These were not run or rest on limited checks:
   layout. Each level's sign-off ran on its own with ``--record`` (the
   table at the end of this section). The last release run, in the tenth
   pass (runs/tenth_pass.rst), was of the RTL before commit 38a0c08.
-- ``make handoff`` has not run on this layout. The hand-off views in an
-  earlier build were written from the seventh and ninth passes' databases.
+- ``make handoff`` wrote the hand-off views of both revisions from the
+  final databases of this layout (runs/thirteenth_pass.rst), and each
+  hand-off SDC passed its check. The 900 MHz top's views carry the slew
+  miss of its open item.
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass) and were not
   refreshed. The bank's clock tree is now built without macro obstructions,

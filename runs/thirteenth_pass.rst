@@ -1,6 +1,6 @@
-=======================================================================
+========================================================================
 Thirteenth pass: the top's repair, and the partitions' clocks at the top
-=======================================================================
+========================================================================
 
 The build folder of the twelfth pass was still on the machine, so this pass
 went on from it: the top's repair, touch-up and finish on the partitions'
@@ -231,6 +231,14 @@ so each BUFx2 now drives the long wire on the lower layers. The mend (the
 touch-up's slow-net rule after the round's routing, or no repair_design in
 the top's round 2) changes round 2, whose run takes an hour, and did not
 run. The item stands in signoff/pending (cmc_top_900:electrical:slew/*).
+
+Hand-off
+========
+
+``make handoff THREADS=2 -j 3`` (14:06 to 14:21 UTC) wrote the views of both
+revisions from the final databases above into build/handoff/870 and
+build/handoff/900. Each of the 12 hand-off SDCs (three levels, two modes,
+two revisions) passed its check against the level's own constraints.
 
 What did not run
 ================

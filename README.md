@@ -82,6 +82,10 @@ runs/signoff.csv and was judged by its verdict alone.
   hclk edges after rst_n rises (specification, Reset implementation). The
   RTL is unchanged. The bank's 870 MHz sign-off ran with the bench before
   that change, and every other sign-off above with the mended bench.
+- `make handoff THREADS=2 -j 3` wrote the hand-off views of both
+  revisions from these final databases (GDS, LEF, Liberty and SPEF at SS,
+  TT and FF, netlist, SDC per mode), and each of the 12 hand-off SDCs
+  passed its check against the level's own constraints.
 - Release 1.0 is not marked.
 
 What keeps each level from SIGNOFF PASS stands in signoff/pending with its
