@@ -831,10 +831,11 @@ cmc_bank      SIGNOFF PASS (signoff-13): setup +48.0   SIGNOFF PASS (signoff-11)
 cmc_tracker   SIGNOFF PASS (signoff-10): setup +8.2    SIGNOFF PASS (signoff-7): setup +8.1
               ps, hold +4.5 ps, port skew 40.4 ps,     ps, hold +5.3 ps, 15.4 mW, 435 cells
               static drop 0.38%, 15.0 mW               touched (0.97%)
-cmc_top       SIGNOFF PASS (signoff-10): setup +23.4   fails on slew (signoff-5): two
-              ps at SS, hold +3.1 ps at FF, port skew  repeater inputs at 0.526 and 0.483
-              31.0 ps, clock slew 27.4 ps at TT,       ns against 0.32; slack passes; 6
-              static drop 1.19%, 169.9 mW              cells touched (0.02%)
+cmc_top       SIGNOFF PASS (signoff-10): setup +23.4   SIGNOFF FAIL on slew alone
+              ps at SS, hold +3.1 ps at FF, port skew  (signoff-5): two repeater inputs at
+              31.0 ps, clock slew 27.4 ps at TT,       0.526 and 0.483 ns against 0.32;
+              static drop 1.19%, 169.9 mW              setup +6.8 ps, hold +0.3 ps, 170.5
+                                                       mW, 6 cells touched (0.02%)
 ============  =======================================  =======================================
 
 The bank's 870 MHz sign-off ran with the testbench from before commit

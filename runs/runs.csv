@@ -289,4 +289,4 @@ signoff-7,cmc_tracker_900,35938,580,signoff (full; thirteenth pass; on eco-19; -
 eco-9,cmc_top,13229,580,900 MHz ECO round 1 on touchup-4 (nothing to do; offset 5.2 ps; 0 touched),6.8,0.0,3.1,,0,,,,0,thirteenth_pass.rst
 eco-10,cmc_top,13229,580,900 MHz ECO round 2 on eco-9 (2 slew buffers; 2 hold buffers; 2 resized; 12 changed nets routed; 6 touched; 0.02%),6.8,0.0,0.3,,0,,,,6,thirteenth_pass.rst
 signoff-10,cmc_top,13229,580,signoff (full; thirteenth pass; on finish-11; --record; SIGNOFF PASS; 169.9 mW; static drop 1.19%; port skew 31.0 ps; levels read the bank's 900 MHz run on the same GDS),23.4,,3.1,,0,,,,,thirteenth_pass.rst
-signoff-5,cmc_top_900,13229,580,signoff (full; thirteenth pass; on eco-10; -j 8; --record; SIGNOFF FAIL on electrical: slew of wire14844/A 0.526 ns and wire14846/A 0.483 ns at SS behind round 2's two BUFx2; slack passes),,,,,,,,,,thirteenth_pass.rst
+signoff-5,cmc_top_900,13229,580,signoff (full; thirteenth pass; on eco-10; -j 8; --record; SIGNOFF FAIL on electrical alone: slew of wire14844/A 0.526 ns and wire14846/A 0.483 ns at SS behind round 2's two BUFx2; 170.5 mW; static drop 1.19%; 6 cells touched),6.8,,0.3,,0,,,,,thirteenth_pass.rst

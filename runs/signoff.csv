@@ -64,29 +64,29 @@ cmc_top,setup_slack_ns,0.023404
 cmc_top,synth_cells,13224
 cmc_top,timed_endpoints,23720
 cmc_top,wire_length_um,703537
-cmc_top_900,bench_cycles,12601
+cmc_top_900,bench_cycles,12610
 cmc_top_900,bench_dual_bank_rate,2
 cmc_top_900,bench_dual_bank_rate_table_full,2
 cmc_top_900,bench_fill_bank_cycles,1
 cmc_top_900,bench_line_rate,0.5
-cmc_top_900,bench_mixed_end_ns,13164.4
-cmc_top_900,bench_mixed_start_ns,9127.6
+cmc_top_900,bench_mixed_end_ns,13181.1
+cmc_top_900,bench_mixed_start_ns,9147.6
 cmc_top_900,bench_single_bank_rate,1
 cmc_top_900,bench_trigger_latency_cycles,8
-cmc_top_900,cell_area_um2,4676.8
-cmc_top_900,core_area_um2,131890
-cmc_top_900,die_area_um2,133136
-cmc_top_900,eco_touched_pct,0.0472869
+cmc_top_900,cell_area_um2,4699.37
+cmc_top_900,core_area_um2,132656
+cmc_top_900,die_area_um2,133909
+cmc_top_900,eco_touched_pct,0.0233409
 cmc_top_900,excepted_endpoints,683
 cmc_top_900,exceptions,12
-cmc_top_900,hold_slack_ns,0.000902
+cmc_top_900,hold_slack_ns,0.000322
 cmc_top_900,max_delays_ns,16.111
 cmc_top_900,period_ns,1.111
-cmc_top_900,power_mw,171.245
-cmc_top_900,setup_slack_ns,0.001131
-cmc_top_900,synth_cells,13185
+cmc_top_900,power_mw,170.501
+cmc_top_900,setup_slack_ns,0.006774
+cmc_top_900,synth_cells,13224
 cmc_top_900,timed_endpoints,23720
-cmc_top_900,wire_length_um,697315
+cmc_top_900,wire_length_um,703527
 cmc_tracker,bench_cycles,12389
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_dual_bank_rate_table_full,2

@@ -213,9 +213,11 @@ Sign-off of the top at 900 MHz
 
 Once the tracker's 900 MHz sign-off had passed, the top's 900 MHz levels
 row left signoff/pending, and ``signoff run signoff/cmc_top_900.toml -j 8
---record`` began at 13:29 UTC (commit e4c6708). Its slack check passed (33
-of 33 items), and its electrical check failed on two pins at every corner
-and mode:
+--record`` ran from 13:29 to 14:31 UTC (commit e4c6708). It gives SIGNOFF
+FAIL, 29 checks passed and the electrical check failed on two pins at every
+corner and mode. Setup reads +6.8 ps at SS (u_bank3/rsp_class[0] into the
+tracker), hold +0.3 ps at FF, static drop 1.19%, 170.5 mW on the workload,
+and the cell-touch check passes (6 of 25,711):
 
 ::
 
