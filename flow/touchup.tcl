@@ -125,6 +125,102 @@ foreach line [split $slow_report \n] {
 }
 if {$slow_pins == 0 && [string match *VIOLATED* $slow_report]} { error "touch-up: no pin read from the slew report" }
 set_max_transition $slew_limit_ps [current_design]
+
+# Partition inputs
+# The partitions' views carry no slew limit on their input pins and take
+# their setup and hold values at zero input slew, so the top neither limits
+# nor charges the slew that its wires bring into a partition, and the
+# partition's own wire from the pin to its first cell adds to it; the
+# report_check_types above does not see these pins. Flat timing of the
+# thirteenth pass (runs/thirteenth_pass.rst) missed setup by 13.95 ps at WC
+# (52.17 ps at 900 MHz) from bank 3 into the tracker: the top's net reached
+# u_tracker/rsp3_addr[18] with 358.8 ps, and the hold delay cell behind the
+# pin saw 501.3 ps and took 445.5 ps. The slew at each partition input pin
+# is reported before and after this stage, with 200 ps as the mark.
+set partition_pin_aim_ps 200.0
+proc partition_input_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set db_net [$iterm getNet]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} { error "touch-up: no timing pin for $name" }
+      # the property is in the session's time unit (ps)
+      lappend slews [list $name [get_property $pin slew_max]]
+    }
+  }
+  if {![llength $slews]} { error "touch-up: no partition input pin found" }
+  return [lsort -real -decreasing -index 1 $slews]
+}
+proc partition_slews_over {slews mark} {
+  set count 0
+  foreach item $slews {
+    if {[lindex $item 1] > $mark} { incr count }
+  }
+  return $count
+}
+set partition_slews [partition_input_slews]
+set partition_worst_before [lindex $partition_slews 0]
+set partition_over_before [partition_slews_over $partition_slews $partition_pin_aim_ps]
+puts "partition input pins over $partition_pin_aim_ps ps: $partition_over_before, worst $partition_worst_before"
+
+# Partition inputs with a long wire inside
+# A partition's constraints time each input as driven by a BUFx4 at the pin
+# (set_driving_cell in constraints/cmc_bank.sdc and cmc_tracker.sdc), and
+# its view gives each input pin the capacitance of the partition's wire
+# behind it. A long wire of the top before a pin whose wire inside is long
+# breaks that: the tracker's rsp3_addr[18] carries 29.8 fF, most of it a
+# wire of 29.1 fF to a hold delay cell 12 um from the pin, and in flat
+# timing of the touch-up before this rule (the fourteenth pass) the five
+# pins over the slew limit at WC all sat behind tracker inputs of 26 to
+# 30 fF, which the top's wires reached with 189 to 359 ps (up to 501 ps at
+# the delay cell). Promoting those wires to M6 and M7 did not help: they
+# run through the crowded south strip below the tracker's pins. Each input
+# pin whose view gives it more than 15 fF gets a 16-drive buffer beside it,
+# 1 um out from the partition's edge, which then drives the wire inside as
+# the partition's constraints assume.
+set pin_buffer_cap_ff 15.0
+set pin_buffer_cell BUFx16f_ASAP7_75t_L
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set partition [$inst getName]
+  set cell [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    set port [[$iterm getMTerm] getName]
+    set lib_pin [lindex [get_lib_pins -quiet ${cell}_WC/$cell/$port] 0]
+    if {$lib_pin eq ""} { error "touch-up: no timing view pin for $cell/$port" }
+    set cap [get_property $lib_pin capacitance]
+    if {$cap eq "" || $cap <= $pin_buffer_cap_ff} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "touch-up: $partition/$port has no pin shape" }
+    # out from the nearest edge
+    set step [dbu 1.0]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+    set name touchup_pin_${partition}_
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$pin_buffer_cell] 0] -load_pins [list [sta::find_pin $partition/$port]] \
+      -location [list [microns $bx] [microns $by]] -buffer_name $name
+    set new_driver [[$iterm getNet] getFirstOutput]
+    if {$new_driver eq "NULL" || [[[$new_driver getInst] getMaster] getName] ne $pin_buffer_cell} {
+      error "touch-up: no $pin_buffer_cell drives $partition/$port after the insertion"
+    }
+    puts [format "pin buffer %s ahead of %s/%s (%.1f fF)" [[$new_driver getInst] getName] $partition $port $cap]
+    incr pin_buffers
+  }
+}
+puts "buffers ahead of partition input pins over $pin_buffer_cap_ff fF: $pin_buffers"
 set slew_drivers 0
 dict for {name db_net} $slow_nets {
   foreach iterm [$db_net getITerms] {
@@ -169,6 +265,9 @@ swap_paths 0 4 -1 post_swapped
 if {[dict size $post_swapped] > 0} { write_db $build/6_touchup.odb }
 
 report_check_types -max_slew -max_capacitance -violators > $build/reports/touchup_electrical.txt
+set partition_slews [partition_input_slews]
+set partition_over [partition_slews_over $partition_slews $partition_pin_aim_ps]
+set partition_worst_after [lindex $partition_slews 0]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/touchup_paths_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/touchup_paths_hold.txt
 set near [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 38]
@@ -177,6 +276,8 @@ puts $report "level $level"
 puts $report "run time [expr {[clock seconds] - $start}] s"
 puts $report "before (extracted): worst setup [lindex $before 0] ps, worst hold [lindex $before 1] ps"
 puts $report "clock buffers ahead of partition clk pins $clock_buffers"
+puts $report "buffers ahead of partition input pins over [format %.0f $pin_buffer_cap_ff] fF $pin_buffers"
+puts $report "partition input pins over [format %.0f $partition_pin_aim_ps] ps before $partition_over_before, worst [lindex $partition_worst_before 0] at [format %.1f [lindex $partition_worst_before 1]] ps"
 puts $report "nets with a load over [format %.0f $slew_aim_ps] ps of slew [dict size $slow_nets], drivers resized to 16 drive $slew_drivers"
 puts $report "after sizing and swaps (estimated on the unchanged wires): worst setup $after_setup ps"
 puts $report "nets whose long guides went to M6 and M7 $promoted"
@@ -188,5 +289,6 @@ puts $report "after routing (extracted): worst setup [lindex $routed 0] ps, wors
 puts $report "cells swapped after routing [dict size $post_swapped]"
 puts $report "after touch-up (extracted): worst setup [worst_slack_ps max] ps, worst hold [worst_slack_ps min] ps"
 puts $report "endpoints under 38 ps of slack [llength $near]"
+puts $report "partition input pins over [format %.0f $partition_pin_aim_ps] ps after $partition_over, worst [lindex $partition_worst_after 0] at [format %.1f [lindex $partition_worst_after 1]] ps"
 close $report
 puts [exec cat $build/reports/touchup.txt]

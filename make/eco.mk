@@ -6,7 +6,14 @@ ECO_ROUNDS := 1 2 3
 # Round 3 sizes on the routed database with the level's own timing, for the
 # tracker, whose own worst paths round 2 left at -4.7 ps (runs/ninth_pass.rst)
 ECO_ROUNDS_cmc_bank := 1 2
-ECO_ROUNDS_cmc_top := 1 2
+# The top's revision is round 1 alone, swaps that keep every wire. Round 2
+# found no setup to mend there (+6.8 ps before it in the thirteenth pass),
+# and its repair_design, which acts at 10% under the slew limit, put a BUFx2
+# ahead of two repeaters whose wires the touch-up had given 16-drive drivers
+# and M6/M7 guides; the round routed the new nets on the lower layers, and
+# signoff-5 of cmc_top_900 failed slew on those repeaters' inputs (0.526 and
+# 0.483 ns against 0.32; runs/thirteenth_pass.rst).
+ECO_ROUNDS_cmc_top := 1
 eco_last = $(lastword $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS)))
 eco_env = env LEVEL=$(1) BUILD=$(ECO_DIR)/$(1) BASE=$(BUILD_DIR)/$(1) THREADS=$(THREADS) CORE_PERIOD=$(ECO_PERIOD)
 eco_views = $(ECO_DIR)/$(1)/$(1).lef $(ECO_DIR)/$(1)/$(1)_WC.lib $(ECO_DIR)/$(1)/$(1)_BC.lib

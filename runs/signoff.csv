@@ -4,8 +4,8 @@ cmc_bank,bench_dual_bank_rate,2
 cmc_bank,bench_dual_bank_rate_table_full,2
 cmc_bank,bench_fill_bank_cycles,1
 cmc_bank,bench_line_rate,0.5
-cmc_bank,bench_mixed_end_ns,13422.2
-cmc_bank,bench_mixed_start_ns,9262.6
+cmc_bank,bench_mixed_end_ns,13417.6
+cmc_bank,bench_mixed_start_ns,9277.6
 cmc_bank,bench_single_bank_rate,1
 cmc_bank,bench_trigger_latency_cycles,8
 cmc_bank,cell_area_um2,4519.09
@@ -15,7 +15,7 @@ cmc_bank,excepted_endpoints,0
 cmc_bank,exceptions,1
 cmc_bank,hold_slack_ns,0.005801
 cmc_bank,period_ns,1.149
-cmc_bank,power_mw,36.2333
+cmc_bank,power_mw,36.3097
 cmc_bank,setup_slack_ns,0.04797
 cmc_bank,synth_cells,29510
 cmc_bank,timed_endpoints,21950
