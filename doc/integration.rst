@@ -691,12 +691,18 @@ it was.
   under 5 ps of slack, and routes nothing: a swap keeps the footprint, pins
   and place. SLVT stays under a quarter of the cells, and a cell with less
   than 10 ps of hold slack through it keeps its threshold voltage.
-- Round 2 repairs slew and capacitance on the extracted wires (without the
-  base's rule of a buffer every 150 um at the top), then setup by our own
+- Round 2, the partitions' alone, repairs slew and capacitance on the
+  extracted wires, then setup by our own
   sizing loop and swaps, then hold with delay cells within what is left of
   the cell budget (5 ps of margin kept at a partition for flat timing, 0 ps
   at the top), routes the changed nets, and makes a last set of swaps on the
   routed database.
+- The top's revision is round 1 alone. Round 2 found no setup to mend
+  there, and its repair_design, which acts at 10% under the slew limit,
+  put a BUFx2 ahead of two repeaters whose wires the 870 MHz touch-up had
+  moved to M6 and M7; the round routed the new nets on the lower layers,
+  and the top's 900 MHz sign-off failed slew on those repeaters' inputs
+  (runs/thirteenth_pass.rst).
 - Round 3, the tracker's alone, sizes and swaps on the routed database of
   round 2 with the tracker's own timing as well as the top's context,
   routes the changed nets, and swaps again.
@@ -729,8 +735,8 @@ written from their own rounds, and the top's 900 MHz sign-off reads them.
 Earlier rounds routed every net again after round 2 and read, at sign-off,
 bank -3.2 ps, tracker -22.3 ps and top -40.7 ps at SS (the sixth and
 seventh passes, runs/sixth_routed_pass.rst and runs/seventh_pass.rst). On
-the repaired RTL's layout (runs/twelfth_pass.rst and
-runs/thirteenth_pass.rst) the rounds give these flow figures on the
+the repaired RTL's layout (runs/twelfth_pass.rst, runs/thirteenth_pass.rst
+and, for the top, runs/fourteenth_pass.rst) the rounds give these flow figures on the
 extracted routed databases (WC and BC in the flow are the sign-off's SS and
 FF):
 
@@ -743,8 +749,7 @@ cmc_tracker    1 (swaps)               -16.3 ps   -219.5 ps   +1.2 ps     216
 cmc_tracker    2 (sizing, hold)        -0.6 ps    -0.6 ps     +5.2 ps     286
 cmc_tracker    3 (sizing with a 6 ps   +8.2 ps    0           +5.3 ps     435 (0.97%)
                margin, then routing)
-cmc_top        1 (swaps)               +6.8 ps    0           +3.1 ps     0
-cmc_top        2 (slew, hold)          +6.8 ps    0           +0.3 ps     6 (0.02%)
+cmc_top        1 (swaps)               +1.0 ps    0           +2.8 ps     1 (0.00%)
 =============  ======================  =========  ==========  ==========  =============
 
 Round 3 sizes and swaps the tracker's paths with 6 ps of setup uncertainty
@@ -774,45 +779,37 @@ These were not run or rest on limited checks:
   table at the end of this section). The last release run, in the tenth
   pass (runs/tenth_pass.rst), was of the RTL before commit 38a0c08.
 - ``make handoff`` wrote the hand-off views of both revisions from the
-  final databases of this layout (runs/thirteenth_pass.rst), and each
-  hand-off SDC passed its check. The 900 MHz top's views carry the slew
-  miss of its open item.
+  final databases of this layout (runs/fourteenth_pass.rst), and each
+  hand-off SDC passed its check.
 - The tables of port budgets, clock insertion, power and static drop above
   come from the runs they name (mostly the third pass) and were not
   refreshed. The bank's clock tree is now built without macro obstructions,
   so its clock insertion is lower than they give: the mean arrival at its
-  port registers is 273.3 ps at SS in signoff-13 of cmc_bank.
+  port registers is 273.3 ps at SS in signoff-14 of cmc_bank.
 - The top's sign-off times the partitions through their Liberty views, not
   flat. The project's flat timing of the final netlists is a separate check
-  (checks/flat.tcl), and it fails (below).
+  (checks/flat.tcl). It passes at 870 MHz and fails at 900 MHz (below).
 - One extraction serves every corner, and the power's activity comes from a
   simulation without cell delays, so glitch power is left out.
 - The DRC deck runs on a sample of windows. ASAP7 has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no devices.
 
-.. list-table:: Open items (runs/thirteenth_pass.rst)
+.. list-table:: Open items (runs/fourteenth_pass.rst)
    :header-rows: 1
    :widths: 20 42 38
 
    * - item
      - figure
      - cause
-   * - flat timing
-     - -13.95 ps setup at WC from u_bank3/rsp_addr[18] into the tracker,
-       6 pins over their slew limit (up to 501.3 ps), hold +2.27 ps at BC;
-       at 900 MHz -52.17 ps on the same path, 8 slew pins, hold +0.32 ps
-       (checks/flat.tcl on the final netlists)
-     - the top's net reaches the tracker's pin rsp3_addr[18] with 358.8 ps
-       of slew, and the hold delay cell behind the pin then takes 445.5 ps.
-       The partitions' views give scalar setup and hold at zero input slew
-       and no input slew limit, so the top's timing neither sees nor limits
-       this, and the views also leave out the 5% derates
-   * - 900 MHz top: slew
-     - wire14844/A at 0.526 ns and wire14846/A at 0.483 ns at SS against
-       0.32 ns, every mode and corner (signoff-5 of cmc_top_900)
-     - round 2's repair_design put a BUFx2 ahead of each of these
-       repeaters, and the round routed the new nets on the lower layers,
-       where the 870 MHz touch-up had moved those wires to M6 and M7
+   * - flat timing at 900 MHz
+     - -33.37 ps setup at WC on one endpoint, u_bank3/rsp_class[0] into
+       u_tracker/trig_stop; no pin over its slew limit; hold +2.27 ps at
+       BC (checks/flat.tcl in make check-own-900). At 870 MHz it passes:
+       +2.61 ps at WC, +2.27 ps at BC
+     - the tracker's view leaves out the 5% derates on the 441 ps of the
+       path inside the tracker, and the top's 900 MHz revision, a round of
+       swaps alone, closes that path to +1.0 ps against the view. The top's
+       wires agree with flat timing to 2.6 ps on it
    * - bank utilization (plan figure)
      - 50.5% against 54% within 2 points (checks/figures.tcl on finish-9)
      - the floorplan sizes the bank for a growth of 1.31 from the
@@ -825,20 +822,17 @@ The repaired RTL's sign-offs, each run on its own with ``--record``:
 ============  =======================================  =======================================
 level         870 MHz                                  900 MHz
 ============  =======================================  =======================================
-cmc_bank      SIGNOFF PASS (signoff-13): setup +48.0   SIGNOFF PASS (signoff-11): setup +11.2
+cmc_bank      SIGNOFF PASS (signoff-14): setup +48.0   SIGNOFF PASS (signoff-11): setup +11.2
               ps at SS, hold +5.8 ps at FF, port skew  ps, hold +5.8 ps, 37.0 mW, no cell
-              21.2 ps, static drop 0.62%, 36.2 mW      touched
+              21.2 ps, static drop 0.62%, 36.3 mW      touched
 cmc_tracker   SIGNOFF PASS (signoff-10): setup +8.2    SIGNOFF PASS (signoff-7): setup +8.1
               ps, hold +4.5 ps, port skew 40.4 ps,     ps, hold +5.3 ps, 15.4 mW, 435 cells
               static drop 0.38%, 15.0 mW               touched (0.97%)
-cmc_top       SIGNOFF PASS (signoff-10): setup +23.4   SIGNOFF FAIL on slew alone
-              ps at SS, hold +3.1 ps at FF, port skew  (signoff-5): two repeater inputs at
-              31.0 ps, clock slew 27.4 ps at TT,       0.526 and 0.483 ns against 0.32;
-              static drop 1.19%, 169.9 mW              setup +6.8 ps, hold +0.3 ps, 170.5
-                                                       mW, 6 cells touched (0.02%)
+cmc_top       SIGNOFF PASS (signoff-11): setup +23.9   SIGNOFF PASS (signoff-6): setup +1.0
+              ps at SS, hold +2.8 ps at FF, port skew  ps, hold +2.8 ps, static drop 1.19%,
+              30.9 ps, clock slew 27.4 ps at TT,       170.5 mW, 1 cell touched (0.00%)
+              static drop 1.17%, 167.1 mW
 ============  =======================================  =======================================
 
-The bank's 870 MHz sign-off ran with the testbench from before commit
-8b15ca7. From that commit on, the testbench waits four hclk edges after a
-core reset before it reads a register. The bank's 870 MHz sign-off was not
-run again with it, and its 900 MHz sign-off was.
+Each of these ran with the testbench of commit 122874f, which waits four
+hclk edges after a core reset before it reads a register.

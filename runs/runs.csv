@@ -290,3 +290,11 @@ eco-9,cmc_top,13229,580,900 MHz ECO round 1 on touchup-4 (nothing to do; offset 
 eco-10,cmc_top,13229,580,900 MHz ECO round 2 on eco-9 (2 slew buffers; 2 hold buffers; 2 resized; 12 changed nets routed; 6 touched; 0.02%),6.8,0.0,0.3,,0,,,,6,thirteenth_pass.rst
 signoff-10,cmc_top,13229,580,signoff (full; thirteenth pass; on finish-11; --record; SIGNOFF PASS; 169.9 mW; static drop 1.19%; port skew 31.0 ps; levels read the bank's 900 MHz run on the same GDS),23.4,,3.1,,0,,,,,thirteenth_pass.rst
 signoff-5,cmc_top_900,13229,580,signoff (full; thirteenth pass; on eco-10; -j 8; --record; SIGNOFF FAIL on electrical alone: slew of wire14844/A 0.526 ns and wire14846/A 0.483 ns at SS behind round 2's two BUFx2; 170.5 mW; static drop 1.19%; 6 cells touched),6.8,,0.3,,0,,,,,thirteenth_pass.rst
+signoff-14,cmc_bank,29515,580,signoff (full; fourteenth pass; on finish-9 with the bench of commit 122874f; --record; SIGNOFF PASS; 36.3 mW; static drop 0.62%),48.0,,5.8,,0,,,,,fourteenth_pass.rst
+touchup-5,cmc_top,13229,580,touch-up on repair-8 (nets with over 200 ps at a partition input pin taken as slow nets: 43 pins; 44 nets' long guides to M6/M7; 59 changed nets routed; u_tracker/rsp3_addr[18] still at 358.6 ps; 2261 s),28.9,,3.1,,0,,,,,fourteenth_pass.rst
+finish-12,cmc_top,13229,580,finish (fourteenth pass; on touchup-5; flat timing by hand: -13.87 ps at WC; 5 pins over their slew limit),,,,,,,,,,fourteenth_pass.rst
+touchup-6,cmc_top,13229,580,touch-up on repair-8 (16 BUFx16f ahead of the tracker inputs over 15 fF; one BUFx4 ahead of the tracker's clk pin; 5 drivers to BUFx16f; 4 hold cells; 66 changed nets routed; 1977 s),29.6,,2.8,,0,,,,,fourteenth_pass.rst
+finish-13,cmc_top,13229,580,finish (fourteenth pass; on touchup-6; flat timing by hand: +2.61 ps at WC; no pin over its slew limit),,,,,,4834,12.7,,25722,fourteenth_pass.rst
+eco-11,cmc_top,13229,580,900 MHz ECO round 1 on touchup-6 (-5.0 ps before; 1 swap; offset 5.8 ps; 1 touched; the revision's only round),1.0,0.0,2.8,,0,,,,1,fourteenth_pass.rst
+signoff-11,cmc_top,13229,580,signoff (full; fourteenth pass; on finish-13; -j 8; --record; SIGNOFF PASS; 167.1 mW; static drop 1.17%; port skew 30.9 ps; levels read signoff-14 of cmc_bank and signoff-10 of cmc_tracker),23.9,,2.8,,0,,,,,fourteenth_pass.rst
+signoff-6,cmc_top_900,13229,580,signoff (full; fourteenth pass; on eco-11; -j 4; --record; SIGNOFF PASS; 170.5 mW; static drop 1.19%; 1 cell touched; levels read signoff-11 of cmc_bank_900 and signoff-7 of cmc_tracker_900),1.0,,2.8,,0,,,,,fourteenth_pass.rst

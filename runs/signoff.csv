@@ -51,19 +51,19 @@ cmc_top,bench_mixed_end_ns,13417.6
 cmc_top,bench_mixed_start_ns,9277.6
 cmc_top,bench_single_bank_rate,1
 cmc_top,bench_trigger_latency_cycles,8
-cmc_top,cell_area_um2,4699.08
+cmc_top,cell_area_um2,4704.21
 cmc_top,core_area_um2,132656
 cmc_top,die_area_um2,133909
 cmc_top,excepted_endpoints,683
 cmc_top,exceptions,12
-cmc_top,hold_slack_ns,0.0031
+cmc_top,hold_slack_ns,0.002819
 cmc_top,max_delays_ns,16.149
 cmc_top,period_ns,1.149
-cmc_top,power_mw,169.908
-cmc_top,setup_slack_ns,0.023404
+cmc_top,power_mw,167.094
+cmc_top,setup_slack_ns,0.02388
 cmc_top,synth_cells,13224
 cmc_top,timed_endpoints,23720
-cmc_top,wire_length_um,703537
+cmc_top,wire_length_um,703426
 cmc_top_900,bench_cycles,12610
 cmc_top_900,bench_dual_bank_rate,2
 cmc_top_900,bench_dual_bank_rate_table_full,2
@@ -73,20 +73,20 @@ cmc_top_900,bench_mixed_end_ns,13181.1
 cmc_top_900,bench_mixed_start_ns,9147.6
 cmc_top_900,bench_single_bank_rate,1
 cmc_top_900,bench_trigger_latency_cycles,8
-cmc_top_900,cell_area_um2,4699.37
+cmc_top_900,cell_area_um2,4704.21
 cmc_top_900,core_area_um2,132656
 cmc_top_900,die_area_um2,133909
-cmc_top_900,eco_touched_pct,0.0233409
+cmc_top_900,eco_touched_pct,0.00388772
 cmc_top_900,excepted_endpoints,683
 cmc_top_900,exceptions,12
-cmc_top_900,hold_slack_ns,0.000322
+cmc_top_900,hold_slack_ns,0.002819
 cmc_top_900,max_delays_ns,16.111
 cmc_top_900,period_ns,1.111
-cmc_top_900,power_mw,170.501
-cmc_top_900,setup_slack_ns,0.006774
+cmc_top_900,power_mw,170.502
+cmc_top_900,setup_slack_ns,0.001042
 cmc_top_900,synth_cells,13224
 cmc_top_900,timed_endpoints,23720
-cmc_top_900,wire_length_um,703527
+cmc_top_900,wire_length_um,703426
 cmc_tracker,bench_cycles,12389
 cmc_tracker,bench_dual_bank_rate,2
 cmc_tracker,bench_dual_bank_rate_table_full,2

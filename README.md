@@ -10,13 +10,13 @@ copies of the bank partition (cmc_bank, five SRAMs each), the tracker partition
 (cmc_tracker, one SRAM) and the top (cmc_top), closed at 870 MHz and later to be taken
 to 900 MHz by timing ECOs.
 
-![cmc_top after its finish stage (finish-11): tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final_thirteenth.png)
+![cmc_top after its finish stage (finish-13): tracker at the west end behind the 8.1 um west strip, banks 0 to 3 eastward, top logic in the north and south strips](runs/cmc_top_final_fourteenth.png)
 
 **Status: not signed off. On the repaired RTL (commit 38a0c08) every level
-of both revisions has a SIGNOFF PASS of its own but the top at 900 MHz,
-whose sign-off fails on the slew of two repeater inputs; no release run of
+of both revisions has a SIGNOFF PASS of its own, but no release run of
 `make signoff` has been made on this layout, and two of the project's own
-checks fail (flat timing, the bank's utilization).**
+checks fail: flat timing of the 900 MHz revision, and the bank's
+utilization.**
 
 The repairs of commit 38a0c08: the first stamp after check_en comes from the
 trace head, so the fill of a first missed LOAD waits for it; a lone eviction
@@ -24,51 +24,52 @@ as the first record triggers within 9 cycles; a LOAD that misses behind a
 waiting STORE of its line is predicted dirty; ahb_hreadyout is high whenever
 hresetn is low. Each has a testbench case that fails on the RTL before it
 (`make sim`, 10 of 10 runs pass at 1.149 and at 1.111 ns). The layout of
-the repaired RTL took three passes. In the eleventh (runs/eleventh_pass.rst)
+the repaired RTL took four passes. In the eleventh (runs/eleventh_pass.rst)
 the bank's repair did not converge. The twelfth (runs/twelfth_pass.rst)
 found the cause in the bank's clock tree, which is now built without macro
 obstructions (commit 53be77e). The thirteenth (runs/thirteenth_pass.rst)
 repaired and finished the top and ran the 900 MHz rounds of the tracker and
-the top.
+the top. The fourteenth (runs/fourteenth_pass.rst) mended the top's flat
+timing into the tracker and its 900 MHz slew.
 
 | level | 870 MHz sign-off | 900 MHz sign-off |
 |---|---|---|
-| cmc_bank | **SIGNOFF PASS** (signoff-13, twelfth pass): setup +48.0 ps at SS, hold +5.8 ps at FF, port skew 21.2 ps, static drop 0.62%, 36.2 mW; run with the bench before commit 8b15ca7 | **SIGNOFF PASS** (signoff-11 of cmc_bank_900, twelfth pass): setup +11.2 ps, hold +5.8 ps, 37.0 mW, no cell touched |
+| cmc_bank | **SIGNOFF PASS** (signoff-14, fourteenth pass): setup +48.0 ps at SS, hold +5.8 ps at FF, port skew 21.2 ps, static drop 0.62%, 36.3 mW | **SIGNOFF PASS** (signoff-11 of cmc_bank_900, twelfth pass): setup +11.2 ps, hold +5.8 ps, 37.0 mW, no cell touched |
 | cmc_tracker | **SIGNOFF PASS** (signoff-10, thirteenth pass): setup +8.2 ps, hold +4.5 ps, port skew 40.4 ps, static drop 0.38%, 15.0 mW | **SIGNOFF PASS** (signoff-7 of cmc_tracker_900, thirteenth pass): setup +8.1 ps, hold +5.3 ps, 15.4 mW, 435 cells touched (0.97%) |
-| cmc_top | **SIGNOFF PASS** (signoff-10, thirteenth pass): setup +23.4 ps at SS, hold +3.1 ps at FF, port skew 31.0 ps, clock slew 27.4 ps at TT, static drop 1.19%, 169.9 mW | **SIGNOFF FAIL** on slew alone (signoff-5 of cmc_top_900): wire14844/A at 0.526 ns and wire14846/A at 0.483 ns against 0.32 ns at SS; setup +6.8 ps, hold +0.3 ps, static drop 1.19%, 170.5 mW, 6 cells touched (0.02%) |
+| cmc_top | **SIGNOFF PASS** (signoff-11, fourteenth pass): setup +23.9 ps at SS, hold +2.8 ps at FF, port skew 30.9 ps, clock slew 27.4 ps at TT, static drop 1.17%, 167.1 mW | **SIGNOFF PASS** (signoff-6 of cmc_top_900, fourteenth pass): setup +1.0 ps at SS, hold +2.8 ps at FF, static drop 1.19%, 170.5 mW, 1 cell touched (0.00%) |
 
 All of these ran with `--record`, so each renewed its level's rows of
-runs/signoff.csv and was judged by its verdict alone.
+runs/signoff.csv and was judged by its verdict alone. Every one ran with
+the testbench of commit 122874f.
 
-- Top: the repair stage (repair-8) left the trace inputs 6.4 ps short of
-  setup into the tracker. The trunk balances each partition's tap on the
-  clock insertion of the partition's layout view, written at its clock tree
-  stage, and the final views give 32 ps less for the tracker and 71 ps less
-  for the bank, so the partitions' registers were clocked early. The
-  touch-up stage (flow/touchup.tcl) now puts a clock buffer ahead of a
-  partition whose inputs miss setup, while its outputs and its input hold
-  can spare the delay. One went ahead of the tracker, and touchup-4 reads
-  +28.9 / +3.1 ps extracted with no routing violation (37 nets routed
-  again).
-- Tracker at 900 MHz: round 3 now sizes with 6 ps of setup margin that it
-  takes off before routing, since routing its changed nets took 4.7 ps
-  back in the tenth pass. It read +6.1 ps before routing and +8.2 ps after.
-- Top at 900 MHz: round 1 found nothing to do (+6.8 ps at WC), and round 2
-  added two slew buffers and two hold buffers (hold +0.3 ps at BC, 6 cells
-  touched). The two slew buffers are BUFx2 cells that repair_design put
-  ahead of two BUFx16f repeaters, whose input wires the 870 MHz touch-up
-  had moved to M6 and M7. The round routes its changed nets without that
-  move and timed them without wires, so each BUFx2 now drives a long wire
-  on the lower layers, and the sign-off reads 0.526 and 0.483 ns of slew at
-  the repeaters' inputs (0.32 ns allowed). The mend is in round 2 and did
-  not run.
-- Flat timing (checks/flat.tcl in `make check-own`) fails: setup -13.95 ps
-  at WC from u_bank3/rsp_addr[18] into the tracker, through a hold delay
-  cell inside the tracker that the top's wire reaches with 501 ps of slew
-  (445 ps through that cell); 6 pins over their slew limit; hold passes
-  (+2.27 ps at BC). It read -56.1 ps on the tenth pass's layout. At
-  900 MHz (`make check-own-900`) the same path reads -52.17 ps, and hold
-  +0.32 ps.
+- Top, flat timing: in the thirteenth pass flat timing missed setup by
+  13.95 ps from bank 3 into the tracker, and 6 pins inside the tracker were
+  over their slew limit. The tracker's constraints time each input as
+  driven by a BUFx4 at the pin, and some of its inputs carry a long wire
+  inside (rsp3_addr[18]: 29.8 fF in the tracker's view, most of it the
+  wire to a hold delay cell 12 um away). At the top a long wire stood
+  between the driver and that load, and the pin read 358.8 ps of slew. The
+  touch-up (flow/touchup.tcl) now puts a BUFx16f just outside the partition
+  ahead of each input pin whose view carries more than 15 fF: 16 tracker
+  pins. touchup-6 reads +29.6 / +2.8 ps extracted with no routing
+  violation, and `make check-own` passes flat timing: +2.61 ps at WC, no
+  pin over its slew limit, +2.27 ps of hold at BC. A first try that only
+  moved those wires to M6 and M7 (touchup-5) left the pin at 358.6 ps.
+- Top at 900 MHz: the revision is now round 1 alone, swaps that keep every
+  wire (make/eco.mk). Round 2 found no setup to mend at the top, and its
+  repair_design broke the slew of two repeater inputs in the thirteenth
+  pass. Round 1 (eco-11) read -5.0 ps before and +1.0 ps after one swap,
+  hold +2.8 ps at BC.
+- Flat timing of the 900 MHz revision (`make check-own-900`) fails:
+  -33.37 ps of setup at WC on one endpoint, u_bank3/rsp_class[0] into the
+  tracker's trig_stop, with no pin over its slew limit and +2.27 ps of hold
+  at BC (thirteenth pass: -52.17 ps and 8 slew pins). The top's wires agree
+  with flat timing to 2.6 ps on that path. The miss comes from the 5%
+  derates that the tracker's view leaves out on the 441 ps of the path
+  inside the tracker, while the top closes that path to +1.0 ps against
+  the view. Sizing on the paths into the
+  tracker with a margin for the derates, or views that carry them, did not
+  run.
 - The bank's utilization is 50.5% against 54% within 2 points. The
   floorplan sizes the bank for a growth of 1.31 from the synthesized cell
   area, and with the clock tree mended it grew 1.22 times. A smaller bank
@@ -76,19 +77,13 @@ runs/signoff.csv and was judged by its verdict alone.
   and was not run. The other figures of `make check-own` (SRAM clocks,
   SLVT, the top's channels, partition clocks and drop, four-state reset,
   scan shift, scan inputs, pin congestion) pass.
-- The testbench was mended in the twelfth pass: after a core reset it now
-  waits four hclk edges after trace_ready and line_ready before it reads a
-  register, since the slave's hclk copy of rst_n is released three or four
-  hclk edges after rst_n rises (specification, Reset implementation). The
-  RTL is unchanged. The bank's 870 MHz sign-off ran with the bench before
-  that change, and every other sign-off above with the mended bench.
 - `make handoff THREADS=2 -j 3` wrote the hand-off views of both
   revisions from these final databases (GDS, LEF, Liberty and SPEF at SS,
   TT and FF, netlist, SDC per mode), and each of the 12 hand-off SDCs
   passed its check against the level's own constraints.
 - Release 1.0 is not marked.
 
-What keeps each level from SIGNOFF PASS stands in signoff/pending with its
+What keeps the design from sign-off stands in signoff/pending with its
 figure and cause.
 
 ## Targets and results
@@ -104,10 +99,10 @@ figures are in runs/runs.csv and their records.
 | outline | die 2.4 to 2.6 to 1; bank at most 18,500, tracker 18,000, top 138,000 um2 | top 576.7 x 230.8 um (2.50 to 1, 133,136 um2); bank 115.4 x 158.8 um (18,321 um2); tracker 84.3 x 158.8 um (13,391 um2) | fifth pass: floorplan of place-12 (top), place-11 (bank), place-8 (tracker) |
 | core clock at placement (slow corner, 40 ps repair margin) | 1.149 ns | bank +43.6 ps, tracker -18.9 ps, top +48.5 ps | fifth pass: place-11, place-8, place-12 |
 | core clock after global routing and its repair | setup and hold met | bank -65.2 / -55.9 ps; tracker -21.8 / -11.9 ps; top -56.4 / -32.1 ps | fifth pass: grt-9, grt-4; sixth pass: grt-9 of the top |
-| core clock after the repair on the routed database (extracted) | setup and hold met | bank +46.9 / +5.8 ps, tracker +12.5 / +1.2 ps, top -6.4 / +3.6 ps, and +28.9 / +3.1 ps after the top's touch-up | repair-10 (bank), repair-8 (tracker), twelfth pass; repair-8 and touchup-4 (top), thirteenth pass |
-| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +48.0 / +5.8 ps, tracker +8.2 / +4.5 ps, top +23.4 / +3.1 ps | signoff-13 (bank), twelfth pass; signoff-10 (tracker) and signoff-10 (top), thirteenth pass |
-| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +11.2 / +5.8 ps, no cell touched; tracker +8.1 / +5.3 ps, 435 cells touched (0.97%); top +6.8 / +0.3 ps, 6 cells touched (0.02%), and its sign-off fails on the slew of two repeater inputs (0.526 and 0.483 ns against 0.32) | signoff-11 of cmc_bank_900, twelfth pass; signoff-7 of cmc_tracker_900 and signoff-5 of cmc_top_900, thirteenth pass |
-| detailed routing | no violations | 0 at every level and at every round of the 900 MHz revision; DRC and LVS pass at every level of both revisions | repair-10 and signoff-13 (bank), twelfth pass; repair-8, eco-17 to eco-19 and signoff-10 (tracker), touchup-4, eco-9, eco-10 and signoff-10 (top), thirteenth pass |
+| core clock after the repair on the routed database (extracted) | setup and hold met | bank +46.9 / +5.8 ps, tracker +12.5 / +1.2 ps, top -6.4 / +3.6 ps, and +29.6 / +2.8 ps after the top's touch-up | repair-10 (bank), repair-8 (tracker), twelfth pass; repair-8 (top), thirteenth pass; touchup-6 (top), fourteenth pass |
+| core clock, extracted, sign-off | setup and hold met at SS, TT and FF | bank +48.0 / +5.8 ps, tracker +8.2 / +4.5 ps, top +23.9 / +2.8 ps | signoff-14 (bank) and signoff-11 (top), fourteenth pass; signoff-10 (tracker), thirteenth pass |
+| 900 MHz revision | setup and hold met at 1.111 ns, at most 3% of cells touched | bank +11.2 / +5.8 ps, no cell touched; tracker +8.1 / +5.3 ps, 435 cells touched (0.97%); top +1.0 / +2.8 ps, 1 cell touched (0.00%) | signoff-11 of cmc_bank_900, twelfth pass; signoff-7 of cmc_tracker_900, thirteenth pass; signoff-6 of cmc_top_900, fourteenth pass |
+| detailed routing | no violations | 0 at every level and at every round of the 900 MHz revision; DRC and LVS pass at every level of both revisions | repair-10 (bank), twelfth pass; repair-8, eco-17 to eco-19 and signoff-10 (tracker), thirteenth pass; signoff-14 (bank), touchup-6, eco-11 and signoff-11 (top), fourteenth pass |
 | two accesses per cycle to different banks | 2.0 | 2.0, also with all 16 table entries held by misses | signoff bench, workload run |
 | one access per cycle to a single bank | 1.0 | 1.0 | signoff bench, workload run |
 | bank cycles per fill | at most 1.0 | 1.0 | signoff bench, workload run |
@@ -117,11 +112,11 @@ figures are in runs/runs.csv and their records.
 | testbench runs on RTL | all pass | 10 of 10 pass, at 1.149 and at 1.111 ns | `make sim` on commit 122874f (twelfth pass) |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 28 (19 in control), tracker 28 (18), top 26 (17) | `bash .ci/run` on commit b1c45a0 (`--only lock,design,bench,mutants,coverage` at each level), eleventh pass |
 | line and branch coverage | 90% | bank 100% of lines and branches, tracker 99.7% and 99.2%, top 99.8% and 99.6% | the same CI run |
-| SLVT share | at most 35% (30% in the base) | bank 1.3%, tracker 18.1%, top 1.9% (487 of 25,706) | checks/figures.tcl on finish-9 (bank), twelfth pass, and on finish-7 (tracker) and finish-11 (top) in `make check-own`, thirteenth pass |
-| static IR drop per level | 1.5% | bank 0.62%, tracker 0.38%, top 1.19% | signoff-13 (bank), signoff-10 (tracker), signoff-10 (top) |
-| power on the workload (TT) | none stated per level | bank 36.2 mW, tracker 15.0 mW, top 169.9 mW, each partition counted with its own run's power | signoff-13 (bank), signoff-10 (tracker), signoff-10 (top) |
+| SLVT share | at most 35% (30% in the base) | bank 1.3%, tracker 18.1%, top 1.9% (487 of 25,722) | checks/figures.tcl on finish-9 (bank), finish-7 (tracker) and finish-13 (top) in `make check-own`, fourteenth pass |
+| static IR drop per level | 1.5% | bank 0.62%, tracker 0.38%, top 1.17% | signoff-14 (bank), signoff-10 (tracker), signoff-11 (top) |
+| power on the workload (TT) | none stated per level | bank 36.3 mW, tracker 15.0 mW, top 167.1 mW, each partition counted with its own run's power | signoff-14 (bank), signoff-10 (tracker), signoff-11 (top) |
 | utilization | banks 54%, tracker 52% on the final database (within 2 points) | **missed** by the bank: 50.5% (4,592 of 9,089 um2) on the repaired RTL's layout, whose clock tree took fewer hold buffers than the floorplan's growth of 1.31 allows for (it grew 1.22 times); tracker 53.8%, which passes; on the RTL before 38a0c08 bank 52.1%, tracker 54.0% (over) | checks/figures.tcl on finish-9 (bank) and finish-7 (tracker), twelfth pass; finish-8 (bank), finish-5 (tracker) and checks/figures.tcl in the sixth pass |
-| flat timing across the levels | setup and hold met | 870 MHz: -13.95 ps setup at WC (bank 3 through the top into the tracker), hold met (+2.27 ps at BC), 6 pins inside the tracker over their slew limit (up to 501.3 ps); 900 MHz: -52.17 ps on the same path, hold +0.32 ps at BC, 8 pins over their slew limit (up to 525.9 ps) | checks/flat.tcl on the final netlists in `make check-own` and `make check-own-900`, thirteenth pass |
+| flat timing across the levels | setup and hold met | 870 MHz: met, +2.61 ps setup at WC, +2.27 ps hold at BC, no pin over its slew limit; 900 MHz: **missed**, -33.37 ps setup at WC on one endpoint (bank 3 through the top into the tracker), hold +2.27 ps at BC, no pin over its slew limit | checks/flat.tcl on the final netlists in `make check-own` and `make check-own-900`, fourteenth pass |
 | cells | about 112,000 | 167,227 at synthesis (bank 29,515 x 4, tracker 35,938, top 13,229) | eleventh pass: synthesis of commit 38a0c08's RTL |
 
 ## RTL freeze
@@ -135,8 +130,8 @@ A later change to rtl/ again needs such a reason.
 
 Endpoints with less than 38 ps of setup slack at SS (design review, R9), from
 the repair stages' extracted timing: bank 0 (repair-10, twelfth pass),
-tracker 126 (repair-8, twelfth pass), top 2 after its touch-up (touchup-4,
-thirteenth pass).
+tracker 126 (repair-8, twelfth pass), top 2 after its touch-up (touchup-6,
+fourteenth pass).
 
 ## Building
 
@@ -154,7 +149,7 @@ inputs changes.
     make check-own             # the project's own checks of the final databases (checks/)
     make check-outline         # the top's aspect ratio on its floorplan
     make repair-cmc_bank       # slew, setup and hold repair on the routed database, every net routed again (flow/repair.tcl)
-    make touchup-cmc_top       # the top's last misses mended on its repaired database (partition clocks, slew, setup, hold), only the changed nets routed again (flow/touchup.tcl)
+    make touchup-cmc_top       # the top's last misses mended on its repaired database (partition clocks, buffers ahead of heavy partition inputs, slew, setup, hold), only the changed nets routed again (flow/touchup.tcl)
     make eco                   # the 900 MHz revision: ECO rounds (eco/) on each level's last routed database (the top's touch-up), fill, GDS and views in build/900/
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and standalone SDC per level and revision in build/handoff/
     make signoff               # both revisions: every level to GDS, `signoff run --release` on all six configurations (an open item fails), the cell-touch count, then check-own and check-own-900
