@@ -213,4 +213,6 @@ What did not run
 - The fix of flat timing at 900 MHz (sizing on the paths into the tracker
   with a margin for the derates that the views leave out, or views that
   carry them), and the bank's floorplan for its utilization.
-- ``bash .ci/run`` did not run in this session.
+
+``bash .ci/run``, with an empty HOME and THREADS=4, passed (exit status 0)
+in a fresh clone of commit 489c13e in 27 minutes (19:37 to 20:04 UTC).

@@ -162,10 +162,9 @@ coverage checks of `signoff` and `signoff run --early`; the flow of cmc_bank
 through placement with the floorplan check of flow/check_floorplan.tcl and its
 fault case; and the outline check (flow/check_outline.tcl), which floorplans
 the top on the partitions' placed views and holds the die between 2.4 and 2.6
-to 1, with its fault case. `bash .ci/run`, with an empty HOME and THREADS=2, ran in a fresh clone of
-commit 9ea50b1 in about 34 minutes beside the release run (tenth pass):
-every part printed its result and no step failed, but the run's exit status
-was not kept; it passed in a fresh clone of e1fa24a in the ninth pass.
+to 1, with its fault case. `bash .ci/run`, with an empty HOME and
+THREADS=4, passed (exit status 0) in a fresh clone of commit 489c13e in
+27 minutes (fourteenth pass).
 
 ## Tools
 
